@@ -1,0 +1,575 @@
+Interface of the dateline VC ingress port
+==========================================
+
+``torus_ingress`` is one ingress port of an eight-port 3D-torus switch. It takes
+one 256-bit flit per ``clk_core`` cycle from the link layer on its south edge,
+buffers it by virtual channel, decodes head flits, allocates an output VC and
+downstream credit, and sends the flit to the crossbar on its north edge. This
+document states everything that is seen at its ports and registers. You can
+verify the block from it alone.
+
+Port numbers are 0 X+, 1 X-, 2 Y+, 3 Y-, 4 Z+, 5 Z-, 6 host 0 and 7 host 1. A
+port number names the link on which a port sits, so a flit that arrives at the
+ingress of port 0 comes from the X+ neighbour. A VC number is ``{class[1:0],
+dateline}``: VC 5 is message class 2 in the upper dateline class. An output VC
+(o, v) is VC v of output port o, and has the index ``8*o + v`` in the 64-bit
+broadcast vectors.
+
+The top level has one parameter, ``STAGE_DEPTH`` (flits of head staging per VC,
+2 or 3, default 2). Nothing at the ports depends on it except throughput.
+
+Ports
+-----
+
+Every output is driven from a flip-flop, and every input is captured in a
+flip-flop, except the clocks and ``scan_en``.
+
+.. list-table:: Link layer, south edge, ``clk_core``
+   :header-rows: 1
+   :widths: 28 6 66
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``link_flit_valid``
+     - in
+     - A flit is presented this cycle. Taken only while ``link_ready`` is high.
+   * - ``link_flit_vc[2:0]``
+     - in
+     - Input VC of the flit.
+   * - ``link_flit_head``, ``link_flit_tail``
+     - in
+     - First and last flit of a packet. A one-flit packet has both.
+   * - ``link_flit_data[255:0]``
+     - in
+     - Payload. A head carries its header in ``[15:0]``.
+   * - ``link_credit_valid``
+     - out
+     - One credit is returned for ``link_credit_vc`` this cycle.
+   * - ``link_credit_vc[2:0]``
+     - out
+     - VC of the returned credit.
+   * - ``link_ready``
+     - out
+     - The core is out of reset and accepts flits.
+
+.. list-table:: Crossbar, north edge, ``clk_core``
+   :header-rows: 1
+   :widths: 28 6 66
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``xbar_flit_valid``
+     - out
+     - A flit is sent this cycle.
+   * - ``xbar_flit_port[2:0]``, ``xbar_flit_vc[2:0]``
+     - out
+     - Output port and output VC of the flit.
+   * - ``xbar_flit_head``, ``xbar_flit_tail``
+     - out
+     - As received.
+   * - ``xbar_flit_release``
+     - out
+     - With a tail only: this block gives up the output VC after this flit.
+   * - ``xbar_flit_data[255:0]``
+     - out
+     - Payload. A head's ``[15:13]`` is replaced by the lookahead port for the
+       next switch; every other bit is as received.
+   * - ``xbar_req_valid[7:0]``
+     - out
+     - Bit i: input VC i requests the output VC in its slot.
+   * - ``xbar_req_port[23:0]``, ``xbar_req_vc[23:0]``
+     - out
+     - Slot i is ``[3*i+2:3*i]`` of each: the requested output port and VC.
+   * - ``xbar_port_up``
+     - out
+     - The core is out of reset. Rises and falls with ``link_ready``.
+   * - ``xbar_release_valid``
+     - out
+     - This block gives up an output VC that no packet of it holds.
+   * - ``xbar_release_port[2:0]``, ``xbar_release_vc[2:0]``
+     - out
+     - The output VC given up.
+
+.. list-table:: Output broadcasts, north edge, ``clk_core``
+   :header-rows: 1
+   :widths: 30 6 64
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``bcast_credit_valid[7:0]``
+     - in
+     - Bit o: output o returns one VC credit this cycle.
+   * - ``bcast_credit_vc[23:0]``
+     - in
+     - ``[3*o+2:3*o]``: the output VC of that credit.
+   * - ``bcast_vc_busy[63:0]``
+     - in
+     - Bit ``8*o+v``: output VC (o, v) has an owner.
+   * - ``bcast_vc_owner[191:0]``
+     - in
+     - ``[3*(8*o+v)+2:3*(8*o+v)]``: the port number of that owner.
+   * - ``bcast_vc_wanted[63:0]``
+     - in
+     - Bit ``8*o+v``: a port other than the owner requests (o, v).
+   * - ``bcast_port_credit_valid[7:0]``
+     - in
+     - Bit o: output o frees one slot of a crosspoint buffer this cycle.
+   * - ``bcast_port_credit_port[23:0]``
+     - in
+     - ``[3*o+2:3*o]``: the input port whose crosspoint buffer it is.
+
+.. list-table:: Clocks, resets, configuration and scan, east end
+   :header-rows: 1
+   :widths: 30 6 64
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk_core``
+     - in
+     - Core clock, 0.969697 ns in the base revision and 0.941176 ns in the ECO
+       revision.
+   * - ``clk_axi``
+     - in
+     - AXI4-Lite clock, exactly twice the core period, from the same root,
+       rising edges aligned with every other core edge.
+   * - ``rst_core_n``
+     - in
+     - Core reset, synchronous to ``clk_core``, active low.
+   * - ``rst_axi_n``
+     - in
+     - AXI reset, synchronous to ``clk_axi``, active low.
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     - AXI4-Lite slave on ``clk_axi``: ``axi_awvalid``, ``axi_awready``,
+       ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
+       ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``,
+       ``axi_arready``, ``axi_araddr[11:0]``, ``axi_arprot[2:0]``,
+       ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``,
+       ``axi_rresp[1:0]``. PROT is ignored.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Sixteen scan chains, 15 on ``clk_core`` and one on ``clk_axi``. The RTL
+       ties ``scan_out`` low; the chains are stitched in the layout.
+
+Header and routing
+------------------
+
+A head flit carries its header in ``data[15:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[3:0]``
+     - Destination x
+   * - ``[7:4]``
+     - Destination y
+   * - ``[11:8]``
+     - Destination z
+   * - ``[12]``
+     - Destination host port (0 selects port 6, 1 selects port 7)
+   * - ``[15:13]``
+     - Lookahead: the output port of this switch, chosen by the previous switch
+
+The block sends each packet to the output port named by its lookahead. It
+computes, for the switch at the far end of that port, the lookahead that the
+next switch uses, and writes it into ``[15:13]`` of the head that it sends.
+Routing is dimension order, X first, then Y, then Z, then the host port. With
+sizes ``Sx``, ``Sy`` and ``Sz`` and this node at ``(cx, cy, cz)``:
+
+1. If the lookahead names a host port, the packet leaves the torus here. The
+   output VC is ``{class, 0}`` and ``[15:13]`` is sent unchanged.
+2. Otherwise the lookahead names a torus port of dimension d and direction +
+   (ports 0, 2, 4) or - (ports 1, 3, 5). The hop crosses the wraparound link
+   when it goes + from coordinate ``S-1`` or - from coordinate 0.
+3. The next node is this node moved one step along the hop, modulo the size.
+4. At the next node, the first dimension in X, Y, Z order whose destination
+   coordinate differs from the node's gives the next lookahead. The direction
+   is + when the distance in the + direction, ``(dest - node) mod S``, is at
+   most half the size (``2*distance <= S``), and - otherwise, so an exact half
+   goes +. If all coordinates match, the next lookahead is the host port that
+   ``[12]`` selects.
+
+The dateline bit of the output VC orders the channels that a packet can hold
+on each ring of the torus, which is the deadlock avoidance of "Data routing in
+multicore processors using dimension increment method", section 2.6. The
+packet moves to the upper class when a hop crosses the wraparound link of its
+dimension, and returns to the lower class when it turns into a new dimension.
+The input dimension is that of this block's port (X for ports 0 and 1, Y for 2
+and 3, Z for 4 and 5, none for host ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Output VC
+   * - Host lookahead (ejection)
+     - ``{class, 0}``
+   * - Hop in the input dimension
+     - ``{class, dateline_in | wrap}``
+   * - Hop in another dimension, or from a host port
+     - ``{class, wrap}``
+
+The message class never changes. The block does not check that the
+destination lies inside the torus. It does check that the lookahead does not
+turn back: a head whose lookahead equals this block's own port number is a
+protocol error (see `Protocol errors`_).
+
+Upstream credit flow
+--------------------
+
+The credit model is that of "Diseño e implementación de un MPSoC interconectado
+por una NoC", section 2.3.5: the sender keeps one counter per receive buffer and
+sends nothing at zero. The link layer keeps one counter per input VC. It holds
+them at zero while ``link_ready`` is low, loads 48 into each when ``link_ready``
+rises, sends a flit on a VC only while its counter is above zero, decrements
+on each flit, and increments on each ``link_credit_valid``.
+
+Each VC owns a ring of 48 flit slots, and head staging adds no credit, so at
+most 48 flits of one VC are inside the block at any time.
+
+The block returns exactly one credit for every flit that it accepted:
+
+* for a flit that is sent to the crossbar, in the cycle in which it is picked
+  (``link_credit_valid`` rises in the same cycle as ``xbar_flit_valid``);
+* for a flit that is discarded as a sequence or turn-back error, as soon as
+  ``link_credit_vc`` is free.
+
+A picked flit's credit has priority. Credits of discarded flits wait in one
+counter per VC and are returned one per cycle, round-robin over the VCs, in
+cycles without a pick. A flit that arrives on a VC that already holds 48 flits
+(beyond its credits) is discarded, counted as an overflow error, and returns
+no credit.
+
+Output VC allocation
+--------------------
+
+Each of the 64 output VCs is owned by at most one input port at a time. The
+outputs arbitrate ownership and broadcast it on ``bcast_vc_busy`` and
+``bcast_vc_owner``. Ownership belongs to this block as a whole, not to one of
+its input VCs. While the block owns (o, v), that output VC is either held by
+exactly one input VC, whose packet is in progress, or idle.
+
+A head may request or take an output VC only while it is the front flit of
+its input VC's staging. Its input VC then holds nothing, because the packet
+ahead of it has left. A head that waits behind a tail in the same staging
+never requests and never takes an output VC. This rule keeps the dateline
+classes deadlock-free across switches.
+
+Requests
+  While a front head's output VC (o, v) is not owned by this block and is not
+  being released by it, its input VC i raises ``xbar_req_valid[i]`` with (o,
+  v) in slot i. It requests whether or not (o, v) is busy with another port.
+  Several slots can name the same output VC; the output takes them as one
+  request of this port. A slot is loaded at the clock edge that writes the
+  head into the front of staging, so a head that bypasses into an empty
+  staging shows its request in the cycle after stage D. A slot stays valid
+  until its head is picked or the output VC is granted.
+
+Grant
+  The block sees a grant of (o, v) while it requests it and the broadcast
+  shows (o, v) busy with ``bcast_vc_owner`` equal to this block's port number.
+  From then the block owns (o, v), and the request drops in the next cycle.
+
+Taking an output VC
+  A front head whose output VC is owned by this block and idle takes it when
+  it is picked. Its input VC holds (o, v) from that pick until its tail is
+  picked. Only one flit is picked per cycle, so two input VCs never take one
+  output VC together. When two front heads wait for one output VC, the pick's
+  round-robin order decides which goes first; the other waits for the first
+  packet's tail.
+
+Keeping and releasing
+  After a tail, the block keeps the output VC, idle, unless another port
+  wants it. ``bcast_vc_wanted`` tells the block so. When a tail is picked on
+  (o, v) while ``bcast_vc_wanted`` for (o, v) is set, the tail carries
+  ``xbar_flit_release`` high and the block gives up (o, v) if either no front
+  head of this block waits for (o, v), or the packets sent on (o, v) while it
+  was wanted have reached the limit in ``ROWLIM``. Otherwise the tail carries
+  ``xbar_flit_release`` low, and a waiting front head takes (o, v) over with no
+  request. An owned, idle (o, v) that is wanted, with no front head waiting
+  for it or with the limit reached, is given up with ``xbar_release_valid``.
+  At most one such release is sent per cycle, the lowest index ``8*o+v``
+  first. Once the block has given up (o, v), it neither requests nor takes
+  (o, v) until the broadcast no longer shows it busy with this block's port
+  as owner.
+
+Packets in a row
+  The block counts, for each owned output VC, the tails that it sends on it
+  while it is wanted. The count clears when ownership ends. A ``ROWLIM`` of 0
+  is taken as 1.
+
+Downstream credits
+------------------
+
+VC credits
+  The block keeps one 6-bit credit counter per output VC. While the block
+  does not own (o, v), the counter holds the VC depth configured for output o
+  (48 after reset). While the block owns it, the counter decrements for each
+  flit sent on (o, v) and increments for each ``bcast_credit_valid[o]`` whose
+  ``bcast_credit_vc`` is v. A send and a return in the same cycle leave it
+  unchanged. Returns for output VCs that the block does not own are ignored.
+
+Port credits
+  Output o holds a crosspoint buffer for each input port. The block keeps one
+  4-bit port credit counter per output. From a core reset until ``ENABLE`` is
+  first set, each counter follows the crosspoint depth configured for its
+  output (8 after reset) and every port credit return is ignored. From the
+  first ``ENABLE`` until the next core reset, the port number and all output
+  depths are locked (``STATUS.LOCKED``), and the counter decrements for each
+  flit sent to output o and increments for each ``bcast_port_credit_valid[o]``
+  whose ``bcast_port_credit_port`` equals this block's port number.
+
+Pick
+  In each cycle at most one flit is picked, round-robin over the eight input
+  VCs. An input VC can be picked when ``ENABLE`` is set, its staging front
+  holds a flit, that flit's output VC is held by the input VC (a body flit or
+  tail) or is owned and idle (a head), the output VC's credit counter is above
+  zero, and the output's port credit counter is above zero. The flit appears
+  on ``xbar_flit_*`` in the next cycle.
+
+Order
+  Flits of one input VC leave in the order in which they arrived. Flits of
+  different input VCs may leave in any order.
+
+Pipeline and latency
+--------------------
+
+The pipeline has four stages. In I the flit is registered at the south pins.
+In D a head is decoded, and the flit is written either into staging (bypass)
+or into its ring in the SRAMs. In A one flit is picked. In O the flit is at
+the north pins. A flit bypasses into staging only when its ring is empty, no
+refill of its VC is in flight, and staging has a free slot. A VC is refilled
+from its ring only while its staged flits plus refills in flight are fewer
+than ``STAGE_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Cycles from the south pins to the north pins
+   * - Head into an empty VC, output VC free, granted one cycle after the
+       request is seen
+     - 5
+   * - Head into an empty VC, output VC owned by this block and idle
+     - 4
+   * - Requirement
+     - 6 at most
+
+With ``STAGE_DEPTH`` of 2 or 3 one VC can send one flit per cycle.
+
+Configuration
+-------------
+
+``ENABLE`` is the only control. While it is low, flits are accepted and
+buffered, their credits are counted, but no flit is picked, no request is
+raised, nothing bypasses into staging and nothing is refilled, so every head
+is decoded with the configuration in force when it is read. Releases and the
+return of discarded flits' credits go on while ``ENABLE`` is low. A head that
+was already staged keeps the route with which it was decoded, so change the
+routing registers only while ``STATUS.EMPTY`` is set.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each acts in its own clock domain.
+
+Core reset
+  On the first ``clk_core`` edge that samples ``rst_core_n`` low,
+  ``link_ready``, ``link_credit_valid``, ``xbar_flit_valid``,
+  ``xbar_req_valid``, ``xbar_release_valid`` and ``xbar_port_up`` go low. The
+  reset flushes the rings, staging, ownership, every counter and the
+  configuration, which returns to its reset values. ``link_ready`` and
+  ``xbar_port_up`` rise together on the fourth ``clk_core`` edge after the
+  first edge that samples ``rst_core_n`` high, and flits are taken from the
+  cycle in which ``link_ready`` is high. While the core is in reset, or
+  ``link_ready`` is low, the block ignores every broadcast and every
+  ``link_flit_valid``, and the AXI slave accepts no transfer
+  (``axi_awready``, ``axi_wready`` and ``axi_arready`` are low). An AXI access
+  that the core reset interrupts is answered with SLVERR (read data 0), and a
+  write so interrupted is lost with the rest of the configuration.
+
+AXI reset
+  On the first ``clk_axi`` edge that samples ``rst_axi_n`` low, every AXI
+  output goes low and an access in progress is abandoned without a response.
+  A write whose address and data had both been accepted may or may not have
+  been applied; read the register back to learn which. The AXI reset leaves
+  the configuration, the counters and traffic untouched. It also clears the
+  core side of the handshake between the slave and the register file, so the
+  first access after it gets its own answer. The slave accepts a transfer in
+  the first ``clk_axi`` cycle after ``rst_axi_n`` is sampled high, provided
+  ``link_ready`` is high.
+
+What the outputs must do
+------------------------
+
+The switch's outputs are outside this block. It works as stated only if every
+output keeps to these rules, and the testbench's model of the outputs checks
+each of them.
+
+* Grant an output VC only to a port whose ``xbar_port_up`` is high, at the
+  earliest one cycle after the request is seen, only while no port owns it,
+  and to one port at a time.
+* Set ``bcast_vc_wanted`` for (o, v) while a port other than its owner
+  requests it.
+* Free (o, v) only after its owner has sent ``xbar_flit_release`` with a tail
+  or ``xbar_release_valid`` for it, and after every VC credit of (o, v) has
+  been broadcast back. Broadcast every credit return no later than the
+  release.
+* Hold at most the configured crosspoint depth of flits from each input port
+  in its crosspoint buffer, and broadcast one port credit for each flit that
+  leaves it.
+* At most one VC credit return and one port credit return per output per
+  cycle.
+* When a port's ``xbar_port_up`` falls, drop that port's crosspoint buffer at
+  once and count its flits' credits as returned without broadcasting them,
+  close each of the port's open packets with a generated tail marked as an
+  error, and then free its output VCs as above.
+
+Protocol errors
+---------------
+
+The block checks every flit that it accepts and counts each error in a
+register. None of them stops traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Error
+     - Case
+     - Outcome
+   * - Overflow
+     - A flit arrives on a VC that already holds 48 flits.
+     - Discarded, no credit, ``ERR_OVERFLOW`` + 1.
+   * - Sequence
+     - A body flit or tail with no open packet on its VC, or a head while a
+       packet is open on its VC.
+     - Discarded, credit returned, ``ERR_SEQUENCE`` + 1. An open packet stays
+       open.
+   * - Turn-back
+     - A head whose lookahead equals this block's port number.
+     - The whole packet is discarded with a credit for each flit,
+       ``ERR_TURNBACK`` + 1 once per packet.
+
+A packet opens with its head (unless the head is also its tail) and closes with
+its tail. The check is made when the flit is accepted, before any buffering.
+
+Registers
+---------
+
+The register file is reached over AXI4-Lite with 12-bit byte addresses and
+32-bit data. Addresses are word aligned; the two low address bits are ignored.
+Reserved bits read 0 and ignore writes. For the configuration registers,
+bytes whose ``axi_wstrb`` bit is low keep their value. A write to a counter
+with any strobe set clears it. An access to an address not listed is answered
+with SLVERR, reads with data 0. A write that the table does not allow at that
+moment is ignored and answered with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 12 48
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x000
+     - CTRL
+     - ``[0]`` ENABLE
+     - 0
+     - Read and write.
+   * - 0x004
+     - STATUS
+     - ``[0]`` LOCKED, ``[1]`` EMPTY
+     - 0, 1
+     - Read only. LOCKED: ENABLE has been set since the core reset. EMPTY: no
+       flit is held in any ring, staging or pipeline register.
+   * - 0x008
+     - PORT
+     - ``[2:0]``
+     - 0
+     - Writable only while ENABLE is low and LOCKED is clear.
+   * - 0x00C
+     - COORD
+     - ``[3:0]`` x, ``[7:4]`` y, ``[11:8]`` z
+     - 0
+     - Writable only while ENABLE is low.
+   * - 0x010
+     - SIZE
+     - ``[3:0]`` Sx - 1, ``[7:4]`` Sy - 1, ``[11:8]`` Sz - 1
+     - 0
+     - Writable only while ENABLE is low. Each size is 1 to 16.
+   * - 0x014
+     - ROWLIM
+     - ``[3:0]``
+     - 8
+     - Read and write at any time.
+   * - 0x020 + 4*o
+     - OUTCFG[o]
+     - ``[5:0]`` VC depth, ``[11:8]`` crosspoint depth
+     - 48, 8
+     - Writable only while LOCKED is clear. A VC depth of 0 stalls that
+       output's VCs; so does a crosspoint depth of 0.
+   * - 0x040
+     - ERR_OVERFLOW
+     - ``[31:0]``
+     - 0
+     - Counter.
+   * - 0x044
+     - ERR_SEQUENCE
+     - ``[31:0]``
+     - 0
+     - Counter.
+   * - 0x048
+     - ERR_TURNBACK
+     - ``[31:0]``
+     - 0
+     - Counter.
+   * - 0x100 + 16*v
+     - FLITS_IN[v]
+     - ``[31:0]``
+     - 0
+     - Counter: flits accepted on input VC v, discarded ones included.
+   * - 0x104 + 16*v
+     - FLITS_OUT[v]
+     - ``[31:0]``
+     - 0
+     - Counter: flits of input VC v sent to the crossbar.
+   * - 0x108 + 16*v
+     - PACKETS_OUT[v]
+     - ``[31:0]``
+     - 0
+     - Counter: tails of input VC v sent to the crossbar.
+   * - 0x10C + 16*v
+     - STALLS[v]
+     - ``[31:0]``
+     - 0
+     - Counter: cycles in which ENABLE is set and input VC v's staging front
+       holds a flit that is not picked.
+
+Counters wrap at 2^32. A read returns the count at one ``clk_core`` edge between
+the read address handshake and the read data handshake. An event at that same
+edge is not in the value read, and appears in the next read. A clear and an
+event at the same edge leave the counter at 1, so no event is lost.
+
+AXI4-Lite behaviour
+  The slave handles one access at a time. It accepts the write address and
+  the write data in either order or together, and performs the write once it
+  holds both. When a read and a write could both start in the same cycle, the
+  write goes first. Each access is answered within 8 ``clk_axi`` cycles of its
+  last handshake while ``axi_bready`` or ``axi_rready`` is high. Responses are
+  OKAY (0) or SLVERR (2).
