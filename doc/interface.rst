@@ -364,7 +364,7 @@ than ``STAGE_DEPTH``.
        request is seen
      - 5
    * - Head into an empty VC, output VC owned by this block and idle
-     - 4
+     - 3
    * - Requirement
      - 6 at most
 

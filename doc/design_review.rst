@@ -1,0 +1,236 @@
+Design review
+=============
+
+The table lists the faults found by reading the plan against the
+requirements, each with a concrete case in which the design fails. The fixes
+are part of the interface specification and the plan. A row stays open until
+the test or run that covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 21 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Ports 1 and 6 each own a VC of output X+ and pick in the same cycle.
+       The crossbar has no ready, so two flits reach a link that drains one
+       per cycle, and one of them is lost.
+     - high
+     - Each output keeps a crosspoint buffer per input port. The allocator
+       keeps 8 port credit counters, returned by ``bcast_port_credit_*``, and
+       a pick needs a port credit.
+     - Murphi message model with two ports on one output. Testbench run in
+       which the output model checks that no crosspoint buffer overflows.
+     - open
+   * - R2
+     - A host sends 4-flit packets of one class to one destination, so every
+       packet needs the same output VC. Releasing it at each tail and waiting
+       for every credit costs about nine idle cycles a packet, about 0.31
+       flit per cycle.
+     - high
+     - The block keeps the output VC after a tail, and its next front head
+       takes it without a request. R17 gives the release rule.
+     - Testbench stream of same-class packets to one destination at 0.99
+       flit per cycle or better. Murphi message model with the release flag.
+     - open
+   * - R3
+     - A core reset hits while the block owns X+ VC 2 with 10 flits still
+       downstream. The output frees the VC at once, port 3 takes it with 48
+       credits against 38 free slots, and port 3's head follows a packet that
+       never got its tail.
+     - high
+     - ``xbar_port_up`` is a level. The output grants nothing to a port that
+       is down, drops its crosspoint buffer, counts those credits as
+       returned, closes its open packets with a generated error tail, and
+       then frees the VC as usual.
+     - Testbench core reset in mid-packet, with the output model checking
+       these obligations. Murphi message model with a port going down.
+     - open
+   * - R4
+     - ``rst_core_n`` rises and the link layer sends a head in the next
+       cycle, while the pipelined reset still holds the input register. The
+       flit is lost and the VC is left with 47 credits.
+     - high
+     - New output ``link_ready`` rises only after the last reset stage, and
+       the link layer holds its counters at zero while it is low.
+       Port-facing valid and ready outputs go low on the first edge that
+       samples reset.
+     - Testbench run sending in the first cycle after ``link_ready`` rises,
+       with an assertion that nothing is sent while it is low.
+     - open
+   * - R5
+     - ``rst_axi_n`` falls with a read response pending, and ``axi_rvalid``
+       stays high for two ``clk_axi`` cycles of reset.
+     - high
+     - AXI outputs go low on the first edge that samples ``rst_axi_n`` low.
+     - Testbench AXI reset with a response pending, and an access in the
+       first cycle after the reset.
+     - open
+   * - R6
+     - After a core reset alone, a head arrives before the configuration is
+       written again. It is decoded with coordinate 0 and size 0, and later
+       crosses the 15-to-0 wraparound in the lower class, which breaks the
+       dateline rule.
+     - high
+     - While ``ENABLE`` is low nothing bypasses or refills, so every head is
+       decoded with the configuration in force. Routing registers accept
+       writes only while ``ENABLE`` is low and answer SLVERR otherwise.
+     - Testbench traffic before configuration with a wraparound hop.
+       Testbench write to a routing register while enabled.
+     - open
+   * - R7
+     - Configuration and counter flops sit behind clock gates that stay
+       closed during reset. Their synchronous reset never acts, and control
+       outputs are unknown.
+     - high
+     - Each clock gate passes the clock while its domain's reset is
+       asserted.
+     - Four-state reset simulation (Icarus). Gate-level simulation started
+       from all ones.
+     - open
+   * - R8
+     - VC 3 has one staged flit and no credit. A background refill is
+       issued, and in the next cycle, with the first still in flight, a
+       second one. The second flit finds no free slot.
+     - high
+     - A VC is refilled only while its staged flits plus refills in flight
+       are fewer than ``STAGE_DEPTH``, and background refills rank the VCs
+       by that sum.
+     - Murphi pipeline model. Testbench credit stall with a ring backlog.
+     - open
+   * - R9
+     - VC 2's tail waits for credit while the next packet's head bypasses
+       into staging and overwrites VC 2's only request slot. The tail leaves
+       on the new packet's output.
+     - high
+     - The decoded route travels with the staged head, and the output VC
+       that an input VC holds is kept apart from its next head's request.
+     - Testbench back-to-back packets on one VC to different outputs with
+       the tail stalled. Murphi pipeline model.
+     - open
+   * - R10
+     - Input VCs 2 and 3 both turn into Y+ VC 2, both request, and both
+       take the one grant to this port. Two packets interleave in one
+       downstream VC.
+     - high
+     - Ownership belongs to the block, and slots that name one output VC
+       count as one request. An owned, idle output VC is taken only by a
+       pick, one flit per cycle, and its input VC holds it until its tail.
+     - Testbench run with two input VCs turning into one output VC. Murphi
+       message model with two input VCs.
+     - open
+   * - R11
+     - At ``STAGE_DEPTH`` 1 a single streaming VC moves one flit every two
+       cycles.
+     - medium
+     - Depth 1 is stated to miss the throughput target, so the parameter
+       moves only between 2 and 3.
+     - Testbench stream on one VC at the chosen depth.
+     - open
+   * - R12
+     - The abstract LEF blocks M7 over the whole strip, so the chip reaches
+       the M6 supply pins only at the strip's ends. That gives about 100 mV
+       of drop against 21 mV allowed, while an IR check fed at every pin
+       reads under 1%.
+     - high
+     - M7 straps carry the supply pins, so the chip joins them from M8. The
+       IR check is fed at the chip's strap pitch, given as power sources.
+     - ``signoff`` ir with power sources. The hand-off LEF, showing
+       reachable M7 supply pins.
+     - open
+   * - R13
+     - With SLVT under 20% in the base and 4% of instances for the ECO, the
+       ECO cannot recover 28.5 ps on the 1,500 or so cells of the critical
+       paths.
+     - medium
+     - The base flow repairs setup with a 30 ps margin and may use SLVT for
+       up to 28% of cells.
+     - Run record of the base's SLVT share and slack at 0.941 ns. ECO round
+       records.
+     - open
+   * - R14
+     - ``clk_core`` spans the strip (about 280 ps of insertion) and
+       ``clk_axi`` only the east end (about 70 ps). Hold between them needs
+       about 236 ps of buffers on some 50 bits, and the tree is frozen for
+       the ECO.
+     - medium
+     - The mean arrivals of the two trees are balanced within 30 ps after
+       the tree is built, and the flow checks it.
+     - Flow check of both mean arrivals after the tree. Clock arrival
+       figures at sign-off.
+     - open
+   * - R15
+     - Hold buffers on about 80 inputs of each SRAM, scan hold fixing and
+       the tree come to about 7,400 cells before setup repair, against 6,500
+       planned.
+     - low
+     - The line is raised to 9,500 cells, and each SRAM's pin channel
+       leaves room for about 400 buffers.
+     - Cell counts at placement and after routing in ``runs/``.
+     - open
+   * - R16
+     - Four-node X ring with one message class and the wraparound link from
+       node 3 to node 0. At node 1 the ingress from node 0 stages P1's tail,
+       which needs X+ lower class and is blocked, and behind it P2's head,
+       which is granted Y+ lower class. The upper VC's front head Q also
+       needs Y+ lower and waits for P2. P1 waits on node 2's full lower
+       ring, which waits on link 2-3 lower, then 3-0 upper, then 0-1 upper,
+       which is full behind Q. The torus deadlocks despite the dateline
+       classes.
+     - high
+     - A head requests or takes an output VC only while it is the front
+       flit of its staging.
+     - Testbench run with a head behind a stalled tail. Murphi message
+       model.
+     - open
+   * - R17
+     - Back-to-back packets on one VC release the output VC at every tail.
+       With a depth of 2 the next head is still in flight when the tail
+       leaves, so it waits for a full credit drain. With a 40-cycle credit
+       loop that gives about 0.09 flit per cycle. The packet limit forces the
+       same drain when no other port waits.
+     - high
+     - The block keeps ownership after a tail and gives it up only when
+       another port wants it (``bcast_vc_wanted``), with the tail's
+       ``xbar_flit_release`` or with ``xbar_release_valid``. The packet limit
+       applies only while the output VC is wanted.
+     - Testbench stream at 0.99 flit per cycle or better. Murphi message
+       model.
+     - open
+   * - R18
+     - After a core reset the port number is 0, so the port counts port 0's
+       crosspoint credit returns as its own and later overruns its
+       crosspoint buffer. The counters also had no load event, so a
+       configured depth other than 8 never took effect, and a reload with
+       flits outstanding counted their credits twice.
+     - high
+     - The port credit counters follow the configured depth and ignore
+       returns until ``ENABLE`` is first set. From then the port number and
+       the output depths are locked until the next core reset.
+     - Testbench configuration run.
+     - open
+   * - R19
+     - Body flits that arrive after a core reset in mid-packet are discarded
+       and never return their credits. The VC hangs after 48 such flits or
+       loses credits for good.
+     - high
+     - Every accepted flit returns its credit. Discarded flits' credits wait
+       in per-VC pending counters and go out in cycles without a pick.
+       Overflow flits return none, because the sender had no credit for them.
+     - Testbench reset run in which the link layer continues the
+       interrupted packet.
+     - open
+   * - R20
+     - A core reset during an AXI access loses the request, and the slave
+       waits forever. An AXI reset leaves the core side holding the old
+       answer, which the next access receives.
+     - high
+     - An access that a core reset interrupts is answered with SLVERR. An
+       AXI reset also clears the core side of the handshake.
+     - Testbench reset of each domain with an access in flight.
+     - open

@@ -1,0 +1,674 @@
+Plan of the dateline VC ingress port
+====================================
+
+``torus_ingress`` is one ingress port of an eight-port 3D-torus switch. It
+takes one 256-bit flit per cycle from the link layer below it, buffers it in
+one of eight virtual channels, decodes the head flit, allocates an output VC
+and downstream credit, and hands the flit to the crossbar above it. Every port
+of the switch uses the same block, told apart by its configuration.
+
+The block is implemented flat in ASAP7 with twelve ``fakeregfile_128x64``
+macros. Two revisions are built from one frozen RTL. The base revision is
+closed at 1.03125 GHz (0.969697 ns), and the ECO revision carries the same
+database to 1.0625 GHz (0.941176 ns) by timing ECO rounds. The top module and
+the sign-off level are both named ``torus_ingress``. There is no hardened
+partition, because the allocator's one-cycle loop spans the whole datapath and
+a partition boundary would cut it.
+
+What is seen at the ports and registers is specified in the interface
+specification, and this plan does not repeat it. Read that document for the
+behaviour of requests, grants, credits, resets and errors.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - Module
+     - Function
+   * - Link receive
+     - ``link_rx``
+     - Input register, sideband and sequence checks, upstream credit return
+       with the per-VC pending counters of discarded flits
+   * - Route decode
+     - ``route_decode``
+     - Dimension-order lookahead for the next switch and the dateline class
+       of the output VC. Two copies, one on the bypass path and one on the
+       refill path.
+   * - Flit buffer
+     - ``flit_buffer``
+     - Eight 48-entry rings in three banks of four SRAMs, ring pointers, head
+       and tail flags, SRAM control
+   * - SRAM wrapper
+     - ``sram_1r1w_128x64``
+     - One ``fakeregfile_128x64`` with its write mask tied high
+   * - Head staging
+     - ``head_staging``
+     - ``STAGE_DEPTH`` flits per VC in flops, written by bypass or refill and
+       popped by the pick
+   * - VC and credit allocator
+     - ``vc_allocator``
+     - Broadcast registers, request slots, ownership state, 64 VC and 8 port
+       credit counters, round-robin pick
+   * - Crossbar transmit
+     - ``xbar_tx``
+     - Output register and sideband
+   * - AXI4-Lite slave
+     - ``axi_lite_slave``
+     - Protocol on ``clk_axi`` and the handshake to the register file
+   * - Register file
+     - ``csr_block``
+     - Configuration, lock and per-VC counters on ``clk_core``
+   * - Clock gate
+     - ``clock_gate``
+     - ``ICGx1`` wrapper with a test enable
+
+Pipeline
+--------
+
+The pipeline has four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - I
+     - The flit is registered at the south pins.
+   * - D
+     - A head is decoded. The flit is written into staging (bypass) or into
+       its ring with one SRAM write at the end of the stage. A head that
+       reaches the front of staging loads its request slot at the same edge.
+   * - A
+     - The allocator picks one eligible VC. The pick pops staging, loads the
+       output register, updates both credit counters, returns the upstream
+       credit, advances the ring's read pointer and presents the refill
+       address to the SRAMs, all in one cycle.
+   * - O
+     - The flit is at the north pins.
+
+A flit bypasses into staging only when its ring is empty, no refill of its VC
+is in flight, and staging has a free slot. Otherwise it is written to its
+ring. A refill reads only a slot written at an earlier edge. A VC is refilled
+only while its staged flits plus its refills in flight are fewer than
+``STAGE_DEPTH``. When no pick needs the read port, a background refill tops
+up the VC with the smallest such sum. These are the only stalls and bypasses,
+and the Murphi pipeline model contains exactly these.
+
+Throughput
+   A refill read leaves at the end of the pick's cycle, its data is written to
+   staging at the end of the next cycle, and the flit can be picked in the
+   cycle after that. A single VC therefore needs two staged flits to cover the
+   two cycles between a pick and the refill that it starts. With
+   ``STAGE_DEPTH`` of 2 or 3 one VC streams one flit per cycle. At 1 it moves
+   one flit every two cycles, so the sizing parameter moves only between 2
+   and 3.
+
+.. list-table:: Rate at the north pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - ECO
+   * - One 256-bit flit per cycle
+     - 264 Gb/s
+     - 272 Gb/s
+   * - Testbench goal, 0.99 flit per cycle
+     - 261 Gb/s
+     - 269 Gb/s
+   * - Payload of two lanes
+     - about 200 Gb/s
+     - about 200 Gb/s
+
+One flit per cycle carries the payload of two lanes with 32% to spare in the
+base revision and 36% in the ECO revision.
+
+Head latency
+   The requirement is six cycles from the south pins to the north pins for a
+   head that enters an empty VC with credit. The table counts clock edges
+   from the cycle in which the head is at the south pins. It assumes an
+   output that grants one cycle after it sees the request, which is the
+   earliest grant that the interface specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Output VC not owned by this block
+     - Output VC owned by this block and idle
+   * - 0
+     - Head at the south pins (I)
+     - Head at the south pins (I)
+   * - 1
+     - Decoded, written to staging, slot loaded (D)
+     - Decoded, written to staging (D)
+   * - 2
+     - Request at the north pins
+     - Picked (A)
+   * - 3
+     - Grant broadcast at the pins and registered
+     - At the north pins (O)
+   * - 4
+     - Picked (A)
+     -
+   * - 5
+     - At the north pins (O)
+     -
+
+A head that needs a grant reaches the north pins in 5 cycles, one inside the
+requirement. A head whose output VC the block already owns and keeps idle
+skips the request and the grant and reaches them in 3. The interface
+specification states 4 cycles for this case, so its latency table and this
+count must be brought into line before the testbench measures it.
+
+Credits and allocation
+----------------------
+
+The upstream credit model is the one in the interface specification. Each VC
+advertises exactly its ring's 48 entries, and head staging adds no credit, so
+no ring can overflow.
+
+Buffer size
+   The buffer holds 8 VCs x 48 flits = 384 flits of 256 bits. That is exactly
+   three banks of 128 rows, with four 64-bit SRAMs side by side in each bank,
+   so twelve 128x64 macros. Ring slot s of VC v lives in bank s/16 at row
+   {v, s[3:0]}. Each SRAM takes at most one write and one read per cycle, and
+   the rings never need more.
+
+VC credit counters
+   The allocator keeps 64 counters of 6 bits, one per output VC, which hold
+   the downstream depth of 48 with room to spare. One VC streams at full rate
+   while its downstream credit loop is shorter than 48 cycles.
+
+Port credit counters
+   Each output holds a crosspoint buffer for each input port, and the
+   allocator keeps one 4-bit counter per output for its own crosspoint buffer
+   there. The depth after reset is 8. The table follows one port credit
+   around its loop, from the pick that spends it to the first pick that can
+   use it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - Pick. The counter of output o decrements at the end of the cycle.
+   * - 1
+     - The flit is in the output register at the north pins.
+   * - 2
+     - The flit is in output o's crosspoint buffer and leaves it at the
+       earliest.
+   * - 3
+     - Output o's port credit broadcast is at the north pins.
+   * - 4
+     - The broadcast register holds the return, and the counter increments at
+       the end of the cycle.
+   * - 5
+     - The counter shows the credit, and a pick can spend it.
+
+The round trip is 5 cycles, so five credits keep one output busy with this
+port's flits every cycle. A depth of 8 leaves 3 cycles for an output that
+serves other ports before this one. A smaller depth can be configured, and
+below 5 the port's rate into one output drops to depth/5 flits per cycle.
+
+Ownership
+   Ownership of an output VC belongs to the block, not to one input VC. The
+   allocator keeps, for each of the 64 output VCs, whether the block owns it,
+   which input VC holds it, whether it is being released, and the packets
+   sent on it while another port wants it. The rules for requests, grants,
+   keeping and release are in the interface specification. A head requests
+   or takes an output VC only while it is the front flit of its staging,
+   because a head that took an output VC from behind a blocked tail can close
+   a cycle of waiting VCs across the torus.
+
+Memories
+--------
+
+The macro is ``fakeregfile_128x64`` (8.36 x 33.6 um), reached only through
+``sram_1r1w_128x64``. Its pins sit on one long edge, on M4. The kit's
+behavioural model of this macro has the wrong ports, so the project writes
+its own model with the LEF's pins and names it as the macro's model in the
+sign-off configuration. The macro's Liberty is typical only. Its timing
+therefore carries a 10% derate, and every figure that rests on it is an
+estimate, in this plan and in every run record.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Base
+     - ECO
+     - Scan shift
+   * - ``clk_core``
+     - 0.969697 ns
+     - 0.941176 ns
+     - 10 ns
+   * - ``clk_axi``
+     - 1.939394 ns
+     - 1.882353 ns
+     - 10 ns
+
+Both clocks come from one root with their rising edges aligned, and
+``clk_axi`` runs at half the core rate. The SDC times them together and the
+sign-off configuration lists them as related clocks. A path between them is
+timed over one core period, which needs no exception. The AXI port is timed on
+``clk_axi``, its own clock at the boundary. There is no asynchronous input.
+
+The two trees are balanced against each other, so that their mean arrivals
+agree within 30 ps after the tree is built. ``clk_core`` spans the strip while
+``clk_axi`` serves only the east end, so without this balance the hold repair
+between them would cost hundreds of picoseconds of buffers. The flow checks
+the balance after clock tree synthesis.
+
+Both resets are synchronous and active low, each in its own domain. Interior
+logic sees the core reset through a pipelined tree, and ``link_ready`` and
+``xbar_port_up`` rise only after its last stage. Clock gates pass the clock
+while their domain's reset is asserted, so every gated flop sees its
+synchronous reset. The exact edges and what each reset clears are given in
+the interface specification.
+
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
+held at 1). The scan flop ``SDFHx1`` has only QN and no reset, so every flop
+is reset synchronously and the chains invert. The clock gates are one per
+staging VC, one per counter group and one per configuration group, with
+``scan_en`` on the test enable.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, stitched by location, each starting and ending at the east end
+   * - On ``clk_core``
+     - 15 chains of about (8,392 - 120) / 15 = 551 flops
+   * - On ``clk_axi``
+     - 1 chain of about 120 flops
+   * - Load at 100 MHz
+     - about 5.5 us
+
+Size
+----
+
+The requirement plans about 48,000 cells. The estimate below comes to 51,000,
+which is 6% over and within the accuracy of a count before synthesis. Flop
+counts follow from the storage that each part holds. ``STAGE_DEPTH`` moves
+the size most, and the first synthesis decides between 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Part
+     - Cells
+     - Flops
+     - Area (um²)
+   * - Head staging, 16 entries of 262 bits with their multiplexers
+     - 16,000
+     - 4,192
+     - 2,561
+   * - Flit buffer control, ring flags, SRAM paths
+     - 5,500
+     - 950
+     - 744
+   * - Link receive, route decode, crossbar transmit
+     - 4,000
+     - 600
+     - 516
+   * - VC and credit allocator
+     - 7,000
+     - 1,300
+     - 972
+   * - Register file, per-VC counters, AXI slave
+     - 9,000
+     - 1,350
+     - 1,161
+   * - Clock tree, repair and hold buffers
+     - 9,500
+     - 0
+     - 831
+   * - Total
+     - 51,000
+     - 8,392
+     - 6,786
+
+The area column is an estimate from ASAP7 cell sizes. A flop is taken as
+``SDFHx1`` (1.35 x 0.27 um = 0.3645 um²), because every flop becomes a scan
+flop. Any other cell is taken as six poly pitches wide (0.324 x 0.27 um =
+0.0875 um²), about the mean of the inverters, NAND gates, AOI cells and
+buffers that dominate the logic.
+
+The clock tree, repair and hold buffer line covers about 7,400 cells of tree,
+hold buffers on the SRAM inputs and scan hold fixing, plus room for setup
+repair.
+
+Floorplan
+---------
+
+Outline
+   The outline is derived from the macro area, the standard-cell area and the
+   starting utilization, which the flow takes as the area of cells and
+   macros over the core area. When the first synthesis reports its cell
+   area, put that figure plus the 831 um² of the tree and buffer line (which
+   synthesis does not contain) in place of A_s and redo the last three lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Value
+   * - Macro area A_m
+     - 12 x 8.36 x 33.6 = 3,371 um²
+   * - Standard-cell area A_s
+     - 8,392 x 0.3645 + 42,608 x 0.0875 = 6,786 um² (estimate)
+   * - Core area
+     - (A_m + A_s) / 0.46 = 10,157 / 0.46 = 22,080 um²
+   * - Height at 5:1
+     - sqrt(22,080 / 5) = 66.45 um, rounded to 246 rows of 0.27 um = 66.42 um
+   * - Width
+     - 22,080 / 66.42 = 332.4 um, 6,156 sites of 0.054 um = 332.42 um
+
+Arrangement
+   The datapath is bit-sliced into four slices of 64 bits. Each slice holds
+   its three SRAMs (one per bank) in the middle band, its bits of the input
+   register in a band along the south edge, its bits of the output register
+   in a band along the north edge, and its staging flops and read
+   multiplexers around the SRAM pins. The control column (route decode,
+   allocator, ring pointers and broadcast registers) stands in the middle of
+   the strip with two slices on each side, so that no wire of the one-cycle
+   loop runs farther than half the strip. From west to east the strip holds
+   slice 1, slice 0, the control column, slice 2, slice 3 and the east end,
+   so slice 0, which carries the header, is next to the control column. The
+   register file and the AXI slave sit at the east end.
+
+.. list-table:: Width along the strip
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Width
+     - Derivation
+   * - Four slices
+     - 220.3 um
+     - 12 x (8.36 um macro + 10 um pin channel)
+   * - Control column
+     - 56.2 um
+     - 1,716 um² of allocator and buffer control at 46% over 66.42 um
+   * - East end
+     - 38.0 um
+     - 1,161 um² of register file and AXI slave at 46% over 66.42 um
+   * - Spare
+     - 17.9 um
+     - 332.42 um less the three lines above
+
+The middle band is 33.6 um tall, which leaves (66.42 - 33.6) / 2 = 16.4 um
+for each of the south and north bands.
+
+Macros
+   The SRAMs are placed in R0 or MY only, MY west of the control column and
+   R0 east of it, so that every pin edge faces the column. Bank 0 is nearest
+   the column. Each pin edge faces a channel of at least 10 um that holds
+   its slice's logic. Each SRAM has about
+   80 inputs that need hold repair (write data, both addresses and the
+   enables). Five buffers on each of them come to 400 buffers a macro. At
+   ``HB1xp67`` size (0.216 x 0.27 um) they take 23 um², which is 7% of the
+   10 x 33.6 = 336 um² channel and 13% of the 181 um² that stay free in it at
+   46%.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - South
+     - 267
+     - M5
+     - Flits in and credits out in the link layer's order. Data pins sit
+       below their own slices in bit order, and sideband and credit pins sit
+       under the control column.
+   * - North
+     - 714
+     - M5
+     - Flits out above their own slices in bit order. The 458 sideband,
+       request, release and broadcast pins sit over the control column. At
+       one pin on every second M5 track they need 458 x 0.096 = 44 um,
+       inside the column's 56 um. Four tracks apart they would need 88 um,
+       so they are placed two tracks apart.
+   * - East
+     - 149
+     - M4
+     - AXI4-Lite, clocks, resets and scan.
+   * - West
+     - 0
+     -
+     - No pins.
+
+Signals route on M1 to M7 and nothing above.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the standard-cell rows
+   * - M5, M6
+     - Straps over the whole core
+   * - M7
+     - Straps that carry the ``VDD`` and ``VSS`` pins, so that the chip joins
+       them from M8 across the whole block
+   * - Over each SRAM
+     - A macro grid that joins the SRAM's M4 supply pins to the straps above
+
+The static IR drop on each rail is at most 3%, which is 21 mV of the 0.7 V
+typical supply. The check is fed at the chip's M8 strap pitch, given as power
+sources on the M7 straps, because a check fed at every pin would hide the drop
+along the straps between the chip's contacts. Each SRAM is taken at 2.0 mW,
+so the twelve macros draw 24 mW, about 34 mA from each rail. The cells' power
+comes from the sustained workload's activity. The limit of 3% is this
+block's share, because the chip's own drop down to the M7 pins adds to it.
+
+Budgets
+-------
+
+Every port lands on or leaves from a flop next to its pin. The external delay
+is a fixed fraction of the period in both revisions, counted from the clock's
+mean arrival at the registers. The internal budget is what remains of the
+period after the external delay and 30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Path
+     - Base ext.
+     - Base int.
+     - ECO ext.
+     - ECO int.
+     - Fraction
+   * - Link flits in
+     - 436 ps
+     - 503 ps
+     - 424 ps
+     - 488 ps
+     - 45%
+   * - Credits and ``link_ready`` out
+     - 388 ps
+     - 552 ps
+     - 376 ps
+     - 535 ps
+     - 40%
+   * - Crossbar flits, requests and releases out
+     - 485 ps
+     - 455 ps
+     - 471 ps
+     - 441 ps
+     - 50%
+   * - Broadcasts in
+     - 533 ps
+     - 406 ps
+     - 518 ps
+     - 394 ps
+     - 55%
+   * - AXI4-Lite and ``rst_axi_n``, of ``clk_axi``
+     - 970 ps
+     - 940 ps
+     - 941 ps
+     - 911 ps
+     - 50%
+   * - ``rst_core_n`` and scan ports
+     - 485 ps
+     - 455 ps
+     - 471 ps
+     - 441 ps
+     - 50%
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and
+hold at SS and FF. Uncertainty is 30 ps for setup and 8 ps for hold. The port
+registers must arrive within 5% of the period of the clock's mean arrival
+(48 ps base, 47 ps ECO), so the tree is built to about 30 ps of skew.
+
+The critical paths are expected from the pick to the refill address at the
+farthest SRAM, from the pick to the output multiplexers, and around the credit
+counters. RTL and floorplan aim at zero slack at the ECO period after
+placement.
+
+.. list-table:: Margins kept for the ECO
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base flow
+     - ECO
+   * - Setup repair margin
+     - 30 ps, against a period step of 969.7 - 941.2 = 28.5 ps
+     - 0
+   * - SLVT share (limit 32%)
+     - at most 28%, 13,440 cells of 48,000
+     - up to 32%, 1,920 more cells
+   * - Instances touched
+     -
+     - at most 4%, 1,920 of 48,000
+
+No timing exception is planned. Any exception that is added carries its
+reason in the SDC, and a false or multicycle path inside one clock also needs
+a proof or a testbench assertion.
+
+Verification
+------------
+
+The credit and ownership protocol is model-checked in Murphi before the
+allocator RTL is written, at the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Contents
+   * - Messages
+     - Two input VCs, two requesting ports, one output VC, two VC credits,
+       crosspoint credits, the release flag, the standalone release, the
+       wanted signal and a port going down. A message that a state does not
+       expect is an error.
+   * - Pipeline
+     - Staging, ring, refill in flight and counter update, cycle by cycle,
+       with only the stalls and bypasses listed under Pipeline.
+
+Both check ownership, data, order and deadlock. ``make model`` runs them
+outside CI with ``rumur``, compiling its C with ``-O2 -mcx16``. A model that
+runs past five minutes is cut down, and the interface specification says what
+it leaves out. Each counterexample becomes a testbench case.
+
+The reference model is a SystemVerilog model of the interface specification.
+The self-checking testbench is written from the specification alone,
+independently of the RTL. Its model of the switch's outputs checks every
+obligation that the interface specification places on them.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Checks
+   * - Sustained workload
+     - Mixed traffic at full rate. Prints ``FIGURE in_flits_per_cycle`` and
+       ``FIGURE out_flits_per_cycle`` (goal 0.99 each) and gives the
+       activity for power.
+   * - Same-class stream
+     - Back-to-back packets on one output VC keep 0.99 flit per cycle.
+   * - Head latency
+     - Heads into an empty VC, with and without the output VC owned.
+   * - Credits
+     - VC and port credit exhaustion, configured depths, lock at ``ENABLE``.
+   * - Contention
+     - Several ports and input VCs on one output VC, and a head behind a
+       stalled tail.
+   * - Resets
+     - Each reset alone in mid-traffic and with an AXI access in flight, an
+       interrupted packet continued after the reset, and a transfer in the
+       first cycle after each reset ends.
+   * - Registers and errors
+     - Every register and every protocol error case.
+
+Own scripts cover what ``signoff`` does not measure. A scan shift simulation
+runs through every chain. A short four-state simulation (Icarus) checks that
+no control output is unknown after reset. A floorplan script holds the placed
+design to its targets (utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers), and further scripts check the SLVT share, the
+balance of the two trees and the ECO's touched instances. Flat timing across a
+hierarchy does not apply, because the block is flat.
+
+Sign-off
+--------
+
+The locked limits are ``signoff/torus_ingress.limits.toml``, and the base
+configuration is ``signoff/torus_ingress.toml``. CI runs
+``signoff run --only lock,design,bench`` with mutants, and coverage from RTL
+freeze on. It also runs the flow through global placement, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply, then ``signoff run --early`` on the placed database and
+the floorplan script. The CI run aims at 20 minutes.
+
+``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs
+``signoff`` and the scripts above. It takes hours and runs outside CI. Until
+every level gives SIGNOFF PASS, each miss stands in ``signoff/pending`` with
+its figure.
+
+Timing ECO
+----------
+
+The ECO starts from the base routed database once the netlist is frozen. The
+frozen RTL and scripts stay as they are, so that ``make`` rebuilds that
+database. The ECO is a script of rounds on it. A round resizes cells, swaps
+their Vt, and adds or moves cells locally. Macros, pins and the clock tree stay
+as they are, the logic stays equivalent to the frozen RTL, and the port
+budgets keep their fractions of the period. Any RTL or test change is a patch
+in ``eco/`` that ``make`` applies to a copy.
+
+Each round is recorded in ``runs/`` with WNS, TNS, the worst hold slack and
+the instances it touched. The total stays within 4% of the instances. The ECO
+configuration ``signoff/torus_ingress_eco.toml`` includes the same limits and
+adds its own targets, a ``[frozen]`` table against the base routed database
+and the goal on touched instances.
