@@ -234,3 +234,172 @@ the test or run that covers it exists and passes.
        AXI reset also clears the core side of the handshake.
      - Testbench reset of each domain with an access in flight.
      - open
+   * - R21
+     - This block owns (0, 1) with 30 flits downstream when its core is
+       reset. The output waits for a release that a port in reset never
+       sends, or frees (0, 1) late, after the block has already requested it
+       again and taken the stale busy-with-own-port broadcast as a grant,
+       with a counter of 48 against 18 free slots.
+     - high
+     - A falling ``xbar_port_up`` counts as the release. After a core reset
+       the block treats every output VC shown busy with its own port as
+       given up until the broadcast shows otherwise.
+     - Testbench core reset in mid-packet, with the output model freeing
+       late.
+     - open
+   * - R22
+     - The switch beyond output o resets and flushes 48 flits of (o, v).
+       Nothing returns their credits, the counter stays at 0, no tail can
+       be sent and (o, v) is never freed.
+     - high
+     - The output broadcasts a VC credit return for every flit outstanding
+       beyond a link that goes down.
+     - Stated as an output obligation in the interface specification. The
+       block's own side is the ordinary credit return, covered by every
+       traffic run.
+     - open
+   * - R23
+     - Front heads of VCs 1 and 2 both name (o, v). Both slots drop at the
+       grant. VC 1 takes it and releases it at once to another port. VC 2's
+       slot was loaded only when its head reached the front, so it never
+       requests again.
+     - high
+     - A request slot is a level: front head, output VC neither owned nor
+       being given up, ``ENABLE`` set.
+     - Testbench run with two input VCs wanting one output VC and another
+       port competing.
+     - open
+   * - R24
+     - While ``ENABLE`` is low every flit goes to the rings. After it is set,
+       picks of VCs 0 to 3 take the single read port every cycle, and VCs 4
+       to 7, whose staging is empty, are never refilled.
+     - high
+     - The read port serves a VC with empty staging and nothing in flight
+       first, round-robin.
+     - Testbench run with traffic before configuration on all eight VCs.
+     - open
+   * - R25
+     - A 48-flit packet on VC 3 is discarded while VCs 0 to 2 are picked every
+       cycle. Pending credits go out only in cycles without a pick, so VC 3
+       never gets them back.
+     - high
+     - While a discarded flit's credit waits, no pick follows a cycle with a
+       pick.
+     - Testbench error run under full load.
+     - open
+   * - R26
+     - After a core reset ``PORT`` reads 0 until software writes it. A legal
+       head with lookahead 0 arriving at the block of port 3 is discarded as
+       a turn-back, and a real turn-back with lookahead 3 passes.
+     - high
+     - The turn-back check is made when the head is decoded into staging,
+       which needs ``ENABLE``. The packet is dropped from staging.
+     - Testbench error run with traffic before configuration.
+     - open
+   * - R27
+     - The output frees (o, v) from one port and grants it to this block at
+       the edge at which the last credit return of the old owner is
+       broadcast. Counting that return lifts the counter to 49.
+     - high
+     - Returns seen in the grant cycle are ignored, and the output broadcasts
+       the last return at least one cycle before a new grant.
+     - Output model obligation check in every traffic run.
+     - open
+   * - R28
+     - One VC streams from its ring with ``STAGE_DEPTH`` 2. Counting staged
+       flits before the pick's pop allows a refill only every other pick, so
+       the VC moves two flits every three cycles.
+     - high
+     - The refill rule counts the flits staged after this cycle's pick, plus
+       refills in flight.
+     - Murphi pipeline model. Testbench stream from a full ring at 0.99 flit
+       per cycle or better.
+     - open
+   * - R29
+     - ``OUTCFG[2]`` sets a VC depth of 0, or ``ENABLE`` is low. A granted head
+       for (2, 1) waits for ever, and another port that wants (2, 1) starves,
+       because a waiting head blocks the idle release.
+     - medium
+     - Only a ready head (``ENABLE`` set, VC and port credit above zero) holds
+       a wanted output VC.
+     - Testbench configuration run with a depth of 0 and a competing port.
+     - open
+   * - R30
+     - ``ENABLE`` clears right after the output has seen a request. The grant
+       arrives while the block no longer requests, so it is never taken as a
+       grant or released.
+     - medium
+     - A raised request waits for its grant whatever ``ENABLE`` does, and the
+       grant then makes the output VC owned and idle.
+     - Testbench configuration run toggling ``ENABLE`` during requests.
+     - open
+   * - R31
+     - With seven other VCs eligible, a head into an empty VC leaves after
+       10 to 12 cycles, and a slow grant adds more. The latency table gave no
+       conditions.
+     - medium
+     - The table states its conditions: no other VC eligible, grant one
+       cycle after the request.
+     - Testbench latency run under those conditions.
+     - open
+   * - R32
+     - The core reset starts between two ``clk_axi`` edges. ``axi_awready``,
+       registered high before, completes a handshake while the core is in
+       reset, and the first edge at which an access may complete after the
+       reset is not stated.
+     - medium
+     - The AXI ready outputs are gated with ``link_ready``. The first edge at
+       which a handshake can complete after each reset is stated.
+     - Testbench reset runs with an access in the first allowed cycle.
+     - open
+   * - R33
+     - Three outcomes were open: whether the tail that reaches ``ROWLIM`` is
+       counted, a sequence error on a full VC, and a response already shown
+       on R when the core reset starts.
+     - medium
+     - The tail is counted, overflow is checked first and changes no packet
+       state, and a presented response is kept.
+     - Testbench configuration, error and reset runs.
+     - open
+   * - R34
+     - Port-facing valid outputs go low on the first edge that samples
+       ``rst_core_n`` low, so the reset pin drives flops up to 176 um away,
+       against the rule that every port lands on a flop next to its pin.
+     - low
+     - The reset pin is the stated exception, timed by its 50% input budget.
+     - Sign-off timing of ``rst_core_n``.
+     - open
+   * - R35
+     - Derived figures were inconsistent: payload spare stated as 32% and
+       36% where it is 36% in both revisions, and the ECO share of touched
+       instances taken from 48,000 cells.
+     - low
+     - The plan gives one spare figure and takes instance counts from the
+       routed database.
+     - Plan text and ECO round records.
+     - open
+   * - R36
+     - A write of ``CTRL`` = 0 answered OKAY is followed by a write of
+       ``COORD``. Whether that is refused depends on an edge that was not
+       stated.
+     - low
+     - A write takes effect at a ``clk_core`` edge before its B response.
+     - Testbench register run.
+     - open
+   * - R37
+     - The SRAM has a typical view only. A 10% late derate leaves hold at
+       the fast corner optimistic, since the macro's clock-to-output is
+       faster there.
+     - low
+     - The fast corner derates the macro early by the kit's fast-to-typical
+       cell delay ratio.
+     - Sign-off hold at the fast corner.
+     - open
+   * - R38
+     - The link layer's own pin order is given nowhere, so the south pins
+       cannot follow it.
+     - low
+     - The block defines the pin order and hands it over; the link layer
+       follows it.
+     - Pin order file in the hand-off views.
+     - open

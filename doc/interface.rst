@@ -22,7 +22,10 @@ Ports
 -----
 
 Every output is driven from a flip-flop, and every input is captured in a
-flip-flop, except the clocks and ``scan_en``.
+flip-flop, except the clocks and ``scan_en``. ``axi_awready``, ``axi_wready``
+and ``axi_arready`` are the exception among outputs: each is a ``clk_axi``
+flip-flop gated with ``link_ready``, so they are low in every cycle in which
+``link_ready`` is low.
 
 .. list-table:: Link layer, south edge, ``clk_core``
    :header-rows: 1
@@ -241,16 +244,19 @@ most 48 flits of one VC are inside the block at any time.
 
 The block returns exactly one credit for every flit that it accepted:
 
-* for a flit that is sent to the crossbar, in the cycle in which it is picked
+* for a flit that is sent to the crossbar, or dropped from staging as part
+  of a turn-back packet, in the cycle in which it is picked
   (``link_credit_valid`` rises in the same cycle as ``xbar_flit_valid``);
-* for a flit that is discarded as a sequence or turn-back error, as soon as
+* for a flit that is discarded on arrival as a sequence error, as soon as
   ``link_credit_vc`` is free.
 
-A picked flit's credit has priority. Credits of discarded flits wait in one
-counter per VC and are returned one per cycle, round-robin over the VCs, in
-cycles without a pick. A flit that arrives on a VC that already holds 48 flits
-(beyond its credits) is discarded, counted as an overflow error, and returns
-no credit.
+A picked flit's credit has priority. Credits of flits discarded on arrival
+wait in one counter per VC and are returned one per cycle, round-robin over
+the VCs, in cycles without a pick. While any such credit waits, the block
+makes no pick in a cycle that follows a cycle with a pick, so at least one
+waiting credit is returned every two cycles. A flit that arrives on a VC that
+already holds 48 flits (beyond its credits) is discarded, counted as an
+overflow error, and returns no credit.
 
 Output VC allocation
 --------------------
@@ -267,20 +273,26 @@ ahead of it has left. A head that waits behind a tail in the same staging
 never requests and never takes an output VC. This rule keeps the dateline
 classes deadlock-free across switches.
 
+The block sees the broadcasts one cycle late, through a register at the pins.
+In this section "the broadcast shows" means the value so registered.
+
 Requests
-  While a front head's output VC (o, v) is not owned by this block and is not
-  being released by it, its input VC i raises ``xbar_req_valid[i]`` with (o,
-  v) in slot i. It requests whether or not (o, v) is busy with another port.
+  Slot i of ``xbar_req_valid`` is high in a cycle when, after the previous
+  clock edge, ``ENABLE`` is set, input VC i's staging front holds a head, and
+  that head's output VC (o, v) is neither owned nor being given up by this
+  block. The slot then names (o, v). A head that bypasses into an empty
+  staging at the end of stage D therefore shows its request in the next
+  cycle. The block requests whether or not (o, v) is busy with another port.
   Several slots can name the same output VC; the output takes them as one
-  request of this port. A slot is loaded at the clock edge that writes the
-  head into the front of staging, so a head that bypasses into an empty
-  staging shows its request in the cycle after stage D. A slot stays valid
-  until its head is picked or the output VC is granted.
+  request of this port.
 
 Grant
-  The block sees a grant of (o, v) while it requests it and the broadcast
+  Once the block has raised a request for (o, v), it waits for the grant,
+  whatever ``ENABLE`` does meanwhile. The grant is seen when the broadcast
   shows (o, v) busy with ``bcast_vc_owner`` equal to this block's port number.
-  From then the block owns (o, v), and the request drops in the next cycle.
+  From then the block owns (o, v), and the request drops at the next edge. A
+  grant that arrives while ``ENABLE`` is low makes (o, v) owned and idle like
+  any other.
 
 Taking an output VC
   A front head whose output VC is owned by this block and idle takes it when
@@ -292,14 +304,16 @@ Taking an output VC
 
 Keeping and releasing
   After a tail, the block keeps the output VC, idle, unless another port
-  wants it. ``bcast_vc_wanted`` tells the block so. When a tail is picked on
-  (o, v) while ``bcast_vc_wanted`` for (o, v) is set, the tail carries
-  ``xbar_flit_release`` high and the block gives up (o, v) if either no front
-  head of this block waits for (o, v), or the packets sent on (o, v) while it
-  was wanted have reached the limit in ``ROWLIM``. Otherwise the tail carries
-  ``xbar_flit_release`` low, and a waiting front head takes (o, v) over with no
-  request. An owned, idle (o, v) that is wanted, with no front head waiting
-  for it or with the limit reached, is given up with ``xbar_release_valid``.
+  wants it. ``bcast_vc_wanted`` tells the block so. A front head is ready for
+  (o, v) when it names (o, v), ``ENABLE`` is set, and both the credit counter
+  of (o, v) and the port credit counter of o are above zero. When a tail is
+  picked on (o, v) while the broadcast shows (o, v) wanted, the tail carries
+  ``xbar_flit_release`` high and the block gives up (o, v) if either no other
+  front head of this block is ready for (o, v), or the count of packets in a
+  row, this tail included, has reached ``ROWLIM``. Otherwise the tail carries
+  ``xbar_flit_release`` low, and a ready front head takes (o, v) over with no
+  request. An owned, idle (o, v) that is wanted, with no front head ready for
+  it or with the count at ``ROWLIM``, is given up with ``xbar_release_valid``.
   At most one such release is sent per cycle, the lowest index ``8*o+v``
   first. Once the block has given up (o, v), it neither requests nor takes
   (o, v) until the broadcast no longer shows it busy with this block's port
@@ -308,7 +322,13 @@ Keeping and releasing
 Packets in a row
   The block counts, for each owned output VC, the tails that it sends on it
   while it is wanted. The count clears when ownership ends. A ``ROWLIM`` of 0
-  is taken as 1.
+  is taken as 1, so with 1 the first tail sent while wanted gives the output
+  VC up.
+
+After a core reset
+  The block takes every output VC that the broadcast shows busy with its own
+  port number as already given up. It requests such an output VC only after
+  the broadcast no longer shows it so.
 
 Downstream credits
 ------------------
@@ -319,7 +339,8 @@ VC credits
   (48 after reset). While the block owns it, the counter decrements for each
   flit sent on (o, v) and increments for each ``bcast_credit_valid[o]`` whose
   ``bcast_credit_vc`` is v. A send and a return in the same cycle leave it
-  unchanged. Returns for output VCs that the block does not own are ignored.
+  unchanged. Returns for output VCs that the block does not own, and a return
+  seen in the same cycle as the grant, are ignored.
 
 Port credits
   Output o holds a crosspoint buffer for each input port. The block keeps one
@@ -334,10 +355,12 @@ Port credits
 Pick
   In each cycle at most one flit is picked, round-robin over the eight input
   VCs. An input VC can be picked when ``ENABLE`` is set, its staging front
-  holds a flit, that flit's output VC is held by the input VC (a body flit or
-  tail) or is owned and idle (a head), the output VC's credit counter is above
-  zero, and the output's port credit counter is above zero. The flit appears
-  on ``xbar_flit_*`` in the next cycle.
+  holds a flit, and either the flit belongs to a turn-back packet (see
+  `Protocol errors`_), or its output VC is held by the input VC (a body flit
+  or tail) or owned and idle (a head), the output VC's credit counter is above
+  zero, and the output's port credit counter is above zero. A picked flit
+  appears on ``xbar_flit_*`` in the next cycle, except a flit of a turn-back
+  packet, which is dropped. A dropped flit changes no downstream counter.
 
 Order
   Flits of one input VC leave in the order in which they arrived. Flits of
@@ -350,9 +373,19 @@ The pipeline has four stages. In I the flit is registered at the south pins.
 In D a head is decoded, and the flit is written either into staging (bypass)
 or into its ring in the SRAMs. In A one flit is picked. In O the flit is at
 the north pins. A flit bypasses into staging only when its ring is empty, no
-refill of its VC is in flight, and staging has a free slot. A VC is refilled
-from its ring only while its staged flits plus refills in flight are fewer
-than ``STAGE_DEPTH``.
+refill of its VC is in flight, and staging has a free slot. A refill reads one
+slot of a ring at the end of a cycle, and its flit is written into staging at
+the end of the next cycle, where a head is decoded on the way. A VC is
+refilled only while the flits that its staging will hold after this cycle's
+pick, plus its refills in flight, are fewer than ``STAGE_DEPTH``. The single
+read port serves, in this order: a VC whose staging and refills in flight are
+both empty and whose ring is not (round-robin among such VCs), the refill of
+the VC just picked, and a background refill of the VC with the fewest staged
+and in-flight flits.
+
+The latencies below hold when no other input VC can be picked in the
+meantime and the output grants one cycle after it sees the request. Other
+traffic adds the cycles in which the round-robin serves other VCs.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +431,11 @@ Core reset
   ``link_ready`` is low, the block ignores every broadcast and every
   ``link_flit_valid``, and the AXI slave accepts no transfer
   (``axi_awready``, ``axi_wready`` and ``axi_arready`` are low). An AXI access
-  that the core reset interrupts is answered with SLVERR (read data 0), and a
-  write so interrupted is lost with the rest of the configuration.
+  accepted but not yet answered when the core reset starts is answered with
+  SLVERR (read data 0), and a write so interrupted is lost with the rest of
+  the configuration. A response already presented on the B or R channel is
+  kept until it is taken. After the core reset, the first ``clk_axi`` edge
+  at which ``link_ready`` is high can complete a handshake.
 
 AXI reset
   On the first ``clk_axi`` edge that samples ``rst_axi_n`` low, every AXI
@@ -408,9 +444,9 @@ AXI reset
   been applied; read the register back to learn which. The AXI reset leaves
   the configuration, the counters and traffic untouched. It also clears the
   core side of the handshake between the slave and the register file, so the
-  first access after it gets its own answer. The slave accepts a transfer in
-  the first ``clk_axi`` cycle after ``rst_axi_n`` is sampled high, provided
-  ``link_ready`` is high.
+  first access after it gets its own answer. The slave can
+  complete a handshake at the first ``clk_axi`` edge after the one that
+  samples ``rst_axi_n`` high, provided ``link_ready`` is high.
 
 What the outputs must do
 ------------------------
@@ -425,18 +461,23 @@ each of them.
 * Set ``bcast_vc_wanted`` for (o, v) while a port other than its owner
   requests it.
 * Free (o, v) only after its owner has sent ``xbar_flit_release`` with a tail
-  or ``xbar_release_valid`` for it, and after every VC credit of (o, v) has
-  been broadcast back. Broadcast every credit return no later than the
-  release.
+  or ``xbar_release_valid`` for it, or its owner's ``xbar_port_up`` has
+  fallen, and after every VC credit of (o, v) has been broadcast back.
+  Broadcast the last credit return of (o, v) at least one cycle before
+  granting it to a new owner.
 * Hold at most the configured crosspoint depth of flits from each input port
   in its crosspoint buffer, and broadcast one port credit for each flit that
   leaves it.
 * At most one VC credit return and one port credit return per output per
   cycle.
 * When a port's ``xbar_port_up`` falls, drop that port's crosspoint buffer at
-  once and count its flits' credits as returned without broadcasting them,
-  close each of the port's open packets with a generated tail marked as an
-  error, and then free its output VCs as above.
+  once, count its flits' port credits and VC credits as returned without
+  broadcasting them, close each of the port's open packets with a generated
+  tail marked as an error, and free its output VCs as above, with no release
+  from the port.
+* When the link beyond an output goes down and its buffers are flushed,
+  broadcast a VC credit return for every flit of each of its output VCs that
+  was outstanding beyond it.
 
 Protocol errors
 ---------------
@@ -453,7 +494,7 @@ register. None of them stops traffic.
      - Outcome
    * - Overflow
      - A flit arrives on a VC that already holds 48 flits.
-     - Discarded, no credit, ``ERR_OVERFLOW`` + 1.
+     - Discarded, no credit, no other effect, ``ERR_OVERFLOW`` + 1.
    * - Sequence
      - A body flit or tail with no open packet on its VC, or a head while a
        packet is open on its VC.
@@ -461,11 +502,15 @@ register. None of them stops traffic.
        open.
    * - Turn-back
      - A head whose lookahead equals this block's port number.
-     - The whole packet is discarded with a credit for each flit,
+     - The whole packet is dropped from staging with a credit for each flit,
        ``ERR_TURNBACK`` + 1 once per packet.
 
-A packet opens with its head (unless the head is also its tail) and closes with
-its tail. The check is made when the flit is accepted, before any buffering.
+Overflow is checked first, and an overflowed flit leaves the packet state of
+its VC as it was. A packet opens with its head (unless the head is also its
+tail) and closes with its tail. The overflow and sequence checks are made when
+the flit is accepted, before any buffering. The turn-back check is made when
+the head is decoded on its way into staging, which happens only while
+``ENABLE`` is set, so it always uses the port number in force.
 
 Registers
 ---------
@@ -570,6 +615,8 @@ AXI4-Lite behaviour
   The slave handles one access at a time. It accepts the write address and
   the write data in either order or together, and performs the write once it
   holds both. When a read and a write could both start in the same cycle, the
-  write goes first. Each access is answered within 8 ``clk_axi`` cycles of its
+  write goes first. A write takes effect at a ``clk_core`` edge before its B
+  response is presented, so the next access sees it.
+ Each access is answered within 8 ``clk_axi`` cycles of its
   last handshake while ``axi_bready`` or ``axi_rready`` is high. Responses are
   OKAY (0) or SLVERR (2).
