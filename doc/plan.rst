@@ -125,8 +125,9 @@ Throughput
      - about 200 Gb/s
      - about 200 Gb/s
 
-One flit per cycle carries the payload of two lanes with 32% to spare in the
-base revision and 36% in the ECO revision.
+The core clock follows the lane rate, so one flit per cycle carries the
+payload of two lanes with about 36% to spare in both revisions (264 Gb/s
+against 194 Gb/s in the base, 272 Gb/s against 200 Gb/s in the ECO).
 
 Head latency
    The requirement is six cycles from the south pins to the north pins for a
@@ -163,9 +164,9 @@ Head latency
 
 A head that needs a grant reaches the north pins in 5 cycles, one inside the
 requirement. A head whose output VC the block already owns and keeps idle
-skips the request and the grant and reaches them in 3. The interface
-specification states 4 cycles for this case, so its latency table and this
-count must be brought into line before the testbench measures it.
+skips the request and the grant and reaches them in 3. Both counts assume
+that no other input VC can be picked meanwhile; other traffic adds the cycles
+in which the round-robin serves it.
 
 Credits and allocation
 ----------------------
@@ -565,11 +566,11 @@ placement.
      - 30 ps, against a period step of 969.7 - 941.2 = 28.5 ps
      - 0
    * - SLVT share (limit 32%)
-     - at most 28%, 13,440 cells of 48,000
-     - up to 32%, 1,920 more cells
+     - at most 28% of the routed cells
+     - up to 32%
    * - Instances touched
      -
-     - at most 4%, 1,920 of 48,000
+     - at most 4% of the instances of the base routed database
 
 No timing exception is planned. Any exception that is added carries its
 reason in the SDC, and a false or multicycle path inside one clock also needs
