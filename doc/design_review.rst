@@ -348,8 +348,10 @@ the test or run that covers it exists and passes.
        reset, and the first edge at which an access may complete after the
        reset is not stated.
      - medium
-     - The AXI ready outputs are gated with ``link_ready``. The first edge at
-       which a handshake can complete after each reset is stated.
+     - A registered ready cannot fall earlier, so a transfer taken in that
+       window is answered with SLVERR and not carried out; the register
+       file's own reset starts later. The first edge at which a handshake can
+       complete after each reset is stated.
      - Testbench reset runs with an access in the first allowed cycle.
      - open
    * - R33

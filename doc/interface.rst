@@ -22,10 +22,7 @@ Ports
 -----
 
 Every output is driven from a flip-flop, and every input is captured in a
-flip-flop, except the clocks and ``scan_en``. ``axi_awready``, ``axi_wready``
-and ``axi_arready`` are the exception among outputs: each is a ``clk_axi``
-flip-flop gated with ``link_ready``, so they are low in every cycle in which
-``link_ready`` is low.
+flip-flop, except the clocks and ``scan_en``.
 
 .. list-table:: Link layer, south edge, ``clk_core``
    :header-rows: 1
@@ -429,13 +426,20 @@ Core reset
   first edge that samples ``rst_core_n`` high, and flits are taken from the
   cycle in which ``link_ready`` is high. While the core is in reset, or
   ``link_ready`` is low, the block ignores every broadcast and every
-  ``link_flit_valid``, and the AXI slave accepts no transfer
-  (``axi_awready``, ``axi_wready`` and ``axi_arready`` are low). An AXI access
-  accepted but not yet answered when the core reset starts is answered with
-  SLVERR (read data 0), and a write so interrupted is lost with the rest of
-  the configuration. A response already presented on the B or R channel is
-  kept until it is taken. After the core reset, the first ``clk_axi`` edge
-  at which ``link_ready`` is high can complete a handshake.
+  ``link_flit_valid``. The AXI ready outputs (``axi_awready``, ``axi_wready``
+  and ``axi_arready``) fall at the first ``clk_axi`` edge that samples
+  ``link_ready`` low, which is one or two ``clk_core`` cycles after it falls,
+  while the register file's own reset starts two ``clk_core`` edges after
+  ``link_ready`` falls. A transfer taken in that window is treated as
+  interrupted. An access is interrupted when a ``clk_axi`` edge from its first
+  handshake up to the edge that presents its response samples ``link_ready``
+  low. It is answered with SLVERR (read data 0) and not carried out. A write
+  of which only the address or only the data had been taken completes its
+  other half after the reset and is answered with SLVERR too. A response
+  already presented on the B or R channel is kept until it is taken. After
+  the core reset, the ready outputs rise at the first ``clk_axi`` edge that
+  samples ``link_ready`` high, so the first handshake completes at the
+  ``clk_axi`` edge after it.
 
 AXI reset
   On the first ``clk_axi`` edge that samples ``rst_axi_n`` low, every AXI
@@ -444,9 +448,10 @@ AXI reset
   been applied; read the register back to learn which. The AXI reset leaves
   the configuration, the counters and traffic untouched. It also clears the
   core side of the handshake between the slave and the register file, so the
-  first access after it gets its own answer. The slave can
-  complete a handshake at the first ``clk_axi`` edge after the one that
-  samples ``rst_axi_n`` high, provided ``link_ready`` is high.
+  first access after it gets its own answer. The ready
+  outputs rise at the first ``clk_axi`` edge that samples ``rst_axi_n`` high
+  (provided ``link_ready`` is high), so the first handshake completes at the
+  ``clk_axi`` edge after it.
 
 What the outputs must do
 ------------------------
@@ -614,8 +619,10 @@ event at the same edge leave the counter at 1, so no event is lost.
 AXI4-Lite behaviour
   The slave handles one access at a time. It accepts the write address and
   the write data in either order or together, and performs the write once it
-  holds both. When a read and a write could both start in the same cycle, the
-  write goes first. A write takes effect at a ``clk_core`` edge before its B
+  holds both. When a write, with both its address and its data taken, and a
+  read could both start in the same cycle, the write goes first. A read whose
+  address is taken while a write still lacks its data goes first.
+ A write takes effect at a ``clk_core`` edge before its B
   response is presented, so the next access sees it.
  Each access is answered within 8 ``clk_axi`` cycles of its
   last handshake while ``axi_bready`` or ``axi_rready`` is high. Responses are
