@@ -1,6 +1,7 @@
 {
   "top": "torus_ingress",
   "files": [
+    "rtl/ingress_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/route_decode.sv",
@@ -15,24 +16,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.969697, "target_ns": 0.969697},
-    {"port": "clk_axi", "period_ns": 1.939394, "target_ns": 1.939394}
+    {
+      "port": "clk_core",
+      "period_ns": 0.969697,
+      "target_ns": 0.969697
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 1.939394,
+      "target_ns": 1.939394
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "torus_ingress_tb",
-    "files": ["tb/torus_ingress_tb.sv"],
+    "files": [
+      "tb/torus_ingress_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/torus_ingress_func.sdc"]},
-  "goal": {"figure": "bench_out_flits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/torus_ingress_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

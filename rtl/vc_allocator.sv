@@ -1,0 +1,398 @@
+// VC and credit allocator
+module vc_allocator
+  import ingress_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      rst_core_n,
+  input  logic                      core_up,
+  input  logic                      cfg_enable,
+  input  logic                      cfg_locked,
+  input  logic [2:0]                cfg_port,
+  input  logic [3:0]                cfg_rowlim,
+  input  logic [47:0]               cfg_vc_depth,
+  input  logic [31:0]               cfg_xp_depth,
+  input  logic [7:0]                bcast_credit_valid,
+  input  logic [23:0]               bcast_credit_vc,
+  input  logic [63:0]               bcast_vc_busy,
+  input  logic [191:0]              bcast_vc_owner,
+  input  logic [63:0]               bcast_vc_wanted,
+  input  logic [7:0]                bcast_port_credit_valid,
+  input  logic [23:0]               bcast_port_credit_port,
+  input  logic [NUM_VC-1:0]         front_valid,
+  input  logic [NUM_VC-1:0]         front_head,
+  input  logic [NUM_VC-1:0]         front_tail,
+  input  logic [NUM_VC-1:0]         front_mature,
+  input  logic [NUM_VC-1:0][7:0]    front_port_oh,
+  input  logic [NUM_VC-1:0][7:0]    front_vc_oh,
+  input  logic [NUM_VC-1:0]         next_valid,
+  input  logic [NUM_VC-1:0]         next_head,
+  input  logic [NUM_VC-1:0][7:0]    next_port_oh,
+  input  logic [NUM_VC-1:0][7:0]    next_vc_oh,
+  output logic [NUM_VC-1:0]         pick,
+  output logic                      pick_valid,
+  output logic [2:0]                pick_vc,
+  output logic                      pick_release,
+  output logic [NUM_VC-1:0]         xbar_req_valid,
+  output logic [3*NUM_VC-1:0]       xbar_req_port,
+  output logic [3*NUM_VC-1:0]       xbar_req_vc,
+  output logic                      xbar_release_valid,
+  output logic [2:0]                xbar_release_port,
+  output logic [2:0]                xbar_release_vc,
+  output logic [NUM_VC-1:0]         ev_stall
+);
+
+  logic [NUM_OVC-1:0]            busy_mine;
+  logic [NUM_OVC-1:0]            wanted;
+  logic [NUM_OVC-1:0]            credit_return;
+  logic [NUM_PORT-1:0]           port_return;
+  logic [NUM_OVC-1:0]            owned;
+  logic [NUM_OVC-1:0]            releasing;
+  logic [NUM_OVC-1:0]            held;
+  logic [NUM_OVC-1:0][5:0]       credit;
+  logic [NUM_OVC-1:0]            credit_nz;
+  logic [NUM_OVC-1:0][3:0]       row_count;
+  logic [NUM_OVC-1:0]            reach_idle;
+  logic [NUM_OVC-1:0]            reach_tail;
+  logic [NUM_PORT-1:0][3:0]      port_credit;
+  logic [NUM_PORT-1:0]           port_nz;
+  logic [NUM_OVC-1:0]            grant;
+  logic [NUM_OVC-1:0]            credit_ok;
+  logic [NUM_OVC-1:0]            head_ok;
+  logic [NUM_OVC-1:0]            due;
+  logic [NUM_OVC-1:0]            release_select;
+  logic                          release_any;
+  logic [5:0]                    release_index;
+  logic [NUM_OVC-1:0]            busy_next;
+  logic [NUM_VC-1:0]             body_sel;
+  logic [NUM_VC-1:0]             head_sel;
+  logic [NUM_VC-1:0]             wanted_sel;
+  logic [NUM_VC-1:0]             reach_sel;
+  logic [NUM_VC-1:0]             busy_sel;
+  logic [NUM_VC-1:0]             waiting_other;
+  logic [NUM_VC-1:0]             release_if_picked;
+  logic [NUM_VC-1:0]             eligible;
+  logic [NUM_VC-1:0]             slot_next;
+  logic [NUM_VC-1:0]             front_waits;
+  logic [2:0]                    last_pick;
+  logic [NUM_PORT-1:0]           picked_port_oh;
+  logic [7:0]                    picked_vc_oh;
+  logic                          picked_head;
+  logic                          picked_tail;
+  logic [3:0]                    row_limit;
+
+  // capture broadcasts while the core is up
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_mine     <= '0;
+      wanted        <= '0;
+      credit_return <= '0;
+      port_return   <= '0;
+    end else begin
+      for (int k = 0; k < NUM_OVC; k++) begin
+        busy_mine[k]     <= core_up && bcast_vc_busy[k] && bcast_vc_owner[3*k+:3] == cfg_port;
+        wanted[k]        <= core_up && bcast_vc_wanted[k];
+        credit_return[k] <= core_up && bcast_credit_valid[k/8] && bcast_credit_vc[3*(k/8)+:3] == 3'(k%8);
+      end
+      for (int o = 0; o < NUM_PORT; o++) begin
+        port_return[o] <= core_up && bcast_port_credit_valid[o] && bcast_port_credit_port[3*o+:3] == cfg_port;
+      end
+    end
+  end
+
+  // per output VC view of this cycle
+  assign row_limit = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
+  assign busy_next = owned | busy_mine;
+
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_waits
+    assign front_waits[i] = front_valid[i] && front_head[i];
+  end
+
+  for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
+    localparam int PORT = k / 8;
+    localparam int VC   = k % 8;
+
+    logic [NUM_VC-1:0] column;
+    logic              requested;
+    logic              waiting;
+    logic              send;
+    logic              take;
+    logic              finish;
+    logic              give_up;
+    logic              stale;
+    logic              owned_now;
+    logic              idle_ok;
+    logic [3:0]        row_count_next;
+    logic [5:0]        credit_next;
+
+    for (genvar i = 0; i < NUM_VC; i++) begin : g_column
+      assign column[i] = front_port_oh[i][PORT] && front_vc_oh[i][VC];
+    end
+
+    assign requested = (column & xbar_req_valid) != '0;
+    assign waiting   = (column & front_waits) != '0;
+    assign send      = picked_port_oh[PORT] && picked_vc_oh[VC];
+    assign take      = send && picked_head;
+    assign finish    = send && picked_tail;
+    assign give_up   = finish && pick_release;
+
+    // grant, or an ownership left from before a core reset
+    assign grant[k]  = !owned[k] && !releasing[k] && requested && busy_mine[k];
+    assign stale     = !owned[k] && !releasing[k] && !requested && busy_mine[k];
+    assign owned_now = owned[k] || grant[k];
+
+    // eligibility terms
+    assign idle_ok      = owned[k] && !held[k] && !(wanted[k] && reach_idle[k]);
+    assign credit_ok[k] = (credit_nz[k] || (credit_return[k] && owned[k])) && (port_nz[PORT] || port_return[PORT]);
+    assign head_ok[k]   = credit_ok[k] && (idle_ok || grant[k]);
+    assign due[k]       = owned[k] && !held[k] && wanted[k] && (!waiting || reach_idle[k]);
+
+    // ownership state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owned[k]     <= 1'b0;
+        releasing[k] <= 1'b0;
+        held[k]      <= 1'b0;
+      end else begin
+        owned[k]     <= owned_now && !give_up && !release_select[k];
+        releasing[k] <= releasing[k] ? busy_mine[k] : give_up || release_select[k] || stale;
+        held[k]      <= (held[k] || take) && !finish;
+      end
+    end
+
+    // packets in a row while wanted
+    always_comb begin
+      if (!owned_now || give_up || release_select[k]) begin
+        row_count_next = 4'd0;
+      end else if (finish && !wanted[k]) begin
+        row_count_next = 4'd0;
+      end else if (finish && row_count[k] != 4'd15) begin
+        row_count_next = row_count[k] + 4'd1;
+      end else begin
+        row_count_next = row_count[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_count[k]  <= 4'd0;
+        reach_idle[k] <= 1'b0;
+        reach_tail[k] <= 1'b0;
+      end else begin
+        row_count[k]  <= row_count_next;
+        reach_idle[k] <= row_count_next >= row_limit;
+        reach_tail[k] <= {1'b0, row_count_next} + 5'd1 >= {1'b0, row_limit};
+      end
+    end
+
+    // VC credit counter
+    always_comb begin
+      if (!owned_now) begin
+        credit_next = cfg_vc_depth[6*PORT+:6];
+      end else begin
+        credit_next = credit[k] + 6'(credit_return[k] && owned[k]) - 6'(send);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit[k]    <= 6'd0;
+        credit_nz[k] <= 1'b0;
+      end else begin
+        credit[k]    <= credit_next;
+        credit_nz[k] <= credit_next != 6'd0;
+      end
+    end
+  end
+
+  // port credit counters
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_port
+    logic       port_send;
+    logic [3:0] port_next;
+
+    assign port_send = picked_port_oh[o];
+
+    always_comb begin
+      if (!cfg_locked) begin
+        port_next = cfg_xp_depth[4*o+:4];
+      end else begin
+        port_next = port_credit[o] + 4'(port_return[o]) - 4'(port_send);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        port_credit[o] <= 4'd0;
+        port_nz[o]     <= 1'b0;
+      end else begin
+        port_credit[o] <= port_next;
+        port_nz[o]     <= port_next != 4'd0;
+      end
+    end
+  end
+
+  // select per input VC through its route
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_select
+    logic [NUM_PORT-1:0] body_by_port;
+    logic [NUM_PORT-1:0] head_by_port;
+    logic [NUM_PORT-1:0] wanted_by_port;
+    logic [NUM_PORT-1:0] reach_by_port;
+    logic [NUM_PORT-1:0] busy_by_port;
+
+    for (genvar o = 0; o < NUM_PORT; o++) begin : g_by_port
+      assign body_by_port[o]   = (front_vc_oh[i] & credit_ok[8*o+:8]) != '0;
+      assign head_by_port[o]   = (front_vc_oh[i] & head_ok[8*o+:8]) != '0;
+      assign wanted_by_port[o] = (front_vc_oh[i] & wanted[8*o+:8]) != '0;
+      assign reach_by_port[o]  = (front_vc_oh[i] & reach_tail[8*o+:8]) != '0;
+      assign busy_by_port[o]   = (next_vc_oh[i] & busy_next[8*o+:8]) != '0;
+    end
+
+    assign body_sel[i]   = (front_port_oh[i] & body_by_port) != '0;
+    assign head_sel[i]   = (front_port_oh[i] & head_by_port) != '0;
+    assign wanted_sel[i] = (front_port_oh[i] & wanted_by_port) != '0;
+    assign reach_sel[i]  = (front_port_oh[i] & reach_by_port) != '0;
+    assign busy_sel[i]   = (next_port_oh[i] & busy_by_port) != '0;
+
+    assign eligible[i] = cfg_enable && front_valid[i] && (front_head[i] ? front_mature[i] && head_sel[i] : body_sel[i]);
+  end
+
+  // another front head waiting on the same output VC
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_other
+    logic [NUM_VC-1:0] same_route;
+
+    for (genvar j = 0; j < NUM_VC; j++) begin : g_pair
+      if (j == i) begin : g_self
+        assign same_route[j] = 1'b0;
+      end else begin : g_peer
+        assign same_route[j] = front_port_oh[i] == front_port_oh[j] && front_vc_oh[i] == front_vc_oh[j];
+      end
+    end
+
+    assign waiting_other[i]     = (same_route & front_waits) != '0;
+    assign release_if_picked[i] = wanted_sel[i] && (!waiting_other[i] || reach_sel[i]);
+  end
+
+  // round-robin pick after the last winner
+  always_comb begin
+    logic [NUM_VC-1:0] upper;
+    logic [NUM_VC-1:0] first_upper;
+    logic [NUM_VC-1:0] first_any;
+    logic              seen_upper;
+    logic              seen_any;
+
+    seen_upper = 1'b0;
+    seen_any   = 1'b0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      upper[i]       = eligible[i] && 3'(i) > last_pick;
+      first_upper[i] = upper[i] && !seen_upper;
+      first_any[i]   = eligible[i] && !seen_any;
+      seen_upper     = seen_upper || upper[i];
+      seen_any       = seen_any || eligible[i];
+    end
+    pick = seen_upper ? first_upper : first_any;
+  end
+
+  always_comb begin
+    pick_vc = 3'd0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      pick_vc = pick_vc | ({3{pick[i]}} & 3'(i));
+    end
+  end
+
+  // route of the picked flit
+  always_comb begin
+    picked_port_oh = '0;
+    picked_vc_oh   = '0;
+    picked_head    = 1'b0;
+    picked_tail    = 1'b0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      picked_port_oh = picked_port_oh | ({NUM_PORT{pick[i]}} & front_port_oh[i]);
+      picked_vc_oh   = picked_vc_oh | ({8{pick[i]}} & front_vc_oh[i]);
+      picked_head    = picked_head | (pick[i] & front_head[i]);
+      picked_tail    = picked_tail | (pick[i] & front_tail[i]);
+    end
+  end
+
+  assign pick_valid   = eligible != '0;
+  assign pick_release = (pick & front_tail & release_if_picked) != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_pick <= 3'd7;
+    end else if (pick_valid) begin
+      last_pick <= pick_vc;
+    end
+  end
+
+  // standalone release, lowest index first
+  always_comb begin
+    logic seen;
+
+    seen           = 1'b0;
+    release_index  = 6'd0;
+    release_select = '0;
+    for (int k = 0; k < NUM_OVC; k++) begin
+      release_select[k] = due[k] && !seen;
+      if (due[k] && !seen) begin
+        release_index = 6'(k);
+      end
+      seen = seen || due[k];
+    end
+    release_any = seen;
+  end
+
+  always_ff @(posedge clk) begin
+    xbar_release_valid <= rst_core_n && !rst && release_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xbar_release_port <= 3'd0;
+      xbar_release_vc   <= 3'd0;
+    end else if (release_any) begin
+      xbar_release_port <= release_index[5:3];
+      xbar_release_vc   <= release_index[2:0];
+    end
+  end
+
+  // request slots, loaded with the next front head
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_slot
+    logic [2:0] slot_port;
+    logic [2:0] slot_vc;
+
+    assign slot_next[i] = next_valid[i] && next_head[i] && !busy_sel[i] && (cfg_enable || xbar_req_valid[i]);
+
+    always_comb begin
+      slot_port = 3'd0;
+      slot_vc   = 3'd0;
+      for (int n = 0; n < 8; n++) begin
+        slot_port = slot_port | ({3{next_port_oh[i][n]}} & 3'(n));
+        slot_vc   = slot_vc | ({3{next_vc_oh[i][n]}} & 3'(n));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      xbar_req_valid[i] <= rst_core_n && !rst && slot_next[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        xbar_req_port[3*i+:3] <= 3'd0;
+        xbar_req_vc[3*i+:3]   <= 3'd0;
+      end else if (slot_next[i]) begin
+        xbar_req_port[3*i+:3] <= slot_port;
+        xbar_req_vc[3*i+:3]   <= slot_vc;
+      end
+    end
+  end
+
+  // stall events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_stall <= '0;
+    end else begin
+      ev_stall <= {NUM_VC{cfg_enable}} & front_valid & ~pick;
+    end
+  end
+
+endmodule

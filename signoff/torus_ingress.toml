@@ -1,0 +1,38 @@
+# Sign-off configuration of the base revision
+include = "signoff/torus_ingress.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/torus_ingress/base/results/1_synth.v"
+odb = "build/flow/torus_ingress/base/results/6_final.odb"
+gds = "build/flow/torus_ingress/base/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/torus_ingress_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/torus_ingress_shift.sdc"]
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "AXI4-Lite protection is ignored and registers are word aligned, as the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), which differ in bit 1 alone"
