@@ -22,7 +22,11 @@ Ports
 -----
 
 Every output is driven from a flip-flop, and every input is captured in a
-flip-flop, except the clocks and ``scan_en``.
+flip-flop, except the clocks and ``scan_en``. In a cycle in which
+``xbar_flit_valid`` is low, every other ``xbar_flit_*`` output is 0. The
+fields of a request slot, of ``xbar_release_*`` and of ``link_credit_vc``
+keep their last value while their valid is low.
+
 
 .. list-table:: Link layer, south edge, ``clk_core``
    :header-rows: 1
@@ -222,7 +226,8 @@ and 3, Z for 4 and 5, none for host ports).
      - ``{class, wrap}``
 
 The message class never changes. The block does not check that the
-destination lies inside the torus. It does check that the lookahead does not
+destination lies inside the torus; a destination coordinate at or above its
+size gives an unspecified lookahead. It does check that the lookahead does not
 turn back: a head whose lookahead equals this block's own port number is a
 protocol error (see `Protocol errors`_).
 
@@ -251,9 +256,10 @@ A picked flit's credit has priority. Credits of flits discarded on arrival
 wait in one counter per VC and are returned one per cycle, round-robin over
 the VCs, in cycles without a pick. While any such credit waits, the block
 makes no pick in a cycle that follows a cycle with a pick, so at least one
-waiting credit is returned every two cycles. A flit that arrives on a VC that
-already holds 48 flits (beyond its credits) is discarded, counted as an
-overflow error, and returns no credit.
+waiting credit is returned every two cycles. A flit that arrives while 48
+credits of its VC are outstanding (flits held, plus discarded flits whose
+credit has not yet gone back) is beyond its credits. It is discarded, counted
+as an overflow error, and returns no credit.
 
 Output VC allocation
 --------------------
@@ -318,9 +324,9 @@ Keeping and releasing
 
 Packets in a row
   The block counts, for each owned output VC, the tails that it sends on it
-  while it is wanted. The count clears when ownership ends. A ``ROWLIM`` of 0
-  is taken as 1, so with 1 the first tail sent while wanted gives the output
-  VC up.
+  while it is wanted, up to 15. The count clears when ownership ends and when
+  a tail is sent while the output VC is not wanted. A ``ROWLIM`` of 0 is taken
+  as 1, so with 1 the first tail sent while wanted gives the output VC up.
 
 After a core reset
   The block takes every output VC that the broadcast shows busy with its own
@@ -370,15 +376,17 @@ The pipeline has four stages. In I the flit is registered at the south pins.
 In D a head is decoded, and the flit is written either into staging (bypass)
 or into its ring in the SRAMs. In A one flit is picked. In O the flit is at
 the north pins. A flit bypasses into staging only when its ring is empty, no
-refill of its VC is in flight, and staging has a free slot. A refill reads one
-slot of a ring at the end of a cycle, and its flit is written into staging at
-the end of the next cycle, where a head is decoded on the way. A VC is
-refilled only while the flits that its staging will hold after this cycle's
-pick, plus its refills in flight, are fewer than ``STAGE_DEPTH``. The single
-read port serves, in this order: a VC whose staging and refills in flight are
-both empty and whose ring is not (round-robin among such VCs), the refill of
-the VC just picked, and a background refill of the VC with the fewest staged
-and in-flight flits.
+refill of its VC is in flight, and staging has a free slot after this cycle's
+pick. A refill reads one slot of a ring at the end of a cycle, and its flit is
+written into staging at the end of the next cycle, where a head is decoded on
+the way. A VC is refilled only while the flits that its staging will hold
+after this cycle's pick, plus its refills in flight, are fewer than
+``STAGE_DEPTH``. The single read port serves the VC with the fewest such
+flits among those whose ring holds a flit; a tie goes to the VC just picked,
+then to the lowest VC number. A head that bypasses into staging can be
+picked from the second cycle after stage D, because its decoded route is
+registered with it first. A refilled head can be picked in the cycle after it
+is written.
 
 The latencies below hold when no other input VC can be picked in the
 meantime and the output grants one cycle after it sees the request. Other
@@ -394,7 +402,7 @@ traffic adds the cycles in which the round-robin serves other VCs.
        request is seen
      - 5
    * - Head into an empty VC, output VC owned by this block and idle
-     - 3
+     - 4
    * - Requirement
      - 6 at most
 
@@ -498,7 +506,7 @@ register. None of them stops traffic.
      - Case
      - Outcome
    * - Overflow
-     - A flit arrives on a VC that already holds 48 flits.
+     - A flit arrives while 48 credits of its VC are outstanding.
      - Discarded, no credit, no other effect, ``ERR_OVERFLOW`` + 1.
    * - Sequence
      - A body flit or tail with no open packet on its VC, or a head while a

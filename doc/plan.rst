@@ -151,20 +151,22 @@ Head latency
      - Decoded, written to staging (D)
    * - 2
      - Request at the north pins
-     - Picked (A)
+     - Decoded route registered with the staged head
    * - 3
      - Grant broadcast at the pins and registered
-     - At the north pins (O)
+     - Picked (A)
    * - 4
      - Picked (A)
-     -
+     - At the north pins (O)
    * - 5
      - At the north pins (O)
      -
 
 A head that needs a grant reaches the north pins in 5 cycles, one inside the
 requirement. A head whose output VC the block already owns and keeps idle
-skips the request and the grant and reaches them in 3. Both counts assume
+skips the request and the grant and reaches them in 4, because a bypassed
+head's decoded route is registered with it before the pick reads it. Both
+counts assume
 that no other input VC can be picked meanwhile; other traffic adds the cycles
 in which the round-robin serves it.
 
