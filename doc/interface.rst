@@ -280,10 +280,11 @@ The block sees the broadcasts one cycle late, through a register at the pins.
 In this section "the broadcast shows" means the value so registered.
 
 Requests
-  Slot i of ``xbar_req_valid`` is high in a cycle when, after the previous
+  Slot i of ``xbar_req_valid`` rises in a cycle when, after the previous
   clock edge, ``ENABLE`` is set, input VC i's staging front holds a head, and
   that head's output VC (o, v) is neither owned nor being given up by this
-  block. The slot then names (o, v). A head that bypasses into an empty
+  block. The slot then names (o, v), and stays high until the block sees the
+  grant of (o, v), even if ``ENABLE`` falls meanwhile. A head that bypasses into an empty
   staging at the end of stage D therefore shows its request in the next
   cycle. The block requests whether or not (o, v) is busy with another port.
   Several slots can name the same output VC; the output takes them as one
