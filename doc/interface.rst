@@ -471,7 +471,8 @@ each of them.
 
 * Grant an output VC only to a port whose ``xbar_port_up`` is high, at the
   earliest one cycle after the request is seen, only while no port owns it,
-  and to one port at a time.
+  and to one port at a time, round-robin among the requesting ports. Forget a
+  port's requests when its ``xbar_port_up`` falls.
 * Set ``bcast_vc_wanted`` for (o, v) while a port other than its owner
   requests it.
 * Free (o, v) only after its owner has sent ``xbar_flit_release`` with a tail
