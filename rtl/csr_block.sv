@@ -2,7 +2,6 @@
 module csr_block (
   input  logic        clk_core,
   input  logic        rst,
-  input  logic        rst_axi_n,
   input  logic        scan_en,
   input  logic        req,
   input  logic        req_write,
@@ -23,6 +22,7 @@ module csr_block (
   output logic [31:0] ack_rdata,
   output logic        ack_err,
   output logic        cfg_enable,
+  output logic        cfg_enable_next,
   output logic        cfg_locked,
   output logic [2:0]  cfg_port,
   output logic [11:0] cfg_coord,
@@ -132,6 +132,8 @@ module csr_block (
   end
 
   // Control and status
+  assign cfg_enable_next = rst ? 1'b0 : (set_ctrl & req_wstrb[0]) ? req_wdata[0] : cfg_enable;
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
       cfg_enable <= 1'b0;

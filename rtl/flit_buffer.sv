@@ -7,7 +7,7 @@ module flit_buffer
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         cfg_enable,
-  input  logic [1:0]                   port_dim,
+  input  logic [2:0]                   cfg_port,
   input  logic [11:0]                  cfg_coord,
   input  logic [11:0]                  cfg_size_m1,
   input  logic                         d_keep,
@@ -21,6 +21,7 @@ module flit_buffer
   output logic [2:0]                   bypass_vc,
   output logic                         bypass_head,
   output logic                         bypass_tail,
+  output logic                         bypass_drop,
   output logic [2:0]                   bypass_port,
   output logic [2:0]                   bypass_out_vc,
   output logic [FLIT_WIDTH-1:0]        bypass_data,
@@ -28,6 +29,7 @@ module flit_buffer
   output logic [2:0]                   refill_vc,
   output logic                         refill_head,
   output logic                         refill_tail,
+  output logic                         refill_drop,
   output logic [2:0]                   refill_port,
   output logic [2:0]                   refill_out_vc,
   output logic [FLIT_WIDTH-1:0]        refill_data,
@@ -365,7 +367,7 @@ module flit_buffer
   route_decode u_decode_bypass (
     .header         (d_data[15:0]),
     .in_vc          (d_vc),
-    .port_dim       (port_dim),
+    .port_dim       (cfg_port[2:1]),
     .cfg_coord      (cfg_coord),
     .cfg_size_m1    (cfg_size_m1),
     .out_port       (bypass_port),
@@ -376,13 +378,17 @@ module flit_buffer
   route_decode u_decode_refill (
     .header         (refill_raw[15:0]),
     .in_vc          (flight_vc),
-    .port_dim       (port_dim),
+    .port_dim       (cfg_port[2:1]),
     .cfg_coord      (cfg_coord),
     .cfg_size_m1    (cfg_size_m1),
     .out_port       (refill_port),
     .out_vc         (refill_out_vc),
     .next_lookahead (refill_lookahead)
   );
+
+  // mark turn-back heads
+  assign bypass_drop = bypass_port == cfg_port;
+  assign refill_drop = refill_port == cfg_port;
 
   // rewrite the lookahead of heads
   assign bypass_vc   = d_vc;

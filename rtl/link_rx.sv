@@ -11,9 +11,9 @@ module link_rx
   input  logic                  link_flit_head,
   input  logic                  link_flit_tail,
   input  logic [FLIT_WIDTH-1:0] link_flit_data,
-  input  logic [2:0]            cfg_port,
   input  logic                  pick_valid,
   input  logic [2:0]            pick_vc,
+  output logic                  pick_hold,
   output logic                  link_credit_valid,
   output logic [2:0]            link_credit_vc,
   output logic                  d_valid,
@@ -23,8 +23,7 @@ module link_rx
   output logic                  d_tail,
   output logic [FLIT_WIDTH-1:0] d_data,
   output logic                  ev_err_overflow,
-  output logic                  ev_err_sequence,
-  output logic                  ev_err_turnback
+  output logic                  ev_err_sequence
 );
 
   localparam int COUNT_WIDTH = $clog2(RING_DEPTH + 1);
@@ -35,7 +34,6 @@ module link_rx
   logic                               in_tail;
   logic [FLIT_WIDTH-1:0]              in_data;
   logic [NUM_VC-1:0]                  packet_open;
-  logic [NUM_VC-1:0]                  packet_drop;
   logic [NUM_VC-1:0][COUNT_WIDTH-1:0] occupancy;
   logic [NUM_VC-1:0][COUNT_WIDTH-1:0] pending;
   logic [NUM_VC-1:0]                  pending_any;
@@ -47,7 +45,6 @@ module link_rx
   logic                               overflow;
   logic                               accepted;
   logic                               sequence_error;
-  logic                               turnback;
   logic                               discard;
 
   // input register
@@ -73,26 +70,21 @@ module link_rx
   assign overflow       = in_valid && occupancy[in_vc] == COUNT_WIDTH'(RING_DEPTH);
   assign accepted       = in_valid && !overflow;
   assign sequence_error = in_head ? packet_open[in_vc] : !packet_open[in_vc];
-  assign turnback       = in_head && !packet_open[in_vc] && in_data[15:13] == cfg_port;
-  assign d_keep         = accepted && !sequence_error && !turnback && !(!in_head && packet_drop[in_vc]);
+  assign d_keep         = accepted && !sequence_error;
   assign discard        = accepted && !d_keep;
 
   assign ev_err_overflow = overflow;
   assign ev_err_sequence = accepted && sequence_error;
-  assign ev_err_turnback = accepted && turnback;
 
   // open and close packets
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_open <= '0;
-      packet_drop <= '0;
     end else if (accepted && !sequence_error) begin
       if (in_head) begin
         packet_open[in_vc] <= !in_tail;
-        packet_drop[in_vc] <= turnback && !in_tail;
       end else if (in_tail) begin
         packet_open[in_vc] <= 1'b0;
-        packet_drop[in_vc] <= 1'b0;
       end
     end
   end
@@ -120,6 +112,16 @@ module link_rx
       pending_last <= 3'd7;
     end else if (pending_return) begin
       pending_last <= pending_vc;
+    end
+  end
+
+  // While a discarded flit's credit waits, a pick is followed by a cycle
+  // without one, so the credit port is free at least every second cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_hold <= 1'b0;
+    end else begin
+      pick_hold <= pick_valid && (pending_any != '0 || discard);
     end
   end
 
@@ -160,7 +162,7 @@ module link_rx
   always_ff @(posedge clk) begin
     if (rst) begin
       link_credit_vc <= 3'd0;
-    end else if (credit_valid_next) begin
+    end else if (rst_core_n && credit_valid_next) begin
       link_credit_vc <= credit_vc_next;
     end
   end

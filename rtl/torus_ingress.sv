@@ -80,6 +80,7 @@ module torus_ingress
   logic                          ack_err;
 
   logic                          cfg_enable;
+  logic                          cfg_enable_next;
   logic                          cfg_locked;
   logic [2:0]                    cfg_port;
   logic [11:0]                   cfg_coord;
@@ -102,6 +103,7 @@ module torus_ingress
   logic [2:0]                    bypass_vc;
   logic                          bypass_head;
   logic                          bypass_tail;
+  logic                          bypass_drop;
   logic [2:0]                    bypass_port;
   logic [2:0]                    bypass_out_vc;
   logic [FLIT_WIDTH-1:0]         bypass_data;
@@ -109,6 +111,7 @@ module torus_ingress
   logic [2:0]                    refill_vc;
   logic                          refill_head;
   logic                          refill_tail;
+  logic                          refill_drop;
   logic [2:0]                    refill_port;
   logic [2:0]                    refill_out_vc;
   logic [FLIT_WIDTH-1:0]         refill_data;
@@ -118,20 +121,27 @@ module torus_ingress
   logic [NUM_VC-1:0]             front_valid;
   logic [NUM_VC-1:0]             front_head;
   logic [NUM_VC-1:0]             front_tail;
+  logic [NUM_VC-1:0]             front_drop;
   logic [NUM_VC-1:0]             front_mature;
   logic [NUM_VC-1:0][7:0]        front_port_oh;
   logic [NUM_VC-1:0][7:0]        front_vc_oh;
   logic [NUM_VC-1:0][FLIT_WIDTH-1:0] front_data;
   logic [NUM_VC-1:0]             next_valid;
   logic [NUM_VC-1:0]             next_head;
+  logic [NUM_VC-1:0]             next_drop;
   logic [NUM_VC-1:0][7:0]        next_port_oh;
   logic [NUM_VC-1:0][7:0]        next_vc_oh;
   logic                          stage_empty;
 
   logic [NUM_VC-1:0]             pick;
   logic                          pick_valid;
+  logic                          pick_hold;
   logic [2:0]                    pick_vc;
   logic                          pick_release;
+  logic [7:0]                    picked_port_oh;
+  logic [7:0]                    picked_vc_oh;
+  logic                          picked_head;
+  logic                          picked_tail;
   logic [NUM_VC-1:0]             ev_stall;
   logic [2:0]                    out_input_vc;
   logic                          st_empty;
@@ -166,7 +176,6 @@ module torus_ingress
   csr_block u_csr (
     .clk_core        (clk_core),
     .rst             (rst_csr),
-    .rst_axi_n       (rst_axi_n),
     .scan_en         (scan_en),
     .req             (req),
     .req_write       (req_write),
@@ -187,6 +196,7 @@ module torus_ingress
     .ack_rdata       (ack_rdata),
     .ack_err         (ack_err),
     .cfg_enable      (cfg_enable),
+    .cfg_enable_next (cfg_enable_next),
     .cfg_locked      (cfg_locked),
     .cfg_port        (cfg_port),
     .cfg_coord       (cfg_coord),
@@ -241,9 +251,9 @@ module torus_ingress
     .link_flit_head    (link_flit_head),
     .link_flit_tail    (link_flit_tail),
     .link_flit_data    (link_flit_data),
-    .cfg_port          (cfg_port),
     .pick_valid        (pick_valid),
     .pick_vc           (pick_vc),
+    .pick_hold         (pick_hold),
     .link_credit_valid (link_credit_valid),
     .link_credit_vc    (link_credit_vc),
     .d_valid           (d_valid),
@@ -253,8 +263,7 @@ module torus_ingress
     .d_tail            (d_tail),
     .d_data            (d_data),
     .ev_err_overflow   (ev_err_overflow),
-    .ev_err_sequence   (ev_err_sequence),
-    .ev_err_turnback   (ev_err_turnback)
+    .ev_err_sequence   (ev_err_sequence)
   );
 
   // rings and refill
@@ -264,7 +273,7 @@ module torus_ingress
     .clk           (clk_core),
     .rst           (rst_buffer),
     .cfg_enable    (cfg_enable),
-    .port_dim      (cfg_port[2:1]),
+    .cfg_port      (cfg_port),
     .cfg_coord     (cfg_coord),
     .cfg_size_m1   (cfg_size_m1),
     .d_keep        (d_keep),
@@ -278,6 +287,7 @@ module torus_ingress
     .bypass_vc     (bypass_vc),
     .bypass_head   (bypass_head),
     .bypass_tail   (bypass_tail),
+    .bypass_drop   (bypass_drop),
     .bypass_port   (bypass_port),
     .bypass_out_vc (bypass_out_vc),
     .bypass_data   (bypass_data),
@@ -285,6 +295,7 @@ module torus_ingress
     .refill_vc     (refill_vc),
     .refill_head   (refill_head),
     .refill_tail   (refill_tail),
+    .refill_drop   (refill_drop),
     .refill_port   (refill_port),
     .refill_out_vc (refill_out_vc),
     .refill_data   (refill_data),
@@ -303,6 +314,7 @@ module torus_ingress
     .bypass_vc     (bypass_vc),
     .bypass_head   (bypass_head),
     .bypass_tail   (bypass_tail),
+    .bypass_drop   (bypass_drop),
     .bypass_port   (bypass_port),
     .bypass_out_vc (bypass_out_vc),
     .bypass_data   (bypass_data),
@@ -310,6 +322,7 @@ module torus_ingress
     .refill_vc     (refill_vc),
     .refill_head   (refill_head),
     .refill_tail   (refill_tail),
+    .refill_drop   (refill_drop),
     .refill_port   (refill_port),
     .refill_out_vc (refill_out_vc),
     .refill_data   (refill_data),
@@ -317,12 +330,14 @@ module torus_ingress
     .front_valid   (front_valid),
     .front_head    (front_head),
     .front_tail    (front_tail),
+    .front_drop    (front_drop),
     .front_mature  (front_mature),
     .front_port_oh (front_port_oh),
     .front_vc_oh   (front_vc_oh),
     .front_data    (front_data),
     .next_valid    (next_valid),
     .next_head     (next_head),
+    .next_drop     (next_drop),
     .next_port_oh  (next_port_oh),
     .next_vc_oh    (next_vc_oh),
     .stage_empty   (stage_empty)
@@ -335,6 +350,8 @@ module torus_ingress
     .rst_core_n              (rst_core_n),
     .core_up                 (link_ready),
     .cfg_enable              (cfg_enable),
+    .cfg_enable_next         (cfg_enable_next),
+    .pick_hold               (pick_hold),
     .cfg_locked              (cfg_locked),
     .cfg_port                (cfg_port),
     .cfg_rowlim              (cfg_rowlim),
@@ -350,13 +367,19 @@ module torus_ingress
     .front_valid             (front_valid),
     .front_head              (front_head),
     .front_tail              (front_tail),
+    .front_drop              (front_drop),
     .front_mature            (front_mature),
     .front_port_oh           (front_port_oh),
     .front_vc_oh             (front_vc_oh),
     .next_valid              (next_valid),
     .next_head               (next_head),
+    .next_drop               (next_drop),
     .next_port_oh            (next_port_oh),
     .next_vc_oh              (next_vc_oh),
+    .picked_port_oh          (picked_port_oh),
+    .picked_vc_oh            (picked_vc_oh),
+    .picked_head             (picked_head),
+    .picked_tail             (picked_tail),
     .pick                    (pick),
     .pick_valid              (pick_valid),
     .pick_vc                 (pick_vc),
@@ -376,11 +399,11 @@ module torus_ingress
     .rst               (rst_tx),
     .rst_core_n        (rst_core_n),
     .pick              (pick),
-    .pick_valid        (pick_valid),
     .pick_vc           (pick_vc),
     .pick_release      (pick_release),
     .front_head        (front_head),
     .front_tail        (front_tail),
+    .front_drop        (front_drop),
     .front_port_oh     (front_port_oh),
     .front_vc_oh       (front_vc_oh),
     .front_data        (front_data),
@@ -391,7 +414,12 @@ module torus_ingress
     .xbar_flit_tail    (xbar_flit_tail),
     .xbar_flit_release (xbar_flit_release),
     .xbar_flit_data    (xbar_flit_data),
-    .out_input_vc      (out_input_vc)
+    .picked_port_oh    (picked_port_oh),
+    .picked_vc_oh      (picked_vc_oh),
+    .picked_head       (picked_head),
+    .picked_tail       (picked_tail),
+    .out_input_vc      (out_input_vc),
+    .ev_err_turnback   (ev_err_turnback)
   );
 
   // empty status for the register file

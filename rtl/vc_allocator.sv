@@ -7,6 +7,8 @@ module vc_allocator
   input  logic                      rst_core_n,
   input  logic                      core_up,
   input  logic                      cfg_enable,
+  input  logic                      cfg_enable_next,
+  input  logic                      pick_hold,
   input  logic                      cfg_locked,
   input  logic [2:0]                cfg_port,
   input  logic [3:0]                cfg_rowlim,
@@ -22,13 +24,19 @@ module vc_allocator
   input  logic [NUM_VC-1:0]         front_valid,
   input  logic [NUM_VC-1:0]         front_head,
   input  logic [NUM_VC-1:0]         front_tail,
+  input  logic [NUM_VC-1:0]         front_drop,
   input  logic [NUM_VC-1:0]         front_mature,
   input  logic [NUM_VC-1:0][7:0]    front_port_oh,
   input  logic [NUM_VC-1:0][7:0]    front_vc_oh,
   input  logic [NUM_VC-1:0]         next_valid,
   input  logic [NUM_VC-1:0]         next_head,
+  input  logic [NUM_VC-1:0]         next_drop,
   input  logic [NUM_VC-1:0][7:0]    next_port_oh,
   input  logic [NUM_VC-1:0][7:0]    next_vc_oh,
+  input  logic [NUM_PORT-1:0]       picked_port_oh,
+  input  logic [7:0]                picked_vc_oh,
+  input  logic                      picked_head,
+  input  logic                      picked_tail,
   output logic [NUM_VC-1:0]         pick,
   output logic                      pick_valid,
   output logic [2:0]                pick_vc,
@@ -59,6 +67,8 @@ module vc_allocator
   logic [NUM_OVC-1:0]            grant;
   logic [NUM_OVC-1:0]            credit_ok;
   logic [NUM_OVC-1:0]            head_ok;
+  logic [NUM_OVC-1:0]            ready;
+  logic [NUM_OVC-1:0]            release_tail;
   logic [NUM_OVC-1:0]            due;
   logic [NUM_OVC-1:0]            release_select;
   logic                          release_any;
@@ -66,20 +76,14 @@ module vc_allocator
   logic [NUM_OVC-1:0]            busy_next;
   logic [NUM_VC-1:0]             body_sel;
   logic [NUM_VC-1:0]             head_sel;
-  logic [NUM_VC-1:0]             wanted_sel;
-  logic [NUM_VC-1:0]             reach_sel;
   logic [NUM_VC-1:0]             busy_sel;
-  logic [NUM_VC-1:0]             waiting_other;
   logic [NUM_VC-1:0]             release_if_picked;
   logic [NUM_VC-1:0]             eligible;
   logic [NUM_VC-1:0]             slot_next;
   logic [NUM_VC-1:0]             front_waits;
   logic [2:0]                    last_pick;
-  logic [NUM_PORT-1:0]           picked_port_oh;
-  logic [7:0]                    picked_vc_oh;
-  logic                          picked_head;
-  logic                          picked_tail;
   logic [3:0]                    row_limit;
+  logic [3:0]                    row_limit_m1;
 
   // capture broadcasts while the core is up
   always_ff @(posedge clk) begin
@@ -101,7 +105,8 @@ module vc_allocator
   end
 
   // per output VC view of this cycle
-  assign row_limit = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
+  assign row_limit    = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
+  assign row_limit_m1 = row_limit - 4'd1;
   assign busy_next = owned | busy_mine;
 
   for (genvar i = 0; i < NUM_VC; i++) begin : g_waits
@@ -141,11 +146,19 @@ module vc_allocator
     assign stale     = !owned[k] && !releasing[k] && !requested && busy_mine[k];
     assign owned_now = owned[k] || grant[k];
 
+    // A ready head counts for the release decisions. It needs both credit
+    // counters above zero, without this cycle's returns.
+    assign ready[k]        = cfg_enable && waiting && credit_nz[k] && port_nz[PORT];
+    assign release_tail[k] = wanted[k] && (!ready[k] || reach_tail[k]);
+    assign due[k]          = owned[k] && !held[k] && wanted[k] && (!ready[k] || reach_idle[k]);
+
     // eligibility terms
-    assign idle_ok      = owned[k] && !held[k] && !(wanted[k] && reach_idle[k]);
+    // An idle output VC that is due for release is not taken. Of the terms of
+    // due, only registered ones are used here, because a head that could take
+    // the VC is itself waiting and ready unless a credit counter is at zero.
+    assign idle_ok      = owned[k] && !held[k] && !(wanted[k] && (reach_idle[k] || !credit_nz[k] || !port_nz[PORT]));
     assign credit_ok[k] = (credit_nz[k] || (credit_return[k] && owned[k])) && (port_nz[PORT] || port_return[PORT]);
     assign head_ok[k]   = credit_ok[k] && (idle_ok || grant[k]);
-    assign due[k]       = owned[k] && !held[k] && wanted[k] && (!waiting || reach_idle[k]);
 
     // ownership state
     always_ff @(posedge clk) begin
@@ -181,13 +194,13 @@ module vc_allocator
       end else begin
         row_count[k]  <= row_count_next;
         reach_idle[k] <= row_count_next >= row_limit;
-        reach_tail[k] <= {1'b0, row_count_next} + 5'd1 >= {1'b0, row_limit};
+        reach_tail[k] <= row_count_next >= row_limit_m1;
       end
     end
 
-    // VC credit counter
+    // VC credit counter, at the depth whenever the VC is not owned
     always_comb begin
-      if (!owned_now) begin
+      if (!owned_now || give_up || release_select[k]) begin
         credit_next = cfg_vc_depth[6*PORT+:6];
       end else begin
         credit_next = credit[k] + 6'(credit_return[k] && owned[k]) - 6'(send);
@@ -235,41 +248,35 @@ module vc_allocator
   for (genvar i = 0; i < NUM_VC; i++) begin : g_select
     logic [NUM_PORT-1:0] body_by_port;
     logic [NUM_PORT-1:0] head_by_port;
-    logic [NUM_PORT-1:0] wanted_by_port;
-    logic [NUM_PORT-1:0] reach_by_port;
+    logic [NUM_PORT-1:0] release_by_port;
     logic [NUM_PORT-1:0] busy_by_port;
 
     for (genvar o = 0; o < NUM_PORT; o++) begin : g_by_port
       assign body_by_port[o]   = (front_vc_oh[i] & credit_ok[8*o+:8]) != '0;
       assign head_by_port[o]   = (front_vc_oh[i] & head_ok[8*o+:8]) != '0;
-      assign wanted_by_port[o] = (front_vc_oh[i] & wanted[8*o+:8]) != '0;
-      assign reach_by_port[o]  = (front_vc_oh[i] & reach_tail[8*o+:8]) != '0;
+      assign release_by_port[o] = (front_vc_oh[i] & release_tail[8*o+:8]) != '0;
       assign busy_by_port[o]   = (next_vc_oh[i] & busy_next[8*o+:8]) != '0;
     end
 
     assign body_sel[i]   = (front_port_oh[i] & body_by_port) != '0;
     assign head_sel[i]   = (front_port_oh[i] & head_by_port) != '0;
-    assign wanted_sel[i] = (front_port_oh[i] & wanted_by_port) != '0;
-    assign reach_sel[i]  = (front_port_oh[i] & reach_by_port) != '0;
     assign busy_sel[i]   = (next_port_oh[i] & busy_by_port) != '0;
 
-    assign eligible[i] = cfg_enable && front_valid[i] && (front_head[i] ? front_mature[i] && head_sel[i] : body_sel[i]);
-  end
+    // The tail's own VC holds no front head, so every ready head is another's.
+    assign release_if_picked[i] = (front_port_oh[i] & release_by_port) != '0;
 
-  // another front head waiting on the same output VC
-  for (genvar i = 0; i < NUM_VC; i++) begin : g_other
-    logic [NUM_VC-1:0] same_route;
-
-    for (genvar j = 0; j < NUM_VC; j++) begin : g_pair
-      if (j == i) begin : g_self
-        assign same_route[j] = 1'b0;
-      end else begin : g_peer
-        assign same_route[j] = front_port_oh[i] == front_port_oh[j] && front_vc_oh[i] == front_vc_oh[j];
+    // A turn-back flit needs no output VC and no credit.
+    always_comb begin
+      if (!cfg_enable || pick_hold || !front_valid[i]) begin
+        eligible[i] = 1'b0;
+      end else if (front_drop[i]) begin
+        eligible[i] = 1'b1;
+      end else if (front_head[i]) begin
+        eligible[i] = front_mature[i] && head_sel[i];
+      end else begin
+        eligible[i] = body_sel[i];
       end
     end
-
-    assign waiting_other[i]     = (same_route & front_waits) != '0;
-    assign release_if_picked[i] = wanted_sel[i] && (!waiting_other[i] || reach_sel[i]);
   end
 
   // round-robin pick after the last winner
@@ -296,20 +303,6 @@ module vc_allocator
     pick_vc = 3'd0;
     for (int i = 0; i < NUM_VC; i++) begin
       pick_vc = pick_vc | ({3{pick[i]}} & 3'(i));
-    end
-  end
-
-  // route of the picked flit
-  always_comb begin
-    picked_port_oh = '0;
-    picked_vc_oh   = '0;
-    picked_head    = 1'b0;
-    picked_tail    = 1'b0;
-    for (int i = 0; i < NUM_VC; i++) begin
-      picked_port_oh = picked_port_oh | ({NUM_PORT{pick[i]}} & front_port_oh[i]);
-      picked_vc_oh   = picked_vc_oh | ({8{pick[i]}} & front_vc_oh[i]);
-      picked_head    = picked_head | (pick[i] & front_head[i]);
-      picked_tail    = picked_tail | (pick[i] & front_tail[i]);
     end
   end
 
@@ -349,7 +342,7 @@ module vc_allocator
     if (rst) begin
       xbar_release_port <= 3'd0;
       xbar_release_vc   <= 3'd0;
-    end else if (release_any) begin
+    end else if (rst_core_n && release_any) begin
       xbar_release_port <= release_index[5:3];
       xbar_release_vc   <= release_index[2:0];
     end
@@ -360,7 +353,9 @@ module vc_allocator
     logic [2:0] slot_port;
     logic [2:0] slot_vc;
 
-    assign slot_next[i] = next_valid[i] && next_head[i] && !busy_sel[i] && (cfg_enable || xbar_req_valid[i]);
+    // A slot rises only with ENABLE set after this edge, and once up it
+    // waits for the grant whatever ENABLE does.
+    assign slot_next[i] = next_valid[i] && next_head[i] && !next_drop[i] && !busy_sel[i] && (cfg_enable_next || xbar_req_valid[i]);
 
     always_comb begin
       slot_port = 3'd0;
@@ -379,7 +374,7 @@ module vc_allocator
       if (rst) begin
         xbar_req_port[3*i+:3] <= 3'd0;
         xbar_req_vc[3*i+:3]   <= 3'd0;
-      end else if (slot_next[i]) begin
+      end else if (rst_core_n && slot_next[i]) begin
         xbar_req_port[3*i+:3] <= slot_port;
         xbar_req_vc[3*i+:3]   <= slot_vc;
       end

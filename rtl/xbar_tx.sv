@@ -6,11 +6,11 @@ module xbar_tx
   input  logic                              rst,
   input  logic                              rst_core_n,
   input  logic [NUM_VC-1:0]                 pick,
-  input  logic                              pick_valid,
   input  logic [2:0]                        pick_vc,
   input  logic                              pick_release,
   input  logic [NUM_VC-1:0]                 front_head,
   input  logic [NUM_VC-1:0]                 front_tail,
+  input  logic [NUM_VC-1:0]                 front_drop,
   input  logic [NUM_VC-1:0][7:0]            front_port_oh,
   input  logic [NUM_VC-1:0][7:0]            front_vc_oh,
   input  logic [NUM_VC-1:0][FLIT_WIDTH-1:0] front_data,
@@ -21,16 +21,24 @@ module xbar_tx
   output logic                              xbar_flit_tail,
   output logic                              xbar_flit_release,
   output logic [FLIT_WIDTH-1:0]             xbar_flit_data,
-  output logic [2:0]                        out_input_vc
+  output logic [7:0]                        picked_port_oh,
+  output logic [7:0]                        picked_vc_oh,
+  output logic                              picked_head,
+  output logic                              picked_tail,
+  output logic [2:0]                        out_input_vc,
+  output logic                              ev_err_turnback
 );
 
-  logic                  picked_head;
-  logic                  picked_tail;
-  logic [7:0]            picked_port_oh;
-  logic [7:0]            picked_vc_oh;
+  logic [NUM_VC-1:0]     send;
+  logic                  dropped_head;
   logic [2:0]            picked_port;
   logic [2:0]            picked_vc;
   logic [FLIT_WIDTH-1:0] picked_data;
+
+  // A picked turn-back flit only leaves staging, so it selects nothing here.
+  // The core reset pin also clears the select, so every field falls with the
+  // valid on the first edge of a reset.
+  assign send = pick & ~front_drop & {NUM_VC{rst_core_n}};
 
   // one-hot output multiplexer
   always_comb begin
@@ -40,11 +48,11 @@ module xbar_tx
     picked_vc_oh   = '0;
     picked_data    = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      picked_head    = picked_head | (pick[v] & front_head[v]);
-      picked_tail    = picked_tail | (pick[v] & front_tail[v]);
-      picked_port_oh = picked_port_oh | ({8{pick[v]}} & front_port_oh[v]);
-      picked_vc_oh   = picked_vc_oh | ({8{pick[v]}} & front_vc_oh[v]);
-      picked_data    = picked_data | ({FLIT_WIDTH{pick[v]}} & front_data[v]);
+      picked_head    = picked_head | (send[v] & front_head[v]);
+      picked_tail    = picked_tail | (send[v] & front_tail[v]);
+      picked_port_oh = picked_port_oh | ({8{send[v]}} & front_port_oh[v]);
+      picked_vc_oh   = picked_vc_oh | ({8{send[v]}} & front_vc_oh[v]);
+      picked_data    = picked_data | ({FLIT_WIDTH{send[v]}} & front_data[v]);
     end
   end
 
@@ -58,9 +66,20 @@ module xbar_tx
     end
   end
 
+  // count a turn-back packet when its head leaves staging
+  assign dropped_head = (pick & front_drop & front_head) != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_err_turnback <= 1'b0;
+    end else begin
+      ev_err_turnback <= dropped_head;
+    end
+  end
+
   // output register
   always_ff @(posedge clk) begin
-    xbar_flit_valid <= rst_core_n && !rst && pick_valid;
+    xbar_flit_valid <= !rst && (send != '0);
   end
 
   always_ff @(posedge clk) begin
