@@ -42,13 +42,29 @@
   "bench": {
     "top": "torus_ingress_tb",
     "files": [
+      "tb/torus_tb_pkg.sv",
+      "tb/link_agent.sv",
+      "tb/ingress_ref_model.sv",
+      "tb/output_model.sv",
+      "tb/axi_lite_master.sv",
       "tb/torus_ingress_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream",
+      "+test=latency",
+      "+test=credit",
+      "+test=contention",
+      "+test=routing",
+      "+test=reset",
+      "+test=config",
+      "+test=registers",
+      "+test=errors",
+      "+test=mixed +seed=2",
+      "+test=stage"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,512 @@
+// Model of the eight switch outputs
+module output_model
+  import torus_tb_pkg::*;
+(
+  input  logic         clk_core,
+  input  longint       cycle,
+  input  logic         active,
+  input  logic [2:0]   cfg_port,
+  input  logic [47:0]  cfg_vc_depth,
+  input  logic [31:0]  cfg_xp_depth,
+
+  input  logic         xbar_flit_valid,
+  input  logic [2:0]   xbar_flit_port,
+  input  logic [2:0]   xbar_flit_vc,
+  input  logic         xbar_flit_head,
+  input  logic         xbar_flit_tail,
+  input  logic         xbar_flit_release,
+  input  logic [7:0]   xbar_req_valid,
+  input  logic [23:0]  xbar_req_port,
+  input  logic [23:0]  xbar_req_vc,
+  input  logic         xbar_port_up,
+  input  logic         xbar_release_valid,
+  input  logic [2:0]   xbar_release_port,
+  input  logic [2:0]   xbar_release_vc,
+
+  output logic [7:0]   bcast_credit_valid,
+  output logic [23:0]  bcast_credit_vc,
+  output logic [63:0]  bcast_vc_busy,
+  output logic [191:0] bcast_vc_owner,
+  output logic [63:0]  bcast_vc_wanted,
+  output logic [7:0]   bcast_port_credit_valid,
+  output logic [23:0]  bcast_port_credit_port
+);
+
+  localparam int NUM_OVS = 64;
+
+  typedef struct {
+    int     vc;
+    longint due;
+    bit     mine;
+  } vc_credit_t;
+
+  typedef struct {
+    int     port;
+    longint due;
+  } port_credit_t;
+
+  typedef struct {
+    int ov;
+    int owner;
+    int tails;
+    int tails_wanted;
+    bit by_flag;
+  } period_t;
+
+  // Knobs set by the test sequence
+  int          grant_extra;
+  int          grant_jitter;
+  int          credit_delay_min;
+  int          credit_delay_max;
+  int          port_credit_delay;
+  int          stall_pct[NUM_PORTS];
+  int          other_share_pct;
+  logic [63:0] compete;
+  int          other_hold_min;
+  int          other_hold_max;
+  int          other_gap_max;
+  int          other_rate_pct;
+  bit          spurious_port_credit;
+  bit          spurious_vc_credit;
+  int          free_extra_max;
+
+  // Ownership of each output VC
+  bit          owned[NUM_OVS];
+  int          owner[NUM_OVS];
+  bit          given_up[NUM_OVS];
+  bit          open_packet[NUM_OVS];
+  int          outstanding[NUM_OVS];
+  int          other_outstanding[NUM_OVS];
+  int          other_hold[NUM_OVS];
+  int          other_cool[NUM_OVS];
+  bit          last_winner_block[NUM_OVS];
+  longint      request_since[NUM_OVS];
+  longint      owned_since[NUM_OVS];
+  longint      wanted_last[NUM_OVS];
+  int          free_wait[NUM_OVS];
+  int          grant_wait[NUM_OVS];
+  bit          wanted[NUM_OVS];
+  bit          request_q[NUM_OVS];
+  period_t     period[NUM_OVS];
+
+  // Crosspoint buffers and pending returns
+  int          xp_queue[NUM_PORTS][$];
+  int          other_queue[NUM_PORTS][$];
+  vc_credit_t  vc_returns[NUM_PORTS][$];
+  port_credit_t port_returns[NUM_PORTS][$];
+  logic        port_up_q;
+  logic [7:0]   credit_valid_next;
+  logic [23:0]  credit_vc_next;
+  logic [63:0]  busy_next;
+  logic [191:0] owner_next;
+  logic [63:0]  wanted_next;
+  logic [7:0]   pcredit_valid_next;
+  logic [23:0]  pcredit_port_next;
+
+  // Results for the test sequences
+  int          errors;
+  int          print_limit;
+  int          max_xp[NUM_PORTS];
+  int          max_outstanding[NUM_OVS];
+  int          grants_block[NUM_OVS];
+  int          grants_other[NUM_OVS];
+  int          release_flags;
+  int          release_messages;
+  int          request_cycles[NUM_OVS];
+  int          error_tails;
+  period_t     periods[$];
+  int          owner_log[NUM_OVS][$];
+  longint      flits_out;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (print_limit > 0) begin
+      print_limit--;
+      $display("ERROR: cycle %0d output model: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int vc_depth(input int o);
+    return int'(cfg_vc_depth[6*o +: 6]);
+  endfunction
+
+  function automatic int xp_depth(input int o);
+    return int'(cfg_xp_depth[4*o +: 4]);
+  endfunction
+
+  function automatic int random_between(input int low, input int high);
+    if (high <= low) return low;
+    return $urandom_range(high, low);
+  endfunction
+
+  // Port number of the simulated port that competes for an output VC
+  function automatic int other_port(input int ov);
+    return (int'(cfg_port) + 1 + ov % 7) % NUM_PORTS;
+  endfunction
+
+  function automatic void clear_statistics();
+    release_flags = 0;
+    release_messages = 0;
+    error_tails = 0;
+    flits_out = 0;
+    periods.delete();
+    for (int o = 0; o < NUM_PORTS; o++) max_xp[o] = 0;
+    for (int ov = 0; ov < NUM_OVS; ov++) begin
+      max_outstanding[ov] = 0;
+      grants_block[ov] = 0;
+      grants_other[ov] = 0;
+      request_cycles[ov] = 0;
+      owner_log[ov].delete();
+    end
+  endfunction
+
+  function automatic void default_knobs();
+    grant_extra = 0;
+    grant_jitter = 0;
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    port_credit_delay = 0;
+    for (int o = 0; o < NUM_PORTS; o++) stall_pct[o] = 0;
+    other_share_pct = 0;
+    compete = 64'd0;
+    other_hold_min = 4;
+    other_hold_max = 12;
+    other_gap_max = 8;
+    other_rate_pct = 50;
+    spurious_port_credit = 1'b0;
+    spurious_vc_credit = 1'b0;
+    free_extra_max = 1;
+  endfunction
+
+  // Nothing of the block left at the outputs
+  function automatic bit block_idle();
+    for (int o = 0; o < NUM_PORTS; o++) if (xp_queue[o].size() != 0) return 1'b0;
+    for (int ov = 0; ov < NUM_OVS; ov++) if (outstanding[ov] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  initial begin
+    errors = 0;
+    print_limit = 40;
+    default_knobs();
+    clear_statistics();
+    port_up_q = 1'b0;
+    for (int ov = 0; ov < NUM_OVS; ov++) begin
+      owned[ov] = 1'b0;
+      owner[ov] = 0;
+      given_up[ov] = 1'b0;
+      open_packet[ov] = 1'b0;
+      outstanding[ov] = 0;
+      other_outstanding[ov] = 0;
+      other_hold[ov] = 0;
+      other_cool[ov] = 0;
+      last_winner_block[ov] = 1'b0;
+      request_since[ov] = -1;
+      owned_since[ov] = -1;
+      wanted_last[ov] = -100;
+      free_wait[ov] = 0;
+      grant_wait[ov] = 0;
+      wanted[ov] = 1'b0;
+      request_q[ov] = 1'b0;
+    end
+    credit_valid_next = '0;
+    credit_vc_next = '0;
+    busy_next = '0;
+    owner_next = '0;
+    wanted_next = '0;
+    pcredit_valid_next = '0;
+    pcredit_port_next = '0;
+    bcast_credit_valid = '0;
+    bcast_credit_vc = '0;
+    bcast_vc_busy = '0;
+    bcast_vc_owner = '0;
+    bcast_vc_wanted = '0;
+    bcast_port_credit_valid = '0;
+    bcast_port_credit_port = '0;
+  end
+
+  // The block's port went down: drop, close and give up
+  function automatic void port_down();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      foreach (xp_queue[o][k]) outstanding[8 * o + xp_queue[o][k]]--;
+      xp_queue[o].delete();
+    end
+    for (int ov = 0; ov < NUM_OVS; ov++) begin
+      if (open_packet[ov]) begin
+        vc_credit_t credit;
+        credit.vc = ov % 8;
+        credit.due = cycle + 1 + random_between(credit_delay_min, credit_delay_max);
+        credit.mine = 1'b1;
+        vc_returns[ov / 8].push_back(credit);
+        outstanding[ov]++;
+        open_packet[ov] = 1'b0;
+        error_tails++;
+      end
+      if (owned[ov] && owner[ov] == int'(cfg_port)) given_up[ov] = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    bit          block_request[NUM_OVS];
+    bit          other_request[NUM_OVS];
+    logic [7:0]  credit_valid;
+    logic [23:0] credit_vc;
+    logic [7:0]  pcredit_valid;
+    logic [23:0] pcredit_port;
+    int          me;
+
+    me = int'(cfg_port);
+    if (!active) begin
+      port_up_q = 1'b0;
+    end else begin
+      // Port going down
+      if (port_up_q && !xbar_port_up) port_down();
+      port_up_q = xbar_port_up;
+
+      // Requests of the block
+      for (int ov = 0; ov < NUM_OVS; ov++) block_request[ov] = 1'b0;
+      if (xbar_port_up) begin
+        for (int i = 0; i < NUM_VCS; i++) begin
+          if (xbar_req_valid[i]) begin
+            int ov;
+            ov = 8 * int'(xbar_req_port[3*i +: 3]) + int'(xbar_req_vc[3*i +: 3]);
+            block_request[ov] = 1'b1;
+          end
+        end
+      end
+      for (int ov = 0; ov < NUM_OVS; ov++) begin
+        if (block_request[ov]) begin
+          request_cycles[ov]++;
+          if (!request_q[ov]) request_since[ov] = cycle;
+          if (owned_since[ov] >= 0 && owned_since[ov] <= cycle - 2) begin
+            fail($sformatf("block requests (%0d,%0d) that it has owned since cycle %0d", ov / 8, ov % 8,
+                           owned_since[ov]));
+          end
+        end
+        request_q[ov] = block_request[ov];
+      end
+
+      // Flit from the block
+      if (xbar_flit_valid) begin
+        int ov;
+        int o;
+        o = int'(xbar_flit_port);
+        ov = 8 * o + int'(xbar_flit_vc);
+        flits_out++;
+        if (!owned[ov] || owner[ov] != me) begin
+          fail($sformatf("flit on (%0d,%0d) that the block does not own", o, ov % 8));
+        end else if (given_up[ov]) begin
+          fail($sformatf("flit on (%0d,%0d) after the block gave it up", o, ov % 8));
+        end
+        if (xbar_flit_head) begin
+          if (open_packet[ov]) fail($sformatf("head on (%0d,%0d) interleaves with an open packet", o, ov % 8));
+          open_packet[ov] = !xbar_flit_tail;
+        end else begin
+          if (!open_packet[ov]) fail($sformatf("body flit on (%0d,%0d) with no open packet", o, ov % 8));
+          if (xbar_flit_tail) open_packet[ov] = 1'b0;
+        end
+        if (xbar_flit_tail) begin
+          period[ov].tails++;
+          if (wanted[ov]) period[ov].tails_wanted++;
+        end
+        if (xbar_flit_release) begin
+          if (!xbar_flit_tail) fail("release flag without a tail");
+          if (wanted_last[ov] < cycle - 4) fail($sformatf("(%0d,%0d) released by flag while not wanted", o, ov % 8));
+          given_up[ov] = 1'b1;
+          period[ov].by_flag = 1'b1;
+          release_flags++;
+        end
+        xp_queue[o].push_back(ov % 8);
+        if (xp_queue[o].size() > max_xp[o]) max_xp[o] = xp_queue[o].size();
+        if (xp_queue[o].size() > xp_depth(o)) begin
+          fail($sformatf("crosspoint buffer of output %0d holds %0d flits, depth %0d", o,
+                         xp_queue[o].size(), xp_depth(o)));
+        end
+        outstanding[ov]++;
+        if (outstanding[ov] > max_outstanding[ov]) max_outstanding[ov] = outstanding[ov];
+        if (outstanding[ov] > vc_depth(o)) begin
+          fail($sformatf("downstream VC (%0d,%0d) holds %0d flits, depth %0d", o, ov % 8,
+                         outstanding[ov], vc_depth(o)));
+        end
+      end
+
+      // Standalone release
+      if (xbar_release_valid) begin
+        int ov;
+        ov = 8 * int'(xbar_release_port) + int'(xbar_release_vc);
+        release_messages++;
+        if (!owned[ov] || owner[ov] != me || given_up[ov]) begin
+          fail($sformatf("release of (%0d,%0d) that the block does not own", ov / 8, ov % 8));
+        end else if (open_packet[ov]) begin
+          fail($sformatf("release of (%0d,%0d) with a packet open", ov / 8, ov % 8));
+        end else if (wanted_last[ov] < cycle - 4) begin
+          fail($sformatf("release of (%0d,%0d) while not wanted", ov / 8, ov % 8));
+        end
+        given_up[ov] = 1'b1;
+        period[ov].by_flag = 1'b0;
+      end
+
+      // Output links drain the crosspoint buffers
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        bit serve_block;
+        bit serve_other;
+        serve_block = 1'b0;
+        serve_other = 1'b0;
+        if ($urandom_range(99, 0) >= stall_pct[o]) begin
+          if (xp_queue[o].size() != 0 && other_queue[o].size() != 0) begin
+            if ($urandom_range(99, 0) < other_share_pct) serve_other = 1'b1;
+            else serve_block = 1'b1;
+          end else if (xp_queue[o].size() != 0) begin
+            serve_block = 1'b1;
+          end else if (other_queue[o].size() != 0) begin
+            serve_other = 1'b1;
+          end
+        end
+        if (serve_block || serve_other) begin
+          vc_credit_t credit;
+          port_credit_t pcredit;
+          if (serve_block) begin
+            credit.vc = xp_queue[o].pop_front();
+            credit.mine = 1'b1;
+            pcredit.port = me;
+          end else begin
+            credit.vc = other_queue[o].pop_front();
+            credit.mine = 1'b0;
+            pcredit.port = other_port(8 * o + credit.vc);
+          end
+          credit.due = cycle + 1 + random_between(credit_delay_min, credit_delay_max);
+          vc_returns[o].push_back(credit);
+          pcredit.due = cycle + 1 + port_credit_delay;
+          port_returns[o].push_back(pcredit);
+        end
+      end
+
+      // Credit broadcasts for the next cycle, at most one of each kind per output
+      credit_valid = '0;
+      credit_vc = '0;
+      pcredit_valid = '0;
+      pcredit_port = '0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        int pick;
+        pick = -1;
+        foreach (vc_returns[o][k]) begin
+          if (vc_returns[o][k].due <= cycle + 1) begin
+            pick = k;
+            break;
+          end
+        end
+        if (pick >= 0) begin
+          vc_credit_t credit;
+          credit = vc_returns[o][pick];
+          vc_returns[o].delete(pick);
+          credit_valid[o] = 1'b1;
+          credit_vc[3*o +: 3] = 3'(credit.vc);
+          if (credit.mine) outstanding[8 * o + credit.vc]--;
+          else other_outstanding[8 * o + credit.vc]--;
+        end else if (spurious_vc_credit && $urandom_range(3, 0) == 0) begin
+          int v;
+          v = $urandom_range(7, 0);
+          if (owned[8 * o + v] && owner[8 * o + v] != me && other_hold[8 * o + v] > 1) begin
+            credit_valid[o] = 1'b1;
+            credit_vc[3*o +: 3] = 3'(v);
+          end
+        end
+        if (port_returns[o].size() != 0 && port_returns[o][0].due <= cycle + 1) begin
+          port_credit_t pcredit;
+          pcredit = port_returns[o].pop_front();
+          pcredit_valid[o] = 1'b1;
+          pcredit_port[3*o +: 3] = 3'(pcredit.port);
+        end else if (spurious_port_credit) begin
+          pcredit_valid[o] = 1'b1;
+          pcredit_port[3*o +: 3] = cfg_port;
+        end
+      end
+
+      // Ownership for the next cycle
+      for (int ov = 0; ov < NUM_OVS; ov++) begin
+        other_request[ov] = compete[ov] && other_cool[ov] == 0 && !(owned[ov] && owner[ov] != me);
+        if (other_cool[ov] > 0) other_cool[ov]--;
+      end
+      for (int ov = 0; ov < NUM_OVS; ov++) begin
+        int o;
+        o = ov / 8;
+        if (owned[ov]) begin
+          if (owner[ov] == me) begin
+            if (given_up[ov] && outstanding[ov] == 0) begin
+              if (free_wait[ov] == 0) begin
+                owned[ov] = 1'b0;
+                periods.push_back(period[ov]);
+              end else begin
+                free_wait[ov]--;
+              end
+            end
+          end else if (other_hold[ov] > 0) begin
+            other_hold[ov]--;
+            if ($urandom_range(99, 0) < other_rate_pct) begin
+              other_queue[o].push_back(ov % 8);
+              other_outstanding[ov]++;
+            end
+          end else if (other_outstanding[ov] == 0) begin
+            owned[ov] = 1'b0;
+            other_cool[ov] = random_between(0, other_gap_max);
+          end
+        end else begin
+          bit block_ready;
+          block_ready = block_request[ov] && xbar_port_up && cycle - request_since[ov] >= grant_wait[ov];
+          if (block_ready && (!other_request[ov] || !last_winner_block[ov])) begin
+            owned[ov] = 1'b1;
+            owner[ov] = me;
+            given_up[ov] = 1'b0;
+            last_winner_block[ov] = 1'b1;
+            free_wait[ov] = random_between(0, free_extra_max);
+            grants_block[ov]++;
+            owner_log[ov].push_back(me);
+            period[ov].ov = ov;
+            period[ov].owner = me;
+            period[ov].tails = 0;
+            period[ov].tails_wanted = 0;
+            period[ov].by_flag = 1'b0;
+            grant_wait[ov] = grant_extra + random_between(0, grant_jitter);
+          end else if (other_request[ov]) begin
+            owned[ov] = 1'b1;
+            owner[ov] = other_port(ov);
+            last_winner_block[ov] = 1'b0;
+            other_hold[ov] = random_between(other_hold_min, other_hold_max);
+            grants_other[ov]++;
+            owner_log[ov].push_back(other_port(ov));
+          end
+          if (!block_request[ov]) grant_wait[ov] = grant_extra + random_between(0, grant_jitter);
+        end
+        if (owned[ov] && owner[ov] == me) begin
+          if (owned_since[ov] < 0) owned_since[ov] = cycle + 1;
+        end else begin
+          owned_since[ov] = -1;
+        end
+        wanted[ov] = owned[ov] && (owner[ov] == me ? other_request[ov] : block_request[ov]);
+        if (wanted[ov]) wanted_last[ov] = cycle + 1;
+      end
+
+      for (int ov = 0; ov < NUM_OVS; ov++) begin
+        busy_next[ov] = owned[ov];
+        owner_next[3*ov +: 3] = owned[ov] ? 3'(owner[ov]) : 3'd0;
+        wanted_next[ov] = wanted[ov];
+      end
+      credit_valid_next = credit_valid;
+      credit_vc_next = credit_vc;
+      pcredit_valid_next = pcredit_valid;
+      pcredit_port_next = pcredit_port;
+    end
+  end
+
+  // Drive half a cycle after the edge, away from any gated clock
+  always @(negedge clk_core) begin
+    bcast_credit_valid = credit_valid_next;
+    bcast_credit_vc = credit_vc_next;
+    bcast_vc_busy = busy_next;
+    bcast_vc_owner = owner_next;
+    bcast_vc_wanted = wanted_next;
+    bcast_port_credit_valid = pcredit_valid_next;
+    bcast_port_credit_port = pcredit_port_next;
+  end
+
+endmodule

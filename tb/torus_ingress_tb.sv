@@ -1,0 +1,1414 @@
+// Ingress port testbench
+`timescale 1ns / 1ps
+
+module torus_ingress_tb;
+  import torus_tb_pkg::*;
+
+  // Clocks and resets
+  logic         clk_core;
+  logic         clk_axi;
+  logic         rst_core_n;
+  logic         rst_axi_n;
+  longint       cycle;
+  logic         active;
+  real          period_ns;
+
+  // Link layer
+  logic         link_flit_valid;
+  logic [2:0]   link_flit_vc;
+  logic         link_flit_head;
+  logic         link_flit_tail;
+  logic [255:0] link_flit_data;
+  logic         link_credit_valid;
+  logic [2:0]   link_credit_vc;
+  logic         link_ready;
+
+  // Crossbar
+  logic         xbar_flit_valid;
+  logic [2:0]   xbar_flit_port;
+  logic [2:0]   xbar_flit_vc;
+  logic         xbar_flit_head;
+  logic         xbar_flit_tail;
+  logic         xbar_flit_release;
+  logic [255:0] xbar_flit_data;
+  logic [7:0]   xbar_req_valid;
+  logic [23:0]  xbar_req_port;
+  logic [23:0]  xbar_req_vc;
+  logic         xbar_port_up;
+  logic         xbar_release_valid;
+  logic [2:0]   xbar_release_port;
+  logic [2:0]   xbar_release_vc;
+
+  // Output broadcasts
+  logic [7:0]   bcast_credit_valid;
+  logic [23:0]  bcast_credit_vc;
+  logic [63:0]  bcast_vc_busy;
+  logic [191:0] bcast_vc_owner;
+  logic [63:0]  bcast_vc_wanted;
+  logic [7:0]   bcast_port_credit_valid;
+  logic [23:0]  bcast_port_credit_port;
+
+  // AXI4-Lite
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  // Scan
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  // Bench state
+  string        test_name;
+  int           seed;
+  int           errors;
+  longint       max_cycles;
+  logic [2:0]   port_number;
+
+  torus_ingress dut (
+    .clk_core                (clk_core),
+    .clk_axi                 (clk_axi),
+    .rst_core_n              (rst_core_n),
+    .rst_axi_n               (rst_axi_n),
+    .link_flit_valid         (link_flit_valid),
+    .link_flit_vc            (link_flit_vc),
+    .link_flit_head          (link_flit_head),
+    .link_flit_tail          (link_flit_tail),
+    .link_flit_data          (link_flit_data),
+    .link_credit_valid       (link_credit_valid),
+    .link_credit_vc          (link_credit_vc),
+    .link_ready              (link_ready),
+    .xbar_flit_valid         (xbar_flit_valid),
+    .xbar_flit_port          (xbar_flit_port),
+    .xbar_flit_vc            (xbar_flit_vc),
+    .xbar_flit_head          (xbar_flit_head),
+    .xbar_flit_tail          (xbar_flit_tail),
+    .xbar_flit_release       (xbar_flit_release),
+    .xbar_flit_data          (xbar_flit_data),
+    .xbar_req_valid          (xbar_req_valid),
+    .xbar_req_port           (xbar_req_port),
+    .xbar_req_vc             (xbar_req_vc),
+    .xbar_port_up            (xbar_port_up),
+    .xbar_release_valid      (xbar_release_valid),
+    .xbar_release_port       (xbar_release_port),
+    .xbar_release_vc         (xbar_release_vc),
+    .bcast_credit_valid      (bcast_credit_valid),
+    .bcast_credit_vc         (bcast_credit_vc),
+    .bcast_vc_busy           (bcast_vc_busy),
+    .bcast_vc_owner          (bcast_vc_owner),
+    .bcast_vc_wanted         (bcast_vc_wanted),
+    .bcast_port_credit_valid (bcast_port_credit_valid),
+    .bcast_port_credit_port  (bcast_port_credit_port),
+    .axi_awvalid             (axi_awvalid),
+    .axi_awready             (axi_awready),
+    .axi_awaddr              (axi_awaddr),
+    .axi_awprot              (axi_awprot),
+    .axi_wvalid              (axi_wvalid),
+    .axi_wready              (axi_wready),
+    .axi_wdata               (axi_wdata),
+    .axi_wstrb               (axi_wstrb),
+    .axi_bvalid              (axi_bvalid),
+    .axi_bready              (axi_bready),
+    .axi_bresp               (axi_bresp),
+    .axi_arvalid             (axi_arvalid),
+    .axi_arready             (axi_arready),
+    .axi_araddr              (axi_araddr),
+    .axi_arprot              (axi_arprot),
+    .axi_rvalid              (axi_rvalid),
+    .axi_rready              (axi_rready),
+    .axi_rdata               (axi_rdata),
+    .axi_rresp               (axi_rresp),
+    .scan_en                 (scan_en),
+    .scan_in                 (scan_in),
+    .scan_out                (scan_out)
+  );
+
+  link_agent u_link (
+    .clk_core          (clk_core),
+    .cycle             (cycle),
+    .active            (active),
+    .link_ready        (link_ready),
+    .link_credit_valid (link_credit_valid),
+    .link_credit_vc    (link_credit_vc),
+    .link_flit_valid   (link_flit_valid),
+    .link_flit_vc      (link_flit_vc),
+    .link_flit_head    (link_flit_head),
+    .link_flit_tail    (link_flit_tail),
+    .link_flit_data    (link_flit_data)
+  );
+
+  logic [2:0]  cfg_port;
+  logic [47:0] cfg_vc_depth;
+  logic [31:0] cfg_xp_depth;
+
+  ingress_ref_model u_ref (
+    .clk_core           (clk_core),
+    .clk_axi            (clk_axi),
+    .cycle              (cycle),
+    .rst_core_n         (rst_core_n),
+    .rst_axi_n          (rst_axi_n),
+    .link_flit_valid    (link_flit_valid),
+    .link_flit_vc       (link_flit_vc),
+    .link_flit_head     (link_flit_head),
+    .link_flit_tail     (link_flit_tail),
+    .link_flit_data     (link_flit_data),
+    .link_credit_valid  (link_credit_valid),
+    .link_credit_vc     (link_credit_vc),
+    .link_ready         (link_ready),
+    .xbar_flit_valid    (xbar_flit_valid),
+    .xbar_flit_port     (xbar_flit_port),
+    .xbar_flit_vc       (xbar_flit_vc),
+    .xbar_flit_head     (xbar_flit_head),
+    .xbar_flit_tail     (xbar_flit_tail),
+    .xbar_flit_release  (xbar_flit_release),
+    .xbar_flit_data     (xbar_flit_data),
+    .xbar_req_valid     (xbar_req_valid),
+    .xbar_req_port      (xbar_req_port),
+    .xbar_req_vc        (xbar_req_vc),
+    .xbar_port_up       (xbar_port_up),
+    .xbar_release_valid (xbar_release_valid),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awaddr         (axi_awaddr),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_araddr         (axi_araddr),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .cfg_port           (cfg_port),
+    .cfg_vc_depth       (cfg_vc_depth),
+    .cfg_xp_depth       (cfg_xp_depth)
+  );
+
+  output_model u_out (
+    .clk_core                (clk_core),
+    .cycle                   (cycle),
+    .active                  (active),
+    .cfg_port                (cfg_port),
+    .cfg_vc_depth            (cfg_vc_depth),
+    .cfg_xp_depth            (cfg_xp_depth),
+    .xbar_flit_valid         (xbar_flit_valid),
+    .xbar_flit_port          (xbar_flit_port),
+    .xbar_flit_vc            (xbar_flit_vc),
+    .xbar_flit_head          (xbar_flit_head),
+    .xbar_flit_tail          (xbar_flit_tail),
+    .xbar_flit_release       (xbar_flit_release),
+    .xbar_req_valid          (xbar_req_valid),
+    .xbar_req_port           (xbar_req_port),
+    .xbar_req_vc             (xbar_req_vc),
+    .xbar_port_up            (xbar_port_up),
+    .xbar_release_valid      (xbar_release_valid),
+    .xbar_release_port       (xbar_release_port),
+    .xbar_release_vc         (xbar_release_vc),
+    .bcast_credit_valid      (bcast_credit_valid),
+    .bcast_credit_vc         (bcast_credit_vc),
+    .bcast_vc_busy           (bcast_vc_busy),
+    .bcast_vc_owner          (bcast_vc_owner),
+    .bcast_vc_wanted         (bcast_vc_wanted),
+    .bcast_port_credit_valid (bcast_port_credit_valid),
+    .bcast_port_credit_port  (bcast_port_credit_port)
+  );
+
+  axi_lite_master u_axi (
+    .clk_axi     (clk_axi),
+    .clk_core    (clk_core),
+    .rst_axi_n   (rst_axi_n),
+    .link_ready  (link_ready),
+    .cycle       (cycle),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // Generate both clocks from one process so that their rising edges coincide
+  initial begin
+    period_ns = 0.969697;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    clk_axi = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    active = 1'b0;
+    errors = 0;
+    max_cycles = 60000;
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    port_number = 3'd0;
+  end
+
+  // Cycle count; checks start once a core reset has acted
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (!rst_core_n) active <= 1'b1;
+    if (cycle > max_cycles) begin
+      $display("ERROR: watchdog expired at cycle %0d in %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Helpers
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR: cycle %0d %s", cycle, message);
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic axi_cycles(input int count);
+    repeat (count) @(posedge clk_axi);
+  endtask
+
+  task automatic wait_link_ready();
+    int count;
+    count = 0;
+    while (link_ready !== 1'b1) begin
+      @(posedge clk_core);
+      if (++count > 100) begin
+        fail("link_ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  // Change resets half a cycle after the edge, like every other input
+  task automatic drive_core_reset(input logic value);
+    @(negedge clk_core);
+    rst_core_n = value;
+  endtask
+
+  task automatic drive_axi_reset(input logic value);
+    @(negedge clk_core);
+    rst_axi_n = value;
+  endtask
+
+  // Assert the core reset for a number of cycles and wait for link_ready
+  task automatic core_reset(input int length);
+    drive_core_reset(1'b0);
+    cycles(length);
+    drive_core_reset(1'b1);
+    @(posedge clk_core);
+    wait_link_ready();
+    @(posedge clk_core);
+  endtask
+
+  task automatic wr(input logic [11:0] addr, input logic [31:0] data,
+                    input logic [1:0] expect_resp = RESP_OKAY, input logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    u_axi.write(addr, data, strb, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("write %08h to %03h answered %0d, expected %0d", data, addr, resp, expect_resp));
+    end
+  endtask
+
+  task automatic rd(input logic [11:0] addr, output logic [31:0] data,
+                    input logic [1:0] expect_resp = RESP_OKAY);
+    logic [1:0] resp;
+    u_axi.read(addr, data, resp);
+    if (resp !== expect_resp) fail($sformatf("read of %03h answered %0d, expected %0d", addr, resp, expect_resp));
+  endtask
+
+  task automatic rd_expect(input logic [11:0] addr, input logic [31:0] expect_data);
+    logic [31:0] data;
+    rd(addr, data);
+    if (data !== expect_data) fail($sformatf("register %03h read %08h, expected %08h", addr, data, expect_data));
+  endtask
+
+  task automatic configure(input logic [2:0] port, input logic [11:0] coord, input logic [11:0] size_m1);
+    port_number = port;
+    wr(ADDR_PORT, {29'd0, port});
+    wr(ADDR_COORD, {20'd0, coord});
+    wr(ADDR_SIZE, {20'd0, size_m1});
+  endtask
+
+  task automatic set_outcfg(input int o, input int vc_depth, input int xp_depth);
+    wr(ADDR_OUTCFG + 12'(4 * o), {20'd0, 4'(xp_depth), 2'd0, 6'(vc_depth)});
+  endtask
+
+  task automatic enable_block();
+    wr(ADDR_CTRL, 32'd1);
+  endtask
+
+  // Lookahead mask of every port but this one
+  function automatic logic [7:0] all_but(input logic [2:0] port);
+    return ~(8'd1 << port);
+  endfunction
+
+  // Pick a few lookaheads for each VC
+  task automatic spread_lookaheads(input logic [2:0] port, input int per_vc);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      logic [7:0] mask;
+      mask = 8'd0;
+      while ($countones(mask) < per_vc) begin
+        int p;
+        p = $urandom_range(7, 0);
+        if (p != int'(port)) mask[p] = 1'b1;
+      end
+      u_link.gen_lookaheads[v] = mask;
+    end
+  endtask
+
+  // Wait until everything sent has left the block and all credits are home
+  task automatic drain(input int limit, input string where);
+    int count;
+    int settled;
+    count = 0;
+    settled = 0;
+    u_link.auto_gen = 1'b0;
+    while (settled < 8) begin
+      @(posedge clk_core);
+      if (u_link.pending_total() == 0 && u_ref.quiet() && u_out.block_idle()) settled++;
+      else settled = 0;
+      if (++count > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d to send, %0d held)", where, limit,
+                       u_link.pending_total(), u_ref.flits_held()));
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (u_ref.expq[v].size() != 0) begin
+            int ov;
+            ov = int'(u_ref.current_ov[v]);
+            if (u_ref.expq[v][0].head) ov = u_ref.front_head_ov(v);
+            if (ov >= 0) begin
+              $display("  VC %0d front %s on (%0d,%0d): owned %0b by %0d, given up %0b, %0d credits out, wanted %0b",
+                       v, u_ref.expq[v][0].head ? "head" : "body", ov / 8, ov % 8, u_out.owned[ov],
+                       u_out.owner[ov], u_out.given_up[ov], u_out.outstanding[ov], u_out.wanted[ov]);
+            end
+          end
+        end
+        u_ref.check_drained(where);
+        return;
+      end
+    end
+    u_ref.check_drained(where);
+    if (!u_link.all_credits_home()) fail($sformatf("%s: link credits not all home", where));
+  endtask
+
+  // Read every counter; the model judges each value
+  task automatic read_counters();
+    logic [31:0] data;
+    rd(ADDR_ERR_OVERFLOW, data);
+    rd(ADDR_ERR_SEQUENCE, data);
+    rd(ADDR_ERR_TURNBACK, data);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      rd(ADDR_FLITS_IN + 12'(16 * v), data);
+      rd(ADDR_FLITS_OUT + 12'(16 * v), data);
+      rd(ADDR_PACKETS_OUT + 12'(16 * v), data);
+    end
+    rd(ADDR_STATUS, data);
+    rd(ADDR_CTRL, data);
+    rd(ADDR_ROWLIM, data);
+    rd(ADDR_OUTCFG, data);
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    cycles(8);
+    @(posedge clk_axi);
+    @(negedge clk_core);
+    rst_axi_n = 1'b1;
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    wait_link_ready();
+    @(posedge clk_core);
+  endtask
+
+  task automatic finish();
+    cycles(12);
+    errors += u_ref.errors + u_out.errors + u_link.errors + u_axi.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d flits in, %0d out, %0d AXI accesses, %0d errors", test_name,
+             u_ref.accepted_total, u_ref.sent_total, u_axi.accesses, errors);
+    if (errors == 0 && u_ref.sent_total + u_axi.accesses > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // Sustained mixed workload; the second form adds stalls, delays and ENABLE pauses
+  task automatic test_workload(input bit stress);
+    logic [2:0]  port;
+    logic [11:0] size_m1;
+    longint      in_start;
+    longint      out_start;
+    longint      window;
+    real         in_rate;
+    real         out_rate;
+
+    port = 3'd2;
+    size_m1 = {4'd3, 4'd7, 4'd7};
+    configure(port, {4'd1, 4'd5, 4'd3}, size_m1);
+    if (stress) begin
+      for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, $urandom_range(48, 6), $urandom_range(8, 3));
+      wr(ADDR_ROWLIM, 32'd2);
+    end
+
+    // Outputs with other ports competing for some output VCs
+    for (int ov = 0; ov < 64; ov++) begin
+      if (stress) u_out.compete[ov] = ($urandom_range(99, 0) < 30);
+      else u_out.compete[ov] = (ov % 16 == 4);
+    end
+    u_out.other_share_pct = stress ? 40 : 10;
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 10;
+    u_out.other_gap_max = 16;
+    u_out.credit_delay_min = stress ? 1 : 2;
+    u_out.credit_delay_max = stress ? 25 : 8;
+    u_out.port_credit_delay = 1;
+    if (stress) begin
+      u_out.grant_extra = 1;
+      u_out.grant_jitter = 3;
+      u_out.spurious_vc_credit = 1'b1;
+      u_out.free_extra_max = 2;
+      for (int o = 0; o < NUM_PORTS; o++) u_out.stall_pct[o] = $urandom_range(30, 0);
+    end
+
+    // Traffic on all eight VCs, spread evenly over the other seven outputs
+    if (stress) begin
+      spread_lookaheads(port, 3);
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic [7:0] mask;
+        mask = 8'd0;
+        for (int k = 0; k < 3; k++) mask[(int'(port) + 1 + (v + k) % 7) % 8] = 1'b1;
+        u_link.gen_lookaheads[v] = mask;
+      end
+    end
+    u_link.gen_size_m1 = size_m1;
+    u_link.gen_vc_mask = 8'hFF;
+    u_link.gen_min_len = 1;
+    u_link.gen_max_len = stress ? 8 : 6;
+    u_link.send_pct = stress ? 85 : 100;
+    u_link.auto_gen = 1'b1;
+    enable_block();
+    $display("%s: configured port %0d, traffic on all VCs", test_name, port);
+
+    if (!stress) begin
+      cycles(400);
+      in_start = u_ref.accepted_total;
+      out_start = u_ref.sent_total;
+      window = 4000;
+      cycles(int'(window));
+      in_rate = real'(u_ref.accepted_total - in_start) / real'(window);
+      out_rate = real'(u_ref.sent_total - out_start) / real'(window);
+      $display("FIGURE in_flits_per_cycle %0.4f", in_rate);
+      $display("FIGURE out_flits_per_cycle %0.4f", out_rate);
+      if (in_rate < 0.99) fail($sformatf("input rate %0.4f below 0.99", in_rate));
+      if (out_rate < 0.99) fail($sformatf("output rate %0.4f below 0.99", out_rate));
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        cycles(900);
+        $display("%s: pausing with ENABLE low", test_name);
+        wr(ADDR_CTRL, 32'd0);
+        cycles(60);
+        wr(ADDR_CTRL, 32'd1);
+      end
+      cycles(600);
+    end
+
+    $display("%s: draining", test_name);
+    u_out.compete = 64'd0;
+    for (int o = 0; o < NUM_PORTS; o++) u_out.stall_pct[o] = 0;
+    drain(8000, test_name);
+    read_counters();
+  endtask
+
+  // One VC streaming same-class packets to one output VC
+  task automatic test_stream();
+    logic [2:0] port;
+    int         ov;
+    longint     out_start;
+    real        rate;
+    int         first_period;
+    int         first_owner;
+    int         checked;
+
+    port = 3'd0;
+    configure(port, {4'd0, 4'd0, 4'd2}, {4'd3, 4'd3, 4'd3});
+    enable_block();
+    ov = 8 * 2 + 2;
+
+    u_link.gen_vc_mask = 8'h04;
+    u_link.gen_lookaheads[2] = 8'h04;
+    u_link.gen_dest_fixed = 1'b1;
+    u_link.gen_dest = {1'b0, 4'd1, 4'd3, 4'd2};
+    u_link.gen_min_len = 4;
+    u_link.gen_max_len = 4;
+    u_link.auto_gen = 1'b1;
+
+    // Sole owner: the output VC is kept after each tail
+    $display("%s: streaming 4-flit packets on VC 2 to output VC (2,2)", test_name);
+    cycles(200);
+    out_start = u_ref.sent_total;
+    cycles(1500);
+    rate = real'(u_ref.sent_total - out_start) / 1500.0;
+    $display("%s: %0.4f flits per cycle with the output VC kept", test_name, rate);
+    if (rate < 0.99) fail($sformatf("stream rate %0.4f below 0.99", rate));
+    if (u_out.grants_block[ov] != 1) fail($sformatf("%0d grants, expected one", u_out.grants_block[ov]));
+    if (u_out.release_flags != 0 || u_out.release_messages != 0) fail("output VC given up while nobody wanted it");
+    if (u_out.request_cycles[ov] > 4) fail($sformatf("requested for %0d cycles while owning", u_out.request_cycles[ov]));
+
+    // Another port wants it: ROWLIM packets a turn, turns alternate
+    for (int phase = 0; phase < 3; phase++) begin
+      int limit;
+      int expected;
+      limit = (phase == 1) ? 3 : (phase == 2) ? 0 : 8;
+      expected = (phase == 1) ? 3 : 1;
+      wr(ADDR_ROWLIM, 32'(limit));
+      if (phase == 1) begin
+        u_link.gen_vc_mask = 8'h0C;
+        u_link.gen_lookaheads[3] = 8'h04;
+      end
+      $display("%s: another port wants (2,2), ROWLIM %0d, input VCs %02h", test_name, limit, u_link.gen_vc_mask);
+      u_out.other_hold_min = 6;
+      u_out.other_hold_max = 6;
+      u_out.other_gap_max = 0;
+      u_out.other_rate_pct = 100;
+      u_out.compete[ov] = 1'b1;
+      first_period = u_out.periods.size();
+      first_owner = u_out.owner_log[ov].size();
+      cycles(1200);
+      checked = 0;
+      for (int k = first_period + 1; k < u_out.periods.size() - 1; k++) begin
+        if (u_out.periods[k].ov == ov) begin
+          checked++;
+          if (u_out.periods[k].tails != expected || u_out.periods[k].tails_wanted != expected ||
+              !u_out.periods[k].by_flag) begin
+            fail($sformatf("turn %0d sent %0d packets (%0d wanted, flag %0b), expected %0d", k,
+                           u_out.periods[k].tails, u_out.periods[k].tails_wanted,
+                           u_out.periods[k].by_flag, expected));
+          end
+        end
+      end
+      $display("%s: %0d turns of the block checked", test_name, checked);
+      if (checked < 5) fail($sformatf("only %0d turns of the block with ROWLIM %0d", checked, limit));
+      for (int k = first_owner + 2; k < u_out.owner_log[ov].size(); k++) begin
+        if (u_out.owner_log[ov][k] == u_out.owner_log[ov][k - 1]) begin
+          fail($sformatf("owner %0d got (2,2) twice in a row", u_out.owner_log[ov][k]));
+          break;
+        end
+      end
+      u_out.compete[ov] = 1'b0;
+      cycles(100);
+    end
+
+    // Owned and idle: given up by a release message once wanted
+    $display("%s: idle output VC wanted by another port", test_name);
+    u_link.auto_gen = 1'b0;
+    drain(2000, "stream");
+    if (!(u_out.owned[ov] && u_out.owner[ov] == int'(port))) begin
+      wr(ADDR_ROWLIM, 32'd8);
+      u_link.add_packet(2, 3'd2, {4'd1, 4'd3, 4'd2}, 1'b0, 2);
+      drain(500, "stream");
+    end
+    begin
+      int messages;
+      messages = u_out.release_messages;
+      u_out.compete[ov] = 1'b1;
+      cycles(60);
+      if (u_out.release_messages != messages + 1) fail("idle output VC not given up with a release message");
+      if (u_out.grants_other[ov] == 0) fail("other port never got the released output VC");
+      u_out.compete[ov] = 1'b0;
+    end
+    drain(2000, "stream");
+    read_counters();
+  endtask
+
+  // Head latency from the south pins to the north pins
+  task automatic check_latency(input int vc, input logic [2:0] lookahead, input logic [11:0] dest,
+                               input int length, input int expected, input string what);
+    longint sent;
+    int     count;
+    sent = u_ref.sent_total;
+    u_link.add_packet(vc, lookahead, dest, 1'b0, length);
+    count = 0;
+    while (u_ref.sent_total < sent + length && count < 100) begin
+      @(posedge clk_core);
+      count++;
+    end
+    cycles(2);
+    $display("%s: %s: %0d cycles", test_name, what, u_ref.last_head_latency);
+    if (u_ref.last_head_latency != expected) begin
+      fail($sformatf("%s: head latency %0d cycles, expected %0d", what, u_ref.last_head_latency, expected));
+    end
+    if (length > 1 && u_ref.last_out_cycle - u_ref.last_accept_cycle != u_ref.last_head_latency) begin
+      fail($sformatf("%s: packet of %0d flits did not leave one flit per cycle", what, length));
+    end
+    cycles(20);
+  endtask
+
+  task automatic test_latency();
+    configure(3'd1, 12'h000, {4'd3, 4'd3, 4'd3});
+    enable_block();
+    u_out.grant_extra = 0;
+    cycles(20);
+    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 5, "free output VC");
+    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 4, "owned idle output VC");
+    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 4, 4, "owned idle, 4 flits");
+    check_latency(5, 3'd3, {4'd1, 4'd1, 4'd0}, 1, 5, "wraparound hop, free output VC");
+    u_out.grant_extra = 2;
+    check_latency(2, 3'd6, 12'h000, 3, 7, "grant two cycles late");
+    u_out.grant_extra = 0;
+    drain(500, "latency");
+    read_counters();
+  endtask
+
+  // Downstream and crosspoint credits run out and the rings fill
+  task automatic test_credit();
+    logic [11:0] size_m1;
+    int          starved;
+    size_m1 = {4'd1, 4'd1, 4'd1};
+    configure(3'd4, {4'd1, 4'd1, 4'd1}, size_m1);
+    set_outcfg(0, 5, 3);
+    set_outcfg(2, 3, 2);
+    set_outcfg(7, 7, 8);
+    enable_block();
+    u_out.credit_delay_min = 20;
+    u_out.credit_delay_max = 40;
+    u_out.stall_pct[0] = 60;
+    u_out.stall_pct[2] = 60;
+    u_out.port_credit_delay = 3;
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = 8'b1000_0101;
+    u_link.gen_size_m1 = size_m1;
+    u_link.gen_vc_mask = 8'hFF;
+    u_link.gen_min_len = 1;
+    u_link.gen_max_len = 8;
+    u_link.auto_gen = 1'b1;
+    $display("%s: credit-starved outputs 0, 2 and 7", test_name);
+    cycles(2500);
+
+    starved = 0;
+    for (int v = 0; v < NUM_VCS; v++) if (u_link.min_credit[v] == 0) starved++;
+    $display("%s: %0d VCs ran out of link credits, max crosspoint fill %0d %0d, downstream %0d %0d",
+             test_name, starved, u_out.max_xp[0], u_out.max_xp[2], u_out.max_outstanding[0],
+             u_out.max_outstanding[2 * 8]);
+    if (starved == 0) fail("no ring filled up");
+    if (u_out.max_xp[0] != 3 && u_out.max_xp[2] != 2) fail("no crosspoint buffer filled up");
+
+    $display("%s: credits resume", test_name);
+    u_out.stall_pct[0] = 0;
+    u_out.stall_pct[2] = 0;
+    u_out.credit_delay_min = 2;
+    u_out.credit_delay_max = 4;
+    drain(8000, test_name);
+    read_counters();
+  endtask
+
+  // Two input VCs on one output VC, and a head behind a stalled tail
+  task automatic test_contention();
+    int     ov;
+    int     first;
+    int     turns;
+    logic [2:0] port;
+    port = 3'd1;
+    configure(port, {4'd0, 4'd2, 4'd0}, {4'd3, 4'd3, 4'd3});
+    enable_block();
+
+    // Packets to Y- and Z+ alternate on VC 0 while output 3 hardly drains
+    $display("%s: back-to-back packets on VC 0, tails stalled at output 3", test_name);
+    u_out.stall_pct[3] = 92;
+    for (int k = 0; k < 15; k++) begin
+      u_link.add_packet(0, 3'd3, {4'd1, 4'd1, 4'd1}, 1'b0, 4);
+      u_link.add_packet(0, 3'd4, {4'd1, 4'd2, 4'd0}, 1'b1, 2);
+    end
+    for (int v = 4; v < 8; v++) u_link.gen_lookaheads[v] = 8'b0011_0000;
+    u_link.gen_size_m1 = {4'd3, 4'd3, 4'd3};
+    u_link.gen_vc_mask = 8'hF0;
+    u_link.gen_max_len = 3;
+    u_link.auto_gen = 1'b1;
+    cycles(1500);
+    u_link.auto_gen = 1'b0;
+    $display("%s: %0d cycles with a head staged behind a tail", test_name, u_ref.head_behind_tail_cycles);
+    if (u_ref.head_behind_tail_cycles < 50) fail("no head waited behind a stalled tail");
+    u_out.stall_pct[3] = 0;
+    drain(4000, test_name);
+
+    // VCs 2 and 3 both turn into output VC (2,2)
+    $display("%s: VCs 2 and 3 share output VC (2,2)", test_name);
+    ov = 8 * 2 + 2;
+    first = u_ref.head_log_vc.size();
+    u_out.stall_pct[2] = 30;
+    u_link.gen_lookaheads[2] = 8'b0000_0100;
+    u_link.gen_lookaheads[3] = 8'b0000_0100;
+    u_link.gen_vc_mask = 8'h0C;
+    u_link.gen_min_len = 3;
+    u_link.gen_max_len = 5;
+    u_link.auto_gen = 1'b1;
+    cycles(1500);
+    u_link.auto_gen = 1'b0;
+    turns = 0;
+    begin
+      int previous;
+      previous = -1;
+      for (int k = first; k < u_ref.head_log_vc.size(); k++) begin
+        if (u_ref.head_log_ov[k] == 6'(ov)) begin
+          if (u_ref.head_log_vc[k] == previous && turns >= 2 && u_link.pending(5 - previous) != 0) begin
+            fail($sformatf("VC %0d took (2,2) twice in a row", previous));
+          end
+          previous = u_ref.head_log_vc[k];
+          turns++;
+        end
+      end
+    end
+    $display("%s: %0d packets on (2,2)", test_name, turns);
+    if (turns < 100) fail("too few packets through the shared output VC");
+    u_out.stall_pct[2] = 0;
+    drain(4000, test_name);
+    read_counters();
+  endtask
+
+  // Routing over several torus sizes and port numbers
+  task automatic test_routing();
+    logic [2:0]  ports[8];
+    logic [11:0] coords[8];
+    logic [11:0] sizes[8];
+    ports[0] = 3'd0; coords[0] = {4'd7, 4'd0, 4'd15}; sizes[0] = {4'd15, 4'd15, 4'd15};
+    ports[1] = 3'd3; coords[1] = {4'd1, 4'd0, 4'd1}; sizes[1] = {4'd1, 4'd1, 4'd1};
+    ports[2] = 3'd5; coords[2] = 12'h000; sizes[2] = 12'h000;
+    ports[3] = 3'd6; coords[3] = {4'd15, 4'd0, 4'd3}; sizes[3] = {4'd15, 4'd6, 4'd3};
+    ports[4] = 3'd7; coords[4] = {4'd2, 4'd0, 4'd0}; sizes[4] = {4'd2, 4'd0, 4'd15};
+    ports[5] = 3'd2; coords[5] = {4'd0, 4'd7, 4'd4}; sizes[5] = {4'd8, 4'd7, 4'd4};
+    ports[6] = 3'd1; coords[6] = {4'd8, 4'd5, 4'd0}; sizes[6] = {4'd8, 4'd5, 4'd15};
+    ports[7] = 3'd4; coords[7] = {4'd0, 4'd2, 4'd1}; sizes[7] = {4'd2, 4'd2, 4'd2};
+    for (int k = 0; k < 8; k++) begin
+      if (k > 0) core_reset(4);
+      configure(ports[k], coords[k], sizes[k]);
+      enable_block();
+      $display("%s: port %0d at (%0d,%0d,%0d) in %0dx%0dx%0d", test_name, ports[k], coords[k][3:0],
+               coords[k][7:4], coords[k][11:8], sizes[k][3:0] + 1, sizes[k][7:4] + 1, sizes[k][11:8] + 1);
+      u_link.gen_size_m1 = sizes[k];
+      for (int n = 0; n < 70; n++) begin
+        logic [2:0] lookahead;
+        logic [11:0] dest;
+        do lookahead = 3'($urandom_range(7, 0)); while (lookahead == ports[k]);
+        for (int d = 0; d < 3; d++) dest[4*d +: 4] = 4'($urandom_range(int'(sizes[k][4*d +: 4]), 0));
+        u_link.add_packet($urandom_range(7, 0), lookahead, dest, 1'($urandom_range(1, 0)),
+                          $urandom_range(3, 1));
+      end
+      drain(3000, test_name);
+      read_counters();
+    end
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_reset();
+    logic [2:0]  port;
+    logic [11:0] coord;
+    logic [11:0] size_m1;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      rise;
+    int          opened;
+
+    port = 3'd5;
+    coord = {4'd1, 4'd3, 4'd2};
+    size_m1 = {4'd3, 4'd3, 4'd3};
+    configure(port, coord, size_m1);
+    enable_block();
+    for (int ov = 0; ov < 64; ov++) u_out.compete[ov] = ($urandom_range(99, 0) < 15);
+    u_out.credit_delay_max = 10;
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = all_but(port);
+    u_link.gen_size_m1 = size_m1;
+    u_link.gen_vc_mask = 8'hFF;
+    u_link.gen_min_len = 3;
+    u_link.gen_max_len = 8;
+    u_link.auto_gen = 1'b1;
+    cycles(400);
+
+    // Core reset in mid-packet, with a read and a flit waiting for link_ready
+    while (u_link.open_packets() == 0) @(posedge clk_core);
+    $display("%s: core reset with %0d packets open on the link", test_name, u_link.open_packets());
+    u_link.auto_gen = 1'b0;
+    u_link.keep_open_packets();
+    u_link.present_while_down = 1'b1;
+    drive_core_reset(1'b0);
+    cycles(2);
+    opened = u_link.pending_total();
+    fork
+      rd(ADDR_ROWLIM, data);
+      begin
+        cycles(5);
+        drive_core_reset(1'b1);
+        @(posedge clk_core);
+        wait_link_ready();
+        cycles(2);
+        rise = u_ref.ready_rise_cycle;
+        u_link.present_while_down = 1'b0;
+      end
+    join
+    $display("%s: link_ready rose in cycle %0d, first flit taken in %0d, read accepted in %0d", test_name,
+             rise, u_ref.first_accept_after_reset, u_axi.last_ar_cycle);
+    if (u_ref.first_accept_after_reset != rise) fail("no flit taken in the first cycle of link_ready");
+    if (u_axi.last_ar_cycle != u_axi.ready_rise_cycle + 2) begin
+      fail($sformatf("read taken in cycle %0d, expected the clk_axi edge after cycle %0d", u_axi.last_ar_cycle,
+                     u_axi.ready_rise_cycle));
+    end
+    if (data != 32'd8) fail("ROWLIM not at its reset value after the core reset");
+    cycles(80);
+    $display("%s: %0d flits of interrupted packets followed, %0d error tails closed packets", test_name,
+             opened, u_out.error_tails);
+    rd(ADDR_ERR_SEQUENCE, data);
+    if (data != 32'(opened)) fail($sformatf("ERR_SEQUENCE %0d after the reset, expected %0d", data, opened));
+    if (!u_link.all_credits_home()) fail("credits of discarded flits not all returned");
+
+    configure(port, coord, size_m1);
+    enable_block();
+    u_link.auto_gen = 1'b1;
+    cycles(300);
+
+    // AXI reset while a read response waits
+    $display("%s: AXI reset with a read response pending", test_name);
+    begin
+      int count;
+      u_axi.ready_delay = 30;
+      u_axi.post_read(ADDR_ROWLIM);
+      count = 0;
+      while (!axi_rvalid && count < 40) begin
+        @(posedge clk_axi);
+        count++;
+      end
+      if (!axi_rvalid) fail("read response never pending");
+      drive_axi_reset(1'b0);
+      u_axi.wait_read(data, resp);
+      u_axi.ready_delay = 0;
+      if (resp != 2'b11) fail("read answered across the AXI reset");
+      u_axi.post_read(ADDR_COORD);
+      axi_cycles(2);
+      drive_axi_reset(1'b1);
+      u_axi.wait_read(data, resp);
+      if (u_axi.last_ar_wait != 0) fail("read not accepted in the first cycle after the AXI reset");
+      if (resp != RESP_OKAY || data != {20'd0, coord}) fail($sformatf("first read after AXI reset got %0d %08h", resp, data));
+      drive_axi_reset(1'b0);
+      u_axi.post_write(ADDR_ROWLIM, 32'd6, 4'hF);
+      axi_cycles(2);
+      drive_axi_reset(1'b1);
+      u_axi.wait_write(resp);
+      if (resp != RESP_OKAY || u_axi.last_aw_wait != 0 || u_axi.last_w_wait != 0) begin
+        fail("write not accepted in the first cycle after the AXI reset");
+      end
+      rd_expect(ADDR_ROWLIM, 32'd6);
+    end
+    cycles(200);
+    drain(4000, test_name);
+    read_counters();
+
+    // Core reset cutting an access
+    $display("%s: core reset during a write and during a read", test_name);
+    for (int k = 0; k < 2; k++) begin
+      fork
+        if (k == 0) u_axi.write(ADDR_ROWLIM, 32'd5, 4'hF, resp);
+        else u_axi.read(ADDR_COORD, data, resp);
+        begin
+          if (k == 0) @(u_axi.write_data_taken);
+          else @(u_axi.read_address_taken);
+          drive_core_reset(1'b0);
+          cycles(5);
+          drive_core_reset(1'b1);
+        end
+      join
+      if (resp != RESP_SLVERR) fail($sformatf("access cut by the core reset answered %0d", resp));
+      if (k == 1 && data != 32'd0) fail("read cut by the core reset returned data");
+      wait_link_ready();
+      rd_expect(ADDR_ROWLIM, 32'd8);
+      rd_expect(ADDR_COORD, 32'd0);
+    end
+    configure(port, coord, size_m1);
+    enable_block();
+    u_link.auto_gen = 1'b1;
+    cycles(200);
+    drain(4000, test_name);
+    read_counters();
+  endtask
+
+  // Configuration rules
+  task automatic test_config();
+    logic [2:0]  port;
+    logic [11:0] coord;
+    logic [11:0] size_m1;
+    logic [31:0] data;
+    longint      sent;
+    logic [31:0] stalls_first;
+    longint      ar_first;
+    longint      r_first;
+
+    // Traffic before configuration, with port credits naming this port
+    port = 3'd3;
+    coord = {4'd2, 4'd1, 4'd7};
+    size_m1 = {4'd3, 4'd3, 4'd7};
+    u_out.spurious_port_credit = 1'b1;
+    wr(ADDR_PORT, {29'd0, port});
+    port_number = port;
+    $display("%s: traffic before configuration", test_name);
+    u_link.add_packet(0, 3'd0, {4'd1, 4'd2, 4'd3}, 1'b0, 3);
+    u_link.add_packet(1, 3'd0, {4'd2, 4'd1, 4'd1}, 1'b1, 1);
+    u_link.add_packet(2, 3'd2, {4'd2, 4'd3, 4'd7}, 1'b0, 4);
+    u_link.add_packet(3, 3'd5, {4'd2, 4'd1, 4'd7}, 1'b1, 2);
+    u_link.add_packet(4, 3'd7, {4'd2, 4'd1, 4'd7}, 1'b1, 2);
+    u_link.add_packet(7, 3'd1, {4'd2, 4'd1, 4'd0}, 1'b0, 5);
+    cycles(100);
+    if (u_ref.sent_total != 0 || u_out.flits_out != 0) fail("flits sent before ENABLE");
+    for (int ov = 0; ov < 64; ov++) if (u_out.request_cycles[ov] != 0) fail("request before ENABLE");
+    rd(ADDR_STATUS, data);
+    if (data != 32'd0) fail($sformatf("STATUS %08h with flits held before ENABLE", data));
+
+    // Configuration written after the flits arrived decides their routes
+    wr(ADDR_COORD, {20'd0, coord});
+    wr(ADDR_SIZE, {20'd0, size_m1});
+    set_outcfg(4, 48, 4);
+    u_out.stall_pct[4] = 100;
+    u_out.spurious_port_credit = 1'b0;
+    cycles(10);
+    enable_block();
+    rd(ADDR_STATUS, data);
+    if (data[0] != 1'b1) fail("STATUS.LOCKED clear after ENABLE");
+
+    // Crosspoint depth of 4 with output 4 stalled
+    $display("%s: crosspoint depth 4 at a stalled output", test_name);
+    u_link.add_packet(5, 3'd4, {4'd3, 4'd1, 4'd7}, 1'b0, 12);
+    cycles(150);
+    if (u_out.max_xp[4] != 4) fail($sformatf("crosspoint buffer of output 4 reached %0d, depth 4", u_out.max_xp[4]));
+    u_out.stall_pct[4] = 0;
+    drain(2000, test_name);
+
+    // Writes that the lock or ENABLE forbid
+    $display("%s: writes refused while enabled or locked", test_name);
+    wr(ADDR_PORT, 32'd1, RESP_SLVERR);
+    wr(ADDR_COORD, 32'h123, RESP_SLVERR);
+    wr(ADDR_SIZE, 32'h111, RESP_SLVERR);
+    wr(ADDR_OUTCFG + 12'd8, 32'h0410, RESP_SLVERR);
+    wr(ADDR_ROWLIM, 32'd5);
+    rd_expect(ADDR_PORT, {29'd0, port});
+    rd_expect(ADDR_COORD, {20'd0, coord});
+    rd_expect(ADDR_SIZE, {20'd0, size_m1});
+    rd_expect(ADDR_OUTCFG + 12'd8, 32'h0830);
+    rd_expect(ADDR_OUTCFG + 12'd16, 32'h0430);
+
+    // ENABLE low in mid-traffic stops picks and requests
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = all_but(port);
+    u_link.gen_size_m1 = size_m1;
+    u_link.gen_vc_mask = 8'hFF;
+    u_link.auto_gen = 1'b1;
+    cycles(200);
+    $display("%s: ENABLE low in mid-traffic", test_name);
+    wr(ADDR_CTRL, 32'd0);
+    u_link.auto_gen = 1'b0;
+    cycles(10);
+    sent = u_ref.sent_total;
+    cycles(100);
+    if (u_ref.sent_total != sent) fail("flits sent while ENABLE is low");
+    wr(ADDR_PORT, 32'd2, RESP_SLVERR);
+    wr(ADDR_OUTCFG, 32'h0830, RESP_SLVERR);
+    wr(ADDR_ROWLIM, 32'd7);
+    rd(ADDR_STATUS, data);
+    if (data[0] != 1'b1) fail("STATUS.LOCKED clear with ENABLE low");
+    wr(ADDR_CTRL, 32'd1);
+    drain(4000, test_name);
+    wr(ADDR_CTRL, 32'd0);
+    wr(ADDR_COORD, {20'd0, coord});
+    wr(ADDR_CTRL, 32'd1);
+    read_counters();
+
+    // Depths of 0 stall their outputs
+    core_reset(3);
+    $display("%s: VC depth 0 at output 5, crosspoint depth 0 at output 6", test_name);
+    configure(port, coord, size_m1);
+    set_outcfg(5, 0, 8);
+    set_outcfg(6, 48, 0);
+    rd(ADDR_STATUS, data);
+    if (data[0] != 1'b0) fail("STATUS.LOCKED set after a core reset");
+    enable_block();
+    u_link.add_packet(1, 3'd5, {4'd2, 4'd1, 4'd6}, 1'b0, 3);
+    u_link.add_packet(2, 3'd6, {4'd2, 4'd1, 4'd7}, 1'b0, 2);
+    u_link.add_packet(0, 3'd0, {4'd2, 4'd1, 4'd0}, 1'b0, 2);
+    cycles(100);
+    if (u_ref.expq[1].size() != 3 || u_ref.expq[2].size() != 2) fail("flits left through an output of depth 0");
+    if (u_ref.expq[0].size() != 0) fail("traffic to other outputs held up");
+
+    // Stall counter counts every cycle of a blocked front flit
+    rd(ADDR_STALLS + 12'd16, stalls_first);
+    ar_first = u_ref.last_read_ar;
+    r_first = u_ref.last_read_r;
+    cycles(50);
+    rd(ADDR_STALLS + 12'd16, data);
+    begin
+      longint low;
+      longint high;
+      low = u_ref.last_read_ar - r_first;
+      high = u_ref.last_read_r - ar_first;
+      if (longint'(data - stalls_first) < low || longint'(data - stalls_first) > high) begin
+        fail($sformatf("STALLS[1] grew by %0d, expected %0d to %0d", data - stalls_first, low, high));
+      end
+    end
+    rd(ADDR_STALLS, data);
+    if (data < 32'd1 || data > 32'd3) fail($sformatf("STALLS[0] %0d for one head waiting for its grant", data));
+    wr(ADDR_STALLS + 12'd16, 32'd1);
+    rd(ADDR_STALLS + 12'd16, data);
+    if (data > 32'd40) fail($sformatf("STALLS[1] %0d after a clear", data));
+    core_reset(3);
+    u_link.flush();
+    rd_expect(ADDR_OUTCFG + 12'd20, 32'h0830);
+  endtask
+
+  // Register access rules
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped[10];
+
+    $display("%s: reset values", test_name);
+    rd_expect(ADDR_CTRL, 32'd0);
+    rd_expect(ADDR_STATUS, 32'd2);
+    rd_expect(ADDR_PORT, 32'd0);
+    rd_expect(ADDR_COORD, 32'd0);
+    rd_expect(ADDR_SIZE, 32'd0);
+    rd_expect(ADDR_ROWLIM, 32'd8);
+    for (int o = 0; o < NUM_PORTS; o++) rd_expect(ADDR_OUTCFG + 12'(4 * o), 32'h0830);
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd0);
+    rd_expect(ADDR_ERR_SEQUENCE, 32'd0);
+    rd_expect(ADDR_ERR_TURNBACK, 32'd0);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int k = 0; k < 4; k++) rd_expect(12'h100 + 12'(16 * v + 4 * k), 32'd0);
+    end
+
+    $display("%s: unmapped addresses", test_name);
+    unmapped = '{12'h018, 12'h01C, 12'h04C, 12'h050, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      rd(unmapped[k], data, RESP_SLVERR);
+      if (data != 32'd0) fail($sformatf("unmapped read of %03h returned %08h", unmapped[k], data));
+      wr(unmapped[k], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    wr(ADDR_STATUS, 32'hFFFF_FFFF, RESP_SLVERR);
+    rd_expect(ADDR_STATUS, 32'd2);
+
+    $display("%s: write masks and byte strobes", test_name);
+    wr(ADDR_PORT, 32'hFFFF_FFFF);
+    rd_expect(ADDR_PORT, 32'd7);
+    wr(ADDR_COORD, 32'hFFFF_FFFF);
+    rd_expect(ADDR_COORD, 32'hFFF);
+    wr(ADDR_SIZE, 32'hFFFF_FFFF);
+    rd_expect(ADDR_SIZE, 32'hFFF);
+    wr(ADDR_ROWLIM, 32'hFFFF_FFFF);
+    rd_expect(ADDR_ROWLIM, 32'hF);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      wr(ADDR_OUTCFG + 12'(4 * o), 32'hFFFF_FFFF);
+      rd_expect(ADDR_OUTCFG + 12'(4 * o), 32'h0F3F);
+    end
+    wr(ADDR_COORD, 32'h0000_0ABC, RESP_OKAY, 4'b0001);
+    rd_expect(ADDR_COORD, 32'h0FBC);
+    wr(ADDR_COORD, 32'h0000_0A00, RESP_OKAY, 4'b0010);
+    rd_expect(ADDR_COORD, 32'h0ABC);
+    wr(ADDR_COORD, 32'h0000_0123, RESP_OKAY, 4'b0000);
+    rd_expect(ADDR_COORD, 32'h0ABC);
+    wr(ADDR_COORD, 32'h0000_0123, RESP_OKAY, 4'b1100);
+    rd_expect(ADDR_COORD, 32'h0ABC);
+    wr(ADDR_SIZE, 32'h0000_0321, RESP_OKAY, 4'b0010);
+    rd_expect(ADDR_SIZE, 32'h03FF);
+    wr(ADDR_OUTCFG + 12'd12, 32'h0000_0510, RESP_OKAY, 4'b0010);
+    rd_expect(ADDR_OUTCFG + 12'd12, 32'h053F);
+    wr(ADDR_OUTCFG + 12'd12, 32'h0000_0710, RESP_OKAY, 4'b0001);
+    rd_expect(ADDR_OUTCFG + 12'd12, 32'h0510);
+    wr(ADDR_PORT, 32'h0000_0005, RESP_OKAY, 4'b1110);
+    rd_expect(ADDR_PORT, 32'd7);
+    wr(ADDR_ROWLIM, 32'h0000_0003, RESP_OKAY, 4'b0001);
+
+    $display("%s: low address bits, write orders and slow ready", test_name);
+    rd_expect(ADDR_ROWLIM | 12'd1, 32'd3);
+    rd_expect(ADDR_ROWLIM | 12'd3, 32'd3);
+    wr(ADDR_ROWLIM | 12'd2, 32'd9);
+    rd_expect(ADDR_ROWLIM, 32'd9);
+    u_axi.write_order = 1;
+    wr(ADDR_ROWLIM, 32'd4);
+    rd_expect(ADDR_ROWLIM, 32'd4);
+    u_axi.write_order = 2;
+    wr(ADDR_ROWLIM, 32'd11);
+    rd_expect(ADDR_ROWLIM, 32'd11);
+    u_axi.write_order = 0;
+    u_axi.ready_delay = 4;
+    wr(ADDR_ROWLIM, 32'd12);
+    rd_expect(ADDR_ROWLIM, 32'd12);
+    rd(12'h300, data, RESP_SLVERR);
+    u_axi.ready_delay = 0;
+
+    // A read and a write starting together: the write goes first
+    begin
+      logic [1:0] resp_w;
+      logic [1:0] resp_r;
+      u_axi.parallel = 1'b1;
+      u_axi.post_write(ADDR_ROWLIM, 32'd1, 4'hF);
+      u_axi.post_read(ADDR_ROWLIM);
+      fork
+        u_axi.wait_write(resp_w);
+        u_axi.wait_read(data, resp_r);
+      join
+      u_axi.parallel = 1'b0;
+      if (resp_w != RESP_OKAY || resp_r != RESP_OKAY || data != 32'd1) begin
+        fail($sformatf("read beside a write returned %0d (%0d %0d), expected the written 1", data, resp_w, resp_r));
+      end
+    end
+
+    // Restore a usable configuration and run counters
+    wr(ADDR_ROWLIM, 32'd8);
+    configure(3'd4, {4'd1, 4'd1, 4'd1}, {4'd3, 4'd3, 4'd3});
+    for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, 48, 8);
+    enable_block();
+    rd_expect(ADDR_STATUS, 32'd1 | (u_ref.quiet() ? 32'd2 : 32'd0));
+    wr(ADDR_OUTCFG, 32'h0830, RESP_SLVERR);
+    wr(ADDR_PORT, 32'd4, RESP_SLVERR);
+    wr(ADDR_CTRL, 32'hFFFF_FFFE, RESP_OKAY, 4'b1110);
+    rd_expect(ADDR_CTRL, 32'd1);
+
+    $display("%s: counters read and cleared while counting", test_name);
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = 8'b0000_0101;
+    u_link.gen_size_m1 = {4'd3, 4'd3, 4'd3};
+    u_link.gen_vc_mask = 8'h3C;
+    u_link.gen_max_len = 4;
+    u_link.auto_gen = 1'b1;
+    cycles(100);
+    for (int v = 2; v < 6; v++) begin
+      rd(ADDR_FLITS_IN + 12'(16 * v), data);
+      rd(ADDR_FLITS_OUT + 12'(16 * v), data);
+      rd(ADDR_PACKETS_OUT + 12'(16 * v), data);
+    end
+    wr(ADDR_FLITS_IN + 12'd32, 32'd0, RESP_OKAY, 4'b0000);
+    wr(ADDR_FLITS_IN + 12'd48, 32'd0, RESP_OKAY, 4'b1000);
+    wr(ADDR_FLITS_OUT + 12'd64, 32'hFFFF_FFFF);
+    wr(ADDR_PACKETS_OUT + 12'd80, 32'd0, RESP_OKAY, 4'b0001);
+    u_axi.ready_delay = 6;
+    rd(ADDR_FLITS_IN + 12'd48, data);
+    rd(ADDR_FLITS_OUT + 12'd64, data);
+    u_axi.ready_delay = 0;
+    cycles(100);
+    drain(3000, test_name);
+    read_counters();
+    wr(ADDR_FLITS_IN + 12'd32, 32'd0);
+    rd_expect(ADDR_FLITS_IN + 12'd32, 32'd0);
+    wr(ADDR_STALLS + 12'd32, 32'd0);
+    rd_expect(ADDR_STALLS + 12'd32, 32'd0);
+    core_reset(3);
+    rd_expect(ADDR_STATUS, 32'd2);
+    rd_expect(ADDR_ROWLIM, 32'd8);
+    rd_expect(ADDR_FLITS_OUT + 12'd48, 32'd0);
+  endtask
+
+  // Protocol errors
+  task automatic test_errors();
+    logic [2:0]  port;
+    logic [11:0] size_m1;
+    logic [31:0] data;
+    port = 3'd2;
+    size_m1 = {4'd3, 4'd3, 4'd3};
+    configure(port, {4'd1, 4'd1, 4'd1}, size_m1);
+
+    // Overflow: fill VC 0 while ENABLE is low, then send beyond the credits
+    $display("%s: overflow", test_name);
+    for (int k = 0; k < 12; k++) u_link.add_packet(0, 3'd0, {4'd1, 4'd1, 4'd2}, 1'b0, 4);
+    cycles(80);
+    if (u_link.credit[0] != 0) fail("VC 0 not full");
+    u_link.cheat_mask = 8'h01;
+    u_link.add_packet(0, 3'd1, {4'd1, 4'd1, 4'd0}, 1'b0, 1);
+    u_link.add_packet(0, 3'd0, {4'd1, 4'd1, 4'd2}, 1'b1, 1);
+    cycles(20);
+    u_link.cheat_mask = 8'h00;
+    if (u_link.cheats != 2) fail($sformatf("%0d flits sent beyond the credits, expected 2", u_link.cheats));
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd2);
+    rd_expect(ADDR_FLITS_IN, 32'd50);
+    enable_block();
+    drain(1000, "overflow");
+
+    // Sequence errors, with traffic beside them
+    $display("%s: sequence errors", test_name);
+    for (int v = 6; v < 8; v++) u_link.gen_lookaheads[v] = 8'b0000_0011;
+    u_link.gen_size_m1 = size_m1;
+    u_link.gen_vc_mask = 8'hC0;
+    u_link.auto_gen = 1'b1;
+    u_link.add_flit(1, 1'b0, 1'b0, 16'h0);
+    u_link.add_flit(1, 1'b0, 1'b1, 16'h0);
+    u_link.add_flit(1, 1'b1, 1'b0, {3'd4, 1'b0, 12'h222});
+    u_link.add_flit(1, 1'b0, 1'b0, 16'h0);
+    u_link.add_flit(1, 1'b1, 1'b0, {3'd5, 1'b0, 12'h111});
+    u_link.add_flit(1, 1'b1, 1'b1, {3'd5, 1'b0, 12'h111});
+    u_link.add_flit(1, 1'b0, 1'b0, 16'h0);
+    u_link.add_flit(1, 1'b0, 1'b1, 16'h0);
+    u_link.add_flit(1, 1'b0, 1'b1, 16'h0);
+
+    // Turn-back: whole packets discarded, one error each
+    $display("%s: turn-back", test_name);
+    u_link.add_packet(3, port, {4'd1, 4'd1, 4'd1}, 1'b0, 5);
+    u_link.add_packet(3, 3'd3, {4'd1, 4'd0, 4'd1}, 1'b0, 3);
+    u_link.add_packet(4, port, {4'd1, 4'd1, 4'd1}, 1'b1, 1);
+    u_link.add_flit(5, 1'b1, 1'b0, {port, 1'b0, 12'h123});
+    u_link.add_flit(5, 1'b0, 1'b0, 16'h0);
+    u_link.add_flit(5, 1'b1, 1'b0, {3'd0, 1'b0, 12'h123});
+    u_link.add_flit(5, 1'b0, 1'b1, 16'h0);
+    u_link.add_packet(5, 3'd7, {4'd1, 4'd1, 4'd1}, 1'b1, 2);
+    cycles(200);
+    u_link.auto_gen = 1'b0;
+    drain(2000, test_name);
+    rd_expect(ADDR_ERR_SEQUENCE, 32'd6);
+    rd_expect(ADDR_ERR_TURNBACK, 32'd3);
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd2);
+    rd_expect(ADDR_PACKETS_OUT + 12'd16, 32'd1);
+    rd_expect(ADDR_FLITS_OUT + 12'd16, 32'd4);
+    rd_expect(ADDR_FLITS_IN + 12'd16, 32'd9);
+
+    // Sequence discards return their credits while ENABLE is low; turn-back waits for decode
+    $display("%s: discards with ENABLE low", test_name);
+    wr(ADDR_CTRL, 32'd0);
+    u_link.add_packet(4, port, {4'd1, 4'd1, 4'd1}, 1'b0, 6);
+    u_link.add_flit(6, 1'b0, 1'b1, 16'h0);
+    cycles(40);
+    if (u_link.credit[6] != RING_DEPTH) fail("credit of a sequence error held while ENABLE is low");
+    if (u_link.credit[4] != RING_DEPTH - 6) fail("turn-back packet dropped while ENABLE is low");
+    rd_expect(ADDR_ERR_TURNBACK, 32'd3);
+    wr(ADDR_CTRL, 32'd1);
+    cycles(20);
+    if (u_link.credit[4] != RING_DEPTH) fail("turn-back packet not dropped after ENABLE");
+    rd_expect(ADDR_ERR_TURNBACK, 32'd4);
+    wr(ADDR_ERR_TURNBACK, 32'd0);
+    rd_expect(ADDR_ERR_TURNBACK, 32'd0);
+    drain(1000, test_name);
+    read_counters();
+  endtask
+
+  // Staging, bypass and refill under changing stalls
+  task automatic test_stage();
+    logic [2:0]  port;
+    logic [11:0] size_m1;
+    longint      out_start;
+    real         rate;
+    port = 3'd6;
+    size_m1 = {4'd3, 4'd3, 4'd3};
+    configure(port, {4'd3, 4'd2, 4'd1}, size_m1);
+    enable_block();
+    u_link.gen_size_m1 = size_m1;
+
+    // One VC of one-flit packets to one output VC
+    $display("%s: one-flit packets streaming on VC 4", test_name);
+    u_link.gen_vc_mask = 8'h10;
+    u_link.gen_lookaheads[4] = 8'h01;
+    u_link.gen_dest_fixed = 1'b1;
+    u_link.gen_dest = {1'b1, 4'd0, 4'd0, 4'd2};
+    u_link.gen_min_len = 1;
+    u_link.gen_max_len = 1;
+    u_link.auto_gen = 1'b1;
+    cycles(100);
+    out_start = u_ref.sent_total;
+    cycles(600);
+    rate = real'(u_ref.sent_total - out_start) / 600.0;
+    $display("%s: %0.4f flits per cycle", test_name, rate);
+    if (rate < 0.99) fail($sformatf("one VC of one-flit packets ran at %0.4f flits per cycle", rate));
+
+    // Gaps on the link switch between bypass and the ring
+    $display("%s: gaps and stalls on one VC", test_name);
+    u_link.gen_dest_fixed = 1'b0;
+    u_link.gen_lookaheads[4] = 8'b0010_0101;
+    u_link.gen_max_len = 3;
+    u_link.send_pct = 40;
+    u_out.stall_pct[2] = 50;
+    cycles(800);
+
+    // Every VC to its own output, stalls switching on and off
+    $display("%s: all VCs with switching stalls", test_name);
+    u_link.send_pct = 100;
+    u_link.gen_vc_mask = 8'hFF;
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = 8'(1 << (v % 6));
+    u_link.gen_max_len = 6;
+    for (int k = 0; k < 12; k++) begin
+      for (int o = 0; o < 6; o++) u_out.stall_pct[o] = ((o + k) % 3 == 0) ? 90 : 0;
+      cycles(120);
+    end
+    for (int o = 0; o < 6; o++) u_out.stall_pct[o] = 0;
+
+    // ENABLE pauses
+    $display("%s: ENABLE pauses", test_name);
+    for (int k = 0; k < 3; k++) begin
+      wr(ADDR_CTRL, 32'd0);
+      cycles(30);
+      wr(ADDR_CTRL, 32'd1);
+      cycles(60);
+    end
+    drain(6000, test_name);
+    read_counters();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("%s: seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload":   test_workload(0);
+      "mixed":      test_workload(1);
+      "stream":     test_stream();
+      "latency":    test_latency();
+      "credit":     test_credit();
+      "contention": test_contention();
+      "routing":    test_routing();
+      "reset":      test_reset();
+      "config":     test_config();
+      "registers":  test_registers();
+      "errors":     test_errors();
+      "stage":      test_stage();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
