@@ -95,6 +95,7 @@ module output_model
   vc_credit_t  vc_returns[NUM_PORTS][$];
   port_credit_t port_returns[NUM_PORTS][$];
   logic        port_up_q;
+  logic [2:0]  port_wired;
   logic [7:0]   credit_valid_next;
   logic [23:0]  credit_vc_next;
   logic [63:0]  busy_next;
@@ -191,6 +192,7 @@ module output_model
     default_knobs();
     clear_statistics();
     port_up_q = 1'b0;
+    port_wired = '0;
     for (int ov = 0; ov < NUM_OVS; ov++) begin
       owned[ov] = 1'b0;
       owner[ov] = 0;
@@ -242,7 +244,7 @@ module output_model
         open_packet[ov] = 1'b0;
         error_tails++;
       end
-      if (owned[ov] && owner[ov] == int'(cfg_port)) given_up[ov] = 1'b1;
+      if (owned[ov] && owner[ov] == int'(port_wired)) given_up[ov] = 1'b1;
     end
   endfunction
 
@@ -260,8 +262,11 @@ module output_model
       port_up_q = 1'b0;
     end else begin
       // Port going down
+      // The output knows the port by its wiring, so the number in force
+      // while it was up counts, not the register that the reset clears.
       if (port_up_q && !xbar_port_up) port_down();
       port_up_q = xbar_port_up;
+      if (xbar_port_up) port_wired = cfg_port;
 
       // Requests of the block
       for (int ov = 0; ov < NUM_OVS; ov++) block_request[ov] = 1'b0;
