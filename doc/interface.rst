@@ -25,7 +25,9 @@ Every output is driven from a flip-flop, and every input is captured in a
 flip-flop, except the clocks and ``scan_en``. In a cycle in which
 ``xbar_flit_valid`` is low, every other ``xbar_flit_*`` output is 0. The
 fields of a request slot, of ``xbar_release_*`` and of ``link_credit_vc``
-keep their last value while their valid is low.
+keep their last value while their valid is low. Both rules have one
+exception: in the two cycles after the first edge that samples ``rst_core_n``
+low, before the interior reset acts, these fields are unspecified.
 
 
 .. list-table:: Link layer, south edge, ``clk_core``
