@@ -9,7 +9,7 @@ model-tools:
 	@command -v gcc >/dev/null || { echo "model: gcc not found, install the Debian package gcc"; exit 1; }
 	@command -v timeout >/dev/null || { echo "model: timeout not found, install the Debian package coreutils"; exit 1; }
 
-# Depth 1 and 3 of the pipeline model are the accepted range of STAGE_DEPTH.
+# Depth 1 to 3 of the pipeline model are checked for safety; depth 1 misses throughput.
 # The ring of 5 lets one VC stream, which the refill priority needs, and it
 # takes about 250 s of the 300 s limit.
 model: model-tools

@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
-synth = "build/flow/torus_ingress/base/results/1_synth.v"
+synth = "build/flow/torus_ingress/base/results/1_2_yosys.v"
 odb = "build/flow/torus_ingress/base/results/6_final.odb"
 gds = "build/flow/torus_ingress/base/results/6_final.gds"
 

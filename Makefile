@@ -1,0 +1,130 @@
+# torus_ingress build
+
+DESIGN := torus_ingress
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+PYTHON_EXE ?= python3
+
+.PHONY: all synth floorplan place ci-place check-floorplan picture clean-flow FORCE
+all: place
+
+# Sources
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Flow outputs
+FLOW_DIR := build/flow/$(DESIGN)/$(FLOW_VARIANT)
+RESULTS := $(FLOW_DIR)/results
+STAMPS := $(FLOW_DIR)/stamps
+
+# Cells barred from mapping and repair
+# The platform list comes first. DFFHQx4 has no scan twin, so the flops map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	LOG_DIR=$(CURDIR)/$(FLOW_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# Stage keys
+# A stage runs again when the content of its inputs changes. Each key file is rewritten
+# only when its text changes, so make sees a new date only then.
+content_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+YOSYS_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
+SDC_INPUTS := flow/torus_ingress_flow.sdc constraints/torus_ingress_func.sdc
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/strip.tcl flow/pin_order.tcl flow/pin_place.tcl \
+	flow/macro_place.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/place.mk flow/global_connect.tcl
+KEY_yosys = $(call content_hash,$(YOSYS_INPUTS)) $(RTL_FILES) $(DONT_USE)
+KEY_synth = $(KEY_yosys) $(call content_hash,$(SDC_INPUTS))
+KEY_floorplan = $(KEY_synth) $(call content_hash,$(FLOORPLAN_INPUTS))
+KEY_place = $(KEY_floorplan) $(call content_hash,$(PLACE_INPUTS))
+
+$(STAMPS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo '$(KEY_$*)' | cmp -s - $@ || echo '$(KEY_$*)' > $@
+
+# Synthesis
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys.key
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# Netlist database with the flow constraints
+# A change of constraints alone needs no new netlist, only a fresh copy of the constraints.
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.key | $(RESULTS)/1_2_yosys.v
+	cp flow/torus_ingress_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan, SRAMs, pins, scan flops, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# Global placement
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.key | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Flow checks
+CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
+
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$(CURDIR)/$< CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/torus_ingress_func.sdc \
+		$(call CHECK_RUN,check_place_func,flow/check_place.tcl)
+	CHECK_DB=$(CURDIR)/$< CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/torus_ingress_shift.sdc \
+		$(call CHECK_RUN,check_place_shift,flow/check_place.tcl)
+
+PLACED_DB ?= $(RESULTS)/3_place.odb
+check-floorplan: $(PLACED_DB)
+	CHECK_PLACED_DB=$(PLACED_DB) CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb CHECK_SETTINGS=flow/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Placement picture
+picture: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/place.png: $(RESULTS)/3_place.odb flow/layout_boxes.tcl flow/layout_picture.py
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW_DIR)/place_boxes.txt openroad -no_init -no_splash -exit flow/layout_boxes.tcl
+	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_DIR)/place_boxes.txt -rd out=$@
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Protocol models, run outside CI
+include murphi/model.mk
+
+# Function checks of the sign-off command
+SIGNOFF_CONFIG := signoff/torus_ingress.toml
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Four-state reset check, and its planted fault
+xcheck:
+	scripts/reset_x_check.sh rtl
+
+xcheck-fault:
+	rm -rf build/xcheck_fault && mkdir -p build/xcheck_fault
+	cp -r rtl build/xcheck_fault/rtl
+	cd build/xcheck_fault && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_lost_reset.patch
+	! scripts/reset_x_check.sh build/xcheck_fault/rtl
+	@echo "xcheck-fault: the planted lost reset was caught"
+
+# Constraints and taps on the placed database
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+# Continuous integration
+ci:
+	scripts/ci.sh

@@ -1,0 +1,26 @@
+# Floorplan settings
+
+# Outline
+# Fixed from the first full synthesis: 10,680 um2 of cells and SRAMs at 46% in a 5:1 strip.
+export DIE_AREA = 0 0 343.44 70.2
+export CORE_AREA = 1.08 1.08 342.36 69.12
+
+# Strip columns, widths in um
+# Sized from each part's share of the cell area at equal density.
+export CONTROL_COLUMN_WIDTH = 70
+export EAST_END_WIDTH = 40
+
+# Hooks
+export FOOTPRINT_TCL = $(FLOW_ROOT)/pin_place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/tapcell.tcl
+export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
+
+# Keep-out between macros and rows
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Reports
+# The stock metric reports cost about half a minute a stage, and the runs keep their own.
+export SKIP_REPORT_METRICS = 1

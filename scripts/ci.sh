@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failed_names=""
+
+# Count one finished step
+count() {
+  local name="$1" status="$2"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed $(date +%T)"
+  else
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+    echo "ci: $name FAILED $(date +%T), last lines of build/ci/$name.log:"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# Run one step in the foreground
+step() {
+  local name="$1"
+  shift
+  echo "ci: $name started $(date +%T)"
+  "$@" > "build/ci/$name.log" 2>&1
+  count "$name" $?
+}
+
+# Start the function checks beside the flow
+echo "ci: function started $(date +%T)"
+make function > build/ci/function.log 2>&1 &
+function_pid=$!
+
+step xcheck make xcheck
+step xcheck-fault make xcheck-fault
+step place make ci-place
+step floorplan-check make check-floorplan PLACED_DB=build/flow/torus_ingress/base/results/3_3_place_gp.odb
+step early make early
+
+wait "$function_pid"
+count function $?
+
+[ "$failed" = 0 ] || echo "ci: failed steps:$failed_names"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
