@@ -162,7 +162,7 @@ module link_rx
   always_ff @(posedge clk) begin
     if (rst) begin
       link_credit_vc <= 3'd0;
-    end else if (rst_core_n && credit_valid_next) begin
+    end else if (credit_valid_next) begin
       link_credit_vc <= credit_vc_next;
     end
   end

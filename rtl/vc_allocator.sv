@@ -342,7 +342,7 @@ module vc_allocator
     if (rst) begin
       xbar_release_port <= 3'd0;
       xbar_release_vc   <= 3'd0;
-    end else if (rst_core_n && release_any) begin
+    end else if (release_any) begin
       xbar_release_port <= release_index[5:3];
       xbar_release_vc   <= release_index[2:0];
     end
@@ -374,7 +374,7 @@ module vc_allocator
       if (rst) begin
         xbar_req_port[3*i+:3] <= 3'd0;
         xbar_req_vc[3*i+:3]   <= 3'd0;
-      end else if (rst_core_n && slot_next[i]) begin
+      end else if (slot_next[i]) begin
         xbar_req_port[3*i+:3] <= slot_port;
         xbar_req_vc[3*i+:3]   <= slot_vc;
       end

@@ -36,9 +36,7 @@ module xbar_tx
   logic [FLIT_WIDTH-1:0] picked_data;
 
   // A picked turn-back flit only leaves staging, so it selects nothing here.
-  // The core reset pin also clears the select, so every field falls with the
-  // valid on the first edge of a reset.
-  assign send = pick & ~front_drop & {NUM_VC{rst_core_n}};
+  assign send = pick & ~front_drop;
 
   // one-hot output multiplexer
   always_comb begin
@@ -79,7 +77,7 @@ module xbar_tx
 
   // output register
   always_ff @(posedge clk) begin
-    xbar_flit_valid <= !rst && (send != '0);
+    xbar_flit_valid <= rst_core_n && !rst && (send != '0);
   end
 
   always_ff @(posedge clk) begin
