@@ -26,8 +26,8 @@ flip-flop, except the clocks and ``scan_en``. In a cycle in which
 ``xbar_flit_valid`` is low, every other ``xbar_flit_*`` output is 0. The
 fields of a request slot, of ``xbar_release_*`` and of ``link_credit_vc``
 keep their last value while their valid is low. Both rules have one
-exception: in the two cycles after the first edge that samples ``rst_core_n``
-low, before the interior reset acts, these fields are unspecified.
+exception: from the first edge that samples ``rst_core_n`` low until
+``link_ready`` rises again, these fields are unspecified.
 
 
 .. list-table:: Link layer, south edge, ``clk_core``
@@ -430,7 +430,8 @@ Both resets are synchronous and active low. Each acts in its own clock domain.
 Core reset
   On the first ``clk_core`` edge that samples ``rst_core_n`` low,
   ``link_ready``, ``link_credit_valid``, ``xbar_flit_valid``,
-  ``xbar_req_valid``, ``xbar_release_valid`` and ``xbar_port_up`` go low. The
+  ``xbar_req_valid``, ``xbar_release_valid`` and ``xbar_port_up`` go low, and
+  they stay low until ``link_ready`` rises, even after a reset of one edge. The
   reset flushes the rings, staging, ownership, every counter and the
   configuration, which returns to its reset values. ``link_ready`` and
   ``xbar_port_up`` rise together on the fourth ``clk_core`` edge after the

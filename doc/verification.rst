@@ -64,6 +64,25 @@ Checks made in every run
 * A request slot names the output VC of its VC's front head, and only a head
   at the front requests. No new request rises while ``ENABLE`` is low, and
   no flit leaves then.
+* Outputs whose valid is low hold what the specification states. Every
+  ``xbar_flit_*`` field is 0 while ``xbar_flit_valid`` is low, and
+  ``link_credit_vc``, the request slots and ``xbar_release_port``/``vc`` keep
+  their last value while the port is up. The flit fields are not judged in
+  the two cycles after the first edge of a core reset. These checks start
+  once the first core reset has ended.
+* Release decisions are judged with the wanted bit that the block saw when it
+  made them, which is the broadcast three model edges before the flit or
+  release reaches the outputs. A tail on an output VC that was not wanted
+  never carries the release flag. A tail on a wanted output VC carries it
+  when the count of packets in a row has reached ``ROWLIM`` (0 taken as 1) or
+  when no other input VC has a head for that output VC at the front of its
+  queue. A release message needs a wanted, owned and idle output VC.
+* An owned, idle output VC that stays wanted for 80 cycles, while no head can
+  be ready for it (no head queued for it, ``ENABLE`` low, a VC or crosspoint
+  depth of 0, or the count at ``ROWLIM``), is an error. A release message may
+  not pass a lower output VC that has been in that state for eight cycles.
+* After giving up an output VC, or after a core reset, the block does not
+  request it while the broadcast still shows it busy with this port as owner.
 * The outputs see no flit on an output VC that the block does not own or has
   given up, no interleaved packets, no crosspoint buffer beyond its depth, no
   downstream VC beyond its depth, no request for an output VC the block has
@@ -100,11 +119,14 @@ Runs
    * - ``stream``
      - One VC of 4-flit packets to one output VC, then another port wanting
        it with one VC (``ROWLIM`` 8), two VCs (``ROWLIM`` 3) and ``ROWLIM``
-       0, then the output VC idle.
+       0, then the output VC idle. Then a sweep of all 56 output VCs that a
+       route can name, from port 6 with every hop in dateline class 0 and
+       then 1, and from port 7 for output 6 (see below).
      - 0.99 flit per cycle with one grant and no release. Every turn holds
        exactly 1, 3 and 1 packets, the last with the release flag, and turns
        alternate. An idle wanted output VC is given up by a release message.
-     - Keeping and releasing, packets in a row, R2, R17
+       The sweep results below.
+     - Keeping and releasing, packets in a row, after a core reset, R2, R17
    * - ``latency``
      - Single heads into an empty block.
      - Exactly 5 cycles with a free output VC granted one cycle after the
@@ -113,17 +135,22 @@ Runs
      - Pipeline and latency, R31
    * - ``credit``
      - Outputs 0, 2 and 7 with VC depths 5, 3 and 7, crosspoint depths 3
-       and 2, stalled links and 20 to 40 cycle credit returns.
+       and 2, stalled links and 20 to 40 cycle credit returns. Every grant
+       comes with a VC credit return for the same output VC when the
+       output's credit slot is free.
      - Rings fill and link credits reach 0, crosspoint buffers fill, then
-       everything drains in order.
+       everything drains in order. Credit returns in the grant cycle are
+       ignored (no downstream VC beyond its depth).
      - Downstream and port credits, R8, R28
    * - ``contention``
      - Packets on VC 0 alternating between Y- (stalled) and Z+, then VCs 2
        and 3 both turning into (2, 2).
      - A head behind a stalled tail neither requests nor takes anything
        (at least 50 such cycles). Packets on (2, 2) alternate between VCs 2
-       and 3.
-     - Front-head rule, R9, R10, R16
+       and 3. With another port asking for (2, 2), the block sends at most
+       10 packets while it is wanted (``ROWLIM`` 8 plus 2) and the other port
+       is granted at least 5 times.
+     - Front-head rule, starvation at the output, R9, R10, R16
    * - ``routing``
      - Eight configurations (every port number, sizes 1, 2, 3 to 16,
        coordinates at 0 and at the wraparound) with a core reset between
@@ -133,13 +160,18 @@ Runs
    * - ``reset``
      - Core reset with packets open on the link, then the link layer
        finishing them. AXI reset with a read response pending. Core reset
-       after a write and after a read handshake.
+       after a write and after a read handshake, and after only the address
+       or only the data of a write. AXI reset after both halves of a write.
+       Core reset of two edges in the cycle after a grant, with the output
+       still showing the old owner for 100 cycles.
      - Reset timing, a flit taken in the first cycle of ``link_ready``, a
        read taken at the ``clk_axi`` edge after the one that samples
        ``link_ready`` high, ``ERR_SEQUENCE`` equal to the finished flits with
        all credits home, error tails at the outputs, the first access after
        each reset in its first allowed cycle with its own answer, SLVERR for
-       the cut accesses and the write lost.
+       the cut accesses and the write lost. The write cut by the AXI reset
+       reads back as either value. After the reset at the grant, no request
+       and no flit until the output frees the VC, then one new grant.
      - Resets, R3, R4, R5, R19, R20, R21, R32
    * - ``config``
      - Traffic before ``COORD`` and ``SIZE`` are written, port credit
@@ -159,11 +191,13 @@ Runs
        windows, reset of ``LOCKED`` and counters by a core reset.
      - Registers, R36
    * - ``errors``
-     - 48 flits on a VC with ``ENABLE`` low and two more beyond the credits,
-       every sequence case, turn-back packets of 1 and 5 flits and one with a
-       head inside, discards while ``ENABLE`` is low.
-     - ``ERR_*`` counts, no credit for overflow, one credit for each other
-       flit, turn-back packets dropped only once ``ENABLE`` is set.
+     - 48 flits on a VC with ``ENABLE`` low, two and then 4,200 more beyond
+       the credits, every sequence case, turn-back packets of 1 and 5 flits
+       and one with a head inside while third ports ask for random output
+       VCs, discards while ``ENABLE`` is low.
+     - ``ERR_*`` counts (``ERR_OVERFLOW`` exactly 4,202, past bit 12), no
+       credit for overflow, one credit for each other flit, turn-back packets
+       dropped only once ``ENABLE`` is set.
      - Protocol errors, R19, R25, R26, R33
    * - ``mixed``
      - The workload with stalls, long credit delays, late grants, small
@@ -173,9 +207,124 @@ Runs
      - R27, R30
    * - ``stage``
      - One VC of one-flit packets, gaps on the link, stalls switching
-       between outputs, ``ENABLE`` pauses.
-     - One flit per cycle from one VC, then function.
-     - Bypass and refill, R11, R28
+       between outputs, ``ENABLE`` pauses. Then VC 0 streams from its ring
+       while one flit of VC 1 waits in its own ring (``ENABLE`` low when it
+       arrived).
+     - One flit per cycle from one VC, then function. The flit of VC 1
+       leaves at most 2 cycles after the first flit that follows ``ENABLE``
+       and VC 0 leaves no idle cycle.
+     - Bypass and refill, refill starvation, R11, R28
+
+Sweep of the output VCs
+-----------------------
+
+From a host port every hop takes dateline class ``wrap``, so the sweep sets
+sizes 3 with the node at 1 for class 0 and sizes 1 for class 1. Input VCs 2c
+and 2c+1 reach the output VCs of class c. Ports 0 to 5 and 7 are covered from
+port 6, and port 6 from port 7. Output VCs (6, v) and (7, v) with odd v
+cannot be named by any route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Check
+   * - Claim
+     - One packet to every output VC. The block keeps each one.
+   * - Flags
+     - A few output VCs are released by flag while the others stay owned and
+       idle.
+   * - All wanted
+     - Every owned output VC becomes wanted in the same cycle. The release
+       messages come one per cycle, in increasing index order, exactly for
+       the owned output VCs.
+   * - Core reset
+     - With every output VC of class 0 owned, a core reset. The outputs show
+       them owned for 80 more cycles, new heads for all of them follow, and
+       none is requested or used before it is freed.
+   * - One input VC
+     - Three packets to each output VC from one input VC with another port
+       wanting it. Every wanted tail carries the release flag.
+   * - Two input VCs
+     - Eight packets from two input VCs, buffered while ``ENABLE`` is low,
+       one output VC at a time, with another port asking for it from the
+       first tail on. ``ROWLIM`` 3 and 1 in class 0, 2, 0 and 4 in class 1,
+       2 and 0 for output 6. With only two input VCs busy the refill keeps
+       both stagings full, so a head at the front of its queue is ready, and
+       the outputs check the exact decision at every tail: the flag exactly
+       at ``ROWLIM``, and no release message while a head is ready.
+   * - ``ENABLE`` toggles
+     - Two input VCs per output VC with another port wanting each, and
+       ``ENABLE`` low three times for 130 cycles. Owned, idle output VCs are
+       given up in index order while ``ENABLE`` is low.
+   * - No credit
+     - From port 7, six core resets, each with one output at VC depth 0 and
+       its neighbour at crosspoint depth 0 (``OUTCFG`` before the first
+       ``ENABLE``), and eight heads on eight output VCs. Each output VC is
+       granted and kept, no flit leaves, and all are given up in index order
+       once wanted.
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Seed
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - 1
+     - 24 of 30
+     - 30 of 30
+     - 12 of 20
+     - 18 of 20
+   * - 2
+     - not run
+     - 25 of 30
+     - not run
+     - 16 of 20
+
+The seed 1 figures were taken on the RTL before the core reset pin was taken
+out of the output multiplexer. Two control mutants survive seed 1, and no
+test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - ``vc_allocator.sv:153``, ``!ready[k]`` stuck at 0 in ``due`` of (7, 3)
+     - Output 7 is a host port, so every route to it has dateline 0. No head
+       can name (7, 3), so the block never owns it and ``due`` is never set.
+   * - ``vc_allocator.sv:146``, ``!owned[k]`` stuck at 1 in ``stale`` of (3, 6)
+     - It sets ``releasing`` while the block owns the output VC. That flag
+       only blocks a grant, which cannot happen while the block owns it, and
+       it is reloaded from the broadcast once ownership ends. It differs only
+       if the broadcast drops the busy level of an owned output VC that was
+       never given up, which the outputs may not do.
+
+Seed 2 misses the bar of 26 over all modules. Its survivors have not been
+analysed one by one. Three change the refill ranking of the read port
+(``flit_buffer.sv:118`` and ``:132``), which the runs check only through
+order and rate. Four are in the stale and ``releasing`` terms
+(``vc_allocator.sv:146`` and ``:164``), like the one of seed 1. One keeps the
+row count of (1, 2) after a release message (``vc_allocator.sv:178``), which
+needs a release message followed at once by a turn of two input VCs. One
+applies byte 1 of a ``SIZE`` write whose strobe is low (``csr_block.sv:177``).
+The others are the reset value of the input VC register of ``link_rx`` and
+the next-head select of VC 3 in ``head_staging``.
+
+The counter mutant of ``ERR_OVERFLOW`` (bit 12 of its adder) is caught by the
+4,200 overflow events of ``errors``. The reset value of ``port_return`` (seed
+1, now proved equivalent) is overwritten at the first edge after the interior
+reset, while ``LOCKED`` is still clear.
 
 Running
 -------
@@ -183,24 +332,40 @@ Running
 The sign-off tool builds the bench with Verilator and runs the entries of
 ``bench.plusargs`` in ``design.json``. A single run can be repeated with
 ``+test=NAME`` and ``+seed=N``. ``+trace_axi`` and ``+trace_link`` print
-the AXI and link signals at every edge. The runs take well under a second each
-on RTL, and coverage of the RTL is 100% of lines and branches.
+the AXI and link signals at every edge. ``+reset_edges=N`` sets how many edges
+sample the core reset that follows the grant in ``reset`` (1 by default). The
+twelve runs take about 1.1 s together on RTL, ``stream`` the longest at
+32,500 cycles.
+
+Faults found
+------------
+
+The runs found two faults in the RTL, both fixed. The flit fields left the
+window in which the specification leaves them free: in ``reset`` the first
+core reset was sampled at cycle 447, and at cycle 450 ``xbar_flit_valid`` was
+low while ``xbar_flit_data`` was not. And a core reset sampled on a single
+edge let a picked flit leave in the next cycle, with its credit, while
+``link_ready`` was low (``+test=reset +reset_edges=1``, cycle 1646: a tail on
+(0, 0) whose head the flush had removed). The valid outputs now stay low
+until ``link_ready`` rises, and the specification leaves the fields free over
+the same interval.
 
 Not covered
 -----------
 
-* A write of which only the address or only the data was taken when the core
-  reset starts.
-* A write whose address and data were both taken when the AXI reset starts.
+* The outputs of the block during the power-on reset, before the first core
+  reset has ended.
 * Counter wrap at 2^32, and the exact outcome of a clear and an event at the
   same edge, which the ports cannot tell apart from an edge earlier or later.
 * A downstream link going down and its credit returns, which is an output's
   obligation.
-* A credit return in the same cycle as the grant, which the output model
-  never sends.
 * The round-robin order of discard credit returns across VCs, and the refill
   ranking of the read port, which are checked only through order and rate.
 * ``STALLS`` is checked only for a VC blocked every cycle and for one head
   waiting for its grant.
+* Whether a head is ready is known only in the sweep with two input VCs. In
+  other runs a missing release flag is an error only when no other head waits
+  at the front of its queue, and a release flag or message below ``ROWLIM``
+  with such a head waiting is not judged.
 * ``STAGE_DEPTH`` of 3, since the bench may not override parameters.
 * Scan.

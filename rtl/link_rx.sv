@@ -4,7 +4,7 @@ module link_rx
 (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  rst_core_n,
+  input  logic                  port_live,
   input  logic                  link_ready,
   input  logic                  link_flit_valid,
   input  logic [2:0]            link_flit_vc,
@@ -156,7 +156,7 @@ module link_rx
 
   // credit return register
   always_ff @(posedge clk) begin
-    link_credit_valid <= rst_core_n && !rst && credit_valid_next;
+    link_credit_valid <= port_live && !rst && credit_valid_next;
   end
 
   always_ff @(posedge clk) begin

@@ -62,6 +62,7 @@ module torus_ingress
 );
 
   logic [3:0]                    reset_stage;
+  logic                          port_live;
   logic                          rst_rx;
   logic                          rst_buffer;
   logic                          rst_stage;
@@ -160,6 +161,10 @@ module torus_ingress
     xbar_port_up <= rst_core_n && reset_stage[3];
   end
 
+  // The port-facing valids stay low until the interior reset has ended, so a
+  // reset of a single edge cannot let out a flit that the flush then orphans.
+  assign port_live = rst_core_n && reset_stage[3];
+
   // Each unit takes its own copy of the interior reset, so the tree is one
   // flop deep and every unit is out of reset two edges before link_ready rises.
   always_ff @(posedge clk_core) begin
@@ -244,7 +249,7 @@ module torus_ingress
   link_rx u_rx (
     .clk               (clk_core),
     .rst               (rst_rx),
-    .rst_core_n        (rst_core_n),
+    .port_live         (port_live),
     .link_ready        (link_ready),
     .link_flit_valid   (link_flit_valid),
     .link_flit_vc      (link_flit_vc),
@@ -347,7 +352,7 @@ module torus_ingress
   vc_allocator u_alloc (
     .clk                     (clk_core),
     .rst                     (rst_alloc),
-    .rst_core_n              (rst_core_n),
+    .port_live               (port_live),
     .core_up                 (link_ready),
     .cfg_enable              (cfg_enable),
     .cfg_enable_next         (cfg_enable_next),
@@ -397,7 +402,7 @@ module torus_ingress
   xbar_tx u_tx (
     .clk               (clk_core),
     .rst               (rst_tx),
-    .rst_core_n        (rst_core_n),
+    .port_live         (port_live),
     .pick              (pick),
     .pick_vc           (pick_vc),
     .pick_release      (pick_release),

@@ -4,7 +4,7 @@ module vc_allocator
 (
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      rst_core_n,
+  input  logic                      port_live,
   input  logic                      core_up,
   input  logic                      cfg_enable,
   input  logic                      cfg_enable_next,
@@ -335,7 +335,7 @@ module vc_allocator
   end
 
   always_ff @(posedge clk) begin
-    xbar_release_valid <= rst_core_n && !rst && release_any;
+    xbar_release_valid <= port_live && !rst && release_any;
   end
 
   always_ff @(posedge clk) begin
@@ -367,7 +367,7 @@ module vc_allocator
     end
 
     always_ff @(posedge clk) begin
-      xbar_req_valid[i] <= rst_core_n && !rst && slot_next[i];
+      xbar_req_valid[i] <= port_live && !rst && slot_next[i];
     end
 
     always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ module xbar_tx
 (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic                              rst_core_n,
+  input  logic                              port_live,
   input  logic [NUM_VC-1:0]                 pick,
   input  logic [2:0]                        pick_vc,
   input  logic                              pick_release,
@@ -77,7 +77,7 @@ module xbar_tx
 
   // output register
   always_ff @(posedge clk) begin
-    xbar_flit_valid <= rst_core_n && !rst && (send != '0);
+    xbar_flit_valid <= port_live && !rst && (send != '0);
   end
 
   always_ff @(posedge clk) begin

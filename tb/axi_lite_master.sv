@@ -48,6 +48,7 @@ module axi_lite_master
   event        write_finished;
   event        read_finished;
   event        write_data_taken;
+  event        write_address_taken;
   event        read_address_taken;
   logic [1:0]  write_resp;
   logic [1:0]  read_resp;
@@ -296,6 +297,7 @@ module axi_lite_master
         aw_sent = 1'b1;
         last_aw_wait = write_wait - 1;
         if (write_order == 1) write_gap = 2;
+        ->write_address_taken;
       end
       if (axi_wvalid && axi_wready) begin
         wvalid_next = 1'b0;

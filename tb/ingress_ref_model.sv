@@ -29,6 +29,8 @@ module ingress_ref_model
   input  logic [23:0]  xbar_req_vc,
   input  logic         xbar_port_up,
   input  logic         xbar_release_valid,
+  input  logic [2:0]   xbar_release_port,
+  input  logic [2:0]   xbar_release_vc,
 
   input  logic         axi_awvalid,
   input  logic         axi_awready,
@@ -50,7 +52,12 @@ module ingress_ref_model
 
   output logic [2:0]   cfg_port,
   output logic [47:0]  cfg_vc_depth,
-  output logic [31:0]  cfg_xp_depth
+  output logic [31:0]  cfg_xp_depth,
+  output logic [3:0]   cfg_rowlim,
+  output logic         rowlim_steady,
+  output logic         enable_low_steady,
+  output logic [63:0]  head_mask,
+  output logic [63:0]  front_mask
 );
 
   typedef struct {
@@ -71,7 +78,14 @@ module ingress_ref_model
   logic [5:0]  vc_depth[NUM_PORTS];
   logic [3:0]  xp_depth[NUM_PORTS];
   longint      enable_changed;
+  longint      rowlim_changed;
   bit          ctrl_pending;
+
+  // A write cut by the AXI reset after both halves were taken
+  bit          maybe_written;
+  logic [11:0] maybe_addr;
+  logic [31:0] maybe_data;
+  logic [3:0]  maybe_strb;
 
   // Per input VC state
   expected_t   expq[NUM_VCS][$];
@@ -130,14 +144,26 @@ module ingress_ref_model
   longint      ready_rise_cycle;
   longint      head_behind_tail_cycles;
   int          head_log_vc[$];
+  bit          log_out;
+  longint      out_log_cycle[$];
+  int          out_log_vc[$];
   logic [5:0]  head_log_ov[$];
   logic [31:0] last_read_data;
   longint      last_read_ar;
   longint      last_read_r;
   int          print_limit;
   bit          trace;
+  bit          idle_checks;
+  int          fields_free;
   logic [7:0]  request_q;
   logic [47:0] request_ov_q;
+  logic        credit_vc_q;
+  logic [2:0]  credit_vc_last;
+  logic        port_up_q;
+  logic [23:0] req_port_q;
+  logic [23:0] req_vc_q;
+  logic [5:0]  release_ov_q;
+  int          maybe_applied;
 
   function automatic void fail(input string message);
     errors++;
@@ -159,6 +185,7 @@ module ingress_ref_model
       xp_depth[o] = 4'd8;
     end
     enable_changed = cycle;
+    rowlim_changed = cycle;
     ctrl_pending = 1'b0;
   endfunction
 
@@ -182,6 +209,9 @@ module ingress_ref_model
     errors = 0;
     print_limit = 40;
     trace = $test$plusargs("trace_link");
+    idle_checks = 1'b0;
+    fields_free = 0;
+    log_out = 1'b0;
     request_q = '0;
     request_ov_q = '0;
     reset_seen = 1'b0;
@@ -213,6 +243,21 @@ module ingress_ref_model
     ar_cycle = 0;
     r_interrupted = 1'b0;
     picked_q = 1'b0;
+    credit_vc_q = 1'b0;
+    credit_vc_last = '0;
+    port_up_q = 1'b0;
+    req_port_q = '0;
+    req_vc_q = '0;
+    release_ov_q = '0;
+    maybe_written = 1'b0;
+    maybe_addr = '0;
+    maybe_data = '0;
+    maybe_strb = '0;
+    maybe_applied = -1;
+    head_mask = '0;
+    front_mask = '0;
+    rowlim_steady = 1'b0;
+    enable_low_steady = 1'b0;
     reset_config();
     reset_traffic();
     for (int c = 0; c < NUM_COUNTERS; c++) begin
@@ -224,6 +269,7 @@ module ingress_ref_model
   end
 
   always_comb begin
+    cfg_rowlim = rowlim;
     for (int o = 0; o < NUM_PORTS; o++) begin
       cfg_vc_depth[6*o +: 6] = vc_depth[o];
       cfg_xp_depth[4*o +: 4] = xp_depth[o];
@@ -352,6 +398,10 @@ module ingress_ref_model
     entry = expq[found].pop_front();
     held[found]--;
     sent_total++;
+    if (log_out) begin
+      out_log_cycle.push_back(cycle);
+      out_log_vc.push_back(found);
+    end
     last_out_cycle = cycle;
     if (xbar_flit_head != entry.head || xbar_flit_tail != entry.tail) begin
       fail($sformatf("VC %0d flit %0h sideband head %0b tail %0b, expected %0b %0b", found,
@@ -426,11 +476,70 @@ module ingress_ref_model
     else if (link_flit_tail) open_packet[v] = 1'b0;
   endfunction
 
+  // Outputs whose valid is low: flit fields at 0, the others held
+  function automatic void check_idle_fields();
+    logic [5:0] release_ov;
+
+    // The fields are free from the first edge of a core reset until link_ready rises
+    if (fields_free > 0) fields_free--;
+    else if (link_ready && !xbar_flit_valid && (xbar_flit_port != 3'd0 || xbar_flit_vc != 3'd0 || xbar_flit_head ||
+                             xbar_flit_tail || xbar_flit_release || xbar_flit_data != '0)) begin
+      fail($sformatf("xbar_flit_* not 0 with xbar_flit_valid low (port %0d vc %0d head %0b tail %0b release %0b data %0b)",
+                     xbar_flit_port, xbar_flit_vc, xbar_flit_head, xbar_flit_tail, xbar_flit_release,
+                     xbar_flit_data != '0));
+    end
+    release_ov = {xbar_release_port, xbar_release_vc};
+    if (port_up_q && xbar_port_up) begin
+      if (!link_credit_valid && link_credit_vc != credit_vc_last) begin
+        fail($sformatf("link_credit_vc changed from %0d to %0d with link_credit_valid low", credit_vc_last,
+                       link_credit_vc));
+      end
+      for (int i = 0; i < NUM_VCS; i++) begin
+        if (!xbar_req_valid[i] && (xbar_req_port[3*i +: 3] != req_port_q[3*i +: 3] ||
+                                   xbar_req_vc[3*i +: 3] != req_vc_q[3*i +: 3])) begin
+          fail($sformatf("request slot %0d changed from (%0d,%0d) to (%0d,%0d) with its valid low", i,
+                         req_port_q[3*i +: 3], req_vc_q[3*i +: 3], xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]));
+        end
+      end
+      if (!xbar_release_valid && release_ov != release_ov_q) begin
+        fail($sformatf("xbar_release_port/vc changed from (%0d,%0d) to (%0d,%0d) with xbar_release_valid low",
+                       release_ov_q[5:3], release_ov_q[2:0], release_ov[5:3], release_ov[2:0]));
+      end
+    end
+    if (!rst_core_n && rst_q) fields_free = 1;
+    port_up_q = xbar_port_up && link_ready;
+    credit_vc_last = link_credit_vc;
+    req_port_q = xbar_req_port;
+    req_vc_q = xbar_req_vc;
+    release_ov_q = release_ov;
+  endfunction
+
+  // Heads that can wait for each output VC, anywhere and at the front of an input VC
+  function automatic void find_heads(output logic [63:0] heads, output logic [63:0] fronts);
+    heads = '0;
+    fronts = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      int lead;
+      lead = dropped_lead(v);
+      for (int k = lead; k < expq[v].size(); k++) begin
+        if (expq[v][k].head && expq[v][k].data[15:13] != cfg_port) begin
+          route_t route;
+          int ov;
+          route = route_of(v, expq[v][k].data);
+          ov = 8 * int'(route.port) + int'(route.vc);
+          heads[ov] = 1'b1;
+          if (k == lead) fronts[ov] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // Core side, one step per clk_core edge; clk_axi rises with every other one
   always @(posedge clk_core) begin
     bit picked;
 
     if (clk_axi) axi_step();
+    if (idle_checks) check_idle_fields();
     if (trace && reset_seen) begin
       $display("LINK cycle %0d ready %b in %b vc %0d h%b t%b | credit %b vc %0d | out %b (%0d,%0d) h%b t%b r%b | req %02h | enable %b",
                cycle, link_ready, link_flit_valid, link_flit_vc, link_flit_head, link_flit_tail,
@@ -551,6 +660,18 @@ module ingress_ref_model
     end
     ready_q = link_ready;
 
+    // State that the output model reads at the next edge
+    begin
+      logic [63:0] heads;
+      logic [63:0] fronts;
+      find_heads(heads, fronts);
+      head_mask <= heads;
+      front_mask <= fronts;
+      rowlim_steady <= cycle - rowlim_changed > 16 && !(w_decided && aw_addr == ADDR_ROWLIM) &&
+                       !(maybe_written && maybe_addr == ADDR_ROWLIM);
+      enable_low_steady <= reset_seen && !enable && !ctrl_pending && cycle - enable_changed > 8;
+    end
+
     // Keep the counter history
     for (int c = 0; c < NUM_COUNTERS; c++) begin
       hist_lo[c][int'(cycle % HISTORY)] = count_lo[c];
@@ -625,7 +746,10 @@ module ingress_ref_model
       if (strb[0]) size_m1[7:0] = data[7:0];
       if (strb[1]) size_m1[11:8] = data[11:8];
     end
-    if (addr == ADDR_ROWLIM && strb[0]) rowlim = data[3:0];
+    if (addr == ADDR_ROWLIM && strb[0]) begin
+      rowlim = data[3:0];
+      rowlim_changed = cycle;
+    end
     if (is_outcfg(addr)) begin
       if (strb[0]) vc_depth[addr[4:2]] = data[5:0];
       if (strb[1]) xp_depth[addr[4:2]] = data[11:8];
@@ -651,6 +775,15 @@ module ingress_ref_model
   // AXI side, snooped at every clk_axi edge
   function automatic void axi_step();
     if (!rst_axi_n) begin
+      if (aw_done && w_done && w_decided && !w_interrupted && w_expect == RESP_OKAY) begin
+        if (counter_of(aw_addr) >= 0 || aw_addr == ADDR_CTRL) begin
+          fail($sformatf("bench cannot follow a write to %03h cut by the AXI reset", aw_addr));
+        end
+        maybe_written = 1'b1;
+        maybe_addr = aw_addr;
+        maybe_data = w_data;
+        maybe_strb = w_strb;
+      end
       aw_done = 1'b0;
       w_done = 1'b0;
       w_decided = 1'b0;
@@ -672,6 +805,7 @@ module ingress_ref_model
                            expect_resp));
           end
           if (expect_resp == RESP_OKAY && !w_interrupted) apply_write(aw_addr, w_data, w_strb, w_first);
+          if (maybe_written && aw_addr == maybe_addr) maybe_written = 1'b0;
         end
         aw_done = 1'b0;
         w_done = 1'b0;
@@ -741,8 +875,20 @@ module ingress_ref_model
               check.addr = addr;
               read_checks.push_back(check);
             end
+          end else if (maybe_written && addr == maybe_addr && axi_rdata != config_value(addr)) begin
+            // Either outcome of a write cut by the AXI reset is allowed; the read decides
+            maybe_written = 1'b0;
+            apply_write(maybe_addr, maybe_data, maybe_strb, cycle);
+            maybe_applied = 1;
+            if (axi_rdata != config_value(addr)) begin
+              fail($sformatf("register %03h read %08h after a write cut by the AXI reset, expected %08h or the old value",
+                             addr, axi_rdata, config_value(addr)));
+            end
           end else if (axi_rdata != config_value(addr)) begin
             fail($sformatf("register %03h read %08h, expected %08h", addr, axi_rdata, config_value(addr)));
+          end else if (maybe_written && addr == maybe_addr) begin
+            maybe_written = 1'b0;
+            maybe_applied = 0;
           end
         end
         ar_done = 1'b0;

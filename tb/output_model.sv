@@ -8,6 +8,11 @@ module output_model
   input  logic [2:0]   cfg_port,
   input  logic [47:0]  cfg_vc_depth,
   input  logic [31:0]  cfg_xp_depth,
+  input  logic [3:0]   cfg_rowlim,
+  input  logic         rowlim_steady,
+  input  logic         enable_low_steady,
+  input  logic [63:0]  head_mask,
+  input  logic [63:0]  front_mask,
 
   input  logic         xbar_flit_valid,
   input  logic [2:0]   xbar_flit_port,
@@ -33,6 +38,8 @@ module output_model
 );
 
   localparam int NUM_OVS = 64;
+  localparam int HISTORY = 16;
+  localparam int DUE_WINDOW = 80;
 
   typedef struct {
     int     vc;
@@ -62,6 +69,7 @@ module output_model
   int          stall_pct[NUM_PORTS];
   int          other_share_pct;
   logic [63:0] compete;
+  logic [63:0] compete_after_tail;
   int          other_hold_min;
   int          other_hold_max;
   int          other_gap_max;
@@ -69,10 +77,15 @@ module output_model
   bit          spurious_port_credit;
   bit          spurious_vc_credit;
   int          free_extra_max;
+  int          down_hold;
+  bit          grant_credit;
+  int          wanted_noise_pct;
+  bit          heads_ready;
 
   // Ownership of each output VC
   bit          owned[NUM_OVS];
   int          owner[NUM_OVS];
+  bit          by_block[NUM_OVS];
   bit          given_up[NUM_OVS];
   bit          open_packet[NUM_OVS];
   int          outstanding[NUM_OVS];
@@ -82,12 +95,17 @@ module output_model
   bit          last_winner_block[NUM_OVS];
   longint      request_since[NUM_OVS];
   longint      owned_since[NUM_OVS];
-  longint      wanted_last[NUM_OVS];
   int          free_wait[NUM_OVS];
   int          grant_wait[NUM_OVS];
   bit          wanted[NUM_OVS];
   bit          request_q[NUM_OVS];
   period_t     period[NUM_OVS];
+  int          row_count[NUM_OVS];
+  longint      due_since[NUM_OVS];
+  logic [63:0] wanted_hist[HISTORY];
+  logic [63:0] given_up_hist[HISTORY];
+  logic [63:0] due_hist[HISTORY];
+  logic [63:0] noise;
 
   // Crosspoint buffers and pending returns
   int          xp_queue[NUM_PORTS][$];
@@ -115,6 +133,11 @@ module output_model
   int          release_messages;
   int          request_cycles[NUM_OVS];
   int          error_tails;
+  int          grant_credits;
+  int          ready_tails;
+  int          late_requests;
+  int          release_log[$];
+  longint      release_log_cycle[$];
   period_t     periods[$];
   int          owner_log[NUM_OVS][$];
   longint      flits_out;
@@ -149,6 +172,10 @@ module output_model
     release_flags = 0;
     release_messages = 0;
     error_tails = 0;
+    grant_credits = 0;
+    ready_tails = 0;
+    release_log.delete();
+    release_log_cycle.delete();
     flits_out = 0;
     periods.delete();
     for (int o = 0; o < NUM_PORTS; o++) max_xp[o] = 0;
@@ -170,6 +197,7 @@ module output_model
     for (int o = 0; o < NUM_PORTS; o++) stall_pct[o] = 0;
     other_share_pct = 0;
     compete = 64'd0;
+    compete_after_tail = 64'd0;
     other_hold_min = 4;
     other_hold_max = 12;
     other_gap_max = 8;
@@ -177,6 +205,10 @@ module output_model
     spurious_port_credit = 1'b0;
     spurious_vc_credit = 1'b0;
     free_extra_max = 1;
+    down_hold = 0;
+    grant_credit = 1'b0;
+    wanted_noise_pct = 0;
+    heads_ready = 1'b0;
   endfunction
 
   // Nothing of the block left at the outputs
@@ -196,6 +228,7 @@ module output_model
     for (int ov = 0; ov < NUM_OVS; ov++) begin
       owned[ov] = 1'b0;
       owner[ov] = 0;
+      by_block[ov] = 1'b0;
       given_up[ov] = 1'b0;
       open_packet[ov] = 1'b0;
       outstanding[ov] = 0;
@@ -205,12 +238,20 @@ module output_model
       last_winner_block[ov] = 1'b0;
       request_since[ov] = -1;
       owned_since[ov] = -1;
-      wanted_last[ov] = -100;
       free_wait[ov] = 0;
       grant_wait[ov] = 0;
       wanted[ov] = 1'b0;
       request_q[ov] = 1'b0;
+      row_count[ov] = 0;
+      due_since[ov] = -1;
     end
+    for (int h = 0; h < HISTORY; h++) begin
+      wanted_hist[h] = '0;
+      given_up_hist[h] = '0;
+      due_hist[h] = '0;
+    end
+    noise = '0;
+    late_requests = 0;
     credit_valid_next = '0;
     credit_vc_next = '0;
     busy_next = '0;
@@ -226,6 +267,56 @@ module output_model
     bcast_port_credit_valid = '0;
     bcast_port_credit_port = '0;
   end
+
+  function automatic int row_limit();
+    return (cfg_rowlim == 4'd0) ? 1 : int'(cfg_rowlim);
+  endfunction
+
+  // Wanted as the block saw it when it picked the flit or release seen at this edge
+  function automatic bit wanted_at_pick(input int ov);
+    return wanted_hist[int'((cycle - 3) % HISTORY)][ov];
+  endfunction
+
+  // Release flag of a tail on an output VC that the block owns
+  function automatic void check_tail_release(input int ov);
+    if (!wanted_at_pick(ov)) begin
+      if (xbar_flit_release) fail($sformatf("(%0d,%0d) released by flag while not wanted", ov / 8, ov % 8));
+      row_count[ov] = 0;
+      return;
+    end
+    period[ov].tails_wanted++;
+    if (row_count[ov] < 15) row_count[ov]++;
+    if (!xbar_flit_release) begin
+      if (rowlim_steady && row_count[ov] >= row_limit()) begin
+        fail($sformatf("tail %0d in a row on wanted (%0d,%0d) without the release flag, ROWLIM %0d",
+                       row_count[ov], ov / 8, ov % 8, cfg_rowlim));
+      end else if (!front_mask[ov]) begin
+        fail($sformatf("tail on wanted (%0d,%0d) without the release flag and no other head waiting for it",
+                       ov / 8, ov % 8));
+      end
+    end
+
+    // Another input VC's front head is ready whenever it is at the front of its queue
+    if (heads_ready && rowlim_steady) begin
+      ready_tails++;
+      if (xbar_flit_release && row_count[ov] < row_limit() && front_mask[ov]) begin
+        fail($sformatf("tail %0d in a row on (%0d,%0d) carries the release flag with a head ready, ROWLIM %0d",
+                       row_count[ov], ov / 8, ov % 8, cfg_rowlim));
+      end
+    end
+  endfunction
+
+  // An owned, idle, wanted output VC for which no head can be ready
+  function automatic bit surely_due(input int ov);
+    int o;
+    o = ov / 8;
+    if (!xbar_port_up || !owned[ov] || !by_block[ov] || given_up[ov] || open_packet[ov] ||
+        !wanted[ov]) begin
+      return 1'b0;
+    end
+    return !head_mask[ov] || enable_low_steady || vc_depth(o) == 0 || xp_depth(o) == 0 ||
+           (rowlim_steady && row_count[ov] >= row_limit());
+  endfunction
 
   // The block's port went down: drop, close and give up
   function automatic void port_down();
@@ -244,7 +335,11 @@ module output_model
         open_packet[ov] = 1'b0;
         error_tails++;
       end
-      if (owned[ov] && owner[ov] == int'(port_wired)) given_up[ov] = 1'b1;
+      if (owned[ov] && by_block[ov]) begin
+        given_up[ov] = 1'b1;
+        row_count[ov] = 0;
+        if (free_wait[ov] < down_hold) free_wait[ov] = down_hold;
+      end
     end
   endfunction
 
@@ -282,6 +377,11 @@ module output_model
       for (int ov = 0; ov < NUM_OVS; ov++) begin
         if (block_request[ov]) begin
           request_cycles[ov]++;
+          if (given_up_hist[int'((cycle - 3) % HISTORY)][ov]) begin
+            late_requests++;
+            fail($sformatf("block requests (%0d,%0d), which it gave up, while the broadcast shows it as owner",
+                           ov / 8, ov % 8));
+          end
           if (!request_q[ov]) request_since[ov] = cycle;
           if (owned_since[ov] >= 0 && owned_since[ov] <= cycle - 2) begin
             fail($sformatf("block requests (%0d,%0d) that it has owned since cycle %0d", ov / 8, ov % 8,
@@ -298,7 +398,7 @@ module output_model
         o = int'(xbar_flit_port);
         ov = 8 * o + int'(xbar_flit_vc);
         flits_out++;
-        if (!owned[ov] || owner[ov] != me) begin
+        if (!owned[ov] || !by_block[ov]) begin
           fail($sformatf("flit on (%0d,%0d) that the block does not own", o, ov % 8));
         end else if (given_up[ov]) begin
           fail($sformatf("flit on (%0d,%0d) after the block gave it up", o, ov % 8));
@@ -312,12 +412,16 @@ module output_model
         end
         if (xbar_flit_tail) begin
           period[ov].tails++;
-          if (wanted[ov]) period[ov].tails_wanted++;
+          if (compete_after_tail[ov]) begin
+            compete[ov] = 1'b1;
+            compete_after_tail[ov] = 1'b0;
+          end
+          if (owned[ov] && by_block[ov] && !given_up[ov]) check_tail_release(ov);
         end
         if (xbar_flit_release) begin
           if (!xbar_flit_tail) fail("release flag without a tail");
-          if (wanted_last[ov] < cycle - 4) fail($sformatf("(%0d,%0d) released by flag while not wanted", o, ov % 8));
           given_up[ov] = 1'b1;
+          row_count[ov] = 0;
           period[ov].by_flag = 1'b1;
           release_flags++;
         end
@@ -340,15 +444,32 @@ module output_model
         int ov;
         ov = 8 * int'(xbar_release_port) + int'(xbar_release_vc);
         release_messages++;
-        if (!owned[ov] || owner[ov] != me || given_up[ov]) begin
+        if (!owned[ov] || !by_block[ov] || given_up[ov]) begin
           fail($sformatf("release of (%0d,%0d) that the block does not own", ov / 8, ov % 8));
         end else if (open_packet[ov]) begin
           fail($sformatf("release of (%0d,%0d) with a packet open", ov / 8, ov % 8));
-        end else if (wanted_last[ov] < cycle - 4) begin
+        end else if (!wanted_at_pick(ov)) begin
           fail($sformatf("release of (%0d,%0d) while not wanted", ov / 8, ov % 8));
         end
+        for (int lower = 0; lower < ov; lower++) begin
+          bit waited;
+          waited = 1'b1;
+          for (int back = 1; back <= 8; back++) waited &= due_hist[int'((cycle - back) % HISTORY)][lower];
+          if (waited) begin
+            fail($sformatf("release of (%0d,%0d) ahead of (%0d,%0d), which waits to be given up", ov / 8, ov % 8,
+                           lower / 8, lower % 8));
+            break;
+          end
+        end
+        if (heads_ready && rowlim_steady && front_mask[ov] && row_count[ov] < row_limit()) begin
+          fail($sformatf("release of (%0d,%0d) with a head ready and %0d packets in a row, ROWLIM %0d", ov / 8,
+                         ov % 8, row_count[ov], cfg_rowlim));
+        end
         given_up[ov] = 1'b1;
+        row_count[ov] = 0;
         period[ov].by_flag = 1'b0;
+        release_log.push_back(ov);
+        release_log_cycle.push_back(cycle);
       end
 
       // Output links drain the crosspoint buffers
@@ -411,7 +532,7 @@ module output_model
         end else if (spurious_vc_credit && $urandom_range(3, 0) == 0) begin
           int v;
           v = $urandom_range(7, 0);
-          if (owned[8 * o + v] && owner[8 * o + v] != me && other_hold[8 * o + v] > 1) begin
+          if (owned[8 * o + v] && !by_block[8 * o + v] && other_hold[8 * o + v] > 1) begin
             credit_valid[o] = 1'b1;
             credit_vc[3*o +: 3] = 3'(v);
           end
@@ -429,14 +550,14 @@ module output_model
 
       // Ownership for the next cycle
       for (int ov = 0; ov < NUM_OVS; ov++) begin
-        other_request[ov] = compete[ov] && other_cool[ov] == 0 && !(owned[ov] && owner[ov] != me);
+        other_request[ov] = compete[ov] && other_cool[ov] == 0 && !(owned[ov] && !by_block[ov]);
         if (other_cool[ov] > 0) other_cool[ov]--;
       end
       for (int ov = 0; ov < NUM_OVS; ov++) begin
         int o;
         o = ov / 8;
         if (owned[ov]) begin
-          if (owner[ov] == me) begin
+          if (by_block[ov]) begin
             if (given_up[ov] && outstanding[ov] == 0) begin
               if (free_wait[ov] == 0) begin
                 owned[ov] = 1'b0;
@@ -461,6 +582,7 @@ module output_model
           if (block_ready && (!other_request[ov] || !last_winner_block[ov])) begin
             owned[ov] = 1'b1;
             owner[ov] = me;
+            by_block[ov] = 1'b1;
             given_up[ov] = 1'b0;
             last_winner_block[ov] = 1'b1;
             free_wait[ov] = random_between(0, free_extra_max);
@@ -472,9 +594,18 @@ module output_model
             period[ov].tails_wanted = 0;
             period[ov].by_flag = 1'b0;
             grant_wait[ov] = grant_extra + random_between(0, grant_jitter);
+            row_count[ov] = 0;
+
+            // A stray credit return in the grant cycle, which the block ignores
+            if (grant_credit && !credit_valid[o]) begin
+              credit_valid[o] = 1'b1;
+              credit_vc[3*o +: 3] = 3'(ov % 8);
+              grant_credits++;
+            end
           end else if (other_request[ov]) begin
             owned[ov] = 1'b1;
             owner[ov] = other_port(ov);
+            by_block[ov] = 1'b0;
             last_winner_block[ov] = 1'b0;
             other_hold[ov] = random_between(other_hold_min, other_hold_max);
             grants_other[ov]++;
@@ -482,13 +613,42 @@ module output_model
           end
           if (!block_request[ov]) grant_wait[ov] = grant_extra + random_between(0, grant_jitter);
         end
-        if (owned[ov] && owner[ov] == me) begin
+        if (owned[ov] && by_block[ov]) begin
           if (owned_since[ov] < 0) owned_since[ov] = cycle + 1;
         end else begin
           owned_since[ov] = -1;
         end
-        wanted[ov] = owned[ov] && (owner[ov] == me ? other_request[ov] : block_request[ov]);
-        if (wanted[ov]) wanted_last[ov] = cycle + 1;
+        wanted[ov] = owned[ov] && (by_block[ov] ? other_request[ov] : block_request[ov]);
+        if (noise[ov] && !(owned[ov] && by_block[ov])) wanted[ov] = 1'b1;
+      end
+
+      // Third ports asking for output VCs that the block does not own
+      if (wanted_noise_pct > 0) begin
+        int pick;
+        pick = $urandom_range(NUM_OVS - 1, 0);
+        noise[pick] = ($urandom_range(99, 0) < wanted_noise_pct);
+      end else begin
+        noise = '0;
+      end
+
+      // What the block sees next, kept for the checks of its decisions
+      begin
+        int slot;
+        slot = int'(cycle % HISTORY);
+        for (int ov = 0; ov < NUM_OVS; ov++) begin
+          wanted_hist[slot][ov] = wanted[ov];
+          given_up_hist[slot][ov] = owned[ov] && by_block[ov] && owner[ov] == me && given_up[ov];
+          due_hist[slot][ov] = surely_due(ov);
+          if (!due_hist[slot][ov]) begin
+            due_since[ov] = -1;
+          end else if (due_since[ov] < 0) begin
+            due_since[ov] = cycle;
+          end else if (cycle - due_since[ov] >= DUE_WINDOW) begin
+            fail($sformatf("owned, idle (%0d,%0d) wanted for %0d cycles with no head ready for it, not given up",
+                           ov / 8, ov % 8, DUE_WINDOW));
+            due_since[ov] = -1;
+          end
+        end
       end
 
       for (int ov = 0; ov < NUM_OVS; ov++) begin

@@ -77,6 +77,7 @@ module torus_ingress_tb;
   // Bench state
   string        test_name;
   int           seed;
+  int           reset_edges;
   int           errors;
   longint       max_cycles;
   logic [2:0]   port_number;
@@ -156,6 +157,11 @@ module torus_ingress_tb;
   logic [2:0]  cfg_port;
   logic [47:0] cfg_vc_depth;
   logic [31:0] cfg_xp_depth;
+  logic [3:0]  cfg_rowlim;
+  logic        rowlim_steady;
+  logic        enable_low_steady;
+  logic [63:0] head_mask;
+  logic [63:0] front_mask;
 
   ingress_ref_model u_ref (
     .clk_core           (clk_core),
@@ -183,6 +189,8 @@ module torus_ingress_tb;
     .xbar_req_vc        (xbar_req_vc),
     .xbar_port_up       (xbar_port_up),
     .xbar_release_valid (xbar_release_valid),
+    .xbar_release_port  (xbar_release_port),
+    .xbar_release_vc    (xbar_release_vc),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
@@ -202,7 +210,12 @@ module torus_ingress_tb;
     .axi_rresp          (axi_rresp),
     .cfg_port           (cfg_port),
     .cfg_vc_depth       (cfg_vc_depth),
-    .cfg_xp_depth       (cfg_xp_depth)
+    .cfg_xp_depth       (cfg_xp_depth),
+    .cfg_rowlim         (cfg_rowlim),
+    .rowlim_steady      (rowlim_steady),
+    .enable_low_steady  (enable_low_steady),
+    .head_mask          (head_mask),
+    .front_mask         (front_mask)
   );
 
   output_model u_out (
@@ -212,6 +225,11 @@ module torus_ingress_tb;
     .cfg_port                (cfg_port),
     .cfg_vc_depth            (cfg_vc_depth),
     .cfg_xp_depth            (cfg_xp_depth),
+    .cfg_rowlim              (cfg_rowlim),
+    .rowlim_steady           (rowlim_steady),
+    .enable_low_steady       (enable_low_steady),
+    .head_mask               (head_mask),
+    .front_mask              (front_mask),
     .xbar_flit_valid         (xbar_flit_valid),
     .xbar_flit_port          (xbar_flit_port),
     .xbar_flit_vc            (xbar_flit_vc),
@@ -669,6 +687,305 @@ module torus_ingress_tb;
     end
     drain(2000, "stream");
     read_counters();
+    sweep_output_vcs();
+    drain(2000, "stream");
+    read_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Release decisions swept over the output VCs
+
+  int sweep_ovs[$];
+
+  // Output VCs that one dateline class of a host port reaches, on the outputs in a mask
+  function automatic void sweep_targets(input int dateline, input logic [7:0] outputs);
+    sweep_ovs.delete();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (!outputs[o] || o == int'(port_number) || (o >= 6 && dateline == 1)) continue;
+      for (int c = 0; c < 4; c++) sweep_ovs.push_back(8 * o + 2 * c + dateline);
+    end
+  endfunction
+
+  // Routing registers that give every hop one dateline class
+  task automatic sweep_routing(input int dateline);
+    logic [11:0] coord;
+    logic [11:0] size_m1;
+    coord = (dateline != 0) ? 12'h000 : {4'd1, 4'd1, 4'd1};
+    size_m1 = (dateline != 0) ? 12'h000 : {4'd2, 4'd2, 4'd2};
+    wr(ADDR_CTRL, 32'd0);
+    wr(ADDR_COORD, {20'd0, coord});
+    wr(ADDR_SIZE, {20'd0, size_m1});
+    u_link.gen_size_m1 = size_m1;
+    wr(ADDR_CTRL, 32'd1);
+  endtask
+
+  // Queue one packet for an output VC and make sure that the route leads there
+  task automatic send_to(input int vc, input int ov, input int length);
+    logic [11:0] dest;
+    logic        host;
+    route_t      route;
+    dest = u_link.random_dest();
+    host = 1'($urandom_range(1, 0));
+    route = route_head(port_number, u_ref.coord, u_ref.size_m1, 3'(vc), {3'(ov / 8), host, dest});
+    if (8 * int'(route.port) + int'(route.vc) != ov) begin
+      fail($sformatf("bench routes VC %0d to (%0d,%0d) instead of (%0d,%0d)", vc, route.port, route.vc,
+                     ov / 8, ov % 8));
+    end
+    u_link.add_packet(vc, 3'(ov / 8), dest, host, length);
+  endtask
+
+  function automatic bit kept(input int ov);
+    return u_out.owned[ov] && u_out.owner[ov] == int'(port_number) && !u_out.given_up[ov];
+  endfunction
+
+  function automatic void set_compete(input bit value);
+    foreach (sweep_ovs[k]) u_out.compete[sweep_ovs[k]] = value;
+  endfunction
+
+  // One packet to every output VC; the block keeps each of them
+  task automatic sweep_claim(input string what);
+    foreach (sweep_ovs[k]) send_to(2 * ((sweep_ovs[k] % 8) / 2), sweep_ovs[k], 2);
+    drain(4000, what);
+    foreach (sweep_ovs[k]) begin
+      if (!kept(sweep_ovs[k])) fail($sformatf("%s: (%0d,%0d) not kept after a packet", what, sweep_ovs[k] / 8,
+                                              sweep_ovs[k] % 8));
+    end
+  endtask
+
+  // Every owned, idle output VC becomes wanted at once: one release per cycle, lowest index first
+  task automatic sweep_release_all(input string what, input int hold);
+    int expected[$];
+    int first;
+    foreach (sweep_ovs[k]) if (kept(sweep_ovs[k])) expected.push_back(sweep_ovs[k]);
+    expected.sort();
+    first = u_out.release_log.size();
+    set_compete(1'b1);
+    cycles(expected.size() + 12);
+    $display("%s: %0d owned output VCs wanted at once, %0d releases", what, expected.size(),
+             u_out.release_log.size() - first);
+    if (expected.size() == 0) fail($sformatf("%s: no output VC owned", what));
+    foreach (expected[k]) begin
+      if (first + k >= u_out.release_log.size()) begin
+        fail($sformatf("%s: (%0d,%0d) not given up", what, expected[k] / 8, expected[k] % 8));
+        break;
+      end
+      if (u_out.release_log[first + k] != expected[k]) begin
+        fail($sformatf("%s: release %0d gave up (%0d,%0d), expected (%0d,%0d)", what, k,
+                       u_out.release_log[first + k] / 8, u_out.release_log[first + k] % 8, expected[k] / 8,
+                       expected[k] % 8));
+        break;
+      end
+      if (k > 0 && u_out.release_log_cycle[first + k] != u_out.release_log_cycle[first + k - 1] + 1) begin
+        fail($sformatf("%s: release %0d not in the cycle after the previous one", what, k));
+        break;
+      end
+    end
+    cycles(hold);
+    set_compete(1'b0);
+    cycles(40);
+  endtask
+
+  // Tails with the release flag on a few output VCs while the others stay owned and idle
+  task automatic sweep_flags(input string what);
+    int flagged[$];
+    for (int c = 0; c < 4; c++) begin
+      foreach (sweep_ovs[k]) begin
+        if ((sweep_ovs[k] % 8) / 2 == c) begin
+          flagged.push_back(sweep_ovs[k]);
+          break;
+        end
+      end
+    end
+    foreach (flagged[k]) begin
+      u_out.compete[flagged[k]] = 1'b1;
+      repeat (3) send_to(2 * ((flagged[k] % 8) / 2), flagged[k], 2);
+    end
+    drain(3000, what);
+    foreach (flagged[k]) u_out.compete[flagged[k]] = 1'b0;
+    cycles(40);
+    foreach (flagged[k]) send_to(2 * ((flagged[k] % 8) / 2), flagged[k], 2);
+    drain(3000, what);
+  endtask
+
+  // One input VC per output VC, another port wanting each: every tail carries the release flag
+  task automatic sweep_single(input string what);
+    int first;
+    int flags;
+    first = u_out.release_flags;
+    set_compete(1'b1);
+    foreach (sweep_ovs[k]) repeat (3) send_to(2 * ((sweep_ovs[k] % 8) / 2), sweep_ovs[k], 2);
+    drain(6000, what);
+    set_compete(1'b0);
+    cycles(40);
+    flags = u_out.release_flags - first;
+    $display("%s: %0d tails with the release flag", what, flags);
+    if (flags < sweep_ovs.size()) fail($sformatf("%s: only %0d release flags", what, flags));
+  endtask
+
+  // Two input VCs on one output VC at a time, buffered first, another port wanting it from the first tail on.
+  // With only two input VCs busy the refill keeps both stagings full, so a head at the front of its
+  // queue is ready.
+  task automatic sweep_turns(input int limit, input string what);
+    int turns;
+    int ready_first;
+    turns = 0;
+    ready_first = u_out.ready_tails;
+    wr(ADDR_ROWLIM, 32'(limit));
+    foreach (sweep_ovs[k]) begin
+      int ov;
+      int first;
+      int mine;
+      ov = sweep_ovs[k];
+      wr(ADDR_CTRL, 32'd0);
+      u_out.compete_after_tail[ov] = 1'b1;
+      repeat (4) begin
+        send_to(2 * ((ov % 8) / 2), ov, 2);
+        send_to(2 * ((ov % 8) / 2) + 1, ov, 2);
+      end
+      while (u_link.pending_total() != 0) @(posedge clk_core);
+      cycles(4);
+      first = u_out.periods.size();
+      wr(ADDR_CTRL, 32'd1);
+      u_out.heads_ready = 1'b1;
+      drain(2000, what);
+      u_out.heads_ready = 1'b0;
+      u_out.compete[ov] = 1'b0;
+      u_out.compete_after_tail[ov] = 1'b0;
+      cycles(20);
+
+      // The other port gets a turn between those of the block
+      mine = 0;
+      for (int p = first; p < u_out.periods.size(); p++) begin
+        if (u_out.periods[p].ov == ov && u_out.periods[p].owner == int'(port_number) && u_out.periods[p].by_flag) mine++;
+      end
+      turns += mine;
+      if (mine < 2) fail($sformatf("%s: only %0d turns on (%0d,%0d)", what, mine, ov / 8, ov % 8));
+    end
+    $display("%s: ROWLIM %0d, %0d turns, %0d tails checked with a head ready", what, limit, turns,
+             u_out.ready_tails - ready_first);
+  endtask
+
+  // Two input VCs per output VC with ENABLE falling now and then
+  task automatic sweep_enable_toggles(input string what);
+    set_compete(1'b1);
+    foreach (sweep_ovs[k]) begin
+      send_to(2 * ((sweep_ovs[k] % 8) / 2), sweep_ovs[k], 2);
+      send_to(2 * ((sweep_ovs[k] % 8) / 2) + 1, sweep_ovs[k], 3);
+    end
+    repeat (3) begin
+      cycles(60);
+      wr(ADDR_CTRL, 32'd0);
+      cycles(130);
+      wr(ADDR_CTRL, 32'd1);
+    end
+    drain(6000, what);
+    set_compete(1'b0);
+    cycles(40);
+  endtask
+
+  // Output VCs with no credit are granted, never used, and given up when wanted
+  task automatic sweep_no_credit(input int dateline, input int group);
+    logic [11:0] coord;
+    logic [11:0] size_m1;
+    int          starved;
+    string       what;
+    what = $sformatf("no credit at outputs %0d and %0d", 2 * group, 2 * group + 1);
+    coord = (dateline != 0) ? 12'h000 : {4'd1, 4'd1, 4'd1};
+    size_m1 = (dateline != 0) ? 12'h000 : {4'd2, 4'd2, 4'd2};
+    core_reset(2);
+    configure(3'd7, coord, size_m1);
+    u_link.gen_size_m1 = size_m1;
+    starved = 2 * group + dateline % 2;
+    set_outcfg(starved, 0, 8);
+    set_outcfg(4 * group + 1 - starved, 48, 0);
+    enable_block();
+    sweep_ovs.delete();
+    for (int c = 0; c < 4; c++) begin
+      for (int side = 0; side < 2; side++) begin
+        sweep_ovs.push_back(8 * (2 * group + side) + 2 * c + dateline);
+        send_to(2 * c + side, 8 * (2 * group + side) + 2 * c + dateline, 2);
+      end
+    end
+    cycles(60);
+    if (u_ref.sent_total != 0 && u_ref.flits_held() != 16) fail($sformatf("%s: flits left", what));
+    foreach (sweep_ovs[k]) begin
+      if (!kept(sweep_ovs[k])) fail($sformatf("%s: (%0d,%0d) not granted and kept", what, sweep_ovs[k] / 8,
+                                              sweep_ovs[k] % 8));
+    end
+    sweep_release_all(what, 200);
+    if (u_ref.flits_held() != 16) fail($sformatf("%s: flits left", what));
+    core_reset(2);
+    u_link.flush();
+  endtask
+
+  // Every output VC, from host ports 6 and 7
+  task automatic sweep_output_vcs();
+    int held;
+    u_out.credit_delay_min = 2;
+    u_out.credit_delay_max = 6;
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 8;
+    u_out.other_gap_max = 0;
+    u_out.other_rate_pct = 100;
+    core_reset(2);
+    configure(3'd6, 12'h000, 12'h000);
+    enable_block();
+    for (int dateline = 0; dateline < 2; dateline++) begin
+      string what;
+      what = $sformatf("sweep of dateline %0d", dateline);
+      $display("%s: %s", test_name, what);
+      sweep_routing(dateline);
+      sweep_targets(dateline, 8'hFF);
+      sweep_claim(what);
+      sweep_flags(what);
+      sweep_release_all(what, 20);
+
+      // A core reset while the block owns output VCs that outlive it
+      if (dateline == 0) begin
+        $display("%s: core reset with %0d output VCs owned", test_name, sweep_ovs.size());
+        sweep_claim(what);
+        u_out.down_hold = 80;
+        core_reset(1);
+        configure(3'd6, {4'd1, 4'd1, 4'd1}, {4'd2, 4'd2, 4'd2});
+        enable_block();
+        held = 0;
+        foreach (sweep_ovs[k]) if (u_out.owned[sweep_ovs[k]] && u_out.given_up[sweep_ovs[k]]) held++;
+        $display("%s: %0d output VCs still shown as owned after the reset", test_name, held);
+        if (held < sweep_ovs.size() / 2) fail("too few output VCs outlived the core reset");
+        foreach (sweep_ovs[k]) send_to(2 * ((sweep_ovs[k] % 8) / 2) + 1, sweep_ovs[k], 2);
+        drain(4000, what);
+        u_out.down_hold = 0;
+      end
+
+      sweep_single(what);
+      if (dateline == 0) begin
+        sweep_turns(3, what);
+        sweep_turns(1, what);
+      end else begin
+        sweep_turns(2, what);
+        sweep_turns(0, what);
+        sweep_turns(4, what);
+      end
+      sweep_enable_toggles(what);
+    end
+
+    // Outputs with a VC depth or a crosspoint depth of 0, from port 7
+    for (int group = 0; group < 3; group++) begin
+      for (int dateline = 0; dateline < 2; dateline++) sweep_no_credit(dateline, group);
+    end
+
+    // Port 6 seen from port 7
+    $display("%s: output 6 from port 7", test_name);
+    configure(3'd7, {4'd1, 4'd1, 4'd1}, {4'd2, 4'd2, 4'd2});
+    u_link.gen_size_m1 = {4'd2, 4'd2, 4'd2};
+    enable_block();
+    sweep_targets(0, 8'h40);
+    sweep_claim("output 6");
+    sweep_release_all("output 6", 20);
+    sweep_single("output 6");
+    sweep_turns(2, "output 6");
+    sweep_turns(0, "output 6");
+    wr(ADDR_ROWLIM, 32'd8);
   endtask
 
   // Head latency from the south pins to the north pins
@@ -720,6 +1037,7 @@ module torus_ingress_tb;
     set_outcfg(2, 3, 2);
     set_outcfg(7, 7, 8);
     enable_block();
+    u_out.grant_credit = 1'b1;
     u_out.credit_delay_min = 20;
     u_out.credit_delay_max = 40;
     u_out.stall_pct[0] = 60;
@@ -748,6 +1066,8 @@ module torus_ingress_tb;
     u_out.credit_delay_min = 2;
     u_out.credit_delay_max = 4;
     drain(8000, test_name);
+    $display("%s: %0d credit returns in a grant cycle", test_name, u_out.grant_credits);
+    if (u_out.grant_credits == 0) fail("no credit return in a grant cycle");
     read_counters();
   endtask
 
@@ -811,6 +1131,33 @@ module torus_ingress_tb;
     if (turns < 100) fail("too few packets through the shared output VC");
     u_out.stall_pct[2] = 0;
     drain(4000, test_name);
+
+    // Another port asks for (2,2) while heads wait on VCs 2 and 3
+    $display("%s: another port wants (2,2) with heads waiting on VCs 2 and 3", test_name);
+    begin
+      int others;
+      int longest;
+      first = u_out.periods.size();
+      others = u_out.grants_other[ov];
+      u_out.other_hold_min = 6;
+      u_out.other_hold_max = 6;
+      u_out.other_gap_max = 0;
+      u_out.other_rate_pct = 100;
+      u_out.compete[ov] = 1'b1;
+      u_link.auto_gen = 1'b1;
+      cycles(1200);
+      u_link.auto_gen = 1'b0;
+      drain(4000, test_name);
+      u_out.compete[ov] = 1'b0;
+      longest = 0;
+      for (int p = first; p < u_out.periods.size(); p++) begin
+        if (u_out.periods[p].ov == ov && u_out.periods[p].tails_wanted > longest) longest = u_out.periods[p].tails_wanted;
+      end
+      $display("%s: other port granted %0d times, at most %0d packets of the block in a turn", test_name,
+               u_out.grants_other[ov] - others, longest);
+      if (longest > 10) fail($sformatf("the block kept (2,2) for %0d packets with ROWLIM 8", longest));
+      if (u_out.grants_other[ov] - others < 5) fail("the other port was starved of (2,2)");
+    end
     read_counters();
   endtask
 
@@ -969,8 +1316,79 @@ module torus_ingress_tb;
       rd_expect(ADDR_ROWLIM, 32'd8);
       rd_expect(ADDR_COORD, 32'd0);
     end
+
+    // Core reset with only one half of a write taken
+    for (int order = 1; order <= 2; order++) begin
+      string half;
+      half = (order == 1) ? "address" : "data";
+      $display("%s: core reset with only the %s of a write taken", test_name, half);
+      u_axi.write_order = order;
+      fork
+        u_axi.write(ADDR_ROWLIM, 32'd5, 4'hF, resp);
+        begin
+          if (order == 1) @(u_axi.write_address_taken);
+          else @(u_axi.write_data_taken);
+          drive_core_reset(1'b0);
+          cycles(3);
+          drive_core_reset(1'b1);
+        end
+      join
+      u_axi.write_order = 0;
+      if (resp != RESP_SLVERR) fail($sformatf("write cut by the core reset after one half answered %0d", resp));
+      wait_link_ready();
+      rd_expect(ADDR_ROWLIM, 32'd8);
+    end
+
+    // AXI reset once both halves of a write are taken; either outcome is allowed
+    $display("%s: AXI reset after a write was taken", test_name);
+    u_axi.ready_delay = 20;
+    u_axi.post_write(ADDR_ROWLIM, 32'd3, 4'hF);
+    @(u_axi.write_data_taken);
+    drive_axi_reset(1'b0);
+    u_axi.wait_write(resp);
+    u_axi.ready_delay = 0;
+    if (resp != 2'b11) fail("write answered across the AXI reset");
+    axi_cycles(2);
+    drive_axi_reset(1'b1);
+    rd(ADDR_ROWLIM, data);
+    if (data == 32'd3) $display("%s: the cut write was applied", test_name);
+    else $display("%s: the cut write was not applied", test_name);
+    if (u_ref.maybe_applied < 0) fail("read-back of the cut write not judged");
+
+    // Core reset in the cycle after a grant, with the output VC still shown as owned afterwards
+    $display("%s: core reset right after a grant", test_name);
     configure(port, coord, size_m1);
     enable_block();
+    begin
+      int          ov;
+      int          grants;
+      logic [11:0] dest;
+      route_t      route;
+      dest = {4'd2, 4'd1, 4'd1};
+      route = route_head(port, coord, size_m1, 3'd0, {3'd0, 1'b0, dest});
+      ov = 8 * int'(route.port) + int'(route.vc);
+      grants = u_out.grants_block[ov];
+      u_out.down_hold = 100;
+      u_link.add_packet(0, 3'd0, dest, 1'b0, 2);
+      while (u_out.grants_block[ov] == grants) @(posedge clk_core);
+      drive_core_reset(1'b0);
+      cycles(reset_edges);
+      drive_core_reset(1'b1);
+      u_link.flush();
+      u_link.add_packet(0, 3'd0, dest, 1'b0, 2);
+      wait_link_ready();
+      configure(port, coord, size_m1);
+      enable_block();
+      if (!(u_out.owned[ov] && u_out.given_up[ov])) fail("output VC freed before ENABLE; stale grant not exercised");
+      $display("%s: (%0d,%0d) still shown as owned at ENABLE", test_name, ov / 8, ov % 8);
+      drain(1000, test_name);
+      u_out.down_hold = 0;
+      if (u_out.grants_block[ov] != grants + 2) begin
+        fail($sformatf("%0d grants of (%0d,%0d) after the reset, expected one new grant", u_out.grants_block[ov] - grants - 1,
+                       ov / 8, ov % 8));
+      end
+    end
+
     u_link.auto_gen = 1'b1;
     cycles(200);
     drain(4000, test_name);
@@ -1264,10 +1682,21 @@ module torus_ingress_tb;
     u_link.add_packet(0, 3'd1, {4'd1, 4'd1, 4'd0}, 1'b0, 1);
     u_link.add_packet(0, 3'd0, {4'd1, 4'd1, 4'd2}, 1'b1, 1);
     cycles(20);
-    u_link.cheat_mask = 8'h00;
     if (u_link.cheats != 2) fail($sformatf("%0d flits sent beyond the credits, expected 2", u_link.cheats));
     rd_expect(ADDR_ERR_OVERFLOW, 32'd2);
     rd_expect(ADDR_FLITS_IN, 32'd50);
+
+    // Carry ERR_OVERFLOW past bit 12
+    $display("%s: 4,200 more flits beyond the credits", test_name);
+    repeat (4200) u_link.add_flit(0, 1'b1, 1'b1, {3'd1, 1'b0, 12'h111});
+    while (u_link.pending(0) != 0) @(posedge clk_core);
+    cycles(10);
+    u_link.cheat_mask = 8'h00;
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd4202);
+    rd_expect(ADDR_FLITS_IN, 32'd4250);
+    wr(ADDR_ERR_OVERFLOW, 32'd0);
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd0);
+    wr(ADDR_FLITS_IN, 32'd0);
     enable_block();
     drain(1000, "overflow");
 
@@ -1297,12 +1726,14 @@ module torus_ingress_tb;
     u_link.add_flit(5, 1'b1, 1'b0, {3'd0, 1'b0, 12'h123});
     u_link.add_flit(5, 1'b0, 1'b1, 16'h0);
     u_link.add_packet(5, 3'd7, {4'd1, 4'd1, 4'd1}, 1'b1, 2);
+    u_out.wanted_noise_pct = 50;
     cycles(200);
     u_link.auto_gen = 1'b0;
     drain(2000, test_name);
+    u_out.wanted_noise_pct = 0;
     rd_expect(ADDR_ERR_SEQUENCE, 32'd6);
     rd_expect(ADDR_ERR_TURNBACK, 32'd3);
-    rd_expect(ADDR_ERR_OVERFLOW, 32'd2);
+    rd_expect(ADDR_ERR_OVERFLOW, 32'd0);
     rd_expect(ADDR_PACKETS_OUT + 12'd16, 32'd1);
     rd_expect(ADDR_FLITS_OUT + 12'd16, 32'd4);
     rd_expect(ADDR_FLITS_IN + 12'd16, 32'd9);
@@ -1385,14 +1816,57 @@ module torus_ingress_tb;
     end
     drain(6000, test_name);
     read_counters();
+
+    // VC 1 owns an idle output VC; VC 0 streams to another one
+    $display("%s: one flit of VC 1 from its ring while VC 0 streams from its ring", test_name);
+    u_link.gen_vc_mask = 8'h00;
+    u_link.add_packet(1, 3'd2, {4'd1, 4'd1, 4'd1}, 1'b0, 1);
+    drain(500, test_name);
+    u_link.gen_vc_mask = 8'h01;
+    u_link.gen_lookaheads[0] = 8'h01;
+    u_link.gen_min_len = 4;
+    u_link.gen_max_len = 4;
+    u_link.auto_gen = 1'b1;
+    cycles(100);
+
+    // Fill VC 0's ring, then let one flit of VC 1 arrive while ENABLE is low
+    wr(ADDR_CTRL, 32'd0);
+    cycles(40);
+    u_link.add_packet(1, 3'd2, {4'd1, 4'd1, 4'd1}, 1'b0, 1);
+    while (u_link.pending(1) != 0) @(posedge clk_core);
+    cycles(10);
+    u_ref.out_log_cycle.delete();
+    u_ref.out_log_vc.delete();
+    u_ref.log_out = 1'b1;
+    wr(ADDR_CTRL, 32'd1);
+    cycles(20);
+    u_ref.log_out = 1'b0;
+    begin
+      longint vc1_out;
+      int     gaps;
+      vc1_out = -1;
+      gaps = 0;
+      for (int k = 0; k < u_ref.out_log_cycle.size() && vc1_out < 0; k++) begin
+        if (k > 0 && u_ref.out_log_cycle[k] != u_ref.out_log_cycle[k - 1] + 1) gaps++;
+        if (u_ref.out_log_vc[k] == 1) vc1_out = u_ref.out_log_cycle[k] - u_ref.out_log_cycle[0];
+      end
+      $display("%s: VC 1 left %0d cycles after the first flit, %0d idle cycles before", test_name, vc1_out, gaps);
+      if (vc1_out < 0 || vc1_out > 2) fail($sformatf("flit of VC 1 left %0d cycles after ENABLE took effect, expected at most 2", vc1_out));
+      if (gaps != 0) fail("VC 0 stopped streaming while VC 1 was refilled");
+    end
+    u_link.auto_gen = 1'b0;
+    drain(2000, test_name);
+    read_counters();
   endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_edges=%d", reset_edges)) reset_edges = 1;
     void'($urandom(seed));
     $display("%s: seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
     start_up();
+    u_ref.idle_checks = 1'b1;
     case (test_name)
       "workload":   test_workload(0);
       "mixed":      test_workload(1);
