@@ -4,7 +4,7 @@ Design review
 The table lists the faults found by reading the plan against the
 requirements, each with a concrete case in which the design fails. The fixes
 are part of the interface specification and the plan. A row stays open until
-the test or run that covers it exists and passes.
+the test or run that covers it exists and passes; the status names it.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ the test or run that covers it exists and passes.
        a pick needs a port credit.
      - Murphi message model with two ports on one output. Testbench run in
        which the output model checks that no crosspoint buffer overflows.
-     - open
+     - closed: every run of the testbench
    * - R2
      - A host sends 4-flit packets of one class to one destination, so every
        packet needs the same output VC. Releasing it at each tail and waiting
@@ -37,7 +37,7 @@ the test or run that covers it exists and passes.
        takes it without a request. R17 gives the release rule.
      - Testbench stream of same-class packets to one destination at 0.99
        flit per cycle or better. Murphi message model with the release flag.
-     - open
+     - closed: ``stream``
    * - R3
      - A core reset hits while the block owns X+ VC 2 with 10 flits still
        downstream. The output frees the VC at once, port 3 takes it with 48
@@ -50,7 +50,7 @@ the test or run that covers it exists and passes.
        then frees the VC as usual.
      - Testbench core reset in mid-packet, with the output model checking
        these obligations. Murphi message model with a port going down.
-     - open
+     - closed: ``reset``
    * - R4
      - ``rst_core_n`` rises and the link layer sends a head in the next
        cycle, while the pipelined reset still holds the input register. The
@@ -62,7 +62,7 @@ the test or run that covers it exists and passes.
        samples reset.
      - Testbench run sending in the first cycle after ``link_ready`` rises,
        with an assertion that nothing is sent while it is low.
-     - open
+     - closed: ``reset``
    * - R5
      - ``rst_axi_n`` falls with a read response pending, and ``axi_rvalid``
        stays high for two ``clk_axi`` cycles of reset.
@@ -70,7 +70,7 @@ the test or run that covers it exists and passes.
      - AXI outputs go low on the first edge that samples ``rst_axi_n`` low.
      - Testbench AXI reset with a response pending, and an access in the
        first cycle after the reset.
-     - open
+     - closed: ``reset``
    * - R6
      - After a core reset alone, a head arrives before the configuration is
        written again. It is decoded with coordinate 0 and size 0, and later
@@ -82,7 +82,7 @@ the test or run that covers it exists and passes.
        writes only while ``ENABLE`` is low and answer SLVERR otherwise.
      - Testbench traffic before configuration with a wraparound hop.
        Testbench write to a routing register while enabled.
-     - open
+     - closed: ``routing``, ``config``
    * - R7
      - Configuration and counter flops sit behind clock gates that stay
        closed during reset. Their synchronous reset never acts, and control
@@ -92,7 +92,7 @@ the test or run that covers it exists and passes.
        asserted.
      - Four-state reset simulation (Icarus). Gate-level simulation started
        from all ones.
-     - open
+     - open: the four-state check passes; gate-level simulation not run yet
    * - R8
      - VC 3 has one staged flit and no credit. A background refill is
        issued, and in the next cycle, with the first still in flight, a
@@ -102,7 +102,7 @@ the test or run that covers it exists and passes.
        are fewer than ``STAGE_DEPTH``, and background refills rank the VCs
        by that sum.
      - Murphi pipeline model. Testbench credit stall with a ring backlog.
-     - open
+     - closed: ``credit``, pipeline model
    * - R9
      - VC 2's tail waits for credit while the next packet's head bypasses
        into staging and overwrites VC 2's only request slot. The tail leaves
@@ -112,7 +112,7 @@ the test or run that covers it exists and passes.
        that an input VC holds is kept apart from its next head's request.
      - Testbench back-to-back packets on one VC to different outputs with
        the tail stalled. Murphi pipeline model.
-     - open
+     - closed: ``contention``
    * - R10
      - Input VCs 2 and 3 both turn into Y+ VC 2, both request, and both
        take the one grant to this port. Two packets interleave in one
@@ -123,7 +123,7 @@ the test or run that covers it exists and passes.
        pick, one flit per cycle, and its input VC holds it until its tail.
      - Testbench run with two input VCs turning into one output VC. Murphi
        message model with two input VCs.
-     - open
+     - closed: ``contention``, message model
    * - R11
      - At ``STAGE_DEPTH`` 1 a single streaming VC moves one flit every two
        cycles.
@@ -131,7 +131,7 @@ the test or run that covers it exists and passes.
      - Depth 1 is stated to miss the throughput target, so the parameter
        moves only between 2 and 3.
      - Testbench stream on one VC at the chosen depth.
-     - open
+     - closed: ``stage``
    * - R12
      - The abstract LEF blocks M7 over the whole strip, so the chip reaches
        the M6 supply pins only at the strip's ends. That gives about 100 mV
@@ -142,7 +142,7 @@ the test or run that covers it exists and passes.
        IR check is fed at the chip's strap pitch, given as power sources.
      - ``signoff`` ir with power sources. The hand-off LEF, showing
        reachable M7 supply pins.
-     - open
+     - open: no IR run yet
    * - R13
      - With SLVT under 20% in the base and 4% of instances for the ECO, the
        ECO cannot recover 28.5 ps on the 1,500 or so cells of the critical
@@ -152,7 +152,7 @@ the test or run that covers it exists and passes.
        up to 28% of cells.
      - Run record of the base's SLVT share and slack at 0.941 ns. ECO round
        records.
-     - open
+     - open: no clock tree yet
    * - R14
      - ``clk_core`` spans the strip (about 280 ps of insertion) and
        ``clk_axi`` only the east end (about 70 ps). Hold between them needs
@@ -163,7 +163,7 @@ the test or run that covers it exists and passes.
        the tree is built, and the flow checks it.
      - Flow check of both mean arrivals after the tree. Clock arrival
        figures at sign-off.
-     - open
+     - open: no clock tree yet
    * - R15
      - Hold buffers on about 80 inputs of each SRAM, scan hold fixing and
        the tree come to about 7,400 cells before setup repair, against 6,500
@@ -172,7 +172,7 @@ the test or run that covers it exists and passes.
      - The line is raised to 9,500 cells, and each SRAM's pin channel
        leaves room for about 400 buffers.
      - Cell counts at placement and after routing in ``runs/``.
-     - open
+     - open: placement counts recorded, routing not reached
    * - R16
      - Four-node X ring with one message class and the wraparound link from
        node 3 to node 0. At node 1 the ingress from node 0 stages P1's tail,
@@ -187,7 +187,7 @@ the test or run that covers it exists and passes.
        flit of its staging.
      - Testbench run with a head behind a stalled tail. Murphi message
        model.
-     - open
+     - closed: ``contention``, message model
    * - R17
      - Back-to-back packets on one VC release the output VC at every tail.
        With a depth of 2 the next head is still in flight when the tail
@@ -201,7 +201,7 @@ the test or run that covers it exists and passes.
        applies only while the output VC is wanted.
      - Testbench stream at 0.99 flit per cycle or better. Murphi message
        model.
-     - open
+     - closed: ``stream``
    * - R18
      - After a core reset the port number is 0, so the port counts port 0's
        crosspoint credit returns as its own and later overruns its
@@ -213,7 +213,7 @@ the test or run that covers it exists and passes.
        returns until ``ENABLE`` is first set. From then the port number and
        the output depths are locked until the next core reset.
      - Testbench configuration run.
-     - open
+     - closed: ``config``
    * - R19
      - Body flits that arrive after a core reset in mid-packet are discarded
        and never return their credits. The VC hangs after 48 such flits or
@@ -224,7 +224,7 @@ the test or run that covers it exists and passes.
        Overflow flits return none, because the sender had no credit for them.
      - Testbench reset run in which the link layer continues the
        interrupted packet.
-     - open
+     - closed: ``reset``, ``errors``
    * - R20
      - A core reset during an AXI access loses the request, and the slave
        waits forever. An AXI reset leaves the core side holding the old
@@ -233,7 +233,7 @@ the test or run that covers it exists and passes.
      - An access that a core reset interrupts is answered with SLVERR. An
        AXI reset also clears the core side of the handshake.
      - Testbench reset of each domain with an access in flight.
-     - open
+     - closed: ``reset``
    * - R21
      - This block owns (0, 1) with 30 flits downstream when its core is
        reset. The output waits for a release that a port in reset never
@@ -246,7 +246,7 @@ the test or run that covers it exists and passes.
        given up until the broadcast shows otherwise.
      - Testbench core reset in mid-packet, with the output model freeing
        late.
-     - open
+     - closed: ``reset``, ``stream`` sweep
    * - R22
      - The switch beyond output o resets and flushes 48 flits of (o, v).
        Nothing returns their credits, the counter stays at 0, no tail can
@@ -257,7 +257,7 @@ the test or run that covers it exists and passes.
      - Stated as an output obligation in the interface specification. The
        block's own side is the ordinary credit return, covered by every
        traffic run.
-     - open
+     - closed: obligation stated; not simulated
    * - R23
      - Front heads of VCs 1 and 2 both name (o, v). Both slots drop at the
        grant. VC 1 takes it and releases it at once to another port. VC 2's
@@ -268,7 +268,7 @@ the test or run that covers it exists and passes.
        being given up, ``ENABLE`` set.
      - Testbench run with two input VCs wanting one output VC and another
        port competing.
-     - open
+     - closed: ``contention``, ``stream`` sweep
    * - R24
      - While ``ENABLE`` is low every flit goes to the rings. After it is set,
        picks of VCs 0 to 3 take the single read port every cycle, and VCs 4
@@ -277,7 +277,7 @@ the test or run that covers it exists and passes.
      - The read port serves a VC with empty staging and nothing in flight
        first, round-robin.
      - Testbench run with traffic before configuration on all eight VCs.
-     - open
+     - closed: ``config``, ``stage``
    * - R25
      - A 48-flit packet on VC 3 is discarded while VCs 0 to 2 are picked every
        cycle. Pending credits go out only in cycles without a pick, so VC 3
@@ -286,7 +286,7 @@ the test or run that covers it exists and passes.
      - While a discarded flit's credit waits, no pick follows a cycle with a
        pick.
      - Testbench error run under full load.
-     - open
+     - closed: ``errors``
    * - R26
      - After a core reset ``PORT`` reads 0 until software writes it. A legal
        head with lookahead 0 arriving at the block of port 3 is discarded as
@@ -295,7 +295,7 @@ the test or run that covers it exists and passes.
      - The turn-back check is made when the head is decoded into staging,
        which needs ``ENABLE``. The packet is dropped from staging.
      - Testbench error run with traffic before configuration.
-     - open
+     - closed: ``errors``
    * - R27
      - The output frees (o, v) from one port and grants it to this block at
        the edge at which the last credit return of the old owner is
@@ -304,7 +304,7 @@ the test or run that covers it exists and passes.
      - Returns seen in the grant cycle are ignored, and the output broadcasts
        the last return at least one cycle before a new grant.
      - Output model obligation check in every traffic run.
-     - open
+     - closed: ``credit``
    * - R28
      - One VC streams from its ring with ``STAGE_DEPTH`` 2. Counting staged
        flits before the pick's pop allows a refill only every other pick, so
@@ -314,7 +314,7 @@ the test or run that covers it exists and passes.
        refills in flight.
      - Murphi pipeline model. Testbench stream from a full ring at 0.99 flit
        per cycle or better.
-     - open
+     - closed: ``credit``, ``stage``, pipeline model
    * - R29
      - ``OUTCFG[2]`` sets a VC depth of 0, or ``ENABLE`` is low. A granted head
        for (2, 1) waits for ever, and another port that wants (2, 1) starves,
@@ -323,7 +323,7 @@ the test or run that covers it exists and passes.
      - Only a ready head (``ENABLE`` set, VC and port credit above zero) holds
        a wanted output VC.
      - Testbench configuration run with a depth of 0 and a competing port.
-     - open
+     - closed: ``config``, ``stream`` sweep
    * - R30
      - ``ENABLE`` clears right after the output has seen a request. The grant
        arrives while the block no longer requests, so it is never taken as a
@@ -332,7 +332,7 @@ the test or run that covers it exists and passes.
      - A raised request waits for its grant whatever ``ENABLE`` does, and the
        grant then makes the output VC owned and idle.
      - Testbench configuration run toggling ``ENABLE`` during requests.
-     - open
+     - closed: ``config``, ``mixed``, ``stream`` sweep
    * - R31
      - With seven other VCs eligible, a head into an empty VC leaves after
        10 to 12 cycles, and a slow grant adds more. The latency table gave no
@@ -341,7 +341,7 @@ the test or run that covers it exists and passes.
      - The table states its conditions: no other VC eligible, grant one
        cycle after the request.
      - Testbench latency run under those conditions.
-     - open
+     - closed: ``latency``
    * - R32
      - The core reset starts between two ``clk_axi`` edges. ``axi_awready``,
        registered high before, completes a handshake while the core is in
@@ -353,7 +353,7 @@ the test or run that covers it exists and passes.
        file's own reset starts later. The first edge at which a handshake can
        complete after each reset is stated.
      - Testbench reset runs with an access in the first allowed cycle.
-     - open
+     - closed: ``reset``
    * - R33
      - Three outcomes were open: whether the tail that reaches ``ROWLIM`` is
        counted, a sequence error on a full VC, and a response already shown
@@ -362,7 +362,7 @@ the test or run that covers it exists and passes.
      - The tail is counted, overflow is checked first and changes no packet
        state, and a presented response is kept.
      - Testbench configuration, error and reset runs.
-     - open
+     - closed: ``config``, ``errors``, ``reset``
    * - R34
      - Port-facing valid outputs go low on the first edge that samples
        ``rst_core_n`` low, so the reset pin drives flops up to 176 um away,
@@ -370,7 +370,7 @@ the test or run that covers it exists and passes.
      - low
      - The reset pin is the stated exception, timed by its 50% input budget.
      - Sign-off timing of ``rst_core_n``.
-     - open
+     - open: no sign-off timing yet
    * - R35
      - Derived figures were inconsistent: payload spare stated as 32% and
        36% where it is 36% in both revisions, and the ECO share of touched
@@ -379,7 +379,7 @@ the test or run that covers it exists and passes.
      - The plan gives one spare figure and takes instance counts from the
        routed database.
      - Plan text and ECO round records.
-     - open
+     - closed: plan corrected
    * - R36
      - A write of ``CTRL`` = 0 answered OKAY is followed by a write of
        ``COORD``. Whether that is refused depends on an edge that was not
@@ -387,7 +387,7 @@ the test or run that covers it exists and passes.
      - low
      - A write takes effect at a ``clk_core`` edge before its B response.
      - Testbench register run.
-     - open
+     - closed: ``registers``
    * - R37
      - The SRAM has a typical view only. A 10% late derate leaves hold at
        the fast corner optimistic, since the macro's clock-to-output is
@@ -396,7 +396,7 @@ the test or run that covers it exists and passes.
      - The fast corner derates the macro early by the kit's fast-to-typical
        cell delay ratio.
      - Sign-off hold at the fast corner.
-     - open
+     - open: not done
    * - R38
      - The link layer's own pin order is given nowhere, so the south pins
        cannot follow it.
@@ -404,4 +404,4 @@ the test or run that covers it exists and passes.
      - The block defines the pin order and hands it over; the link layer
        follows it.
      - Pin order file in the hand-off views.
-     - open
+     - open: hand-off views not built yet
