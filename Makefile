@@ -6,7 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place ci-place check-floorplan picture clean-flow FORCE
+.PHONY: all synth floorplan place ci-place check-floorplan picture clean-flow FORCE \
+	global-place check-place-func check-place-shift report-place
 all: place
 
 # Sources
@@ -40,8 +41,8 @@ content_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 YOSYS_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 SDC_INPUTS := flow/torus_ingress_flow.sdc constraints/torus_ingress_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/strip.tcl flow/pin_order.tcl flow/pin_place.tcl \
-	flow/macro_place.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/global_connect.tcl
+	flow/macro_place.tcl flow/fences.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/fence_join.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl
 KEY_yosys = $(call content_hash,$(YOSYS_INPUTS)) $(RTL_FILES) $(DONT_USE)
 KEY_synth = $(KEY_yosys) $(call content_hash,$(SDC_INPUTS))
 KEY_floorplan = $(KEY_synth) $(call content_hash,$(FLOORPLAN_INPUTS))
@@ -79,16 +80,34 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # Flow checks
 CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-ci-place: $(RESULTS)/3_3_place_gp.odb
-	CHECK_DB=$(CURDIR)/$< CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/torus_ingress_func.sdc \
-		$(call CHECK_RUN,check_place_func,flow/check_place.tcl)
-	CHECK_DB=$(CURDIR)/$< CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/torus_ingress_shift.sdc \
-		$(call CHECK_RUN,check_place_shift,flow/check_place.tcl)
+# CI runs the checks on its own variant, which skips the floorplan repair and timing-driven
+# placement (flow/floorplan.mk, flow/place.mk), and runs both modes side by side.
+# Each check must leave its own verdict, so a rule that runs nothing cannot pass.
+CI_VARIANT := ci
+CI_LOGS := build/flow/$(DESIGN)/$(CI_VARIANT)/logs
+ci-place:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT) global-place
+	rm -f $(CI_LOGS)/check_place_func.log $(CI_LOGS)/check_place_shift.log
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(CI_VARIANT) -j2 -Otarget check-place-func check-place-shift
+	grep -q 'PLACEMENT CHECK PASSED (func)' $(CI_LOGS)/check_place_func.log
+	grep -q 'PLACEMENT CHECK PASSED (shift)' $(CI_LOGS)/check_place_shift.log
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+check-place-func check-place-shift: check-place-%: $(RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$(CURDIR)/$< CHECK_MODE=$* CHECK_SDC=$(CURDIR)/constraints/torus_ingress_$*.sdc \
+		$(call CHECK_RUN,check_place_$*,flow/check_place.tcl)
 
 PLACED_DB ?= $(RESULTS)/3_place.odb
 check-floorplan: $(PLACED_DB)
 	CHECK_PLACED_DB=$(PLACED_DB) CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb CHECK_SETTINGS=flow/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Timing of the placed block
+# It reports on the database that is there and builds nothing.
+report-place:
+	REPORT_DB=$(CURDIR)/$(RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/$(RESULTS)/3_place.sdc REPORT_ENDPOINTS=$(CURDIR)/$(FLOW_DIR)/reports/place_endpoints.txt \
+		$(call CHECK_RUN,report_place,flow/report_place.tcl)
 
 # Placement picture
 picture: $(FLOW_DIR)/place.png
@@ -128,3 +147,14 @@ early: $(RESULTS)/3_3_place_gp.odb
 # Continuous integration
 ci:
 	scripts/ci.sh
+
+# Scan shift simulation through every chain, and its planted fault
+scan-sim: $(RESULTS)/3_place.odb
+	scripts/scan_shift_sim $< $(RESULTS)/scan_chains.txt build/scan/sim
+
+scan-sim-fault: $(RESULTS)/3_3_place_gp.odb
+	rm -rf build/scan_fault && mkdir -p build/scan_fault
+	CASE_FAULT=swap CASE_SOURCE_DB=$< CASE_OUTPUT_DB=build/scan_fault/swap.odb \
+		openroad -no_init -no_splash -exit tests/cases/scan_chain_break.tcl
+	! scripts/scan_shift_sim build/scan_fault/swap.odb $(RESULTS)/scan_chains.txt build/scan_fault/sim
+	@echo "scan-sim-fault: the swapped chain was caught"

@@ -362,11 +362,10 @@ Floorplan
 ---------
 
 Outline
-   The outline is derived from the macro area, the standard-cell area and the
-   starting utilization, which the flow takes as the area of cells and
-   macros over the core area. When the first synthesis reports its cell
-   area, put that figure plus the 831 um² of the tree and buffer line (which
-   synthesis does not contain) in place of A_s and redo the last three lines.
+   The outline is fixed from the first full synthesis. The flow takes the
+   starting utilization as the area of cells and SRAMs over the core area,
+   and the floorplan check holds it at 46 +- 2% on each new netlist. The
+   core starts 1.08 um (four rows) inside the die on every side.
 
 .. list-table::
    :header-rows: 1
@@ -374,63 +373,108 @@ Outline
 
    * - Quantity
      - Value
-   * - Macro area A_m
-     - 12 x 8.36 x 33.6 = 3,371 um²
-   * - Standard-cell area A_s
-     - 8,392 x 0.3645 + 42,608 x 0.0875 = 6,786 um² (estimate)
+   * - SRAM area
+     - 12 x 8.36 x 33.6 = 12 x 280.9 = 3,371 um²
+   * - Standard-cell area
+     - 50,185 cells, 7,309 um²
    * - Core area
-     - (A_m + A_s) / 0.46 = 10,157 / 0.46 = 22,080 um²
+     - (3,371 + 7,309) / 0.46 = 10,680 / 0.46 = 23,217 um²
    * - Height at 5:1
-     - sqrt(22,080 / 5) = 66.45 um, rounded to 246 rows of 0.27 um = 66.42 um
+     - sqrt(23,217 / 5) = 68.14 um, rounded to 252 rows of 0.27 um = 68.04 um
    * - Width
-     - 22,080 / 66.42 = 332.4 um, 6,156 sites of 0.054 um = 332.42 um
+     - 23,217 / 68.04 = 341.23 um, rounded up to 6,320 sites of 0.054 um = 341.28 um
+   * - Die
+     - 343.44 x 70.2 um, core from (1.08, 1.08) to (342.36, 69.12)
 
 Arrangement
    The datapath is bit-sliced into four slices of 64 bits. Each slice holds
    its three SRAMs (one per bank) in the middle band, its bits of the input
-   register in a band along the south edge, its bits of the output register
-   in a band along the north edge, and its staging flops and read
-   multiplexers around the SRAM pins. The control column (route decode,
+   register near the south edge, its bits of the output register and its
+   staging flops around the SRAM pins. The control column (route decode,
    allocator, ring pointers and broadcast registers) stands in the middle of
-   the strip with two slices on each side, so that no wire of the one-cycle
-   loop runs farther than half the strip. From west to east the strip holds
-   slice 1, slice 0, the control column, slice 2, slice 3 and the east end,
-   so slice 0, which carries the header, is next to the control column. The
-   register file and the AXI slave sit at the east end.
+   the four slices, so that no wire of the one-cycle loop runs farther than
+   half of them. From west to east the strip holds slice 1, slice 0, the
+   control column, slice 2, slice 3 and the east end, so slice 0, which
+   carries the header, is next to the control column. The register file and
+   the AXI slave are fenced into the east end.
 
-.. list-table:: Width along the strip
+The control column and the east end were sized at the first floorplan, and
+the four slices share the rest of the core. The columns are not fences. They
+place the SRAMs and the pins, and the placer is free to put logic anywhere
+outside the east fence. The table gives each column's area share, measured on
+the synthesis of 4b3c9e1 with every logic cell counted in the column whose
+registers it alone feeds.
+
+.. list-table:: Columns along the strip
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 18 14 18 20 30
 
-   * - Region
+   * - Column
      - Width
-     - Derivation
-   * - Four slices
-     - 220.3 um
-     - 12 x (8.36 um macro + 10 um pin channel)
-   * - Control column
-     - 56.2 um
-     - 1,716 um² of allocator and buffer control at 46% over 66.42 um
+     - x (um)
+     - Cells and SRAMs
+     - Start density
+   * - Slice 1, slice 0
+     - 57.82 um
+     - 1.08 to 116.72
+     - 674 and 735 um² + 843 um²
+     - 39% and 40%
+   * - Control
+     - 70 um
+     - 116.72 to 186.72
+     - 3,273 um²
+     - 69%
+   * - Slice 2, slice 3
+     - 57.82 um
+     - 186.72 to 302.36
+     - 672 and 675 um² + 843 um²
+     - 39%
    * - East end
-     - 38.0 um
-     - 1,161 um² of register file and AXI slave at 46% over 66.42 um
-   * - Spare
-     - 17.9 um
-     - 332.42 um less the three lines above
+     - 40 um
+     - 302.36 to 342.36
+     - 900 um²
+     - 33%
 
-The middle band is 33.6 um tall, which leaves (66.42 - 33.6) / 2 = 16.4 um
-for each of the south and north bands.
+The control column therefore starts well above the 46% average, and its
+logic spreads into the pin channels of slices 0 and 2. A wider column would
+take the space from the pin channels, which are already near their minimum.
+
+East fence
+   The register file and the AXI slave (instances named ``u_csr.*`` and
+   ``u_axi.*``) are placed in an exclusive region over the east end, from
+   x = 302.40 to 339.12 um over the full core height. Without it, placement
+   put 90% of the register file into slices 2 and 3, beside the allocator.
+   Flat synthesis keeps only register and clock gate names, so the fence
+   also takes every logic cell whose loads all lie in the fence or on AXI
+   ports. Logic that also feeds the rest of the block stays outside, so the
+   configuration outputs and the event registers' inputs are placed freely.
+   The region stops 3.24 um short of the core's east edge, because the port
+   buffers that global placement adds join no group and must fit next to
+   their pins. Port and repair buffers that are left inside the fence join
+   it before detailed placement, so the legalizer does not push them out.
+   Both edges lie on the site grid. On 4b3c9e1 the fence holds 6,479 cells
+   and 1,000 um², 40% of its 2,498 um².
+
+   The allocator is not fenced. A fence of 44 um in the middle of the
+   control column pushed the staging and ring logic of the pick loop out of
+   the column and made the worst path 237 ps longer.
 
 Macros
    The SRAMs are placed in R0 or MY only, MY west of the control column and
    R0 east of it, so that every pin edge faces the column. Bank 0 is nearest
-   the column. Each pin edge faces a channel of at least 10 um that holds
-   its slice's logic. Each SRAM has about
-   80 inputs that need hold repair (write data, both addresses and the
-   enables). Five buffers on each of them come to 400 buffers a macro. At
-   ``HB1xp67`` size (0.216 x 0.27 um) they take 23 um², which is 7% of the
-   10 x 33.6 = 336 um² channel and 13% of the 181 um² that stay free in it at
-   46%.
+   the column. Each SRAM stands at the far side of its third of the slice,
+   so its pin edge faces the rest of the third as a channel of
+   57.82 / 3 - 8.36 = 10.9 um. The SRAM origins are snapped to the 0.432 um
+   grid, so the channels come out between 10.6 and 11.1 um, against the 10 um
+   minimum that the floorplan check enforces. The SRAM band is centred on a 4.32 um grid, from y = 18.36
+   to 51.96 um, which leaves 17.28 um to the south and 17.16 um to the north
+   of it. Rows stop 1.08 um to the side of each SRAM and 0.54 um above and
+   below it.
+
+   Each SRAM has about 80 inputs that need hold repair (write data, both
+   addresses and the enables). Five buffers on each come to 400 buffers a
+   macro. At ``HB1xp67`` size (0.216 x 0.27 um) they take 23 um², which is
+   6% of the 10.9 x 33.6 = 366 um² channel.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -443,27 +487,68 @@ Macros
    * - South
      - 267
      - M5
-     - Flits in and credits out in the link layer's order. Data pins sit
-       below their own slices in bit order, and sideband and credit pins sit
-       under the control column.
+     - Flits in and credits out. Data pins sit below their own slices in
+       bit order, 0.87 um apart, and the 11 sideband and credit pins are
+       spread under the control column.
    * - North
      - 714
      - M5
-     - Flits out above their own slices in bit order. The 458 sideband,
-       request, release and broadcast pins sit over the control column. At
-       one pin on every second M5 track they need 458 x 0.096 = 44 um,
-       inside the column's 56 um. Four tracks apart they would need 88 um,
-       so they are placed two tracks apart.
+     - Flits out above their own slices in bit order, 0.87 um apart. The
+       458 sideband, request, release and broadcast pins are spread over
+       the control column, 68 / 458 = 0.148 um apart.
    * - East
      - 149
      - M4
-     - AXI4-Lite, clocks, resets and scan.
+     - AXI4-Lite, clocks, resets and scan, south to north, 0.443 um apart.
    * - West
      - 0
      -
      - No pins.
 
-Signals route on M1 to M7 and nothing above.
+Each group is spread evenly over its column, 1 um in from the column's
+edges. Pins must stand at least 0.096 um (two M5 tracks) apart, and the flow
+stops if a column cannot give that. North and south pin shapes are
+0.024 x 0.192 um on M5, east pin shapes 0.192 x 0.024 um on M4.
+
+Signals route on M2 to M7 and nothing above.
+
+Taps
+   A ``TAPCELL_ASAP7_75t_L`` is placed every 25 um in alternate rows, and one
+   at each end of every row, beside the SRAMs too.
+
+Power grid as built
+   The grid is built at the floorplan, before placement, with the widths and
+   pitches below. Each strap layer carries VDD and VSS side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch of a pair
+     - Notes
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - Rails on the row edges
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - 0.072 um between VDD and VSS
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 0.096 um between VDD and VSS
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - Carry the ``VDD`` and ``VSS`` pins. V6 cuts are spaced 0.08 um
+       apart, because the default via arrays break the 45 nm cut spacing.
+   * - M5 over each SRAM
+     - 0.12 um
+     - 2.4 um
+     - Join the SRAM's M4 supply rails to the M6 straps, 1 um halo
 
 Power grid
 ----------

@@ -14,6 +14,7 @@ export EAST_END_WIDTH = 40
 export FOOTPRINT_TCL = $(FLOW_ROOT)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/fences.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/tapcell.tcl
 export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
 
@@ -24,3 +25,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 # Reports
 # The stock metric reports cost about half a minute a stage, and the runs keep their own.
 export SKIP_REPORT_METRICS = 1
+
+# CI variant
+# CI judges constraints, macros, supplies, pins and taps, which the floorplan repair leaves as
+# they are, so the CI variant skips it. A margin of -10 ns leaves repair_timing no endpoint.
+ifeq ($(FLOW_VARIANT),ci)
+export SETUP_SLACK_MARGIN = -10000
+endif

@@ -50,7 +50,47 @@ typical-only model, so every slack here is an estimate.
      - 8,097
      - 57,817
      - 4b3c9e1, flow uncommitted
+   * - `Pick loop restructure <04_pick_loop_restructure.rst>`_
+     - detailed placement
+     - -240.1
+     - -338,195
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - not measured
+     - 44c05f5 with a restructured allocator, not merged
+   * - `East fence <05_fences_4b3c9e1.rst>`_
+     - detailed placement
+     - -318.7
+     - -1,307,779
+     - -0.1
+     - 1.65%
+     - not routed
+     - 8,048
+     - 57,348
+     - 4b3c9e1, flow uncommitted
+   * - `East and allocator fences <05_fences_4b3c9e1.rst>`_
+     - detailed placement
+     - -555.9
+     - -2,432,183
+     - -7.9
+     - 2.47%
+     - not routed
+     - 8,125
+     - 58,091
+     - 4b3c9e1, flow uncommitted
+   * - `Placement of 3dec5db <06_rtl_3dec5db.rst>`_
+     - detailed placement
+     - -260.6
+     - -1,041,466
+     - -16.0
+     - 1.33%
+     - not routed
+     - 7,891
+     - 54,771
+     - 3dec5db, flow uncommitted
 
-The placement picture ``place.png`` shows the run of 4b3c9e1: SRAMs in blue, scan flops in
+The placement picture ``place.png`` shows the run of 3dec5db: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.

@@ -196,6 +196,44 @@ foreach blockage [$block getBlockages] {
 }
 note "placement blockages: $hard hard, $partial partial, $soft soft"
 
+# East fence
+# The register file and the AXI slave must be in the fence's group, the fence must lie in the
+# east end, and the centre of every member must lie inside it. Centres, because cells at global
+# placement are not legal yet. The legalizer holds members wholly inside.
+set fence [$block findRegion east_fence]
+if {$fence eq "NULL"} {
+  fail "no east_fence region"
+} else {
+  set east_left [expr {[$core xMax] - round([dict get $settings EAST_END_WIDTH] * $dbu)}]
+  set boxes [$fence getBoundaries]
+  set stray {}
+  foreach box $boxes {
+    if {[$box xMin] < $east_left || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend stray "fence box [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] not in the east end"
+    }
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    set fenced [expr {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getName] eq "east_fence"}]
+    if {!$fenced} {
+      if {[regexp {^u_(csr|axi)\.} [$inst getName]]} { lappend stray "[$inst getName] not in the fence group" }
+      continue
+    }
+    incr members
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set inside 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+    }
+    if {!$inside} { lappend stray "[$inst getName] outside the fence" }
+  }
+  set text "east fence holds $members cells"
+  if {$members > 0 && [llength $stray] == 0} { pass $text } else { fail "$text, [llength $stray] misses: [lrange $stray 0 4]" }
+}
+
 # Pin sides
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set rules {
@@ -306,7 +344,16 @@ if {[llength $high_shapes] == 0} { pass $text } else { fail "$text: [llength $hi
 # Scan flops
 # Every sequential cell must be SDFHx1 with SE driven from scan_en through buffers only.
 # The driver of a net, through buffers: a port, a register output or another cell.
+# Results are kept for each net, since every scan enable shares a few buffered nets.
+set ::driver_cache [dict create]
 proc driver_through_buffers {net} {
+  if {$net eq "NULL"} { return "no driver" }
+  if {![dict exists $::driver_cache $net]} {
+    dict set ::driver_cache $net [trace_driver $net]
+  }
+  return [dict get $::driver_cache $net]
+}
+proc trace_driver {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }

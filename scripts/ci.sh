@@ -39,8 +39,8 @@ function_pid=$!
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
 step place make ci-place
-step floorplan-check make check-floorplan PLACED_DB=build/flow/torus_ingress/base/results/3_3_place_gp.odb
-step early make early
+step floorplan-check make check-floorplan FLOW_VARIANT=ci PLACED_DB=build/flow/torus_ingress/ci/results/3_3_place_gp.odb
+step early make early FLOW_VARIANT=ci
 
 wait "$function_pid"
 count function $?
