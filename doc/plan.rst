@@ -285,7 +285,7 @@ the interface specification.
 The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
 held at 1). The scan flop ``SDFHx1`` has only QN and no reset, so every flop
 is reset synchronously and the chains invert. The clock gates are one per
-staging VC, one per counter group and one per configuration group, with
+staging entry, one per counter and one per configuration group, with
 ``scan_en`` on the test enable.
 
 .. list-table:: Scan chains
@@ -297,11 +297,11 @@ staging VC, one per counter group and one per configuration group, with
    * - Chains
      - 16, stitched by location, each starting and ending at the east end
    * - On ``clk_core``
-     - 15 chains of about (8,392 - 120) / 15 = 551 flops
+     - 15 chains of 583 or 584 flops (8,757 flops of 3dec5db)
    * - On ``clk_axi``
-     - 1 chain of about 120 flops
+     - 1 chain of 82 flops
    * - Load at 100 MHz
-     - about 5.5 us
+     - about 5.8 us (584 shift cycles of 10 ns)
 
 Size
 ----
@@ -309,7 +309,7 @@ Size
 The requirement plans about 48,000 cells. The estimate below comes to 51,000,
 which is 6% over and within the accuracy of a count before synthesis. Flop
 counts follow from the storage that each part holds. ``STAGE_DEPTH`` moves
-the size most, and the first synthesis decides between 2 and 3.
+the size most, and the first synthesis decided between 2 and 3 (below).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +357,37 @@ buffers that dominate the logic.
 The clock tree, repair and hold buffer line covers about 7,400 cells of tree,
 hold buffers on the SRAM inputs and scan hold fixing, plus room for setup
 repair.
+
+The first syntheses decided ``STAGE_DEPTH``. The table gives the counts, from
+Yosys with ABC at 941 ps on the LVT cells (before the flow's buffering), and
+from the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Count
+     - ``STAGE_DEPTH`` 2
+     - ``STAGE_DEPTH`` 3
+   * - Yosys, one clock gate per staging VC (first RTL)
+     - 48,400
+     - about 58,000
+   * - Yosys, one clock gate per staging entry (a3e64f0)
+     - 38,722
+     - 47,534
+   * - Flow synthesis of 3dec5db
+     - 49,688
+     -
+   * - Placed cells of 3dec5db, without taps
+     - 54,771
+     -
+
+Gating each staging entry on its own removed its hold multiplexer and halved
+head staging, to 10,800 cells. Depth 2 is the nearer to 48,000 cells as
+placed, and depth 1 misses the throughput, so ``STAGE_DEPTH`` is 2. The
+placed count is 14% over the plan's 48,000, mostly in the allocator (11,200
+cells against 7,000) and in the buffers that placement adds on the paths that
+miss timing.
 
 Floorplan
 ---------

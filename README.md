@@ -16,10 +16,40 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-FIGURES_TABLE
+The figures below come from the runs named in the last column. Timing at
+placement has ideal clocks and placement parasitics, and every figure that
+involves the SRAMs rests on their typical-only model, so it is an estimate.
 
-Nothing is signed off yet. The open items stand in
-[signoff/pending](signoff/pending).
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Testbench, twelve runs | all pass | all pass | `make bench`, a3e64f0 |
+| Throughput in / out | at least 0.99 flit per cycle each | 1.000 / 0.998 (263 Gb/s at 1.03125 GHz) | `workload` run, a3e64f0 |
+| Head latency into an empty VC | at most 6 cycles | 5 (grant needed), 4 (output VC owned) | `latency` run, a3e64f0 |
+| Coverage, lines and branches | at least 90% | 100%, 100% | `make function`, a3e64f0 |
+| Mutants, all and control | at least 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, a3e64f0 |
+| Protocol models | no error | pass; 10 planted faults caught | `make model`, [doc/models.rst](doc/models.rst) |
+| Cells as placed | about 48,000 (bar 96,000) | 54,771 and 4,427 taps | [run 06](runs/06_rtl_3dec5db.rst), 3dec5db |
+| Utilization at start | 46% | 46.5% | run 06, 3dec5db |
+| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-260.6 ps** (TNS -1,041,466 ps) | run 06, 3dec5db |
+| Worst hold after placement, ideal clocks | 0 | -16.0 ps (SRAM write data, before hold repair) | run 06, 3dec5db |
+| SLVT share | at most 32% (28% planned in the base) | 11.8% | [run 02](runs/02_rtl_4b3c9e1.rst), 4b3c9e1 |
+| Setup and hold signed off at 1.03125 GHz, SS and FF | met | not reached: no clock tree or routing yet | |
+| Static IR drop per rail | at most 3% | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
+
+Closed: the specification, the plan and its review, both protocol models,
+the RTL, the testbench with its coverage and mutants, the constraints, the
+flow through detailed placement on the designed floorplan with scan chains
+stitched, and CI. Open: setup timing at placement, 213 ps short of the goal,
+because the allocator's one-cycle loop, the staging pops, the output
+multiplexer select and the refill address are each about 30 cells deep (run
+06); a restructure of the loop that was tried cut the failing endpoints but
+not the worst slack (run 04). Clock tree, routing, sign-off, the hand-off
+views and the ECO revision come after it.
+
+Nothing is signed off yet: no `signoff` run has reached SIGNOFF PASS. The
+open items stand in [signoff/pending](signoff/pending).
 
 ## Using the repository
 
