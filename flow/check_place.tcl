@@ -80,8 +80,8 @@ proc behind_clock_gate {inst} {
 
 # Unconstrained endpoints
 # In shift mode OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every
-# register behind a clock gate, and each output it drives, is reported unconstrained. Those
-# are counted apart. Every other unconstrained endpoint is a miss.
+# register behind a clock gate, each output it drives and each scan input that it feeds is
+# reported unconstrained. Those are counted apart. Every other unconstrained endpoint is a miss.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set endpoint_log [utl::teeStringEnd]
@@ -90,14 +90,20 @@ set gated 0
 foreach line [split $endpoint_log "\n"] {
   if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
   set register "NULL"
+  set launch "NULL"
   set port [$block findBTerm $name]
   if {$port ne "NULL"} {
     set register [driving_register [$port getNet]]
   } else {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1} { set register [[sta::sta_to_db_pin $pin] getInst] }
+    if {[llength $pin] == 1} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set register [$iterm getInst]
+      # A scan input launches from the flop before it in its chain
+      if {[[$iterm getMTerm] getName] eq "SI"} { set launch [driving_register [$iterm getNet]] }
+    }
   }
-  if {$::env(CHECK_MODE) eq "shift" && [behind_clock_gate $register]} {
+  if {$::env(CHECK_MODE) eq "shift" && ([behind_clock_gate $register] || [behind_clock_gate $launch])} {
     incr gated
   } else {
     lappend missing $name
