@@ -90,7 +90,17 @@ typical-only model, so every slack here is an estimate.
      - 7,891
      - 54,771
      - 3dec5db, flow uncommitted
+   * - `Placement of a3e64f0 <07_rtl_a3e64f0.rst>`_
+     - detailed placement, chains stitched
+     - -258.7
+     - -1,167,194
+     - -8.4
+     - 1.19%
+     - not routed
+     - 7,928
+     - 55,277
+     - a3e64f0, flow 991a2d2
 
-The placement picture ``place.png`` shows the run of 3dec5db: SRAMs in blue, scan flops in
+The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.

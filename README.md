@@ -28,11 +28,11 @@ involves the SRAMs rests on their typical-only model, so it is an estimate.
 | Coverage, lines and branches | at least 90% | 100%, 100% | `make function`, a3e64f0 |
 | Mutants, all and control | at least 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, a3e64f0 |
 | Protocol models | no error | pass; 10 planted faults caught | `make model`, [doc/models.rst](doc/models.rst) |
-| Cells as placed | about 48,000 (bar 96,000) | 54,771 and 4,427 taps | [run 06](runs/06_rtl_3dec5db.rst), 3dec5db |
-| Utilization at start | 46% | 46.5% | run 06, 3dec5db |
-| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-260.6 ps** (TNS -1,041,466 ps) | run 06, 3dec5db |
-| Worst hold after placement, ideal clocks | 0 | -16.0 ps (SRAM write data, before hold repair) | run 06, 3dec5db |
-| SLVT share | at most 32% (28% planned in the base) | 11.8% | [run 02](runs/02_rtl_4b3c9e1.rst), 4b3c9e1 |
+| Cells as placed | about 48,000 (bar 96,000) | 55,277 and taps | [run 07](runs/07_rtl_a3e64f0.rst), a3e64f0 |
+| Utilization at start | 46% | 46.8% | run 07, a3e64f0 |
+| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-258.7 ps** (TNS -1,167,194 ps) | run 07, a3e64f0 |
+| Worst hold after placement, ideal clocks | 0 | -8.4 ps (scan inputs and SRAM write data, before hold repair) | run 07, a3e64f0 |
+| SLVT share | at most 32% (28% planned in the base) | 12.5% | run 07, a3e64f0 |
 | Setup and hold signed off at 1.03125 GHz, SS and FF | met | not reached: no clock tree or routing yet | |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -41,10 +41,10 @@ involves the SRAMs rests on their typical-only model, so it is an estimate.
 Closed: the specification, the plan and its review, both protocol models,
 the RTL, the testbench with its coverage and mutants, the constraints, the
 flow through detailed placement on the designed floorplan with scan chains
-stitched, and CI. Open: setup timing at placement, 213 ps short of the goal,
+stitched and flushed in simulation, and CI. Open: setup timing at placement, 211 ps short of the goal,
 because the allocator's one-cycle loop, the staging pops, the output
-multiplexer select and the refill address are each about 30 cells deep (run
-06); a restructure of the loop that was tried cut the failing endpoints but
+multiplexer select and the refill address are each about 30 cells deep (runs
+06 and 07); a restructure of the loop that was tried cut the failing endpoints but
 not the worst slack (run 04). Clock tree, routing, sign-off, the hand-off
 views and the ECO revision come after it.
 
@@ -68,6 +68,8 @@ targets:
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saved as a database under `build/flow/` |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make model` | The Murphi models of the protocol and the pipeline (outside CI) |
+| `make scan-sim` | A shift simulation through every scan chain of the placed database |
+| `make xcheck` | The four-state reset check in Icarus |
 | `make picture` | The placement picture |
 
 ## Tools
