@@ -275,6 +275,26 @@ agree within 30 ps after the tree is built. ``clk_core`` spans the strip while
 between them would cost hundreds of picoseconds of buffers. The flow checks
 the balance after clock tree synthesis.
 
+Clock tree
+   The tree is built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` in LVT, sized for
+   M5 wires (19 ohm/um) rather than the platform's 51 ohm/um estimate. The
+   SRAM clock pins leave the clock net before the tree is built, so that the
+   tree builder does not give them a macro tree of their own, and each SRAM
+   then joins the nearest leaf of the ungated ``clk_core`` tree. The tree
+   builder hangs each clock gate high in the tree, so the registers behind a
+   gate can arrive ahead of the ungated ones. A chain of ``BUFx4`` at the
+   gate's clock pin moves them back to the ungated mean, which also gives the
+   gate's enable more time. Last, a chain of ``BUFx4`` ahead of the
+   ``clk_axi`` root brings its mean arrival to within 12 ps of the
+   ``clk_core`` mean at the slow corner.
+
+A clock gate's clock pin arrives well before the registers behind it, by the
+depth of the gated subtree, and its setup time is about 80 ps at the slow
+corner. No gate enable may therefore depend on the pick. Each staging entry's
+gate opens for every load that the pick could bring, and the entry holds its
+value when no load comes. The counter gates take a clear that was decoded
+when the AXI request was registered.
+
 Both resets are synchronous and active low, each in its own domain. Interior
 logic sees the core reset through a pipelined tree, and ``link_ready`` and
 ``xbar_port_up`` rise only after its last stage. Clock gates pass the clock
@@ -382,8 +402,11 @@ from the flow.
      - 54,771
      -
 
-Gating each staging entry on its own removed its hold multiplexer and halved
-head staging, to 10,800 cells. Depth 2 is the nearer to 48,000 cells as
+Gating each staging entry on its own, with the gate open only for a load,
+removed its hold multiplexer and halved head staging, to 10,800 cells. The
+clock tree later showed that such an enable, which depends on the pick, has
+too little time before the gate's early clock, so the hold multiplexer is back
+(see Clocks, resets and modes). Depth 2 is the nearer to 48,000 cells as
 placed, and depth 1 misses the throughput, so ``STAGE_DEPTH`` is 2. The
 placed count is 14% over the plan's 48,000, mostly in the allocator (11,200
 cells against 7,000) and in the buffers that placement adds on the paths that

@@ -30,7 +30,12 @@ module axi_lite_slave (
   output logic        req_write,
   output logic [11:2] req_addr,
   output logic [31:0] req_wdata,
-  output logic [3:0]  req_wstrb
+  output logic [1:0]  req_wstrb,
+  output logic [34:0] req_clear,
+  output logic        req_set_port,
+  output logic        req_set_coord,
+  output logic        req_set_size,
+  output logic        req_set_outcfg
 );
 
   logic        aw_fire;
@@ -66,6 +71,11 @@ module axi_lite_slave (
   logic        rresp_err;
   logic [11:2] write_addr;
   logic [11:2] read_addr;
+  logic        write_next;
+  logic [11:2] write_word;
+  logic        strobe_any;
+  logic        write_strobe;
+  logic [34:0] clear_next;
   logic        wdata_clk;
   logic        rdata_clk;
 
@@ -162,7 +172,8 @@ module axi_lite_slave (
 
   always_ff @(posedge wdata_clk) begin
     req_wdata <= axi_wdata;
-    req_wstrb <= axi_wstrb;
+    req_wstrb <= axi_wstrb[1:0];
+    strobe_any <= |axi_wstrb;
   end
 
   // Read data
@@ -183,6 +194,36 @@ module axi_lite_slave (
     end else begin
       axi_rdata <= ack_rdata;
       rresp_err <= ack_err;
+    end
+  end
+
+  // Decode the register writes
+  // These flops hold the decode of the request fields as those load at this edge, so the
+  // clock gates of the register file take their enables from flops.
+  assign write_next = write_start | (req_write & ~read_start);
+  assign write_word = aw_fire ? axi_awaddr[11:2] : write_addr;
+  assign write_strobe = w_fire ? |axi_wstrb : strobe_any;
+
+  always_comb begin
+    for (int v = 0; v < 32; v++)
+      clear_next[v] = write_next & write_strobe & (write_word == 10'h040 + v[9:0]);
+    for (int e = 0; e < 3; e++)
+      clear_next[32+e] = write_next & write_strobe & (write_word == 10'h010 + e[9:0]);
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (!rst_axi_n) begin
+      req_clear <= '0;
+      req_set_port <= 1'b0;
+      req_set_coord <= 1'b0;
+      req_set_size <= 1'b0;
+      req_set_outcfg <= 1'b0;
+    end else begin
+      req_clear <= clear_next;
+      req_set_port <= write_next & (write_word == 10'h002);
+      req_set_coord <= write_next & (write_word == 10'h003);
+      req_set_size <= write_next & (write_word == 10'h004);
+      req_set_outcfg <= write_next & (write_word[11:5] == 7'h01);
     end
   end
 

@@ -7,7 +7,12 @@ module csr_block (
   input  logic        req_write,
   input  logic [11:2] req_addr,
   input  logic [31:0] req_wdata,
-  input  logic [3:0]  req_wstrb,
+  input  logic [1:0]  req_wstrb,
+  input  logic [34:0] req_clear,
+  input  logic        req_set_port,
+  input  logic        req_set_coord,
+  input  logic        req_set_size,
+  input  logic        req_set_outcfg,
   input  logic        st_empty,
   input  logic        ev_in_valid,
   input  logic [2:0]  ev_in_vc,
@@ -57,7 +62,6 @@ module csr_block (
   logic        set_size;
   logic        set_rowlim;
   logic        set_outcfg;
-  logic        clear_any;
   logic [31:0] read_data;
 
   logic        in_valid_q;
@@ -103,12 +107,15 @@ module csr_block (
   assign denied = hit_status | (hit_port & (cfg_enable | cfg_locked)) | ((hit_coord | hit_size) & cfg_enable) | (hit_outcfg & cfg_locked);
 
   assign set_ctrl = write & hit_ctrl;
-  assign set_port = write & hit_port & ~denied;
-  assign set_coord = write & hit_coord & ~denied;
-  assign set_size = write & hit_size & ~denied;
   assign set_rowlim = write & hit_rowlim;
-  assign set_outcfg = write & hit_outcfg & ~denied;
-  assign clear_any = write & hit_counter & (|req_wstrb);
+
+  // Take the gated writes from the slave's decode
+  // These strobes open clock gates, so they start from flops that hold the decoded request
+  // rather than from req_addr.
+  assign set_port = perform & req_set_port & ~cfg_enable & ~cfg_locked;
+  assign set_coord = perform & req_set_coord & ~cfg_enable;
+  assign set_size = perform & req_set_size & ~cfg_enable;
+  assign set_outcfg = perform & req_set_outcfg & ~cfg_locked;
 
   // Handshake
   // A core reset holds ack high, so a request raised before the reset is never served after it.
@@ -239,10 +246,8 @@ module csr_block (
     count_event[ERROR_BASE+2] = turnback_q;
   end
 
-  always_comb begin
-    for (int i = 0; i < COUNTERS; i++)
-      count_clear[i] = clear_any & (counter_index == i[5:0]);
-  end
+  // Select the clears
+  assign count_clear = {COUNTERS{perform}} & req_clear;
 
   // Counters
   // Each counter has its own gate, open only for an event, a clear or the reset, so the flops need no hold path.

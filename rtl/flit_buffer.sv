@@ -16,8 +16,10 @@ module flit_buffer
   input  logic                         d_tail,
   input  logic [FLIT_WIDTH-1:0]        d_data,
   input  logic [NUM_VC-1:0]            pick,
+  input  logic                         pick_valid,
   input  logic [NUM_VC-1:0][1:0]       stage_count,
-  output logic                         bypass_valid,
+  output logic                         bypass_valid_keep,
+  output logic                         bypass_valid_pop,
   output logic [2:0]                   bypass_vc,
   output logic                         bypass_head,
   output logic                         bypass_tail,
@@ -36,6 +38,9 @@ module flit_buffer
   output logic                         buffer_empty
 );
 
+  // A refill choice carries {bank enables, issue, VC, slot, head, tail}.
+  localparam int REFILL_WIDTH = NUM_BANK + 12;
+
   logic [NUM_VC-1:0][5:0]              write_slot;
   logic [NUM_VC-1:0][5:0]              read_slot;
   logic [NUM_VC-1:0][5:0]              ring_count;
@@ -45,14 +50,17 @@ module flit_buffer
   logic [NUM_VC-1:0]                   in_flight;
   logic [NUM_VC-1:0][1:0]              level;
   logic [NUM_VC-1:0]                   candidate;
-  logic [NUM_VC-1:0]                   pick_refill;
   logic [NUM_VC-1:0]                   wins_if_picked;
   logic [NUM_VC-1:0]                   head_at_read;
   logic [NUM_VC-1:0]                   tail_at_read;
   logic [NUM_VC-1:0]                   refill_select;
+  logic [NUM_VC-1:0]                   background_select;
   logic                                background_valid;
   logic [2:0]                          background_vc;
   logic [1:0]                          background_level;
+  logic [REFILL_WIDTH-1:0]             background_choice;
+  logic [NUM_VC-1:0][REFILL_WIDTH-1:0] choice_if_picked;
+  logic [REFILL_WIDTH-1:0]             refill_choice;
   logic                                refill_issue;
   logic [2:0]                          refill_issue_vc;
   logic [5:0]                          refill_slot;
@@ -67,12 +75,12 @@ module flit_buffer
   logic                                d_in_flight;
   logic                                d_room;
   logic                                bypass_sure;
-  logic                                ring_write;
   logic                                sram_write;
   logic [5:0]                          d_slot;
   logic [6:0]                          write_row;
   logic [6:0]                          read_row;
   logic [NUM_BANK-1:0]                 write_enable;
+  logic [NUM_BANK-1:0]                 refill_bank;
   logic [NUM_BANK-1:0]                 read_enable;
   logic [NUM_BANK-1:0][NUM_SLICE-1:0][63:0] read_data;
   logic [FLIT_WIDTH-1:0]               refill_raw;
@@ -80,12 +88,14 @@ module flit_buffer
   logic [2:0]                          refill_lookahead;
 
   // choose bypass or ring for the flit in D
-  assign d_ring_empty = ring_count[d_vc] == 6'd0;
-  assign d_in_flight  = flight_valid && flight_vc == d_vc;
-  assign d_room       = stage_count[d_vc] < 2'(STAGE_DEPTH);
-  assign bypass_sure  = cfg_enable && d_ring_empty && !d_in_flight && d_room;
-  assign bypass_valid = d_keep && cfg_enable && d_ring_empty && !d_in_flight && (d_room || pick[d_vc]);
-  assign ring_write   = d_keep && !bypass_valid;
+  // The bypass is given for both outcomes of the pick of d_vc, and each
+  // register that depends on it selects with that pick.
+  assign d_ring_empty      = ring_count[d_vc] == 6'd0;
+  assign d_in_flight       = flight_valid && flight_vc == d_vc;
+  assign d_room            = stage_count[d_vc] < 2'(STAGE_DEPTH);
+  assign bypass_sure       = cfg_enable && d_ring_empty && !d_in_flight && d_room;
+  assign bypass_valid_keep = d_keep && bypass_sure;
+  assign bypass_valid_pop  = d_keep && cfg_enable && d_ring_empty && !d_in_flight;
 
   // The SRAM is also written when the bypass depends on this cycle's pick. The
   // slot at the write pointer is free, so the extra write is harmless and keeps
@@ -104,7 +114,6 @@ module flit_buffer
     assign in_flight[v]   = flight_valid && flight_vc == 3'(v);
     assign level[v]       = stage_count[v] + 2'(in_flight[v]);
     assign candidate[v]   = ring_ready[v] && level[v] < 2'(STAGE_DEPTH);
-    assign pick_refill[v] = pick[v] && wins_if_picked[v];
     assign head_at_read[v] = slot_head[v][read_slot[v]];
     assign tail_at_read[v] = slot_tail[v][read_slot[v]];
   end
@@ -136,24 +145,54 @@ module flit_buffer
     end
   end
 
-  // refill the picked VC when it ranks first, else the background choice
-  for (genvar v = 0; v < NUM_VC; v++) begin : g_select
-    assign refill_select[v] = pick_refill != '0 ? pick_refill[v] : background_valid && background_vc == 3'(v);
+  // refill choices for each pick and for none
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_background
+    assign background_select[v] = background_valid && background_vc == 3'(v);
   end
 
   always_comb begin
-    refill_issue     = 1'b0;
-    refill_issue_vc  = 3'd0;
-    refill_slot      = 6'd0;
-    refill_slot_head = 1'b0;
-    refill_slot_tail = 1'b0;
+    background_choice = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      if (refill_select[v]) begin
-        refill_issue     = 1'b1;
-        refill_issue_vc  = 3'(v);
-        refill_slot      = read_slot[v];
-        refill_slot_head = head_at_read[v];
-        refill_slot_tail = tail_at_read[v];
+      for (int b = 0; b < NUM_BANK; b++) begin
+        background_choice[12+b] = background_choice[12+b] | (background_select[v] && read_slot[v][5:4] == 2'(b));
+      end
+      background_choice[11:0] = background_choice[11:0]
+                              | ({12{background_select[v]}} & {1'b1, 3'(v), read_slot[v], head_at_read[v], tail_at_read[v]});
+    end
+  end
+
+  for (genvar p = 0; p < NUM_VC; p++) begin : g_choice
+    logic [NUM_BANK-1:0] bank;
+
+    for (genvar b = 0; b < NUM_BANK; b++) begin : g_bank
+      assign bank[b] = read_slot[p][5:4] == 2'(b);
+    end
+
+    assign choice_if_picked[p] = wins_if_picked[p] ? {bank, 1'b1, 3'(p), read_slot[p], head_at_read[p], tail_at_read[p]}
+                                                   : background_choice;
+  end
+
+  // select the refill by the pick
+  always_comb begin
+    refill_choice = pick_valid ? '0 : background_choice;
+    for (int p = 0; p < NUM_VC; p++) begin
+      refill_choice = refill_choice | ({REFILL_WIDTH{pick[p]}} & choice_if_picked[p]);
+    end
+  end
+
+  assign refill_bank      = refill_choice[12+:NUM_BANK];
+  assign refill_issue     = refill_choice[11];
+  assign refill_issue_vc  = refill_choice[10:8];
+  assign refill_slot      = refill_choice[7:2];
+  assign refill_slot_head = refill_choice[1];
+  assign refill_slot_tail = refill_choice[0];
+
+  // VC v is read when the pick lands on a VC whose choice is v
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      refill_select[v] = !pick_valid && background_select[v];
+      for (int p = 0; p < NUM_VC; p++) begin
+        refill_select[v] = refill_select[v] || (pick[p] && (wins_if_picked[p] ? p == v : background_select[v]));
       end
     end
   end
@@ -161,7 +200,7 @@ module flit_buffer
   assign read_row = {refill_issue_vc, refill_slot[3:0]};
 
   for (genvar b = 0; b < NUM_BANK; b++) begin : g_read_bank
-    assign read_enable[b] = refill_issue && refill_slot[5:4] == 2'(b);
+    assign read_enable[b] = refill_bank[b];
   end
 
   // check that no refill reads a slot written at the same edge
@@ -173,17 +212,34 @@ module flit_buffer
 
   // ring pointers and flags
   for (genvar v = 0; v < NUM_VC; v++) begin : g_ring
-    logic push;
-    logic pull;
+    logic                  push_keep;
+    logic                  push_pop;
+    logic                  push;
+    logic                  pull;
+    logic [5:0]            ring_count_next;
 
-    assign push = ring_write && d_vc == 3'(v);
-    assign pull = refill_select[v];
+    // A flit of VC v goes to its ring unless it bypasses, which depends on
+    // the pick of v.
+    assign push_keep = d_keep && d_vc == 3'(v) && !bypass_valid_keep;
+    assign push_pop  = d_keep && d_vc == 3'(v) && !bypass_valid_pop;
+    assign push      = pick[v] ? push_pop : push_keep;
+    assign pull      = refill_select[v];
+
+    always_comb begin
+      if (push && !pull) begin
+        ring_count_next = ring_count[v] + 6'd1;
+      end else if (pull && !push) begin
+        ring_count_next = ring_count[v] - 6'd1;
+      end else begin
+        ring_count_next = ring_count[v];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         ring_count[v] <= 6'd0;
-      end else if (push != pull) begin
-        ring_count[v] <= push ? ring_count[v] + 6'd1 : ring_count[v] - 6'd1;
+      end else begin
+        ring_count[v] <= ring_count_next;
       end
     end
 

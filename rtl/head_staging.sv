@@ -8,7 +8,8 @@ module head_staging
   input  logic                              rst,
   input  logic                              scan_en,
   input  logic [NUM_VC-1:0]                 pick,
-  input  logic                              bypass_valid,
+  input  logic                              bypass_valid_keep,
+  input  logic                              bypass_valid_pop,
   input  logic [2:0]                        bypass_vc,
   input  logic                              bypass_head,
   input  logic                              bypass_tail,
@@ -33,11 +34,16 @@ module head_staging
   output logic [NUM_VC-1:0][7:0]            front_port_oh,
   output logic [NUM_VC-1:0][7:0]            front_vc_oh,
   output logic [NUM_VC-1:0][FLIT_WIDTH-1:0] front_data,
-  output logic [NUM_VC-1:0]                 next_valid,
-  output logic [NUM_VC-1:0]                 next_head,
-  output logic [NUM_VC-1:0]                 next_drop,
-  output logic [NUM_VC-1:0][7:0]            next_port_oh,
-  output logic [NUM_VC-1:0][7:0]            next_vc_oh,
+  output logic [NUM_VC-1:0]                 next_valid_keep,
+  output logic [NUM_VC-1:0]                 next_head_keep,
+  output logic [NUM_VC-1:0]                 next_drop_keep,
+  output logic [NUM_VC-1:0][7:0]            next_port_oh_keep,
+  output logic [NUM_VC-1:0][7:0]            next_vc_oh_keep,
+  output logic [NUM_VC-1:0]                 next_valid_pop,
+  output logic [NUM_VC-1:0]                 next_head_pop,
+  output logic [NUM_VC-1:0]                 next_drop_pop,
+  output logic [NUM_VC-1:0][7:0]            next_port_oh_pop,
+  output logic [NUM_VC-1:0][7:0]            next_vc_oh_pop,
   output logic                              stage_empty
 );
 
@@ -57,28 +63,46 @@ module head_staging
   end
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
-    logic                                   write_bypass;
+    logic                                   write_bypass_keep;
+    logic                                   write_bypass_pop;
     logic                                   write_refill;
+    logic                                   write_keep;
+    logic                                   write_pop;
     logic                                   write;
+    logic                                   write_bypass;
     logic                                   pop;
-    logic                                   write_head;
+    logic                                   write_head_keep;
+    logic                                   write_head_pop;
     logic [TAG_WIDTH-1:0]                   bypass_tag;
     logic [TAG_WIDTH-1:0]                   refill_tag;
-    logic [16:0]                            write_route;
+    logic [16:0]                            write_route_keep;
+    logic [16:0]                            write_route_pop;
     logic [16:0]                            last_route;
+    logic                                   last_route_load;
     logic [1:0]                             count;
+    logic [1:0]                             count_keep;
+    logic [1:0]                             count_pop;
     logic                                   mature;
-    logic                                   front_from_bypass;
-    logic                                   next_from_entry;
+    logic                                   mature_keep;
+    logic                                   mature_pop;
+    logic                                   next_from_entry_keep;
+    logic                                   next_from_entry_pop;
     logic [STAGE_DEPTH-1:0][TAG_WIDTH-1:0]  entry_tag;
     logic [STAGE_DEPTH-1:0][FLIT_WIDTH-1:0] entry_data;
 
-    // select the write source
-    assign write_bypass = bypass_valid && bypass_vc == 3'(v);
-    assign write_refill = refill_valid && refill_vc == 3'(v);
-    assign write        = write_bypass || write_refill;
-    assign pop          = pick[v];
-    assign write_head   = write_bypass ? bypass_head : refill_head;
+    // select the write source, without and with a pop of this VC
+    // A bypass into this VC depends on its own pick only, so both cases are
+    // formed here and the pick selects between them at each register.
+    assign write_bypass_keep = bypass_valid_keep && bypass_vc == 3'(v);
+    assign write_bypass_pop  = bypass_valid_pop && bypass_vc == 3'(v);
+    assign write_refill      = refill_valid && refill_vc == 3'(v);
+    assign write_keep        = write_bypass_keep || write_refill;
+    assign write_pop         = write_bypass_pop || write_refill;
+    assign pop               = pick[v];
+    assign write             = pop ? write_pop : write_keep;
+    assign write_bypass      = pop ? write_bypass_pop : write_bypass_keep;
+    assign write_head_keep   = write_bypass_keep ? bypass_head : refill_head;
+    assign write_head_pop    = write_bypass_pop ? bypass_head : refill_head;
 
     // body flits follow the route and drop mark of their head
     always_comb begin
@@ -97,28 +121,36 @@ module head_staging
       end
     end
 
-    assign write_route = write_bypass ? {bypass_tag[18], bypass_tag[15:0]} : {refill_tag[18], refill_tag[15:0]};
+    assign write_route_keep = write_bypass_keep ? {bypass_tag[18], bypass_tag[15:0]} : {refill_tag[18], refill_tag[15:0]};
+    assign write_route_pop  = write_bypass_pop ? {bypass_tag[18], bypass_tag[15:0]} : {refill_tag[18], refill_tag[15:0]};
 
     // A head that bypasses into the front waits one cycle before it can be
     // picked, which gives the specified four cycles into an owned output VC.
     // Refilled heads are not held back, so a VC fed from its ring keeps up.
-    assign front_from_bypass = write_bypass && count == (pop ? 2'd1 : 2'd0);
+    assign mature_keep = !(write_bypass_keep && count == 2'd0);
+    assign mature_pop  = !(write_bypass_pop && count == 2'd1);
+    assign count_keep  = count + 2'(write_keep);
+    assign count_pop   = count + 2'(write_pop) - 2'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count  <= 2'd0;
         mature <= 1'b0;
       end else begin
-        count  <= count + 2'(write) - 2'(pop);
-        mature <= !front_from_bypass;
+        count  <= pop ? count_pop : count_keep;
+        mature <= pop ? mature_pop : mature_keep;
       end
     end
+
+    // The route of the last head is loaded through the pick-selected write,
+    // one mux level after the pick, to save a copy of 17 bits per VC.
+    assign last_route_load = pop ? write_pop && write_head_pop : write_keep && write_head_keep;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         last_route <= '0;
-      end else if (write && write_head) begin
-        last_route <= write_route;
+      end else if (last_route_load) begin
+        last_route <= write_bypass ? {bypass_tag[18], bypass_tag[15:0]} : {refill_tag[18], refill_tag[15:0]};
       end
     end
 
@@ -127,50 +159,85 @@ module head_staging
       logic                  gated_clk;
       logic [TAG_WIDTH-1:0]  tag;
       logic [FLIT_WIDTH-1:0] data;
-      logic                  load_write;
+      logic                  load_write_keep;
+      logic                  load_write_pop;
+      logic                  load_bypass_keep;
+      logic                  load_bypass_pop;
+      logic                  load_refill_keep;
+      logic                  load_refill_pop;
+      logic                  load_shift_pop;
       logic                  load_bypass;
       logic                  load_refill;
       logic                  load_shift;
+      logic                  enable;
+      logic                  hold;
+      logic [TAG_WIDTH-1:0]  tag_keep;
+      logic [TAG_WIDTH-1:0]  tag_pop;
       logic [TAG_WIDTH-1:0]  shift_tag;
       logic [FLIT_WIDTH-1:0] shift_data;
 
-      assign load_write  = write && count == (pop ? 2'(k + 1) : 2'(k));
-      assign load_bypass = load_write && write_bypass;
-      assign load_refill = load_write && !write_bypass;
+      assign load_write_keep  = write_keep && count == 2'(k);
+      assign load_write_pop   = write_pop && count == 2'(k + 1);
+      assign load_bypass_keep = load_write_keep && write_bypass_keep;
+      assign load_bypass_pop  = load_write_pop && write_bypass_pop;
+      assign load_refill_keep = load_write_keep && !write_bypass_keep;
+      assign load_refill_pop  = load_write_pop && !write_bypass_pop;
 
       if (k < STAGE_DEPTH - 1) begin : g_shift
-        assign load_shift = pop && !load_write;
-        assign shift_tag  = entry_tag[k+1];
-        assign shift_data = entry_data[k+1];
+        assign load_shift_pop = !load_write_pop;
+        assign shift_tag      = entry_tag[k+1];
+        assign shift_data     = entry_data[k+1];
       end else begin : g_last
-        assign load_shift = 1'b0;
-        assign shift_tag  = '0;
-        assign shift_data = '0;
+        assign load_shift_pop = 1'b0;
+        assign shift_tag      = '0;
+        assign shift_data     = '0;
       end
+
+      // The gate opens for every load that the pick could bring, so its enable
+      // waits for no pick. The gate's clock arrives well ahead of the entry's
+      // registers, which leaves its enable too little time for the pick.
+      if (k < STAGE_DEPTH - 1) begin : g_open_shift
+        assign enable = rst || load_write_keep || count != 2'd0;
+      end else begin : g_open_last
+        assign enable = rst || load_write_keep || load_write_pop;
+      end
+
+      // select the tag by the pick
+      assign tag_keep = ({TAG_WIDTH{load_bypass_keep}} & bypass_tag)
+                      | ({TAG_WIDTH{load_refill_keep}} & refill_tag);
+      assign tag_pop  = ({TAG_WIDTH{load_bypass_pop}} & bypass_tag)
+                      | ({TAG_WIDTH{load_refill_pop}} & refill_tag)
+                      | ({TAG_WIDTH{load_shift_pop}} & shift_tag);
+
+      // The data keeps one AND-OR per bit and the pick selects its three
+      // loads instead, because a second copy of 256 bits per entry costs more
+      // cells than the one mux level it saves.
+      assign load_bypass = pop ? load_bypass_pop : load_bypass_keep;
+      assign load_refill = pop ? load_refill_pop : load_refill_keep;
+      assign load_shift  = pop && load_shift_pop;
+      assign hold        = pop ? !(load_write_pop || load_shift_pop) : !load_write_keep;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst || load_write || load_shift),
+        .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
-      // The gate opens only to load, so the sources form a one-hot AND-OR
-      // with no hold term.
+      // load one source or hold
       always_ff @(posedge gated_clk) begin
         if (rst) begin
           tag <= '0;
         end else begin
-          tag <= ({TAG_WIDTH{load_bypass}} & bypass_tag)
-               | ({TAG_WIDTH{load_refill}} & refill_tag)
-               | ({TAG_WIDTH{load_shift}} & shift_tag);
+          tag <= (pop ? tag_pop : tag_keep) | ({TAG_WIDTH{hold}} & tag);
         end
       end
 
       always_ff @(posedge gated_clk) begin
         data <= ({FLIT_WIDTH{load_bypass}} & bypass_data)
               | ({FLIT_WIDTH{load_refill}} & refill_data)
-              | ({FLIT_WIDTH{load_shift}} & shift_data);
+              | ({FLIT_WIDTH{load_shift}} & shift_data)
+              | ({FLIT_WIDTH{hold}} & data);
       end
 
       assign entry_tag[k]  = tag;
@@ -184,7 +251,7 @@ module head_staging
       end
     end
 
-    // front and next front
+    // front
     assign stage_count[v]   = count;
     assign front_valid[v]   = count != 2'd0;
     assign front_drop[v]    = entry_tag[0][18];
@@ -195,25 +262,37 @@ module head_staging
     assign front_vc_oh[v]   = entry_tag[0][7:0];
     assign front_data[v]    = entry_data[0];
 
-    assign next_from_entry = pop ? count >= 2'd2 : count != 2'd0;
-    assign next_valid[v]   = next_from_entry || write;
+    // next front without and with a pop
+    assign next_from_entry_keep = count != 2'd0;
+    assign next_from_entry_pop  = count >= 2'd2;
+    assign next_valid_keep[v]   = next_from_entry_keep || write_keep;
+    assign next_valid_pop[v]    = next_from_entry_pop || write_pop;
 
     always_comb begin
-      if (!next_from_entry) begin
-        next_drop[v]    = write_route[16];
-        next_head[v]    = write_head;
-        next_port_oh[v] = write_route[15:8];
-        next_vc_oh[v]   = write_route[7:0];
-      end else if (pop) begin
-        next_drop[v]    = entry_tag[1][18];
-        next_head[v]    = entry_tag[1][16];
-        next_port_oh[v] = entry_tag[1][15:8];
-        next_vc_oh[v]   = entry_tag[1][7:0];
+      if (next_from_entry_keep) begin
+        next_drop_keep[v]    = entry_tag[0][18];
+        next_head_keep[v]    = entry_tag[0][16];
+        next_port_oh_keep[v] = entry_tag[0][15:8];
+        next_vc_oh_keep[v]   = entry_tag[0][7:0];
       end else begin
-        next_drop[v]    = entry_tag[0][18];
-        next_head[v]    = entry_tag[0][16];
-        next_port_oh[v] = entry_tag[0][15:8];
-        next_vc_oh[v]   = entry_tag[0][7:0];
+        next_drop_keep[v]    = write_route_keep[16];
+        next_head_keep[v]    = write_head_keep;
+        next_port_oh_keep[v] = write_route_keep[15:8];
+        next_vc_oh_keep[v]   = write_route_keep[7:0];
+      end
+    end
+
+    always_comb begin
+      if (next_from_entry_pop) begin
+        next_drop_pop[v]    = entry_tag[1][18];
+        next_head_pop[v]    = entry_tag[1][16];
+        next_port_oh_pop[v] = entry_tag[1][15:8];
+        next_vc_oh_pop[v]   = entry_tag[1][7:0];
+      end else begin
+        next_drop_pop[v]    = write_route_pop[16];
+        next_head_pop[v]    = write_head_pop;
+        next_port_oh_pop[v] = write_route_pop[15:8];
+        next_vc_oh_pop[v]   = write_route_pop[7:0];
       end
     end
   end

@@ -11,6 +11,7 @@ module link_rx
   input  logic                  link_flit_head,
   input  logic                  link_flit_tail,
   input  logic [FLIT_WIDTH-1:0] link_flit_data,
+  input  logic [NUM_VC-1:0]     pick,
   input  logic                  pick_valid,
   input  logic [2:0]            pick_vc,
   output logic                  pick_hold,
@@ -127,21 +128,26 @@ module link_rx
 
   // count held and pending credits
   for (genvar v = 0; v < NUM_VC; v++) begin : g_count
-    logic arrive;
-    logic leave;
-    logic drop_credit;
-    logic return_credit;
+    logic                   arrive;
+    logic                   drop_credit;
+    logic                   return_credit;
+    logic [COUNT_WIDTH-1:0] occupancy_stay;
+    logic [COUNT_WIDTH-1:0] occupancy_leave;
 
     assign arrive        = accepted && in_vc == 3'(v);
-    assign leave         = credit_valid_next && credit_vc_next == 3'(v);
     assign drop_credit   = discard && in_vc == 3'(v);
     assign return_credit = pending_return && pending_vc == 3'(v);
+
+    // A credit leaves VC v for its pick or, without a pick, for a waiting
+    // discard. The pick of v selects last.
+    assign occupancy_stay  = arrive ? occupancy[v] + 1'b1 : occupancy[v];
+    assign occupancy_leave = arrive ? occupancy[v] : occupancy[v] - 1'b1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         occupancy[v] <= '0;
-      end else if (arrive != leave) begin
-        occupancy[v] <= arrive ? occupancy[v] + 1'b1 : occupancy[v] - 1'b1;
+      end else begin
+        occupancy[v] <= pick[v] || return_credit ? occupancy_leave : occupancy_stay;
       end
     end
 

@@ -75,7 +75,12 @@ module torus_ingress
   logic                          req_write;
   logic [11:2]                   req_addr;
   logic [31:0]                   req_wdata;
-  logic [3:0]                    req_wstrb;
+  logic [1:0]                    req_wstrb;
+  logic [34:0]                   req_clear;
+  logic                          req_set_port;
+  logic                          req_set_coord;
+  logic                          req_set_size;
+  logic                          req_set_outcfg;
   logic                          ack;
   logic [31:0]                   ack_rdata;
   logic                          ack_err;
@@ -100,7 +105,8 @@ module torus_ingress
   logic                          ev_err_sequence;
   logic                          ev_err_turnback;
 
-  logic                          bypass_valid;
+  logic                          bypass_valid_keep;
+  logic                          bypass_valid_pop;
   logic [2:0]                    bypass_vc;
   logic                          bypass_head;
   logic                          bypass_tail;
@@ -127,11 +133,16 @@ module torus_ingress
   logic [NUM_VC-1:0][7:0]        front_port_oh;
   logic [NUM_VC-1:0][7:0]        front_vc_oh;
   logic [NUM_VC-1:0][FLIT_WIDTH-1:0] front_data;
-  logic [NUM_VC-1:0]             next_valid;
-  logic [NUM_VC-1:0]             next_head;
-  logic [NUM_VC-1:0]             next_drop;
-  logic [NUM_VC-1:0][7:0]        next_port_oh;
-  logic [NUM_VC-1:0][7:0]        next_vc_oh;
+  logic [NUM_VC-1:0]             next_valid_keep;
+  logic [NUM_VC-1:0]             next_head_keep;
+  logic [NUM_VC-1:0]             next_drop_keep;
+  logic [NUM_VC-1:0][7:0]        next_port_oh_keep;
+  logic [NUM_VC-1:0][7:0]        next_vc_oh_keep;
+  logic [NUM_VC-1:0]             next_valid_pop;
+  logic [NUM_VC-1:0]             next_head_pop;
+  logic [NUM_VC-1:0]             next_drop_pop;
+  logic [NUM_VC-1:0][7:0]        next_port_oh_pop;
+  logic [NUM_VC-1:0][7:0]        next_vc_oh_pop;
   logic                          stage_empty;
 
   logic [NUM_VC-1:0]             pick;
@@ -139,10 +150,6 @@ module torus_ingress
   logic                          pick_hold;
   logic [2:0]                    pick_vc;
   logic                          pick_release;
-  logic [7:0]                    picked_port_oh;
-  logic [7:0]                    picked_vc_oh;
-  logic                          picked_head;
-  logic                          picked_tail;
   logic [NUM_VC-1:0]             ev_stall;
   logic [2:0]                    out_input_vc;
   logic                          st_empty;
@@ -187,6 +194,11 @@ module torus_ingress
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .req_wstrb       (req_wstrb),
+    .req_clear       (req_clear),
+    .req_set_port    (req_set_port),
+    .req_set_coord   (req_set_coord),
+    .req_set_size    (req_set_size),
+    .req_set_outcfg  (req_set_outcfg),
     .st_empty        (st_empty),
     .ev_in_valid     (d_valid),
     .ev_in_vc        (d_vc),
@@ -212,37 +224,42 @@ module torus_ingress
   );
 
   axi_lite_slave u_axi (
-    .clk_axi     (clk_axi),
-    .rst_axi_n   (rst_axi_n),
-    .scan_en     (scan_en),
-    .axi_awvalid (axi_awvalid),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awprot  (axi_awprot),
-    .axi_awready (axi_awready),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wready  (axi_wready),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bresp   (axi_bresp),
-    .axi_bready  (axi_bready),
-    .axi_arvalid (axi_arvalid),
-    .axi_araddr  (axi_araddr),
-    .axi_arprot  (axi_arprot),
-    .axi_arready (axi_arready),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .axi_rready  (axi_rready),
-    .core_up     (link_ready),
-    .req         (req),
-    .req_write   (req_write),
-    .req_addr    (req_addr),
-    .req_wdata   (req_wdata),
-    .req_wstrb   (req_wstrb),
-    .ack         (ack),
-    .ack_rdata   (ack_rdata),
-    .ack_err     (ack_err)
+    .clk_axi        (clk_axi),
+    .rst_axi_n      (rst_axi_n),
+    .scan_en        (scan_en),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awprot     (axi_awprot),
+    .axi_awready    (axi_awready),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wready     (axi_wready),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bresp      (axi_bresp),
+    .axi_bready     (axi_bready),
+    .axi_arvalid    (axi_arvalid),
+    .axi_araddr     (axi_araddr),
+    .axi_arprot     (axi_arprot),
+    .axi_arready    (axi_arready),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rready     (axi_rready),
+    .core_up        (link_ready),
+    .req            (req),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .req_wstrb      (req_wstrb),
+    .req_clear      (req_clear),
+    .req_set_port   (req_set_port),
+    .req_set_coord  (req_set_coord),
+    .req_set_size   (req_set_size),
+    .req_set_outcfg (req_set_outcfg),
+    .ack            (ack),
+    .ack_rdata      (ack_rdata),
+    .ack_err        (ack_err)
   );
 
   // stage I and sideband checks
@@ -256,6 +273,7 @@ module torus_ingress
     .link_flit_head    (link_flit_head),
     .link_flit_tail    (link_flit_tail),
     .link_flit_data    (link_flit_data),
+    .pick              (pick),
     .pick_valid        (pick_valid),
     .pick_vc           (pick_vc),
     .pick_hold         (pick_hold),
@@ -275,77 +293,85 @@ module torus_ingress
   flit_buffer #(
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_buffer (
-    .clk           (clk_core),
-    .rst           (rst_buffer),
-    .cfg_enable    (cfg_enable),
-    .cfg_port      (cfg_port),
-    .cfg_coord     (cfg_coord),
-    .cfg_size_m1   (cfg_size_m1),
-    .d_keep        (d_keep),
-    .d_vc          (d_vc),
-    .d_head        (d_head),
-    .d_tail        (d_tail),
-    .d_data        (d_data),
-    .pick          (pick),
-    .stage_count   (stage_count),
-    .bypass_valid  (bypass_valid),
-    .bypass_vc     (bypass_vc),
-    .bypass_head   (bypass_head),
-    .bypass_tail   (bypass_tail),
-    .bypass_drop   (bypass_drop),
-    .bypass_port   (bypass_port),
-    .bypass_out_vc (bypass_out_vc),
-    .bypass_data   (bypass_data),
-    .refill_valid  (refill_valid),
-    .refill_vc     (refill_vc),
-    .refill_head   (refill_head),
-    .refill_tail   (refill_tail),
-    .refill_drop   (refill_drop),
-    .refill_port   (refill_port),
-    .refill_out_vc (refill_out_vc),
-    .refill_data   (refill_data),
-    .buffer_empty  (buffer_empty)
+    .clk               (clk_core),
+    .rst               (rst_buffer),
+    .cfg_enable        (cfg_enable),
+    .cfg_port          (cfg_port),
+    .cfg_coord         (cfg_coord),
+    .cfg_size_m1       (cfg_size_m1),
+    .d_keep            (d_keep),
+    .d_vc              (d_vc),
+    .d_head            (d_head),
+    .d_tail            (d_tail),
+    .d_data            (d_data),
+    .pick              (pick),
+    .pick_valid        (pick_valid),
+    .stage_count       (stage_count),
+    .bypass_valid_keep (bypass_valid_keep),
+    .bypass_valid_pop  (bypass_valid_pop),
+    .bypass_vc         (bypass_vc),
+    .bypass_head       (bypass_head),
+    .bypass_tail       (bypass_tail),
+    .bypass_drop       (bypass_drop),
+    .bypass_port       (bypass_port),
+    .bypass_out_vc     (bypass_out_vc),
+    .bypass_data       (bypass_data),
+    .refill_valid      (refill_valid),
+    .refill_vc         (refill_vc),
+    .refill_head       (refill_head),
+    .refill_tail       (refill_tail),
+    .refill_drop       (refill_drop),
+    .refill_port       (refill_port),
+    .refill_out_vc     (refill_out_vc),
+    .refill_data       (refill_data),
+    .buffer_empty      (buffer_empty)
   );
 
   // head staging
   head_staging #(
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_staging (
-    .clk           (clk_core),
-    .rst           (rst_stage),
-    .scan_en       (scan_en),
-    .pick          (pick),
-    .bypass_valid  (bypass_valid),
-    .bypass_vc     (bypass_vc),
-    .bypass_head   (bypass_head),
-    .bypass_tail   (bypass_tail),
-    .bypass_drop   (bypass_drop),
-    .bypass_port   (bypass_port),
-    .bypass_out_vc (bypass_out_vc),
-    .bypass_data   (bypass_data),
-    .refill_valid  (refill_valid),
-    .refill_vc     (refill_vc),
-    .refill_head   (refill_head),
-    .refill_tail   (refill_tail),
-    .refill_drop   (refill_drop),
-    .refill_port   (refill_port),
-    .refill_out_vc (refill_out_vc),
-    .refill_data   (refill_data),
-    .stage_count   (stage_count),
-    .front_valid   (front_valid),
-    .front_head    (front_head),
-    .front_tail    (front_tail),
-    .front_drop    (front_drop),
-    .front_mature  (front_mature),
-    .front_port_oh (front_port_oh),
-    .front_vc_oh   (front_vc_oh),
-    .front_data    (front_data),
-    .next_valid    (next_valid),
-    .next_head     (next_head),
-    .next_drop     (next_drop),
-    .next_port_oh  (next_port_oh),
-    .next_vc_oh    (next_vc_oh),
-    .stage_empty   (stage_empty)
+    .clk               (clk_core),
+    .rst               (rst_stage),
+    .scan_en           (scan_en),
+    .pick              (pick),
+    .bypass_valid_keep (bypass_valid_keep),
+    .bypass_valid_pop  (bypass_valid_pop),
+    .bypass_vc         (bypass_vc),
+    .bypass_head       (bypass_head),
+    .bypass_tail       (bypass_tail),
+    .bypass_drop       (bypass_drop),
+    .bypass_port       (bypass_port),
+    .bypass_out_vc     (bypass_out_vc),
+    .bypass_data       (bypass_data),
+    .refill_valid      (refill_valid),
+    .refill_vc         (refill_vc),
+    .refill_head       (refill_head),
+    .refill_tail       (refill_tail),
+    .refill_drop       (refill_drop),
+    .refill_port       (refill_port),
+    .refill_out_vc     (refill_out_vc),
+    .refill_data       (refill_data),
+    .stage_count       (stage_count),
+    .front_valid       (front_valid),
+    .front_head        (front_head),
+    .front_tail        (front_tail),
+    .front_drop        (front_drop),
+    .front_mature      (front_mature),
+    .front_port_oh     (front_port_oh),
+    .front_vc_oh       (front_vc_oh),
+    .front_data        (front_data),
+    .next_valid_keep   (next_valid_keep),
+    .next_head_keep    (next_head_keep),
+    .next_drop_keep    (next_drop_keep),
+    .next_port_oh_keep (next_port_oh_keep),
+    .next_vc_oh_keep   (next_vc_oh_keep),
+    .next_valid_pop    (next_valid_pop),
+    .next_head_pop     (next_head_pop),
+    .next_drop_pop     (next_drop_pop),
+    .next_port_oh_pop  (next_port_oh_pop),
+    .next_vc_oh_pop    (next_vc_oh_pop),
+    .stage_empty       (stage_empty)
   );
 
   // allocator and pick
@@ -376,15 +402,16 @@ module torus_ingress
     .front_mature            (front_mature),
     .front_port_oh           (front_port_oh),
     .front_vc_oh             (front_vc_oh),
-    .next_valid              (next_valid),
-    .next_head               (next_head),
-    .next_drop               (next_drop),
-    .next_port_oh            (next_port_oh),
-    .next_vc_oh              (next_vc_oh),
-    .picked_port_oh          (picked_port_oh),
-    .picked_vc_oh            (picked_vc_oh),
-    .picked_head             (picked_head),
-    .picked_tail             (picked_tail),
+    .next_valid_keep         (next_valid_keep),
+    .next_head_keep          (next_head_keep),
+    .next_drop_keep          (next_drop_keep),
+    .next_port_oh_keep       (next_port_oh_keep),
+    .next_vc_oh_keep         (next_vc_oh_keep),
+    .next_valid_pop          (next_valid_pop),
+    .next_head_pop           (next_head_pop),
+    .next_drop_pop           (next_drop_pop),
+    .next_port_oh_pop        (next_port_oh_pop),
+    .next_vc_oh_pop          (next_vc_oh_pop),
     .pick                    (pick),
     .pick_valid              (pick_valid),
     .pick_vc                 (pick_vc),
@@ -419,10 +446,6 @@ module torus_ingress
     .xbar_flit_tail    (xbar_flit_tail),
     .xbar_flit_release (xbar_flit_release),
     .xbar_flit_data    (xbar_flit_data),
-    .picked_port_oh    (picked_port_oh),
-    .picked_vc_oh      (picked_vc_oh),
-    .picked_head       (picked_head),
-    .picked_tail       (picked_tail),
     .out_input_vc      (out_input_vc),
     .ev_err_turnback   (ev_err_turnback)
   );

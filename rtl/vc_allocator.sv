@@ -28,15 +28,16 @@ module vc_allocator
   input  logic [NUM_VC-1:0]         front_mature,
   input  logic [NUM_VC-1:0][7:0]    front_port_oh,
   input  logic [NUM_VC-1:0][7:0]    front_vc_oh,
-  input  logic [NUM_VC-1:0]         next_valid,
-  input  logic [NUM_VC-1:0]         next_head,
-  input  logic [NUM_VC-1:0]         next_drop,
-  input  logic [NUM_VC-1:0][7:0]    next_port_oh,
-  input  logic [NUM_VC-1:0][7:0]    next_vc_oh,
-  input  logic [NUM_PORT-1:0]       picked_port_oh,
-  input  logic [7:0]                picked_vc_oh,
-  input  logic                      picked_head,
-  input  logic                      picked_tail,
+  input  logic [NUM_VC-1:0]         next_valid_keep,
+  input  logic [NUM_VC-1:0]         next_head_keep,
+  input  logic [NUM_VC-1:0]         next_drop_keep,
+  input  logic [NUM_VC-1:0][7:0]    next_port_oh_keep,
+  input  logic [NUM_VC-1:0][7:0]    next_vc_oh_keep,
+  input  logic [NUM_VC-1:0]         next_valid_pop,
+  input  logic [NUM_VC-1:0]         next_head_pop,
+  input  logic [NUM_VC-1:0]         next_drop_pop,
+  input  logic [NUM_VC-1:0][7:0]    next_port_oh_pop,
+  input  logic [NUM_VC-1:0][7:0]    next_vc_oh_pop,
   output logic [NUM_VC-1:0]         pick,
   output logic                      pick_valid,
   output logic [2:0]                pick_vc,
@@ -76,14 +77,26 @@ module vc_allocator
   logic [NUM_OVC-1:0]            busy_next;
   logic [NUM_VC-1:0]             body_sel;
   logic [NUM_VC-1:0]             head_sel;
+  logic [NUM_VC-1:0][7:0]        next_port_oh;
+  logic [NUM_VC-1:0][7:0]        next_vc_oh;
   logic [NUM_VC-1:0]             busy_sel;
   logic [NUM_VC-1:0]             release_if_picked;
   logic [NUM_VC-1:0]             eligible;
   logic [NUM_VC-1:0]             slot_next;
+  logic [NUM_VC-1:0]             slot_next_keep;
+  logic [NUM_VC-1:0]             slot_next_pop;
   logic [NUM_VC-1:0]             front_waits;
   logic [2:0]                    last_pick;
   logic [3:0]                    row_limit;
   logic [3:0]                    row_limit_m1;
+  logic [3:0]                    row_limit_m2;
+  logic                          reach_idle_zero;
+  logic                          reach_tail_zero;
+  logic [NUM_PORT-1:0]           picked_port_oh;
+  logic [7:0]                    picked_vc_oh;
+  logic                          picked_head;
+  logic                          picked_tail;
+  logic [NUM_VC-1:0]             tail_release;
 
   // capture broadcasts while the core is up
   always_ff @(posedge clk) begin
@@ -107,11 +120,32 @@ module vc_allocator
   // per output VC view of this cycle
   assign row_limit    = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
   assign row_limit_m1 = row_limit - 4'd1;
+  assign reach_idle_zero = 4'd0 >= row_limit;
+  assign reach_tail_zero = 4'd0 >= row_limit_m1;
   assign busy_next = owned | busy_mine;
 
   for (genvar i = 0; i < NUM_VC; i++) begin : g_waits
     assign front_waits[i] = front_valid[i] && front_head[i];
   end
+
+  // what the pick sends, from the pick and the registered fronts
+  // The outer product of port and VC gives each output VC its send with one
+  // AND-OR over the inputs instead of a path through the output multiplexer.
+  always_comb begin
+    picked_port_oh = '0;
+    picked_vc_oh   = '0;
+    picked_head    = 1'b0;
+    picked_tail    = 1'b0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      picked_port_oh = picked_port_oh | ({8{pick[i] && !front_drop[i]}} & front_port_oh[i]);
+      picked_vc_oh   = picked_vc_oh | ({8{pick[i] && !front_drop[i]}} & front_vc_oh[i]);
+      picked_head    = picked_head | (pick[i] && !front_drop[i] && front_head[i]);
+      picked_tail    = picked_tail | (pick[i] && !front_drop[i] && front_tail[i]);
+    end
+  end
+
+  // limits of the row count, one step ahead for a tail
+  assign row_limit_m2 = row_limit_m1 == 4'd0 ? 4'd0 : row_limit_m1 - 4'd1;
 
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
     localparam int PORT = k / 8;
@@ -121,14 +155,35 @@ module vc_allocator
     logic              requested;
     logic              waiting;
     logic              send;
+    logic              send_keep;
     logic              take;
     logic              finish;
+    logic              finish_keep;
     logic              give_up;
     logic              stale;
     logic              owned_now;
     logic              idle_ok;
+    logic              clear;
+    logic              returned;
+    logic              row_full;
+    logic              row_clear;
+    logic              row_ge_limit;
+    logic              row_ge_limit_m1;
+    logic              row_ge_limit_m2;
+    logic [3:0]        row_finish;
     logic [3:0]        row_count_next;
+    logic              reach_idle_keep;
+    logic              reach_idle_finish;
+    logic              reach_tail_keep;
+    logic              reach_tail_finish;
+    logic              to_depth;
+    logic              to_up;
+    logic              to_down;
+    logic              to_hold;
+    logic [5:0]        credit_up;
+    logic [5:0]        credit_down;
     logic [5:0]        credit_next;
+    logic              credit_nz_next;
 
     for (genvar i = 0; i < NUM_VC; i++) begin : g_column
       assign column[i] = front_port_oh[i][PORT] && front_vc_oh[i][VC];
@@ -136,10 +191,14 @@ module vc_allocator
 
     assign requested = (column & xbar_req_valid) != '0;
     assign waiting   = (column & front_waits) != '0;
-    assign send      = picked_port_oh[PORT] && picked_vc_oh[VC];
-    assign take      = send && picked_head;
-    assign finish    = send && picked_tail;
-    assign give_up   = finish && pick_release;
+
+    // what the pick does to this output VC
+    assign send        = picked_port_oh[PORT] && picked_vc_oh[VC];
+    assign take        = send && picked_head;
+    assign finish      = send && picked_tail;
+    assign give_up     = finish && pick_release;
+    assign send_keep   = send && !(picked_tail && pick_release);
+    assign finish_keep = finish && !pick_release;
 
     // grant, or an ownership left from before a core reset
     assign grant[k]  = !owned[k] && !releasing[k] && requested && busy_mine[k];
@@ -173,18 +232,26 @@ module vc_allocator
       end
     end
 
-    // packets in a row while wanted
-    always_comb begin
-      if (!owned_now || give_up || release_select[k]) begin
-        row_count_next = 4'd0;
-      end else if (finish && !wanted[k]) begin
-        row_count_next = 4'd0;
-      end else if (finish && row_count[k] != 4'd15) begin
-        row_count_next = row_count[k] + 4'd1;
-      end else begin
-        row_count_next = row_count[k];
-      end
-    end
+    // ownership ends without the pick
+    assign clear    = !owned_now || release_select[k];
+    assign returned = credit_return[k] && owned[k];
+
+    // packets in a row while wanted, for a kept tail and for no tail
+    // A tail adds one below 15, so its limits are compared one step lower.
+    assign row_full        = row_count[k] == 4'd15;
+    assign row_clear       = clear || !wanted[k];
+    assign row_ge_limit    = row_count[k] >= row_limit;
+    assign row_ge_limit_m1 = row_count[k] >= row_limit_m1;
+    assign row_ge_limit_m2 = row_count[k] >= row_limit_m2;
+    assign row_finish      = row_clear ? 4'd0 : row_full ? row_count[k] : row_count[k] + 4'd1;
+
+    assign reach_idle_keep   = clear ? reach_idle_zero : row_ge_limit;
+    assign reach_tail_keep   = clear ? reach_tail_zero : row_ge_limit_m1;
+    assign reach_idle_finish = row_clear ? reach_idle_zero : row_full || row_ge_limit_m1;
+    assign reach_tail_finish = row_clear ? reach_tail_zero : row_full || row_ge_limit_m2;
+
+    // take the row count by the pick, a give-up clears it
+    assign row_count_next = ({4{finish_keep}} & row_finish) | ({4{!finish && !clear}} & row_count[k]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -193,19 +260,28 @@ module vc_allocator
         reach_tail[k] <= 1'b0;
       end else begin
         row_count[k]  <= row_count_next;
-        reach_idle[k] <= row_count_next >= row_limit;
-        reach_tail[k] <= row_count_next >= row_limit_m1;
+        reach_idle[k] <= (finish_keep && reach_idle_finish) || (give_up && reach_idle_zero) || (!finish && reach_idle_keep);
+        reach_tail[k] <= (finish_keep && reach_tail_finish) || (give_up && reach_tail_zero) || (!finish && reach_tail_keep);
       end
     end
 
     // VC credit counter, at the depth whenever the VC is not owned
-    always_comb begin
-      if (!owned_now || give_up || release_select[k]) begin
-        credit_next = cfg_vc_depth[6*PORT+:6];
-      end else begin
-        credit_next = credit[k] + 6'(credit_return[k] && owned[k]) - 6'(send);
-      end
-    end
+    // The four outcomes are decoded from the send, so the send selects last.
+    assign credit_up    = credit[k] + 6'd1;
+    assign credit_down  = credit[k] - 6'd1;
+    assign to_depth     = clear || give_up;
+    assign to_up        = !clear && returned && !send;
+    assign to_down      = !clear && !returned && send_keep;
+    assign to_hold      = !clear && (returned ? send_keep : !send);
+
+    assign credit_next    = ({6{to_depth}} & cfg_vc_depth[6*PORT+:6])
+                          | ({6{to_up}} & credit_up)
+                          | ({6{to_down}} & credit_down)
+                          | ({6{to_hold}} & credit[k]);
+    assign credit_nz_next = (to_depth && cfg_vc_depth[6*PORT+:6] != 6'd0)
+                          || (to_up && credit[k] != 6'd63)
+                          || (to_down && credit[k] != 6'd1)
+                          || (to_hold && credit[k] != 6'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -213,33 +289,27 @@ module vc_allocator
         credit_nz[k] <= 1'b0;
       end else begin
         credit[k]    <= credit_next;
-        credit_nz[k] <= credit_next != 6'd0;
+        credit_nz[k] <= credit_nz_next;
       end
     end
   end
 
   // port credit counters
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_port
-    logic       port_send;
-    logic [3:0] port_next;
+    logic [3:0] port_keep;
+    logic [3:0] port_spend;
 
-    assign port_send = picked_port_oh[o];
+    assign port_keep  = cfg_locked ? port_credit[o] + 4'(port_return[o]) : cfg_xp_depth[4*o+:4];
+    assign port_spend = cfg_locked ? port_credit[o] + 4'(port_return[o]) - 4'd1 : cfg_xp_depth[4*o+:4];
 
-    always_comb begin
-      if (!cfg_locked) begin
-        port_next = cfg_xp_depth[4*o+:4];
-      end else begin
-        port_next = port_credit[o] + 4'(port_return[o]) - 4'(port_send);
-      end
-    end
-
+    // take the counter by the send on this port
     always_ff @(posedge clk) begin
       if (rst) begin
         port_credit[o] <= 4'd0;
         port_nz[o]     <= 1'b0;
       end else begin
-        port_credit[o] <= port_next;
-        port_nz[o]     <= port_next != 4'd0;
+        port_credit[o] <= picked_port_oh[o] ? port_spend : port_keep;
+        port_nz[o]     <= picked_port_oh[o] ? port_spend != 4'd0 : port_keep != 4'd0;
       end
     end
   end
@@ -252,18 +322,19 @@ module vc_allocator
     logic [NUM_PORT-1:0] busy_by_port;
 
     for (genvar o = 0; o < NUM_PORT; o++) begin : g_by_port
-      assign body_by_port[o]   = (front_vc_oh[i] & credit_ok[8*o+:8]) != '0;
-      assign head_by_port[o]   = (front_vc_oh[i] & head_ok[8*o+:8]) != '0;
-      assign release_by_port[o] = (front_vc_oh[i] & release_tail[8*o+:8]) != '0;
-      assign busy_by_port[o]   = (next_vc_oh[i] & busy_next[8*o+:8]) != '0;
+      assign body_by_port[o]      = (front_vc_oh[i] & credit_ok[8*o+:8]) != '0;
+      assign head_by_port[o]      = (front_vc_oh[i] & head_ok[8*o+:8]) != '0;
+      assign release_by_port[o]   = (front_vc_oh[i] & release_tail[8*o+:8]) != '0;
+      assign busy_by_port[o]      = (next_vc_oh[i] & busy_next[8*o+:8]) != '0;
     end
 
-    assign body_sel[i]   = (front_port_oh[i] & body_by_port) != '0;
-    assign head_sel[i]   = (front_port_oh[i] & head_by_port) != '0;
-    assign busy_sel[i]   = (next_port_oh[i] & busy_by_port) != '0;
+    assign body_sel[i]      = (front_port_oh[i] & body_by_port) != '0;
+    assign head_sel[i]      = (front_port_oh[i] & head_by_port) != '0;
+    assign busy_sel[i]      = (next_port_oh[i] & busy_by_port) != '0;
 
     // The tail's own VC holds no front head, so every ready head is another's.
     assign release_if_picked[i] = (front_port_oh[i] & release_by_port) != '0;
+    assign tail_release[i]      = front_tail[i] && release_if_picked[i];
 
     // A turn-back flit needs no output VC and no credit.
     always_comb begin
@@ -307,7 +378,7 @@ module vc_allocator
   end
 
   assign pick_valid   = eligible != '0;
-  assign pick_release = (pick & front_tail & release_if_picked) != '0;
+  assign pick_release = (pick & tail_release) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,9 +424,17 @@ module vc_allocator
     logic [2:0] slot_port;
     logic [2:0] slot_vc;
 
+    // The flags of the next front are selected last by the pick. Its route
+    // goes through one pick mux ahead of the busy check, which saves a second
+    // 64-way check per VC.
+    assign next_port_oh[i] = pick[i] ? next_port_oh_pop[i] : next_port_oh_keep[i];
+    assign next_vc_oh[i]   = pick[i] ? next_vc_oh_pop[i] : next_vc_oh_keep[i];
+
     // A slot rises only with ENABLE set after this edge, and once up it
     // waits for the grant whatever ENABLE does.
-    assign slot_next[i] = next_valid[i] && next_head[i] && !next_drop[i] && !busy_sel[i] && (cfg_enable_next || xbar_req_valid[i]);
+    assign slot_next_keep[i] = next_valid_keep[i] && next_head_keep[i] && !next_drop_keep[i] && (cfg_enable_next || xbar_req_valid[i]);
+    assign slot_next_pop[i]  = next_valid_pop[i] && next_head_pop[i] && !next_drop_pop[i] && (cfg_enable_next || xbar_req_valid[i]);
+    assign slot_next[i]      = (pick[i] ? slot_next_pop[i] : slot_next_keep[i]) && !busy_sel[i];
 
     always_comb begin
       slot_port = 3'd0;

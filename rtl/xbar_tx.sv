@@ -21,16 +21,16 @@ module xbar_tx
   output logic                              xbar_flit_tail,
   output logic                              xbar_flit_release,
   output logic [FLIT_WIDTH-1:0]             xbar_flit_data,
-  output logic [7:0]                        picked_port_oh,
-  output logic [7:0]                        picked_vc_oh,
-  output logic                              picked_head,
-  output logic                              picked_tail,
   output logic [2:0]                        out_input_vc,
   output logic                              ev_err_turnback
 );
 
   logic [NUM_VC-1:0]     send;
   logic                  dropped_head;
+  logic [7:0]            picked_port_oh;
+  logic [7:0]            picked_vc_oh;
+  logic                  picked_head;
+  logic                  picked_tail;
   logic [2:0]            picked_port;
   logic [2:0]            picked_vc;
   logic [FLIT_WIDTH-1:0] picked_data;
