@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final power-sources signoff ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -34,6 +34,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# Stages from the clock tree on read flow/backend.mk, which includes flow/config.mk.
+ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
+
 # Stage keys
 # A stage runs again when the content of its inputs changes. Each key file is rewritten
 # only when its text changes, so make sees a new date only then.
@@ -43,10 +46,14 @@ SDC_INPUTS := flow/torus_ingress_flow.sdc constraints/torus_ingress_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/strip.tcl flow/pin_order.tcl flow/pin_place.tcl \
 	flow/macro_place.tcl flow/fences.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/fence_join.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/backend.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/repair.tcl
+ROUTE_INPUTS := flow/route.mk flow/grt_post.tcl
 KEY_yosys = $(call content_hash,$(YOSYS_INPUTS)) $(RTL_FILES) $(DONT_USE)
 KEY_synth = $(KEY_yosys) $(call content_hash,$(SDC_INPUTS))
 KEY_floorplan = $(KEY_synth) $(call content_hash,$(FLOORPLAN_INPUTS))
 KEY_place = $(KEY_floorplan) $(call content_hash,$(PLACE_INPUTS))
+KEY_cts = $(KEY_place) $(call content_hash,$(CTS_INPUTS)) $(REPAIR_MARGINS)
+KEY_route = $(KEY_cts) $(call content_hash,$(ROUTE_INPUTS))
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -76,6 +83,32 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.key | $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Margins of timing repair after the tree and at global route
+# Setup keeps about 30 ps for the difference between estimated and extracted wires. Hold keeps
+# 15 ps, since flat timing at the chip read hold inside a block 4 to 6 ps worse than alone.
+# Buffering reaches the worst 2% of the violating endpoints (flow/repair.tcl).
+REPAIR_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=15 REPAIR_TNS_PERCENT=2
+
+# Clock tree and timing repair
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key | $(RESULTS)/3_place.odb
+	$(ORFS_BACKEND) $(REPAIR_MARGINS) do-cts
+
+# Global route with its repair
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
+	$(ORFS_BACKEND) $(REPAIR_MARGINS) do-5_1_grt
+
+# Detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS_BACKEND) do-finish do-gds
 
 # Flow checks
 CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
@@ -115,11 +148,18 @@ $(FLOW_DIR)/place.png: $(RESULTS)/3_place.odb flow/layout_boxes.tcl flow/layout_
 	PICTURE_DB=$< PICTURE_BOXES=$(FLOW_DIR)/place_boxes.txt openroad -no_init -no_splash -exit flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_DIR)/place_boxes.txt -rd out=$@
 
+# Feed points of the IR check, from the M7 supply pins of the floorplan
+power-sources: $(RESULTS)/2_floorplan.odb
+	SOURCES_DB=$< SOURCES_OUT=signoff/power_sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # Protocol models, run outside CI
 include murphi/model.mk
+
+# Own checks of the layout: SLVT share, clock trees, gate-level reset
+include scripts/own_checks.mk
 
 # Function checks of the sign-off command
 SIGNOFF_CONFIG := signoff/torus_ingress.toml
@@ -144,13 +184,20 @@ xcheck-fault:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
+# Full sign-off, outside CI
+# It builds the block to GDS, runs the sign-off command and the project's own checks, and
+# exits non-zero unless every step passed and the verdict is SIGNOFF PASS.
+signoff:
+	scripts/signoff.sh
+
 # Continuous integration
 ci:
 	scripts/ci.sh
 
 # Scan shift simulation through every chain, and its planted fault
-scan-sim: $(RESULTS)/3_place.odb
-	scripts/scan_shift_sim $< $(RESULTS)/scan_chains.txt build/scan/sim
+SCAN_DB ?= $(RESULTS)/3_place.odb
+scan-sim: $(SCAN_DB)
+	scripts/scan_shift_sim $(SCAN_DB) $(RESULTS)/scan_chains.txt build/scan/sim
 
 scan-sim-fault: $(RESULTS)/3_3_place_gp.odb
 	rm -rf build/scan_fault && mkdir -p build/scan_fault

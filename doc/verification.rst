@@ -350,6 +350,54 @@ edge let a picked flit leave in the next cycle, with its credit, while
 until ``link_ready`` rises, and the specification leaves the fields free over
 the same interval.
 
+Own checks of the layout
+------------------------
+
+Scripts of the project cover what ``signoff`` does not measure on the layout.
+Each is a make target that prints one PASS or FAIL line with its figures, and
+it stops with an error on a failure or on a missing input. Each has a fault
+twin that plants one fault in a copy of an earlier database and must see its
+check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Target
+     - Check
+     - Fault twin
+   * - ``make check-vt``
+     - SLVT cells as a share of the standard cells, without taps, fillers,
+       decaps, tie cells and SRAMs. The counts of each Vt are printed against
+       the base aim of 28%, and the check fails above 32%.
+     - ``check-vt-fault`` swaps cells of ``3_place.odb`` to SLVT until 33%.
+   * - ``make check-clock``
+     - Insertion delay and skew of the registers of ``clk_core`` and
+       ``clk_axi``, with the SRAM clock pins listed apart, in one session per
+       corner with propagated clocks and the SPEF. It fails when the mean
+       arrivals of the two clocks differ by more than 30 ps at either corner.
+     - ``check-clock-fault`` puts eight buffers ahead of the ``clk_axi`` tree
+       of ``4_cts.odb``.
+   * - ``make gate-sim``
+     - A four-state Icarus run of ``6_final.v`` on the kit's cell models, with
+       every flop unknown at the start and both resets held for eight core
+       cycles. Every output must stay known after the release, and 19
+       registers must read their reset values. The request, release and credit
+       fields are left out, because the interface leaves them unspecified until
+       their valid rises, and so is ``scan_out``.
+     - ``gate-sim-fault`` feeds the flop behind ``link_credit_valid`` its own
+       state.
+   * - ``make scan-sim``
+     - A pattern flushed through each of the 16 chains in shift mode.
+     - ``scan-sim-fault`` swaps two flops of one chain.
+
+You can point a check at another database with ``VT_DB``, ``CLOCK_DB``,
+``CLOCK_SPEF``, ``GATE_NETLIST`` and ``SCAN_DB``. The arrival of the port
+registers and a gate-level run started from all ones are judged by
+``signoff``. The gate-level run is short and idle, with no traffic after
+reset, and its planted fault is an output flop rather than an interior one.
+``make signoff`` runs all of these after the sign-off command.
+
 Not covered
 -----------
 

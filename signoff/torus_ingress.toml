@@ -1,5 +1,5 @@
 # Sign-off configuration of the base revision
-include = "signoff/torus_ingress.limits.toml"
+include = ["signoff/torus_ingress.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 

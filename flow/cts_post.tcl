@@ -1,0 +1,173 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Register clock pins
+proc ::cts_is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {^(DFF|SDF|DHLx|DLLx)} [$master getName]] && [$iterm getMTerm] ne "NULL"
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Leaf nets of a clock's ungated tree
+# Walks from the port through buffers and inverters, stopping at clock gates and registers.
+# Returns the nets that drive at least one register clock pin.
+proc ::cts_leaf_nets {port} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port] getNet]
+  set queue [list $start]
+  set leaves {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[::cts_is_register_clock $iterm]} { set is_leaf 1; continue }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+    if {$is_leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Driver location of a net
+proc ::cts_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "cts_post: [$net getName] has no driver"
+}
+
+# SRAM clock pins on the register tree
+# flow/cts_pre.tcl took them off the clock net. Each SRAM joins the leaf net of the ungated
+# clk_core tree whose driver is nearest its clock pins, so it is clocked with the registers
+# around it.
+set leaves [::cts_leaf_nets $::sram_clock_net]
+if {![llength $leaves]} { error "cts_post: no leaf nets found under $::sram_clock_net" }
+set leaf_xy {}
+foreach net $leaves { lappend leaf_xy [list $net {*}[::cts_driver_xy $net]] }
+puts "cts_post: [llength $leaves] leaf nets of the ungated $::sram_clock_net tree"
+set joined {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![dict exists $joined $inst_name]} {
+    set best ""
+    set best_d 0
+    foreach leaf $leaf_xy {
+      lassign $leaf net x y
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+    }
+    dict set joined $inst_name [list $best $best_d]
+  }
+  lassign [dict get $joined $inst_name] net d
+  $iterm connect $net
+  puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$net getName] [expr {double($d) / $dbu}]]
+}
+
+# Clock constraints after the tree
+# Port budgets now count from the registers' mean arrival (signoff help timing).
+set ::clock_tree_built 1
+source $::env(FLOW_PROJECT_ROOT)/flow/torus_ingress_flow.sdc
+estimate_parasitics -placement
+
+# Gated branches
+source $::env(FLOW_PROJECT_ROOT)/flow/cts_gates.tcl
+
+# Mean arrivals of the two clocks (review row R14)
+# clk_core and clk_axi come from one root with aligned edges and are timed together, so
+# their trees have to end within 30 ps of each other. The clk_axi tree is far smaller, and
+# buffers ahead of its root make up the difference at the slow corner.
+set axi_port_net [[$block findBTerm clk_axi] getNet]
+set balance_cell BUFx4_ASAP7_75t_L
+set core_mean [mean_clock_arrival clk_core slow]
+set axi_mean [mean_clock_arrival clk_axi slow]
+puts [format "cts_post: mean arrival at slow: clk_core %.1f ps, clk_axi %.1f ps" $core_mean $axi_mean]
+
+# Insert one balance buffer next to the loads of the port net
+set ::balance_count 0
+proc ::cts_balance_buffer {net cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { set box [[$iterm getInst] getBBox]; break }
+  }
+  set name clk_axi_balance_$::balance_count
+  incr ::balance_count
+  insert_buffer -net [$net getName] -buffer_cell $cell \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name $name -net_name $name
+}
+
+# Grow the chain until the clk_axi root is late enough
+# A mean takes about a minute at this size, so each step reads only the arrival at the input
+# of the tree's root, which every clk_axi register follows.
+proc ::cts_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set edges [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {![dict exists $edges {clk_axi slow rise}]} { error "cts_post: no slow rising clk_axi arrival at $pin" }
+  return [sta::time_sta_ui [dict get $edges {clk_axi slow rise}]]
+}
+set gap [expr {$core_mean - $axi_mean}]
+if {$gap > 10.0} {
+  foreach iterm [$axi_port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { set root_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set root_start [::cts_pin_arrival $root_pin]
+  set shift 0.0
+  while {$gap - $shift > 10.0 && $::balance_count < 40} {
+    ::cts_balance_buffer $axi_port_net $balance_cell
+    estimate_parasitics -placement
+    set shift [expr {[::cts_pin_arrival $root_pin] - $root_start}]
+    puts [format "cts_post: %d balance buffers move the clk_axi root by %.1f ps" $::balance_count $shift]
+  }
+  set axi_mean [mean_clock_arrival clk_axi slow]
+}
+puts [format "cts_post: %d balance buffers, mean arrival at slow: clk_core %.1f ps, clk_axi %.1f ps" $::balance_count $core_mean $axi_mean]
+
+# Keep the database before repair, for path analysis
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
+
+# Timing repair after the tree, both corners
+# Margins come from the make call (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN). Sizing and Vt swaps
+# go over every endpoint first, because they are cheap. Buffering and cloning, at tens of
+# seconds a move here, then work on the worst endpoints only.
+source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_PROJECT_ROOT)/flow/global_connect.tcl
+estimate_parasitics -placement
+
+# Report of the tree
+set report [open $::env(REPORTS_DIR)/cts_clocks.txt w]
+foreach corner {slow fast} {
+  foreach clock {clk_core clk_axi} {
+    puts $report [format "mean_arrival %s %s %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+close $report
+report_clock_skew
+report_tns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,73 @@
+# Own physical checks
+
+.PHONY: check-vt check-vt-fault check-clock check-clock-fault gate-sim gate-sim-fault
+
+CHECK_OUT := build/checks
+CHECK_OPENROAD = openroad -no_init -no_splash -exit
+
+# Run the fault twins in bash
+# Each expects its check to fail, so the check's own status has to survive the pipe to tee.
+check-vt-fault check-clock-fault gate-sim-fault: SHELL := /bin/bash
+check-vt-fault check-clock-fault gate-sim-fault: .SHELLFLAGS := -o pipefail -c
+
+# Take the final database by default
+VT_DB ?= $(RESULTS)/6_final.odb
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+GATE_NETLIST ?= $(RESULTS)/6_final.v
+
+# Plant the faults in earlier databases
+# They need only placement or the clock tree, so they can run before routing.
+VT_FAULT_DB ?= $(RESULTS)/3_place.odb
+CLOCK_FAULT_DB ?= $(RESULTS)/4_cts.odb
+GATE_FAULT_DB ?= $(RESULTS)/4_cts.odb
+
+# Ask the flow for one corner's Liberty
+corner_libs = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
+	print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+# Check the SLVT share
+check-vt:
+	CHECK_DB=$(VT_DB) $(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+check-vt-fault:
+	rm -rf $(CHECK_OUT)/vt_fault && mkdir -p $(CHECK_OUT)/vt_fault
+	CASE_SOURCE_DB=$(VT_FAULT_DB) CASE_OUTPUT_DB=$(CHECK_OUT)/vt_fault/slvt_swap.odb \
+		$(CHECK_OPENROAD) tests/cases/vt_swap_slvt.tcl
+	! CHECK_DB=$(CHECK_OUT)/vt_fault/slvt_swap.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl \
+		| tee $(CHECK_OUT)/vt_fault/check.log
+	grep -q '^VT SHARE FAIL: SLVT share' $(CHECK_OUT)/vt_fault/check.log
+	@echo "check-vt-fault: the SLVT swap was caught"
+
+# Check the tree balance at both corners
+# Without a SPEF, as on 4_cts.odb, the parasitics are placement estimates (CLOCK_SPEF=).
+CLOCK_CHECK = CHECK_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	CHECK_SLOW_LIBS="$(call corner_libs,SLOW)" CHECK_FAST_LIBS="$(call corner_libs,FAST)" \
+	$(CHECK_OPENROAD) scripts/check_clock_tree.tcl
+
+check-clock:
+	@echo "check-clock: $(CLOCK_DB), SPEF $(or $(CLOCK_SPEF),none)"
+	@CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_OUT=$(CHECK_OUT)/clock $(CLOCK_CHECK)
+
+check-clock-fault:
+	rm -rf $(CHECK_OUT)/clock_fault && mkdir -p $(CHECK_OUT)/clock_fault
+	CASE_SOURCE_DB=$(CLOCK_FAULT_DB) CASE_OUTPUT_DB=$(CHECK_OUT)/clock_fault/axi_delay.odb \
+		$(CHECK_OPENROAD) tests/cases/clock_axi_delay.tcl
+	@echo "check-clock-fault: checking $(CHECK_OUT)/clock_fault/axi_delay.odb"
+	@! CHECK_DB=$(CHECK_OUT)/clock_fault/axi_delay.odb CHECK_SPEF= CHECK_OUT=$(CHECK_OUT)/clock_fault $(CLOCK_CHECK) \
+		| tee $(CHECK_OUT)/clock_fault/check.log
+	grep -q '^CLOCK TREE FAIL: .*trees out of balance.* difference -' $(CHECK_OUT)/clock_fault/check.log
+	@echo "check-clock-fault: the delayed clk_axi tree was caught"
+
+# Simulate the reset at gate level
+gate-sim:
+	scripts/gate_reset_sim.sh $(GATE_NETLIST) $(CHECK_OUT)/gate_sim
+
+gate-sim-fault:
+	rm -rf $(CHECK_OUT)/gate_fault && mkdir -p $(CHECK_OUT)/gate_fault
+	CASE_SOURCE_DB=$(GATE_FAULT_DB) CASE_OUTPUT_NETLIST=$(CHECK_OUT)/gate_fault/lost_reset.v \
+		$(CHECK_OPENROAD) tests/cases/gate_lost_reset.tcl
+	! scripts/gate_reset_sim.sh $(CHECK_OUT)/gate_fault/lost_reset.v $(CHECK_OUT)/gate_fault/sim \
+		| tee $(CHECK_OUT)/gate_fault/check.log
+	grep -q '^GATE SIM FAIL: .*unknown: link_credit_valid' $(CHECK_OUT)/gate_fault/check.log
+	@echo "gate-sim-fault: the flop without reset was caught"
