@@ -128,19 +128,20 @@ Runs
        The sweep results below.
      - Keeping and releasing, packets in a row, after a core reset, R2, R17
    * - ``latency``
-     - Single heads into an empty block.
+     - Single heads into an empty block, on every input VC.
      - Exactly 5 cycles with a free output VC granted one cycle after the
-       request, 4 with the output VC owned and idle, 7 with the grant two
-       cycles later, bodies one per cycle.
+       request, 4 with the output VC owned and idle (input VCs 0 to 7), 7 with
+       the grant two cycles later, bodies one per cycle.
      - Pipeline and latency, R31
    * - ``credit``
-     - Outputs 0, 2 and 7 with VC depths 5, 3 and 7, crosspoint depths 3
-       and 2, stalled links and 20 to 40 cycle credit returns. Every grant
-       comes with a VC credit return for the same output VC when the
-       output's credit slot is free.
+     - Outputs 0, 1, 2 and 7 with VC depths 5, 3, 3 and 7, crosspoint depths
+       3, 8, 2 and the default, stalled links (60% on output 1) and 20 to 40
+       cycle credit returns. Every grant comes with a VC credit return for the
+       same output VC when the output's credit slot is free.
      - Rings fill and link credits reach 0, crosspoint buffers fill, then
        everything drains in order. Credit returns in the grant cycle are
-       ignored (no downstream VC beyond its depth).
+       ignored (no downstream VC beyond its depth). Output VCs (1, 0), (1, 2),
+       (1, 4) and (1, 6) each reach exactly their depth of 3.
      - Downstream and port credits, R8, R28
    * - ``contention``
      - Packets on VC 0 alternating between Y- (stalled) and Z+, then VCs 2
@@ -272,27 +273,39 @@ The mutant check draws 30 mutants over all modules and 20 in control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 28 18 18 18 18
 
-   * - Seed
-     - All, before
-     - All, now
-     - Control, before
-     - Control, now
-   * - 1
-     - 24 of 30
+   * - Draw
+     - All modules
+     - Control
+     - Bar
+     - RTL
+   * - Seed 1, before the pick-last restructure
      - 30 of 30
-     - 12 of 20
      - 18 of 20
-   * - 2
-     - not run
-     - 25 of 30
-     - not run
+     - 26, 14
+     - a3e64f0
+   * - Seed 1, restructured RTL, first run
+     - 29 of 30
      - 16 of 20
+     - 26, 14
+     - 2c34826
+   * - Seed 1, restructured RTL, bench strengthened
+     - 30 of 30
+     - 17 of 20
+     - 26, 14
+     - 2c34826
+   * - Seed 2
+     - 25 of 30
+     - 16 of 20
+     - 26, 14
+     - an RTL before a3e64f0, not run again
 
-The seed 1 figures were taken on the RTL before the core reset pin was taken
-out of the output multiplexer. Two control mutants survive seed 1, and no
-test can catch them.
+On the restructured RTL, two survivors were caught by sharper checks: the
+maturity of a head bypassed into VC 4 (``latency`` now checks the 4-cycle
+case on every input VC), and a credit return ignored for (1, 4) while owned
+(``credit`` now drives output 1 to its VC depth). Three control mutants
+survive, and no test at the ports can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -300,15 +313,20 @@ test can catch them.
 
    * - Mutant
      - Why it survives
-   * - ``vc_allocator.sv:153``, ``!ready[k]`` stuck at 0 in ``due`` of (7, 3)
+   * - ``vc_allocator.sv:212``, ``!ready[k]`` stuck at 0 in ``due`` of (7, 3),
+       and ``vc_allocator.sv:224``, the reset value of ``held`` of (7, 1)
      - Output 7 is a host port, so every route to it has dateline 0. No head
-       can name (7, 3), so the block never owns it and ``due`` is never set.
-   * - ``vc_allocator.sv:146``, ``!owned[k]`` stuck at 1 in ``stale`` of (3, 6)
+       can name (7, 1) or (7, 3), so the block never owns them, and ``due``
+       and ``held`` act only together with ``owned``.
+   * - ``vc_allocator.sv:205``, ``!owned[k]`` stuck at 1 in ``stale`` of (3, 6)
      - It sets ``releasing`` while the block owns the output VC. That flag
        only blocks a grant, which cannot happen while the block owns it, and
-       it is reloaded from the broadcast once ownership ends. It differs only
-       if the broadcast drops the busy level of an owned output VC that was
-       never given up, which the outputs may not do.
+       it is set anyway once ownership ends. It differs only if the broadcast
+       drops the busy level of an owned output VC that was never given up,
+       which the outputs may not do.
+
+These arguments were made by reading the RTL; the sign-off tool's own
+equivalence attempt on them gave up, and no formal proof was run.
 
 Seed 2 misses the bar of 26 over all modules. Its survivors have not been
 analysed one by one. Three change the refill ranking of the read port

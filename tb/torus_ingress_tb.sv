@@ -1019,6 +1019,13 @@ module torus_ingress_tb;
     check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 5, "free output VC");
     check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 4, "owned idle output VC");
     check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 4, 4, "owned idle, 4 flits");
+
+    // Repeat both cases on input VCs 1 to 7, each with its own staging
+    for (int v = 1; v < NUM_VCS; v++) begin
+      if (v % 2 == 0) check_latency(v, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 5, $sformatf("free output VC, VC %0d", v));
+      check_latency(v, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 4, $sformatf("owned idle output VC, VC %0d", v));
+    end
+
     check_latency(5, 3'd3, {4'd1, 4'd1, 4'd0}, 1, 5, "wraparound hop, free output VC");
     u_out.grant_extra = 2;
     check_latency(2, 3'd6, 12'h000, 3, 7, "grant two cycles late");
@@ -1034,6 +1041,7 @@ module torus_ingress_tb;
     size_m1 = {4'd1, 4'd1, 4'd1};
     configure(3'd4, {4'd1, 4'd1, 4'd1}, size_m1);
     set_outcfg(0, 5, 3);
+    set_outcfg(1, 3, 8);
     set_outcfg(2, 3, 2);
     set_outcfg(7, 7, 8);
     enable_block();
@@ -1041,15 +1049,16 @@ module torus_ingress_tb;
     u_out.credit_delay_min = 20;
     u_out.credit_delay_max = 40;
     u_out.stall_pct[0] = 60;
+    u_out.stall_pct[1] = 60;
     u_out.stall_pct[2] = 60;
     u_out.port_credit_delay = 3;
-    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = 8'b1000_0101;
+    for (int v = 0; v < NUM_VCS; v++) u_link.gen_lookaheads[v] = 8'b1000_0111;
     u_link.gen_size_m1 = size_m1;
     u_link.gen_vc_mask = 8'hFF;
     u_link.gen_min_len = 1;
     u_link.gen_max_len = 8;
     u_link.auto_gen = 1'b1;
-    $display("%s: credit-starved outputs 0, 2 and 7", test_name);
+    $display("%s: credit-starved outputs 0, 1, 2 and 7", test_name);
     cycles(2500);
 
     starved = 0;
@@ -1060,8 +1069,17 @@ module torus_ingress_tb;
     if (starved == 0) fail("no ring filled up");
     if (u_out.max_xp[0] != 3 && u_out.max_xp[2] != 2) fail("no crosspoint buffer filled up");
 
+    // Check that each output VC of output 1 reached its VC depth of 3
+    // Output 1 keeps the crosspoint depth of 8, so only the VC credit counter
+    // holds these output VCs to 3 flits, and the outputs check that depth.
+    for (int v = 0; v < 8; v += 2) begin
+      $display("%s: (1,%0d) held at most %0d flits downstream", test_name, v, u_out.max_outstanding[8 + v]);
+      if (u_out.max_outstanding[8 + v] != 3) fail($sformatf("(1,%0d) never reached its VC depth of 3", v));
+    end
+
     $display("%s: credits resume", test_name);
     u_out.stall_pct[0] = 0;
+    u_out.stall_pct[1] = 0;
     u_out.stall_pct[2] = 0;
     u_out.credit_delay_min = 2;
     u_out.credit_delay_max = 4;
