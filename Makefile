@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final power-sources signoff ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final views power-sources signoff ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -84,11 +84,10 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Margins of timing repair after the tree and at global route
-# Setup keeps about 30 ps for the difference between estimated and extracted wires. Hold keeps
-# 15 ps, since flat timing at the chip read hold inside a block 4 to 6 ps worse than alone.
-# Buffering reaches the worst 2% of the violating endpoints (flow/repair.tcl).
-REPAIR_MARGINS := SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=15 REPAIR_TNS_PERCENT=2
+# Margin of hold repair after the tree and at global route
+# Hold keeps 15 ps, since flat timing at the chip read hold inside a block 4 to 6 ps worse
+# than alone.
+REPAIR_MARGINS := HOLD_SLACK_MARGIN=15
 
 # Clock tree and timing repair
 cts: $(RESULTS)/4_cts.odb
@@ -109,6 +108,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish do-gds
+
+# Hand-off views: timing models at SS, FF and TT, abstract LEF, netlist, SPEF, GDS and SDC
+views: $(RESULTS)/6_final.gds
+	RESULTS=$(RESULTS) VIEW_OUT=build/views FLOW_HOME=$(FLOW_HOME) scripts/views.sh
 
 # Flow checks
 CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)

@@ -149,10 +149,8 @@ puts [format "cts_post: %d balance buffers, mean arrival at slow: clk_core %.1f 
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 
-# Timing repair after the tree, both corners
-# Margins come from the make call (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN). Sizing and Vt swaps
-# go over every endpoint first, because they are cheap. Buffering and cloning, at tens of
-# seconds a move here, then work on the worst endpoints only.
+# Timing repair after the tree
+# The hold margin comes from the make call (HOLD_SLACK_MARGIN).
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
 detailed_placement
 check_placement -verbose

@@ -3,10 +3,14 @@ include = ["signoff/torus_ingress.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/torus_ingress/base/results/1_2_yosys.v"
-odb = "build/flow/torus_ingress/base/results/6_final.odb"
-gds = "build/flow/torus_ingress/base/results/6_final.gds"
+synth = "build/flow/torus_ingress/$variant/results/1_2_yosys.v"
+odb = "build/flow/torus_ingress/$variant/results/6_final.odb"
+gds = "build/flow/torus_ingress/$variant/results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
