@@ -55,6 +55,7 @@ module flit_buffer
   logic [NUM_VC-1:0]                   tail_at_read;
   logic [NUM_VC-1:0]                   refill_select;
   logic [NUM_VC-1:0]                   background_select;
+  logic [NUM_VC-1:0][NUM_BANK-1:0]     background_bank;
   logic                                background_valid;
   logic [2:0]                          background_vc;
   logic [1:0]                          background_level;
@@ -148,14 +149,16 @@ module flit_buffer
   // refill choices for each pick and for none
   for (genvar v = 0; v < NUM_VC; v++) begin : g_background
     assign background_select[v] = background_valid && background_vc == 3'(v);
+
+    for (genvar b = 0; b < NUM_BANK; b++) begin : g_bank
+      assign background_bank[v][b] = background_select[v] && read_slot[v][5:4] == 2'(b);
+    end
   end
 
   always_comb begin
     background_choice = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      for (int b = 0; b < NUM_BANK; b++) begin
-        background_choice[12+b] = background_choice[12+b] | (background_select[v] && read_slot[v][5:4] == 2'(b));
-      end
+      background_choice[12+:NUM_BANK] = background_choice[12+:NUM_BANK] | background_bank[v];
       background_choice[11:0] = background_choice[11:0]
                               | ({12{background_select[v]}} & {1'b1, 3'(v), read_slot[v], head_at_read[v], tail_at_read[v]});
     end
