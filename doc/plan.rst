@@ -416,10 +416,12 @@ Floorplan
 ---------
 
 Outline
-   The outline is fixed from the first full synthesis. The flow takes the
-   starting utilization as the area of cells and SRAMs over the core area,
-   and the floorplan check holds it at 46 +- 2% on each new netlist. The
-   core starts 1.08 um (four rows) inside the die on every side.
+   The outline was first fixed from the first full synthesis, and widened
+   once when the synthesis of 2c34826 (pick selected last, clock-gate enables
+   free of the pick) came out 12% larger. The flow takes the starting
+   utilization as the area of cells and SRAMs over the core area, and the
+   floorplan check holds it at 46 +- 2% on each new netlist. The core starts
+   1.08 um (four rows) inside the die on every side.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +431,18 @@ Outline
      - Value
    * - SRAM area
      - 12 x 8.36 x 33.6 = 12 x 280.9 = 3,371 um²
-   * - Standard-cell area
-     - 50,185 cells, 7,309 um²
+   * - Standard-cell area of 2c34826 at the floorplan, scan flops in
+     - 56,654 cells, 8,157 um²
    * - Core area
-     - (3,371 + 7,309) / 0.46 = 10,680 / 0.46 = 23,217 um²
-   * - Height at 5:1
-     - sqrt(23,217 / 5) = 68.14 um, rounded to 252 rows of 0.27 um = 68.04 um
+     - (3,371 + 8,157) / 0.46 = 11,528 / 0.46 = 25,061 um²
+   * - Height
+     - 252 rows of 0.27 um = 68.04 um, kept from the first outline
    * - Width
-     - 23,217 / 68.04 = 341.23 um, rounded up to 6,320 sites of 0.054 um = 341.28 um
+     - 25,061 / 68.04 = 368.33 um, rounded to 6,820 sites of 0.054 um = 368.28 um (aspect 5.4)
    * - Die
-     - 343.44 x 70.2 um, core from (1.08, 1.08) to (342.36, 69.12)
+     - 370.44 x 70.2 um, core from (1.08, 1.08) to (369.36, 69.12)
+   * - First outline, for 50,185 cells
+     - 343.44 x 70.2 um, core 341.28 um wide, used up to run 09
 
 Arrangement
    The datapath is bit-sliced into four slices of 64 bits. Each slice holds
@@ -457,7 +461,7 @@ the four slices share the rest of the core. The columns are not fences. They
 place the SRAMs and the pins, and the placer is free to put logic anywhere
 outside the east fence. The table gives each column's area share, measured on
 the synthesis of 4b3c9e1 with every logic cell counted in the column whose
-registers it alone feeds.
+registers it alone feeds, and the x ranges of the widened outline.
 
 .. list-table:: Columns along the strip
    :header-rows: 1
@@ -469,23 +473,23 @@ registers it alone feeds.
      - Cells and SRAMs
      - Start density
    * - Slice 1, slice 0
-     - 57.82 um
-     - 1.08 to 116.72
+     - 64.57 um
+     - 1.08 to 130.22
      - 674 and 735 um² + 843 um²
      - 39% and 40%
    * - Control
      - 70 um
-     - 116.72 to 186.72
+     - 130.22 to 200.22
      - 3,273 um²
      - 69%
    * - Slice 2, slice 3
-     - 57.82 um
-     - 186.72 to 302.36
+     - 64.57 um
+     - 200.22 to 329.36
      - 672 and 675 um² + 843 um²
      - 39%
    * - East end
      - 40 um
-     - 302.36 to 342.36
+     - 329.36 to 369.36
      - 900 um²
      - 33%
 
@@ -496,7 +500,7 @@ take the space from the pin channels, which are already near their minimum.
 East fence
    The register file and the AXI slave (instances named ``u_csr.*`` and
    ``u_axi.*``) are placed in an exclusive region over the east end, from
-   x = 302.40 to 339.12 um over the full core height. Without it, placement
+   x = 329.40 to 366.12 um over the full core height (302.40 to 339.12 um in the first outline). Without it, placement
    put 90% of the register file into slices 2 and 3, beside the allocator.
    Flat synthesis keeps only register and clock gate names, so the fence
    also takes every logic cell whose loads all lie in the fence or on AXI

@@ -1,9 +1,9 @@
 # Floorplan settings
 
 # Outline
-# Fixed from the first full synthesis: 10,680 um2 of cells and SRAMs at 46% in a 5:1 strip.
-export DIE_AREA = 0 0 343.44 70.2
-export CORE_AREA = 1.08 1.08 342.36 69.12
+# Widened for the synthesis of 2c34826: 11,528 um2 of cells and SRAMs at 46% on 252 rows.
+export DIE_AREA = 0 0 370.44 70.2
+export CORE_AREA = 1.08 1.08 369.36 69.12
 
 # Strip columns, widths in um
 # Sized from each part's share of the cell area at equal density.
