@@ -92,7 +92,7 @@ the test or run that covers it exists and passes; the status names it.
        asserted.
      - Four-state reset simulation (Icarus). Gate-level simulation started
        from all ones.
-     - open: the four-state check passes; gate-level simulation not run yet
+     - open: the four-state RTL check passes, and ``make gate-sim`` passes on the clock tree database of run 09 (all outputs known after reset); not run on a routed netlist yet
    * - R8
      - VC 3 has one staged flit and no credit. A background refill is
        issued, and in the next cycle, with the first still in flight, a
@@ -152,7 +152,7 @@ the test or run that covers it exists and passes; the status names it.
        up to 28% of cells.
      - Run record of the base's SLVT share and slack at 0.941 ns. ECO round
        records.
-     - open: no clock tree yet
+     - open: SLVT at 13.2% after the tree (run 09); the setup repair after the tree was dropped for run time, so the 30 ps margin is not yet applied
    * - R14
      - ``clk_core`` spans the strip (about 280 ps of insertion) and
        ``clk_axi`` only the east end (about 70 ps). Hold between them needs
@@ -163,7 +163,7 @@ the test or run that covers it exists and passes; the status names it.
        the tree is built, and the flow checks it.
      - Flow check of both mean arrivals after the tree. Clock arrival
        figures at sign-off.
-     - open: no clock tree yet
+     - open: balanced by the flow, 20.9 ps apart at SS and 19.2 ps at FF after the tree (run 09, ``make check-clock``); sign-off figures not reached
    * - R15
      - Hold buffers on about 80 inputs of each SRAM, scan hold fixing and
        the tree come to about 7,400 cells before setup repair, against 6,500
@@ -172,7 +172,7 @@ the test or run that covers it exists and passes; the status names it.
      - The line is raised to 9,500 cells, and each SRAM's pin channel
        leaves room for about 400 buffers.
      - Cell counts at placement and after routing in ``runs/``.
-     - open: placement counts recorded, routing not reached
+     - open: 11,786 hold buffers after the tree of run 09, against the 9,500-cell line, mostly on scan inputs between clock branches
    * - R16
      - Four-node X ring with one message class and the wraparound link from
        node 3 to node 0. At node 1 the ingress from node 0 stages P1's tail,
