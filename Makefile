@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final views power-sources signoff ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -154,6 +154,10 @@ $(FLOW_DIR)/place.png: $(RESULTS)/3_place.odb flow/layout_boxes.tcl flow/layout_
 # Feed points of the IR check, from the M7 supply pins of the floorplan
 power-sources: $(RESULTS)/2_floorplan.odb
 	SOURCES_DB=$< SOURCES_OUT=signoff/power_sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Routed layout picture
+routed-picture: $(RESULTS)/6_final.gds
+	klayout -zz -r flow/layout_routed.py -rd gds=$< -rd out=$(FLOW_DIR)/routed.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -211,6 +211,23 @@ dict for {domain indices} $domain_chains {
   }
 }
 
+# Put a buffer between a scan port and its chain
+# Sign-off wants a buffer at every port that switches, and the flow's port buffering ran
+# before the chains existed.
+set ::scan_port_buffers 0
+proc scan_port_buffer {block bterm source} {
+  set name "scan_port_buffer_$::scan_port_buffers"
+  incr ::scan_port_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Stitch each chain
 # SI leaves the flop's own QN, where the scan replacement tied it, for the previous QN.
 set tie_cells 0
@@ -222,6 +239,7 @@ foreach index $chain_indices {
     set previous [odb::dbNet_create $block [$entry getName]]
     $entry connect $previous
   }
+  set previous [scan_port_buffer $block $entry $previous]
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
@@ -234,7 +252,7 @@ foreach index $chain_indices {
   # The RTL ties scan_out low. The tie cell and its net go when nothing else uses them.
   set old_net [$exit getNet]
   $exit disconnect
-  $exit connect $previous
+  $exit connect [scan_port_buffer $block $exit $previous]
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set drivers {}
     set loads 0
@@ -253,6 +271,7 @@ foreach index $chain_indices {
   }
 }
 utl::info FLW 959 "Removed $tie_cells tie cells from the scan outputs."
+utl::info FLW 965 "Added $::scan_port_buffers scan port buffers."
 
 # Check that no sequential cell was left out
 # Plain flops and latches that the scan replacement could not swap are only counted here,

@@ -37,6 +37,11 @@ names = ["axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arad
 reason = "AXI4-Lite protection is ignored and registers are word aligned, as the interface specification states"
 
 [[allow]]
+what = "unread_input"
+names = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register field lies above bit 11, reserved bits ignore writes, and a counter write clears whatever its data, as the interface specification's register table states"
+
+[[allow]]
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), which differ in bit 1 alone"
