@@ -76,3 +76,19 @@ ungated tree, which the tree builder balances coarsely, and it is what makes
 the scan-input hold repair so large. Reordering the chains after the tree
 and balancing the gated branches in the tree builder's own terms are the next
 steps.
+
+Global route
+------------
+
+Global routing found no overflow (29.3% of the resources used), and the repair
+with global route parasitics fixed the remaining hold misses with 1,155 more
+buffers::
+
+   Total          3130447        918545           29.34%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 1155 hold buffers.
+   worst slack max -326.18
+   worst slack min 1.02
+
+Setup reads -326.2 ps (TNS -1,505,881 ps) with global route parasitics.
+Detailed routing was started next and had not ended when this record was
+written.

@@ -100,7 +100,29 @@ typical-only model, so every slack here is an estimate.
      - 7,928
      - 55,277
      - a3e64f0, flow 991a2d2
+   * - `Clock tree and routing trial <08_trial_route_a3e64f0.rst>`_
+     - GDS and a whole sign-off run, without repair after the tree
+     - -452.7 before the stopped repair; sign-off -508.3
+     - -1,594,434 before repair
+     - sign-off -99.5
+     - no overflow at global route
+     - 0 violations
+     - not measured
+     - not measured
+     - a3e64f0, first tree hook (no gate delays, uncommitted), no repair; see the record
+   * - `Placement and clock tree of 2c34826 <09_rtl_2c34826.rst>`_
+     - global route with hold repair; detailed routing running
+     - -211.9 placed, -290.8 after the tree, -326.2 at global route
+     - -776,113 placed, -1,186,737 after the tree, -1,505,881 at global route
+     - +1.0 at global route
+     - 1.73% at placement, none at global route
+     - not routed
+     - not measured
+     - 60,338 placed, 74,114 after the tree
+     - 2c34826, flow f0c27cb
 
-The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
+WNS and TNS after the tree have propagated clocks and placement parasitics, and the
+sign-off figures come from extracted parasitics at SS. The routed picture ``routed_trial.png``
+shows M4 to M7 of run 08's GDS. The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.
