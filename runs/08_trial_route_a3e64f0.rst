@@ -115,3 +115,19 @@ The whole sign-off run on the trial (``signoff run`` with ``variant =
    * - rtl
      - fail
      - the trial netlist is a3e64f0 and the RTL had moved on to 2c34826
+   * - sdc, exceptions, clocks, constrained
+     - error
+     - the timing audit at SS had not ended after 60 minutes (patience 3),
+       while detailed routing of run 09 shared the machine; ``patience`` is
+       now 6
+   * - record
+     - error
+     - no ``runs/signoff.csv`` yet
+   * - goals
+     - pass
+     - 1.000 and 0.998 flit per cycle, 263.4 Gb/s
+
+The run ended in ``SIGNOFF FAIL`` (20 passed; failed rtl, structure, slack,
+clocks, electrical, sdc, constrained, exceptions, record). Its figures::
+
+   power_mw=110.25 wire_length_um=4.4851e+05 setup_slack_ns=-0.50828 hold_slack_ns=-0.099507 throughput_gbps=263.42

@@ -3,6 +3,11 @@ include = ["signoff/torus_ingress.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
 
+# Time-outs
+# The timing audit of the routed trial (about 75,000 cells with its buffers) had not ended
+# after the default 60 minutes at SS, so every tool gets twice as long.
+patience = 6
+
 # Flow variant whose results are judged
 [vars]
 variant = "base"

@@ -42,7 +42,7 @@ not been built past global placement yet.
 | Clock skew of `clk_core` | about 30 ps (goal) | **152.6 ps** (SS), 108.6 ps (FF) | run 09, `make check-clock` |
 | SLVT share | at most 32% (28% planned in the base) | 13.2% after the tree | run 09, `make check-vt` |
 | Outputs known after reset, gate level | all | all 20, 19 registers at reset values | run 09 tree database, `make gate-sim` |
-| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Trial of a3e64f0 without repair: routing 0 violations, DRC, LVS, grid, macros, power, gate-level bench passed; IR 2.18% (VDD) and 1.50% (VSS) against 3%; setup -508.3 ps and hold -99.5 ps at SS failed, with slew, scan port buffers and unread AXI bits (the last three addressed at eae144e) | [run 08](runs/08_trial_route_a3e64f0.rst), a3e64f0 |
+| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Trial of a3e64f0 without repair: routing 0 violations, DRC, LVS, grid, macros, power, gate-level bench passed; IR 2.18% (VDD) and 1.50% (VSS) against 3%; setup -508.3 ps and hold -99.5 ps at SS failed, with slew, scan port buffers and unread AXI bits (the last three addressed at eae144e); the timing audit (sdc, clocks, constrained, exceptions) timed out at 60 minutes; power 110.3 mW | [run 08](runs/08_trial_route_a3e64f0.rst), a3e64f0 |
 | ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
 
 Closed: the specification, the plan and its review, both protocol models, the
