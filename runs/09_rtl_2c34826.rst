@@ -93,9 +93,14 @@ Setup reads -326.2 ps (TNS -1,505,881 ps) with global route parasitics.
 Detailed routing was started next and had not ended when this record was
 written.
 
-Of the hold buffers in the global route database, the chains that end at a
-scan input number 4,776 and those that end at a data input 456, so about nine
-tenths of the hold repair serves the scan chains. The chains are stitched by
+``scripts/hold_buffers.tcl`` on the global route database counts 15,321
+instances named ``hold*``, more than the 12,941 that the two repairs reported
+(the difference was not traced). The chains of them that end at a scan input
+number 4,776 and those that end at a data input 456, so about nine tenths of
+the hold repair serves the scan chains::
+
+   hold buffers: 15321, chains ending at a scan input 4776, at a data input 456, inside a chain 10089
+ The chains are stitched by
 location after global placement, before the tree exists, and hop between clock
 branches whose arrivals differ by up to 150 ps. Stitching again after the tree,
 in order of clock arrival within each stretch of a chain, is the next step.
