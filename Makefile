@@ -1,7 +1,10 @@
 # torus_ingress build
 
 DESIGN := torus_ingress
-NUM_CORES := 8
+# Threads of the flow's tools, pinned, since placement and routing repeat exactly only at
+# one thread count. A full build runs alone: detailed routing, most of its time, scales
+# with threads, and 12 leave three cores of the machine's 15 free.
+NUM_CORES := 12
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
