@@ -17,10 +17,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Drop the driving cells
-# write_timing_model counts the clock port's driving cell into every arc, which makes hold at
-# the chip level look 23 ps better than flat timing. Ideal input edges leave the arcs as the
-# block's own.
+# Ideal input edges
+# The constraints come without set_driving_cell (scripts/views.sh), so the arcs are the
+# block's own, and the chip level adds its drivers.
 set_input_transition 0 [all_inputs]
 
 # Write the timing model and, once, the abstract
