@@ -163,7 +163,7 @@ the test or run that covers it exists and passes; the status names it.
        the tree is built, and the flow checks it.
      - Flow check of both mean arrivals after the tree. Clock arrival
        figures at sign-off.
-     - open: balanced by the flow, 20.9 ps apart at SS and 19.2 ps at FF after the tree (run 09, ``make check-clock``); sign-off figures not reached
+     - open: balanced by the flow, 14.4 ps apart at SS and 17.1 ps at FF after the tree of run 10 (the flow's tree report); port skew passed at every corner in the whole timing audit of the routed trial (run 08 layout); sign-off figures of the current netlist not reached
    * - R15
      - Hold buffers on about 80 inputs of each SRAM, scan hold fixing and
        the tree come to about 7,400 cells before setup repair, against 6,500
@@ -172,7 +172,7 @@ the test or run that covers it exists and passes; the status names it.
      - The line is raised to 9,500 cells, and each SRAM's pin channel
        leaves room for about 400 buffers.
      - Cell counts at placement and after routing in ``runs/``.
-     - open: 11,786 hold buffers after the tree of run 09, against the 9,500-cell line, mostly on scan inputs between clock branches
+     - open: 11,722 hold buffers after the tree and 358 at global route in run 10, against the 9,500-cell line, nearly all on scan inputs; with the HB delay cells (flow from 0828512) the same tree database took 5,937 cells (run 11), not yet built through routing
    * - R16
      - Four-node X ring with one message class and the wraparound link from
        node 3 to node 0. At node 1 the ingress from node 0 stages P1's tail,

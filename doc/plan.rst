@@ -288,6 +288,17 @@ Clock tree
    ``clk_axi`` root brings its mean arrival to within 12 ps of the
    ``clk_core`` mean at the slow corner.
 
+Hold repair
+   Hold is repaired after the tree and again at global route, at both corners
+   with a 15 ps margin. Nearly every failing endpoint is a scan input: with
+   the margin and 8 ps of hold uncertainty, a hop between two flops clocked
+   together fails, and the chains also hop between clock branches. The HB
+   delay cells, which the platform bars with every ``*xp*`` cell, are freed
+   for that repair only (from 0828512). On the tree database of run 10 they
+   did with 5,937 cells what took 11,722 buffers (run 11). Ordering the
+   chains again by clock arrival after the tree saved another 10% of the
+   cells for 39% more scan wire and was not taken.
+
 A clock gate's clock pin arrives well before the registers behind it, by the
 depth of the gated subtree, and its setup time is about 80 ps at the slow
 corner. No gate enable may therefore depend on the pick. Each staging entry's
@@ -568,7 +579,11 @@ edges. Pins must stand at least 0.096 um (two M5 tracks) apart, and the flow
 stops if a column cannot give that. North and south pin shapes are
 0.024 x 0.192 um on M5, east pin shapes 0.192 x 0.024 um on M4.
 
-Signals route on M2 to M7 and nothing above.
+Signals route on M2 to M7 and nothing above, clocks on M4 to M7. Global
+routing assigns layers by resistance (``global_route -resistance_aware``,
+from 2ed8091): with the stock assignment most wire stayed on the thin M2 and
+M3, and on run 10's tree database the global-route parasitics read -264.5 ps
+of setup with it against -385.3 ps without (run 11).
 
 Taps
    A ``TAPCELL_ASAP7_75t_L`` is placed every 25 um in alternate rows, and one

@@ -111,7 +111,7 @@ typical-only model, so every slack here is an estimate.
      - not measured
      - a3e64f0, first tree hook (no gate delays, uncommitted), no repair; see the record
    * - `Placement and clock tree of 2c34826 <09_rtl_2c34826.rst>`_
-     - global route with hold repair; detailed routing running
+     - global route with hold repair; detailed routing stopped unfinished at the end of that session
      - -211.9 placed, -290.8 after the tree, -326.2 at global route
      - -776,113 placed, -1,186,737 after the tree, -1,505,881 at global route
      - +1.0 at global route
@@ -120,6 +120,26 @@ typical-only model, so every slack here is an estimate.
      - not measured
      - 60,338 placed, 74,114 after the tree
      - 2c34826, flow f0c27cb
+   * - `Clean build and sign-off of 5dff620 <10_release_5dff620.rst>`_
+     - detailed routing stopped in iteration 2 (6,691 violations after iteration 1) when the session ended; no GDS, no verdict
+     - -196.9 placed, -278.5 after the tree, -385.3 at global route
+     - -854,232 placed, -1,272,550 after the tree, -1,835,720 at global route
+     - +12.9 after the tree, -42.0 at global route
+     - none at global route
+     - not routed
+     - 10,836 synthesized
+     - 57,305 synthesized, 69,459 after the tree, 75,456 at global route
+     - 5dff620 (RTL b4ffed9)
+   * - `Hold repair, scan order, tree and layers <11_hold_repair_5dff620.rst>`_
+     - scratch sessions on run 10's tree database
+     - -264.5 at global route with resistance-aware layers (-385.3 without)
+     - -1,265,688 at global route with resistance-aware layers
+     - +15.0 after hold repair with HB cells (5,937 cells against 11,722)
+     - not measured
+     - not routed
+     - not measured
+     - not counted
+     - 5dff620, flow changes 0828512 and 2ed8091
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed picture ``routed_trial.png``

@@ -21,9 +21,10 @@ placement has ideal clocks and placement parasitics, timing after the clock
 tree has propagated clocks and placement parasitics, and every figure that
 involves the SRAMs rests on their typical-only model, so it is an estimate.
 RTL 2c34826 and b4ffed9 are the same logic (b4ffed9 rewrites one decode so that
-Icarus elaborates it, proved equivalent). Run 09 used the outline of
-343.44 x 70.2 um; the outline at HEAD (c447a48 on) is 370.44 x 70.2 um and has
-not been built past global placement yet.
+Icarus elaborates it, proved equivalent); the RTL has not changed since.
+Run 10 is `make signoff` on a clean clone of 5dff620 (RTL b4ffed9, outline
+370.44 x 70.2 um). The flow changes after 5dff620 (HB delay cells in the hold
+repair, 0828512; views without the driving cell) are not in run 10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,16 +34,17 @@ not been built past global placement yet.
 | Coverage, lines and branches | at least 90% | 100%, 99.6% | `make function`, e082b70 |
 | Mutants, all and control | at least 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three argued unreachable) | `make function`, e082b70 |
 | Protocol models | no error | pass; 10 planted faults caught | `make model`, [doc/models.rst](doc/models.rst) |
-| Cells | about 48,000 as placed (bar 96,000) | 56,654 synthesized, 60,338 placed, 74,114 after the tree and 11,786 hold buffers | [run 09](runs/09_rtl_2c34826.rst), 2c34826 |
-| Utilization at start | 46% | **49.6%** in the first outline; widened at c447a48, where the floorplan check passes in CI | run 09 |
-| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-211.9 ps** (TNS -776,113 ps) | run 09, 2c34826 |
-| Setup WNS after the clock tree, slow corner | met | **-290.8 ps** (TNS -1,186,737 ps); -326.2 ps at global route | run 09, 2c34826 |
-| Worst hold with hold repair | met | -19.7 ps after the tree, +1.0 ps at global route (12,941 hold buffers in all) | run 09, 2c34826 |
-| Mean arrivals of the two clocks | within 30 ps | 20.9 ps (SS), 19.2 ps (FF) | run 09, `make check-clock` |
-| Clock skew of `clk_core` | about 30 ps (goal) | **152.6 ps** (SS), 108.6 ps (FF) | run 09, `make check-clock` |
+| Cells | about 48,000 as placed (bar 96,000) | 57,305 synthesized, 69,459 after the tree and 11,722 hold buffers, 75,456 at global route | [run 10](runs/10_release_5dff620.rst), 5dff620 |
+| Utilization at start | 46% | 43.5% (floorplan's effective utilization); the floorplan check passes in CI | run 10 |
+| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-196.9 ps** (TNS -854,232 ps) | run 10, 5dff620 |
+| Setup WNS after the clock tree, slow corner | met | **-278.5 ps** (TNS -1,272,550 ps); -385.3 ps with global-route parasitics | run 10, 5dff620 |
+| Worst hold with hold repair | met | +12.9 ps after the tree; **-42.0 ps** at global route (repair stopped short) | run 10, 5dff620 |
+| Hold cells | within the plan's 9,500 for tree, hold and scan buffers | **12,080** in run 10; the same tree database needed 5,937 with the HB delay cells (flow from 0828512, not built whole yet) | runs 10 and [11](runs/11_hold_repair_5dff620.rst) |
+| Mean arrivals of the two clocks | within 30 ps | 14.4 ps (SS), 17.1 ps (FF) | run 10 tree report |
+| Clock skew of `clk_core` | about 30 ps (goal) | **152.6 ps** (SS), 108.6 ps (FF) in run 09; the counter gates' registers come 50 to 100 ps late | run 09, `make check-clock`; runs 10, 11 |
 | SLVT share | at most 32% (28% planned in the base) | 13.2% after the tree | run 09, `make check-vt` |
 | Outputs known after reset, gate level | all | all 20, 19 registers at reset values | run 09 tree database, `make gate-sim` |
-| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Trial of a3e64f0 without repair: routing 0 violations, DRC, LVS, grid, macros, power, gate-level bench passed; IR 2.18% (VDD) and 1.50% (VSS) against 3%; setup -508.3 ps and hold -99.5 ps at SS failed, with slew, scan port buffers and unread AXI bits (the last three addressed at eae144e); the timing audit (sdc, clocks, constrained, exceptions) timed out at 60 minutes; power 110.3 mW | [run 08](runs/08_trial_route_a3e64f0.rst), a3e64f0 |
+| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Run 10 stopped in detailed routing at a session end; the trial of a3e64f0 (run 08) is the only routed block and failed setup, hold, slew and the clock audit | runs [08](runs/08_trial_route_a3e64f0.rst), [10](runs/10_release_5dff620.rst) |
 | ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
 
 Closed: the specification, the plan and its review, both protocol models, the
@@ -50,21 +52,23 @@ RTL with the pick selected last and the clock-gate enables freed from it, the
 testbench with its coverage and mutants, the constraints, the flow to GDS with
 its own tree balancing and hold repair, the own checks of the layout, and CI.
 A first routed block (run 08, a3e64f0, no timing repair) went through a whole
-sign-off run. Run 09 (2c34826) has reached global routing with no overflow and
-hold met; its detailed routing was still running at this commit.
+sign-off run. Run 10, `make signoff` from a clean clone of 5dff620, reached
+global routing with no overflow and was stopped in detailed routing by the
+end of its session; a clean build of the current flow is the next run.
 
-Open: setup timing, 212 ps short of the goal at placement and 291 ps after
+Open: setup timing, 197 ps short of the goal at placement and 279 ps after
 the tree. Three attempts have missed it: floorplan and fences (runs 03 to 07),
 an allocator restructure that was not merged (run 04), and selecting by the
 pick last everywhere (run 09). What limits it is the one-cycle loop itself:
 the pick arrives at about 550 ps and its fan-out to 2,048 output multiplexer
 inputs, the staging loads and the credit counters costs another 380 ps, and
-the `clk_core` skew of 150 ps comes on top after the tree. The skew and the
-hold repair that it causes on the scan chains are the next work, then routing
-of the current RTL with the widened outline, a `make signoff` run from a clean
-checkout in both modes, the hand-off views (`make views`, written but not yet
-run) and the ECO revision. The RTL proposed for freeze is b4ffed9 (the logic of
-2c34826); it is not frozen while setup is this far from the goal.
+the `clk_core` skew comes on top after the tree. Global routing then adds
+about 107 ps with its layer assignment (run 10); the router's
+resistance-aware mode took that back on the same database (-264.5 ps
+with global-route parasitics, run 11) and is in the flow from 2ed8091. The clock gates of the counters stay late
+after the tree, and two tries to feed them from higher up did not help
+(run 11). The RTL proposed for freeze is b4ffed9; it is not frozen while setup
+is this far from the goal.
 
 Nothing is signed off: no `signoff` run has reached SIGNOFF PASS. The open
 items stand in [signoff/pending](signoff/pending).
