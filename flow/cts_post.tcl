@@ -54,36 +54,83 @@ proc ::cts_driver_xy {net} {
 }
 
 # SRAM clock pins on the register tree
-# flow/cts_pre.tcl took them off the clock net. Each SRAM joins the leaf net of the ungated
-# clk_core tree whose driver is nearest its clock pins, so it is clocked with the registers
-# around it.
+# flow/cts_pre.tcl took them off the clock net. Each SRAM gets a clock buffer of its own
+# beside its clock pins, fed from the net that feeds the leaf buffer nearest those pins, so
+# it sits at the level of the leaf buffers and the SRAM is clocked with the registers around
+# it. Each SRAM clock pin loads 25 fF, and hung directly on a leaf net the two of them
+# (50 fF, 12 um away) gave that leaf's registers up to 78 ps of clock slew at TT with
+# global-route parasitics, over the 60 ps limit (run 12's global-route database).
 set leaves [::cts_leaf_nets $::sram_clock_net]
 if {![llength $leaves]} { error "cts_post: no leaf nets found under $::sram_clock_net" }
 set leaf_xy {}
 foreach net $leaves { lappend leaf_xy [list $net {*}[::cts_driver_xy $net]] }
 puts "cts_post: [llength $leaves] leaf nets of the ungated $::sram_clock_net tree"
-set joined {}
+
+# Input net of a leaf net's driver
+proc ::cts_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} { continue }
+    set driver [$iterm getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "cts_post: [$net getName] is driven by [$driver getName], not by a buffer"
+    }
+    set in_net [[$driver findITerm A] getNet]
+    if {$in_net eq "NULL"} { error "cts_post: [$driver getName]/A is not connected" }
+    return $in_net
+  }
+  error "cts_post: [$net getName] has no driver"
+}
+
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+if {$sram_buffer_master eq "NULL"} { error "cts_post: no BUFx12_ASAP7_75t_L" }
+set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![dict exists $joined $inst_name]} {
-    set best ""
-    set best_d 0
-    foreach leaf $leaf_xy {
-      lassign $leaf net x y
-      set d [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
-    }
-    dict set joined $inst_name [list $best $best_d]
-  }
-  lassign [dict get $joined $inst_name] net d
-  $iterm connect $net
-  puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$net getName] [expr {double($d) / $dbu}]]
+  dict lappend sram_pins $inst_name $pin_name
 }
+set sram_count 0
+dict for {inst_name pin_names} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set px 0
+  set py 0
+  foreach pin_name $pin_names {
+    set box [[$inst findITerm $pin_name] getBBox]
+    incr px [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr py [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set px [expr {$px / [llength $pin_names]}]
+  set py [expr {$py / [llength $pin_names]}]
+  set best ""
+  set best_d 0
+  foreach leaf $leaf_xy {
+    lassign $leaf net x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+  }
+  set parent [::cts_parent_net $best]
+
+  # Place the buffer just outside the macro edge that holds the clock pins
+  set macro_box [$inst getBBox]
+  set gap [expr {2 * $dbu}]
+  if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
+    set bx [expr {[$macro_box xMin] - $gap - [$sram_buffer_master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + $gap}]
+  }
+  set name clkbuf_sram_${sram_count}_clk_core_regs
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set out_net [odb::dbNet_create $block clknet_sram_${sram_count}_clk_core_regs]
+  $out_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation $bx [expr {$py - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach pin_name $pin_names { [$inst findITerm $pin_name] connect $out_net }
+  puts [format "cts_post: %s %s on %s, buffer %s fed beside the driver of %s" $inst_name \
+    [join $pin_names /] [$out_net getName] $name [$best getName]]
+  incr sram_count
+}
+if {$sram_count != 12} { error "cts_post: gave $sram_count SRAMs a clock buffer, expected 12" }
 
 # Clock constraints after the tree
 # Port budgets now count from the registers' mean arrival (signoff help timing).
