@@ -172,7 +172,7 @@ the test or run that covers it exists and passes; the status names it.
      - The line is raised to 9,500 cells, and each SRAM's pin channel
        leaves room for about 400 buffers.
      - Cell counts at placement and after routing in ``runs/``.
-     - open: 11,722 hold buffers after the tree and 358 at global route in run 10, against the 9,500-cell line, nearly all on scan inputs; with the HB delay cells (flow from 0828512) the same tree database took 5,937 cells (run 11), not yet built through routing
+     - closed by run 12: 2,002 clock buffers and inverters, 6,110 HB hold cells and 32 scan port buffers, 8,144 in all, within the 9,500-cell line; the hold cells are nearly all at scan inputs
    * - R16
      - Four-node X ring with one message class and the wraparound link from
        node 3 to node 0. At node 1 the ingress from node 0 stages P1's tail,

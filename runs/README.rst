@@ -140,9 +140,19 @@ typical-only model, so every slack here is an estimate.
      - not measured
      - not counted
      - 5dff620, flow changes 0828512 and 2ed8091
+   * - `Clean build and sign-off of 2ed8091 <12_release_2ed8091.rst>`_
+     - GDS and the sign-off command (``make signoff`` from a clean clone)
+     - -196.9 placed, -278.5 after the tree, -263.5 at global route; sign-off -311.9 at SS
+     - -854,232 placed, -1,275,166 after the tree, -1,270,215 at global route
+     - +12.5 after the tree, +9.1 at global route; sign-off -5.3 at FF
+     - none at global route
+     - 0 router violations; 34,751 markers of the kit's deck (see the record)
+     - 10,836 synthesized
+     - 57,305 synthesized, 74,797 routed
+     - 2ed8091 (RTL b4ffed9)
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
-sign-off figures come from extracted parasitics at SS. The routed picture ``routed_trial.png``
-shows M4 to M7 of run 08's GDS. The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
+sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
+and ``routed_12.png`` show M4 to M7 of the GDS of runs 08 and 12. The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.

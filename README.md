@@ -8,7 +8,7 @@ routes it in dimension order with dateline classes, allocates an output VC and
 its downstream credit, and sends it to the crossbar on its north edge. The
 base revision is built for 1.03125 GHz and the ECO revision for 1.0625 GHz.
 
-![Routed trial of a3e64f0, M4 to M7](runs/routed_trial.png)
+![Routed block of run 12 (2ed8091, RTL b4ffed9), M4 to M7](runs/routed_12.png)
 
 The plan is [doc/plan.rst](doc/plan.rst), the behaviour at the ports and
 registers is [doc/interface.rst](doc/interface.rst), and the review of the plan
@@ -22,9 +22,11 @@ tree has propagated clocks and placement parasitics, and every figure that
 involves the SRAMs rests on their typical-only model, so it is an estimate.
 RTL 2c34826 and b4ffed9 are the same logic (b4ffed9 rewrites one decode so that
 Icarus elaborates it, proved equivalent); the RTL has not changed since.
-Run 10 is `make signoff` on a clean clone of 5dff620 (RTL b4ffed9, outline
-370.44 x 70.2 um). The flow changes after 5dff620 (HB delay cells in the hold
-repair, 0828512; views without the driving cell) are not in run 10.
+Run 12 is `make signoff` on a clean clone of 2ed8091 (RTL b4ffed9, outline
+370.44 x 70.2 um) on a machine with no earlier build: it reached GDS at
+13:36 with detailed routing clean, and its sign-off figures below come from
+the command's own timing reports and DRC markers. The change after it
+(98423ca, a clock buffer for each SRAM) is not in run 12.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -34,41 +36,44 @@ repair, 0828512; views without the driving cell) are not in run 10.
 | Coverage, lines and branches | at least 90% | 100%, 99.6% | `make function`, e082b70 |
 | Mutants, all and control | at least 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three argued unreachable) | `make function`, e082b70 |
 | Protocol models | no error | pass; 10 planted faults caught | `make model`, [doc/models.rst](doc/models.rst) |
-| Cells | about 48,000 as placed (bar 96,000) | 57,305 synthesized, 69,459 after the tree and 11,722 hold buffers, 75,456 at global route | [run 10](runs/10_release_5dff620.rst), 5dff620 |
-| Utilization at start | 46% | 43.5% (floorplan's effective utilization); the floorplan check passes in CI | run 10 |
-| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-196.9 ps** (TNS -854,232 ps) | run 10, 5dff620 |
-| Setup WNS after the clock tree, slow corner | met | **-278.5 ps** (TNS -1,272,550 ps); -385.3 ps with global-route parasitics | run 10, 5dff620 |
-| Worst hold with hold repair | met | +12.9 ps after the tree; **-42.0 ps** at global route (repair stopped short) | run 10, 5dff620 |
-| Hold cells | within the plan's 9,500 for tree, hold and scan buffers | **12,080** in run 10; the same tree database needed 5,937 with the HB delay cells (flow from 0828512, not built whole yet) | runs 10 and [11](runs/11_hold_repair_5dff620.rst) |
-| Mean arrivals of the two clocks | within 30 ps | 14.4 ps (SS), 17.1 ps (FF) | run 10 tree report |
+| Cells | about 48,000 as placed (bar 96,000) | 57,305 synthesized; 74,797 routed (12 SRAMs, 4,490 taps, 6,110 hold cells, 16,832 repair and hold buffers in all) | [run 12](runs/12_release_2ed8091.rst), 2ed8091 |
+| Utilization at start | 46% | 43.5% (floorplan's effective utilization); the floorplan check passes in CI | run 12 |
+| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-196.9 ps** (TNS -854,232 ps) | [run 10](runs/10_release_5dff620.rst); run 12 has the same placement |
+| Setup WNS after the clock tree, slow corner | met | **-278.5 ps** (TNS -1,275,166 ps); -263.5 ps with global-route parasitics | run 12 |
+| Setup WNS routed, sign-off | met at every corner | **-311.9 ps** at SS; +52.0 ps at TT, +176.8 ps at FF | run 12, the command's reports |
+| Worst hold routed, sign-off | met at every corner | +11.0 ps (SS), +3.8 ps (TT), **-5.3 ps** (FF, two data endpoints) | run 12, the command's reports |
+| Hold cells | within the plan's 9,500 for tree, hold and scan buffers | 6,110 HB cells (5,937 after the tree, 173 at global route) | run 12 |
+| Mean arrivals of the two clocks | within 30 ps | 14.0 ps (SS), 16.8 ps (FF) | run 12 tree report |
 | Clock skew of `clk_core` | about 30 ps (goal) | **152.6 ps** (SS), 108.6 ps (FF) in run 09; the counter gates' registers come 50 to 100 ps late | run 09, `make check-clock`; runs 10, 11 |
+| Clock-pin slew at TT | at most 60 ps | **77.9 ps** worst, 20 pins over, with global-route parasitics of run 12, all on leaves that carried SRAM clock pins; none over (worst 54.2 ps) with a buffer per SRAM, in the flow from 98423ca | run 12 database, scratch sessions |
 | SLVT share | at most 32% (28% planned in the base) | 13.2% after the tree | run 09, `make check-vt` |
 | Outputs known after reset, gate level | all | all 20, 19 registers at reset values | run 09 tree database, `make gate-sim` |
-| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Run 10 stopped in detailed routing at a session end; the trial of a3e64f0 (run 08) is the only routed block and failed setup, hold, slew and the clock audit | runs [08](runs/08_trial_route_a3e64f0.rst), [10](runs/10_release_5dff620.rst) |
+| DRC, the kit's deck | none | **34,751 markers** in the command's run; the kit's own cells raise the front-end rules alone, and the via-width rules mark the supply grid's vias into straps | run 12, see its record |
+| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Setup at SS, hold at FF, DRC and clock slew miss (above); the command's verdict was not yet written when this was committed (it started at 13:36) | run 12 |
 | ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
 
 Closed: the specification, the plan and its review, both protocol models, the
 RTL with the pick selected last and the clock-gate enables freed from it, the
 testbench with its coverage and mutants, the constraints, the flow to GDS with
 its own tree balancing and hold repair, the own checks of the layout, and CI.
-A first routed block (run 08, a3e64f0, no timing repair) went through a whole
-sign-off run. Run 10, `make signoff` from a clean clone of 5dff620, reached
-global routing with no overflow and was stopped in detailed routing by the
-end of its session; a clean build of the current flow is the next run.
+Run 12, `make signoff` from a clean clone of 2ed8091, built the block to GDS
+in four hours with no global-route overflow and no detailed-route violation,
+and ran the sign-off command on it.
 
-Open: setup timing, 197 ps short of the goal at placement and 279 ps after
-the tree. Three attempts have missed it: floorplan and fences (runs 03 to 07),
-an allocator restructure that was not merged (run 04), and selecting by the
-pick last everywhere (run 09). What limits it is the one-cycle loop itself:
-the pick arrives at about 550 ps and its fan-out to 2,048 output multiplexer
-inputs, the staging loads and the credit counters costs another 380 ps, and
-the `clk_core` skew comes on top after the tree. Global routing then adds
-about 107 ps with its layer assignment (run 10); the router's
-resistance-aware mode took that back on the same database (-264.5 ps
-with global-route parasitics, run 11) and is in the flow from 2ed8091. The clock gates of the counters stay late
-after the tree, and two tries to feed them from higher up did not help
-(run 11). The RTL proposed for freeze is b4ffed9; it is not frozen while setup
-is this far from the goal.
+Open: setup timing, 197 ps short of the goal at placement and 312 ps at
+sign-off (SS). Three attempts have missed it: floorplan and fences (runs 03
+to 07), an allocator restructure that was not merged (run 04), and selecting
+by the pick last everywhere (run 09). What limits it is the one-cycle loop
+itself: the pick arrives at about 550 ps and its fan-out to 2,048 output
+multiplexer inputs, the staging loads and the credit counters costs another
+380 ps, and the `clk_core` skew comes on top after the tree. Hold misses by
+5.3 ps at FF on two data endpoints after extraction; the next step for it is
+a scripted hold ECO on the routed database. The DRC markers are listed in
+run 12's record with what was read of their causes; the front-end markers
+come from the kit's cells themselves. Clock slew at TT is addressed in the
+flow (98423ca) and not yet routed. The RTL proposed for freeze is b4ffed9:
+no run has called for an RTL change since, and setup is a known miss of the
+architecture's loop, listed above.
 
 Nothing is signed off: no `signoff` run has reached SIGNOFF PASS. The open
 items stand in [signoff/pending](signoff/pending).
