@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final eco views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -111,6 +111,20 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish do-gds
+
+# Scripted ECO on the routed database
+# It reads the routed database of ECO_FROM as it stands and builds nothing before it, renames
+# the nets that share an instance's name (flow/eco_names.tcl), and writes the variant eco,
+# which the sign-off command judges with -D variant=eco. Shapes do not change, so the GDS and
+# the synthesized netlist are copied.
+ECO_FROM ?= base
+ECO_SOURCE := build/flow/$(DESIGN)/$(ECO_FROM)/results
+ECO_RESULTS := build/flow/$(DESIGN)/eco/results
+eco:
+	test -f $(ECO_SOURCE)/6_final.odb && test -f $(ECO_SOURCE)/6_final.gds
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	ECO_IN=$(ECO_SOURCE)/6_final.odb ECO_OUT=$(ECO_RESULTS) openroad -no_init -no_splash -exit flow/eco_names.tcl
+	cp $(ECO_SOURCE)/6_final.gds $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
 
 # Hand-off views: timing models at SS, FF and TT, abstract LEF, netlist, SPEF, GDS and SDC
 views: $(RESULTS)/6_final.gds

@@ -222,7 +222,8 @@ proc scan_port_buffer {block bterm source} {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net may not share the instance's name: Verilog then declares one name twice.
+  set net [odb::dbNet_create $block ${name}_y]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   return $net
