@@ -51,73 +51,99 @@ logic cells and 770 tie cells (the flow's final report).
 Sign-off
 --------
 
-``signoff run signoff/torus_ingress.toml`` started at 13:36:51.
+``signoff run signoff/torus_ingress.toml`` ran from 13:36:51 to 15:26:04
+(the timing audits of both modes took 109 minutes side by side). Its
+verdict line::
 
-Timing from the command's own reports (``timing/MODE/CORNER/setup.rpt`` and
-``hold.rpt``, worst path per group), read while the timing audits were still
-running:
+   SIGNOFF FAIL torus_ingress (not signed off): 13 passed; failed: gatesim, equiv, structure, crossings, power, ir, parasitics, sdc, constrained, exceptions; open: rtl, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: bench_in_flits_per_cycle=1 bench_out_flits_per_cycle=0.9978 bench_cycles=4810 synth_cells=57293 die_area_um2=26005 core_area_um2=25058 cell_area_um2=9711.9 wire_length_um=5.5318e+05 period_ns=0.9697 setup_slack_ns=-0.31192 hold_slack_ns=-0.005321 timed_endpoints=38320 exceptions=2 excepted_endpoints=0 throughput_gbps=263.42
+
+The own checks after it: floorplan, vt-share, clock-tree and xcheck passed;
+scan-sim and gate-sim failed to compile the netlist. ``make signoff`` exited
+non-zero (``failed steps: command scan-sim gate-sim``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 22 12 66
 
-   * - Mode
-     - SS
-     - TT
-     - FF
-   * - func setup
-     - **-311.9 ps** (``clk_core``)
-     - +52.0 ps
-     - +176.8 ps
-   * - func hold
-     - +11.0 ps
-     - +3.8 ps
-     - **-5.3 ps** and -1.2 ps (two endpoints)
-   * - shift setup
-     - +4,290.9 ps
-     - +4,507.5 ps
-     - +4,620.3 ps
-   * - shift hold
-     - +11.0 ps
-     - +3.8 ps
-     - **-5.3 ps** (the same two endpoints)
+   * - Check
+     - Verdict
+     - Figures and cause, from the command's lines
+   * - lock, design, bench, coverage, mutants, size, placement, macros, grid,
+       routing, lvs, corners, drc, goals
+     - pass
+     - routing 0 violations, 0 opens, 0 shorts; drc: the deck ran on 61 of
+       the die's 304 windows, and its 34,751 markers lie in 16 rules that
+       stock blocks break too, which the command does not judge
+   * - rtl, structure, crossings, equiv, power, ir, gatesim (final netlist)
+     - error
+     - ``final.v:327768: ERROR: Failed to detect width for identifier
+       \scan_port_buffer_1``: the stitch script named each scan port
+       buffer's output net after the buffer, so the netlist declares 32 names
+       twice. The own scan-sim and gate-sim stopped on the same names.
+   * - parasitics
+     - fail
+     - 32 of 70,926 loaded nets without parasitics, the same 32 nets
+   * - slack
+     - open
+     - setup -311.9 ps at SS in func, ``u_staging.g_vc[2].g_entry[0].tag[11]``
+       to ``u_alloc.credit[377]``, 7,176 of 18,770 endpoints; hold -5.3 ps at
+       FF in both modes, ``u_rx.d_data[71]/QN`` to
+       ``u_staging.g_vc[1].g_entry[0].shift_data[79]/SI``, 2 endpoints (the
+       other is -1.2 ps)
+   * - clocks
+     - open
+     - clock-pin slew at TT 83.2 ps against 60 ps, 36 of 8,877 register
+       pins over (39 pins with the SRAM clock pins); port skew and the tree
+       items passed
+   * - electrical
+     - open
+     - slew at SS: 30 pins over 320 ps, worst ``place22743/A`` 334.8 ps
+   * - sdc, constrained, exceptions
+     - fail
+     - only their stale pending rows (``nothing fails under the pending
+       row``), removed at faff9ca before this run's verdict
+   * - record
+     - open
+     - no ``runs/signoff.csv``
 
-The two hold misses at FF are data paths, not scan paths:
-``u_rx.d_data[71]`` to ``u_staging.g_vc[1].g_entry[0].shift_data[79]``
-(-5.3 ps) and ``u_buffer.slot_head[106]`` to
-``u_staging.g_vc[5].g_entry[0].data[72]`` (-1.2 ps). The flow repaired hold
-to +9.1 ps with global-route parasitics.
+ECO on the routed database
+--------------------------
 
-DRC: the kit's deck, run by the command in windows, wrote 34,751 markers to
-``drc/violations.txt``: V5.M6.AUX.2 11,112, V4.M5.AUX.2 7,125, V6.M7.AUX.2
-3,792, V2.M3.AUX.2 3,180, M1.S.2 2,723, M4.S.5 2,471, LIG.S.4-5 2,377,
-M5.S.5 868, V1.S.4 513, LIG.LISD.S.7 252, M1.S.6 182, V0.S.1 77,
-GATE.ACTIVE.S.4 44, M4.S.3 18, M4.S.4 14, M1.S.4-5 3. The trial of run 08,
-judged by an earlier version of the command, had none. Read so far:
+``make eco`` (6d671b9) reads this run's ``6_final.odb``, renames the 32 nets
+that share an instance's name to ``NAME_y`` (``flow/eco_names.tcl``; no
+shape changes) and writes the variant ``eco``; the stitch script names the
+nets so from 6d671b9 on. ``signoff run ... -D variant=eco --only
+rtl,structure,crossings,equiv,power,ir,gatesim,parasitics,slack,electrical,drc,routing,lvs
+--out build/signoff/eco`` then gave (15:56)::
 
-* The kit's own cells raise the front-end rules alone. A scratch GDS with
-  one each of ten cells of the netlist, set 5 um apart, run through the same
-  deck, gave GATE.ACTIVE.S.4 in ``AO211x2_ASAP7_75t_R``, LIG.S.4-5 and
-  M1.S.2 in ``SDFHx1_ASAP7_75t_L``, V0.S.1 in ``ICGx1_ASAP7_75t_R``, and
-  LIG.LISD.S.7 and V0.S.1 in ``TIEHIx1_ASAP7_75t_L``. ``SDFHx1`` is the
-  only scan flop of the kit.
-* Sampled V2.M3, V4.M5 and V6.M7 AUX.2 markers lie on the supply grid's via
-  stacks into the 0.12 um M5 straps and between the 0.288 um M6 and
-  0.544 um M7 straps: the rule asks a via to be exactly as wide as the metal
-  across it, which no via into a strap wider than a cut is.
-* Sampled V5.M6.AUX.2 markers lie on signal vias whose cut is as wide as the
-  horizontal M6 wire across it; the deck's line for V5.M6 tests the vertical
-  edges, as it does for the vertical layers M5 and M7.
-* The metal spacing markers (M4.S.5, M5.S.5, M1.S.2, V1.S.4) were not read
-  further.
+   SIGNOFF FAIL torus_ingress (not signed off): 9 passed; failed: rtl, drc; open: slack, electrical; not run: lock, design, bench, coverage, mutants, size, frozen, placement, macros, grid, antenna, corners, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   figures: wire_length_um=5.5318e+05 power_mw=114.88 period_ns=0.9697 setup_slack_ns=-0.31192 hold_slack_ns=-0.005321
+
+structure, crossings, equiv, parasitics, lvs, gatesim (24 of 24), power
+(114.9 mW at TT on the workload) and ir (VDD 2.15%, 15.1 mV; VSS 2.05%,
+14.3 mV; limit 3%) passed; rtl and drc failed only on the pending rows that
+said they would fail (``nothing fails under the pending row``), and those
+rows are removed. On the same netlist ``make scan-sim`` passed (16 chains,
+8,877 flops, 291 s) and ``make gate-sim`` passed (20 outputs known in 179
+core cycles after reset). What stays open after the ECO: setup at SS, hold
+at FF, clock slew at TT, slew at SS, and the record.
 
 Clock slew at the SRAM leaves
 -----------------------------
 
 A scratch session on this run's global-route database read the clock-pin
-slew at TT with global-route parasitics: 20 of 8,933 register clock pins
-were over the 60 ps limit, the worst 77.9 ps, and every one of them sat on a
-leaf net that also carried an SRAM's two clock pins (25 fF each, 12 um from
-the leaf buffer). At placement estimates the worst was 46.6 ps. The flow now
-gives each SRAM a clock buffer of its own (see the run table); this run was
-built before that change.
+slew at TT with global-route parasitics: 20 of 8,933 clock pins were over
+the 60 ps limit, the worst 77.9 ps, and every one of them sat on a leaf net
+that also carried an SRAM's two clock pins (25 fF each, 12 um from the leaf
+buffer). At placement estimates the worst was 46.6 ps. After extraction the
+command counted 39 pins over (its ``sta.tsv`` at TT): 36 on the SRAM leaves
+(three of them SRAM ``rclk`` pins), and three on two gated staging leaves,
+``clknet_leaf_12`` of ``u_staging.g_vc[0].g_entry[1].gated_clk`` (83.2 ps,
+the worst) and ``clknet_leaf_15`` of ``u_staging.g_vc[1].g_entry[1]``
+(60.7 ps). The flow gives each SRAM a clock buffer of its own from 98423ca:
+on this run's tree database, with global-route parasitics, none was then
+over 60 ps (worst 54.2 ps, SRAM pins 37 to 39 ps), and a scratch clock tree
+stage with it on this run's placement read setup -257.2 ps and hold
++12.5 ps after the tree (5,934 hold cells), against -278.5 ps and +12.5 ps
+here. The two staging leaves are not addressed yet.

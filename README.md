@@ -24,9 +24,10 @@ RTL 2c34826 and b4ffed9 are the same logic (b4ffed9 rewrites one decode so that
 Icarus elaborates it, proved equivalent); the RTL has not changed since.
 Run 12 is `make signoff` on a clean clone of 2ed8091 (RTL b4ffed9, outline
 370.44 x 70.2 um) on a machine with no earlier build: it reached GDS at
-13:36 with detailed routing clean, and its sign-off figures below come from
-the command's own timing reports and DRC markers. The change after it
-(98423ca, a clock buffer for each SRAM) is not in run 12.
+13:36 with detailed routing clean, and the figures below come from its
+sign-off run unless named otherwise. The changes after it (98423ca, a clock
+buffer for each SRAM; 6d671b9, scan port net names) are not in its build;
+the second was applied to its routed database by `make eco`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,16 +41,16 @@ the command's own timing reports and DRC markers. The change after it
 | Utilization at start | 46% | 43.5% (floorplan's effective utilization); the floorplan check passes in CI | run 12 |
 | Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-196.9 ps** (TNS -854,232 ps) | [run 10](runs/10_release_5dff620.rst); run 12 has the same placement |
 | Setup WNS after the clock tree, slow corner | met | **-278.5 ps** (TNS -1,275,166 ps); -263.5 ps with global-route parasitics | run 12 |
-| Setup WNS routed, sign-off | met at every corner | **-311.9 ps** at SS; +52.0 ps at TT, +176.8 ps at FF | run 12, the command's reports |
-| Worst hold routed, sign-off | met at every corner | +11.0 ps (SS), +3.8 ps (TT), **-5.3 ps** (FF, two data endpoints) | run 12, the command's reports |
+| Setup WNS routed, sign-off | met at every corner | **-311.9 ps** at SS (7,176 of 18,770 endpoints); +52.0 ps at TT, +176.8 ps at FF | run 12, sign-off command |
+| Worst hold routed, sign-off | met at every corner | +11.0 ps (SS), +3.8 ps (TT), **-5.3 ps** (FF, two scan hops, -1.2 ps the other) | run 12, sign-off command |
 | Hold cells | within the plan's 9,500 for tree, hold and scan buffers | 6,110 HB cells (5,937 after the tree, 173 at global route) | run 12 |
-| Mean arrivals of the two clocks | within 30 ps | 14.0 ps (SS), 16.8 ps (FF) | run 12 tree report |
-| Clock skew of `clk_core` | about 30 ps (goal) | **152.6 ps** (SS), 108.6 ps (FF) in run 09; the counter gates' registers come 50 to 100 ps late | run 09, `make check-clock`; runs 10, 11 |
-| Clock-pin slew at TT | at most 60 ps | **77.9 ps** worst, 20 pins over, with global-route parasitics of run 12, all on leaves that carried SRAM clock pins; none over (worst 54.2 ps) with a buffer per SRAM, in the flow from 98423ca | run 12 database, scratch sessions |
-| SLVT share | at most 32% (28% planned in the base) | 13.2% after the tree | run 09, `make check-vt` |
-| Outputs known after reset, gate level | all | all 20, 19 registers at reset values | run 09 tree database, `make gate-sim` |
-| DRC, the kit's deck | none | **34,751 markers** in the command's run; the kit's own cells raise the front-end rules alone, and the via-width rules mark the supply grid's vias into straps | run 12, see its record |
-| Routing, GDS and sign-off | SIGNOFF PASS | **not signed off.** Setup at SS, hold at FF, DRC and clock slew miss (above); the command's verdict was not yet written when this was committed (it started at 13:36) | run 12 |
+| Mean arrivals of the two clocks | within 30 ps | 4.6 ps (SS), 6.6 ps (FF) on the routed block with the flow's SPEF | run 12, `make check-clock` |
+| Clock skew of `clk_core` | about 30 ps (goal) | **100.3 ps** (SS), 70.3 ps (FF) on the routed block; insertion 369 to 470 ps at SS; the counter gates' registers come late | run 12, `make check-clock` |
+| Clock-pin slew at TT | at most 60 ps | **83.2 ps**, 39 pins over after extraction, 36 of them on the leaves that carry SRAM clock pins; with a buffer per SRAM (flow from 98423ca) none over 60 ps with global-route parasitics (worst 54.2 ps), not yet routed | run 12, sign-off command and scratch sessions |
+| SLVT share | at most 32% (28% planned in the base) | 14.3% (9,973 of 69,525 cells) | run 12, `make check-vt` |
+| Outputs known after reset, gate level | all | all 20 in 179 core cycles, 19 registers at reset values; scan shift through 16 chains and 8,877 flops passes | run 12 after `make eco`, `make gate-sim`, `make scan-sim` |
+| DRC, routing, LVS, IR, power | clean; IR within 3% | routing 0 violations, opens and shorts; drc and lvs pass; IR 2.15% (VDD), 2.05% (VSS); 114.9 mW at TT on the workload; slew at SS **30 pins over 320 ps** (worst 334.8 ps) | run 12, sign-off command (IR, power after the ECO below) |
+| Routing, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL.** Run 12's netlist declared 32 scan port buffer names twice, which stopped seven netlist checks; the scripted ECO `make eco` (6d671b9) renamed them, and all seven then passed. Open after it: setup at SS, hold at FF, clock slew at TT, slew at SS, record | [run 12](runs/12_release_2ed8091.rst) |
 | ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
 
 Closed: the specification, the plan and its review, both protocol models, the
@@ -67,13 +68,12 @@ by the pick last everywhere (run 09). What limits it is the one-cycle loop
 itself: the pick arrives at about 550 ps and its fan-out to 2,048 output
 multiplexer inputs, the staging loads and the credit counters costs another
 380 ps, and the `clk_core` skew comes on top after the tree. Hold misses by
-5.3 ps at FF on two data endpoints after extraction; the next step for it is
-a scripted hold ECO on the routed database. The DRC markers are listed in
-run 12's record with what was read of their causes; the front-end markers
-come from the kit's cells themselves. Clock slew at TT is addressed in the
-flow (98423ca) and not yet routed. The RTL proposed for freeze is b4ffed9:
-no run has called for an RTL change since, and setup is a known miss of the
-architecture's loop, listed above.
+5.3 ps at FF on two scan hops after extraction; the next step for it is a
+scripted hold ECO on the routed database. Clock slew at TT is addressed for
+the SRAM leaves in the flow (98423ca) and not yet routed; two gated staging
+leaves remain. Slew at SS misses by 15 ps on 30 pins. The RTL proposed for
+freeze is b4ffed9: no run has called for an RTL change since, and setup is
+a known miss of the architecture's loop, listed above.
 
 Nothing is signed off: no `signoff` run has reached SIGNOFF PASS. The open
 items stand in [signoff/pending](signoff/pending).
