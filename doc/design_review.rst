@@ -92,7 +92,7 @@ the test or run that covers it exists and passes; the status names it.
        asserted.
      - Four-state reset simulation (Icarus). Gate-level simulation started
        from all ones.
-     - open: the four-state RTL check passes, and ``make gate-sim`` passes on the clock tree database of run 09 (all outputs known after reset); not run on a routed netlist yet
+     - closed by run 12: ``make gate-sim`` passes on the routed netlist after ``make eco`` (all 20 outputs known in 179 core cycles after reset), and the sign-off command's gatesim, which also starts from all ones, passed 24 of 24 on it
    * - R8
      - VC 3 has one staged flit and no credit. A background refill is
        issued, and in the next cycle, with the first still in flight, a
@@ -142,7 +142,7 @@ the test or run that covers it exists and passes; the status names it.
        IR check is fed at the chip's strap pitch, given as power sources.
      - ``signoff`` ir with power sources. The hand-off LEF, showing
        reachable M7 supply pins.
-     - open: no IR run yet
+     - closed by run 12: the sign-off command's ir check, fed at the 102 points of the strap-pitch power sources, read 2.15% on VDD and 2.05% on VSS against 3%; the hand-off LEF is not built yet
    * - R13
      - With SLVT under 20% in the base and 4% of instances for the ECO, the
        ECO cannot recover 28.5 ps on the 1,500 or so cells of the critical
@@ -152,7 +152,7 @@ the test or run that covers it exists and passes; the status names it.
        up to 28% of cells.
      - Run record of the base's SLVT share and slack at 0.941 ns. ECO round
        records.
-     - open: SLVT at 13.2% after the tree (run 09); the setup repair after the tree was dropped for run time, so the 30 ps margin is not yet applied
+     - open: SLVT at 14.3% on the routed block of run 12 (``make check-vt``); the setup repair after the tree was dropped for run time, so the 30 ps margin is not yet applied
    * - R14
      - ``clk_core`` spans the strip (about 280 ps of insertion) and
        ``clk_axi`` only the east end (about 70 ps). Hold between them needs
@@ -163,7 +163,7 @@ the test or run that covers it exists and passes; the status names it.
        the tree is built, and the flow checks it.
      - Flow check of both mean arrivals after the tree. Clock arrival
        figures at sign-off.
-     - open: balanced by the flow, 14.4 ps apart at SS and 17.1 ps at FF after the tree of run 10 (the flow's tree report); port skew passed at every corner in the whole timing audit of the routed trial (run 08 layout); sign-off figures of the current netlist not reached
+     - closed by run 12: the mean arrivals on the routed block are 4.6 ps apart at SS and 6.6 ps at FF (``make check-clock`` with the flow's SPEF), and the sign-off command's port-skew items passed at every corner in both modes
    * - R15
      - Hold buffers on about 80 inputs of each SRAM, scan hold fixing and
        the tree come to about 7,400 cells before setup repair, against 6,500
@@ -370,7 +370,7 @@ the test or run that covers it exists and passes; the status names it.
      - low
      - The reset pin is the stated exception, timed by its 50% input budget.
      - Sign-off timing of ``rst_core_n``.
-     - open: no sign-off timing yet
+     - open: run 12 has sign-off timing, but its paths from ``rst_core_n`` were not read out apart from the rest
    * - R35
      - Derived figures were inconsistent: payload spare stated as 32% and
        36% where it is 36% in both revisions, and the ECO share of touched
