@@ -142,7 +142,7 @@ the test or run that covers it exists and passes; the status names it.
        IR check is fed at the chip's strap pitch, given as power sources.
      - ``signoff`` ir with power sources. The hand-off LEF, showing
        reachable M7 supply pins.
-     - closed by run 12: the sign-off command's ir check, fed at the 102 points of the strap-pitch power sources, read 2.15% on VDD and 2.05% on VSS against 3%; the hand-off LEF is not built yet
+     - open: the sign-off command's ir check on run 12, fed at the 102 points of the strap-pitch power sources, read 2.15% on VDD and 2.05% on VSS against 3%; the hand-off LEF that shows the M7 supply pins is not built yet
    * - R13
      - With SLVT under 20% in the base and 4% of instances for the ECO, the
        ECO cannot recover 28.5 ps on the 1,500 or so cells of the critical
