@@ -146,4 +146,10 @@ on this run's tree database, with global-route parasitics, none was then
 over 60 ps (worst 54.2 ps, SRAM pins 37 to 39 ps), and a scratch clock tree
 stage with it on this run's placement read setup -257.2 ps and hold
 +12.5 ps after the tree (5,934 hold cells), against -278.5 ps and +12.5 ps
-here. The two staging leaves are not addressed yet.
+here. Carried on through global route, that scratch build read setup
+-257.8 ps (TNS -1,248,740 ps) and no overflow, but hold -13.5 ps at FF with
+global-route parasitics after its hold repair (142 cells): the misses lie on
+``u_csr`` registers behind the late counter gates (``cfg_coord[10]/SI``
+-13.5 ps, ``g_counter[23].value[0]/D`` -11.5 ps, ``g_counter[10]`` -0.8 ps),
+where run 12 read +9.1 ps. The cause was not read further. The two staging
+leaves are not addressed yet.
