@@ -93,6 +93,7 @@ targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
+| `make eco` | The scripted ECO on a routed database (`ECO_FROM`, default `base`): renames nets that share an instance's name, writes the variant `eco`, judged with `signoff run ... -D variant=eco` |
 | `make signoff` | The whole build to GDS, the sign-off command and the own checks; exits non-zero unless all pass (outside CI, hours) |
 | `make views` | The hand-off views: timing models at SS, FF and TT, abstract LEF, netlist, SPEF, GDS and SDC |
 | `make check-vt`, `make check-clock`, `make gate-sim` | Own checks of the layout: SLVT share, clock tree balance, gate-level reset; each has a `-fault` twin |
