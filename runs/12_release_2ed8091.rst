@@ -151,5 +151,9 @@ here. Carried on through global route, that scratch build read setup
 global-route parasitics after its hold repair (142 cells): the misses lie on
 ``u_csr`` registers behind the late counter gates (``cfg_coord[10]/SI``
 -13.5 ps, ``g_counter[23].value[0]/D`` -11.5 ps, ``g_counter[10]`` -0.8 ps),
-where run 12 read +9.1 ps. The cause was not read further. The two staging
+where run 12 read +9.1 ps. The repair itself ended at +15.0 ps; the
+misses came with the legalization and the incremental global route after
+it (``flow/grt_post.tcl``), which reroutes nets and so moves arrivals. Which
+nets moved these arrivals was not read further; a second hold pass after the
+incremental route is the next thing to try. The two staging
 leaves are not addressed yet.
