@@ -154,6 +154,9 @@ global-route parasitics after its hold repair (142 cells): the misses lie on
 where run 12 read +9.1 ps. The repair itself ended at +15.0 ps; the
 misses came with the legalization and the incremental global route after
 it (``flow/grt_post.tcl``), which reroutes nets and so moves arrivals. Which
-nets moved these arrivals was not read further; a second hold pass after the
-incremental route is the next thing to try. The two staging
+nets moved these arrivals was not read further. A second hold pass after
+the incremental route (repair, legalization, incremental route again), run
+as the same scratch global-route stage, found 43 endpoints, added 41 cells
+and left hold at +13.8 ps and setup at -257.8 ps; it is in
+``flow/grt_post.tcl`` from the commit after this record's last update. The two staging
 leaves are not addressed yet.
