@@ -16,7 +16,7 @@ dateline}``: VC 5 is message class 2 in the upper dateline class. An output VC
 broadcast vectors.
 
 The top level has one parameter, ``STAGE_DEPTH`` (flits of head staging per VC,
-2 or 3, default 2). Nothing at the ports depends on it except throughput.
+2 or 3, default 3). Nothing at the ports depends on it except throughput.
 
 Ports
 -----
@@ -249,8 +249,8 @@ most 48 flits of one VC are inside the block at any time.
 The block returns exactly one credit for every flit that it accepted:
 
 * for a flit that is sent to the crossbar, or dropped from staging as part
-  of a turn-back packet, in the cycle in which it is picked
-  (``link_credit_valid`` rises in the same cycle as ``xbar_flit_valid``);
+  of a turn-back packet, one cycle after it is picked (``link_credit_valid``
+  rises in the same cycle as ``xbar_flit_valid``);
 * for a flit that is discarded on arrival as a sequence error, as soon as
   ``link_credit_vc`` is free.
 
@@ -365,7 +365,7 @@ Pick
   `Protocol errors`_), or its output VC is held by the input VC (a body flit
   or tail) or owned and idle (a head), the output VC's credit counter is above
   zero, and the output's port credit counter is above zero. A picked flit
-  appears on ``xbar_flit_*`` in the next cycle, except a flit of a turn-back
+  appears on ``xbar_flit_*`` two cycles after the pick, except a flit of a turn-back
   packet, which is dropped. A dropped flit changes no downstream counter.
 
 Order
@@ -375,21 +375,29 @@ Order
 Pipeline and latency
 --------------------
 
-The pipeline has four stages. In I the flit is registered at the south pins.
-In D a head is decoded, and the flit is written either into staging (bypass)
-or into its ring in the SRAMs. In A one flit is picked. In O the flit is at
-the north pins. A flit bypasses into staging only when its ring is empty, no
-refill of its VC is in flight, and staging has a free slot after this cycle's
-pick. A refill reads one slot of a ring at the end of a cycle, and its flit is
-written into staging at the end of the next cycle, where a head is decoded on
-the way. A VC is refilled only while the flits that its staging will hold
-after this cycle's pick, plus its refills in flight, are fewer than
-``STAGE_DEPTH``. The single read port serves the VC with the fewest such
-flits among those whose ring holds a flit; a tie goes to the VC just picked,
-then to the lowest VC number. A head that bypasses into staging can be
-picked from the second cycle after stage D, because its decoded route is
-registered with it first. A refilled head can be picked in the cycle after it
-is written.
+The pipeline has six stages. In I the flit is registered at the south pins.
+In D a head is decoded, and the flit is sent either to staging (bypass) or to
+its ring in the SRAMs. In W it is written there. In A one flit is picked, in X
+it is selected into the output register, and in O it is at the north pins.
+
+A flit bypasses into staging only when its ring is empty, no refill of its VC
+is in flight, and its staging holds fewer than ``STAGE_DEPTH`` flits before
+this cycle's pick. A refill is chosen in one cycle (R), its ring slot is read
+at the end of the next (M), and its flit is written into staging at the end
+of the cycle after. The refilled flit counts as staged from the end of M. A VC
+is refilled only while its staged flits plus its refill in flight are fewer
+than ``STAGE_DEPTH``. The single read port serves the VC with the fewest such
+flits among those whose ring holds a flit; a tie goes to the VC picked in the
+previous cycle, then to the lowest VC number.
+
+A head that bypasses into staging can be picked from the second cycle after
+stage D. A refilled flit can be picked from the cycle after M. A head that
+waits for a grant can be picked in the cycle after the grant is at the pins.
+The counters of a picked flit (VC credit, port credit, packets in a row) and
+the ownership state change at the edge at which the flit enters the output
+register, one cycle after the pick. The eligibility of the cycle after a pick
+does not include that pick, so a flit on the same output VC or output port as
+the flit picked in the previous cycle needs two credits of that counter.
 
 The latencies below hold when no other input VC can be picked in the
 meantime and the output grants one cycle after it sees the request. Other
@@ -403,13 +411,14 @@ traffic adds the cycles in which the round-robin serves other VCs.
      - Cycles from the south pins to the north pins
    * - Head into an empty VC, output VC free, granted one cycle after the
        request is seen
-     - 5
+     - 6
    * - Head into an empty VC, output VC owned by this block and idle
-     - 4
+     - 5
    * - Requirement
      - 6 at most
 
-With ``STAGE_DEPTH`` of 2 or 3 one VC can send one flit per cycle.
+With ``STAGE_DEPTH`` of 3 one VC can send one flit per cycle. With 2 it sends
+two flits every three cycles.
 
 Configuration
 -------------
@@ -428,13 +437,14 @@ Resets
 Both resets are synchronous and active low. Each acts in its own clock domain.
 
 Core reset
-  On the first ``clk_core`` edge that samples ``rst_core_n`` low,
-  ``link_ready``, ``link_credit_valid``, ``xbar_flit_valid``,
-  ``xbar_req_valid``, ``xbar_release_valid`` and ``xbar_port_up`` go low, and
+  ``rst_core_n`` is registered beside its pin. On the edge after the first
+  ``clk_core`` edge that samples ``rst_core_n`` low, ``link_ready``,
+  ``link_credit_valid``, ``xbar_flit_valid``, ``xbar_req_valid``,
+  ``xbar_release_valid`` and ``xbar_port_up`` go low, and
   they stay low until ``link_ready`` rises, even after a reset of one edge. The
   reset flushes the rings, staging, ownership, every counter and the
   configuration, which returns to its reset values. ``link_ready`` and
-  ``xbar_port_up`` rise together on the fourth ``clk_core`` edge after the
+  ``xbar_port_up`` rise together on the fifth ``clk_core`` edge after the
   first edge that samples ``rst_core_n`` high, and flits are taken from the
   cycle in which ``link_ready`` is high. While the core is in reset, or
   ``link_ready`` is low, the block ignores every broadcast and every

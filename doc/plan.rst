@@ -12,8 +12,9 @@ macros. Two revisions are built from one frozen RTL. The base revision is
 closed at 1.03125 GHz (0.969697 ns), and the ECO revision carries the same
 database to 1.0625 GHz (0.941176 ns) by timing ECO rounds. The top module and
 the sign-off level are both named ``torus_ingress``. There is no hardened
-partition, because the allocator's one-cycle loop spans the whole datapath and
-a partition boundary would cut it.
+partition, because every slice of the datapath takes its controls from the
+control column in every cycle, and a partition boundary would add a register
+stage to each of them.
 
 What is seen at the ports and registers is specified in the interface
 specification, and this plan does not repeat it. Read that document for the
@@ -36,12 +37,11 @@ Units
    * - Route decode
      - ``route_decode``
      - Dimension-order lookahead for the next switch and the dateline class
-       of the output VC. Two copies, one on the bypass path and one on the
-       refill path.
+       of the output VC, in stage D only
    * - Flit buffer
      - ``flit_buffer``
      - Eight 48-entry rings in three banks of four SRAMs, ring pointers, head
-       and tail flags, SRAM control
+       and tail flags and the lookahead of each slot, SRAM control
    * - SRAM wrapper
      - ``sram_1r1w_128x64``
      - One ``fakeregfile_128x64`` with its write mask tied high
@@ -69,44 +69,142 @@ Units
 Pipeline
 --------
 
-The pipeline has four stages.
+The block is split into a control column and four data slices. The control
+column holds the sideband of every flit (valid, head, tail, route), the ring
+pointers and flags, the route decoder, the allocator and the pick. Each slice
+holds 64 bits of every flit: its input and output registers, its write
+register, its staging entries and its three SRAMs. The column decides, and
+the slices follow one cycle later from registers of their own. No wire of the
+pick's loop leaves the column.
 
-.. list-table::
+.. list-table:: Stages of a flit
    :header-rows: 1
-   :widths: 10 90
+   :widths: 10 45 45
 
    * - Stage
-     - Work
+     - Control column
+     - Each slice
    * - I
-     - The flit is registered at the south pins.
+     - Sideband registered at the south pins, with no logic ahead of the
+       registers
+     - Data registered at the south pins
    * - D
-     - A head is decoded. The flit is written into staging (bypass) or into
-       its ring with one SRAM write at the end of the stage. A head that
-       reaches the front of staging loads its request slot at the same edge.
+     - Sequence and credit checks, head decode, bypass or ring. The staging
+       tag or the ring flags are written at the end of the stage.
+     - Data into the write register, with the lookahead of a head rewritten
+       in slice 0
+   * - W
+     - Eligibility of the new front computed from registered state
+     - Write register into a staging entry or into a ring slot
    * - A
-     - The allocator picks one eligible VC. The pick pops staging, loads the
-       output register, updates both credit counters, returns the upstream
-       credit, advances the ring's read pointer and presents the refill
-       address to the SRAMs, all in one cycle.
+     - Pick among the eligible input VCs. The pick is registered, one copy
+       in the column with the picked flit's sideband and one copy in each
+       slice.
+     -
+   * - X
+     - Sideband, credit return and downstream counters from the registered
+       pick
+     - Output multiplexer from the slice's copy of the pick into the output
+       register, and the staging entries shift
    * - O
-     - The flit is at the north pins.
+     - Sideband at the north pins
+     - Data at the north pins
 
-A flit bypasses into staging only when its ring is empty, no refill of its VC
-is in flight, and staging has a free slot. Otherwise it is written to its
-ring. A refill reads only a slot written at an earlier edge. A VC is refilled
-only while its staged flits plus its refills in flight are fewer than
-``STAGE_DEPTH``. When no pick needs the read port, a background refill tops
-up the VC with the smallest such sum. These are the only stalls and bypasses,
-and the Murphi pipeline model contains exactly these.
+The slices' staging therefore holds what the column's staging tags held one
+cycle earlier. A write into staging names its VC and the entry index that the
+column's count gave before this cycle's pick, and each slice turns that into
+entry enables with its own copy of the pick. Every signal that crosses from
+the column into a slice (pick, staging write, SRAM write and read address and
+enables) comes from a register in the slice, placed beside the logic that it
+drives, so each slice has a whole cycle of its own.
+
+The loop
+   The pick reads only registers in the control column and writes only
+   state of the eight input VCs there. Each input VC has a set of
+   eligibility flags that are registered at the end of the cycle ahead of
+   the pick: its front's valid, head, tail and turn-back marks, the route,
+   and whether the VC credit and the port credit of that route are at least
+   1 and at least 2. Each flag is formed for the front with and without a
+   pop, and the VC's own pick selects between the two. A head's flags also
+   say whether its output VC is owned, idle and not due for release.
+
+The registered pick
+   The 64 VC credit counters, the 8 port credit counters, the ownership
+   state and the packet counts of the 64 output VCs are updated from the
+   registered pick, one cycle after the pick. The flags of the cycle after
+   a pick therefore do not yet include it. A pick whose output VC (or
+   output port) equals that of the registered pick needs the flag for at
+   least 2, and otherwise the flag for at least 1. Each output VC has at
+   most one holder, so for a body flit the comparison reduces to whether
+   its own VC was picked last. A head does not take an owned output VC
+   that the registered pick names, because the state that marks it held is
+   written only at the end of that cycle.
+
+Grant in the pick cycle
+   A head that waits for a grant is eligible in the cycle in which the
+   broadcast register shows the grant. Its input VC selects the busy and
+   owner bits of its output VC from the broadcast registers, which stand
+   beside their pins above the column. This is the only term of the pick
+   that is not a registered flag, and it keeps the head latency within the
+   requirement.
+
+Refill
+   The column chooses one refill per cycle from its own registers (R) and
+   registers the read row and the bank enables in each slice. The SRAMs
+   sample them at the end of the next cycle (M), and the data is written
+   into staging at the end of the cycle after (F). The column counts the
+   flit as staged from the end of M, with its tag taken from the ring
+   flags, so that its slices' staging follows one cycle later as for a
+   bypass. A VC is refilled while its staged flits plus its refill in
+   flight are fewer than ``STAGE_DEPTH``. The read port serves the VC with
+   the fewest such flits among those whose ring holds a flit; a tie goes to
+   the VC of the registered pick, then to the lowest VC number.
+
+Ring lookahead
+   The route of a refilled head must be known when its tag is written, a
+   cycle before its data leaves the SRAM. The column therefore keeps the
+   3-bit lookahead of each ring slot beside the head and tail flags
+   (384 x 3 flops), and the head's data is written to the ring with its
+   lookahead already rewritten in D. The refill path has no decoder.
+
+Bypass
+   A flit bypasses into staging when its ring is empty, no refill of its
+   VC is in flight, and its staging holds fewer than ``STAGE_DEPTH`` flits
+   without this cycle's pick. Otherwise it is written into its ring. The
+   write register feeds both, so the SRAM write enables and row also come
+   from registers in the slices.
+
+Ports at the pins
+   Every input is registered beside its pin before any logic, and every
+   output leaves a register beside its pin. The link sideband and data are
+   registered at the south pins, and the broadcasts at the north pins above
+   the column. The broadcasts are compared with the port number after their
+   registers.
+
+Configuration
+   The route decoder reads the port number, coordinates and sizes from
+   copies registered beside it in the column. The routing registers can be
+   written only while ``ENABLE`` is low, and nothing is decoded while
+   ``ENABLE`` is low, so the copies' extra cycle is not seen. A testbench
+   assertion checks that no head is decoded in the cycle after a write of a
+   routing register.
+
+Core reset
+   ``rst_core_n`` is registered at the east end beside its pin and reaches
+   the valid and state registers through a tree of registers. Data registers
+   (staging entries, write, input and output data) take no reset.
+
+A flit is popped from the column's staging at the end of the pick and from
+the slices' staging at the end of X. A refill read leaves the column at the
+end of R. These are the only stalls and bypasses, and the Murphi pipeline
+model contains exactly these.
 
 Throughput
-   A refill read leaves at the end of the pick's cycle, its data is written to
-   staging at the end of the next cycle, and the flit can be picked in the
-   cycle after that. A single VC therefore needs two staged flits to cover the
-   two cycles between a pick and the refill that it starts. With
-   ``STAGE_DEPTH`` of 2 or 3 one VC streams one flit per cycle. At 1 it moves
-   one flit every two cycles, so the sizing parameter moves only between 2
-   and 3.
+   A pick of VC v at cycle t lets the column choose a refill of v at t+1,
+   which is counted as staged at the end of t+2 and can be picked at t+3.
+   One VC therefore needs three staged flits to cover the three cycles
+   between a pick and the pick of the flit that refills it, so
+   ``STAGE_DEPTH`` is 3. At 2 one VC moves two flits every three cycles.
 
 .. list-table:: Rate at the north pins
    :header-rows: 1
@@ -147,28 +245,30 @@ Head latency
      - Head at the south pins (I)
      - Head at the south pins (I)
    * - 1
-     - Decoded, written to staging, slot loaded (D)
-     - Decoded, written to staging (D)
+     - Decoded, bypassed, request slot loaded (D)
+     - Decoded, bypassed (D)
    * - 2
-     - Request at the north pins
-     - Decoded route registered with the staged head
+     - Request at the north pins (W)
+     - Flags formed from the registered tag (W)
    * - 3
      - Grant broadcast at the pins and registered
      - Picked (A)
    * - 4
-     - Picked (A)
-     - At the north pins (O)
+     - Picked with the grant (A)
+     - Output multiplexer (X)
    * - 5
+     - Output multiplexer (X)
+     - At the north pins (O)
+   * - 6
      - At the north pins (O)
      -
 
-A head that needs a grant reaches the north pins in 5 cycles, one inside the
-requirement. A head whose output VC the block already owns and keeps idle
-skips the request and the grant and reaches them in 4, because a bypassed
-head's decoded route is registered with it before the pick reads it. Both
-counts assume
-that no other input VC can be picked meanwhile; other traffic adds the cycles
-in which the round-robin serves it.
+A head that needs a grant reaches the north pins in 6 cycles, which is the
+requirement. The registered pick takes the one cycle that was left. A head
+whose output VC the block already owns and keeps idle skips the request and
+the grant and arrives in 5. Both counts assume that no other input VC can be
+picked meanwhile; other traffic adds the cycles in which the round-robin
+serves it.
 
 Credits and allocation
 ----------------------
@@ -203,24 +303,28 @@ Port credit counters
    * - Cycle
      - Event
    * - 0
-     - Pick. The counter of output o decrements at the end of the cycle.
+     - Pick (A). The registered pick names output o.
    * - 1
-     - The flit is in the output register at the north pins.
+     - Output multiplexer (X). The counter of output o decrements at the end
+       of the cycle.
    * - 2
+     - The flit is in the output register at the north pins.
+   * - 3
      - The flit is in output o's crosspoint buffer and leaves it at the
        earliest.
-   * - 3
-     - Output o's port credit broadcast is at the north pins.
    * - 4
-     - The broadcast register holds the return, and the counter increments at
-       the end of the cycle.
+     - Output o's port credit broadcast is at the north pins and is
+       registered.
    * - 5
-     - The counter shows the credit, and a pick can spend it.
+     - The return is compared with the port number, the counter increments
+       and its flags are registered at the end of the cycle.
+   * - 6
+     - A pick can spend the credit.
 
-The round trip is 5 cycles, so five credits keep one output busy with this
-port's flits every cycle. A depth of 8 leaves 3 cycles for an output that
+The round trip is 6 cycles, so six credits keep one output busy with this
+port's flits every cycle. A depth of 8 leaves 2 cycles for an output that
 serves other ports before this one. A smaller depth can be configured, and
-below 5 the port's rate into one output drops to depth/5 flits per cycle.
+below 6 the port's rate into one output drops to depth/6 flits per cycle.
 
 Ownership
    Ownership of an output VC belongs to the block, not to one input VC. The
@@ -302,8 +406,8 @@ Hold repair
 A clock gate's clock pin arrives well before the registers behind it, by the
 depth of the gated subtree, and its setup time is about 80 ps at the slow
 corner. No gate enable may therefore depend on the pick. Each staging entry's
-gate opens for every load that the pick could bring, and the entry holds its
-value when no load comes. The counter gates take a clear that was decoded
+gate is opened from the slice's own registers (its copy of the pick and of
+the staging write), and the entry holds its value when no load comes. The counter gates take a clear that was decoded
 when the AXI request was registered.
 
 Both resets are synchronous and active low, each in its own domain. Interior
