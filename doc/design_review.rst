@@ -405,3 +405,123 @@ the test or run that covers it exists and passes; the status names it.
        follows it.
      - Pin order file in the hand-off views.
      - open: hand-off views not built yet
+   * - R39
+     - The restructured pipeline stated ``STAGE_DEPTH`` 3 for throughput
+       while the size and outline figures were still those of depth 2. At 2
+       a single-VC stream runs from its ring at two flits in three cycles.
+     - high
+     - ``STAGE_DEPTH`` is 3. The size estimate and the outline are taken again
+       from the synthesis of the restructured RTL.
+     - Single-VC stream at 0.99 flit per cycle at depth 3, and its rate
+       reported at depth 2. Plan size table from that synthesis.
+     - open: restructured RTL not yet in
+   * - R40
+     - The plan did not say when a refilled flit becomes eligible. Flags
+       formed one cycle after its tag would cycle a slot in four cycles, 0.75
+       flit per cycle at depth 3.
+     - high
+     - The flags registered at the end of M include the refilled flit.
+     - Single-VC stream from the ring at 0.99 flit per cycle. Murphi pipeline
+       model with the refill timing.
+     - open: restructured RTL not yet in
+   * - R41
+     - Flags taken from the counter register rather than its next value let
+       two picks through on one VC credit, or on one port credit from two
+       input VCs, and the counter wraps.
+     - high
+     - Every flag is formed from the next value of its counter, and a pick on
+       the registered pick's output VC or port needs the flag for at least 2.
+     - Testbench credit run with a VC credit and a port depth of 1. Murphi
+       pipeline fault with the correction dropped.
+     - open: restructured RTL not yet in
+   * - R42
+     - A tail that keeps its output VC leaves it held until the registered
+       pick's update, so the next head on that output VC waits one cycle. A
+       stream of L-flit packets runs at L/(L+1).
+     - high
+     - Take-over: a front head may take the output VC in the cycle after a
+       registered tail that kept it, with the flag for at least 2 VC credits.
+     - Same-class stream at 0.99 flit per cycle with short packets, from one
+       input VC and from two.
+     - open: restructured RTL not yet in
+   * - R43
+     - A grant term read straight from the broadcast would let a stale
+       ownership after a release or a core reset, or a second head after the
+       first took the output VC, through.
+     - high
+     - The grant term counts only while the head's request slot is up and
+       the block's registered state shows the output VC neither owned nor
+       being given up. The interface specification's grant, release and
+       reset rules apply unchanged.
+     - Testbench contention and reset runs, whose output model checks that
+       every flit is sent on a granted, unshared output VC.
+     - open: restructured RTL not yet in
+   * - R44
+     - Downstream credits across owners looked undefined when the plan is
+       read alone.
+     - low
+     - The interface specification's Downstream credits and What the outputs
+       must do sections define them (counter at depth while not owned, last
+       return broadcast before a new grant). The plan now points there.
+     - Testbench output model.
+     - closed: plan text
+   * - R45
+     - An output going down looked unconnected to the block's state when the
+       plan is read alone.
+     - low
+     - An output frees an output VC only after the owner's release or the
+       owner's ``xbar_port_up`` falls, and a flushed link returns its VC
+       credits (What the outputs must do). The block needs no drain path.
+     - Testbench output model.
+     - closed: plan text
+   * - R46
+     - The depth of the core reset tree and which slice copies it reaches
+       were not stated.
+     - medium
+     - Every valid and state register, the slices' control copies included,
+       is reached through a tree of equal depth. Port credit returns are
+       ignored until the first ``ENABLE`` after a reset (R18).
+     - Testbench reset run with a pick registered, a refill in M and a
+       packet half sent. Four-state reset check.
+     - open: restructured RTL not yet in
+   * - R47
+     - A refilled head needs its output VC's dateline bit as well as its
+       lookahead, and the refill path has no decoder.
+     - high
+     - The dateline bit is formed in R from the stored lookahead and the
+       configuration copies.
+     - Testbench run with heads that cross a wraparound link, bypassed and
+       refilled.
+     - open: restructured RTL not yet in
+   * - R48
+     - The pick's wire to the slice copies leaves the control column in the
+       pick cycle.
+     - medium
+     - Budgeted: it has the rest of the cycle for at most 130 um. Placement
+       runs report the path.
+     - Placement run record with the ten worst paths by group.
+     - open: no placement of the restructured RTL yet
+   * - R49
+     - A bypass and a refill of two VCs can write the slices' staging in one
+       cycle.
+     - high
+     - Two registered write descriptors per slice.
+     - Sustained workload with mixed traffic, and the RTL assertion that
+       slices and column agree one cycle later.
+     - open: restructured RTL not yet in
+   * - R50
+     - The list of behaviour that the Murphi pipeline model follows was too
+       short to find R41 to R43.
+     - medium
+     - The plan lists every stall, bypass and forwarding term, and the model
+       follows that list.
+     - ``make model`` with planted faults for the correction, the head rule
+       and the refill timing.
+     - open: model not yet rerun
+   * - R51
+     - Gating of the column's staging tags was not stated, and a gate there
+       would take an enable from the pick.
+     - medium
+     - The column's tags are not gated.
+     - Netlist check that no clock gate enable is in the pick's fan-out.
+     - open: restructured RTL not yet in

@@ -126,7 +126,11 @@ The loop
    and whether the VC credit and the port credit of that route are at least
    1 and at least 2. Each flag is formed for the front with and without a
    pop, and the VC's own pick selects between the two. A head's flags also
-   say whether its output VC is owned, idle and not due for release.
+   say whether its output VC is owned, idle and not due for release. Every
+   flag is formed from the next value of its counter or state, so it
+   includes everything up to the registered pick. The column's staging tags
+   take no clock gate, because they pop on the pick, and hold their value
+   through a multiplexer.
 
 The registered pick
    The 64 VC credit counters, the 8 port credit counters, the ownership
@@ -138,15 +142,24 @@ The registered pick
    most one holder, so for a body flit the comparison reduces to whether
    its own VC was picked last. A head does not take an owned output VC
    that the registered pick names, because the state that marks it held is
-   written only at the end of that cycle.
+   written only at the end of that cycle. The one exception is a take-over:
+   when the registered pick is a tail that kept its output VC (release low),
+   a front head on that output VC may take it in the next cycle, with the
+   flag for at least 2 VC credits, so back-to-back packets on one output VC
+   lose no cycle.
 
 Grant in the pick cycle
    A head that waits for a grant is eligible in the cycle in which the
    broadcast register shows the grant. Its input VC selects the busy and
    owner bits of its output VC from the broadcast registers, which stand
-   beside their pins above the column. This is the only term of the pick
-   that is not a registered flag, and it keeps the head latency within the
-   requirement.
+   beside their pins above the column. The term counts only while the
+   head's request slot is up and the block's registered state shows the
+   output VC neither owned nor being given up, so a stale broadcast after a
+   release or a core reset grants nothing. This is the only term of the
+   pick that is not a registered flag, and it keeps the head latency within
+   the requirement. The pick's wire to the four slice copies of the pick is
+   the one part of the pick cycle that leaves the column. It has what is
+   left of the cycle after the pick for at most 130 um.
 
 Refill
    The column chooses one refill per cycle from its own registers (R) and
@@ -155,7 +168,9 @@ Refill
    into staging at the end of the cycle after (F). The column counts the
    flit as staged from the end of M, with its tag taken from the ring
    flags, so that its slices' staging follows one cycle later as for a
-   bypass. A VC is refilled while its staged flits plus its refill in
+   bypass. The flags registered at the end of M already include the
+   refilled flit, formed from the M registers, so it can be picked in the
+   cycle after M. A VC is refilled while its staged flits plus its refill in
    flight are fewer than ``STAGE_DEPTH``. The read port serves the VC with
    the fewest such flits among those whose ring holds a flit; a tie goes to
    the VC of the registered pick, then to the lowest VC number.
@@ -165,14 +180,19 @@ Ring lookahead
    cycle before its data leaves the SRAM. The column therefore keeps the
    3-bit lookahead of each ring slot beside the head and tail flags
    (384 x 3 flops), and the head's data is written to the ring with its
-   lookahead already rewritten in D. The refill path has no decoder.
+   lookahead already rewritten in D. The output VC of a refilled head takes
+   its class from the input VC and its dateline bit from the stored
+   lookahead and the configuration copies, in R. The refill path has no
+   header decoder.
 
 Bypass
    A flit bypasses into staging when its ring is empty, no refill of its
    VC is in flight, and its staging holds fewer than ``STAGE_DEPTH`` flits
    without this cycle's pick. Otherwise it is written into its ring. The
    write register feeds both, so the SRAM write enables and row also come
-   from registers in the slices.
+   from registers in the slices. A bypass and a refill of two different VCs
+   can reach the slices' staging in one cycle, so each slice has two
+   registered write descriptors.
 
 Ports at the pins
    Every input is registered beside its pin before any logic, and every
@@ -194,10 +214,31 @@ Core reset
    the valid and state registers through a tree of registers. Data registers
    (staging entries, write, input and output data) take no reset.
 
-A flit is popped from the column's staging at the end of the pick and from
-the slices' staging at the end of X. A refill read leaves the column at the
-end of R. These are the only stalls and bypasses, and the Murphi pipeline
-model contains exactly these.
+The Murphi pipeline model contains exactly these stalls, bypasses and
+forwarding terms:
+
+* a flit bypasses in D only with an empty ring, no refill in flight and a
+  staging count below ``STAGE_DEPTH`` before the pick, and otherwise goes to
+  its ring;
+* one refill is chosen in R from the column's registers, counted staged at
+  the end of M and pickable in the next cycle, with the tie to the VC of the
+  registered pick;
+* a flit is popped from the column's staging at the end of the pick and from
+  the slices' staging at the end of X, and a bypass and a refill can write
+  the slices in one cycle;
+* the flags are formed for the front with and without a pop, from the next
+  value of each counter, and a pick on the output VC or port of the
+  registered pick needs the flag for at least 2;
+* a head does not take an owned output VC that the registered pick names,
+  except by take-over after a kept tail;
+* a waiting head's grant term is read from the broadcast registers in the
+  pick cycle.
+
+The core reset reaches every valid and state register, the slices' control
+copies included, through a tree of registers of equal depth, so all of them
+enter and leave reset at one edge. The interface specification gives the
+edges at the pins (Resets) and what the outputs do while this port is down
+and after it (What the outputs must do).
 
 Throughput
    A pick of VC v at cycle t lets the column choose a refill of v at t+1,
