@@ -199,6 +199,7 @@ write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 # Timing repair after the tree
 # The hold margin comes from the make call (HOLD_SLACK_MARGIN).
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
+source $::env(FLOW_PROJECT_ROOT)/flow/fence_join.tcl
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_PROJECT_ROOT)/flow/global_connect.tcl

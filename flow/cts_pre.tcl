@@ -29,3 +29,17 @@ if {[llength $::sram_clock_pins] != 24} {
   error "cts_pre: found [llength $::sram_clock_pins] SRAM clock pins, expected 24"
 }
 puts "cts_pre: took [llength $::sram_clock_pins] SRAM clock pins off $::sram_clock_net"
+
+# Tree buffers inside the east fence
+# The stock step legalizes the tree right after building it, before any hook runs, and the
+# legalizer pushes buffers that land inside the exclusive east fence out of it. The gated
+# subtrees of the register file's counters then ended 20 um outside the fence and came about
+# 40 ps late at placement (60 ps routed). The tree command is wrapped so that the buffers it
+# puts inside the fence join the fence's group before that legalization.
+if {[info commands ::cts_build_tree] eq ""} {
+  rename ::clock_tree_synthesis ::cts_build_tree
+  proc ::clock_tree_synthesis {args} {
+    ::cts_build_tree {*}$args
+    source $::env(FLOW_PROJECT_ROOT)/flow/fence_join.tcl
+  }
+}

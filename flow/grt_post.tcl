@@ -7,6 +7,7 @@ repair_design_helper
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
 
 # Legalize and route the changed nets
+source $::env(FLOW_PROJECT_ROOT)/flow/fence_join.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 source $::env(FLOW_PROJECT_ROOT)/flow/global_connect.tcl
@@ -21,6 +22,7 @@ report_worst_slack -min
 global_route -start_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
+source $::env(FLOW_PROJECT_ROOT)/flow/fence_join.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
 source $::env(FLOW_PROJECT_ROOT)/flow/global_connect.tcl
