@@ -185,6 +185,9 @@ include murphi/model.mk
 # Own checks of the layout: SLVT share, clock trees, gate-level reset
 include scripts/own_checks.mk
 
+# ECO checks: touched instances, macros and SLVT share of the ECO database
+include eco/eco.mk
+
 # Function checks of the sign-off command
 SIGNOFF_CONFIG := signoff/torus_ingress.toml
 bench:
@@ -192,6 +195,16 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Testbench variants outside the sign-off bench
+# The routing write check binds into the design and the stream run at another depth overrides
+# STAGE_DEPTH. The sign-off bench may do neither, so each builds from a configuration of its own.
+STAGE_DEPTH ?= 2
+bench-route-cfg:
+	scripts/bench_variant.sh route-cfg
+
+stream-depth:
+	scripts/bench_variant.sh depth $(STAGE_DEPTH)
 
 # Four-state reset check, and its planted fault
 xcheck:

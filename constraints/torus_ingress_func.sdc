@@ -34,8 +34,34 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM derate
-# The macro has a typical view only, so its delays carry 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The macro has a typical view only, so its delays carry 10% each way. At the fast corner its
+# clock-to-output is also scaled by the kit's FF to TT delay ratio, 0.71 (mean of the RVT flop
+# clock-to-Q tables at equal index points, make eco-liberty-ratio), because the typical delay
+# less 10% is still slower than the macro at FF and would leave hold optimistic on the staging
+# flops that it feeds. The corner is read from the names of the loaded libraries. With several
+# corners loaded, as in the flow, a derate cannot follow the corner, so the fast one applies to
+# all of them.
+set sram_corners {}
+foreach library [get_libs *] {
+  if {[regexp {^asap7sc7p5t_\w+_(SS|TT|FF)_(nldm|ccs)_} [get_name $library] -> corner] && $corner ni $sram_corners} {
+    lappend sram_corners $corner
+  }
+}
+if {![llength $sram_corners]} {
+  error "SRAM derate: no ASAP7 standard-cell library is loaded, so the corner is unknown"
+}
+if {[info exists ::env(SIGNOFF_ROLE)]
+    && $sram_corners ne [dict get {slow SS typical TT fast FF} $::env(SIGNOFF_ROLE)]} {
+  error "SRAM derate: corner role $::env(SIGNOFF_ROLE), but libraries of $sram_corners are loaded"
+}
+set sram_early 0.90
+if {"FF" in $sram_corners} {
+  set sram_early [expr {0.90 * 0.71}]
+  if {[llength $sram_corners] > 1} {
+    puts "SRAM derate: libraries of $sram_corners loaded, fast early derate $sram_early at all of them"
+  }
+}
+set_timing_derate -early $sram_early -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads

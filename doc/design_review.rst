@@ -395,8 +395,12 @@ the test or run that covers it exists and passes; the status names it.
      - low
      - The fast corner derates the macro early by the kit's fast-to-typical
        cell delay ratio.
-     - Sign-off hold at the fast corner.
-     - open: not done
+     - Sign-off hold at the fast corner. The ratio is 0.71, the mean FF to TT
+       ratio of the kit's RVT flop clock-to-Q tables (``make
+       eco-liberty-ratio``). On run 12's routed database it moves the worst
+       hold of the 4,512 SRAM-launched endpoints at FF from +176.4 ps to
+       +119.5 ps.
+     - open: derate in the constraints, no sign-off run with it yet
    * - R38
      - The link layer's own pin order is given nowhere, so the south pins
        cannot follow it.

@@ -13,8 +13,12 @@ if {![file exists $database_path]} {
 
 # Set the limits
 # The base flow aims at 28% of the routed cells and the ECO may go up to 32%.
+# CHECK_VT_LIMIT gives another limit.
 set base_aim 28.0
 set limit 32.0
+if {[info exists ::env(CHECK_VT_LIMIT)] && $::env(CHECK_VT_LIMIT) ne ""} {
+  set limit $::env(CHECK_VT_LIMIT)
+}
 
 # Read the database
 set database [odb::dbDatabase_create]
