@@ -126,9 +126,38 @@ eco:
 	ECO_IN=$(ECO_SOURCE)/6_final.odb ECO_OUT=$(ECO_RESULTS) openroad -no_init -no_splash -exit flow/eco_names.tcl
 	cp $(ECO_SOURCE)/6_final.gds $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
 
-# Hand-off views: timing models at SS, FF and TT, abstract LEF, netlist, SPEF, GDS and SDC
-views: $(RESULTS)/6_final.gds
-	RESULTS=$(RESULTS) VIEW_OUT=build/views FLOW_HOME=$(FLOW_HOME) scripts/views.sh
+# Hand-off views: timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC
+# They are written from the routed results of VIEWS_VARIANT as they stand, and nothing is
+# built first. The parasitics come from the sign-off run of the same name (--out).
+VIEWS_VARIANT ?= $(FLOW_VARIANT)
+VIEWS_RESULTS ?= build/flow/$(DESIGN)/$(VIEWS_VARIANT)/results
+VIEWS_PARASITICS ?= build/signoff/$(VIEWS_VARIANT)/parasitics
+VIEWS_OUT ?= build/views/$(VIEWS_VARIANT)
+views:
+	VIEW_VARIANT=$(VIEWS_VARIANT) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_PARASITICS=$(VIEWS_PARASITICS) \
+		VIEW_OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) scripts/views.sh
+
+# Agreement of the views, and its planted faults
+.PHONY: views-check views-check-fault
+VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) scripts/views_check.sh
+views-check:
+	$(VIEWS_CHECK) $(VIEWS_OUT) build/views_check/$(VIEWS_VARIANT)
+
+# Each damaged copy links the good views and replaces one file, so the check's own status
+# has to survive the pipe to tee.
+VIEWS_FAULT := build/views_fault
+views-check-fault: SHELL := /bin/bash
+views-check-fault: .SHELLFLAGS := -o pipefail -c
+views-check-fault:
+	rm -rf $(VIEWS_FAULT)
+	tests/cases/views_damage.sh arc $(VIEWS_OUT) $(VIEWS_FAULT)/arc
+	! $(VIEWS_CHECK) $(VIEWS_FAULT)/arc $(VIEWS_FAULT)/arc_check | tee $(VIEWS_FAULT)/arc.log
+	grep -q '^VIEWS CHECK FAIL: Liberty FF lacks the arc clk_core -> link_flit_data\[5\] (hold)' $(VIEWS_FAULT)/arc.log
+	@echo "views-check-fault: the FF model without one hold arc was caught"
+	tests/cases/views_damage.sh pin $(VIEWS_OUT) $(VIEWS_FAULT)/pin
+	! $(VIEWS_CHECK) $(VIEWS_FAULT)/pin $(VIEWS_FAULT)/pin_check | tee $(VIEWS_FAULT)/pin.log
+	grep -q '^VIEWS CHECK FAIL: LEF lacks port axi_rready$$' $(VIEWS_FAULT)/pin.log
+	@echo "views-check-fault: the LEF without axi_rready was caught"
 
 # Flow checks
 CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)

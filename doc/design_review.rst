@@ -142,7 +142,11 @@ the test or run that covers it exists and passes; the status names it.
        IR check is fed at the chip's strap pitch, given as power sources.
      - ``signoff`` ir with power sources. The hand-off LEF, showing
        reachable M7 supply pins.
-     - open: the sign-off command's ir check on run 12, fed at the 102 points of the strap-pitch power sources, read 2.15% on VDD and 2.05% on VSS against 3%; the hand-off LEF that shows the M7 supply pins is not built yet
+     - closed: the sign-off command's ir check on run 12, fed at the 102
+       points of the strap-pitch power sources, read 2.15% on VDD and 2.05%
+       on VSS against 3%, and ``make views`` on run 12's routed database
+       wrote an abstract LEF with 68 M7 supply straps, none under an
+       obstruction (``make views-check``)
    * - R13
      - With SLVT under 20% in the base and 4% of instances for the ECO, the
        ECO cannot recover 28.5 ps on the 1,500 or so cells of the critical
@@ -408,7 +412,9 @@ the test or run that covers it exists and passes; the status names it.
      - The block defines the pin order and hands it over; the link layer
        follows it.
      - Pin order file in the hand-off views.
-     - open: hand-off views not built yet
+     - closed: ``make views`` writes the pin order (edge, layer and offset
+       of every pin), and ``make views-check`` matches it against the LEF and
+       the flow's pin order on run 12's routed database
    * - R39
      - The restructured pipeline stated ``STAGE_DEPTH`` 3 for throughput
        while the size and outline figures were still those of depth 2. At 2

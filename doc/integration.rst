@@ -71,38 +71,111 @@ states.
 Pins
 ----
 
+Signal pins sit on M5 along the south and north edges and on M4 at the east
+end. The west edge has no pins. The table lists the groups along each edge in
+order, with the offsets of the first and last pin. South and north offsets are
+measured from the west corner, east offsets from the south corner, and each
+offset is the centre of the pin. Every pin with its edge, layer and offset is
+listed in the pin-order view (see `Views`_).
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 78
+   :widths: 10 8 60 22
 
    * - Edge
      - Pins
-     - Contents and order
+     - Group, in order
+     - Offsets (um)
    * - South
-     - 267
-     - Link layer flits in, credits out and ``link_ready``, in the link
-       layer's order. From west to east: ``link_flit_data[127:64]``,
-       ``[63:0]``, the sideband, credit and ``link_ready`` pins in the
-       middle of the strip, then ``[191:128]`` and ``[255:192]``.
+     - 64
+     - ``link_flit_data[64]`` to ``[127]``
+     - 2.556 to 64.140
+   * - South
+     - 64
+     - ``link_flit_data[0]`` to ``[63]``
+     - 67.116 to 128.748
+   * - South
+     - 11
+     - ``link_flit_valid``, ``link_flit_vc[0]`` to ``[2]``,
+       ``link_flit_head``, ``link_flit_tail``, ``link_credit_valid``,
+       ``link_credit_vc[0]`` to ``[2]``, ``link_ready``
+     - 134.316 to 196.140
+   * - South
+     - 64
+     - ``link_flit_data[128]`` to ``[191]``
+     - 201.708 to 263.292
+   * - South
+     - 64
+     - ``link_flit_data[192]`` to ``[255]``
+     - 266.268 to 327.852
    * - North
-     - 714
-     - The same slice order for ``xbar_flit_data``. The 458 other pins
-       (crossbar sideband, requests, releases, ``xbar_port_up`` and the
-       outputs' broadcasts) sit in the middle of the strip.
+     - 64
+     - ``xbar_flit_data[64]`` to ``[127]``
+     - 2.556 to 64.140
+   * - North
+     - 64
+     - ``xbar_flit_data[0]`` to ``[63]``
+     - 67.116 to 128.748
+   * - North
+     - 458
+     - ``xbar_flit_valid``, ``xbar_flit_port``, ``xbar_flit_vc``,
+       ``xbar_flit_head``, ``xbar_flit_tail``, ``xbar_flit_release``,
+       ``xbar_req_valid``, ``xbar_req_port``, ``xbar_req_vc``,
+       ``xbar_port_up``, ``xbar_release_valid``, ``xbar_release_port``,
+       ``xbar_release_vc``, then the broadcasts ``bcast_credit_valid``,
+       ``bcast_credit_vc``, ``bcast_port_credit_valid``,
+       ``bcast_port_credit_port``, ``bcast_vc_busy``, ``bcast_vc_wanted``
+       and ``bcast_vc_owner``
+     - 131.292 to 199.164
+   * - North
+     - 64
+     - ``xbar_flit_data[128]`` to ``[191]``
+     - 201.708 to 263.292
+   * - North
+     - 64
+     - ``xbar_flit_data[192]`` to ``[255]``
+     - 266.268 to 327.852
    * - East
      - 149
-     - AXI4-Lite, both clocks, both resets and scan.
-   * - West
-     - 0
-     - No pins.
+     - ``scan_in[0]`` to ``[15]``, ``scan_en``, ``rst_core_n``,
+       ``clk_core``, ``clk_axi``, ``rst_axi_n``, the AXI4-Lite write
+       address, write data, write response, read address and read data
+       channels, ``scan_out[0]`` to ``[15]``
+     - 2.316 to 67.884
 
-Each data bus runs in bit order within its slice. Signal pins are on M5
-along the south and north edges and on M4 at the east end. The pin order is
-handed over as ``flow/pin_order.tcl``. Each of its rows names an edge, the
-column of the strip that the pins sit over, and the pins in order, west to
-east along the south and north edges and south to north at the east end.
-Follow it in the link layer and the crossbar, so that the 256-bit buses
-cross the gap to the block without twisting.
+Every bus runs from its lowest bit to its highest, west to east or south to
+north. Neighbouring data pins stand 0.96 or 1.008 um apart, the south control
+pins about 6.2 um, the north control pins 0.144 or 0.192 um, and the east pins
+0.432 or 0.48 um. Follow this order in the link layer and the crossbar, so that
+the 256-bit buses cross the gap to the block without twisting. The clocks and
+resets sit together near the south end of the east edge, on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Offset (um)
+     - Timed against
+   * - ``scan_en``
+     - 9.372
+     - ``clk_core`` in shift mode, held low in functional operation
+   * - ``rst_core_n``
+     - 9.852
+     - ``clk_core``
+   * - ``clk_core``
+     - 10.284
+     - Clock
+   * - ``clk_axi``
+     - 10.716
+     - Clock
+   * - ``rst_axi_n``
+     - 11.148
+     - ``clk_axi``
+
+The timing models treat both resets as synchronous inputs with setup and hold
+arcs against their own clock, so the chip times their release like any data
+input (see `Resets`_).
 
 Power
 -----
@@ -122,33 +195,219 @@ power at full rate is reported with the sign-off results of each revision.
 Views
 -----
 
-Each revision is handed over with the same set of views.
+Each revision is handed over with the same set of views, written from its
+routed block into one folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 34 52
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Final layout
+     - ``torus_ingress.gds``
+     - Final layout, top cell ``torus_ingress``, with pin labels on M4, M5
+       and M7
    * - Netlist
-     - Verilog netlist of the signed-off layout
+     - ``torus_ingress.v``
+     - Verilog netlist of the routed block, filler, decap and tap cells
+       included
    * - LEF
-     - Abstract with the outline, signal pins and the M7 supply pins
+     - ``torus_ingress.lef``
+     - Abstract with the outline (370.44 by 70.2 um), the signal pins, the
+       M7 supply pins and obstructions on M1 to M7
    * - Liberty
-     - Timing models at SS, TT and FF, each written in its own session and
-       without the driving cell
+     - ``torus_ingress_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of each corner
    * - SPEF
-     - Extracted parasitics of the block
+     - ``torus_ingress_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the sign-off extraction
    * - SDC
-     - Constraints of each mode (``func`` and ``shift``)
+     - ``torus_ingress_func.sdc``, ``torus_ingress_shift.sdc``
+     - Constraints of each mode, as signed off
    * - Pin order
-     - ``flow/pin_order.tcl``
+     - ``torus_ingress_pins.txt``
+     - One line per signal pin: name, edge, layer and offset in um, in
+       order along each edge
+   * - Manifest
+     - ``manifest.txt``
+     - Variant, sources, commit, ``clk_core`` period and a checksum of each
+       view
 
-The SRAM macros have a typical-only timing model, which the block's timing
-derates by 10%. Arcs in the Liberty models that pass through an SRAM are
-therefore estimates at every corner.
+The constraints are the block's sign-off constraints, for timing its netlist
+with its SPEF. They source the sign-off command's helper
+``/opt/signoff/sdc.tcl`` and take the corner of the SRAM derate from the names
+of the loaded ASAP7 libraries, so read them with one corner's libraries loaded.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+The views are written from a routed variant that is already built, and
+``make views`` builds nothing before it. Run sign-off on the variant first,
+with its own output folder, so that the views take its parasitics::
+
+    signoff run signoff/torus_ingress.toml -D variant=VARIANT --out build/signoff/VARIANT
+    make views VIEWS_VARIANT=VARIANT
+    make views-check VIEWS_VARIANT=VARIANT
+
+The views are written to ``build/views/VARIANT``. The folder is emptied
+first, so no view of an earlier run is left in it. The results are read from
+``build/flow/torus_ingress/VARIANT/results`` and the parasitics from
+``build/signoff/VARIANT/parasitics``. Where that sign-off run does not exist,
+the flow's own ``6_final.spef`` is taken for all three corners, and the
+manifest says so. The flow's extraction lacks the via resistance that sign-off
+sets, so such views must not be handed over. The ECO revision is signed off
+with its own configuration, which sets the function mode's period through
+``CORE_PERIOD_PS``. Give ``make views`` the same period
+(``make views VIEWS_VARIANT=eco CORE_PERIOD_PS=941.176``), and check it in the
+manifest. The handed-over function constraints read the period from the same
+variable, with the base period as the default.
+
+Each timing model is written in an OpenROAD session of its own, with only that
+corner's Liberty loaded, because with several corners in one session the fast
+model takes the slow corner's clock-to-output, which hides hold misses at the
+chip level. The three sessions and the abstract's session run side by side on one
+thread each. On run 12 ``make views`` took 5 minutes, and each session used
+2 GB.
+
+``make views-check`` reads every view back and fails on a port, pin or arc
+that one view has and another lacks. It takes about 2 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - View
+     - Read by
+     - Compared
+   * - Netlist
+     - OpenSTA
+     - Ports and directions, the reference for every other view
+   * - Liberty
+     - OpenSTA, Yosys
+     - Ports and directions, VDD and VSS, and the arcs of the three corners
+       against each other
+   * - LEF
+     - OpenROAD
+     - Pins, directions and supply pins, and no obstruction over a supply
+       strap
+   * - Pin order
+     - Text
+     - Edge, layer and offset of each pin against the LEF, and the order
+       against the floorplan's
+   * - SPEF
+     - OpenSTA, text
+     - Ports, and no loaded net of the netlist without parasitics
+   * - SDC
+     - OpenSTA
+     - Both modes read with the netlist, and no name that matches nothing
+   * - GDS
+     - KLayout
+     - Top cell, outline against the LEF, and each label on its LEF pin
+
+``make views-check-fault`` damages a copy of the views twice, once by taking
+the hold arc of ``link_flit_data[5]`` out of the FF model and once by taking
+the pin ``axi_rready`` out of the LEF, and passes only if the check fails on
+both.
+
+Abstract and supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract covers M1 to M7 with obstructions, except over the supply pins.
+``VDD`` and ``VSS`` are 34 straps each on M7, 0.544 um wide, running
+north to south from 1.071 um to 69.129 um. They alternate every 5.4 um, with
+the first ``VSS`` strap at x = 2.808 um and the first ``VDD`` strap at
+x = 8.208 um, so each net repeats every 10.8 um. The M7 obstruction is cut
+around every strap, so a via from your M8 straps can land anywhere along it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model gives, at its corner, the setup and hold arcs of every input
+against its clock pin, the clock-to-output delay of every output as a table
+of load, and the earliest and latest clock latency from each clock pin to the
+registers. The arcs count from the edge at the clock pin, not from the mean
+arrival at the registers that `Timing at the boundary`_ uses.
+
+The models are written from the function constraints without their
+``set_driving_cell`` line and with ideal input edges. The model writer counts
+a clock pin's driving cell into every arc (about 25 ps), which would make hold
+at the chip level look better than flat timing shows. Your own drivers are
+added to the arcs at the chip level. The models carry no derate and no clock
+uncertainty, because OpenSTA's model writer leaves both out (on run 12 the TT
+model came out the same with and without them). Apply your own on-chip
+variation and uncertainty to the block as to any cell.
+
+Of the 1,130 signal ports, 33 have no arc. These are the 30 AXI4-Lite inputs
+that the block does not read (``axi_awprot``, ``axi_arprot``, the two low
+address bits of each channel and ``axi_wdata[31:12]``), the two constant
+outputs ``axi_bresp[0]`` and ``axi_rresp[0]``, and ``scan_en``, which the
+function constraints hold low. Scan shift has no model. Time it at the chip
+level with the block's netlist, SPEF and shift constraints.
+
+.. list-table:: Timing model figures of run 12, in ps, outputs at 10 fF
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` latency, earliest to latest
+     - 331 to 447
+     - 245 to 337
+     - 196 to 275
+   * - ``clk_axi`` latency, earliest to latest
+     - 377 to 408
+     - 278 to 300
+     - 219 to 238
+   * - Largest setup at an input, ``clk_core``
+     - 9
+     - -21
+     - -16
+   * - Largest setup at an input, ``clk_axi``
+     - 205
+     - 114
+     - 75
+   * - Largest hold at an input, ``clk_core``
+     - 286
+     - 212
+     - 176
+   * - Largest hold at an input, ``clk_axi``
+     - 299
+     - 227
+     - 184
+   * - Clock-to-output, ``clk_core``
+     - 502 to 838
+     - 370 to 611
+     - 293 to 480
+   * - Clock-to-output, ``clk_axi``
+     - 547 to 584
+     - 397 to 418
+     - 309 to 322
+
+Figures that will move
+~~~~~~~~~~~~~~~~~~~~~~
+
+The views were first written from run 12, the base revision's routed block
+after the renaming of nets that shared an instance's name. Run 12
+has not passed sign-off. Its worst setup slack is -312 ps at SS and its worst
+hold slack -5.3 ps at FF. Every figure in the table above, the clock latencies
+in particular, comes from run 12 and will move as timing is repaired and again
+for the ECO revision. The outline, the pin positions and the supply straps are
+fixed by the floorplan and stay.
+
+The SRAM macros have a typical-only timing model. The block's timing derates
+it by 10% each way, and at FF it scales the early delay further by the kit's
+FF-to-TT delay ratio of 0.71. No port arc passes through an SRAM, because the
+model sessions found no path from an input or to an output through any of the
+2,520 SRAM pins. The Liberty models therefore rest on the cell libraries of
+their corner alone. The figures that rest on the SRAM's typical model are the
+block's own setup and hold slack on paths into and out of the SRAMs, at every
+corner, as reported with the sign-off results of each revision. They are
+estimates, and hold at FF, which rests on the borrowed ratio as well, is the
+least certain of them.
 
 Outputs of the switch
 ---------------------

@@ -95,10 +95,11 @@ targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
 | `make eco` | The scripted ECO on a routed database (`ECO_FROM`, default `base`): renames nets that share an instance's name, writes the variant `eco`, judged with `signoff run ... -D variant=eco` |
 | `make signoff` | The whole build to GDS, the sign-off command and the own checks; exits non-zero unless all pass (outside CI, hours) |
-| `make views` | The hand-off views: timing models at SS, FF and TT, abstract LEF, netlist, SPEF, GDS and SDC |
+| `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
 | `make check-vt`, `make check-clock`, `make gate-sim` | Own checks of the layout: SLVT share, clock tree balance, gate-level reset; each has a `-fault` twin |
 | `make power-sources` | The IR check's feed points from the floorplan's M7 supply pins |
 | `make bench` | The testbench on the RTL through the sign-off command |
+| `make bench-route-cfg`, `make stream-depth` | Testbench variants beside the sign-off bench: every run with the routing write check bound into the design, and the stream run at `STAGE_DEPTH` 2 (`STAGE_DEPTH=N` for another) |
 | `make model` | The Murphi models of the protocol and the pipeline (outside CI) |
 | `make scan-sim` | A shift simulation through every scan chain of the placed database |
 | `make xcheck` | The four-state reset check in Icarus |
