@@ -5,11 +5,13 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/route_decode.sv",
+    "rtl/route_class.sv",
     "rtl/link_rx.sv",
     "rtl/head_staging.sv",
     "rtl/flit_buffer.sv",
     "rtl/vc_allocator.sv",
     "rtl/xbar_tx.sv",
+    "rtl/data_slice.sv",
     "rtl/csr_block.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/torus_ingress.sv"

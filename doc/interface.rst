@@ -428,8 +428,9 @@ buffered, their credits are counted, but no flit is picked, no request is
 raised, nothing bypasses into staging and nothing is refilled, so every head
 is decoded with the configuration in force when it is read. Releases and the
 return of discarded flits' credits go on while ``ENABLE`` is low. A head that
-was already staged keeps the route with which it was decoded, so change the
-routing registers only while ``STATUS.EMPTY`` is set.
+was already decoded keeps the route with which it was decoded, whether it
+waits in staging or in its ring, so change the routing registers only while
+``STATUS.EMPTY`` is set.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 # Synthesis settings
 
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = STAGE_DEPTH 2
+export VERILOG_TOP_PARAMS = STAGE_DEPTH 3
 
 # Library corner and flavours
 # LVT comes first, so flops and clock buffers are LVT.

@@ -34,7 +34,8 @@ module csr_block (
   output logic [11:0] cfg_size_m1,
   output logic [3:0]  cfg_rowlim,
   output logic [47:0] cfg_vc_depth,
-  output logic [31:0] cfg_xp_depth
+  output logic [31:0] cfg_xp_depth,
+  output logic        route_write
 );
 
   localparam int COUNTERS = 35;
@@ -116,6 +117,7 @@ module csr_block (
   assign set_coord = perform & req_set_coord & ~cfg_enable;
   assign set_size = perform & req_set_size & ~cfg_enable;
   assign set_outcfg = perform & req_set_outcfg & ~cfg_locked;
+  assign route_write = set_port | set_coord | set_size;
 
   // Handshake
   // A core reset holds ack high, so a request raised before the reset is never served after it.

@@ -2,38 +2,35 @@
 module link_rx
   import ingress_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  port_live,
-  input  logic                  link_ready,
-  input  logic                  link_flit_valid,
-  input  logic [2:0]            link_flit_vc,
-  input  logic                  link_flit_head,
-  input  logic                  link_flit_tail,
-  input  logic [FLIT_WIDTH-1:0] link_flit_data,
-  input  logic [NUM_VC-1:0]     pick,
-  input  logic                  pick_valid,
-  input  logic [2:0]            pick_vc,
-  output logic                  pick_hold,
-  output logic                  link_credit_valid,
-  output logic [2:0]            link_credit_vc,
-  output logic                  d_valid,
-  output logic                  d_keep,
-  output logic [2:0]            d_vc,
-  output logic                  d_head,
-  output logic                  d_tail,
-  output logic [FLIT_WIDTH-1:0] d_data,
-  output logic                  ev_err_overflow,
-  output logic                  ev_err_sequence
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       port_live,
+  input  logic       link_ready,
+  input  logic       link_flit_valid,
+  input  logic [2:0] link_flit_vc,
+  input  logic       link_flit_head,
+  input  logic       link_flit_tail,
+  input  logic       sent_valid,
+  input  logic [2:0] sent_vc,
+  output logic       pick_hold,
+  output logic       link_credit_valid,
+  output logic [2:0] link_credit_vc,
+  output logic       d_valid,
+  output logic       d_keep,
+  output logic [2:0] d_vc,
+  output logic       d_head,
+  output logic       d_tail,
+  output logic       ev_err_overflow,
+  output logic       ev_err_sequence
 );
 
   localparam int COUNT_WIDTH = $clog2(RING_DEPTH + 1);
 
-  logic                               in_valid;
-  logic [2:0]                         in_vc;
-  logic                               in_head;
-  logic                               in_tail;
-  logic [FLIT_WIDTH-1:0]              in_data;
+  logic                               pin_valid;
+  logic [2:0]                         pin_vc;
+  logic                               pin_head;
+  logic                               pin_tail;
+  logic                               ready_seen;
   logic [NUM_VC-1:0]                  packet_open;
   logic [NUM_VC-1:0][COUNT_WIDTH-1:0] occupancy;
   logic [NUM_VC-1:0][COUNT_WIDTH-1:0] pending;
@@ -48,49 +45,52 @@ module link_rx
   logic                               sequence_error;
   logic                               discard;
 
-  // input register
+  // input register beside the pins
+  always_ff @(posedge clk) begin
+    pin_valid <= link_flit_valid;
+    pin_vc    <= link_flit_vc;
+    pin_head  <= link_flit_head;
+    pin_tail  <= link_flit_tail;
+  end
+
+  // A flit counts only if link_ready was high while it was at the pins.
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid <= 1'b0;
-      in_vc    <= 3'd0;
-      in_head  <= 1'b0;
-      in_tail  <= 1'b0;
+      ready_seen <= 1'b0;
     end else begin
-      in_valid <= link_flit_valid & link_ready;
-      in_vc    <= link_flit_vc;
-      in_head  <= link_flit_head;
-      in_tail  <= link_flit_tail;
+      ready_seen <= link_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_data <= link_flit_data;
-  end
+  assign d_valid = pin_valid && ready_seen;
+  assign d_vc    = pin_vc;
+  assign d_head  = pin_head;
+  assign d_tail  = pin_tail;
 
   // sideband checks
-  assign overflow       = in_valid && occupancy[in_vc] == COUNT_WIDTH'(RING_DEPTH);
-  assign accepted       = in_valid && !overflow;
-  assign sequence_error = in_head ? packet_open[in_vc] : !packet_open[in_vc];
+  assign overflow       = d_valid && occupancy[pin_vc] == COUNT_WIDTH'(RING_DEPTH);
+  assign accepted       = d_valid && !overflow;
+  assign sequence_error = pin_head ? packet_open[pin_vc] : !packet_open[pin_vc];
   assign d_keep         = accepted && !sequence_error;
-  assign discard        = accepted && !d_keep;
+  assign discard        = accepted && sequence_error;
 
   assign ev_err_overflow = overflow;
-  assign ev_err_sequence = accepted && sequence_error;
+  assign ev_err_sequence = discard;
 
   // open and close packets
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_open <= '0;
-    end else if (accepted && !sequence_error) begin
-      if (in_head) begin
-        packet_open[in_vc] <= !in_tail;
-      end else if (in_tail) begin
-        packet_open[in_vc] <= 1'b0;
+    end else if (d_keep) begin
+      if (pin_head) begin
+        packet_open[pin_vc] <= !pin_tail;
+      end else if (pin_tail) begin
+        packet_open[pin_vc] <= 1'b0;
       end
     end
   end
 
-  // choose the next credit, a pick first
+  // choose the next credit, a sent flit first
   for (genvar v = 0; v < NUM_VC; v++) begin : g_any
     assign pending_any[v] = pending[v] != '0;
   end
@@ -104,9 +104,9 @@ module link_rx
     end
   end
 
-  assign pending_return    = !pick_valid && pending_any != '0;
-  assign credit_valid_next = pick_valid || pending_any != '0;
-  assign credit_vc_next    = pick_valid ? pick_vc : pending_vc;
+  assign pending_return    = !sent_valid && pending_any != '0;
+  assign credit_valid_next = sent_valid || pending_any != '0;
+  assign credit_vc_next    = sent_valid ? sent_vc : pending_vc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,38 +116,27 @@ module link_rx
     end
   end
 
-  // While a discarded flit's credit waits, a pick is followed by a cycle
-  // without one, so the credit port is free at least every second cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pick_hold <= 1'b0;
-    end else begin
-      pick_hold <= pick_valid && (pending_any != '0 || discard);
-    end
-  end
+  // While a discarded flit's credit waits, no pick follows a pick, so the
+  // credit port is free at least every second cycle.
+  assign pick_hold = sent_valid && pending_any != '0;
 
   // count held and pending credits
   for (genvar v = 0; v < NUM_VC; v++) begin : g_count
-    logic                   arrive;
-    logic                   drop_credit;
-    logic                   return_credit;
-    logic [COUNT_WIDTH-1:0] occupancy_stay;
-    logic [COUNT_WIDTH-1:0] occupancy_leave;
+    logic arrive;
+    logic leave;
+    logic drop_credit;
+    logic return_credit;
 
-    assign arrive        = accepted && in_vc == 3'(v);
-    assign drop_credit   = discard && in_vc == 3'(v);
+    assign arrive        = accepted && pin_vc == 3'(v);
+    assign drop_credit   = discard && pin_vc == 3'(v);
     assign return_credit = pending_return && pending_vc == 3'(v);
-
-    // A credit leaves VC v for its pick or, without a pick, for a waiting
-    // discard. The pick of v selects last.
-    assign occupancy_stay  = arrive ? occupancy[v] + 1'b1 : occupancy[v];
-    assign occupancy_leave = arrive ? occupancy[v] : occupancy[v] - 1'b1;
+    assign leave         = (sent_valid && sent_vc == 3'(v)) || return_credit;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         occupancy[v] <= '0;
-      end else begin
-        occupancy[v] <= pick[v] || return_credit ? occupancy_leave : occupancy_stay;
+      end else if (arrive != leave) begin
+        occupancy[v] <= arrive ? occupancy[v] + 1'b1 : occupancy[v] - 1'b1;
       end
     end
 
@@ -172,11 +161,5 @@ module link_rx
       link_credit_vc <= credit_vc_next;
     end
   end
-
-  assign d_valid = in_valid;
-  assign d_vc    = in_vc;
-  assign d_head  = in_head;
-  assign d_tail  = in_tail;
-  assign d_data  = in_data;
 
 endmodule

@@ -1,12 +1,8 @@
 // Route decode
 module route_decode (
   input  logic [15:0] header,
-  input  logic [2:0]  in_vc,
-  input  logic [1:0]  port_dim,
   input  logic [11:0] cfg_coord,
   input  logic [11:0] cfg_size_m1,
-  output logic [2:0]  out_port,
-  output logic [2:0]  out_vc,
   output logic [2:0]  next_lookahead
 );
 
@@ -22,8 +18,6 @@ module route_decode (
   logic [2:0][3:0] dest;
   logic [2:0]      differs;
   logic [2:0]      go_plus;
-  logic            same_dim;
-  logic            dateline;
 
   assign lookahead = header[15:13];
   assign eject     = lookahead[2] & lookahead[1];
@@ -98,21 +92,5 @@ module route_decode (
       next_lookahead = {2'd3, header[12]};
     end
   end
-
-  // choose the dateline class
-  assign same_dim = port_dim != 2'd3 && port_dim == hop_dim;
-
-  always_comb begin
-    if (eject) begin
-      dateline = 1'b0;
-    end else if (same_dim) begin
-      dateline = in_vc[0] | wrap;
-    end else begin
-      dateline = wrap;
-    end
-  end
-
-  assign out_port = lookahead;
-  assign out_vc   = {in_vc[2:1], dateline};
 
 endmodule

@@ -2,7 +2,7 @@
 module torus_ingress
   import ingress_pkg::*;
 #(
-  parameter int STAGE_DEPTH = 2
+  parameter int STAGE_DEPTH = 3
 ) (
   input  logic         link_flit_valid,
   input  logic [2:0]   link_flit_vc,
@@ -61,7 +61,10 @@ module torus_ingress
   output logic [15:0]  scan_out
 );
 
-  logic [3:0]                    reset_stage;
+  // core reset
+  logic                          reset_pin;
+  logic                          reset_trunk;
+  logic [3:0]                    up_stage;
   logic                          port_live;
   logic                          rst_rx;
   logic                          rst_buffer;
@@ -70,7 +73,9 @@ module torus_ingress
   logic                          rst_tx;
   logic                          rst_csr;
   logic                          rst_top;
+  logic [NUM_SLICE-1:0]          rst_slice;
 
+  // register file handshake
   logic                          req;
   logic                          req_write;
   logic [11:2]                   req_addr;
@@ -85,6 +90,7 @@ module torus_ingress
   logic [31:0]                   ack_rdata;
   logic                          ack_err;
 
+  // configuration
   logic                          cfg_enable;
   logic                          cfg_enable_next;
   logic                          cfg_locked;
@@ -94,94 +100,141 @@ module torus_ingress
   logic [3:0]                    cfg_rowlim;
   logic [47:0]                   cfg_vc_depth;
   logic [31:0]                   cfg_xp_depth;
+  logic [2:0]                    route_port;
+  logic [11:0]                   route_coord;
+  logic [11:0]                   route_size_m1;
 
+  // stage D
   logic                          d_valid;
   logic                          d_keep;
   logic [2:0]                    d_vc;
   logic                          d_head;
   logic                          d_tail;
-  logic [FLIT_WIDTH-1:0]         d_data;
+  logic [15:0]                   d_header;
   logic                          ev_err_overflow;
   logic                          ev_err_sequence;
   logic                          ev_err_turnback;
+  logic                          rewrite_valid;
+  logic [2:0]                    rewrite_lookahead;
 
-  logic                          bypass_valid_keep;
-  logic                          bypass_valid_pop;
+  // staging writes
+  logic                          bypass_valid;
   logic [2:0]                    bypass_vc;
   logic                          bypass_head;
   logic                          bypass_tail;
-  logic                          bypass_drop;
-  logic [2:0]                    bypass_port;
-  logic [2:0]                    bypass_out_vc;
-  logic [FLIT_WIDTH-1:0]         bypass_data;
-  logic                          refill_valid;
-  logic [2:0]                    refill_vc;
-  logic                          refill_head;
-  logic                          refill_tail;
-  logic                          refill_drop;
-  logic [2:0]                    refill_port;
-  logic [2:0]                    refill_out_vc;
-  logic [FLIT_WIDTH-1:0]         refill_data;
+  logic [ROUTE_WIDTH-1:0]        bypass_route;
+  logic                          land_valid;
+  logic [2:0]                    land_vc;
+  logic                          land_head;
+  logic                          land_tail;
+  logic [ROUTE_WIDTH-1:0]        land_route;
+  logic                          late_decode;
   logic                          buffer_empty;
 
+  // slice controls, before their registers in the slices
+  logic [NUM_BANK-1:0]           write_enable;
+  logic [6:0]                    write_row;
+  logic [NUM_BANK-1:0]           read_enable;
+  logic [6:0]                    read_row;
+  logic                          stage_bypass_valid;
+  logic [2:0]                    stage_bypass_vc;
+  logic [1:0]                    stage_bypass_index;
+  logic                          stage_refill_valid;
+  logic [2:0]                    stage_refill_vc;
+  logic [1:0]                    stage_refill_index;
+  logic [NUM_BANK-1:0]           stage_refill_bank;
+  logic                          stage_refill_rewrite;
+
+  // staging tags and the pick
   logic [NUM_VC-1:0][1:0]        stage_count;
   logic [NUM_VC-1:0]             front_valid;
-  logic [NUM_VC-1:0]             front_head;
-  logic [NUM_VC-1:0]             front_tail;
-  logic [NUM_VC-1:0]             front_drop;
-  logic [NUM_VC-1:0]             front_mature;
-  logic [NUM_VC-1:0][7:0]        front_port_oh;
-  logic [NUM_VC-1:0][7:0]        front_vc_oh;
-  logic [NUM_VC-1:0][FLIT_WIDTH-1:0] front_data;
-  logic [NUM_VC-1:0]             next_valid_keep;
-  logic [NUM_VC-1:0]             next_head_keep;
-  logic [NUM_VC-1:0]             next_drop_keep;
-  logic [NUM_VC-1:0][7:0]        next_port_oh_keep;
-  logic [NUM_VC-1:0][7:0]        next_vc_oh_keep;
-  logic [NUM_VC-1:0]             next_valid_pop;
-  logic [NUM_VC-1:0]             next_head_pop;
-  logic [NUM_VC-1:0]             next_drop_pop;
-  logic [NUM_VC-1:0][7:0]        next_port_oh_pop;
-  logic [NUM_VC-1:0][7:0]        next_vc_oh_pop;
+  logic [NUM_VC-1:0]             flag_valid_keep;
+  logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_keep;
+  logic [NUM_VC-1:0]             flag_valid_pop;
+  logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_pop;
+  logic [NUM_VC-1:0]             slot_valid_keep;
+  logic [NUM_VC-1:0][TAG_WIDTH-1:0] slot_tag_keep;
+  logic [NUM_VC-1:0]             slot_valid_pop;
+  logic [NUM_VC-1:0][TAG_WIDTH-1:0] slot_tag_pop;
   logic                          stage_empty;
-
   logic [NUM_VC-1:0]             pick;
-  logic                          pick_valid;
+  logic [NUM_VC-1:0]             pick_send;
   logic                          pick_hold;
-  logic [2:0]                    pick_vc;
-  logic                          pick_release;
+  logic                          sent_valid;
+  logic [2:0]                    sent_vc;
+  logic                          sent_send;
+  logic                          sent_head;
+  logic                          sent_tail;
+  logic                          sent_drop;
+  logic [2:0]                    sent_port;
+  logic                          sent_dateline;
+  logic                          sent_release;
   logic [NUM_VC-1:0]             ev_stall;
   logic [2:0]                    out_input_vc;
   logic                          st_empty;
 
-  // core reset pipeline
+  // data slices and SRAMs
+  logic [NUM_SLICE-1:0][15:0]                          slice_header;
+  logic [NUM_SLICE-1:0][NUM_BANK-1:0]                  sram_write_enable;
+  logic [NUM_SLICE-1:0][6:0]                           sram_write_row;
+  logic [NUM_SLICE-1:0][SLICE_WIDTH-1:0]               sram_write_data;
+  logic [NUM_SLICE-1:0][NUM_BANK-1:0]                  sram_read_enable;
+  logic [NUM_SLICE-1:0][6:0]                           sram_read_row;
+  logic [NUM_SLICE-1:0][NUM_BANK-1:0][SLICE_WIDTH-1:0] sram_read_data;
+  logic [NUM_SLICE-1:0][NUM_VC-1:0][1:0]               slice_count;
+
+  // signals for the testbench's configuration assertion
+  logic                          route_cfg_write;
+  logic                          decode_valid;
+
+  // core reset beside its pin
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      reset_stage <= 4'd0;
+    reset_pin <= !rst_core_n;
+  end
+
+  // link_ready rises on the fifth edge after the pin is sampled high
+  always_ff @(posedge clk_core) begin
+    if (reset_pin) begin
+      up_stage <= 4'd0;
     end else begin
-      reset_stage <= {reset_stage[2:0], 1'b1};
+      up_stage <= {up_stage[2:0], 1'b1};
     end
   end
 
+  // The port-facing valids stay low until link_ready rises, so a reset of a
+  // single edge cannot let out a flit that the flush then orphans.
+  assign port_live = !reset_pin && up_stage[3];
+
   always_ff @(posedge clk_core) begin
-    link_ready   <= rst_core_n && reset_stage[3];
-    xbar_port_up <= rst_core_n && reset_stage[3];
+    link_ready   <= port_live;
+    xbar_port_up <= port_live;
   end
 
-  // The port-facing valids stay low until the interior reset has ended, so a
-  // reset of a single edge cannot let out a flit that the flush then orphans.
-  assign port_live = rst_core_n && reset_stage[3];
-
-  // Each unit takes its own copy of the interior reset, so the tree is one
-  // flop deep and every unit is out of reset two edges before link_ready rises.
+  // Reset tree, two registers deep
+  // Every unit has a leaf of its own, kept apart so that each can be placed
+  // beside its unit. The register file is reset two edges after link_ready
+  // falls.
+  (* keep *)
   always_ff @(posedge clk_core) begin
-    rst_rx     <= !reset_stage[1];
-    rst_buffer <= !reset_stage[1];
-    rst_stage  <= !reset_stage[1];
-    rst_alloc  <= !reset_stage[1];
-    rst_tx     <= !reset_stage[1];
-    rst_csr    <= !reset_stage[1];
-    rst_top    <= !reset_stage[1];
+    reset_trunk <= reset_pin;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_rx     <= reset_trunk;
+    rst_buffer <= reset_trunk;
+    rst_stage  <= reset_trunk;
+    rst_alloc  <= reset_trunk;
+    rst_tx     <= reset_trunk;
+    rst_csr    <= reset_trunk;
+    rst_top    <= reset_trunk;
+  end
+
+  for (genvar k = 0; k < NUM_SLICE; k++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      rst_slice[k] <= reset_trunk;
+    end
   end
 
   // register file and AXI slave
@@ -220,7 +273,8 @@ module torus_ingress
     .cfg_size_m1     (cfg_size_m1),
     .cfg_rowlim      (cfg_rowlim),
     .cfg_vc_depth    (cfg_vc_depth),
-    .cfg_xp_depth    (cfg_xp_depth)
+    .cfg_xp_depth    (cfg_xp_depth),
+    .route_write     (route_cfg_write)
   );
 
   axi_lite_slave u_axi (
@@ -262,7 +316,16 @@ module torus_ingress
     .ack_err        (ack_err)
   );
 
-  // stage I and sideband checks
+  // Routing registers copied beside the decoder
+  // They change only while ENABLE is low, when nothing is decoded, so the
+  // copies' extra cycle is never seen.
+  always_ff @(posedge clk_core) begin
+    route_port    <= cfg_port;
+    route_coord   <= cfg_coord;
+    route_size_m1 <= cfg_size_m1;
+  end
+
+  // stage I sideband and the sequence and credit checks
   link_rx u_rx (
     .clk               (clk_core),
     .rst               (rst_rx),
@@ -272,10 +335,8 @@ module torus_ingress
     .link_flit_vc      (link_flit_vc),
     .link_flit_head    (link_flit_head),
     .link_flit_tail    (link_flit_tail),
-    .link_flit_data    (link_flit_data),
-    .pick              (pick),
-    .pick_valid        (pick_valid),
-    .pick_vc           (pick_vc),
+    .sent_valid        (sent_valid),
+    .sent_vc           (sent_vc),
     .pick_hold         (pick_hold),
     .link_credit_valid (link_credit_valid),
     .link_credit_vc    (link_credit_vc),
@@ -284,94 +345,87 @@ module torus_ingress
     .d_vc              (d_vc),
     .d_head            (d_head),
     .d_tail            (d_tail),
-    .d_data            (d_data),
     .ev_err_overflow   (ev_err_overflow),
     .ev_err_sequence   (ev_err_sequence)
   );
 
-  // rings and refill
+  assign d_header = slice_header[0];
+
+  // rings, bypass and refill
   flit_buffer #(
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_buffer (
-    .clk               (clk_core),
-    .rst               (rst_buffer),
-    .cfg_enable        (cfg_enable),
-    .cfg_port          (cfg_port),
-    .cfg_coord         (cfg_coord),
-    .cfg_size_m1       (cfg_size_m1),
-    .d_keep            (d_keep),
-    .d_vc              (d_vc),
-    .d_head            (d_head),
-    .d_tail            (d_tail),
-    .d_data            (d_data),
-    .pick              (pick),
-    .pick_valid        (pick_valid),
-    .stage_count       (stage_count),
-    .bypass_valid_keep (bypass_valid_keep),
-    .bypass_valid_pop  (bypass_valid_pop),
-    .bypass_vc         (bypass_vc),
-    .bypass_head       (bypass_head),
-    .bypass_tail       (bypass_tail),
-    .bypass_drop       (bypass_drop),
-    .bypass_port       (bypass_port),
-    .bypass_out_vc     (bypass_out_vc),
-    .bypass_data       (bypass_data),
-    .refill_valid      (refill_valid),
-    .refill_vc         (refill_vc),
-    .refill_head       (refill_head),
-    .refill_tail       (refill_tail),
-    .refill_drop       (refill_drop),
-    .refill_port       (refill_port),
-    .refill_out_vc     (refill_out_vc),
-    .refill_data       (refill_data),
-    .buffer_empty      (buffer_empty)
+    .clk                    (clk_core),
+    .rst                    (rst_buffer),
+    .cfg_enable             (cfg_enable),
+    .cfg_port               (route_port),
+    .cfg_coord              (route_coord),
+    .cfg_size_m1            (route_size_m1),
+    .d_keep                 (d_keep),
+    .d_vc                   (d_vc),
+    .d_head                 (d_head),
+    .d_tail                 (d_tail),
+    .d_header               (d_header),
+    .stage_count            (stage_count),
+    .tie_valid              (sent_valid),
+    .tie_vc                 (sent_vc),
+    .decode_valid           (decode_valid),
+    .rewrite_valid          (rewrite_valid),
+    .rewrite_lookahead      (rewrite_lookahead),
+    .bypass_valid           (bypass_valid),
+    .bypass_vc              (bypass_vc),
+    .bypass_head            (bypass_head),
+    .bypass_tail            (bypass_tail),
+    .bypass_route           (bypass_route),
+    .land_valid             (land_valid),
+    .land_vc                (land_vc),
+    .land_head              (land_head),
+    .land_tail              (land_tail),
+    .land_route             (land_route),
+    .late_decode            (late_decode),
+    .write_enable           (write_enable),
+    .write_row              (write_row),
+    .read_enable            (read_enable),
+    .read_row               (read_row),
+    .stage_bypass_valid     (stage_bypass_valid),
+    .stage_bypass_vc        (stage_bypass_vc),
+    .stage_bypass_index     (stage_bypass_index),
+    .stage_refill_valid     (stage_refill_valid),
+    .stage_refill_vc        (stage_refill_vc),
+    .stage_refill_index     (stage_refill_index),
+    .stage_refill_bank      (stage_refill_bank),
+    .stage_refill_rewrite   (stage_refill_rewrite),
+    .buffer_empty           (buffer_empty)
   );
 
-  // head staging
+  // staging tags
   head_staging #(
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_staging (
-    .clk               (clk_core),
-    .rst               (rst_stage),
-    .scan_en           (scan_en),
-    .pick              (pick),
-    .bypass_valid_keep (bypass_valid_keep),
-    .bypass_valid_pop  (bypass_valid_pop),
-    .bypass_vc         (bypass_vc),
-    .bypass_head       (bypass_head),
-    .bypass_tail       (bypass_tail),
-    .bypass_drop       (bypass_drop),
-    .bypass_port       (bypass_port),
-    .bypass_out_vc     (bypass_out_vc),
-    .bypass_data       (bypass_data),
-    .refill_valid      (refill_valid),
-    .refill_vc         (refill_vc),
-    .refill_head       (refill_head),
-    .refill_tail       (refill_tail),
-    .refill_drop       (refill_drop),
-    .refill_port       (refill_port),
-    .refill_out_vc     (refill_out_vc),
-    .refill_data       (refill_data),
-    .stage_count       (stage_count),
-    .front_valid       (front_valid),
-    .front_head        (front_head),
-    .front_tail        (front_tail),
-    .front_drop        (front_drop),
-    .front_mature      (front_mature),
-    .front_port_oh     (front_port_oh),
-    .front_vc_oh       (front_vc_oh),
-    .front_data        (front_data),
-    .next_valid_keep   (next_valid_keep),
-    .next_head_keep    (next_head_keep),
-    .next_drop_keep    (next_drop_keep),
-    .next_port_oh_keep (next_port_oh_keep),
-    .next_vc_oh_keep   (next_vc_oh_keep),
-    .next_valid_pop    (next_valid_pop),
-    .next_head_pop     (next_head_pop),
-    .next_drop_pop     (next_drop_pop),
-    .next_port_oh_pop  (next_port_oh_pop),
-    .next_vc_oh_pop    (next_vc_oh_pop),
-    .stage_empty       (stage_empty)
+    .clk             (clk_core),
+    .rst             (rst_stage),
+    .pick            (pick),
+    .bypass_valid    (bypass_valid),
+    .bypass_vc       (bypass_vc),
+    .bypass_head     (bypass_head),
+    .bypass_tail     (bypass_tail),
+    .bypass_route    (bypass_route),
+    .land_valid      (land_valid),
+    .land_vc         (land_vc),
+    .land_head       (land_head),
+    .land_tail       (land_tail),
+    .land_route      (land_route),
+    .stage_count     (stage_count),
+    .front_valid     (front_valid),
+    .flag_valid_keep (flag_valid_keep),
+    .flag_tag_keep   (flag_tag_keep),
+    .flag_valid_pop  (flag_valid_pop),
+    .flag_tag_pop    (flag_tag_pop),
+    .slot_valid_keep (slot_valid_keep),
+    .slot_tag_keep   (slot_tag_keep),
+    .slot_valid_pop  (slot_valid_pop),
+    .slot_tag_pop    (slot_tag_pop),
+    .stage_empty     (stage_empty)
   );
 
   // allocator and pick
@@ -379,15 +433,15 @@ module torus_ingress
     .clk                     (clk_core),
     .rst                     (rst_alloc),
     .port_live               (port_live),
-    .core_up                 (link_ready),
+    .link_ready              (link_ready),
     .cfg_enable              (cfg_enable),
     .cfg_enable_next         (cfg_enable_next),
-    .pick_hold               (pick_hold),
     .cfg_locked              (cfg_locked),
-    .cfg_port                (cfg_port),
+    .cfg_port                (route_port),
     .cfg_rowlim              (cfg_rowlim),
     .cfg_vc_depth            (cfg_vc_depth),
     .cfg_xp_depth            (cfg_xp_depth),
+    .pick_hold               (pick_hold),
     .bcast_credit_valid      (bcast_credit_valid),
     .bcast_credit_vc         (bcast_credit_vc),
     .bcast_vc_busy           (bcast_vc_busy),
@@ -396,26 +450,25 @@ module torus_ingress
     .bcast_port_credit_valid (bcast_port_credit_valid),
     .bcast_port_credit_port  (bcast_port_credit_port),
     .front_valid             (front_valid),
-    .front_head              (front_head),
-    .front_tail              (front_tail),
-    .front_drop              (front_drop),
-    .front_mature            (front_mature),
-    .front_port_oh           (front_port_oh),
-    .front_vc_oh             (front_vc_oh),
-    .next_valid_keep         (next_valid_keep),
-    .next_head_keep          (next_head_keep),
-    .next_drop_keep          (next_drop_keep),
-    .next_port_oh_keep       (next_port_oh_keep),
-    .next_vc_oh_keep         (next_vc_oh_keep),
-    .next_valid_pop          (next_valid_pop),
-    .next_head_pop           (next_head_pop),
-    .next_drop_pop           (next_drop_pop),
-    .next_port_oh_pop        (next_port_oh_pop),
-    .next_vc_oh_pop          (next_vc_oh_pop),
+    .flag_valid_keep         (flag_valid_keep),
+    .flag_tag_keep           (flag_tag_keep),
+    .flag_valid_pop          (flag_valid_pop),
+    .flag_tag_pop            (flag_tag_pop),
+    .slot_valid_keep         (slot_valid_keep),
+    .slot_tag_keep           (slot_tag_keep),
+    .slot_valid_pop          (slot_valid_pop),
+    .slot_tag_pop            (slot_tag_pop),
     .pick                    (pick),
-    .pick_valid              (pick_valid),
-    .pick_vc                 (pick_vc),
-    .pick_release            (pick_release),
+    .pick_send               (pick_send),
+    .sent_valid              (sent_valid),
+    .sent_vc                 (sent_vc),
+    .sent_send               (sent_send),
+    .sent_head               (sent_head),
+    .sent_tail               (sent_tail),
+    .sent_drop               (sent_drop),
+    .sent_port               (sent_port),
+    .sent_dateline           (sent_dateline),
+    .sent_release            (sent_release),
     .xbar_req_valid          (xbar_req_valid),
     .xbar_req_port           (xbar_req_port),
     .xbar_req_vc             (xbar_req_vc),
@@ -425,29 +478,189 @@ module torus_ingress
     .ev_stall                (ev_stall)
   );
 
-  // stage O
+  // stage O sideband
   xbar_tx u_tx (
     .clk               (clk_core),
     .rst               (rst_tx),
     .port_live         (port_live),
-    .pick              (pick),
-    .pick_vc           (pick_vc),
-    .pick_release      (pick_release),
-    .front_head        (front_head),
-    .front_tail        (front_tail),
-    .front_drop        (front_drop),
-    .front_port_oh     (front_port_oh),
-    .front_vc_oh       (front_vc_oh),
-    .front_data        (front_data),
+    .sent_valid        (sent_valid),
+    .sent_send         (sent_send),
+    .sent_vc           (sent_vc),
+    .sent_head         (sent_head),
+    .sent_tail         (sent_tail),
+    .sent_drop         (sent_drop),
+    .sent_port         (sent_port),
+    .sent_dateline     (sent_dateline),
+    .sent_release      (sent_release),
     .xbar_flit_valid   (xbar_flit_valid),
     .xbar_flit_port    (xbar_flit_port),
     .xbar_flit_vc      (xbar_flit_vc),
     .xbar_flit_head    (xbar_flit_head),
     .xbar_flit_tail    (xbar_flit_tail),
     .xbar_flit_release (xbar_flit_release),
-    .xbar_flit_data    (xbar_flit_data),
     .out_input_vc      (out_input_vc),
     .ev_err_turnback   (ev_err_turnback)
+  );
+
+  // data slices
+  for (genvar k = 0; k < NUM_SLICE; k++) begin : g_slice
+    data_slice #(
+      .SLICE       (k),
+      .STAGE_DEPTH (STAGE_DEPTH)
+    ) u_slice (
+      .clk                    (clk_core),
+      .rst                    (rst_slice[k]),
+      .scan_en                (scan_en),
+      .link_data              (link_flit_data[SLICE_WIDTH*k+:SLICE_WIDTH]),
+      .in_header              (slice_header[k]),
+      .rewrite_valid          (rewrite_valid),
+      .rewrite_lookahead      (rewrite_lookahead),
+      .pick                   (pick),
+      .pick_send              (pick_send),
+      .stage_bypass_valid     (stage_bypass_valid),
+      .stage_bypass_vc        (stage_bypass_vc),
+      .stage_bypass_index     (stage_bypass_index),
+      .stage_refill_valid     (stage_refill_valid),
+      .stage_refill_vc        (stage_refill_vc),
+      .stage_refill_index     (stage_refill_index),
+      .stage_refill_bank      (stage_refill_bank),
+      .stage_refill_rewrite   (stage_refill_rewrite),
+      .cfg_coord              (route_coord),
+      .cfg_size_m1            (route_size_m1),
+      .write_enable           (write_enable),
+      .write_row              (write_row),
+      .read_enable            (read_enable),
+      .read_row               (read_row),
+      .sram_write_enable      (sram_write_enable[k]),
+      .sram_write_row         (sram_write_row[k]),
+      .sram_write_data        (sram_write_data[k]),
+      .sram_read_enable       (sram_read_enable[k]),
+      .sram_read_row          (sram_read_row[k]),
+      .sram_read_data         (sram_read_data[k]),
+      .out_data               (xbar_flit_data[SLICE_WIDTH*k+:SLICE_WIDTH]),
+      .staged_count           (slice_count[k])
+    );
+  end
+
+  // memories, bank b of slice s named u_sram_b<b>_s<s>
+  sram_1r1w_128x64 u_sram_b0_s0 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[0][0]),
+    .raddr (sram_read_row[0]),
+    .rdata (sram_read_data[0][0]),
+    .wen   (sram_write_enable[0][0]),
+    .waddr (sram_write_row[0]),
+    .wdata (sram_write_data[0])
+  );
+
+  sram_1r1w_128x64 u_sram_b0_s1 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[1][0]),
+    .raddr (sram_read_row[1]),
+    .rdata (sram_read_data[1][0]),
+    .wen   (sram_write_enable[1][0]),
+    .waddr (sram_write_row[1]),
+    .wdata (sram_write_data[1])
+  );
+
+  sram_1r1w_128x64 u_sram_b0_s2 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[2][0]),
+    .raddr (sram_read_row[2]),
+    .rdata (sram_read_data[2][0]),
+    .wen   (sram_write_enable[2][0]),
+    .waddr (sram_write_row[2]),
+    .wdata (sram_write_data[2])
+  );
+
+  sram_1r1w_128x64 u_sram_b0_s3 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[3][0]),
+    .raddr (sram_read_row[3]),
+    .rdata (sram_read_data[3][0]),
+    .wen   (sram_write_enable[3][0]),
+    .waddr (sram_write_row[3]),
+    .wdata (sram_write_data[3])
+  );
+
+  sram_1r1w_128x64 u_sram_b1_s0 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[0][1]),
+    .raddr (sram_read_row[0]),
+    .rdata (sram_read_data[0][1]),
+    .wen   (sram_write_enable[0][1]),
+    .waddr (sram_write_row[0]),
+    .wdata (sram_write_data[0])
+  );
+
+  sram_1r1w_128x64 u_sram_b1_s1 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[1][1]),
+    .raddr (sram_read_row[1]),
+    .rdata (sram_read_data[1][1]),
+    .wen   (sram_write_enable[1][1]),
+    .waddr (sram_write_row[1]),
+    .wdata (sram_write_data[1])
+  );
+
+  sram_1r1w_128x64 u_sram_b1_s2 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[2][1]),
+    .raddr (sram_read_row[2]),
+    .rdata (sram_read_data[2][1]),
+    .wen   (sram_write_enable[2][1]),
+    .waddr (sram_write_row[2]),
+    .wdata (sram_write_data[2])
+  );
+
+  sram_1r1w_128x64 u_sram_b1_s3 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[3][1]),
+    .raddr (sram_read_row[3]),
+    .rdata (sram_read_data[3][1]),
+    .wen   (sram_write_enable[3][1]),
+    .waddr (sram_write_row[3]),
+    .wdata (sram_write_data[3])
+  );
+
+  sram_1r1w_128x64 u_sram_b2_s0 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[0][2]),
+    .raddr (sram_read_row[0]),
+    .rdata (sram_read_data[0][2]),
+    .wen   (sram_write_enable[0][2]),
+    .waddr (sram_write_row[0]),
+    .wdata (sram_write_data[0])
+  );
+
+  sram_1r1w_128x64 u_sram_b2_s1 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[1][2]),
+    .raddr (sram_read_row[1]),
+    .rdata (sram_read_data[1][2]),
+    .wen   (sram_write_enable[1][2]),
+    .waddr (sram_write_row[1]),
+    .wdata (sram_write_data[1])
+  );
+
+  sram_1r1w_128x64 u_sram_b2_s2 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[2][2]),
+    .raddr (sram_read_row[2]),
+    .rdata (sram_read_data[2][2]),
+    .wen   (sram_write_enable[2][2]),
+    .waddr (sram_write_row[2]),
+    .wdata (sram_write_data[2])
+  );
+
+  sram_1r1w_128x64 u_sram_b2_s3 (
+    .clk   (clk_core),
+    .ren   (sram_read_enable[3][2]),
+    .raddr (sram_read_row[3]),
+    .rdata (sram_read_data[3][2]),
+    .wen   (sram_write_enable[3][2]),
+    .waddr (sram_write_row[3]),
+    .wdata (sram_write_data[3])
   );
 
   // empty status for the register file
@@ -455,7 +668,32 @@ module torus_ingress
     if (rst_top) begin
       st_empty <= 1'b1;
     end else begin
-      st_empty <= !d_valid && !xbar_flit_valid && buffer_empty && stage_empty;
+      st_empty <= !d_valid && !sent_valid && !xbar_flit_valid && buffer_empty && stage_empty;
+    end
+  end
+
+  // Check that no head is decoded with a stale copy of the routing
+  // registers, and that every slice's staging follows the column's tags one
+  // cycle later.
+  logic                   route_written;
+  logic [NUM_VC-1:0][1:0] column_count;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_top) begin
+      route_written <= 1'b0;
+      column_count  <= '0;
+    end else begin
+      route_written <= route_cfg_write;
+      column_count  <= stage_count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_top) begin
+      assert (!(route_written && (decode_valid || late_decode)));
+      for (int k = 0; k < NUM_SLICE; k++) begin
+        assert (slice_count[k] == column_count);
+      end
     end
   end
 

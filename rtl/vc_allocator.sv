@@ -2,390 +2,321 @@
 module vc_allocator
   import ingress_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      port_live,
-  input  logic                      core_up,
-  input  logic                      cfg_enable,
-  input  logic                      cfg_enable_next,
-  input  logic                      pick_hold,
-  input  logic                      cfg_locked,
-  input  logic [2:0]                cfg_port,
-  input  logic [3:0]                cfg_rowlim,
-  input  logic [47:0]               cfg_vc_depth,
-  input  logic [31:0]               cfg_xp_depth,
-  input  logic [7:0]                bcast_credit_valid,
-  input  logic [23:0]               bcast_credit_vc,
-  input  logic [63:0]               bcast_vc_busy,
-  input  logic [191:0]              bcast_vc_owner,
-  input  logic [63:0]               bcast_vc_wanted,
-  input  logic [7:0]                bcast_port_credit_valid,
-  input  logic [23:0]               bcast_port_credit_port,
-  input  logic [NUM_VC-1:0]         front_valid,
-  input  logic [NUM_VC-1:0]         front_head,
-  input  logic [NUM_VC-1:0]         front_tail,
-  input  logic [NUM_VC-1:0]         front_drop,
-  input  logic [NUM_VC-1:0]         front_mature,
-  input  logic [NUM_VC-1:0][7:0]    front_port_oh,
-  input  logic [NUM_VC-1:0][7:0]    front_vc_oh,
-  input  logic [NUM_VC-1:0]         next_valid_keep,
-  input  logic [NUM_VC-1:0]         next_head_keep,
-  input  logic [NUM_VC-1:0]         next_drop_keep,
-  input  logic [NUM_VC-1:0][7:0]    next_port_oh_keep,
-  input  logic [NUM_VC-1:0][7:0]    next_vc_oh_keep,
-  input  logic [NUM_VC-1:0]         next_valid_pop,
-  input  logic [NUM_VC-1:0]         next_head_pop,
-  input  logic [NUM_VC-1:0]         next_drop_pop,
-  input  logic [NUM_VC-1:0][7:0]    next_port_oh_pop,
-  input  logic [NUM_VC-1:0][7:0]    next_vc_oh_pop,
-  output logic [NUM_VC-1:0]         pick,
-  output logic                      pick_valid,
-  output logic [2:0]                pick_vc,
-  output logic                      pick_release,
-  output logic [NUM_VC-1:0]         xbar_req_valid,
-  output logic [3*NUM_VC-1:0]       xbar_req_port,
-  output logic [3*NUM_VC-1:0]       xbar_req_vc,
-  output logic                      xbar_release_valid,
-  output logic [2:0]                xbar_release_port,
-  output logic [2:0]                xbar_release_vc,
-  output logic [NUM_VC-1:0]         ev_stall
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             port_live,
+  input  logic                             link_ready,
+  input  logic                             cfg_enable,
+  input  logic                             cfg_enable_next,
+  input  logic                             cfg_locked,
+  input  logic [2:0]                       cfg_port,
+  input  logic [3:0]                       cfg_rowlim,
+  input  logic [47:0]                      cfg_vc_depth,
+  input  logic [31:0]                      cfg_xp_depth,
+  input  logic                             pick_hold,
+  input  logic [7:0]                       bcast_credit_valid,
+  input  logic [23:0]                      bcast_credit_vc,
+  input  logic [63:0]                      bcast_vc_busy,
+  input  logic [191:0]                     bcast_vc_owner,
+  input  logic [63:0]                      bcast_vc_wanted,
+  input  logic [7:0]                       bcast_port_credit_valid,
+  input  logic [23:0]                      bcast_port_credit_port,
+  input  logic [NUM_VC-1:0]                front_valid,
+  input  logic [NUM_VC-1:0]                flag_valid_keep,
+  input  logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_keep,
+  input  logic [NUM_VC-1:0]                flag_valid_pop,
+  input  logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_pop,
+  input  logic [NUM_VC-1:0]                slot_valid_keep,
+  input  logic [NUM_VC-1:0][TAG_WIDTH-1:0] slot_tag_keep,
+  input  logic [NUM_VC-1:0]                slot_valid_pop,
+  input  logic [NUM_VC-1:0][TAG_WIDTH-1:0] slot_tag_pop,
+  output logic [NUM_VC-1:0]                pick,
+  output logic [NUM_VC-1:0]                pick_send,
+  output logic                             sent_valid,
+  output logic [2:0]                       sent_vc,
+  output logic                             sent_send,
+  output logic                             sent_head,
+  output logic                             sent_tail,
+  output logic                             sent_drop,
+  output logic [2:0]                       sent_port,
+  output logic                             sent_dateline,
+  output logic                             sent_release,
+  output logic [NUM_VC-1:0]                xbar_req_valid,
+  output logic [3*NUM_VC-1:0]              xbar_req_port,
+  output logic [3*NUM_VC-1:0]              xbar_req_vc,
+  output logic                             xbar_release_valid,
+  output logic [2:0]                       xbar_release_port,
+  output logic [2:0]                       xbar_release_vc,
+  output logic [NUM_VC-1:0]                ev_stall
 );
 
-  logic [NUM_OVC-1:0]            busy_mine;
-  logic [NUM_OVC-1:0]            wanted;
-  logic [NUM_OVC-1:0]            credit_return;
-  logic [NUM_PORT-1:0]           port_return;
-  logic [NUM_OVC-1:0]            owned;
-  logic [NUM_OVC-1:0]            releasing;
-  logic [NUM_OVC-1:0]            held;
-  logic [NUM_OVC-1:0][5:0]       credit;
-  logic [NUM_OVC-1:0]            credit_nz;
-  logic [NUM_OVC-1:0][3:0]       row_count;
-  logic [NUM_OVC-1:0]            reach_idle;
-  logic [NUM_OVC-1:0]            reach_tail;
-  logic [NUM_PORT-1:0][3:0]      port_credit;
-  logic [NUM_PORT-1:0]           port_nz;
-  logic [NUM_OVC-1:0]            grant;
-  logic [NUM_OVC-1:0]            credit_ok;
-  logic [NUM_OVC-1:0]            head_ok;
-  logic [NUM_OVC-1:0]            ready;
-  logic [NUM_OVC-1:0]            release_tail;
-  logic [NUM_OVC-1:0]            due;
-  logic [NUM_OVC-1:0]            release_select;
-  logic                          release_any;
-  logic [5:0]                    release_index;
-  logic [NUM_OVC-1:0]            busy_next;
-  logic [NUM_VC-1:0]             body_sel;
-  logic [NUM_VC-1:0]             head_sel;
-  logic [NUM_VC-1:0][7:0]        next_port_oh;
-  logic [NUM_VC-1:0][7:0]        next_vc_oh;
-  logic [NUM_VC-1:0]             busy_sel;
-  logic [NUM_VC-1:0]             release_if_picked;
-  logic [NUM_VC-1:0]             eligible;
-  logic [NUM_VC-1:0]             slot_next;
-  logic [NUM_VC-1:0]             slot_next_keep;
-  logic [NUM_VC-1:0]             slot_next_pop;
-  logic [NUM_VC-1:0]             front_waits;
-  logic [2:0]                    last_pick;
-  logic [3:0]                    row_limit;
-  logic [3:0]                    row_limit_m1;
-  logic [3:0]                    row_limit_m2;
-  logic                          reach_idle_zero;
-  logic                          reach_tail_zero;
-  logic [NUM_PORT-1:0]           picked_port_oh;
-  logic [7:0]                    picked_vc_oh;
-  logic                          picked_head;
-  logic                          picked_tail;
-  logic [NUM_VC-1:0]             tail_release;
+  // broadcast registers beside the pins, taken raw
+  logic [7:0]                bc_credit_valid;
+  logic [23:0]               bc_credit_vc;
+  logic [63:0]               bc_busy;
+  logic [191:0]              bc_owner;
+  logic [63:0]               bc_wanted;
+  logic [7:0]                bc_port_valid;
+  logic [23:0]               bc_port_port;
+  logic                      bc_live;
 
-  // capture broadcasts while the core is up
+  logic [NUM_OVC-1:0]        busy_mine;
+  logic [NUM_OVC-1:0]        wanted;
+  logic [NUM_OVC-1:0]        credit_return;
+  logic [NUM_PORT-1:0]       port_return;
+
+  // ownership and counters
+  logic [NUM_OVC-1:0]        owned;
+  logic [NUM_OVC-1:0]        releasing;
+  logic [NUM_OVC-1:0]        held;
+  logic [NUM_OVC-1:0][5:0]   credit;
+  logic [NUM_OVC-1:0][3:0]   row_count;
+  logic [NUM_PORT-1:0][3:0]  port_credit;
+  logic [NUM_OVC-1:0]        owned_next;
+  logic [NUM_OVC-1:0]        releasing_next;
+  logic [NUM_OVC-1:0]        held_next;
+  logic [NUM_OVC-1:0]        busy_next;
+  logic [NUM_OVC-1:0]        requested;
+  logic [NUM_OVC-1:0]        ready;
+  logic [NUM_OVC-1:0]        due;
+  logic [NUM_OVC-1:0]        release_select;
+  logic                      release_any;
+  logic [5:0]                release_index;
+  logic [3:0]                row_limit;
+  logic [3:0]                row_limit_m1;
+
+  // flags of the next pick, per output VC and port
+  logic [NUM_OVC-1:0]        next_vc_ge1;
+  logic [NUM_OVC-1:0]        next_vc_ge2;
+  logic [NUM_OVC-1:0]        next_idle;
+  logic [NUM_OVC-1:0]        next_free;
+  logic [NUM_OVC-1:0]        next_kept;
+  logic [NUM_OVC-1:0]        next_reach_idle;
+  logic [NUM_OVC-1:0]        next_reach_tail;
+  logic [NUM_PORT-1:0]       next_port_ge1;
+  logic [NUM_PORT-1:0]       next_port_ge2;
+
+  // registered pick
+  logic [5:0]                sent_ovc;
+  logic                      sent_wanted;
+  logic [NUM_OVC-1:0]        send;
+  logic [NUM_PORT-1:0]       send_port;
+
+  // eligibility flags of each input VC
+  logic [NUM_VC-1:0]         f_valid;
+  logic [NUM_VC-1:0]         f_head;
+  logic [NUM_VC-1:0]         f_tail;
+  logic [NUM_VC-1:0]         f_drop;
+  logic [NUM_VC-1:0][2:0]    f_port;
+  logic [NUM_VC-1:0]         f_dateline;
+  logic [NUM_VC-1:0]         f_vc_ge1;
+  logic [NUM_VC-1:0]         f_vc_ge2;
+  logic [NUM_VC-1:0]         f_port_ge1;
+  logic [NUM_VC-1:0]         f_port_ge2;
+  logic [NUM_VC-1:0]         f_idle;
+  logic [NUM_VC-1:0]         f_free;
+  logic [NUM_VC-1:0]         f_kept;
+  logic [NUM_VC-1:0]         f_reach_idle;
+  logic [NUM_VC-1:0]         f_reach_tail;
+
+  logic [NUM_VC-1:0]         head_ready;
+  logic [NUM_VC-1:0]         wanted_at;
+  logic [NUM_VC-1:0]         tail_release;
+  logic [NUM_VC-1:0]         eligible;
+  logic                      pick_valid;
+  logic [2:0]                pick_vc;
+  logic [NUM_VC-1:0]         slot_next;
+
+  // capture the broadcasts
+  always_ff @(posedge clk) begin
+    bc_credit_valid <= bcast_credit_valid;
+    bc_credit_vc    <= bcast_credit_vc;
+    bc_busy         <= bcast_vc_busy;
+    bc_owner        <= bcast_vc_owner;
+    bc_wanted       <= bcast_vc_wanted;
+    bc_port_valid   <= bcast_port_credit_valid;
+    bc_port_port    <= bcast_port_credit_port;
+  end
+
+  // Broadcasts count only if link_ready was high while they were at the pins.
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_mine     <= '0;
-      wanted        <= '0;
-      credit_return <= '0;
-      port_return   <= '0;
+      bc_live <= 1'b0;
     end else begin
-      for (int k = 0; k < NUM_OVC; k++) begin
-        busy_mine[k]     <= core_up && bcast_vc_busy[k] && bcast_vc_owner[3*k+:3] == cfg_port;
-        wanted[k]        <= core_up && bcast_vc_wanted[k];
-        credit_return[k] <= core_up && bcast_credit_valid[k/8] && bcast_credit_vc[3*(k/8)+:3] == 3'(k%8);
-      end
-      for (int o = 0; o < NUM_PORT; o++) begin
-        port_return[o] <= core_up && bcast_port_credit_valid[o] && bcast_port_credit_port[3*o+:3] == cfg_port;
-      end
+      bc_live <= link_ready;
     end
   end
 
-  // per output VC view of this cycle
+  // compare with the port number
+  for (genvar k = 0; k < NUM_OVC; k++) begin : g_bcast
+    assign busy_mine[k]     = bc_live && bc_busy[k] && bc_owner[3*k+:3] == cfg_port;
+    assign wanted[k]        = bc_live && bc_wanted[k];
+    assign credit_return[k] = bc_live && bc_credit_valid[k/8] && bc_credit_vc[3*(k/8)+:3] == 3'(k%8);
+  end
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_port_return
+    assign port_return[o] = bc_live && bc_port_valid[o] && bc_port_port[3*o+:3] == cfg_port;
+  end
+
+  // what the registered pick sends
+  assign sent_send = sent_valid && !sent_drop;
+  assign sent_ovc  = {sent_port, sent_vc[2:1], sent_dateline};
+
+  for (genvar k = 0; k < NUM_OVC; k++) begin : g_send
+    assign send[k] = sent_send && sent_ovc == 6'(k);
+  end
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_send_port
+    assign send_port[o] = sent_send && sent_port == 3'(o);
+  end
+
+  // requests standing for each output VC, from the two slots of its class
+  for (genvar k = 0; k < NUM_OVC; k++) begin : g_requested
+    localparam int EVEN = 2 * ((k % 8) / 2);
+
+    assign requested[k] = (xbar_req_valid[EVEN] && {xbar_req_port[3*EVEN+:3], xbar_req_vc[3*EVEN]} == {3'(k / 8), 1'(k % 2)})
+                       || (xbar_req_valid[EVEN+1] && {xbar_req_port[3*EVEN+3+:3], xbar_req_vc[3*EVEN+3]} == {3'(k / 8), 1'(k % 2)});
+  end
+
+  // front heads ready for an output VC
+  // Only the two input VCs of its class can name an output VC.
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_ready
+    assign head_ready[i] = cfg_enable && f_valid[i] && f_head[i] && !f_drop[i] && f_vc_ge1[i] && f_port_ge1[i];
+  end
+
+  for (genvar k = 0; k < NUM_OVC; k++) begin : g_ready_ovc
+    localparam int EVEN = 2 * ((k % 8) / 2);
+
+    assign ready[k] = (head_ready[EVEN] && {f_port[EVEN], f_dateline[EVEN]} == {3'(k / 8), 1'(k % 2)})
+                   || (head_ready[EVEN+1] && {f_port[EVEN+1], f_dateline[EVEN+1]} == {3'(k / 8), 1'(k % 2)});
+  end
+
+  // limits of the row count
   assign row_limit    = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
   assign row_limit_m1 = row_limit - 4'd1;
-  assign reach_idle_zero = 4'd0 >= row_limit;
-  assign reach_tail_zero = 4'd0 >= row_limit_m1;
-  assign busy_next = owned | busy_mine;
 
-  for (genvar i = 0; i < NUM_VC; i++) begin : g_waits
-    assign front_waits[i] = front_valid[i] && front_head[i];
-  end
-
-  // what the pick sends, from the pick and the registered fronts
-  // The outer product of port and VC gives each output VC its send with one
-  // AND-OR over the inputs instead of a path through the output multiplexer.
-  always_comb begin
-    picked_port_oh = '0;
-    picked_vc_oh   = '0;
-    picked_head    = 1'b0;
-    picked_tail    = 1'b0;
-    for (int i = 0; i < NUM_VC; i++) begin
-      picked_port_oh = picked_port_oh | ({8{pick[i] && !front_drop[i]}} & front_port_oh[i]);
-      picked_vc_oh   = picked_vc_oh | ({8{pick[i] && !front_drop[i]}} & front_vc_oh[i]);
-      picked_head    = picked_head | (pick[i] && !front_drop[i] && front_head[i]);
-      picked_tail    = picked_tail | (pick[i] && !front_drop[i] && front_tail[i]);
-    end
-  end
-
-  // limits of the row count, one step ahead for a tail
-  assign row_limit_m2 = row_limit_m1 == 4'd0 ? 4'd0 : row_limit_m1 - 4'd1;
-
+  // ownership, credits and rows of each output VC
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
     localparam int PORT = k / 8;
-    localparam int VC   = k % 8;
 
-    logic [NUM_VC-1:0] column;
-    logic              requested;
-    logic              waiting;
-    logic              send;
-    logic              send_keep;
-    logic              take;
-    logic              finish;
-    logic              finish_keep;
-    logic              give_up;
-    logic              stale;
-    logic              owned_now;
-    logic              idle_ok;
-    logic              clear;
-    logic              returned;
-    logic              row_full;
-    logic              row_clear;
-    logic              row_ge_limit;
-    logic              row_ge_limit_m1;
-    logic              row_ge_limit_m2;
-    logic [3:0]        row_finish;
-    logic [3:0]        row_count_next;
-    logic              reach_idle_keep;
-    logic              reach_idle_finish;
-    logic              reach_tail_keep;
-    logic              reach_tail_finish;
-    logic              to_depth;
-    logic              to_up;
-    logic              to_down;
-    logic              to_hold;
-    logic [5:0]        credit_up;
-    logic [5:0]        credit_down;
-    logic [5:0]        credit_next;
-    logic              credit_nz_next;
+    logic       grant;
+    logic       stale;
+    logic       owned_now;
+    logic       take;
+    logic       finish;
+    logic       give_up;
+    logic       send_keep;
+    logic       clear;
+    logic       returned;
+    logic       row_clear;
+    logic [3:0] row_finish;
+    logic [3:0] row_next;
+    logic       to_depth;
+    logic       to_up;
+    logic       to_down;
+    logic       to_hold;
+    logic [5:0] credit_next;
 
-    for (genvar i = 0; i < NUM_VC; i++) begin : g_column
-      assign column[i] = front_port_oh[i][PORT] && front_vc_oh[i][VC];
-    end
+    assign grant     = !owned[k] && !releasing[k] && requested[k] && busy_mine[k];
+    assign stale     = !owned[k] && !releasing[k] && !requested[k] && busy_mine[k];
+    assign owned_now = owned[k] || grant;
 
-    assign requested = (column & xbar_req_valid) != '0;
-    assign waiting   = (column & front_waits) != '0;
+    assign take      = send[k] && sent_head;
+    assign finish    = send[k] && sent_tail;
+    assign give_up   = finish && sent_release;
+    assign send_keep = send[k] && !give_up;
 
-    // what the pick does to this output VC
-    assign send        = picked_port_oh[PORT] && picked_vc_oh[VC];
-    assign take        = send && picked_head;
-    assign finish      = send && picked_tail;
-    assign give_up     = finish && pick_release;
-    assign send_keep   = send && !(picked_tail && pick_release);
-    assign finish_keep = finish && !pick_release;
+    // An idle output VC that another port wants is given up unless a ready
+    // head may still take it. The registered pick's output VC is not idle.
+    assign due[k] = owned[k] && !held[k] && !send[k] && wanted[k] && (!ready[k] || row_count[k] >= row_limit);
 
-    // grant, or an ownership left from before a core reset
-    assign grant[k]  = !owned[k] && !releasing[k] && requested && busy_mine[k];
-    assign stale     = !owned[k] && !releasing[k] && !requested && busy_mine[k];
-    assign owned_now = owned[k] || grant[k];
+    assign owned_next[k]     = owned_now && !give_up && !release_select[k];
+    assign releasing_next[k] = releasing[k] ? busy_mine[k] : give_up || release_select[k] || stale;
+    assign held_next[k]      = (held[k] || take) && !finish;
+    assign busy_next[k]      = owned[k] || busy_mine[k];
 
-    // A ready head counts for the release decisions. It needs both credit
-    // counters above zero, without this cycle's returns.
-    assign ready[k]        = cfg_enable && waiting && credit_nz[k] && port_nz[PORT];
-    assign release_tail[k] = wanted[k] && (!ready[k] || reach_tail[k]);
-    assign due[k]          = owned[k] && !held[k] && wanted[k] && (!ready[k] || reach_idle[k]);
-
-    // eligibility terms
-    // An idle output VC that is due for release is not taken. Of the terms of
-    // due, only registered ones are used here, because a head that could take
-    // the VC is itself waiting and ready unless a credit counter is at zero.
-    assign idle_ok      = owned[k] && !held[k] && !(wanted[k] && (reach_idle[k] || !credit_nz[k] || !port_nz[PORT]));
-    assign credit_ok[k] = (credit_nz[k] || (credit_return[k] && owned[k])) && (port_nz[PORT] || port_return[PORT]);
-    assign head_ok[k]   = credit_ok[k] && (idle_ok || grant[k]);
-
-    // ownership state
     always_ff @(posedge clk) begin
       if (rst) begin
         owned[k]     <= 1'b0;
         releasing[k] <= 1'b0;
         held[k]      <= 1'b0;
       end else begin
-        owned[k]     <= owned_now && !give_up && !release_select[k];
-        releasing[k] <= releasing[k] ? busy_mine[k] : give_up || release_select[k] || stale;
-        held[k]      <= (held[k] || take) && !finish;
+        owned[k]     <= owned_next[k];
+        releasing[k] <= releasing_next[k];
+        held[k]      <= held_next[k];
       end
     end
 
-    // ownership ends without the pick
-    assign clear    = !owned_now || release_select[k];
-    assign returned = credit_return[k] && owned[k];
+    // packets in a row while wanted, counted by the tails sent
+    assign clear      = !owned_now || release_select[k];
+    assign row_clear  = clear || !sent_wanted;
+    assign row_finish = row_clear ? 4'd0 : row_count[k] == 4'd15 ? 4'd15 : row_count[k] + 4'd1;
 
-    // packets in a row while wanted, for a kept tail and for no tail
-    // A tail adds one below 15, so its limits are compared one step lower.
-    assign row_full        = row_count[k] == 4'd15;
-    assign row_clear       = clear || !wanted[k];
-    assign row_ge_limit    = row_count[k] >= row_limit;
-    assign row_ge_limit_m1 = row_count[k] >= row_limit_m1;
-    assign row_ge_limit_m2 = row_count[k] >= row_limit_m2;
-    assign row_finish      = row_clear ? 4'd0 : row_full ? row_count[k] : row_count[k] + 4'd1;
-
-    assign reach_idle_keep   = clear ? reach_idle_zero : row_ge_limit;
-    assign reach_tail_keep   = clear ? reach_tail_zero : row_ge_limit_m1;
-    assign reach_idle_finish = row_clear ? reach_idle_zero : row_full || row_ge_limit_m1;
-    assign reach_tail_finish = row_clear ? reach_tail_zero : row_full || row_ge_limit_m2;
-
-    // take the row count by the pick, a give-up clears it
-    assign row_count_next = ({4{finish_keep}} & row_finish) | ({4{!finish && !clear}} & row_count[k]);
+    always_comb begin
+      if (finish && !give_up) begin
+        row_next = row_finish;
+      end else if (finish || clear) begin
+        row_next = 4'd0;
+      end else begin
+        row_next = row_count[k];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        row_count[k]  <= 4'd0;
-        reach_idle[k] <= 1'b0;
-        reach_tail[k] <= 1'b0;
+        row_count[k] <= 4'd0;
       end else begin
-        row_count[k]  <= row_count_next;
-        reach_idle[k] <= (finish_keep && reach_idle_finish) || (give_up && reach_idle_zero) || (!finish && reach_idle_keep);
-        reach_tail[k] <= (finish_keep && reach_tail_finish) || (give_up && reach_tail_zero) || (!finish && reach_tail_keep);
+        row_count[k] <= row_next;
       end
     end
 
     // VC credit counter, at the depth whenever the VC is not owned
-    // The four outcomes are decoded from the send, so the send selects last.
-    assign credit_up    = credit[k] + 6'd1;
-    assign credit_down  = credit[k] - 6'd1;
-    assign to_depth     = clear || give_up;
-    assign to_up        = !clear && returned && !send;
-    assign to_down      = !clear && !returned && send_keep;
-    assign to_hold      = !clear && (returned ? send_keep : !send);
+    assign returned = credit_return[k] && owned[k];
+    assign to_depth = clear || give_up;
+    assign to_up    = !to_depth && returned && !send[k];
+    assign to_down  = !to_depth && !returned && send_keep;
+    assign to_hold  = !to_depth && !to_up && !to_down;
 
-    assign credit_next    = ({6{to_depth}} & cfg_vc_depth[6*PORT+:6])
-                          | ({6{to_up}} & credit_up)
-                          | ({6{to_down}} & credit_down)
-                          | ({6{to_hold}} & credit[k]);
-    assign credit_nz_next = (to_depth && cfg_vc_depth[6*PORT+:6] != 6'd0)
-                          || (to_up && credit[k] != 6'd63)
-                          || (to_down && credit[k] != 6'd1)
-                          || (to_hold && credit[k] != 6'd0);
+    assign credit_next = ({6{to_depth}} & cfg_vc_depth[6*PORT+:6])
+                       | ({6{to_up}} & (credit[k] + 6'd1))
+                       | ({6{to_down}} & (credit[k] - 6'd1))
+                       | ({6{to_hold}} & credit[k]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credit[k]    <= 6'd0;
-        credit_nz[k] <= 1'b0;
+        credit[k] <= 6'd0;
       end else begin
-        credit[k]    <= credit_next;
-        credit_nz[k] <= credit_nz_next;
+        credit[k] <= credit_next;
       end
     end
+
+    // flags for the pick of the next cycle
+    assign next_vc_ge1[k]     = credit_next != 6'd0;
+    assign next_vc_ge2[k]     = credit_next[5:1] != 5'd0;
+    assign next_idle[k]       = owned_next[k] && !held_next[k] && !releasing_next[k];
+    assign next_free[k]       = !owned_next[k] && !releasing_next[k];
+    assign next_kept[k]       = owned_next[k] && !releasing_next[k];
+    assign next_reach_idle[k] = row_next >= row_limit;
+    assign next_reach_tail[k] = row_next >= row_limit_m1;
   end
 
   // port credit counters
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_port
-    logic [3:0] port_keep;
-    logic [3:0] port_spend;
+    logic [3:0] port_next;
 
-    assign port_keep  = cfg_locked ? port_credit[o] + 4'(port_return[o]) : cfg_xp_depth[4*o+:4];
-    assign port_spend = cfg_locked ? port_credit[o] + 4'(port_return[o]) - 4'd1 : cfg_xp_depth[4*o+:4];
+    assign port_next = cfg_locked ? port_credit[o] + 4'(port_return[o]) - 4'(send_port[o])
+                                  : cfg_xp_depth[4*o+:4];
 
-    // take the counter by the send on this port
     always_ff @(posedge clk) begin
       if (rst) begin
         port_credit[o] <= 4'd0;
-        port_nz[o]     <= 1'b0;
       end else begin
-        port_credit[o] <= picked_port_oh[o] ? port_spend : port_keep;
-        port_nz[o]     <= picked_port_oh[o] ? port_spend != 4'd0 : port_keep != 4'd0;
+        port_credit[o] <= port_next;
       end
     end
-  end
 
-  // select per input VC through its route
-  for (genvar i = 0; i < NUM_VC; i++) begin : g_select
-    logic [NUM_PORT-1:0] body_by_port;
-    logic [NUM_PORT-1:0] head_by_port;
-    logic [NUM_PORT-1:0] release_by_port;
-    logic [NUM_PORT-1:0] busy_by_port;
-
-    for (genvar o = 0; o < NUM_PORT; o++) begin : g_by_port
-      assign body_by_port[o]      = (front_vc_oh[i] & credit_ok[8*o+:8]) != '0;
-      assign head_by_port[o]      = (front_vc_oh[i] & head_ok[8*o+:8]) != '0;
-      assign release_by_port[o]   = (front_vc_oh[i] & release_tail[8*o+:8]) != '0;
-      assign busy_by_port[o]      = (next_vc_oh[i] & busy_next[8*o+:8]) != '0;
-    end
-
-    assign body_sel[i]      = (front_port_oh[i] & body_by_port) != '0;
-    assign head_sel[i]      = (front_port_oh[i] & head_by_port) != '0;
-    assign busy_sel[i]      = (next_port_oh[i] & busy_by_port) != '0;
-
-    // The tail's own VC holds no front head, so every ready head is another's.
-    assign release_if_picked[i] = (front_port_oh[i] & release_by_port) != '0;
-    assign tail_release[i]      = front_tail[i] && release_if_picked[i];
-
-    // A turn-back flit needs no output VC and no credit.
-    always_comb begin
-      if (!cfg_enable || pick_hold || !front_valid[i]) begin
-        eligible[i] = 1'b0;
-      end else if (front_drop[i]) begin
-        eligible[i] = 1'b1;
-      end else if (front_head[i]) begin
-        eligible[i] = front_mature[i] && head_sel[i];
-      end else begin
-        eligible[i] = body_sel[i];
-      end
-    end
-  end
-
-  // round-robin pick after the last winner
-  always_comb begin
-    logic [NUM_VC-1:0] upper;
-    logic [NUM_VC-1:0] first_upper;
-    logic [NUM_VC-1:0] first_any;
-    logic              seen_upper;
-    logic              seen_any;
-
-    seen_upper = 1'b0;
-    seen_any   = 1'b0;
-    for (int i = 0; i < NUM_VC; i++) begin
-      upper[i]       = eligible[i] && 3'(i) > last_pick;
-      first_upper[i] = upper[i] && !seen_upper;
-      first_any[i]   = eligible[i] && !seen_any;
-      seen_upper     = seen_upper || upper[i];
-      seen_any       = seen_any || eligible[i];
-    end
-    pick = seen_upper ? first_upper : first_any;
-  end
-
-  always_comb begin
-    pick_vc = 3'd0;
-    for (int i = 0; i < NUM_VC; i++) begin
-      pick_vc = pick_vc | ({3{pick[i]}} & 3'(i));
-    end
-  end
-
-  assign pick_valid   = eligible != '0;
-  assign pick_release = (pick & tail_release) != '0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_pick <= 3'd7;
-    end else if (pick_valid) begin
-      last_pick <= pick_vc;
-    end
+    assign next_port_ge1[o] = port_next != 4'd0;
+    assign next_port_ge2[o] = port_next[3:1] != 3'd0;
   end
 
   // standalone release, lowest index first
@@ -419,31 +350,205 @@ module vc_allocator
     end
   end
 
+  // Gather the 16 output VCs of each class
+  // An input VC names only output VCs of its own class, so every select by
+  // route is 16 to 1, indexed by {port, dateline}.
+  localparam int NUM_CLASS = NUM_VC / 2;
+
+  logic [NUM_CLASS-1:0][15:0] class_vc_ge1;
+  logic [NUM_CLASS-1:0][15:0] class_vc_ge2;
+  logic [NUM_CLASS-1:0][15:0] class_idle;
+  logic [NUM_CLASS-1:0][15:0] class_free;
+  logic [NUM_CLASS-1:0][15:0] class_kept;
+  logic [NUM_CLASS-1:0][15:0] class_reach_idle;
+  logic [NUM_CLASS-1:0][15:0] class_reach_tail;
+  logic [NUM_CLASS-1:0][15:0] class_wanted;
+  logic [NUM_CLASS-1:0][15:0] class_busy_mine;
+  logic [NUM_CLASS-1:0][15:0] class_busy_next;
+
+  for (genvar c = 0; c < NUM_CLASS; c++) begin : g_class
+    for (genvar o = 0; o < NUM_PORT; o++) begin : g_port
+      for (genvar d = 0; d < 2; d++) begin : g_dateline
+        localparam int K = 8 * o + 2 * c + d;
+        localparam int J = 2 * o + d;
+
+        assign class_vc_ge1[c][J]     = next_vc_ge1[K];
+        assign class_vc_ge2[c][J]     = next_vc_ge2[K];
+        assign class_idle[c][J]       = next_idle[K];
+        assign class_free[c][J]       = next_free[K];
+        assign class_kept[c][J]       = next_kept[K];
+        assign class_reach_idle[c][J] = next_reach_idle[K];
+        assign class_reach_tail[c][J] = next_reach_tail[K];
+        assign class_wanted[c][J]     = wanted[K];
+        assign class_busy_mine[c][J]  = busy_mine[K];
+        assign class_busy_next[c][J]  = busy_next[K];
+      end
+    end
+  end
+
+  // eligibility flags, registered a cycle ahead of the pick
+  // Both fronts, with and without a pop, are formed here, and the VC's own
+  // pick selects between them at the register.
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_flags
+    localparam logic [1:0] CLASS = 2'(i / 2);
+
+    logic [1:0][TAG_WIDTH-1:0] tag;
+    logic [1:0]                valid;
+    logic [1:0][16:0]          flags;
+    logic [16:0]               chosen;
+
+    assign tag[0]   = flag_tag_keep[i];
+    assign tag[1]   = flag_tag_pop[i];
+    assign valid[0] = flag_valid_keep[i];
+    assign valid[1] = flag_valid_pop[i];
+
+    for (genvar c = 0; c < 2; c++) begin : g_case
+      logic [2:0] port;
+      logic [3:0] ovc;
+
+      assign port = tag[c][TAG_PORT+:3];
+      assign ovc  = {port, tag[c][TAG_DL]};
+
+      assign flags[c] = {valid[c], tag[c][TAG_HEAD], tag[c][TAG_TAIL], tag[c][TAG_DROP], port,
+                         tag[c][TAG_DL], class_vc_ge1[CLASS][ovc], class_vc_ge2[CLASS][ovc],
+                         next_port_ge1[port], next_port_ge2[port], class_idle[CLASS][ovc],
+                         class_free[CLASS][ovc], class_kept[CLASS][ovc], class_reach_idle[CLASS][ovc],
+                         class_reach_tail[CLASS][ovc]};
+    end
+
+    assign chosen = pick[i] ? flags[1] : flags[0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        {f_valid[i], f_head[i], f_tail[i], f_drop[i], f_port[i], f_dateline[i], f_vc_ge1[i], f_vc_ge2[i],
+         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i]} <= '0;
+      end else begin
+        {f_valid[i], f_head[i], f_tail[i], f_drop[i], f_port[i], f_dateline[i], f_vc_ge1[i], f_vc_ge2[i],
+         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i]} <= chosen;
+      end
+    end
+  end
+
+  // eligibility in the pick cycle
+  // A flit on the output VC or port of the registered pick needs two credits,
+  // because that pick is not yet in the counters. A head takes an owned idle
+  // output VC, or one whose grant the broadcast registers show now. The flags
+  // do not show the registered pick yet: an output VC that it names is idle
+  // after this edge only if the pick is a tail that keeps it.
+  for (genvar i = 0; i < NUM_VC; i++) begin : g_eligible
+    localparam logic [1:0] CLASS = 2'(i / 2);
+
+    logic [3:0] ovc;
+    logic       same_port;
+    logic       same_ovc;
+    logic       vc_ok;
+    logic       port_ok;
+    logic       own_ok;
+    logic       granted;
+    logic       idle;
+
+    assign ovc       = {f_port[i], f_dateline[i]};
+    assign same_port = sent_send && sent_port == f_port[i];
+    assign same_ovc  = same_port && sent_vc[2:1] == CLASS && sent_dateline == f_dateline[i];
+    assign vc_ok     = same_ovc ? f_vc_ge2[i] : f_vc_ge1[i];
+    assign port_ok   = same_port ? f_port_ge2[i] : f_port_ge1[i];
+    assign wanted_at[i] = class_wanted[CLASS][ovc];
+    assign granted   = f_free[i] && xbar_req_valid[i] && class_busy_mine[CLASS][ovc];
+    assign idle      = same_ovc ? sent_tail && !sent_release && f_kept[i] : f_idle[i];
+    assign own_ok    = !f_head[i] || (idle && !(wanted_at[i] && f_reach_idle[i])) || granted;
+
+    assign eligible[i] = cfg_enable && !pick_hold && f_valid[i] && (f_drop[i] || (vc_ok && port_ok && own_ok));
+
+    // A tail gives its output VC up when it is wanted and either no other
+    // ready head can take it over or the row is full.
+    assign tail_release[i] = f_tail[i] && wanted_at[i]
+                           && (!(head_ready[i^1] && f_port[i^1] == f_port[i] && f_dateline[i^1] == f_dateline[i])
+                               || f_reach_tail[i]);
+  end
+
+  // round-robin pick after the last winner
+  always_comb begin
+    logic [NUM_VC-1:0] upper;
+    logic [NUM_VC-1:0] first_upper;
+    logic [NUM_VC-1:0] first_any;
+    logic              seen_upper;
+    logic              seen_any;
+
+    seen_upper = 1'b0;
+    seen_any   = 1'b0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      upper[i]       = eligible[i] && 3'(i) > sent_vc;
+      first_upper[i] = upper[i] && !seen_upper;
+      first_any[i]   = eligible[i] && !seen_any;
+      seen_upper     = seen_upper || upper[i];
+      seen_any       = seen_any || eligible[i];
+    end
+    pick = seen_upper ? first_upper : first_any;
+  end
+
+  assign pick_valid = eligible != '0;
+  assign pick_send  = pick & ~f_drop;
+
+  always_comb begin
+    pick_vc = 3'd0;
+    for (int i = 0; i < NUM_VC; i++) begin
+      pick_vc = pick_vc | ({3{pick[i]}} & 3'(i));
+    end
+  end
+
+  // register the pick with its sideband
+  // sent_vc keeps the last winner for the round-robin.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid    <= 1'b0;
+      sent_vc       <= 3'd7;
+      sent_head     <= 1'b0;
+      sent_tail     <= 1'b0;
+      sent_drop     <= 1'b0;
+      sent_port     <= 3'd0;
+      sent_dateline <= 1'b0;
+      sent_release  <= 1'b0;
+      sent_wanted   <= 1'b0;
+    end else begin
+      sent_valid <= pick_valid;
+      if (pick_valid) begin
+        sent_vc       <= pick_vc;
+        sent_head     <= (pick & f_head) != '0;
+        sent_tail     <= (pick & f_tail) != '0;
+        sent_drop     <= (pick & f_drop) != '0;
+        sent_port     <= f_port[pick_vc];
+        sent_dateline <= (pick & f_dateline) != '0;
+        sent_release  <= (pick & tail_release) != '0;
+        sent_wanted   <= (pick & wanted_at) != '0;
+      end
+    end
+  end
+
   // request slots, loaded with the next front head
   for (genvar i = 0; i < NUM_VC; i++) begin : g_slot
-    logic [2:0] slot_port;
-    logic [2:0] slot_vc;
+    localparam logic [1:0] CLASS = 2'(i / 2);
 
-    // The flags of the next front are selected last by the pick. Its route
-    // goes through one pick mux ahead of the busy check, which saves a second
-    // 64-way check per VC.
-    assign next_port_oh[i] = pick[i] ? next_port_oh_pop[i] : next_port_oh_keep[i];
-    assign next_vc_oh[i]   = pick[i] ? next_vc_oh_pop[i] : next_vc_oh_keep[i];
+    logic [TAG_WIDTH-1:0] tag;
+    logic                 valid;
+    logic [1:0]           slot_ok;
 
     // A slot rises only with ENABLE set after this edge, and once up it
     // waits for the grant whatever ENABLE does.
-    assign slot_next_keep[i] = next_valid_keep[i] && next_head_keep[i] && !next_drop_keep[i] && (cfg_enable_next || xbar_req_valid[i]);
-    assign slot_next_pop[i]  = next_valid_pop[i] && next_head_pop[i] && !next_drop_pop[i] && (cfg_enable_next || xbar_req_valid[i]);
-    assign slot_next[i]      = (pick[i] ? slot_next_pop[i] : slot_next_keep[i]) && !busy_sel[i];
+    for (genvar c = 0; c < 2; c++) begin : g_case
+      logic [TAG_WIDTH-1:0] case_tag;
+      logic                 case_valid;
+      logic [3:0]           ovc;
 
-    always_comb begin
-      slot_port = 3'd0;
-      slot_vc   = 3'd0;
-      for (int n = 0; n < 8; n++) begin
-        slot_port = slot_port | ({3{next_port_oh[i][n]}} & 3'(n));
-        slot_vc   = slot_vc | ({3{next_vc_oh[i][n]}} & 3'(n));
-      end
+      assign case_tag   = c == 0 ? slot_tag_keep[i] : slot_tag_pop[i];
+      assign case_valid = c == 0 ? slot_valid_keep[i] : slot_valid_pop[i];
+      assign ovc        = {case_tag[TAG_PORT+:3], case_tag[TAG_DL]};
+      assign slot_ok[c] = case_valid && case_tag[TAG_HEAD] && !case_tag[TAG_DROP]
+                          && (cfg_enable_next || xbar_req_valid[i]) && !class_busy_next[CLASS][ovc];
     end
+
+    assign tag        = pick[i] ? slot_tag_pop[i] : slot_tag_keep[i];
+    assign valid      = pick[i] ? slot_ok[1] : slot_ok[0];
+    assign slot_next[i] = valid;
 
     always_ff @(posedge clk) begin
       xbar_req_valid[i] <= port_live && !rst && slot_next[i];
@@ -454,8 +559,8 @@ module vc_allocator
         xbar_req_port[3*i+:3] <= 3'd0;
         xbar_req_vc[3*i+:3]   <= 3'd0;
       end else if (slot_next[i]) begin
-        xbar_req_port[3*i+:3] <= slot_port;
-        xbar_req_vc[3*i+:3]   <= slot_vc;
+        xbar_req_port[3*i+:3] <= tag[TAG_PORT+:3];
+        xbar_req_vc[3*i+:3]   <= {CLASS, tag[TAG_DL]};
       end
     end
   end
@@ -466,6 +571,33 @@ module vc_allocator
       ev_stall <= '0;
     end else begin
       ev_stall <= {NUM_VC{cfg_enable}} & front_valid & ~pick;
+    end
+  end
+
+  // check that an output VC is taken only while owned and idle, and never by
+  // two input VCs at once
+  logic [NUM_VC-1:0]      holding;
+  logic [NUM_VC-1:0][5:0] holding_ovc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding <= '0;
+    end else if (sent_send && sent_head != sent_tail) begin
+      holding[sent_vc]     <= sent_head;
+      holding_ovc[sent_vc] <= sent_ovc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (sent_send && sent_head) begin
+        assert (owned[sent_ovc] && !held[sent_ovc]);
+      end
+      for (int a = 0; a < NUM_VC; a++) begin
+        for (int b = a + 1; b < NUM_VC; b++) begin
+          assert (!(holding[a] && holding[b] && holding_ovc[a] == holding_ovc[b]));
+        end
+      end
     end
   end
 

@@ -1,0 +1,244 @@
+// Data slice
+module data_slice
+  import ingress_pkg::*;
+#(
+  parameter int SLICE       = 0,
+  parameter int STAGE_DEPTH = 3
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+  input  logic [SLICE_WIDTH-1:0]               link_data,
+  output logic [15:0]                          in_header,
+  input  logic                                 rewrite_valid,
+  input  logic [2:0]                           rewrite_lookahead,
+  input  logic [NUM_VC-1:0]                    pick,
+  input  logic [NUM_VC-1:0]                    pick_send,
+  input  logic                                 stage_bypass_valid,
+  input  logic [2:0]                           stage_bypass_vc,
+  input  logic [1:0]                           stage_bypass_index,
+  input  logic                                 stage_refill_valid,
+  input  logic [2:0]                           stage_refill_vc,
+  input  logic [1:0]                           stage_refill_index,
+  input  logic [NUM_BANK-1:0]                  stage_refill_bank,
+  input  logic                                 stage_refill_rewrite,
+  input  logic [11:0]                          cfg_coord,
+  input  logic [11:0]                          cfg_size_m1,
+  input  logic [NUM_BANK-1:0]                  write_enable,
+  input  logic [6:0]                           write_row,
+  input  logic [NUM_BANK-1:0]                  read_enable,
+  input  logic [6:0]                           read_row,
+  output logic [NUM_BANK-1:0]                  sram_write_enable,
+  output logic [6:0]                           sram_write_row,
+  output logic [SLICE_WIDTH-1:0]               sram_write_data,
+  output logic [NUM_BANK-1:0]                  sram_read_enable,
+  output logic [6:0]                           sram_read_row,
+  input  logic [NUM_BANK-1:0][SLICE_WIDTH-1:0] sram_read_data,
+  output logic [SLICE_WIDTH-1:0]               out_data,
+  output logic [NUM_VC-1:0][1:0]               staged_count
+);
+
+  logic [SLICE_WIDTH-1:0] in_data;
+  logic [SLICE_WIDTH-1:0] write_data;
+  logic [SLICE_WIDTH-1:0] refill_data;
+
+  // Controls from the column, registered in the slice
+  // Every slice keeps its own copy, so that each can be placed beside the
+  // logic that it drives. Keep stops synthesis from merging the copies.
+  logic [NUM_VC-1:0]      pop_q;
+  logic [NUM_VC-1:0]      send_q;
+  logic                   bypass_valid_q;
+  logic [2:0]             bypass_vc_q;
+  logic [1:0]             bypass_index_q;
+  logic                   refill_valid_q;
+  logic [2:0]             refill_vc_q;
+  logic [1:0]             refill_index_q;
+  logic [NUM_BANK-1:0]    refill_bank_q;
+  logic [NUM_BANK-1:0]    write_enable_q;
+  logic [6:0]             write_row_q;
+  logic [NUM_BANK-1:0]    read_enable_q;
+  logic [6:0]             read_row_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_q          <= '0;
+      send_q         <= '0;
+      bypass_valid_q <= 1'b0;
+      refill_valid_q <= 1'b0;
+      write_enable_q <= '0;
+      read_enable_q  <= '0;
+    end else begin
+      pop_q          <= pick;
+      send_q         <= pick_send;
+      bypass_valid_q <= stage_bypass_valid;
+      refill_valid_q <= stage_refill_valid;
+      write_enable_q <= write_enable;
+      read_enable_q  <= read_enable;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bypass_vc_q    <= stage_bypass_vc;
+    bypass_index_q <= stage_bypass_index;
+    refill_vc_q    <= stage_refill_vc;
+    refill_index_q <= stage_refill_index;
+    refill_bank_q  <= stage_refill_bank;
+    write_row_q    <= write_row;
+    read_row_q     <= read_row;
+  end
+
+  // input register beside the pins
+  always_ff @(posedge clk) begin
+    in_data <= link_data;
+  end
+
+  assign in_header = in_data[15:0];
+
+  // write register, with the lookahead of a decoded head in slice 0
+  if (SLICE == 0) begin : g_header
+    logic                   rewrite_q;
+    logic [SLICE_WIDTH-1:0] read_data;
+    logic [2:0]             late_lookahead;
+
+    always_ff @(posedge clk) begin
+      write_data <= rewrite_valid ? {in_data[SLICE_WIDTH-1:16], rewrite_lookahead, in_data[12:0]} : in_data;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rewrite_q <= 1'b0;
+      end else begin
+        rewrite_q <= stage_refill_rewrite;
+      end
+    end
+
+    // decode a head that was written to its ring while ENABLE was low
+    always_comb begin
+      read_data = '0;
+      for (int b = 0; b < NUM_BANK; b++) begin
+        read_data = read_data | ({SLICE_WIDTH{refill_bank_q[b]}} & sram_read_data[b]);
+      end
+    end
+
+    route_decode u_decode_late (
+      .header         (read_data[15:0]),
+      .cfg_coord      (cfg_coord),
+      .cfg_size_m1    (cfg_size_m1),
+      .next_lookahead (late_lookahead)
+    );
+
+    assign refill_data = rewrite_q ? {read_data[SLICE_WIDTH-1:16], late_lookahead, read_data[12:0]} : read_data;
+  end else begin : g_payload
+    always_ff @(posedge clk) begin
+      write_data <= in_data;
+    end
+
+    always_comb begin
+      refill_data = '0;
+      for (int b = 0; b < NUM_BANK; b++) begin
+        refill_data = refill_data | ({SLICE_WIDTH{refill_bank_q[b]}} & sram_read_data[b]);
+      end
+    end
+  end
+
+  // SRAM ports
+  assign sram_write_enable = write_enable_q;
+  assign sram_write_row    = write_row_q;
+  assign sram_write_data   = write_data;
+  assign sram_read_enable  = read_enable_q;
+  assign sram_read_row     = read_row_q;
+
+  // check that no refill reads a row written at the same edge
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((read_enable_q & write_enable_q) == '0 || read_row_q != write_row_q);
+    end
+  end
+
+  // staging entries, front at index 0
+  // The slice repeats one cycle later what the column did to its tags: each
+  // write names the entry that the column's count gave before its pick, and
+  // moves down one if the same VC was popped.
+  logic [NUM_VC-1:0][STAGE_DEPTH-1:0][SLICE_WIDTH-1:0] entry;
+  logic [NUM_VC-1:0][SLICE_WIDTH-1:0]                  front;
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
+    logic [1:0] bypass_target;
+    logic [1:0] refill_target;
+    logic       bypass_here;
+    logic       refill_here;
+    logic [1:0] count;
+
+    assign bypass_here   = bypass_valid_q && bypass_vc_q == 3'(v);
+    assign refill_here   = refill_valid_q && refill_vc_q == 3'(v);
+    assign bypass_target = pop_q[v] ? bypass_index_q - 2'd1 : bypass_index_q;
+    assign refill_target = pop_q[v] ? refill_index_q - 2'd1 : refill_index_q;
+
+    for (genvar k = 0; k < STAGE_DEPTH; k++) begin : g_entry
+      logic                   gated_clk;
+      logic                   load_bypass;
+      logic                   load_refill;
+      logic [SLICE_WIDTH-1:0] shift_data;
+      logic [SLICE_WIDTH-1:0] data;
+
+      assign load_bypass = bypass_here && bypass_target == 2'(k);
+      assign load_refill = refill_here && refill_target == 2'(k);
+
+      if (k < STAGE_DEPTH - 1) begin : g_shift
+        assign shift_data = entry[v][k+1];
+      end else begin : g_last
+        assign shift_data = entry[v][k];
+      end
+
+      // The gate opens from this slice's registers only.
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pop_q[v] || load_bypass || load_refill),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (load_bypass) begin
+          data <= write_data;
+        end else if (load_refill) begin
+          data <= refill_data;
+        end else begin
+          data <= shift_data;
+        end
+      end
+
+      assign entry[v][k] = data;
+    end
+
+    // count the entries, for the check against the column
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= 2'd0;
+      end else begin
+        count <= count + 2'(bypass_here) + 2'(refill_here) - 2'(pop_q[v]);
+      end
+    end
+
+    assign staged_count[v] = count;
+    assign front[v]        = entry[v][0];
+  end
+
+  // output register, zero without a flit
+  logic [SLICE_WIDTH-1:0] out_next;
+
+  always_comb begin
+    out_next = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      out_next = out_next | ({SLICE_WIDTH{send_q[v]}} & front[v]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= out_next;
+  end
+
+endmodule
