@@ -534,9 +534,9 @@ The clock tree, repair and hold buffer line covers about 7,400 cells of tree,
 hold buffers on the SRAM inputs and scan hold fixing, plus room for setup
 repair.
 
-The first syntheses decided ``STAGE_DEPTH``. The table gives the counts, from
-Yosys with ABC at 941 ps on the LVT cells (before the flow's buffering), and
-from the flow.
+The first syntheses decided ``STAGE_DEPTH`` for the first pipeline. The
+table gives the counts, from Yosys with ABC at 941 ps on the LVT cells
+(before the flow's buffering), and from the flow.
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +558,42 @@ from the flow.
      - 54,771
      -
 
-Gating each staging entry on its own, with the gate open only for a load,
-removed its hold multiplexer and halved head staging, to 10,800 cells. The
-clock tree later showed that such an enable, which depends on the pick, has
-too little time before the gate's early clock, so the hold multiplexer is back
-(see Clocks, resets and modes). Depth 2 is the nearer to 48,000 cells as
-placed, and depth 1 misses the throughput, so ``STAGE_DEPTH`` is 2. The
-placed count is 14% over the plan's 48,000, mostly in the allocator (11,200
-cells against 7,000) and in the buffers that placement adds on the paths that
-miss timing.
+The restructured pipeline (40e0e3b) needs depth 3 for one flit per cycle on
+one VC (see Pipeline), and its flow synthesis gives the counts below. The
+one-cycle loop now reads registered flags and replicated controls instead of
+the pick's fan-out, and that costs cells: the allocator's flags formed with
+and without a pop, the ring's per-slot route (384 x 6 flops), the write
+register, the raw port registers and four copies of every slice control.
+
+.. list-table:: Flow synthesis of the restructured RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - ``STAGE_DEPTH`` 2
+     - ``STAGE_DEPTH`` 3
+   * - Cells
+     - 71,961
+     - 82,520
+   * - Flops
+     - 10,739
+     - 12,843
+   * - Clock gates
+     - 104
+     - 136
+   * - Cell area
+     - 12,086 um²
+     - 13,477 um²
+   * - One VC, flits per cycle (testbench)
+     - 0.667
+     - 1.000
+
+Depth 3 is taken. The synthesized count is 72% over the requirement's
+estimate of about 48,000 and stays under the limit of 96,000 cells. Of the
+flops, 7,117 are in the four slices (6,144 of them staging data), about
+4,300 in the control column and 1,400 in the register file and AXI slave.
+The per-slice copies survive synthesis as separate flops (205 in all,
+``(* keep *)`` on their ``always_ff`` blocks).
 
 Floorplan
 ---------
