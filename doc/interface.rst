@@ -249,8 +249,9 @@ most 48 flits of one VC are inside the block at any time.
 The block returns exactly one credit for every flit that it accepted:
 
 * for a flit that is sent to the crossbar, or dropped from staging as part
-  of a turn-back packet, one cycle after it is picked (``link_credit_valid``
-  rises in the same cycle as ``xbar_flit_valid``);
+  of a turn-back packet, two cycles after it is picked
+  (``link_credit_valid`` rises in the same cycle as ``xbar_flit_valid``
+  would);
 * for a flit that is discarded on arrival as a sequence error, as soon as
   ``link_credit_vc`` is free.
 
@@ -397,7 +398,9 @@ The counters of a picked flit (VC credit, port credit, packets in a row) and
 the ownership state change at the edge at which the flit enters the output
 register, one cycle after the pick. The eligibility of the cycle after a pick
 does not include that pick, so a flit on the same output VC or output port as
-the flit picked in the previous cycle needs two credits of that counter.
+the flit picked in the previous cycle needs two credits of that counter. The
+count of packets in a row has no such lag: a tail picked right after another
+tail on its output VC counts both.
 
 The latencies below hold when no other input VC can be picked in the
 meantime and the output grants one cycle after it sees the request. Other

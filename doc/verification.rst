@@ -2,10 +2,10 @@ Verification
 ============
 
 The testbench ``torus_ingress_tb`` drives one instance of ``torus_ingress``
-(``dut``, default parameters) and checks it against a model written from the
-interface specification. It is self-checking: every run ends with
-``BENCH PASS`` or ``BENCH FAIL``, and every mismatch is printed as an
-``ERROR`` line with its cycle.
+(``dut``, default parameters, so ``STAGE_DEPTH`` 3) and checks it against a
+model written from the interface specification. It is self-checking: every
+run ends with ``BENCH PASS`` or ``BENCH FAIL``, and every mismatch is
+printed as an ``ERROR`` line with its cycle.
 
 Structure
 ---------
@@ -62,17 +62,22 @@ Checks made in every run
 * The link agent's counters never exceed 48, and all credits are home after
   each drain.
 * A request slot names the output VC of its VC's front head, and only a head
-  at the front requests. No new request rises while ``ENABLE`` is low, and
-  no flit leaves then.
+  at the front requests. A head can show its request before the flit picked
+  ahead of it reaches the north pins, so each request is judged at the next
+  edge, once that flit has left. No new request rises while ``ENABLE`` is
+  low, and no flit leaves then.
 * Outputs whose valid is low hold what the specification states. Every
   ``xbar_flit_*`` field is 0 while ``xbar_flit_valid`` is low, and
   ``link_credit_vc``, the request slots and ``xbar_release_port``/``vc`` keep
-  their last value while the port is up. The flit fields are not judged in
-  the two cycles after the first edge of a core reset. These checks start
-  once the first core reset has ended.
+  their last value while the port is up. No field is judged at the edge
+  after the first edge that samples the core reset low, nor while
+  ``link_ready`` is low. These checks start once the first core reset has
+  ended.
 * Release decisions are judged with the wanted bit that the block saw when it
-  made them, which is the broadcast three model edges before the flit or
-  release reaches the outputs. A tail on an output VC that was not wanted
+  made them. For a tail this is the broadcast of the pick's cycle, four model
+  edges before the tail reaches the outputs. The specification gives no
+  latency for a release message, so its wanted bit may be that of three or
+  of four edges before it. A tail on an output VC that was not wanted
   never carries the release flag. A tail on a wanted output VC carries it
   when the count of packets in a row has reached ``ROWLIM`` (0 taken as 1) or
   when no other input VC has a head for that output VC at the front of its
@@ -88,9 +93,11 @@ Checks made in every run
   downstream VC beyond its depth, no request for an output VC the block has
   owned for two cycles, and no release (flag or message) of an output VC
   that is not wanted, not owned or has a packet open.
-* On the first edge of a core reset the port-facing valid outputs and
-  ``link_ready`` are low. ``link_ready`` and ``xbar_port_up`` rise exactly
-  on the fourth edge after the first edge that samples the reset high.
+* The block registers ``rst_core_n`` beside its pin, and the model follows
+  the pin one edge late. The port-facing valid outputs and ``link_ready`` are
+  low from the edge after the first edge that samples the reset low until
+  ``link_ready`` rises, which with ``xbar_port_up`` is exactly on the fifth
+  edge after the first edge that samples the reset high.
 * Every register read is compared with the model. Counters are compared
   within the window that the specification allows (one ``clk_core`` edge
   between the address and data handshakes), which is exact when traffic has
@@ -122,16 +129,18 @@ Runs
        0, then the output VC idle. Then a sweep of all 56 output VCs that a
        route can name, from port 6 with every hop in dateline class 0 and
        then 1, and from port 7 for output 6 (see below).
-     - 0.99 flit per cycle with one grant and no release. Every turn holds
-       exactly 1, 3 and 1 packets, the last with the release flag, and turns
-       alternate. An idle wanted output VC is given up by a release message.
+     - 0.99 flit per cycle (``FIGURE stream_flits_per_cycle``) with one grant
+       and no release. Every turn holds exactly 1, 3 and 1 packets, the last
+       with the release flag, and turns alternate. An idle wanted output VC is given up by a release message.
        The sweep results below.
      - Keeping and releasing, packets in a row, after a core reset, R2, R17
    * - ``latency``
-     - Single heads into an empty block, on every input VC.
-     - Exactly 5 cycles with a free output VC granted one cycle after the
-       request, 4 with the output VC owned and idle (input VCs 0 to 7), 7 with
-       the grant two cycles later, bodies one per cycle.
+     - Single heads into an empty block. Input VC v hops along X to output VC
+       (0, v), first free and then owned and idle.
+     - Exactly 6 cycles with the output VC granted one cycle after the
+       request and 5 with it owned and idle, on each of input VCs 0 to 7
+       (``FIGURE head_latency_granted``, ``head_latency_owned``, the worst of
+       each). 8 with the grant two cycles later, bodies one per cycle.
      - Pipeline and latency, R31
    * - ``credit``
      - Outputs 0, 1, 2 and 7 with VC depths 5, 3, 3 and 7, crosspoint depths
@@ -161,8 +170,9 @@ Runs
    * - ``reset``
      - Core reset with packets open on the link, then the link layer
        finishing them. AXI reset with a read response pending. Core reset
-       after a write and after a read handshake, and after only the address
-       or only the data of a write. AXI reset after both halves of a write.
+       lowered as a write and as a read are presented, so that ``link_ready``
+       falls at the edge of the handshake, and after only the address or only
+       the data of a write. AXI reset after both halves of a write.
        Core reset of two edges in the cycle after a grant, with the output
        still showing the old owner for 100 cycles.
      - Reset timing, a flit taken in the first cycle of ``link_ready``, a
@@ -177,7 +187,8 @@ Runs
    * - ``config``
      - Traffic before ``COORD`` and ``SIZE`` are written, port credit
        returns naming this port before ``ENABLE``, a crosspoint depth of 4 at
-       a stalled output, refused writes, ``ENABLE`` low in mid-traffic, VC and
+       a stalled output, refused writes, ``ENABLE`` low in mid-traffic with
+       ``COORD`` and ``SIZE`` written again while heads wait, VC and
        crosspoint depths of 0.
      - No flit or request before ``ENABLE``, routes taken from the
        configuration in force when read, exactly 4 flits in the stalled
@@ -248,13 +259,16 @@ cannot be named by any route.
      - Three packets to each output VC from one input VC with another port
        wanting it. Every wanted tail carries the release flag.
    * - Two input VCs
-     - Eight packets from two input VCs, buffered while ``ENABLE`` is low,
-       one output VC at a time, with another port asking for it from the
+     - Eight packets from two input VCs, four of two flits from one and four
+       of one flit from the other, buffered while ``ENABLE`` is low, one
+       output VC at a time, with another port asking for it from the
        first tail on. ``ROWLIM`` 3 and 1 in class 0, 2, 0 and 4 in class 1,
        2 and 0 for output 6. With only two input VCs busy the refill keeps
        both stagings full, so a head at the front of its queue is ready, and
        the outputs check the exact decision at every tail: the flag exactly
-       at ``ROWLIM``, and no release message while a head is ready.
+       at ``ROWLIM``, and no release message while a head is ready. A
+       one-flit packet that takes the output VC over is picked in the cycle
+       after the tail ahead of it, before that tail's count is written.
    * - ``ENABLE`` toggles
      - Two input VCs per output VC with another port wanting each, and
        ``ENABLE`` low three times for 130 cycles. Owned, idle output VCs are
@@ -355,6 +369,30 @@ sample the core reset that follows the grant in ``reset`` (1 by default). The
 twelve runs take about 1.1 s together on RTL, ``stream`` the longest at
 32,500 cycles.
 
+Two variants run beside the sign-off bench, each through a configuration of
+its own under ``build/bench_variant``, because the sign-off bench may neither
+reach inside the design nor override its parameters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Run and check
+   * - ``make bench-route-cfg``
+     - Every run, with ``tb/route_cfg_check.sv`` bound into ``torus_ingress``.
+       It reads ``route_cfg_write`` (a write of ``PORT``, ``COORD`` or
+       ``SIZE`` takes effect) and ``decode_valid`` (stage D decodes a head),
+       and fails when a head is decoded in the cycle after such a write. Each
+       run prints how many cycles it checked, and the target fails if no run
+       checked any. ``config`` writes the routing registers while traffic
+       waits.
+   * - ``make stream-depth``
+     - The ``stream`` run at ``STAGE_DEPTH`` 2 (or another depth given as
+       ``STAGE_DEPTH=N``). It prints the rate of one input VC, about 2/3 of a
+       flit per cycle at depth 2, without judging it. Every other check of
+       the run applies.
+
 Faults found
 ------------
 
@@ -433,5 +471,6 @@ Not covered
   other runs a missing release flag is an error only when no other head waits
   at the front of its queue, and a release flag or message below ``ROWLIM``
   with such a head waiting is not judged.
-* ``STAGE_DEPTH`` of 3, since the bench may not override parameters.
+* ``STAGE_DEPTH`` of 2 in any run but ``stream``, and its rate, which is
+  printed but not judged.
 * Scan.

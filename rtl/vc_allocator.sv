@@ -84,6 +84,7 @@ module vc_allocator
   logic [5:0]                release_index;
   logic [3:0]                row_limit;
   logic [3:0]                row_limit_m1;
+  logic [3:0]                row_limit_m2;
 
   // flags of the next pick, per output VC and port
   logic [NUM_OVC-1:0]        next_vc_ge1;
@@ -93,6 +94,7 @@ module vc_allocator
   logic [NUM_OVC-1:0]        next_kept;
   logic [NUM_OVC-1:0]        next_reach_idle;
   logic [NUM_OVC-1:0]        next_reach_tail;
+  logic [NUM_OVC-1:0]        next_reach_tail2;
   logic [NUM_PORT-1:0]       next_port_ge1;
   logic [NUM_PORT-1:0]       next_port_ge2;
 
@@ -118,6 +120,7 @@ module vc_allocator
   logic [NUM_VC-1:0]         f_kept;
   logic [NUM_VC-1:0]         f_reach_idle;
   logic [NUM_VC-1:0]         f_reach_tail;
+  logic [NUM_VC-1:0]         f_reach_tail2;
 
   logic [NUM_VC-1:0]         head_ready;
   logic [NUM_VC-1:0]         wanted_at;
@@ -194,6 +197,7 @@ module vc_allocator
   // limits of the row count
   assign row_limit    = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
   assign row_limit_m1 = row_limit - 4'd1;
+  assign row_limit_m2 = row_limit_m1 == 4'd0 ? 4'd0 : row_limit_m1 - 4'd1;
 
   // ownership, credits and rows of each output VC
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
@@ -298,6 +302,7 @@ module vc_allocator
     assign next_kept[k]       = owned_next[k] && !releasing_next[k];
     assign next_reach_idle[k] = row_next >= row_limit;
     assign next_reach_tail[k] = row_next >= row_limit_m1;
+    assign next_reach_tail2[k] = row_next >= row_limit_m2;
   end
 
   // port credit counters
@@ -362,6 +367,7 @@ module vc_allocator
   logic [NUM_CLASS-1:0][15:0] class_kept;
   logic [NUM_CLASS-1:0][15:0] class_reach_idle;
   logic [NUM_CLASS-1:0][15:0] class_reach_tail;
+  logic [NUM_CLASS-1:0][15:0] class_reach_tail2;
   logic [NUM_CLASS-1:0][15:0] class_wanted;
   logic [NUM_CLASS-1:0][15:0] class_busy_mine;
   logic [NUM_CLASS-1:0][15:0] class_busy_next;
@@ -379,6 +385,7 @@ module vc_allocator
         assign class_kept[c][J]       = next_kept[K];
         assign class_reach_idle[c][J] = next_reach_idle[K];
         assign class_reach_tail[c][J] = next_reach_tail[K];
+        assign class_reach_tail2[c][J] = next_reach_tail2[K];
         assign class_wanted[c][J]     = wanted[K];
         assign class_busy_mine[c][J]  = busy_mine[K];
         assign class_busy_next[c][J]  = busy_next[K];
@@ -394,8 +401,8 @@ module vc_allocator
 
     logic [1:0][TAG_WIDTH-1:0] tag;
     logic [1:0]                valid;
-    logic [1:0][16:0]          flags;
-    logic [16:0]               chosen;
+    logic [1:0][17:0]          flags;
+    logic [17:0]               chosen;
 
     assign tag[0]   = flag_tag_keep[i];
     assign tag[1]   = flag_tag_pop[i];
@@ -413,7 +420,7 @@ module vc_allocator
                          tag[c][TAG_DL], class_vc_ge1[CLASS][ovc], class_vc_ge2[CLASS][ovc],
                          next_port_ge1[port], next_port_ge2[port], class_idle[CLASS][ovc],
                          class_free[CLASS][ovc], class_kept[CLASS][ovc], class_reach_idle[CLASS][ovc],
-                         class_reach_tail[CLASS][ovc]};
+                         class_reach_tail[CLASS][ovc], class_reach_tail2[CLASS][ovc]};
     end
 
     assign chosen = pick[i] ? flags[1] : flags[0];
@@ -421,10 +428,12 @@ module vc_allocator
     always_ff @(posedge clk) begin
       if (rst) begin
         {f_valid[i], f_head[i], f_tail[i], f_drop[i], f_port[i], f_dateline[i], f_vc_ge1[i], f_vc_ge2[i],
-         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i]} <= '0;
+         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i],
+         f_reach_tail2[i]} <= '0;
       end else begin
         {f_valid[i], f_head[i], f_tail[i], f_drop[i], f_port[i], f_dateline[i], f_vc_ge1[i], f_vc_ge2[i],
-         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i]} <= chosen;
+         f_port_ge1[i], f_port_ge2[i], f_idle[i], f_free[i], f_kept[i], f_reach_idle[i], f_reach_tail[i],
+         f_reach_tail2[i]} <= chosen;
       end
     end
   end
@@ -446,6 +455,7 @@ module vc_allocator
     logic       own_ok;
     logic       granted;
     logic       idle;
+    logic       reach_tail;
 
     assign ovc       = {f_port[i], f_dateline[i]};
     assign same_port = sent_send && sent_port == f_port[i];
@@ -460,10 +470,15 @@ module vc_allocator
     assign eligible[i] = cfg_enable && !pick_hold && f_valid[i] && (f_drop[i] || (vc_ok && port_ok && own_ok));
 
     // A tail gives its output VC up when it is wanted and either no other
-    // ready head can take it over or the row is full.
+    // ready head can take it over or the row is full. A tail that took over
+    // right after the registered pick's tail counts that tail too, which is
+    // not yet in the row count.
+    assign reach_tail = !(same_ovc && sent_tail) ? f_reach_tail[i]
+                      : sent_wanted ? f_reach_tail2[i] : row_limit_m1 == 4'd0;
+
     assign tail_release[i] = f_tail[i] && wanted_at[i]
                            && (!(head_ready[i^1] && f_port[i^1] == f_port[i] && f_dateline[i^1] == f_dateline[i])
-                               || f_reach_tail[i]);
+                               || reach_tail);
   end
 
   // round-robin pick after the last winner

@@ -57,7 +57,8 @@ module ingress_ref_model
   output logic         rowlim_steady,
   output logic         enable_low_steady,
   output logic [63:0]  head_mask,
-  output logic [63:0]  front_mask
+  output logic [63:0]  front_mask,
+  output logic [63:0]  front_many
 );
 
   typedef struct {
@@ -106,6 +107,7 @@ module ingress_ref_model
   // Reset observation
   bit          reset_seen;
   logic        rst_q;
+  logic        rst_pin_q;
   int          since_release;
   logic        ready_q;
 
@@ -216,6 +218,7 @@ module ingress_ref_model
     request_ov_q = '0;
     reset_seen = 1'b0;
     rst_q = 1'b1;
+    rst_pin_q = 1'b1;
     since_release = 0;
     ready_q = 1'b0;
     accepted_total = 0;
@@ -256,6 +259,7 @@ module ingress_ref_model
     maybe_applied = -1;
     head_mask = '0;
     front_mask = '0;
+    front_many = '0;
     rowlim_steady = 1'b0;
     enable_low_steady = 1'b0;
     reset_config();
@@ -479,17 +483,19 @@ module ingress_ref_model
   // Outputs whose valid is low: flit fields at 0, the others held
   function automatic void check_idle_fields();
     logic [5:0] release_ov;
+    bit         free;
 
     // The fields are free from the first edge of a core reset until link_ready rises
-    if (fields_free > 0) fields_free--;
-    else if (link_ready && !xbar_flit_valid && (xbar_flit_port != 3'd0 || xbar_flit_vc != 3'd0 || xbar_flit_head ||
+    release_ov = {xbar_release_port, xbar_release_vc};
+    free = fields_free > 0;
+    if (free) fields_free--;
+    if (!free && link_ready && !xbar_flit_valid && (xbar_flit_port != 3'd0 || xbar_flit_vc != 3'd0 || xbar_flit_head ||
                              xbar_flit_tail || xbar_flit_release || xbar_flit_data != '0)) begin
       fail($sformatf("xbar_flit_* not 0 with xbar_flit_valid low (port %0d vc %0d head %0b tail %0b release %0b data %0b)",
                      xbar_flit_port, xbar_flit_vc, xbar_flit_head, xbar_flit_tail, xbar_flit_release,
                      xbar_flit_data != '0));
     end
-    release_ov = {xbar_release_port, xbar_release_vc};
-    if (port_up_q && xbar_port_up) begin
+    if (!free && port_up_q && xbar_port_up) begin
       if (!link_credit_valid && link_credit_vc != credit_vc_last) begin
         fail($sformatf("link_credit_vc changed from %0d to %0d with link_credit_valid low", credit_vc_last,
                        link_credit_vc));
@@ -506,7 +512,7 @@ module ingress_ref_model
                        release_ov_q[5:3], release_ov_q[2:0], release_ov[5:3], release_ov[2:0]));
       end
     end
-    if (!rst_core_n && rst_q) fields_free = 1;
+    if (!rst_core_n && rst_pin_q) fields_free = 1;
     port_up_q = xbar_port_up && link_ready;
     credit_vc_last = link_credit_vc;
     req_port_q = xbar_req_port;
@@ -514,10 +520,13 @@ module ingress_ref_model
     release_ov_q = release_ov;
   endfunction
 
-  // Heads that can wait for each output VC, anywhere and at the front of an input VC
-  function automatic void find_heads(output logic [63:0] heads, output logic [63:0] fronts);
+  // Heads that can wait for each output VC, anywhere, at the front of an input VC, and at the
+  // front of two or more input VCs
+  function automatic void find_heads(output logic [63:0] heads, output logic [63:0] fronts,
+                                     output logic [63:0] many);
     heads = '0;
     fronts = '0;
+    many = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
       int lead;
       lead = dropped_lead(v);
@@ -528,7 +537,10 @@ module ingress_ref_model
           route = route_of(v, expq[v][k].data);
           ov = 8 * int'(route.port) + int'(route.vc);
           heads[ov] = 1'b1;
-          if (k == lead) fronts[ov] = 1'b1;
+          if (k == lead) begin
+            if (fronts[ov]) many[ov] = 1'b1;
+            fronts[ov] = 1'b1;
+          end
         end
       end
     end
@@ -536,10 +548,14 @@ module ingress_ref_model
 
   // Core side, one step per clk_core edge; clk_axi rises with every other one
   always @(posedge clk_core) begin
-    bit picked;
+    bit   picked;
+    logic reset_n;
 
+    // Follow the reset as the block registers it beside its pin, one edge late
+    reset_n = rst_pin_q;
     if (clk_axi) axi_step();
     if (idle_checks) check_idle_fields();
+    rst_pin_q = rst_core_n;
     if (trace && reset_seen) begin
       $display("LINK cycle %0d ready %b in %b vc %0d h%b t%b | credit %b vc %0d | out %b (%0d,%0d) h%b t%b r%b | req %02h | enable %b",
                cycle, link_ready, link_flit_valid, link_flit_vc, link_flit_head, link_flit_tail,
@@ -548,7 +564,7 @@ module ingress_ref_model
     end
 
     // Reset and link_ready timing
-    if (!rst_core_n) begin
+    if (!reset_n) begin
       if (reset_seen && !rst_q) begin
         if (link_ready || xbar_port_up || link_credit_valid || xbar_flit_valid ||
             xbar_req_valid != 8'h00 || xbar_release_valid) begin
@@ -559,27 +575,28 @@ module ingress_ref_model
       reset_seen = 1'b1;
       reset_config();
       reset_traffic();
+      request_q = '0;
       since_release = 0;
       first_accept_after_reset = -1;
     end else if (reset_seen) begin
       since_release++;
       if (since_release >= 1 && since_release <= 5) begin
         if (link_ready || xbar_port_up) begin
-          fail($sformatf("link_ready %0b port_up %0b before the fourth edge after reset",
+          fail($sformatf("link_ready %0b port_up %0b before the fifth edge after the reset pin rose",
                          link_ready, xbar_port_up));
         end
       end else if (since_release == 6) begin
         if (!link_ready || !xbar_port_up) begin
-          fail($sformatf("link_ready %0b port_up %0b not high on the fourth edge after reset",
+          fail($sformatf("link_ready %0b port_up %0b not high on the fifth edge after the reset pin rose",
                          link_ready, xbar_port_up));
         end
       end else if (since_release > 6 && (link_ready !== 1'b1 || xbar_port_up !== 1'b1)) begin
         fail("link_ready or xbar_port_up fell without a reset");
       end
     end
-    rst_q = rst_core_n;
+    rst_q = reset_n;
 
-    if (reset_seen && rst_core_n) begin
+    if (reset_seen && reset_n) begin
       if (link_ready !== xbar_port_up) fail("link_ready and xbar_port_up differ");
       if (link_ready && !ready_q) ready_rise_cycle = cycle;
 
@@ -587,6 +604,7 @@ module ingress_ref_model
         if (link_credit_valid || xbar_flit_valid || xbar_req_valid != 8'h00 || xbar_release_valid) begin
           fail("credit, flit, request or release while link_ready is low");
         end
+        request_q = '0;
       end else begin
         // Flit at the north pins and its credit
         picked = xbar_flit_valid;
@@ -630,20 +648,25 @@ module ingress_ref_model
         end
 
         // Requests come only from front heads, for their own output VC
+        // A head shows its request in the cycle after the flit ahead of it is picked, which
+        // reaches the north pins a cycle later. Each request is therefore judged at the next
+        // edge, once the flits picked before it have left.
         for (int i = 0; i < NUM_VCS; i++) begin
-          if (xbar_req_valid[i]) begin
+          if (xbar_req_valid[i] && !enable && !ctrl_pending && cycle - enable_changed > 6 &&
+              (!request_q[i] || request_ov_q[6*i +: 6] != {xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]})) begin
+            fail("request raised while ENABLE is low");
+          end
+          if (request_q[i]) begin
             int ov;
+            int requested;
             ov = front_head_ov(i);
-            if (!enable && !ctrl_pending && cycle - enable_changed > 6 &&
-                (!request_q[i] || request_ov_q[6*i +: 6] != {xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]})) begin
-              fail("request raised while ENABLE is low");
-            end
+            requested = int'(request_ov_q[6*i +: 6]);
             if (ov < 0) begin
-              fail($sformatf("VC %0d requests (%0d,%0d) with no head at its front", i,
-                             xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]));
-            end else if (ov != 8 * int'(xbar_req_port[3*i +: 3]) + int'(xbar_req_vc[3*i +: 3])) begin
-              fail($sformatf("VC %0d requests (%0d,%0d), its front head needs (%0d,%0d)", i,
-                             xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3], ov / 8, ov % 8));
+              fail($sformatf("VC %0d requested (%0d,%0d) with no head at its front", i, requested / 8,
+                             requested % 8));
+            end else if (ov != requested) begin
+              fail($sformatf("VC %0d requested (%0d,%0d), its front head needs (%0d,%0d)", i,
+                             requested / 8, requested % 8, ov / 8, ov % 8));
             end
           end
         end
@@ -664,9 +687,11 @@ module ingress_ref_model
     begin
       logic [63:0] heads;
       logic [63:0] fronts;
-      find_heads(heads, fronts);
+      logic [63:0] many;
+      find_heads(heads, fronts, many);
       head_mask <= heads;
       front_mask <= fronts;
+      front_many <= many;
       rowlim_steady <= cycle - rowlim_changed > 16 && !(w_decided && aw_addr == ADDR_ROWLIM) &&
                        !(maybe_written && maybe_addr == ADDR_ROWLIM);
       enable_low_steady <= reset_seen && !enable && !ctrl_pending && cycle - enable_changed > 8;

@@ -13,6 +13,7 @@ module output_model
   input  logic         enable_low_steady,
   input  logic [63:0]  head_mask,
   input  logic [63:0]  front_mask,
+  input  logic [63:0]  front_many,
 
   input  logic         xbar_flit_valid,
   input  logic [2:0]   xbar_flit_port,
@@ -272,13 +273,24 @@ module output_model
     return (cfg_rowlim == 4'd0) ? 1 : int'(cfg_rowlim);
   endfunction
 
-  // Wanted as the block saw it when it picked the flit or release seen at this edge
+  // Wanted as the block saw it when it picked the flit seen at this edge
   function automatic bit wanted_at_pick(input int ov);
-    return wanted_hist[int'((cycle - 3) % HISTORY)][ov];
+    return wanted_hist[int'((cycle - 4) % HISTORY)][ov];
+  endfunction
+
+  // Wanted as the block saw it when it decided the release seen at this edge
+  // No latency is given for a release message, so it may come from the pick's stage or from
+  // the stage after it.
+  function automatic bit wanted_at_release(input int ov);
+    return wanted_hist[int'((cycle - 3) % HISTORY)][ov] || wanted_hist[int'((cycle - 4) % HISTORY)][ov];
   endfunction
 
   // Release flag of a tail on an output VC that the block owns
   function automatic void check_tail_release(input int ov);
+    bit other_front;
+
+    // A one-flit packet is itself the front head of its input VC until it leaves
+    other_front = xbar_flit_head ? front_many[ov] : front_mask[ov];
     if (!wanted_at_pick(ov)) begin
       if (xbar_flit_release) fail($sformatf("(%0d,%0d) released by flag while not wanted", ov / 8, ov % 8));
       row_count[ov] = 0;
@@ -290,7 +302,7 @@ module output_model
       if (rowlim_steady && row_count[ov] >= row_limit()) begin
         fail($sformatf("tail %0d in a row on wanted (%0d,%0d) without the release flag, ROWLIM %0d",
                        row_count[ov], ov / 8, ov % 8, cfg_rowlim));
-      end else if (!front_mask[ov]) begin
+      end else if (!other_front) begin
         fail($sformatf("tail on wanted (%0d,%0d) without the release flag and no other head waiting for it",
                        ov / 8, ov % 8));
       end
@@ -299,7 +311,7 @@ module output_model
     // Another input VC's front head is ready whenever it is at the front of its queue
     if (heads_ready && rowlim_steady) begin
       ready_tails++;
-      if (xbar_flit_release && row_count[ov] < row_limit() && front_mask[ov]) begin
+      if (xbar_flit_release && row_count[ov] < row_limit() && other_front) begin
         fail($sformatf("tail %0d in a row on (%0d,%0d) carries the release flag with a head ready, ROWLIM %0d",
                        row_count[ov], ov / 8, ov % 8, cfg_rowlim));
       end
@@ -448,7 +460,7 @@ module output_model
           fail($sformatf("release of (%0d,%0d) that the block does not own", ov / 8, ov % 8));
         end else if (open_packet[ov]) begin
           fail($sformatf("release of (%0d,%0d) with a packet open", ov / 8, ov % 8));
-        end else if (!wanted_at_pick(ov)) begin
+        end else if (!wanted_at_release(ov)) begin
           fail($sformatf("release of (%0d,%0d) while not wanted", ov / 8, ov % 8));
         end
         for (int lower = 0; lower < ov; lower++) begin

@@ -82,7 +82,18 @@ module torus_ingress_tb;
   longint       max_cycles;
   logic [2:0]   port_number;
 
+  // Staging depth
+  // A run at another depth defines STAGE_DEPTH when it builds the bench; the default build
+  // takes the design as it stands.
+`ifdef STAGE_DEPTH
+  localparam int STAGE_DEPTH = `STAGE_DEPTH;
+
+  torus_ingress #(.STAGE_DEPTH(STAGE_DEPTH)) dut (
+`else
+  localparam int STAGE_DEPTH = 3;
+
   torus_ingress dut (
+`endif
     .clk_core                (clk_core),
     .clk_axi                 (clk_axi),
     .rst_core_n              (rst_core_n),
@@ -162,6 +173,7 @@ module torus_ingress_tb;
   logic        enable_low_steady;
   logic [63:0] head_mask;
   logic [63:0] front_mask;
+  logic [63:0] front_many;
 
   ingress_ref_model u_ref (
     .clk_core           (clk_core),
@@ -215,7 +227,8 @@ module torus_ingress_tb;
     .rowlim_steady      (rowlim_steady),
     .enable_low_steady  (enable_low_steady),
     .head_mask          (head_mask),
-    .front_mask         (front_mask)
+    .front_mask         (front_mask),
+    .front_many         (front_many)
   );
 
   output_model u_out (
@@ -230,6 +243,7 @@ module torus_ingress_tb;
     .enable_low_steady       (enable_low_steady),
     .head_mask               (head_mask),
     .front_mask              (front_mask),
+    .front_many              (front_many),
     .xbar_flit_valid         (xbar_flit_valid),
     .xbar_flit_port          (xbar_flit_port),
     .xbar_flit_vc            (xbar_flit_vc),
@@ -345,6 +359,21 @@ module torus_ingress_tb;
     end
   endtask
 
+  // Wait for link_ready to fall after the reset pin fell, then to rise again
+  // The block registers the pin, so link_ready can still be high at the next falling edge.
+  task automatic wait_reset_done();
+    int count;
+    count = 0;
+    while (link_ready !== 1'b0) begin
+      @(posedge clk_core);
+      if (++count > 8) begin
+        fail("link_ready did not fall after a core reset");
+        return;
+      end
+    end
+    wait_link_ready();
+  endtask
+
   // Change resets half a cycle after the edge, like every other input
   task automatic drive_core_reset(input logic value);
     @(negedge clk_core);
@@ -361,8 +390,7 @@ module torus_ingress_tb;
     drive_core_reset(1'b0);
     cycles(length);
     drive_core_reset(1'b1);
-    @(posedge clk_core);
-    wait_link_ready();
+    wait_reset_done();
     @(posedge clk_core);
   endtask
 
@@ -402,6 +430,16 @@ module torus_ingress_tb;
   task automatic enable_block();
     wr(ADDR_CTRL, 32'd1);
   endtask
+
+  // Judge the rate of one input VC, which reaches one flit per cycle only at a depth of 3
+  function automatic void check_single_vc_rate(input string what, input real rate);
+    if (STAGE_DEPTH >= 3) begin
+      if (rate < 0.99) fail($sformatf("%s ran at %0.4f flits per cycle, below 0.99", what, rate));
+    end else begin
+      $display("%s: %s at STAGE_DEPTH %0d ran at %0.4f flits per cycle, about 0.667 expected (not judged)",
+               test_name, what, STAGE_DEPTH, rate);
+    end
+  endfunction
 
   // Lookahead mask of every port but this one
   function automatic logic [7:0] all_but(input logic [2:0] port);
@@ -618,7 +656,8 @@ module torus_ingress_tb;
     cycles(1500);
     rate = real'(u_ref.sent_total - out_start) / 1500.0;
     $display("%s: %0.4f flits per cycle with the output VC kept", test_name, rate);
-    if (rate < 0.99) fail($sformatf("stream rate %0.4f below 0.99", rate));
+    $display("FIGURE stream_flits_per_cycle %0.4f", rate);
+    check_single_vc_rate("stream on one output VC", rate);
     if (u_out.grants_block[ov] != 1) fail($sformatf("%0d grants, expected one", u_out.grants_block[ov]));
     if (u_out.release_flags != 0 || u_out.release_messages != 0) fail("output VC given up while nobody wanted it");
     if (u_out.request_cycles[ov] > 4) fail($sformatf("requested for %0d cycles while owning", u_out.request_cycles[ov]));
@@ -824,7 +863,10 @@ module torus_ingress_tb;
 
   // Two input VCs on one output VC at a time, buffered first, another port wanting it from the first tail on.
   // With only two input VCs busy the refill keeps both stagings full, so a head at the front of its
-  // queue is ready.
+  // queue is ready. That holds only at a staging depth of 3, so shallower runs judge the release
+  // decisions by the rules of every run. The second VC sends one-flit packets, so a tail that takes
+  // the output VC over is picked in the cycle after the tail before it, before that tail's count is
+  // written.
   task automatic sweep_turns(input int limit, input string what);
     int turns;
     int ready_first;
@@ -840,13 +882,13 @@ module torus_ingress_tb;
       u_out.compete_after_tail[ov] = 1'b1;
       repeat (4) begin
         send_to(2 * ((ov % 8) / 2), ov, 2);
-        send_to(2 * ((ov % 8) / 2) + 1, ov, 2);
+        send_to(2 * ((ov % 8) / 2) + 1, ov, 1);
       end
       while (u_link.pending_total() != 0) @(posedge clk_core);
       cycles(4);
       first = u_out.periods.size();
       wr(ADDR_CTRL, 32'd1);
-      u_out.heads_ready = 1'b1;
+      u_out.heads_ready = (STAGE_DEPTH >= 3);
       drain(2000, what);
       u_out.heads_ready = 1'b0;
       u_out.compete[ov] = 1'b0;
@@ -990,7 +1032,8 @@ module torus_ingress_tb;
 
   // Head latency from the south pins to the north pins
   task automatic check_latency(input int vc, input logic [2:0] lookahead, input logic [11:0] dest,
-                               input int length, input int expected, input string what);
+                               input int length, input int expected, input string what,
+                               output longint measured);
     longint sent;
     int     count;
     sent = u_ref.sent_total;
@@ -1001,34 +1044,49 @@ module torus_ingress_tb;
       count++;
     end
     cycles(2);
-    $display("%s: %s: %0d cycles", test_name, what, u_ref.last_head_latency);
-    if (u_ref.last_head_latency != expected) begin
-      fail($sformatf("%s: head latency %0d cycles, expected %0d", what, u_ref.last_head_latency, expected));
+    if (u_ref.sent_total < sent + length) begin
+      fail($sformatf("%s: packet of %0d flits not sent within 100 cycles", what, length));
+      measured = -1;
+      cycles(20);
+      return;
     end
-    if (length > 1 && u_ref.last_out_cycle - u_ref.last_accept_cycle != u_ref.last_head_latency) begin
+    measured = u_ref.last_head_latency;
+    $display("%s: %s: %0d cycles, specified %0d", test_name, what, measured, expected);
+    if (measured != expected) fail($sformatf("%s: head latency %0d cycles, specified %0d", what, measured, expected));
+    if (length > 1 && STAGE_DEPTH >= 3 && u_ref.last_out_cycle - u_ref.last_accept_cycle != measured) begin
       fail($sformatf("%s: packet of %0d flits did not leave one flit per cycle", what, length));
     end
     cycles(20);
   endtask
 
   task automatic test_latency();
+    longint measured;
+    longint worst_granted;
+    longint worst_owned;
     configure(3'd1, 12'h000, {4'd3, 4'd3, 4'd3});
     enable_block();
     u_out.grant_extra = 0;
     cycles(20);
-    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 5, "free output VC");
-    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 4, "owned idle output VC");
-    check_latency(0, 3'd4, {4'd2, 4'd0, 4'd0}, 4, 4, "owned idle, 4 flits");
 
-    // Repeat both cases on input VCs 1 to 7, each with its own staging
-    for (int v = 1; v < NUM_VCS; v++) begin
-      if (v % 2 == 0) check_latency(v, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 5, $sformatf("free output VC, VC %0d", v));
-      check_latency(v, 3'd4, {4'd2, 4'd0, 4'd0}, 1, 4, $sformatf("owned idle output VC, VC %0d", v));
+    // Both cases on every input VC
+    // A hop along X, the input dimension of port 1, keeps the dateline bit, so VC v takes
+    // output VC (0,v), which no earlier packet has claimed.
+    worst_granted = 0;
+    worst_owned = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      check_latency(v, 3'd0, {4'd0, 4'd0, 4'd2}, 1, 6, $sformatf("VC %0d, output VC granted", v), measured);
+      if (measured > worst_granted) worst_granted = measured;
+      check_latency(v, 3'd0, {4'd0, 4'd0, 4'd2}, 1, 5, $sformatf("VC %0d, output VC owned and idle", v),
+                    measured);
+      if (measured > worst_owned) worst_owned = measured;
     end
+    $display("FIGURE head_latency_granted %0d", worst_granted);
+    $display("FIGURE head_latency_owned %0d", worst_owned);
 
-    check_latency(5, 3'd3, {4'd1, 4'd1, 4'd0}, 1, 5, "wraparound hop, free output VC");
+    check_latency(0, 3'd0, {4'd0, 4'd0, 4'd2}, 4, 5, "owned and idle, 4 flits", measured);
+    check_latency(5, 3'd3, {4'd1, 4'd1, 4'd0}, 1, 6, "wraparound hop, output VC granted", measured);
     u_out.grant_extra = 2;
-    check_latency(2, 3'd6, 12'h000, 3, 7, "grant two cycles late");
+    check_latency(2, 3'd6, 12'h000, 3, 8, "grant two cycles late", measured);
     u_out.grant_extra = 0;
     drain(500, "latency");
     read_counters();
@@ -1244,7 +1302,9 @@ module torus_ingress_tb;
     u_link.keep_open_packets();
     u_link.present_while_down = 1'b1;
     drive_core_reset(1'b0);
-    cycles(2);
+
+    // Count the flits left once link_ready is low, one edge after the reset is registered
+    cycles(3);
     opened = u_link.pending_total();
     fork
       rd(ADDR_ROWLIM, data);
@@ -1315,15 +1375,18 @@ module torus_ingress_tb;
     read_counters();
 
     // Core reset cutting an access
+    // The reset pin falls as the request is presented. The block registers the pin, so
+    // link_ready falls at the edge of the handshake, and the clk_axi edge after it, ahead of
+    // any response, samples it low.
     $display("%s: core reset during a write and during a read", test_name);
     for (int k = 0; k < 2; k++) begin
       fork
         if (k == 0) u_axi.write(ADDR_ROWLIM, 32'd5, 4'hF, resp);
         else u_axi.read(ADDR_COORD, data, resp);
         begin
-          if (k == 0) @(u_axi.write_data_taken);
-          else @(u_axi.read_address_taken);
-          drive_core_reset(1'b0);
+          if (k == 0) @(posedge axi_wvalid);
+          else @(posedge axi_arvalid);
+          rst_core_n = 1'b0;
           cycles(5);
           drive_core_reset(1'b1);
         end
@@ -1394,7 +1457,7 @@ module torus_ingress_tb;
       drive_core_reset(1'b1);
       u_link.flush();
       u_link.add_packet(0, 3'd0, dest, 1'b0, 2);
-      wait_link_ready();
+      wait_reset_done();
       configure(port, coord, size_m1);
       enable_block();
       if (!(u_out.owned[ov] && u_out.given_up[ov])) fail("output VC freed before ENABLE; stale grant not exercised");
@@ -1492,6 +1555,10 @@ module torus_ingress_tb;
     wr(ADDR_PORT, 32'd2, RESP_SLVERR);
     wr(ADDR_OUTCFG, 32'h0830, RESP_SLVERR);
     wr(ADDR_ROWLIM, 32'd7);
+
+    // Write the routing registers again while heads wait, with the values that decoded them
+    wr(ADDR_COORD, {20'd0, coord});
+    wr(ADDR_SIZE, {20'd0, size_m1});
     rd(ADDR_STATUS, data);
     if (data[0] != 1'b1) fail("STATUS.LOCKED clear with ENABLE low");
     wr(ADDR_CTRL, 32'd1);
@@ -1801,7 +1868,7 @@ module torus_ingress_tb;
     cycles(600);
     rate = real'(u_ref.sent_total - out_start) / 600.0;
     $display("%s: %0.4f flits per cycle", test_name, rate);
-    if (rate < 0.99) fail($sformatf("one VC of one-flit packets ran at %0.4f flits per cycle", rate));
+    check_single_vc_rate("one VC of one-flit packets", rate);
 
     // Gaps on the link switch between bypass and the ring
     $display("%s: gaps and stalls on one VC", test_name);

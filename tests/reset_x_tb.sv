@@ -82,10 +82,12 @@ module reset_x_tb;
     rst_axi_n = 1'b1;
 
     // check every output from the end of the reset pipeline on
+    // link_ready rises on the fifth edge after the first that samples the reset high (cycle 5
+    // here), and the check starts two cycles later.
     for (cycle = 0; cycle < 32; cycle = cycle + 1) begin
       @(posedge clk_core);
       #0.3;
-      if (cycle >= 6 && ^control === 1'bx) begin
+      if (cycle >= 7 && ^control === 1'bx) begin
         failures = failures + 1;
         $display("XCHECK: unknown output %0d cycles after reset: %b", cycle, control[421:256]);
       end
