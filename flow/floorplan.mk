@@ -1,13 +1,13 @@
 # Floorplan settings
 
 # Outline
-# Widened for the synthesis of 2c34826: 11,528 um2 of cells and SRAMs at 46% on 252 rows.
-export DIE_AREA = 0 0 370.44 70.2
-export CORE_AREA = 1.08 1.08 369.36 69.12
+# From the restructured netlist (40e0e3b): 14,516 um2 of cells and SRAMs at 46%, aspect 5, 294 rows.
+export DIE_AREA = 0 0 399.76 81.54
+export CORE_AREA = 1.08 1.08 398.68 80.46
 
 # Strip columns, widths in um
 # Sized from each part's share of the cell area at equal density.
-export CONTROL_COLUMN_WIDTH = 70
+export CONTROL_COLUMN_WIDTH = 100
 export EAST_END_WIDTH = 40
 
 # Hooks
