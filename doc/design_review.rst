@@ -535,3 +535,16 @@ the test or run that covers it exists and passes; the status names it.
      - The column's tags are not gated.
      - Netlist check that no clock gate enable is in the pick's fan-out.
      - open: restructured RTL not yet in
+   * - R52
+     - A head granted and picked in one cycle leaves its output VC idle in
+       the registered state during X. With the output VC wanted and no other
+       head ready, the standalone release gives it up while the head goes
+       out, and the tail follows on an output VC the block no longer owns.
+       Found by the Murphi pipeline model at both depths.
+     - high
+     - The standalone release never gives up the output VC that the
+       registered pick names (the RTL's release term leaves it out).
+     - Murphi pipeline model, with the fault planted as ``RELEASE_RULE=0``.
+       A directed testbench run (head into an empty VC, output VC wanted
+       from the grant on) is not written.
+     - open: directed testbench run not written

@@ -142,7 +142,9 @@ The registered pick
    most one holder, so for a body flit the comparison reduces to whether
    its own VC was picked last. A head does not take an owned output VC
    that the registered pick names, because the state that marks it held is
-   written only at the end of that cycle. The one exception is a take-over:
+   written only at the end of that cycle. For the same reason the
+   standalone release never gives up the output VC that the registered pick
+   names. The one exception to the head rule is a take-over:
    when the registered pick is a tail that kept its output VC (release low),
    a front head on that output VC may take it in the next cycle, with the
    flag for at least 2 VC credits, so back-to-back packets on one output VC
@@ -231,6 +233,8 @@ forwarding terms:
   registered pick needs the flag for at least 2;
 * a head does not take an owned output VC that the registered pick names,
   except by take-over after a kept tail;
+* the standalone release never gives up the output VC that the registered
+  pick names;
 * a waiting head's grant term is read from the broadcast registers in the
   pick cycle.
 

@@ -58,8 +58,9 @@ if [ "$expect" = pass ]; then
 fi
 
 # a planted fault must be caught with its own error
-if [ "$status" -ne 0 ] && grep -A2 "error trace for the error" "$out/$name.log" | grep -q "$expect"; then
-    echo "model $name: PASS, fault caught ($expect), $states, $seconds s"
+caught=$(grep -A2 "error trace for the error" "$out/$name.log" | sed -n '3s/^[[:space:]]*//p')
+if [ "$status" -ne 0 ] && printf '%s\n' "$caught" | grep -q "$expect"; then
+    echo "model $name: PASS, fault caught ($caught), $states, $seconds s"
     exit 0
 fi
 echo "model $name: FAIL, fault not caught as \"$expect\", see $out/$name.log"
