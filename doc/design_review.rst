@@ -527,7 +527,8 @@ the test or run that covers it exists and passes; the status names it.
        follows that list.
      - ``make model`` with planted faults for the correction, the head rule
        and the refill timing.
-     - open: model not yet rerun
+     - closed: ``make model`` passes at depths 3 and 2, and ``make model-faults``
+       catches faults 5 to 8 and ``RELEASE_RULE=0``
    * - R51
      - Gating of the column's staging tags was not stated, and a gate there
        would take an enable from the pick.
