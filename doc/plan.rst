@@ -105,7 +105,8 @@ pick's loop leaves the column.
      - Sideband, credit return and downstream counters from the registered
        pick
      - Output multiplexer from the slice's copy of the pick into the output
-       register, and the staging entries shift
+       register, with the lookahead of a raw head rewritten in slice 0, and
+       the staging entries shift
    * - O
      - Sideband at the north pins
      - Data at the north pins
@@ -185,7 +186,10 @@ Ring lookahead
    lookahead already rewritten in D. The output VC of a refilled head takes
    its class from the input VC and its dateline bit from the stored
    lookahead and the configuration copies, in R. The refill path has no
-   header decoder.
+   header decoder. A head written to its ring while ``ENABLE`` is low is
+   staged as it arrived. Its tag carries a raw mark, and slice 0 registers
+   the fronts' marks beside its copy of the pick and decodes the picked
+   front's header at X.
 
 Bypass
    A flit bypasses into staging when its ring is empty, no refill of its
@@ -204,10 +208,13 @@ Ports at the pins
    registers.
 
 Configuration
-   The route decoder reads the port number, coordinates and sizes from
-   copies registered beside it in the column. The routing registers can be
-   written only while ``ENABLE`` is low, and nothing is decoded while
-   ``ENABLE`` is low, so the copies' extra cycle is not seen. A testbench
+   The column reads every configuration field from copies of its own,
+   registered beside the logic that reads them. Each copy is loaded from the
+   register file's next-state value and reset with it, so it holds the
+   register's value in every cycle, and the register file in the east end
+   drives no path of the column. The port number beside the decoder is kept
+   one-hot, so the turn-back check is a select by the lookahead. Routing
+   registers can be written only while ``ENABLE`` is low, and a testbench
    assertion checks that no head is decoded in the cycle after a write of a
    routing register.
 

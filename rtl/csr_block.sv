@@ -26,15 +26,14 @@ module csr_block (
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        ack_err,
-  output logic        cfg_enable,
   output logic        cfg_enable_next,
-  output logic        cfg_locked,
-  output logic [2:0]  cfg_port,
-  output logic [11:0] cfg_coord,
-  output logic [11:0] cfg_size_m1,
-  output logic [3:0]  cfg_rowlim,
-  output logic [47:0] cfg_vc_depth,
-  output logic [31:0] cfg_xp_depth,
+  output logic        cfg_locked_next,
+  output logic [2:0]  cfg_port_next,
+  output logic [11:0] cfg_coord_next,
+  output logic [11:0] cfg_size_m1_next,
+  output logic [3:0]  cfg_rowlim_next,
+  output logic [47:0] cfg_vc_depth_next,
+  output logic [31:0] cfg_xp_depth_next,
   output logic        route_write
 );
 
@@ -64,6 +63,15 @@ module csr_block (
   logic        set_rowlim;
   logic        set_outcfg;
   logic [31:0] read_data;
+
+  logic        cfg_enable;
+  logic        cfg_locked;
+  logic [2:0]  cfg_port;
+  logic [11:0] cfg_coord;
+  logic [11:0] cfg_size_m1;
+  logic [3:0]  cfg_rowlim;
+  logic [47:0] cfg_vc_depth;
+  logic [31:0] cfg_xp_depth;
 
   logic        in_valid_q;
   logic [2:0]  in_vc_q;
@@ -140,24 +148,67 @@ module csr_block (
     ack_err <= ~mapped | (req_write & denied);
   end
 
+  // Next state of the configuration
+  // The control column keeps copies of these registers loaded from the same values, so
+  // every copy equals its register in every cycle.
+  always_comb begin
+    if (rst) begin
+      cfg_enable_next   = 1'b0;
+      cfg_locked_next   = 1'b0;
+      cfg_rowlim_next   = 4'd8;
+      cfg_port_next     = '0;
+      cfg_coord_next    = '0;
+      cfg_size_m1_next  = '0;
+      for (int o = 0; o < 8; o++) begin
+        cfg_vc_depth_next[6*o +: 6] = 6'd48;
+        cfg_xp_depth_next[4*o +: 4] = 4'd8;
+      end
+    end else begin
+      cfg_enable_next   = cfg_enable;
+      cfg_locked_next   = cfg_locked;
+      cfg_rowlim_next   = cfg_rowlim;
+      cfg_port_next     = cfg_port;
+      cfg_coord_next    = cfg_coord;
+      cfg_size_m1_next  = cfg_size_m1;
+      cfg_vc_depth_next = cfg_vc_depth;
+      cfg_xp_depth_next = cfg_xp_depth;
+      if (set_ctrl & req_wstrb[0])
+        cfg_enable_next = req_wdata[0];
+      if (set_ctrl & req_wstrb[0] & req_wdata[0])
+        cfg_locked_next = 1'b1;
+      if (set_rowlim & req_wstrb[0])
+        cfg_rowlim_next = req_wdata[3:0];
+      if (set_port & req_wstrb[0])
+        cfg_port_next = req_wdata[2:0];
+      if (set_coord & req_wstrb[0])
+        cfg_coord_next[7:0] = req_wdata[7:0];
+      if (set_coord & req_wstrb[1])
+        cfg_coord_next[11:8] = req_wdata[11:8];
+      if (set_size & req_wstrb[0])
+        cfg_size_m1_next[7:0] = req_wdata[7:0];
+      if (set_size & req_wstrb[1])
+        cfg_size_m1_next[11:8] = req_wdata[11:8];
+      for (int o = 0; o < 8; o++) begin
+        if (set_outcfg & (word[2:0] == o[2:0]) & req_wstrb[0])
+          cfg_vc_depth_next[6*o +: 6] = req_wdata[5:0];
+        if (set_outcfg & (word[2:0] == o[2:0]) & req_wstrb[1])
+          cfg_xp_depth_next[4*o +: 4] = req_wdata[11:8];
+      end
+    end
+  end
+
   // Control and status
-  assign cfg_enable_next = rst ? 1'b0 : (set_ctrl & req_wstrb[0]) ? req_wdata[0] : cfg_enable;
+  always_ff @(posedge clk_core) begin
+    cfg_enable <= cfg_enable_next;
+    cfg_locked <= cfg_locked_next;
+    cfg_rowlim <= cfg_rowlim_next;
+  end
 
   always_ff @(posedge clk_core) begin
-    if (rst) begin
-      cfg_enable <= 1'b0;
-      cfg_locked <= 1'b0;
-      cfg_rowlim <= 4'd8;
+    if (rst)
       empty_q <= 1'b1;
-    end else begin
-      if (set_ctrl & req_wstrb[0])
-        cfg_enable <= req_wdata[0];
-      if (set_ctrl & req_wstrb[0] & req_wdata[0])
-        cfg_locked <= 1'b1;
-      if (set_rowlim & req_wstrb[0])
-        cfg_rowlim <= req_wdata[3:0];
+    else
       empty_q <= st_empty;
-    end
   end
 
   // Routing group
@@ -169,22 +220,9 @@ module csr_block (
   );
 
   always_ff @(posedge routing_clk) begin
-    if (rst) begin
-      cfg_port <= '0;
-      cfg_coord <= '0;
-      cfg_size_m1 <= '0;
-    end else begin
-      if (set_port & req_wstrb[0])
-        cfg_port <= req_wdata[2:0];
-      if (set_coord & req_wstrb[0])
-        cfg_coord[7:0] <= req_wdata[7:0];
-      if (set_coord & req_wstrb[1])
-        cfg_coord[11:8] <= req_wdata[11:8];
-      if (set_size & req_wstrb[0])
-        cfg_size_m1[7:0] <= req_wdata[7:0];
-      if (set_size & req_wstrb[1])
-        cfg_size_m1[11:8] <= req_wdata[11:8];
-    end
+    cfg_port <= cfg_port_next;
+    cfg_coord <= cfg_coord_next;
+    cfg_size_m1 <= cfg_size_m1_next;
   end
 
   // Output group
@@ -196,17 +234,8 @@ module csr_block (
   );
 
   always_ff @(posedge outcfg_clk) begin
-    for (int o = 0; o < 8; o++) begin
-      if (rst) begin
-        cfg_vc_depth[6*o +: 6] <= 6'd48;
-        cfg_xp_depth[4*o +: 4] <= 4'd8;
-      end else if (set_outcfg & (word[2:0] == o[2:0])) begin
-        if (req_wstrb[0])
-          cfg_vc_depth[6*o +: 6] <= req_wdata[5:0];
-        if (req_wstrb[1])
-          cfg_xp_depth[4*o +: 4] <= req_wdata[11:8];
-      end
-    end
+    cfg_vc_depth <= cfg_vc_depth_next;
+    cfg_xp_depth <= cfg_xp_depth_next;
   end
 
   // Register the events

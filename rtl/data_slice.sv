@@ -14,6 +14,7 @@ module data_slice
   input  logic [2:0]                           rewrite_lookahead,
   input  logic [NUM_VC-1:0]                    pick,
   input  logic [NUM_VC-1:0]                    pick_send,
+  input  logic [NUM_VC-1:0]                    front_raw,
   input  logic                                 stage_bypass_valid,
   input  logic [2:0]                           stage_bypass_vc,
   input  logic [1:0]                           stage_bypass_index,
@@ -21,7 +22,6 @@ module data_slice
   input  logic [2:0]                           stage_refill_vc,
   input  logic [1:0]                           stage_refill_index,
   input  logic [NUM_BANK-1:0]                  stage_refill_bank,
-  input  logic                                 stage_refill_rewrite,
   input  logic [11:0]                          cfg_coord,
   input  logic [11:0]                          cfg_size_m1,
   input  logic [NUM_BANK-1:0]                  write_enable,
@@ -98,49 +98,20 @@ module data_slice
 
   // write register, with the lookahead of a decoded head in slice 0
   if (SLICE == 0) begin : g_header
-    logic                   rewrite_q;
-    logic [SLICE_WIDTH-1:0] read_data;
-    logic [2:0]             late_lookahead;
-
     always_ff @(posedge clk) begin
       write_data <= rewrite_valid ? {in_data[SLICE_WIDTH-1:16], rewrite_lookahead, in_data[12:0]} : in_data;
     end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        rewrite_q <= 1'b0;
-      end else begin
-        rewrite_q <= stage_refill_rewrite;
-      end
-    end
-
-    // decode a head that was written to its ring while ENABLE was low
-    always_comb begin
-      read_data = '0;
-      for (int b = 0; b < NUM_BANK; b++) begin
-        read_data = read_data | ({SLICE_WIDTH{refill_bank_q[b]}} & sram_read_data[b]);
-      end
-    end
-
-    route_decode u_decode_late (
-      .header         (read_data[15:0]),
-      .cfg_coord      (cfg_coord),
-      .cfg_size_m1    (cfg_size_m1),
-      .next_lookahead (late_lookahead)
-    );
-
-    assign refill_data = rewrite_q ? {read_data[SLICE_WIDTH-1:16], late_lookahead, read_data[12:0]} : read_data;
   end else begin : g_payload
     always_ff @(posedge clk) begin
       write_data <= in_data;
     end
+  end
 
-    always_comb begin
-      refill_data = '0;
-      for (int b = 0; b < NUM_BANK; b++) begin
-        refill_data = refill_data | ({SLICE_WIDTH{refill_bank_q[b]}} & sram_read_data[b]);
-      end
+  // select the bank of a refill
+  always_comb begin
+    refill_data = '0;
+    for (int b = 0; b < NUM_BANK; b++) begin
+      refill_data = refill_data | ({SLICE_WIDTH{refill_bank_q[b]}} & sram_read_data[b]);
     end
   end
 
@@ -237,8 +208,41 @@ module data_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_data <= out_next;
+  // Rewrite a raw head's lookahead in slice 0
+  // A head that went to its ring while ENABLE was low is staged as it arrived
+  // and decoded only when it is sent. The routing registers are changed only
+  // while the block is empty, so the configuration here is the one in force
+  // when the head was refilled.
+  if (SLICE == 0) begin : g_lookahead
+    logic [NUM_VC-1:0] raw_q;
+    logic              raw_sent;
+    logic [2:0]        next_lookahead;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        raw_q <= '0;
+      end else begin
+        raw_q <= front_raw;
+      end
+    end
+
+    assign raw_sent = (send_q & raw_q) != '0;
+
+    route_decode u_decode_out (
+      .header         (out_next[15:0]),
+      .cfg_coord      (cfg_coord),
+      .cfg_size_m1    (cfg_size_m1),
+      .next_lookahead (next_lookahead)
+    );
+
+    always_ff @(posedge clk) begin
+      out_data <= raw_sent ? {out_next[SLICE_WIDTH-1:16], next_lookahead, out_next[12:0]} : out_next;
+    end
+  end else begin : g_out
+    always_ff @(posedge clk) begin
+      out_data <= out_next;
+    end
   end
 
 endmodule

@@ -6,10 +6,12 @@ module flit_buffer
 ) (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       cfg_enable,
-  input  logic [2:0]                 cfg_port,
-  input  logic [11:0]                cfg_coord,
-  input  logic [11:0]                cfg_size_m1,
+  input  logic                       cfg_enable_next,
+  input  logic [2:0]                 cfg_port_next,
+  input  logic [11:0]                cfg_coord_next,
+  input  logic [11:0]                cfg_size_m1_next,
+  output logic [11:0]                route_coord,
+  output logic [11:0]                route_size_m1,
   input  logic                       d_keep,
   input  logic [2:0]                 d_vc,
   input  logic                       d_head,
@@ -31,7 +33,7 @@ module flit_buffer
   output logic                       land_head,
   output logic                       land_tail,
   output logic [ROUTE_WIDTH-1:0]     land_route,
-  output logic                       late_decode,
+  output logic                       land_raw,
   output logic [NUM_BANK-1:0]        write_enable,
   output logic [6:0]                 write_row,
   output logic [NUM_BANK-1:0]        read_enable,
@@ -43,10 +45,11 @@ module flit_buffer
   output logic [2:0]                 stage_refill_vc,
   output logic [1:0]                 stage_refill_index,
   output logic [NUM_BANK-1:0]        stage_refill_bank,
-  output logic                       stage_refill_rewrite,
   output logic                       buffer_empty
 );
 
+  logic                              cfg_enable;
+  logic [NUM_PORT-1:0]               port_select;
   logic [NUM_VC-1:0][5:0]            write_slot;
   logic [NUM_VC-1:0][5:0]            read_slot;
   logic [NUM_VC-1:0][5:0]            ring_count;
@@ -84,11 +87,30 @@ module flit_buffer
   logic                              land_dateline;
   logic                              land_turn_back;
 
+  // Copies of the configuration registers
+  // They load the register file's next state, so they hold its values in every cycle. The
+  // port number is kept one-hot, so that the turn-back check of D is a select by the
+  // lookahead. Keep stops synthesis from merging them with the register file's own.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enable    <= 1'b0;
+      port_select   <= NUM_PORT'(1);
+      route_coord   <= 12'd0;
+      route_size_m1 <= 12'd0;
+    end else begin
+      cfg_enable    <= cfg_enable_next;
+      port_select   <= NUM_PORT'(1) << cfg_port_next;
+      route_coord   <= cfg_coord_next;
+      route_size_m1 <= cfg_size_m1_next;
+    end
+  end
+
   // decode a head in D
   route_decode u_decode (
     .header         (d_header),
-    .cfg_coord      (cfg_coord),
-    .cfg_size_m1    (cfg_size_m1),
+    .cfg_coord      (route_coord),
+    .cfg_size_m1    (route_size_m1),
     .next_lookahead (d_next_lookahead)
   );
 
@@ -97,9 +119,9 @@ module flit_buffer
   route_class u_class_bypass (
     .lookahead   (d_port),
     .dateline_in (d_vc[0]),
-    .cfg_port    (cfg_port),
-    .cfg_coord   (cfg_coord),
-    .cfg_size_m1 (cfg_size_m1),
+    .port_select (port_select),
+    .cfg_coord   (route_coord),
+    .cfg_size_m1 (route_size_m1),
     .dateline    (d_dateline),
     .turn_back   (d_turn_back)
   );
@@ -254,39 +276,31 @@ module flit_buffer
     end
   end
 
-  // A head written to its ring while ENABLE was low still carries the
-  // lookahead that it arrived with. Slice 0 decodes it from the SRAM output
-  // on its way into staging (F), and its route needs only the stored port.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      late_decode <= 1'b0;
-    end else begin
-      late_decode <= flight_valid && flight_raw;
-    end
-  end
-
   // a refill lands in staging at the end of M
+  // A head written to its ring while ENABLE was low still carries the lookahead
+  // that it arrived with. Its tag is marked raw, and slice 0 rewrites the
+  // lookahead when the head is sent (X). Its route needs only the stored port.
   assign land_valid = flight_valid;
   assign land_vc    = flight_vc;
   assign land_head  = flight_head;
   assign land_tail  = flight_tail;
+  assign land_raw   = flight_raw;
 
   route_class u_class_land (
     .lookahead   (flight_port),
     .dateline_in (flight_vc[0]),
-    .cfg_port    (cfg_port),
-    .cfg_coord   (cfg_coord),
-    .cfg_size_m1 (cfg_size_m1),
+    .port_select (port_select),
+    .cfg_coord   (route_coord),
+    .cfg_size_m1 (route_size_m1),
     .dateline    (land_dateline),
     .turn_back   (land_turn_back)
   );
 
   assign land_route = {land_turn_back, flight_port, land_dateline};
 
-  assign stage_refill_valid   = flight_valid;
-  assign stage_refill_vc      = flight_vc;
-  assign stage_refill_index   = stage_count[flight_vc];
-  assign stage_refill_rewrite = flight_valid && flight_raw;
+  assign stage_refill_valid = flight_valid;
+  assign stage_refill_vc    = flight_vc;
+  assign stage_refill_index = stage_count[flight_vc];
 
   for (genvar b = 0; b < NUM_BANK; b++) begin : g_land_bank
     assign stage_refill_bank[b] = flight_bank == 2'(b);

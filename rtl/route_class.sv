@@ -2,7 +2,7 @@
 module route_class (
   input  logic [2:0]  lookahead,
   input  logic        dateline_in,
-  input  logic [2:0]  cfg_port,
+  input  logic [7:0]  port_select,
   input  logic [11:0] cfg_coord,
   input  logic [11:0] cfg_size_m1,
   output logic        dateline,
@@ -43,7 +43,9 @@ module route_class (
   assign wrap = hop_minus ? (hop_coord == 4'd0) : (hop_coord == hop_size_m1);
 
   // choose the dateline class
-  assign same_dim = cfg_port[2:1] != 2'd3 && cfg_port[2:1] == hop_dim;
+  // port_select is the one-hot port number. An ejecting hop takes class 0 before
+  // same_dim is looked at, so the host ports need no exception here.
+  assign same_dim = port_select[{hop_dim, 1'b0}] || port_select[{hop_dim, 1'b1}];
 
   always_comb begin
     if (eject) begin
@@ -55,6 +57,6 @@ module route_class (
     end
   end
 
-  assign turn_back = lookahead == cfg_port;
+  assign turn_back = port_select[lookahead];
 
 endmodule

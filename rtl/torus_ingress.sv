@@ -90,17 +90,15 @@ module torus_ingress
   logic [31:0]                   ack_rdata;
   logic                          ack_err;
 
-  // configuration
-  logic                          cfg_enable;
+  // next state of the configuration registers
   logic                          cfg_enable_next;
-  logic                          cfg_locked;
-  logic [2:0]                    cfg_port;
-  logic [11:0]                   cfg_coord;
-  logic [11:0]                   cfg_size_m1;
-  logic [3:0]                    cfg_rowlim;
-  logic [47:0]                   cfg_vc_depth;
-  logic [31:0]                   cfg_xp_depth;
-  logic [2:0]                    route_port;
+  logic                          cfg_locked_next;
+  logic [2:0]                    cfg_port_next;
+  logic [11:0]                   cfg_coord_next;
+  logic [11:0]                   cfg_size_m1_next;
+  logic [3:0]                    cfg_rowlim_next;
+  logic [47:0]                   cfg_vc_depth_next;
+  logic [31:0]                   cfg_xp_depth_next;
   logic [11:0]                   route_coord;
   logic [11:0]                   route_size_m1;
 
@@ -128,7 +126,7 @@ module torus_ingress
   logic                          land_head;
   logic                          land_tail;
   logic [ROUTE_WIDTH-1:0]        land_route;
-  logic                          late_decode;
+  logic                          land_raw;
   logic                          buffer_empty;
 
   // slice controls, before their registers in the slices
@@ -143,11 +141,11 @@ module torus_ingress
   logic [2:0]                    stage_refill_vc;
   logic [1:0]                    stage_refill_index;
   logic [NUM_BANK-1:0]           stage_refill_bank;
-  logic                          stage_refill_rewrite;
 
   // staging tags and the pick
   logic [NUM_VC-1:0][1:0]        stage_count;
   logic [NUM_VC-1:0]             front_valid;
+  logic [NUM_VC-1:0]             front_raw;
   logic [NUM_VC-1:0]             flag_valid_keep;
   logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_keep;
   logic [NUM_VC-1:0]             flag_valid_pop;
@@ -239,42 +237,41 @@ module torus_ingress
 
   // register file and AXI slave
   csr_block u_csr (
-    .clk_core        (clk_core),
-    .rst             (rst_csr),
-    .scan_en         (scan_en),
-    .req             (req),
-    .req_write       (req_write),
-    .req_addr        (req_addr),
-    .req_wdata       (req_wdata),
-    .req_wstrb       (req_wstrb),
-    .req_clear       (req_clear),
-    .req_set_port    (req_set_port),
-    .req_set_coord   (req_set_coord),
-    .req_set_size    (req_set_size),
-    .req_set_outcfg  (req_set_outcfg),
-    .st_empty        (st_empty),
-    .ev_in_valid     (d_valid),
-    .ev_in_vc        (d_vc),
-    .ev_out_valid    (xbar_flit_valid),
-    .ev_out_vc       (out_input_vc),
-    .ev_out_tail     (xbar_flit_tail),
-    .ev_stall        (ev_stall),
-    .ev_err_overflow (ev_err_overflow),
-    .ev_err_sequence (ev_err_sequence),
-    .ev_err_turnback (ev_err_turnback),
-    .ack             (ack),
-    .ack_rdata       (ack_rdata),
-    .ack_err         (ack_err),
-    .cfg_enable      (cfg_enable),
-    .cfg_enable_next (cfg_enable_next),
-    .cfg_locked      (cfg_locked),
-    .cfg_port        (cfg_port),
-    .cfg_coord       (cfg_coord),
-    .cfg_size_m1     (cfg_size_m1),
-    .cfg_rowlim      (cfg_rowlim),
-    .cfg_vc_depth    (cfg_vc_depth),
-    .cfg_xp_depth    (cfg_xp_depth),
-    .route_write     (route_cfg_write)
+    .clk_core          (clk_core),
+    .rst               (rst_csr),
+    .scan_en           (scan_en),
+    .req               (req),
+    .req_write         (req_write),
+    .req_addr          (req_addr),
+    .req_wdata         (req_wdata),
+    .req_wstrb         (req_wstrb),
+    .req_clear         (req_clear),
+    .req_set_port      (req_set_port),
+    .req_set_coord     (req_set_coord),
+    .req_set_size      (req_set_size),
+    .req_set_outcfg    (req_set_outcfg),
+    .st_empty          (st_empty),
+    .ev_in_valid       (d_valid),
+    .ev_in_vc          (d_vc),
+    .ev_out_valid      (xbar_flit_valid),
+    .ev_out_vc         (out_input_vc),
+    .ev_out_tail       (xbar_flit_tail),
+    .ev_stall          (ev_stall),
+    .ev_err_overflow   (ev_err_overflow),
+    .ev_err_sequence   (ev_err_sequence),
+    .ev_err_turnback   (ev_err_turnback),
+    .ack               (ack),
+    .ack_rdata         (ack_rdata),
+    .ack_err           (ack_err),
+    .cfg_enable_next   (cfg_enable_next),
+    .cfg_locked_next   (cfg_locked_next),
+    .cfg_port_next     (cfg_port_next),
+    .cfg_coord_next    (cfg_coord_next),
+    .cfg_size_m1_next  (cfg_size_m1_next),
+    .cfg_rowlim_next   (cfg_rowlim_next),
+    .cfg_vc_depth_next (cfg_vc_depth_next),
+    .cfg_xp_depth_next (cfg_xp_depth_next),
+    .route_write       (route_cfg_write)
   );
 
   axi_lite_slave u_axi (
@@ -316,15 +313,6 @@ module torus_ingress
     .ack_err        (ack_err)
   );
 
-  // Routing registers copied beside the decoder
-  // They change only while ENABLE is low, when nothing is decoded, so the
-  // copies' extra cycle is never seen.
-  always_ff @(posedge clk_core) begin
-    route_port    <= cfg_port;
-    route_coord   <= cfg_coord;
-    route_size_m1 <= cfg_size_m1;
-  end
-
   // stage I sideband and the sequence and credit checks
   link_rx u_rx (
     .clk               (clk_core),
@@ -357,10 +345,12 @@ module torus_ingress
   ) u_buffer (
     .clk                    (clk_core),
     .rst                    (rst_buffer),
-    .cfg_enable             (cfg_enable),
-    .cfg_port               (route_port),
-    .cfg_coord              (route_coord),
-    .cfg_size_m1            (route_size_m1),
+    .cfg_enable_next        (cfg_enable_next),
+    .cfg_port_next          (cfg_port_next),
+    .cfg_coord_next         (cfg_coord_next),
+    .cfg_size_m1_next       (cfg_size_m1_next),
+    .route_coord            (route_coord),
+    .route_size_m1          (route_size_m1),
     .d_keep                 (d_keep),
     .d_vc                   (d_vc),
     .d_head                 (d_head),
@@ -382,7 +372,7 @@ module torus_ingress
     .land_head              (land_head),
     .land_tail              (land_tail),
     .land_route             (land_route),
-    .late_decode            (late_decode),
+    .land_raw               (land_raw),
     .write_enable           (write_enable),
     .write_row              (write_row),
     .read_enable            (read_enable),
@@ -394,7 +384,6 @@ module torus_ingress
     .stage_refill_vc        (stage_refill_vc),
     .stage_refill_index     (stage_refill_index),
     .stage_refill_bank      (stage_refill_bank),
-    .stage_refill_rewrite   (stage_refill_rewrite),
     .buffer_empty           (buffer_empty)
   );
 
@@ -415,8 +404,10 @@ module torus_ingress
     .land_head       (land_head),
     .land_tail       (land_tail),
     .land_route      (land_route),
+    .land_raw        (land_raw),
     .stage_count     (stage_count),
     .front_valid     (front_valid),
+    .front_raw       (front_raw),
     .flag_valid_keep (flag_valid_keep),
     .flag_tag_keep   (flag_tag_keep),
     .flag_valid_pop  (flag_valid_pop),
@@ -434,13 +425,12 @@ module torus_ingress
     .rst                     (rst_alloc),
     .port_live               (port_live),
     .link_ready              (link_ready),
-    .cfg_enable              (cfg_enable),
     .cfg_enable_next         (cfg_enable_next),
-    .cfg_locked              (cfg_locked),
-    .cfg_port                (route_port),
-    .cfg_rowlim              (cfg_rowlim),
-    .cfg_vc_depth            (cfg_vc_depth),
-    .cfg_xp_depth            (cfg_xp_depth),
+    .cfg_locked_next         (cfg_locked_next),
+    .cfg_port_next           (cfg_port_next),
+    .cfg_rowlim_next         (cfg_rowlim_next),
+    .cfg_vc_depth_next       (cfg_vc_depth_next),
+    .cfg_xp_depth_next       (cfg_xp_depth_next),
     .pick_hold               (pick_hold),
     .bcast_credit_valid      (bcast_credit_valid),
     .bcast_credit_vc         (bcast_credit_vc),
@@ -517,6 +507,7 @@ module torus_ingress
       .rewrite_lookahead      (rewrite_lookahead),
       .pick                   (pick),
       .pick_send              (pick_send),
+      .front_raw              (front_raw),
       .stage_bypass_valid     (stage_bypass_valid),
       .stage_bypass_vc        (stage_bypass_vc),
       .stage_bypass_index     (stage_bypass_index),
@@ -524,7 +515,6 @@ module torus_ingress
       .stage_refill_vc        (stage_refill_vc),
       .stage_refill_index     (stage_refill_index),
       .stage_refill_bank      (stage_refill_bank),
-      .stage_refill_rewrite   (stage_refill_rewrite),
       .cfg_coord              (route_coord),
       .cfg_size_m1            (route_size_m1),
       .write_enable           (write_enable),
@@ -672,25 +662,19 @@ module torus_ingress
     end
   end
 
-  // Check that no head is decoded with a stale copy of the routing
-  // registers, and that every slice's staging follows the column's tags one
-  // cycle later.
-  logic                   route_written;
+  // check that every slice's staging follows the column's tags one cycle later
   logic [NUM_VC-1:0][1:0] column_count;
 
   always_ff @(posedge clk_core) begin
     if (rst_top) begin
-      route_written <= 1'b0;
-      column_count  <= '0;
+      column_count <= '0;
     end else begin
-      route_written <= route_cfg_write;
-      column_count  <= stage_count;
+      column_count <= stage_count;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_top) begin
-      assert (!(route_written && (decode_valid || late_decode)));
       for (int k = 0; k < NUM_SLICE; k++) begin
         assert (slice_count[k] == column_count);
       end

@@ -6,13 +6,12 @@ module vc_allocator
   input  logic                             rst,
   input  logic                             port_live,
   input  logic                             link_ready,
-  input  logic                             cfg_enable,
   input  logic                             cfg_enable_next,
-  input  logic                             cfg_locked,
-  input  logic [2:0]                       cfg_port,
-  input  logic [3:0]                       cfg_rowlim,
-  input  logic [47:0]                      cfg_vc_depth,
-  input  logic [31:0]                      cfg_xp_depth,
+  input  logic                             cfg_locked_next,
+  input  logic [2:0]                       cfg_port_next,
+  input  logic [3:0]                       cfg_rowlim_next,
+  input  logic [47:0]                      cfg_vc_depth_next,
+  input  logic [31:0]                      cfg_xp_depth_next,
   input  logic                             pick_hold,
   input  logic [7:0]                       bcast_credit_valid,
   input  logic [23:0]                      bcast_credit_vc,
@@ -49,6 +48,14 @@ module vc_allocator
   output logic [2:0]                       xbar_release_vc,
   output logic [NUM_VC-1:0]                ev_stall
 );
+
+  // configuration copies
+  logic                      cfg_enable;
+  logic                      cfg_locked;
+  logic [2:0]                cfg_port;
+  logic [3:0]                cfg_rowlim;
+  logic [47:0]               cfg_vc_depth;
+  logic [31:0]               cfg_xp_depth;
 
   // broadcast registers beside the pins, taken raw
   logic [7:0]                bc_credit_valid;
@@ -129,6 +136,28 @@ module vc_allocator
   logic                      pick_valid;
   logic [2:0]                pick_vc;
   logic [NUM_VC-1:0]         slot_next;
+
+  // Copies of the configuration registers
+  // They load the register file's next state, so they hold its values in every cycle. Keep
+  // stops synthesis from merging them with the register file's own registers.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enable   <= 1'b0;
+      cfg_locked   <= 1'b0;
+      cfg_port     <= 3'd0;
+      cfg_rowlim   <= 4'd8;
+      cfg_vc_depth <= {8{6'd48}};
+      cfg_xp_depth <= {8{4'd8}};
+    end else begin
+      cfg_enable   <= cfg_enable_next;
+      cfg_locked   <= cfg_locked_next;
+      cfg_port     <= cfg_port_next;
+      cfg_rowlim   <= cfg_rowlim_next;
+      cfg_vc_depth <= cfg_vc_depth_next;
+      cfg_xp_depth <= cfg_xp_depth_next;
+    end
+  end
 
   // capture the broadcasts
   always_ff @(posedge clk) begin
