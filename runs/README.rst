@@ -150,9 +150,19 @@ typical-only model, so every slack here is an estimate.
      - 10,836 synthesized
      - 57,305 synthesized, 74,797 routed
      - 2ed8091 (RTL b4ffed9)
+   * - `Restructured RTL 40e0e3b <13_rtl_40e0e3b.rst>`_
+     - clock tree (scratch worktree)
+     - -154.7 placed, -210.2 after the tree
+     - -19,450 placed, -55,592 after the tree
+     - +11.3 after the tree
+     - 1.02%
+     - not routed
+     - 11,013 placed
+     - 79,987 placed, 91,766 after the tree
+     - 40e0e3b with the outline of f7f5958
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
-and ``routed_12.png`` show M4 to M7 of the GDS of runs 08 and 12. The placement picture ``place.png`` shows the run of a3e64f0: SRAMs in blue, scan flops in
+and ``routed_12.png`` show M4 to M7 of the GDS of runs 08 and 12. The placement pictures ``place.png`` and ``place_13.png`` show the runs of a3e64f0 and 40e0e3b: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.
