@@ -196,6 +196,11 @@ puts [format "cts_post: %d balance buffers, mean arrival at slow: clk_core %.1f 
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 
+# Setup repair after the tree
+# The base keeps 30 ps of setup for the ECO's period step of 28.5 ps (review row R13), and
+# the SLVT share stays within the plan's 28% (make check-vt).
+repair_timing -setup -setup_margin 30 -verbose
+
 # Timing repair after the tree
 # The hold margin comes from the make call (HOLD_SLACK_MARGIN).
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl

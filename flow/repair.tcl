@@ -1,9 +1,7 @@
 # Timing repair
 
 # Repair hold at both corners
-# Setup is not repaired here. With about 7,000 failing endpoints after the tree, each setup
-# move took 10 to 30 s with propagated clocks at both corners, so a pass over them would take
-# days. Setup is sized at the floorplan with ideal clocks, and the remaining miss is the RTL's.
+# Setup is repaired once, after the tree (flow/cts_post.tcl).
 #
 # The platform bars every *xp* cell, the HB delay cells among them. They are freed for this
 # repair only, so that a scan hop gets its hold delay from one delay cell where it took a
