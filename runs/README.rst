@@ -160,6 +160,16 @@ typical-only model, so every slack here is an estimate.
      - 11,013 placed
      - 79,987 placed, 91,766 after the tree
      - 40e0e3b with the outline of f7f5958
+   * - `Placement of b04fb10 <14_rtl_b04fb10.rst>`_
+     - detailed placement
+     - -75.5
+     - -4,977
+     - not judged
+     - 0.91%
+     - not routed
+     - 11,222
+     - 81,515
+     - b04fb10
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
