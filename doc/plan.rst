@@ -446,14 +446,18 @@ Clock tree
 
 Hold repair
    Hold is repaired after the tree and again at global route, at both corners
-   with a 15 ps margin. Nearly every failing endpoint is a scan input: with
-   the margin and 8 ps of hold uncertainty, a hop between two flops clocked
-   together fails, and the chains also hop between clock branches. The HB
-   delay cells, which the platform bars with every ``*xp*`` cell, are freed
-   for that repair only (from 0828512). On the tree database of run 10 they
-   did with 5,937 cells what took 11,722 buffers (run 11). Ordering the
-   chains again by clock arrival after the tree saved another 10% of the
-   cells for 39% more scan wire and was not taken.
+   with a 15 ps margin. Nearly every failing endpoint is a scan input. A hop
+   between two flops on one leaf net of the tree shares its whole clock path
+   and holds about 21 ps at FF, but a hop between leaf nets carries the 5%
+   derate of the part of the tree that the two do not share. The chains are
+   therefore stitched again after the tree (``flow/scan_restitch.tcl``): flops
+   are exchanged between chains of one clock so that each leaf net sits in
+   fewer chains, and short stretches are moved along each chain, priced at
+   the hold cells that each hop would need from the timer's own arrivals plus
+   0.25 per um of scan wire. On run 12's tree database this cut the hold
+   repair from 5,937 HB cells in 73 minutes to 3,242 in 33 minutes, for 27%
+   more scan wire. The HB delay cells, which the platform bars with every
+   ``*xp*`` cell, are freed for that repair only (from 0828512).
 
 A clock gate's clock pin arrives well before the registers behind it, by the
 depth of the gated subtree, and its setup time is about 80 ps at the slow
@@ -482,7 +486,8 @@ staging entry, one per counter and one per configuration group, with
    * - Item
      - Value
    * - Chains
-     - 16, stitched by location, each starting and ending at the east end
+     - 16, stitched by location after placement and again by clock arrival
+       after the tree, each starting and ending at the east end
    * - On ``clk_core``
      - 15 chains of 583 or 584 flops (8,757 flops of 3dec5db)
    * - On ``clk_axi``

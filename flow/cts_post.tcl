@@ -192,6 +192,12 @@ if {$gap > 10.0} {
 }
 puts [format "cts_post: %d balance buffers, mean arrival at slow: clk_core %.1f ps, clk_axi %.1f ps" $::balance_count $core_mean $axi_mean]
 
+# Scan chains in order of clock arrival
+# Hops between leaf nets of the tree carry the derate of the part they do not share, and
+# nearly every failing hold endpoint after the tree is such a scan hop. The chains are
+# restitched on the final arrivals, before the hold repair.
+source $::env(FLOW_PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # Keep the database before repair, for path analysis
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
