@@ -204,8 +204,11 @@ write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 
 # Setup repair after the tree
 # The base keeps 30 ps of setup for the ECO's period step of 28.5 ps (review row R13), and
-# the SLVT share stays within the plan's 28% (make check-vt).
-repair_timing -setup -setup_margin 30 -verbose
+# the SLVT share stays within the plan's 28% (make check-vt). On the tree of b04fb10 the
+# repair took the worst slack from -137.2 ps to -38.5 ps in its first 130 moves (13 minutes)
+# and then lost ground over the other 1,500 endpoints at ten moves a minute, so it stops at
+# 150 moves.
+repair_timing -setup -setup_margin 30 -max_iterations 150 -verbose
 
 # Timing repair after the tree
 # The hold margin comes from the make call (HOLD_SLACK_MARGIN).
