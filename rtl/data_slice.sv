@@ -67,15 +67,21 @@ module data_slice
       bypass_valid_q <= 1'b0;
       refill_valid_q <= 1'b0;
       write_enable_q <= '0;
-      read_enable_q  <= '0;
     end else begin
       pop_q          <= pick;
       send_q         <= pick_send;
       bypass_valid_q <= stage_bypass_valid;
       refill_valid_q <= stage_refill_valid;
       write_enable_q <= write_enable;
-      read_enable_q  <= read_enable;
     end
+  end
+
+  // The read row and enables come reset from the column and load with no logic
+  // ahead of the registers, because the refill choice leaves them little time.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_enable_q  <= read_enable;
+    read_row_q     <= read_row;
   end
 
   (* keep *)
@@ -86,7 +92,6 @@ module data_slice
     refill_index_q <= stage_refill_index;
     refill_bank_q  <= stage_refill_bank;
     write_row_q    <= write_row;
-    read_row_q     <= read_row;
   end
 
   // input register beside the pins

@@ -61,10 +61,12 @@ module flit_buffer
   logic [NUM_VC-1:0]                 tail_at_read;
   logic [NUM_VC-1:0]                 raw_at_read;
   logic [NUM_VC-1:0][2:0]            port_at_read;
+  logic [NUM_VC-1:0]                 ring_live;
   logic [NUM_VC-1:0]                 in_flight;
   logic [NUM_VC-1:0][2:0]            level;
   logic [NUM_VC-1:0]                 candidate;
-  logic [2:0]                        best_level;
+  logic [NUM_VC-1:0]                 tie_first;
+  logic [NUM_VC-1:0]                 refill_pick;
   logic                              refill_issue;
   logic [2:0]                        refill_vc;
   logic                              ring_write;
@@ -133,11 +135,7 @@ module flit_buffer
   assign rewrite_lookahead = d_next_lookahead;
 
   // choose bypass or ring for the flit in D
-  for (genvar v = 0; v < NUM_VC; v++) begin : g_flight
-    assign in_flight[v] = flight_valid && flight_vc == 3'(v);
-  end
-
-  assign bypass_valid = d_keep && cfg_enable && ring_count[d_vc] == 6'd0 && !in_flight[d_vc]
+  assign bypass_valid = d_keep && cfg_enable && !ring_live[d_vc] && !in_flight[d_vc]
                         && stage_count[d_vc] < 2'(STAGE_DEPTH);
   assign bypass_vc    = d_vc;
   assign bypass_head  = d_head;
@@ -160,40 +158,70 @@ module flit_buffer
   // rank VCs for a refill, from registers only
   for (genvar v = 0; v < NUM_VC; v++) begin : g_rank
     assign level[v]     = {1'b0, stage_count[v]} + 3'(in_flight[v]);
-    assign candidate[v] = cfg_enable && ring_count[v] != 6'd0 && level[v] < 3'(STAGE_DEPTH);
-  end
-
-  always_comb begin
-    best_level = 3'(STAGE_DEPTH);
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (candidate[v] && level[v] < best_level) begin
-        best_level = level[v];
-      end
-    end
+    assign candidate[v] = cfg_enable && ring_live[v] && level[v] < 3'(STAGE_DEPTH);
+    assign tie_first[v] = tie_valid && tie_vc == 3'(v);
   end
 
   // fewest flits first, then the VC picked last, then the lowest number
-  always_comb begin
-    refill_issue = 1'b0;
-    refill_vc    = 3'd0;
-    for (int v = NUM_VC - 1; v >= 0; v--) begin
-      if (candidate[v] && level[v] == best_level) begin
-        refill_issue = 1'b1;
-        refill_vc    = 3'(v);
+  // Each VC compares itself with every other one in parallel, so the choice is
+  // one-hot without a chain through a minimum.
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_choose
+    logic [NUM_VC-1:0] beaten;
+
+    for (genvar u = 0; u < NUM_VC; u++) begin : g_rival
+      if (u == v) begin : g_self
+        assign beaten[u] = 1'b0;
+      end else begin : g_other
+        assign beaten[u] = candidate[u]
+                           && (level[u] < level[v]
+                               || (level[u] == level[v] && (tie_first[u] || (!tie_first[v] && u < v))));
       end
     end
-    if (tie_valid && candidate[tie_vc] && level[tie_vc] == best_level) begin
-      refill_vc = tie_vc;
+
+    assign refill_pick[v] = candidate[v] && beaten == '0;
+  end
+
+  assign refill_issue = candidate != '0;
+
+  always_comb begin
+    refill_vc = 3'd0;
+    r_slot    = 6'd0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      refill_vc = refill_vc | ({3{refill_pick[v]}} & 3'(v));
+      r_slot    = r_slot | ({6{refill_pick[v]}} & read_slot[v]);
     end
   end
 
-  assign r_slot = read_slot[refill_vc];
+  // Read row and bank enables for the slices
+  // The slices load these straight into their registers, with no reset of their
+  // own, so the reset is applied here. Keep holds the nets so that synthesis does
+  // not move the select past the fan-out into the slices.
+  (* keep *) logic [NUM_BANK-1:0] read_enable_any;
+  (* keep *) logic [6:0]          read_row_any;
 
-  for (genvar b = 0; b < NUM_BANK; b++) begin : g_read_bank
-    assign read_enable[b] = refill_issue && r_slot[5:4] == 2'(b);
+  logic [NUM_VC-1:0][NUM_BANK-1:0] read_bank_offer;
+  logic [NUM_VC-1:0][6:0]          read_row_offer;
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_read_offer
+    for (genvar b = 0; b < NUM_BANK; b++) begin : g_bank
+      assign read_bank_offer[v][b] = refill_pick[v] && read_slot[v][5:4] == 2'(b);
+    end
+
+    assign read_row_offer[v] = {7{refill_pick[v]}} & {3'(v), read_slot[v][3:0]};
   end
 
-  assign read_row = {refill_vc, r_slot[3:0]};
+  always_comb begin
+    read_enable_any = '0;
+    read_row_any    = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_enable_any = read_enable_any | read_bank_offer[v];
+      read_row_any    = read_row_any | read_row_offer[v];
+    end
+    read_enable_any = read_enable_any & {NUM_BANK{!rst}};
+  end
+
+  assign read_enable = read_enable_any;
+  assign read_row    = read_row_any;
 
   // ring pointers and flags
   for (genvar v = 0; v < NUM_VC; v++) begin : g_ring
@@ -201,13 +229,24 @@ module flit_buffer
     logic pull;
 
     assign push = ring_write && d_vc == 3'(v);
-    assign pull = refill_issue && refill_vc == 3'(v);
+    assign pull = refill_pick[v];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         ring_count[v] <= 6'd0;
+        ring_live[v]  <= 1'b0;
       end else if (push != pull) begin
         ring_count[v] <= push ? ring_count[v] + 6'd1 : ring_count[v] - 6'd1;
+        ring_live[v]  <= push || ring_count[v] != 6'd1;
+      end
+    end
+
+    // mark the VC of the refill in flight
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_flight[v] <= 1'b0;
+      end else begin
+        in_flight[v] <= refill_pick[v];
       end
     end
 

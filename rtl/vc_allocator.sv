@@ -52,7 +52,6 @@ module vc_allocator
   // configuration copies
   logic                      cfg_enable;
   logic                      cfg_locked;
-  logic [2:0]                cfg_port;
   logic [3:0]                cfg_rowlim;
   logic [47:0]               cfg_vc_depth;
   logic [31:0]               cfg_xp_depth;
@@ -65,7 +64,8 @@ module vc_allocator
   logic [63:0]               bc_wanted;
   logic [7:0]                bc_port_valid;
   logic [23:0]               bc_port_port;
-  logic                      bc_live;
+  logic [NUM_PORT-1:0]       bc_live;
+  logic [NUM_PORT-1:0][2:0]  port_number;
 
   logic [NUM_OVC-1:0]        busy_mine;
   logic [NUM_OVC-1:0]        wanted;
@@ -89,9 +89,10 @@ module vc_allocator
   logic [NUM_OVC-1:0]        release_select;
   logic                      release_any;
   logic [5:0]                release_index;
-  logic [3:0]                row_limit;
   logic [3:0]                row_limit_m1;
-  logic [3:0]                row_limit_m2;
+  logic [NUM_PORT-1:0][3:0]  port_row_limit;
+  logic [NUM_PORT-1:0][3:0]  port_row_limit_m1;
+  logic [NUM_PORT-1:0][3:0]  port_row_limit_m2;
 
   // flags of the next pick, per output VC and port
   logic [NUM_OVC-1:0]        next_vc_ge1;
@@ -110,6 +111,11 @@ module vc_allocator
   logic                      sent_wanted;
   logic [NUM_OVC-1:0]        send;
   logic [NUM_PORT-1:0]       send_port;
+  logic [NUM_PORT-1:0][2:0]  port_sent_lane;
+  logic [NUM_PORT-1:0]       port_sent_head;
+  logic [NUM_PORT-1:0]       port_sent_tail;
+  logic [NUM_PORT-1:0]       port_sent_release;
+  logic [NUM_PORT-1:0]       port_sent_wanted;
 
   // eligibility flags of each input VC
   logic [NUM_VC-1:0]         f_valid;
@@ -145,14 +151,12 @@ module vc_allocator
     if (rst) begin
       cfg_enable   <= 1'b0;
       cfg_locked   <= 1'b0;
-      cfg_port     <= 3'd0;
       cfg_rowlim   <= 4'd8;
       cfg_vc_depth <= {8{6'd48}};
       cfg_xp_depth <= {8{4'd8}};
     end else begin
       cfg_enable   <= cfg_enable_next;
       cfg_locked   <= cfg_locked_next;
-      cfg_port     <= cfg_port_next;
       cfg_rowlim   <= cfg_rowlim_next;
       cfg_vc_depth <= cfg_vc_depth_next;
       cfg_xp_depth <= cfg_xp_depth_next;
@@ -170,24 +174,60 @@ module vc_allocator
     bc_port_port    <= bcast_port_credit_port;
   end
 
+  // limits of the row count
+  function automatic logic [3:0] limit_of(input logic [3:0] rowlim, input logic [1:0] less);
+    logic [3:0] limit;
+
+    limit = rowlim == 4'd0 ? 4'd1 : rowlim;
+    for (int n = 0; n < 2; n++) begin
+      if (less > 2'(n) && limit != 4'd0) begin
+        limit = limit - 4'd1;
+      end
+    end
+    return limit;
+  endfunction
+
+  // Copies for each output port
   // Broadcasts count only if link_ready was high while they were at the pins.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bc_live <= 1'b0;
-    end else begin
-      bc_live <= link_ready;
+  // The live bit, the port number and the row limits reach all 64 output VCs,
+  // so each output port keeps its own copy. Keep stops synthesis from merging them.
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_port_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bc_live[o] <= 1'b0;
+      end else begin
+        bc_live[o] <= link_ready;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        port_number[o]       <= 3'd0;
+        port_row_limit[o]    <= 4'd8;
+        port_row_limit_m1[o] <= 4'd7;
+        port_row_limit_m2[o] <= 4'd6;
+      end else begin
+        port_number[o]       <= cfg_port_next;
+        port_row_limit[o]    <= limit_of(cfg_rowlim_next, 2'd0);
+        port_row_limit_m1[o] <= limit_of(cfg_rowlim_next, 2'd1);
+        port_row_limit_m2[o] <= limit_of(cfg_rowlim_next, 2'd2);
+      end
     end
   end
 
   // compare with the port number
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_bcast
-    assign busy_mine[k]     = bc_live && bc_busy[k] && bc_owner[3*k+:3] == cfg_port;
-    assign wanted[k]        = bc_live && bc_wanted[k];
-    assign credit_return[k] = bc_live && bc_credit_valid[k/8] && bc_credit_vc[3*(k/8)+:3] == 3'(k%8);
+    localparam int PORT = k / 8;
+
+    assign busy_mine[k]     = bc_live[PORT] && bc_busy[k] && bc_owner[3*k+:3] == port_number[PORT];
+    assign wanted[k]        = bc_live[PORT] && bc_wanted[k];
+    assign credit_return[k] = bc_live[PORT] && bc_credit_valid[PORT] && bc_credit_vc[3*PORT+:3] == 3'(k%8);
   end
 
   for (genvar o = 0; o < NUM_PORT; o++) begin : g_port_return
-    assign port_return[o] = bc_live && bc_port_valid[o] && bc_port_port[3*o+:3] == cfg_port;
+    assign port_return[o] = bc_live[o] && bc_port_valid[o] && bc_port_port[3*o+:3] == port_number[o];
   end
 
   // what the registered pick sends
@@ -195,11 +235,7 @@ module vc_allocator
   assign sent_ovc  = {sent_port, sent_vc[2:1], sent_dateline};
 
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_send
-    assign send[k] = sent_send && sent_ovc == 6'(k);
-  end
-
-  for (genvar o = 0; o < NUM_PORT; o++) begin : g_send_port
-    assign send_port[o] = sent_send && sent_port == 3'(o);
+    assign send[k] = send_port[k/8] && port_sent_lane[k/8] == 3'(k%8);
   end
 
   // requests standing for each output VC, from the two slots of its class
@@ -223,10 +259,8 @@ module vc_allocator
                    || (head_ready[EVEN+1] && {f_port[EVEN+1], f_dateline[EVEN+1]} == {3'(k / 8), 1'(k % 2)});
   end
 
-  // limits of the row count
-  assign row_limit    = cfg_rowlim == 4'd0 ? 4'd1 : cfg_rowlim;
-  assign row_limit_m1 = row_limit - 4'd1;
-  assign row_limit_m2 = row_limit_m1 == 4'd0 ? 4'd0 : row_limit_m1 - 4'd1;
+  // limit of the row count for a take-over
+  assign row_limit_m1 = limit_of(cfg_rowlim, 2'd1);
 
   // ownership, credits and rows of each output VC
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
@@ -254,14 +288,14 @@ module vc_allocator
     assign stale     = !owned[k] && !releasing[k] && !requested[k] && busy_mine[k];
     assign owned_now = owned[k] || grant;
 
-    assign take      = send[k] && sent_head;
-    assign finish    = send[k] && sent_tail;
-    assign give_up   = finish && sent_release;
+    assign take      = send[k] && port_sent_head[PORT];
+    assign finish    = send[k] && port_sent_tail[PORT];
+    assign give_up   = finish && port_sent_release[PORT];
     assign send_keep = send[k] && !give_up;
 
     // An idle output VC that another port wants is given up unless a ready
     // head may still take it. The registered pick's output VC is not idle.
-    assign due[k] = owned[k] && !held[k] && !send[k] && wanted[k] && (!ready[k] || row_count[k] >= row_limit);
+    assign due[k] = owned[k] && !held[k] && !send[k] && wanted[k] && (!ready[k] || row_count[k] >= port_row_limit[PORT]);
 
     assign owned_next[k]     = owned_now && !give_up && !release_select[k];
     assign releasing_next[k] = releasing[k] ? busy_mine[k] : give_up || release_select[k] || stale;
@@ -282,7 +316,7 @@ module vc_allocator
 
     // packets in a row while wanted, counted by the tails sent
     assign clear      = !owned_now || release_select[k];
-    assign row_clear  = clear || !sent_wanted;
+    assign row_clear  = clear || !port_sent_wanted[PORT];
     assign row_finish = row_clear ? 4'd0 : row_count[k] == 4'd15 ? 4'd15 : row_count[k] + 4'd1;
 
     always_comb begin
@@ -329,9 +363,9 @@ module vc_allocator
     assign next_idle[k]       = owned_next[k] && !held_next[k] && !releasing_next[k];
     assign next_free[k]       = !owned_next[k] && !releasing_next[k];
     assign next_kept[k]       = owned_next[k] && !releasing_next[k];
-    assign next_reach_idle[k] = row_next >= row_limit;
-    assign next_reach_tail[k] = row_next >= row_limit_m1;
-    assign next_reach_tail2[k] = row_next >= row_limit_m2;
+    assign next_reach_idle[k] = row_next >= port_row_limit[PORT];
+    assign next_reach_tail[k] = row_next >= port_row_limit_m1[PORT];
+    assign next_reach_tail2[k] = row_next >= port_row_limit_m2[PORT];
   end
 
   // port credit counters
@@ -354,20 +388,50 @@ module vc_allocator
   end
 
   // standalone release, lowest index first
-  always_comb begin
-    logic seen;
+  // Pick the lowest output VC within each port and the lowest port with one
+  // due, in parallel, to keep the select and the clear that it drives shallow.
+  logic [NUM_PORT-1:0]      port_due;
+  logic [NUM_PORT-1:0]      port_first;
+  logic [NUM_PORT-1:0][7:0] lane_first;
+  logic [NUM_PORT-1:0][2:0] lane_index;
 
-    seen           = 1'b0;
-    release_index  = 6'd0;
-    release_select = '0;
-    for (int k = 0; k < NUM_OVC; k++) begin
-      release_select[k] = due[k] && !seen;
-      if (due[k] && !seen) begin
-        release_index = 6'(k);
-      end
-      seen = seen || due[k];
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_release_port
+    logic [7:0] lane_due;
+    logic [2:0] index;
+
+    assign lane_due    = due[8*o+:8];
+    assign port_due[o] = lane_due != '0;
+
+    for (genvar n = 0; n < 8; n++) begin : g_lane
+      localparam logic [7:0] LOWER = 8'((1 << n) - 1);
+
+      assign lane_first[o][n] = lane_due[n] && (lane_due & LOWER) == '0;
     end
-    release_any = seen;
+
+    always_comb begin
+      index = 3'd0;
+      for (int n = 0; n < 8; n++) begin
+        index = index | ({3{lane_first[o][n]}} & 3'(n));
+      end
+    end
+
+    assign lane_index[o] = index;
+  end
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_release_first
+    localparam logic [NUM_PORT-1:0] LOWER = NUM_PORT'((1 << o) - 1);
+
+    assign port_first[o] = port_due[o] && (port_due & LOWER) == '0;
+  end
+
+  assign release_any = port_due != '0;
+
+  always_comb begin
+    release_index = 6'd0;
+    for (int o = 0; o < NUM_PORT; o++) begin
+      release_select[8*o+:8] = {8{port_first[o]}} & lane_first[o];
+      release_index          = release_index | ({6{port_first[o]}} & {3'(o), lane_index[o]});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -541,7 +605,42 @@ module vc_allocator
   end
 
   // register the pick with its sideband
-  // sent_vc keeps the last winner for the round-robin.
+  // sent_vc keeps the last winner for the round-robin. Each output port has its
+  // own copy of the pick's port hit and sideband, because they reach all 64
+  // output VCs.
+  logic [NUM_PORT-1:0] pick_port_hit;
+
+  for (genvar o = 0; o < NUM_PORT; o++) begin : g_pick_port
+    logic [NUM_VC-1:0] on_port;
+
+    for (genvar i = 0; i < NUM_VC; i++) begin : g_vc
+      assign on_port[i] = f_port[i] == 3'(o) && !f_drop[i];
+    end
+
+    assign pick_port_hit[o] = (pick & on_port) != '0;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        send_port[o]         <= 1'b0;
+        port_sent_lane[o]    <= 3'b110;
+        port_sent_head[o]    <= 1'b0;
+        port_sent_tail[o]    <= 1'b0;
+        port_sent_release[o] <= 1'b0;
+        port_sent_wanted[o]  <= 1'b0;
+      end else begin
+        send_port[o] <= pick_port_hit[o];
+        if (pick_valid) begin
+          port_sent_lane[o]    <= {pick_vc[2:1], (pick & f_dateline) != '0};
+          port_sent_head[o]    <= (pick & f_head) != '0;
+          port_sent_tail[o]    <= (pick & f_tail) != '0;
+          port_sent_release[o] <= (pick & tail_release) != '0;
+          port_sent_wanted[o]  <= (pick & wanted_at) != '0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_valid    <= 1'b0;
