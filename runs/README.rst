@@ -170,6 +170,16 @@ typical-only model, so every slack here is an estimate.
      - 11,222
      - 81,515
      - b04fb10
+   * - `Placement of 5e91922, frozen RTL <15_rtl_5e91922.rst>`_
+     - detailed placement
+     - -0.0 (-28.5 at 941.2 ps)
+     - -0 (-339 at 941.2 ps)
+     - not judged
+     - 0.70%
+     - not routed
+     - 11,152
+     - 79,782
+     - 5e91922
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
