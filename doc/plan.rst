@@ -615,12 +615,13 @@ Floorplan
 ---------
 
 Outline
-   The outline was first fixed from the first full synthesis, and widened
-   once when the synthesis of 2c34826 (pick selected last, clock-gate enables
-   free of the pick) came out 12% larger. The flow takes the starting
-   utilization as the area of cells and SRAMs over the core area, and the
-   floorplan check holds it at 46 +- 2% on each new netlist. The core starts
-   1.08 um (four rows) inside the die on every side.
+   The outline is fixed from the restructured netlist. The flow takes the
+   starting utilization as the area of cells and SRAMs over the core area,
+   after the floorplan stage has removed the synthesis buffers and swapped
+   every flop for a scan flop, and the floorplan check holds it at 46 +- 2%
+   on each new netlist. The requirement asks for a strip about five times
+   as long as it is tall. The core starts 1.08 um (four rows) inside the die
+   on every side.
 
 .. list-table::
    :header-rows: 1
@@ -630,18 +631,30 @@ Outline
      - Value
    * - SRAM area
      - 12 x 8.36 x 33.6 = 12 x 280.9 = 3,371 um²
-   * - Standard-cell area of 2c34826 at the floorplan, scan flops in
-     - 56,654 cells, 8,157 um²
+   * - Standard-cell area of 40e0e3b at the floorplan, scan flops in
+     - 11,146 um²
    * - Core area
-     - (3,371 + 8,157) / 0.46 = 11,528 / 0.46 = 25,061 um²
-   * - Height
-     - 252 rows of 0.27 um = 68.04 um, kept from the first outline
+     - (3,371 + 11,146) / 0.46 = 14,517 / 0.46 = 31,559 um²
+   * - Height at an aspect of 5
+     - (31,559 / 5)^0.5 = 79.4 um, rounded to 294 rows of 0.27 um = 79.38 um
    * - Width
-     - 25,061 / 68.04 = 368.33 um, rounded to 6,820 sites of 0.054 um = 368.28 um (aspect 5.4)
+     - 31,559 / 79.38 = 397.57 um, rounded to 7,363 sites of 0.054 um = 397.60 um (aspect 5.01)
    * - Die
-     - 370.44 x 70.2 um, core from (1.08, 1.08) to (369.36, 69.12)
-   * - First outline, for 50,185 cells
-     - 343.44 x 70.2 um, core 341.28 um wide, used up to run 09
+     - 399.76 x 81.54 um, core from (1.08, 1.08) to (398.68, 80.46)
+   * - Frozen RTL (5e91922) in this outline
+     - 11,470 um² of cells at the floorplan, starting utilization 47.0% (run 15)
+   * - Earlier outlines (old pipeline)
+     - 343.44 x 70.2 um up to run 09, 370.44 x 70.2 um for runs 10 to 12
+
+The frozen RTL came out 2.2% larger than 40e0e3b, from the configuration
+copies and the per-port copies that closed placement. Its 47.0% lies inside
+the floorplan check's band, so the outline was not derived a second time.
+
+RTL freeze
+   The RTL is frozen at 5e91922. Its placement meets the freeze goal of
+   -48 ps at 969.7 ps with -0.0 ps (one endpoint), and reads -28.5 ps on 34
+   endpoints at the ECO period of 941.2 ps (run 15). From 5e91922 on, an RTL
+   change needs a reason from a report, a review or a failing test.
 
 Arrangement
    The datapath is bit-sliced into four slices of 64 bits. Each slice holds
@@ -655,51 +668,42 @@ Arrangement
    carries the header, is next to the control column. The register file and
    the AXI slave are fenced into the east end.
 
-The control column and the east end were sized at the first floorplan, and
-the four slices share the rest of the core. The columns are not fences. They
-place the SRAMs and the pins, and the placer is free to put logic anywhere
-outside the east fence. The table gives each column's area share, measured on
-the synthesis of 4b3c9e1 with every logic cell counted in the column whose
-registers it alone feeds, and the x ranges of the widened outline.
+The four slices share the core that the control column and the east end
+leave. The columns are not fences. They place the SRAMs and the pins, and the
+placer is free to put logic anywhere outside the east fence. The control
+column holds about a third of the restructured design's flops (about 4,300
+of 12,843 in 40e0e3b: the ring flags and routes, the staging tags, the
+allocator and its flags), so it is 100 um wide, where the old pipeline had
+70 um. The table gives the x ranges of the outline.
 
 .. list-table:: Columns along the strip
    :header-rows: 1
-   :widths: 18 14 18 20 30
+   :widths: 30 20 50
 
    * - Column
      - Width
      - x (um)
-     - Cells and SRAMs
-     - Start density
    * - Slice 1, slice 0
-     - 64.57 um
-     - 1.08 to 130.22
-     - 674 and 735 um² + 843 um²
-     - 39% and 40%
+     - 64.4 um each
+     - 1.08 to 129.88
    * - Control
-     - 70 um
-     - 130.22 to 200.22
-     - 3,273 um²
-     - 69%
+     - 100 um
+     - 129.88 to 229.88
    * - Slice 2, slice 3
-     - 64.57 um
-     - 200.22 to 329.36
-     - 672 and 675 um² + 843 um²
-     - 39%
+     - 64.4 um each
+     - 229.88 to 358.68
    * - East end
      - 40 um
-     - 329.36 to 369.36
-     - 900 um²
-     - 33%
+     - 358.68 to 398.68
 
-The control column therefore starts well above the 46% average, and its
-logic spreads into the pin channels of slices 0 and 2. A wider column would
-take the space from the pin channels, which are already near their minimum.
+Placement spreads the control column's logic over about 150 um (runs 13 to
+15), into the pin channels of slices 0 and 2.
 
 East fence
    The register file and the AXI slave (instances named ``u_csr.*`` and
    ``u_axi.*``) are placed in an exclusive region over the east end, from
-   x = 329.40 to 366.12 um over the full core height (302.40 to 339.12 um in the first outline). Without it, placement
+   x = 358.67 to 395.39 um over the full core height (6,182 cells, 993 um², 34% of
+   it, on 5e91922). Without it, placement
    put 90% of the register file into slices 2 and 3, beside the allocator.
    Flat synthesis keeps only register and clock gate names, so the fence
    also takes every logic cell whose loads all lie in the fence or on AXI
