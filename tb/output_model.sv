@@ -66,6 +66,7 @@ module output_model
   int          grant_jitter;
   int          credit_delay_min;
   int          credit_delay_max;
+  bit          credit_stagger;
   int          port_credit_delay;
   int          stall_pct[NUM_PORTS];
   int          other_share_pct;
@@ -82,6 +83,7 @@ module output_model
   bit          grant_credit;
   int          wanted_noise_pct;
   bit          heads_ready;
+  bit          credit_ample;
 
   // Ownership of each output VC
   bit          owned[NUM_OVS];
@@ -106,6 +108,9 @@ module output_model
   logic [63:0] wanted_hist[HISTORY];
   logic [63:0] given_up_hist[HISTORY];
   logic [63:0] due_hist[HISTORY];
+  logic [63:0] return_hist[HISTORY];
+  longint      last_flit_cycle[NUM_OVS];
+  bit          last_flit_single[NUM_OVS];
   logic [63:0] noise;
 
   // Crosspoint buffers and pending returns
@@ -142,6 +147,9 @@ module output_model
   period_t     periods[$];
   int          owner_log[NUM_OVS][$];
   longint      flits_out;
+  int          back_to_back[NUM_OVS];
+  int          send_with_return[NUM_OVS];
+  int          row_messages;
 
   function automatic void fail(input string message);
     errors++;
@@ -178,6 +186,7 @@ module output_model
     release_log.delete();
     release_log_cycle.delete();
     flits_out = 0;
+    row_messages = 0;
     periods.delete();
     for (int o = 0; o < NUM_PORTS; o++) max_xp[o] = 0;
     for (int ov = 0; ov < NUM_OVS; ov++) begin
@@ -186,6 +195,8 @@ module output_model
       grants_other[ov] = 0;
       request_cycles[ov] = 0;
       owner_log[ov].delete();
+      back_to_back[ov] = 0;
+      send_with_return[ov] = 0;
     end
   endfunction
 
@@ -194,6 +205,7 @@ module output_model
     grant_jitter = 0;
     credit_delay_min = 2;
     credit_delay_max = 6;
+    credit_stagger = 1'b0;
     port_credit_delay = 0;
     for (int o = 0; o < NUM_PORTS; o++) stall_pct[o] = 0;
     other_share_pct = 0;
@@ -210,6 +222,7 @@ module output_model
     grant_credit = 1'b0;
     wanted_noise_pct = 0;
     heads_ready = 1'b0;
+    credit_ample = 1'b0;
   endfunction
 
   // Nothing of the block left at the outputs
@@ -245,11 +258,14 @@ module output_model
       request_q[ov] = 1'b0;
       row_count[ov] = 0;
       due_since[ov] = -1;
+      last_flit_cycle[ov] = -1;
+      last_flit_single[ov] = 1'b0;
     end
     for (int h = 0; h < HISTORY; h++) begin
       wanted_hist[h] = '0;
       given_up_hist[h] = '0;
       due_hist[h] = '0;
+      return_hist[h] = '0;
     end
     noise = '0;
     late_requests = 0;
@@ -410,6 +426,17 @@ module output_model
         o = int'(xbar_flit_port);
         ov = 8 * o + int'(xbar_flit_vc);
         flits_out++;
+
+        // Count a return taken at the same edge as this send
+        // A return broadcast three model edges ago is counted by the block at the edge at which
+        // this flit entered its output register.
+        if (return_hist[int'((cycle - 3) % HISTORY)][ov]) send_with_return[ov]++;
+        if (xbar_flit_head && xbar_flit_tail && last_flit_single[ov] && last_flit_cycle[ov] == cycle - 1) begin
+          back_to_back[ov]++;
+        end
+        last_flit_cycle[ov] = cycle;
+        last_flit_single[ov] = xbar_flit_head && xbar_flit_tail;
+
         if (!owned[ov] || !by_block[ov]) begin
           fail($sformatf("flit on (%0d,%0d) that the block does not own", o, ov % 8));
         end else if (given_up[ov]) begin
@@ -473,10 +500,11 @@ module output_model
             break;
           end
         end
-        if (heads_ready && rowlim_steady && front_mask[ov] && row_count[ov] < row_limit()) begin
+        if (heads_ready && credit_ample && rowlim_steady && front_mask[ov] && row_count[ov] < row_limit()) begin
           fail($sformatf("release of (%0d,%0d) with a head ready and %0d packets in a row, ROWLIM %0d", ov / 8,
                          ov % 8, row_count[ov], cfg_rowlim));
         end
+        if (row_count[ov] != 0) row_messages++;
         given_up[ov] = 1'b1;
         row_count[ov] = 0;
         period[ov].by_flag = 1'b0;
@@ -503,16 +531,21 @@ module output_model
         if (serve_block || serve_other) begin
           vc_credit_t credit;
           port_credit_t pcredit;
+          credit.due = cycle + 1 + random_between(credit_delay_min, credit_delay_max);
           if (serve_block) begin
             credit.vc = xp_queue[o].pop_front();
             credit.mine = 1'b1;
             pcredit.port = me;
+
+            // Return each flit of a run one cycle later than the flit before it
+            // Two flits sent back to back from a full counter then come home two cycles apart, so the
+            // second return lands at the edge at which the flit that the first one freed is sent.
+            if (credit_stagger) credit.due = cycle + credit_delay_min + outstanding[8 * o + credit.vc];
           end else begin
             credit.vc = other_queue[o].pop_front();
             credit.mine = 1'b0;
             pcredit.port = other_port(8 * o + credit.vc);
           end
-          credit.due = cycle + 1 + random_between(credit_delay_min, credit_delay_max);
           vc_returns[o].push_back(credit);
           pcredit.due = cycle + 1 + port_credit_delay;
           port_returns[o].push_back(pcredit);
@@ -524,6 +557,7 @@ module output_model
       credit_vc = '0;
       pcredit_valid = '0;
       pcredit_port = '0;
+      return_hist[int'(cycle % HISTORY)] = '0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         int pick;
         pick = -1;
@@ -539,8 +573,12 @@ module output_model
           vc_returns[o].delete(pick);
           credit_valid[o] = 1'b1;
           credit_vc[3*o +: 3] = 3'(credit.vc);
-          if (credit.mine) outstanding[8 * o + credit.vc]--;
-          else other_outstanding[8 * o + credit.vc]--;
+          if (credit.mine) begin
+            outstanding[8 * o + credit.vc]--;
+            return_hist[int'(cycle % HISTORY)][8 * o + credit.vc] = 1'b1;
+          end else begin
+            other_outstanding[8 * o + credit.vc]--;
+          end
         end else if (spurious_vc_credit && $urandom_range(3, 0) == 0) begin
           int v;
           v = $urandom_range(7, 0);

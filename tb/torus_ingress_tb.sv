@@ -746,20 +746,44 @@ module torus_ingress_tb;
   endfunction
 
   // Routing registers that give every hop one dateline class
+  function automatic logic [11:0] sweep_coord(input int dateline);
+    return (dateline != 0) ? 12'h000 : {4'd1, 4'd1, 4'd1};
+  endfunction
+
+  function automatic logic [11:0] sweep_size(input int dateline);
+    return (dateline != 0) ? 12'h000 : {4'd2, 4'd2, 4'd2};
+  endfunction
+
   task automatic sweep_routing(input int dateline);
-    logic [11:0] coord;
-    logic [11:0] size_m1;
-    coord = (dateline != 0) ? 12'h000 : {4'd1, 4'd1, 4'd1};
-    size_m1 = (dateline != 0) ? 12'h000 : {4'd2, 4'd2, 4'd2};
     wr(ADDR_CTRL, 32'd0);
-    wr(ADDR_COORD, {20'd0, coord});
-    wr(ADDR_SIZE, {20'd0, size_m1});
-    u_link.gen_size_m1 = size_m1;
+    wr(ADDR_COORD, {20'd0, sweep_coord(dateline)});
+    wr(ADDR_SIZE, {20'd0, sweep_size(dateline)});
+    u_link.gen_size_m1 = sweep_size(dateline);
     wr(ADDR_CTRL, 32'd1);
   endtask
 
-  // Queue one packet for an output VC and make sure that the route leads there
-  task automatic send_to(input int vc, input int ov, input int length);
+  // A core reset while the block owns output VCs that outlive it
+  task automatic sweep_reset(input int dateline, input string what);
+    int          held;
+    logic [2:0]  port;
+    port = port_number;
+    $display("%s: core reset with %0d output VCs owned", test_name, sweep_ovs.size());
+    sweep_claim(what);
+    u_out.down_hold = 80;
+    core_reset(1);
+    configure(port, sweep_coord(dateline), sweep_size(dateline));
+    enable_block();
+    held = 0;
+    foreach (sweep_ovs[k]) if (u_out.owned[sweep_ovs[k]] && u_out.given_up[sweep_ovs[k]]) held++;
+    $display("%s: %0d output VCs still shown as owned after the reset", test_name, held);
+    if (held < sweep_ovs.size() / 2) fail("too few output VCs outlived the core reset");
+    foreach (sweep_ovs[k]) send_to(2 * ((sweep_ovs[k] % 8) / 2) + 1, sweep_ovs[k], 2);
+    drain(4000, what);
+    u_out.down_hold = 0;
+  endtask
+
+  // Header of a head that an input VC sends to an output VC, with the route checked
+  function automatic logic [15:0] header_to(input int vc, input int ov);
     logic [11:0] dest;
     logic        host;
     route_t      route;
@@ -770,7 +794,14 @@ module torus_ingress_tb;
       fail($sformatf("bench routes VC %0d to (%0d,%0d) instead of (%0d,%0d)", vc, route.port, route.vc,
                      ov / 8, ov % 8));
     end
-    u_link.add_packet(vc, 3'(ov / 8), dest, host, length);
+    return {3'(ov / 8), host, dest};
+  endfunction
+
+  // Queue one packet for an output VC
+  task automatic send_to(input int vc, input int ov, input int length);
+    logic [15:0] header;
+    header = header_to(vc, ov);
+    u_link.add_packet(vc, header[15:13], header[11:0], header[12], length);
   endtask
 
   function automatic bit kept(input int ov);
@@ -867,7 +898,7 @@ module torus_ingress_tb;
   // decisions by the rules of every run. The second VC sends one-flit packets, so a tail that takes
   // the output VC over is picked in the cycle after the tail before it, before that tail's count is
   // written.
-  task automatic sweep_turns(input int limit, input string what);
+  task automatic sweep_turns(input int limit, input string what, input int packets = 4);
     int turns;
     int ready_first;
     turns = 0;
@@ -880,7 +911,7 @@ module torus_ingress_tb;
       ov = sweep_ovs[k];
       wr(ADDR_CTRL, 32'd0);
       u_out.compete_after_tail[ov] = 1'b1;
-      repeat (4) begin
+      repeat (packets) begin
         send_to(2 * ((ov % 8) / 2), ov, 2);
         send_to(2 * ((ov % 8) / 2) + 1, ov, 1);
       end
@@ -889,8 +920,10 @@ module torus_ingress_tb;
       first = u_out.periods.size();
       wr(ADDR_CTRL, 32'd1);
       u_out.heads_ready = (STAGE_DEPTH >= 3);
+      u_out.credit_ample = 1'b1;
       drain(2000, what);
       u_out.heads_ready = 1'b0;
+      u_out.credit_ample = 1'b0;
       u_out.compete[ov] = 1'b0;
       u_out.compete_after_tail[ov] = 1'b0;
       cycles(20);
@@ -962,7 +995,6 @@ module torus_ingress_tb;
 
   // Every output VC, from host ports 6 and 7
   task automatic sweep_output_vcs();
-    int held;
     u_out.credit_delay_min = 2;
     u_out.credit_delay_max = 6;
     u_out.other_hold_min = 4;
@@ -981,32 +1013,17 @@ module torus_ingress_tb;
       sweep_claim(what);
       sweep_flags(what);
       sweep_release_all(what, 20);
-
-      // A core reset while the block owns output VCs that outlive it
-      if (dateline == 0) begin
-        $display("%s: core reset with %0d output VCs owned", test_name, sweep_ovs.size());
-        sweep_claim(what);
-        u_out.down_hold = 80;
-        core_reset(1);
-        configure(3'd6, {4'd1, 4'd1, 4'd1}, {4'd2, 4'd2, 4'd2});
-        enable_block();
-        held = 0;
-        foreach (sweep_ovs[k]) if (u_out.owned[sweep_ovs[k]] && u_out.given_up[sweep_ovs[k]]) held++;
-        $display("%s: %0d output VCs still shown as owned after the reset", test_name, held);
-        if (held < sweep_ovs.size() / 2) fail("too few output VCs outlived the core reset");
-        foreach (sweep_ovs[k]) send_to(2 * ((sweep_ovs[k] % 8) / 2) + 1, sweep_ovs[k], 2);
-        drain(4000, what);
-        u_out.down_hold = 0;
-      end
-
+      sweep_reset(dateline, what);
       sweep_single(what);
       if (dateline == 0) begin
         sweep_turns(3, what);
         sweep_turns(1, what);
+        sweep_turns(8, what, 6);
       end else begin
         sweep_turns(2, what);
         sweep_turns(0, what);
         sweep_turns(4, what);
+        sweep_turns(11, what, 8);
       end
       sweep_enable_toggles(what);
     end
@@ -1024,9 +1041,11 @@ module torus_ingress_tb;
     sweep_targets(0, 8'h40);
     sweep_claim("output 6");
     sweep_release_all("output 6", 20);
+    sweep_reset(0, "output 6");
     sweep_single("output 6");
     sweep_turns(2, "output 6");
     sweep_turns(0, "output 6");
+    sweep_turns(8, "output 6", 6);
     wr(ADDR_ROWLIM, 32'd8);
   endtask
 
@@ -1145,6 +1164,253 @@ module torus_ingress_tb;
     $display("%s: %0d credit returns in a grant cycle", test_name, u_out.grant_credits);
     if (u_out.grant_credits == 0) fail("no credit return in a grant cycle");
     read_counters();
+    sweep_depths();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // VC depths of 1 and 2 swept over the output VCs
+
+  // Four output VCs at a time, one per class, on the outputs that the round picks from a list
+  function automatic void depth_targets(input int dateline, input int outputs[$], input int round);
+    sweep_ovs.delete();
+    for (int c = 0; c < 4; c++) sweep_ovs.push_back(8 * outputs[(round + c) % outputs.size()] + 2 * c + dateline);
+  endfunction
+
+  // One-flit packets from one input VC to output VCs that the block does not own yet
+  // The heads arrive back to back, so each one is the front in the cycle after the one ahead of
+  // it is picked, still without a grant of its own.
+  task automatic depth_fresh(input int dateline, input int outputs[$], input string what);
+    for (int c = 0; c < 4; c++) begin
+      foreach (outputs[k]) send_to(2 * c, 8 * outputs[k] + 2 * c + dateline, 1);
+      drain(2000, what);
+    end
+  endtask
+
+  // A head right behind a one-flit packet of its own input VC, on an output VC that another input
+  // VC holds with a packet whose tail has not arrived
+  task automatic depth_held(input int dateline, input string what);
+    foreach (sweep_ovs[k]) begin
+      int ov;
+      int vc;
+      int beside;
+      ov = sweep_ovs[k];
+      vc = 2 * ((ov % 8) / 2);
+
+      // Pick another output VC of the same class
+      beside = -1;
+      for (int o = 0; o < NUM_PORTS && beside < 0; o++) begin
+        if (o != ov / 8 && o != int'(port_number) && (dateline == 0 || o < 6)) beside = 8 * o + ov % 8;
+      end
+
+      // Open a packet on the output VC, then queue the two heads behind each other
+      u_link.add_flit(vc + 1, 1'b1, 1'b0, header_to(vc + 1, ov));
+      cycles(16);
+      send_to(vc, beside, 1);
+      send_to(vc, ov, 1);
+      cycles(16);
+      u_link.add_flit(vc + 1, 1'b0, 1'b1, 16'h0);
+      drain(1000, what);
+    end
+  endtask
+
+  // Credit-limited streams, one output VC after another on the link
+  // Only the two input VCs of one output VC send at a time, so their first one-flit packets
+  // arrive back to back and find the full counter.
+  task automatic depth_stream(input string what);
+    int lengths[6] = '{1, 1, 2, 1, 3, 1};
+    foreach (sweep_ovs[k]) begin
+      int vc;
+      vc = 2 * ((sweep_ovs[k] % 8) / 2);
+      foreach (lengths[n]) begin
+        send_to(vc, sweep_ovs[k], lengths[n]);
+        send_to(vc + 1, sweep_ovs[k], 1);
+      end
+      while (u_link.pending_total() != 0) @(posedge clk_core);
+    end
+    drain(4000, what);
+  endtask
+
+  // Turns on one output VC with another port wanting it from the first tail on
+  // Both input VCs are buffered, so a head at the front of its queue is staged. It is ready
+  // because the tail ahead of it was picked with both counters above zero. Once that tail has
+  // spent the last credit, the head may have to wait, so a release message can come with packets
+  // in the row.
+  task automatic depth_turns(input int ov, input string what);
+    int vc;
+    vc = 2 * ((ov % 8) / 2);
+    wr(ADDR_CTRL, 32'd0);
+    u_out.compete_after_tail[ov] = 1'b1;
+    repeat (3) begin
+      send_to(vc, ov, 2);
+      send_to(vc + 1, ov, 1);
+    end
+    while (u_link.pending_total() != 0) @(posedge clk_core);
+    cycles(4);
+    wr(ADDR_CTRL, 32'd1);
+    u_out.heads_ready = (STAGE_DEPTH >= 3);
+    drain(2000, what);
+    u_out.heads_ready = 1'b0;
+    u_out.compete[ov] = 1'b0;
+    u_out.compete_after_tail[ov] = 1'b0;
+    cycles(20);
+  endtask
+
+  // Judge what every output VC of a list went through at one VC depth
+  task automatic depth_results(input int depth, input int ovs[$], input string what);
+    int paired;
+    int timed;
+    paired = 0;
+    timed = 0;
+    foreach (ovs[k]) begin
+      int ov;
+      ov = ovs[k];
+      if (u_out.grants_block[ov] == 0) fail($sformatf("%s: (%0d,%0d) never granted", what, ov / 8, ov % 8));
+      if (u_out.max_outstanding[ov] != depth) begin
+        fail($sformatf("%s: (%0d,%0d) held at most %0d flits downstream, depth %0d", what, ov / 8, ov % 8,
+                       u_out.max_outstanding[ov], depth));
+      end
+      if (u_out.back_to_back[ov] != 0) paired++;
+      if (u_out.send_with_return[ov] != 0) timed++;
+      if (depth >= 2 && u_out.back_to_back[ov] == 0) begin
+        fail($sformatf("%s: no one-flit packets back to back on (%0d,%0d) with two credits", what, ov / 8, ov % 8));
+      end
+      if (depth >= 2 && u_out.send_with_return[ov] == 0) begin
+        fail($sformatf("%s: no send on (%0d,%0d) in the cycle of a return", what, ov / 8, ov % 8));
+      end
+    end
+    $display("%s: %0d output VCs, %0d with one-flit packets back to back, %0d with a send beside a return",
+             what, ovs.size(), paired, timed);
+    $display("%s: %0d release messages with packets in the row, %0d tails checked with a head ready", what,
+             u_out.row_messages, u_out.ready_tails);
+  endtask
+
+  // Every output VC that a route can name, from port 6 and then port 7
+  task automatic sweep_depths();
+    int outputs[$];
+    int covered[$];
+    u_out.credit_delay_min = 1;
+    u_out.credit_delay_max = 1;
+    u_out.credit_stagger = 1'b1;
+    u_out.port_credit_delay = 1;
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 8;
+    u_out.other_gap_max = 0;
+    u_out.other_rate_pct = 100;
+    for (int depth = 1; depth <= 2; depth++) begin
+      string what;
+      what = $sformatf("VC depth %0d", depth);
+      u_out.clear_statistics();
+      covered.delete();
+      for (int host = 6; host <= 7; host++) begin
+        core_reset(2);
+        if (host == 6) configure(3'd6, 12'h000, 12'h000);
+        else configure(3'd7, {4'd1, 4'd1, 4'd1}, {4'd2, 4'd2, 4'd2});
+        u_link.gen_size_m1 = (host == 6) ? 12'h000 : {4'd2, 4'd2, 4'd2};
+        for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, depth, 8);
+        wr(ADDR_ROWLIM, 32'(depth + 1));
+        enable_block();
+        for (int dateline = 0; dateline < ((host == 6) ? 2 : 1); dateline++) begin
+          $display("%s: %s, port %0d, dateline %0d", test_name, what, host, dateline);
+          outputs.delete();
+          if (host == 7) outputs.push_back(6);
+          else for (int o = 0; o < NUM_PORTS; o++) if (o != 6 && !(o == 7 && dateline == 1)) outputs.push_back(o);
+          if (host == 6) sweep_routing(dateline);
+          depth_fresh(dateline, outputs, what);
+          for (int round = 0; round < outputs.size(); round++) begin
+            depth_targets(dateline, outputs, round);
+            depth_stream(what);
+            depth_held(dateline, what);
+            foreach (sweep_ovs[k]) begin
+              depth_turns(sweep_ovs[k], what);
+              covered.push_back(sweep_ovs[k]);
+            end
+            if (host == 7) break;
+          end
+        end
+      end
+      depth_results(depth, covered, what);
+      read_counters();
+    end
+    u_out.credit_stagger = 1'b0;
+    wr(ADDR_ROWLIM, 32'd8);
+
+    // Depths that set the other bits of each field
+    sweep_fill(60, 5, 1'b1);
+    sweep_fill(60, 10, 1'b0);
+  endtask
+
+  // Output VC of one class on every output of a list, from port 6 or 7 in dateline class 0
+  function automatic int fill_target(input int outputs[$], input int k);
+    return 8 * outputs[k] + 2 * (k % 4);
+  endfunction
+
+  // Send more flits than the VC depth on one output VC of each output, buffered first
+  // The credits come back only after 300 cycles, so every output VC fills to its depth, four of
+  // them at a time.
+  task automatic fill_vc_depth(input int outputs[$], input string what);
+    for (int first = 0; first < outputs.size(); first += 4) begin
+      wr(ADDR_CTRL, 32'd0);
+      for (int k = first; k < first + 4 && k < outputs.size(); k++) begin
+        repeat (8) begin
+          send_to(2 * (k % 4), fill_target(outputs, k), 4);
+          send_to(2 * (k % 4) + 1, fill_target(outputs, k), 4);
+        end
+      end
+      while (u_link.pending_total() != 0) @(posedge clk_core);
+      cycles(4);
+      u_out.credit_delay_min = 300;
+      u_out.credit_delay_max = 300;
+      wr(ADDR_CTRL, 32'd1);
+      drain(4000, what);
+      u_out.credit_delay_min = 1;
+      u_out.credit_delay_max = 3;
+    end
+  endtask
+
+  // Fill the crosspoint buffer of every output of a list, each from an input VC of its own
+  task automatic fill_crosspoints(input int outputs[$], input string what);
+    foreach (outputs[k]) u_out.stall_pct[outputs[k]] = 100;
+    foreach (outputs[k]) repeat (3) send_to(2 * (k % 4) + k / 4, fill_target(outputs, k), 4);
+    cycles(120);
+    foreach (outputs[k]) u_out.stall_pct[outputs[k]] = 0;
+    drain(2000, what);
+  endtask
+
+  // Every output at one VC depth and one crosspoint depth, each filled to its depth
+  task automatic sweep_fill(input int vc_depth, input int xp_depth, input bit fill_vc);
+    int    outputs[$];
+    string what;
+    what = $sformatf("VC depth %0d, crosspoint depth %0d", vc_depth, xp_depth);
+    u_out.clear_statistics();
+    u_out.credit_delay_min = 1;
+    u_out.credit_delay_max = 3;
+    for (int host = 6; host <= 7; host++) begin
+      $display("%s: %s, port %0d", test_name, what, host);
+      core_reset(2);
+      configure(3'(host), {4'd1, 4'd1, 4'd1}, {4'd2, 4'd2, 4'd2});
+      u_link.gen_size_m1 = {4'd2, 4'd2, 4'd2};
+      for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, vc_depth, xp_depth);
+      enable_block();
+      outputs.delete();
+      if (host == 7) outputs.push_back(6);
+      else for (int o = 0; o < NUM_PORTS; o++) if (o != 6) outputs.push_back(o);
+      if (fill_vc) fill_vc_depth(outputs, what);
+      fill_crosspoints(outputs, what);
+      foreach (outputs[k]) begin
+        int ov;
+        ov = fill_target(outputs, k);
+        if (fill_vc && u_out.max_outstanding[ov] != vc_depth) begin
+          fail($sformatf("%s: (%0d,%0d) held at most %0d flits downstream", what, ov / 8, ov % 8,
+                         u_out.max_outstanding[ov]));
+        end
+        if (u_out.max_xp[outputs[k]] != xp_depth) begin
+          fail($sformatf("%s: crosspoint buffer of output %0d held at most %0d flits", what, outputs[k],
+                         u_out.max_xp[outputs[k]]));
+        end
+      end
+      $display("%s: %s: %0d outputs filled", test_name, what, outputs.size());
+    end
+    read_counters();
   endtask
 
   // Two input VCs on one output VC, and a head behind a stalled tail
@@ -1237,6 +1503,29 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  // Queue a packet of every lookahead value on every input VC and let them all arrive
+  // Sent while ENABLE is low, the heads wait in their rings and are decoded when read. Each
+  // destination matches this node in the dimensions ahead of the hop, as dimension order has it,
+  // and the input VCs of the two batches step its coordinate of the hop's dimension through 16
+  // distances, so the next lookahead depends on where the hop lands.
+  task automatic held_heads(input logic [11:0] coord, input logic [11:0] size_m1, input int batch);
+    for (int lookahead = 0; lookahead < NUM_PORTS; lookahead++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic [11:0] dest;
+        for (int d = 0; d < 3; d++) begin
+          int size;
+          size = int'(size_m1[4*d +: 4]) + 1;
+          if (d < lookahead / 2) dest[4*d +: 4] = coord[4*d +: 4];
+          else if (d == lookahead / 2) dest[4*d +: 4] = 4'((int'(coord[4*d +: 4]) + v + 8 * batch) % size);
+          else dest[4*d +: 4] = 4'($urandom_range(size - 1, 0));
+        end
+        u_link.add_packet(v, 3'(lookahead), dest, 1'($urandom_range(1, 0)), $urandom_range(2, 1));
+      end
+    end
+    while (u_link.pending_total() != 0) @(posedge clk_core);
+    cycles(4);
+  endtask
+
   // Routing over several torus sizes and port numbers
   task automatic test_routing();
     logic [2:0]  ports[8];
@@ -1253,10 +1542,11 @@ module torus_ingress_tb;
     for (int k = 0; k < 8; k++) begin
       if (k > 0) core_reset(4);
       configure(ports[k], coords[k], sizes[k]);
-      enable_block();
       $display("%s: port %0d at (%0d,%0d,%0d) in %0dx%0dx%0d", test_name, ports[k], coords[k][3:0],
                coords[k][7:4], coords[k][11:8], sizes[k][3:0] + 1, sizes[k][7:4] + 1, sizes[k][11:8] + 1);
       u_link.gen_size_m1 = sizes[k];
+      held_heads(coords[k], sizes[k], 0);
+      enable_block();
       for (int n = 0; n < 70; n++) begin
         logic [2:0] lookahead;
         logic [11:0] dest;
@@ -1265,6 +1555,12 @@ module torus_ingress_tb;
         u_link.add_packet($urandom_range(7, 0), lookahead, dest, 1'($urandom_range(1, 0)),
                           $urandom_range(3, 1));
       end
+      drain(3000, test_name);
+
+      // Heads held again, now that the configuration is locked
+      wr(ADDR_CTRL, 32'd0);
+      held_heads(coords[k], sizes[k], 1);
+      wr(ADDR_CTRL, 32'd1);
       drain(3000, test_name);
       read_counters();
     end
