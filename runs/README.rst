@@ -180,6 +180,16 @@ typical-only model, so every slack here is an estimate.
      - 11,152
      - 79,782
      - 5e91922
+   * - `Clock tree of 5e91922 <16_cts_5e91922.rst>`_
+     - clock tree
+     - +30.0 after the tree (30 ps margin met)
+     - 0 after the tree
+     - +12.7 after the tree
+     - 0.70%
+     - not routed
+     - 12,129 after the tree
+     - 87,469 after the tree (4,748 hold cells)
+     - 5e91922, flow a8d0d97
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
