@@ -3,12 +3,14 @@
 `torus_ingress` is the dateline virtual-channel ingress port of an eight-port
 3D-torus switch, in ASAP7. Every cycle it takes one 256-bit flit from the link
 layer on its south edge, buffers it in one of eight virtual channels (eight
-48-flit rings in twelve 128x64 SRAMs, two flits per VC staged in flops),
+48-flit rings in twelve 128x64 SRAMs, three flits per VC staged in flops),
 routes it in dimension order with dateline classes, allocates an output VC and
 its downstream credit, and sends it to the crossbar on its north edge. The
 base revision is built for 1.03125 GHz and the ECO revision for 1.0625 GHz.
 
-![Routed block of run 12 (2ed8091, RTL b4ffed9), M4 to M7](runs/routed_12.png)
+![Placement of the frozen RTL, run 15 (5e91922)](runs/place_15.png)
+
+The last routed block, of the old pipeline, is [run 12](runs/routed_12.png).
 
 The plan is [doc/plan.rst](doc/plan.rst), the behaviour at the ports and
 registers is [doc/interface.rst](doc/interface.rst), and the review of the plan
@@ -16,67 +18,69 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The figures below come from the runs named in the last column. Timing at
-placement has ideal clocks and placement parasitics, timing after the clock
-tree has propagated clocks and placement parasitics, and every figure that
-involves the SRAMs rests on their typical-only model, so it is an estimate.
-RTL 2c34826 and b4ffed9 are the same logic (b4ffed9 rewrites one decode so that
-Icarus elaborates it, proved equivalent); the RTL has not changed since.
-Run 12 is `make signoff` on a clean clone of 2ed8091 (RTL b4ffed9, outline
-370.44 x 70.2 um) on a machine with no earlier build: it reached GDS at
-13:36 with detailed routing clean, and the figures below come from its
-sign-off run unless named otherwise. The changes after it (98423ca, a clock
-buffer for each SRAM; 6d671b9, scan port net names) are not in its build;
-the second was applied to its routed database by `make eco`.
+The pipeline was restructured in this revision. The pick's one-cycle loop
+now reads only registered flags in the control column, and everything that
+leaves the column for a slice comes from a register of that slice. **RTL
+freeze is declared at 5e91922**: its placement meets the freeze goal of
+-48 ps at 969.7 ps with -0.0 ps (run 15). The last routed block and the last
+sign-off run (run 12) are of the old pipeline (RTL b4ffed9) in its old
+outline; their figures are kept below, marked "old pipeline", until a routed
+run of the frozen RTL replaces them. Timing at placement has ideal clocks and
+placement parasitics, timing after the tree has propagated clocks and
+placement parasitics, and every figure that involves the SRAMs rests on their
+typical-only model, so it is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Testbench, twelve runs | all pass | all pass | `make function`, 2c34826 |
-| Throughput in / out | at least 0.99 flit per cycle each | 1.000 / 0.998 (263 Gb/s at 1.03125 GHz) | `workload` run, 2c34826 |
-| Head latency into an empty VC | at most 6 cycles | 5 (grant needed), 4 (output VC owned), on every input VC | `latency` run, e082b70 |
-| Coverage, lines and branches | at least 90% | 100%, 99.6% | `make function`, e082b70 |
-| Mutants, all and control | at least 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three argued unreachable) | `make function`, e082b70 |
-| Protocol models | no error | pass; 10 planted faults caught | `make model`, [doc/models.rst](doc/models.rst) |
-| Cells | about 48,000 as placed (bar 96,000) | 57,305 synthesized; 74,797 routed (12 SRAMs, 4,490 taps, 6,110 hold cells, 16,832 repair and hold buffers in all) | [run 12](runs/12_release_2ed8091.rst), 2ed8091 |
-| Utilization at start | 46% | 43.5% (floorplan's effective utilization); the floorplan check passes in CI | run 12 |
-| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps | **-196.9 ps** (TNS -854,232 ps) | [run 10](runs/10_release_5dff620.rst); run 12 has the same placement |
-| Setup WNS after the clock tree, slow corner | met | **-278.5 ps** (TNS -1,275,166 ps); -263.5 ps with global-route parasitics | run 12 |
-| Setup WNS routed, sign-off | met at every corner | **-311.9 ps** at SS (7,176 of 18,770 endpoints); +52.0 ps at TT, +176.8 ps at FF | run 12, sign-off command |
-| Worst hold routed, sign-off | met at every corner | +11.0 ps (SS), +3.8 ps (TT), **-5.3 ps** (FF, two scan hops, -1.2 ps the other) | run 12, sign-off command |
-| Hold cells | within the plan's 9,500 for tree, hold and scan buffers | 6,110 HB cells (5,937 after the tree, 173 at global route) | run 12 |
-| Mean arrivals of the two clocks | within 30 ps | 4.6 ps (SS), 6.6 ps (FF) on the routed block with the flow's SPEF | run 12, `make check-clock` |
-| Clock skew of `clk_core` | about 30 ps (goal) | **100.3 ps** (SS), 70.3 ps (FF) on the routed block; insertion 369 to 470 ps at SS; the counter gates' registers come late | run 12, `make check-clock` |
-| Clock-pin slew at TT | at most 60 ps | **83.2 ps**, 39 pins over after extraction, 36 of them on the leaves that carry SRAM clock pins; with a buffer per SRAM (flow from 98423ca) none over 60 ps with global-route parasitics (worst 54.2 ps), not yet routed | run 12, sign-off command and scratch sessions |
-| SLVT share | at most 32% (28% planned in the base) | 14.3% (9,973 of 69,525 cells) | run 12, `make check-vt` |
-| Outputs known after reset, gate level | all | all 20 in 179 core cycles, 19 registers at reset values; scan shift through 16 chains and 8,877 flops passes | run 12 after `make eco`, `make gate-sim`, `make scan-sim` |
-| DRC, routing, LVS, IR, power | clean; IR within 3% | routing 0 violations, opens and shorts; drc and lvs pass; IR 2.15% (VDD), 2.05% (VSS); 114.9 mW at TT on the workload; slew at SS **30 pins over 320 ps** (worst 334.8 ps) | run 12, sign-off command (IR, power after the ECO below) |
-| Routing, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL.** Run 12's netlist declared 32 scan port buffer names twice, which stopped seven netlist checks; the scripted ECO `make eco` (6d671b9) renamed them, and all seven then passed. Open after it: setup at SS, hold at FF, clock slew at TT, slew at SS, record | [run 12](runs/12_release_2ed8091.rst) |
-| ECO revision at 1.0625 GHz, at most 4% of instances | met | not started | |
+| Testbench, twelve runs (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 / 0.994 flit per cycle (262 Gb/s at 1.03125 GHz) | `make bench`, 5e91922 |
+| Routing write check, depth-2 stream | no decode after a routing write; rate reported | 112 cycles after a write, none decoded; 0.667 flit per cycle at depth 2 | `make bench-route-cfg`, `make stream-depth`, b04fb10 |
+| Coverage, lines and branches | at least 90% | 100% of lines (733), 99.6% of branches (276 of 277) | `make function`, the testbench of a8d0d97 on the frozen RTL |
+| Mutants, all and control | at least 85% of each | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; a second seed was still running at the session's end | `make function`, the testbench of a8d0d97 on the frozen RTL |
+| Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | `make model`, f1a1719 |
+| Cells | about 48,000 as placed (limit 96,000) | 84,408 synthesized at `STAGE_DEPTH` 3 (72% over the estimate, the cost of the restructure, see the plan's Size); 79,782 placed without taps | [run 14](runs/14_rtl_b04fb10.rst) |
+| Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, core 397.60 x 79.38 um, aspect 5.01, 46.0% | f7f5958, [run 13](runs/13_rtl_40e0e3b.rst) |
+| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps before RTL freeze | -0.0 ps at 969.7 ps (1 endpoint; -28.5 ps and 34 endpoints at 941.2 ps) | [run 15](runs/15_rtl_5e91922.rst), 5e91922 (RTL freeze); runs 13 and 14 before it: -154.7 and -75.5 ps |
+| Setup after the clock tree, slow corner | met | +30.0 ps with the 30 ps repair margin met (TNS 0), from -45.4 ps before the setup repair | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
+| Hold cells after the tree | within the plan's 9,500 for tree, hold and scan buffers | 4,748 HB cells after restitching the chains by clock arrival (8,958 without, run 13); hold +12.7 ps | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
+| Mean arrivals of the two clocks | within 30 ps | 16.9 ps (slow), 25.5 ps (fast) | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
+| Setup WNS routed, sign-off | met at every corner | old pipeline: **-311.9 ps** at SS | run 12, 2ed8091 (RTL b4ffed9) |
+| Worst hold routed, sign-off | met at every corner | old pipeline: **-5.3 ps** at FF on two scan hops | run 12 |
+| Clock skew of `clk_core` | about 30 ps (goal) | old pipeline: **100.3 ps** at SS, caused by the tree's buffers being pushed out of the east fence (now joined to it, 8f47603: 141 ps to 76 ps of spread at placement on run 12's placement) | run 12, [run 13](runs/13_rtl_40e0e3b.rst) |
+| Clock-pin slew at TT | at most 60 ps | old pipeline: **83.2 ps**; a clock buffer per SRAM since 98423ca, not yet routed | run 12 |
+| Slew at SS | at most 320 ps | old pipeline: **334.8 ps** on 30 pins; repair with a 15% margin since 9efd2f2, not yet routed | run 12 |
+| DRC, routing, LVS, IR, power | clean; IR within 3% | old pipeline: routing clean, drc and lvs pass, IR 2.15% / 2.05%, 114.9 mW at TT | run 12 after `make eco` |
+| Hand-off views | LEF, Liberty per corner, pin order, SPEF, SDC, GDS, read back | built and read back on run 12's routed block | `make views`, `make views-check`, 0ed2531 |
+| Routing, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (run 12, old pipeline); no routed run of the new RTL yet | run 12 |
+| ECO revision at 1.0625 GHz, at most 4% of instances | met | configuration, touched-instance and macro checks ready (7f49606); no rounds yet | |
 
-Closed: the specification, the plan and its review, both protocol models, the
-RTL with the pick selected last and the clock-gate enables freed from it, the
-testbench with its coverage and mutants, the constraints, the flow to GDS with
-its own tree balancing and hold repair, the own checks of the layout, and CI.
-Run 12, `make signoff` from a clean clone of 2ed8091, built the block to GDS
-in four hours with no global-route overflow and no detailed-route violation,
-and ran the sign-off command on it.
+Closed in this revision: the restructured pipeline in the plan and the
+interface specification, with a fresh review of 13 faults (R39 to R51) and one
+more from the Murphi model (R52); the RTL at ``STAGE_DEPTH`` 3, its bench and
+both protocol models; the outline from its netlist; the east fence keeping
+its tree and repair buffers; the SRAM's early derate at FF (R37); the hand-off
+views and their read-back check (R12, R38); the ECO configuration and its own
+checks.
 
-Open: setup timing, 197 ps short of the goal at placement and 312 ps at
-sign-off (SS). Three attempts have missed it: floorplan and fences (runs 03
-to 07), an allocator restructure that was not merged (run 04), and selecting
-by the pick last everywhere (run 09). What limits it is the one-cycle loop
-itself: the pick arrives at about 550 ps and its fan-out to 2,048 output
-multiplexer inputs, the staging loads and the credit counters costs another
-380 ps, and the `clk_core` skew comes on top after the tree. Hold misses by
-5.3 ps at FF on two scan hops after extraction; the next step for it is a
-scripted hold ECO on the routed database. Clock slew at TT is addressed for
-the SRAM leaves in the flow (98423ca) and not yet routed; two gated staging
-leaves remain. Slew at SS misses by 15 ps on 30 pins. The RTL proposed for
-freeze is b4ffed9: no run has called for an RTL change since, and setup is
-a known miss of the architecture's loop, listed above.
+Open: no routed block of the frozen RTL yet, so every routed and sign-off
+figure above is still run 12's, of the old pipeline, and stands in
+`signoff/pending` (setup and hold, slew at SS, clock-pin slew at TT, skew,
+record). The flow changes that address them (fence join, SRAM clock buffers,
+restitch, setup repair, repair margins) are in and were judged up to the tree
+(run 16). The aim of zero slack at 941.2 ps after placement is missed by
+28.5 ps on 34 endpoints, the pick's wire to the slice copies (review row
+R48). The scripted hold ECO on a routed database did not finish (it stopped
+in detailed routing on DRT-1231 on run 12's database). Review row R52 has no
+directed testbench run yet. The ECO revision has its configuration and own
+checks but no rounds, and there is no release.
 
 Nothing is signed off: no `signoff` run has reached SIGNOFF PASS. The open
 items stand in [signoff/pending](signoff/pending).
+
+CI places the wirelength-driven variant (`ci`), not the flow's own
+timing-driven placement: the timing-driven global placement of this netlist
+takes 10 minutes on 8 threads (run 14), and with synthesis (6 minutes), the
+floorplan and the bench CI would pass its 20-minute aim. A crash in
+timing-driven placement therefore shows only in `make place`.
 
 ## Using the repository
 
@@ -101,7 +105,8 @@ targets:
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make bench-route-cfg`, `make stream-depth` | Testbench variants beside the sign-off bench: every run with the routing write check bound into the design, and the stream run at `STAGE_DEPTH` 2 (`STAGE_DEPTH=N` for another) |
 | `make model` | The Murphi models of the protocol and the pipeline (outside CI) |
-| `make scan-sim` | A shift simulation through every scan chain of the placed database |
+| `make scan-sim` | A shift simulation through every scan chain (the placed database with its chain list, or a later one with the list restitched after the tree) |
+| `make eco-touched`, `make eco-macros`, `make eco-vt` | Own checks of the ECO database against the base: touched instances within 4%, macro places, SLVT share; the first two have `-fault` twins |
 | `make xcheck` | The four-state reset check in Icarus |
 | `make picture` | The placement picture |
 
