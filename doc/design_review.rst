@@ -424,7 +424,9 @@ the test or run that covers it exists and passes; the status names it.
        from the synthesis of the restructured RTL.
      - Single-VC stream at 0.99 flit per cycle at depth 3, and its rate
        reported at depth 2. Plan size table from that synthesis.
-     - open: restructured RTL not yet in
+     - closed: run 15 (5e91922, outline of f7f5958) and the bench's
+       ``stream`` at 1.000 flit per cycle; 0.667 at depth 2
+       (``make stream-depth``)
    * - R40
      - The plan did not say when a refilled flit becomes eligible. Flags
        formed one cycle after its tag would cycle a slot in four cycles, 0.75
@@ -433,7 +435,8 @@ the test or run that covers it exists and passes; the status names it.
      - The flags registered at the end of M include the refilled flit.
      - Single-VC stream from the ring at 0.99 flit per cycle. Murphi pipeline
        model with the refill timing.
-     - open: restructured RTL not yet in
+     - closed: bench ``stream`` at 1.000 flit per cycle on 5e91922, and the
+       pipeline model
    * - R41
      - Flags taken from the counter register rather than its next value let
        two picks through on one VC credit, or on one port credit from two
@@ -443,7 +446,8 @@ the test or run that covers it exists and passes; the status names it.
        the registered pick's output VC or port needs the flag for at least 2.
      - Testbench credit run with a VC credit and a port depth of 1. Murphi
        pipeline fault with the correction dropped.
-     - open: restructured RTL not yet in
+     - closed: bench ``credit`` with VC depths 1 and 2 on every output VC
+       (a8d0d97), and the pipeline model's fault 5
    * - R42
      - A tail that keeps its output VC leaves it held until the registered
        pick's update, so the next head on that output VC waits one cycle. A
@@ -453,7 +457,9 @@ the test or run that covers it exists and passes; the status names it.
        registered tail that kept it, with the flag for at least 2 VC credits.
      - Same-class stream at 0.99 flit per cycle with short packets, from one
        input VC and from two.
-     - open: restructured RTL not yet in
+     - closed: bench ``stream`` with one-flit packets taking over on one
+       output VC (1.000 flit per cycle); the row count of a take-over was
+       fixed on the way (f4718bc)
    * - R43
      - A grant term read straight from the broadcast would let a stale
        ownership after a release or a core reset, or a second head after the
@@ -465,7 +471,8 @@ the test or run that covers it exists and passes; the status names it.
        reset rules apply unchanged.
      - Testbench contention and reset runs, whose output model checks that
        every flit is sent on a granted, unshared output VC.
-     - open: restructured RTL not yet in
+     - closed: bench ``contention`` and ``reset`` on 5e91922, with the
+       output model's ownership checks, and the messages model
    * - R44
      - Downstream credits across owners looked undefined when the plan is
        read alone.
@@ -493,7 +500,7 @@ the test or run that covers it exists and passes; the status names it.
        ignored until the first ``ENABLE`` after a reset (R18).
      - Testbench reset run with a pick registered, a refill in M and a
        packet half sent. Four-state reset check.
-     - open: restructured RTL not yet in
+     - closed: bench ``reset`` and ``make xcheck`` on 5e91922
    * - R47
      - A refilled head needs its output VC's dateline bit as well as its
        lookahead, and the refill path has no decoder.
@@ -510,7 +517,8 @@ the test or run that covers it exists and passes; the status names it.
      - Budgeted: it has the rest of the cycle for at most 130 um. Placement
        runs report the path.
      - Placement run record with the ten worst paths by group.
-     - open: no placement of the restructured RTL yet
+     - open: the path is the worst at 941.2 ps after placement (run 15,
+       -28.5 ps on the slices' copies of the pick), and met at 969.7 ps
    * - R49
      - A bypass and a refill of two VCs can write the slices' staging in one
        cycle.
@@ -518,7 +526,8 @@ the test or run that covers it exists and passes; the status names it.
      - Two registered write descriptors per slice.
      - Sustained workload with mixed traffic, and the RTL assertion that
        slices and column agree one cycle later.
-     - open: restructured RTL not yet in
+     - closed: bench ``workload`` on 5e91922 with the RTL assertion that the
+       slices follow the column one cycle later
    * - R50
      - The list of behaviour that the Murphi pipeline model follows was too
        short to find R41 to R43.
