@@ -649,8 +649,8 @@ AXI4-Lite behaviour
   holds both. When a write, with both its address and its data taken, and a
   read could both start in the same cycle, the write goes first. A read whose
   address is taken while a write still lacks its data goes first.
- A write takes effect at a ``clk_core`` edge before its B
+  A write takes effect at a ``clk_core`` edge before its B
   response is presented, so the next access sees it.
- Each access is answered within 8 ``clk_axi`` cycles of its
+  Each access is answered within 8 ``clk_axi`` cycles of its
   last handshake while ``axi_bready`` or ``axi_rready`` is high. Responses are
   OKAY (0) or SLVERR (2).

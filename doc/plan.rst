@@ -583,7 +583,7 @@ register, the raw port registers and four copies of every slice control.
 
 .. list-table:: Flow synthesis of the restructured RTL
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Count
      - ``STAGE_DEPTH`` 2
@@ -604,7 +604,11 @@ register, the raw port registers and four copies of every slice control.
      - 0.667
      - 1.000
 
-Depth 3 is taken. The synthesized count is 72% over the requirement's
+The frozen RTL (5e91922) adds the column's configuration copies and the
+per-port copies that closed placement: 84,408 cells, 13,174 flops and
+13,778 um² at depth 3.
+
+Depth 3 is taken. The synthesized count of 40e0e3b is 72% over the requirement's
 estimate of about 48,000 and stays under the limit of 96,000 cells. Of the
 flops, 7,117 are in the four slices (6,144 of them staging data), about
 4,300 in the control column and 1,400 in the register file and AXI slave.
