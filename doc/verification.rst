@@ -474,3 +474,19 @@ Not covered
 * ``STAGE_DEPTH`` of 2 in any run but ``stream``, and its rate, which is
   printed but not judged.
 * Scan.
+
+Mutants on the frozen RTL
+-------------------------
+
+On 5e91922, with the testbench of a8d0d97 (every reachable output VC swept
+through grant, credits at VC depths 1 and 2, back-to-back one-flit packets,
+take-over and release, and heads held while ``ENABLE`` is low with every
+lookahead), the mutant check caught 27 of 30 (all) and 17 of 20 (control) at
+the committed seed, and 25 of 30 and 17 of 20 at seed 2 (``--seed 2``). The
+second is one short of the 85% bar and stays a listed miss. Survivors on the
+output VCs (6, v) and (7, v) with odd v cannot be caught from the ports,
+because a host lookahead always gives dateline 0 and no route names them.
+The survivors on ``next_idle``, the grant term of (2, 3) and, at seed 2,
+``f_reach_idle[3]``, ``next_free`` and the ``ready`` compare were neither
+caught nor argued. The run table above gives the cycle counts of an earlier
+bench; ``stream`` and ``credit`` now take about 37,600 and 33,300 cycles.

@@ -35,7 +35,7 @@ typical-only model, so it is an estimate.
 | Testbench, twelve runs (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 / 0.994 flit per cycle (262 Gb/s at 1.03125 GHz) | `make bench`, 5e91922 |
 | Routing write check, depth-2 stream | no decode after a routing write; rate reported | 112 cycles after a write, none decoded; 0.667 flit per cycle at depth 2 | `make bench-route-cfg`, `make stream-depth`, b04fb10 |
 | Coverage, lines and branches | at least 90% | 100% of lines (733), 99.6% of branches (276 of 277) | `make function`, the testbench of a8d0d97 on the frozen RTL |
-| Mutants, all and control | at least 85% of each | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; a second seed was still running at the session's end | `make function`, the testbench of a8d0d97 on the frozen RTL |
+| Mutants, all and control | at least 85% of each | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; **25 of 30** and 17 of 20 at seed 2, one short of the bar (listed miss; eight survivors sit on the output VCs (6,v) and (7,v) with odd v, which no route can name) | `make function`, the testbench of a8d0d97 on the frozen RTL |
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | `make model`, f1a1719 |
 | Cells | about 48,000 as placed (limit 96,000) | 84,408 synthesized at `STAGE_DEPTH` 3 (72% over the estimate, the cost of the restructure, see the plan's Size); 79,782 placed without taps | [run 14](runs/14_rtl_b04fb10.rst) |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, core 397.60 x 79.38 um, aspect 5.01, 46.0% | f7f5958, [run 13](runs/13_rtl_40e0e3b.rst) |
