@@ -544,7 +544,10 @@ the test or run that covers it exists and passes; the status names it.
      - medium
      - The column's tags are not gated.
      - Netlist check that no clock gate enable is in the pick's fan-out.
-     - open: restructured RTL not yet in
+     - closed: ``make check-gate-enables`` on the netlist of 5e91922 (136
+       clock gates, none of whose enable cones reaches one of the 468
+       pick-loop registers); its fault twin opens one staging gate from the
+       pick and is caught
    * - R52
      - A head granted and picked in one cycle leaves its output VC idle in
        the registered state during X. With the output VC wanted and no other

@@ -446,9 +446,19 @@ check fail.
    * - ``make scan-sim``
      - A pattern flushed through each of the 16 chains in shift mode.
      - ``scan-sim-fault`` swaps two flops of one chain.
+   * - ``make check-gate-enables``
+     - The enable cone of every clock gate in the synthesized netlist
+       ``1_2_yosys.v``, traced back through combinational cells to registers
+       and ports, must hold no register of the pick loop (eligibility flags,
+       registered pick, round-robin pointer, request slots and the column's
+       staging tags). The fan-out of those registers is traced forward as
+       well and must reach no gate enable. The check fails when a register
+       pattern matches nothing or no clock gate is found.
+     - ``check-gate-enables-fault`` opens the gate of staging entry 0 of VC 0
+       in slice 0 from the pick, the net that loads that slice's ``pop_q[0]``.
 
 You can point a check at another database with ``VT_DB``, ``CLOCK_DB``,
-``CLOCK_SPEF``, ``GATE_NETLIST`` and ``SCAN_DB``. The arrival of the port
+``CLOCK_SPEF``, ``GATE_NETLIST``, ``GATE_ENABLE_NETLIST`` and ``SCAN_DB``. The arrival of the port
 registers and a gate-level run started from all ones are judged by
 ``signoff``. The gate-level run is short and idle, with no traffic after
 reset, and its planted fault is an output flop rather than an interior one.

@@ -1,14 +1,15 @@
 # Own physical checks
 
-.PHONY: check-vt check-vt-fault check-clock check-clock-fault gate-sim gate-sim-fault
+.PHONY: check-vt check-vt-fault check-clock check-clock-fault gate-sim gate-sim-fault \
+	check-gate-enables check-gate-enables-fault
 
 CHECK_OUT := build/checks
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
 
 # Run the fault twins in bash
 # Each expects its check to fail, so the check's own status has to survive the pipe to tee.
-check-vt-fault check-clock-fault gate-sim-fault: SHELL := /bin/bash
-check-vt-fault check-clock-fault gate-sim-fault: .SHELLFLAGS := -o pipefail -c
+check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault: SHELL := /bin/bash
+check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault: .SHELLFLAGS := -o pipefail -c
 
 # Take the final database by default
 VT_DB ?= $(RESULTS)/6_final.odb
@@ -71,3 +72,22 @@ gate-sim-fault:
 		| tee $(CHECK_OUT)/gate_fault/check.log
 	grep -q '^GATE SIM FAIL: .*unknown: link_credit_valid' $(CHECK_OUT)/gate_fault/check.log
 	@echo "gate-sim-fault: the flop without reset was caught"
+
+# Keep the pick off every clock gate enable
+# It reads the synthesized netlist as it stands and builds nothing, so a stale or missing
+# netlist is not remade here. The pick-loop registers are named in the script.
+GATE_ENABLE_NETLIST ?= $(RESULTS)/1_2_yosys.v
+GATE_ENABLE_CHECK = $(PYTHON_EXE) scripts/check_gate_enables.py
+
+check-gate-enables:
+	mkdir -p $(CHECK_OUT)/gate_enables
+	$(GATE_ENABLE_CHECK) $(GATE_ENABLE_NETLIST) $(CHECK_OUT)/gate_enables/cones.tsv $(call corner_libs,SLOW)
+
+check-gate-enables-fault:
+	rm -rf $(CHECK_OUT)/gate_enables_fault && mkdir -p $(CHECK_OUT)/gate_enables_fault
+	$(PYTHON_EXE) tests/cases/gate_enable_pick.py $(GATE_ENABLE_NETLIST) $(CHECK_OUT)/gate_enables_fault/1_2_yosys.v
+	! $(GATE_ENABLE_CHECK) $(CHECK_OUT)/gate_enables_fault/1_2_yosys.v $(CHECK_OUT)/gate_enables_fault/cones.tsv \
+		$(call corner_libs,SLOW) | tee $(CHECK_OUT)/gate_enables_fault/check.log
+	grep -q '^GATE ENABLE FAIL: enable of g_slice\[0\]\.u_slice\.g_vc\[0\]\.g_entry\[0\]\.u_gate\.u_icg depends on [0-9]* pick-loop registers' \
+		$(CHECK_OUT)/gate_enables_fault/check.log
+	@echo "check-gate-enables-fault: the staging gate opened by the pick was caught"

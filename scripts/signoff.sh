@@ -40,6 +40,7 @@ step scan-sim make scan-sim SCAN_DB=$results/6_final.odb
 step vt-share make check-vt
 step clock-tree make check-clock
 step gate-sim make gate-sim
+step gate-enables make check-gate-enables
 step xcheck make xcheck
 
 if [ -n "$failed_names" ]; then
