@@ -112,19 +112,42 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish do-gds
 
-# Scripted ECO on the routed database
-# It reads the routed database of ECO_FROM as it stands and builds nothing before it, renames
-# the nets that share an instance's name (flow/eco_names.tcl), and writes the variant eco,
-# which the sign-off command judges with -D variant=eco. Shapes do not change, so the GDS and
-# the synthesized netlist are copied.
+# Timing ECO revision at 1.0625 GHz
+# Each round swaps threshold voltages on the routed base (eco/vt_round.tcl), timed with the
+# parasitics that the sign-off command extracts from the base. A swap keeps the cell's
+# footprint and pins, so no wire moves, the base's parasitics stay exact, and nothing is
+# routed again. The variant eco is judged by signoff/torus_ingress_eco.toml.
 ECO_FROM ?= base
 ECO_SOURCE := build/flow/$(DESIGN)/$(ECO_FROM)/results
-ECO_RESULTS := build/flow/$(DESIGN)/eco/results
-eco:
-	test -f $(ECO_SOURCE)/6_final.odb && test -f $(ECO_SOURCE)/6_final.gds
+ECO_DIR := build/flow/$(DESIGN)/eco
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_SPEF := $(ECO_DIR)/extraction/parasitics
+ECO_PERIOD_PS := 941.176
+ECO_CORES := 4
+ORFS_ECO = $(ORFS_BACKEND) \
+	FLOW_VARIANT=eco \
+	WORK_HOME=$(CURDIR)/$(ECO_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
+	NUM_CORES=$(ECO_CORES)
+
+# Parasitics of the base
+$(ECO_SPEF)/SS.spef: $(ECO_SOURCE)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_FROM) -j $(ECO_CORES) --out $(ECO_DIR)/extraction
+	test -s $(ECO_SPEF)/SS.spef && test -s $(ECO_SPEF)/FF.spef
+
+# Rounds
+# Round 1 speeds up the setup paths at the ECO period with 10 ps to spare, then slows the
+# hold paths that the swaps made too fast.
+eco: $(ECO_SPEF)/SS.spef
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	ECO_IN=$(ECO_SOURCE)/6_final.odb ECO_OUT=$(ECO_RESULTS) openroad -no_init -no_splash -exit flow/eco_names.tcl
-	cp $(ECO_SOURCE)/6_final.gds $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
+	ECO_IN_DB=$(CURDIR)/$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_OUT=$(CURDIR)/$(ECO_RESULTS) \
+		ECO_ROUND=1 ECO_SETUP_MARGIN=10 CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+		$(ORFS_ECO) run RUN_LOG_NAME_STEM=eco_round1 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
+	$(ORFS_ECO) do-gds
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
 
 # Hand-off views: timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC
 # They are written from the routed results of VIEWS_VARIANT as they stand, and nothing is

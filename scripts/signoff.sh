@@ -24,15 +24,23 @@ step() {
 # Build the block to GDS
 step build make final
 
-# Run the sign-off command
+# Judge one revision
 # Only SIGNOFF PASS counts. SIGNOFF OPEN exits 0 with misses on the pending list, so the
 # verdict line is read as well.
-step command signoff run signoff/torus_ingress.toml --out build/signoff/full
-verdict=$(grep -h "^SIGNOFF " "$out/command.log" | tail -1)
-echo "signoff: verdict ${verdict:-missing}"
-if [ "$verdict" != "SIGNOFF PASS" ] && [[ " $failed_names " != *" command "* ]]; then
-  failed_names="$failed_names command"
-fi
+judge() {
+  local name="$1" config="$2" folder="$3"
+  step "$name" signoff run "$config" --out "$folder"
+  verdict=$(grep -h "^SIGNOFF " "$out/$name.log" | tail -1)
+  echo "signoff: $name verdict ${verdict:-missing}"
+  if [ "$verdict" != "SIGNOFF PASS" ] && [[ " $failed_names " != *" $name "* ]]; then
+    failed_names="$failed_names $name"
+  fi
+}
+judge command signoff/torus_ingress.toml build/signoff/base
+
+# Build and judge the ECO revision
+step eco make eco
+judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
 
 # Run the project's own checks
 step floorplan make check-floorplan
@@ -42,6 +50,15 @@ step clock-tree make check-clock
 step gate-sim make gate-sim
 step gate-enables make check-gate-enables
 step xcheck make xcheck
+step eco-touched make eco-touched
+step eco-macros make eco-macros
+step eco-vt make eco-vt
+
+# Write and read back the hand-off views of both revisions
+for variant in base eco; do
+  step views-$variant make views VIEWS_VARIANT=$variant
+  step views-check-$variant make views-check VIEWS_VARIANT=$variant
+done
 
 if [ -n "$failed_names" ]; then
   echo "signoff: failed steps:$failed_names"

@@ -97,7 +97,7 @@ targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
-| `make eco` | The scripted ECO on a routed database (`ECO_FROM`, default `base`): renames nets that share an instance's name, writes the variant `eco`, judged with `signoff run ... -D variant=eco` |
+| `make eco` | The ECO revision at 1.0625 GHz from the routed base (`ECO_FROM`, default `base`): extracts the base with the sign-off command, swaps threshold voltages on the setup paths and slows the hold paths (`eco/vt_round.tcl`), writes the variant `eco` with its GDS, judged by `signoff/torus_ingress_eco.toml` |
 | `make signoff` | The whole build to GDS, the sign-off command and the own checks; exits non-zero unless all pass (outside CI, hours) |
 | `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
 | `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance, gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
