@@ -1024,8 +1024,24 @@ as they are, the logic stays equivalent to the frozen RTL, and the port
 budgets keep their fractions of the period. Any RTL or test change is a patch
 in ``eco/`` that ``make`` applies to a copy.
 
+The first rounds swap threshold voltages only. A cell and its LVT, RVT and
+SLVT twins share the footprint and the pin shapes (the kit's LEF differs only
+in the implant layer), so a swap moves no wire and the base's extracted
+parasitics stay exact for every round. The base places most cells in RVT
+(66% of the cells after the tree of run 16, 8.6% SLVT), which leaves room for
+the 28.5 ps step from 969.7 ps to 941.2 ps. A round takes the worst path to
+every endpoint under the margin, swaps each of its combinational cells to
+SLVT, and repeats until no endpoint fails. A hold miss at FF then gets cells
+on its path slowed by one Vt step, the launching register included, where
+their setup slack allows. Clock tree cells are never swapped. Cells that have
+to be resized or added need an incremental detailed route of the whole block
+(over an hour on run 12's database), so they are left to a later round if the
+swaps fall short.
+
 Each round is recorded in ``runs/`` with WNS, TNS, the worst hold slack and
-the instances it touched. The total stays within 4% of the instances. The ECO
-configuration ``signoff/torus_ingress_eco.toml`` includes the same limits and
-adds its own targets, a ``[frozen]`` table against the base routed database
-and the goal on touched instances.
+the instances it touched. The total stays within 4% of the instances. The
+denominator is the base routed database's instances without filler, decap and
+tap cells, counted by ``make eco-touched``. The ECO configuration
+``signoff/torus_ingress_eco.toml`` includes the same limits and adds its own
+targets, a ``[frozen]`` table against the base routed database and the goal
+on the core period.
