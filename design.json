@@ -57,10 +57,10 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
-      "+test=latency",
+      "+test=latency+wanted_at_grant",
       "+test=credit",
       "+test=contention",
-      "+test=routing",
+      "+test=routing+dateline",
       "+test=reset",
       "+test=config",
       "+test=registers",

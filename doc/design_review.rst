@@ -509,7 +509,9 @@ the test or run that covers it exists and passes; the status names it.
        configuration copies.
      - Testbench run with heads that cross a wraparound link, bypassed and
        refilled.
-     - open: restructured RTL not yet in
+     - closed: bench ``dateline`` on 5e91922 (896 bypassed, 448 held and
+       448 queued heads, every case of the dateline table on each path);
+       three planted faults in the refill's dateline bit fail it
    * - R48
      - The pick's wire to the slice copies leaves the control column in the
        pick cycle.
@@ -558,6 +560,8 @@ the test or run that covers it exists and passes; the status names it.
      - The standalone release never gives up the output VC that the
        registered pick names (the RTL's release term leaves it out).
      - Murphi pipeline model, with the fault planted as ``RELEASE_RULE=0``.
-       A directed testbench run (head into an empty VC, output VC wanted
-       from the grant on) is not written.
-     - open: directed testbench run not written
+       Directed testbench run ``wanted_at_grant``: heads into empty VCs
+       with the output VC wanted from the grant on.
+     - closed: ``make model`` and bench ``wanted_at_grant`` on 5e91922; the
+       planted fault (the release term without the registered pick) fails
+       it with a release of an output VC the block does not own

@@ -17,7 +17,9 @@ Structure
    * - File
      - Contents
    * - ``tb/torus_ingress_tb.sv``
-     - Clocks, resets, the ``dut`` instance and the twelve runs.
+     - Clocks, resets, the ``dut`` instance and the runs. ``+test`` takes
+       names joined by ``+``, with a core reset between them, since the
+       sign-off command takes at most twelve bench entries.
    * - ``tb/torus_tb_pkg.sv``
      - Register map and the routing rules: next lookahead in dimension
        order and the dateline class of the output VC.
@@ -142,6 +144,15 @@ Runs
        (``FIGURE head_latency_granted``, ``head_latency_owned``, the worst of
        each). 8 with the grant two cycles later, bodies one per cycle.
      - Pipeline and latency, R31
+   * - ``wanted_at_grant`` (joined to ``latency``)
+     - Port 2, each input VC into its own output VC (both dateline classes),
+       a one-flit packet and then one of 2 to 6 flits, each into an empty VC
+       with the grant one cycle after the request. The other port asks for
+       the output VC from the grant's broadcast on.
+     - Head latency exactly 6, one grant, one release flag on the tail, no
+       release message, and the other port granted afterwards. No flit on an
+       output VC the block does not own or has given up.
+     - Output VC allocation (grant, keeping and releasing), R52
    * - ``credit``
      - Outputs 0, 1, 2 and 7 with VC depths 5, 3, 3 and 7, crosspoint depths
        3, 8, 2 and the default, stalled links (60% on output 1) and 20 to 40
@@ -167,6 +178,18 @@ Runs
        them, 70 random packets each.
      - Output port, output VC and next lookahead of every head.
      - Header and routing, R6
+   * - ``dateline`` (joined to ``routing``)
+     - One configuration for each port number 0 to 7, placing the node at the
+       wraparound link in some directions. Four input VCs take a 4-flit
+       packet and then heads of every allowed lookahead, which are read back
+       from the ring, held while ``ENABLE`` is low or queued behind a packet
+       whose output VC another port holds. The other four take every
+       lookahead once into an empty VC (bypassed). Then the halves swap.
+     - Output port, output VC and rewritten lookahead of every head. Every
+       case of the dateline table, with input dateline 0 and 1 and with and
+       without a wraparound hop, appears on the bypass, held and queued
+       paths (896, 448 and 448 heads).
+     - Header and routing (dateline table), Pipeline and latency, R47
    * - ``reset``
      - Core reset with packets open on the link, then the link layer
        finishing them. AXI reset with a read response pending. Core reset
@@ -366,8 +389,8 @@ The sign-off tool builds the bench with Verilator and runs the entries of
 ``+test=NAME`` and ``+seed=N``. ``+trace_axi`` and ``+trace_link`` print
 the AXI and link signals at every edge. ``+reset_edges=N`` sets how many edges
 sample the core reset that follows the grant in ``reset`` (1 by default). The
-twelve runs take about 1.1 s together on RTL, ``stream`` the longest at
-32,500 cycles.
+twelve entries take about 4.5 s of simulation together on RTL, ``stream`` the
+longest at 32,500 cycles and ``routing+dateline`` next at 15,284.
 
 Two variants run beside the sign-off bench, each through a configuration of
 its own under ``build/bench_variant``, because the sign-off bench may neither

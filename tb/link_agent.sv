@@ -48,7 +48,7 @@ module link_agent
   int          min_credit[NUM_VCS];
   longint      zero_credit_cycles;
 
-  initial begin
+  function automatic void default_knobs();
     send_pct = 100;
     auto_gen = 1'b0;
     gen_vc_mask = 8'h00;
@@ -61,6 +61,10 @@ module link_agent
     present_while_down = 1'b0;
     cheat_mask = 8'h00;
     hold = 1'b0;
+  endfunction
+
+  initial begin
+    default_knobs();
     for (int v = 0; v < NUM_VCS; v++) begin
       credit[v] = 0;
       min_credit[v] = RING_DEPTH;

@@ -72,6 +72,7 @@ module output_model
   int          other_share_pct;
   logic [63:0] compete;
   logic [63:0] compete_after_tail;
+  logic [63:0] compete_at_grant;
   int          other_hold_min;
   int          other_hold_max;
   int          other_gap_max;
@@ -211,6 +212,7 @@ module output_model
     other_share_pct = 0;
     compete = 64'd0;
     compete_after_tail = 64'd0;
+    compete_at_grant = 64'd0;
     other_hold_min = 4;
     other_hold_max = 12;
     other_gap_max = 8;
@@ -645,6 +647,14 @@ module output_model
             period[ov].by_flag = 1'b0;
             grant_wait[ov] = grant_extra + random_between(0, grant_jitter);
             row_count[ov] = 0;
+
+            // Let the other port ask for it from this grant on, so it is wanted in the same broadcast
+            if (compete_at_grant[ov]) begin
+              compete[ov] = 1'b1;
+              compete_at_grant[ov] = 1'b0;
+              other_request[ov] = 1'b1;
+              other_cool[ov] = 0;
+            end
 
             // A stray credit return in the grant cycle, which the block ignores
             if (grant_credit && !credit_valid[o]) begin

@@ -1111,6 +1111,88 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  // One packet into an empty VC on an output VC that another port wants from its grant on
+  // The head is granted and picked at once and no other head is ready, so the tail must carry
+  // the release flag on the output VC that the block still owns, with no release message at all.
+  task automatic wanted_packet(input int vc, input logic [2:0] lookahead, input int length);
+    logic [11:0] dest;
+    route_t      route;
+    int          ov;
+    int          flags;
+    int          messages;
+    int          grants;
+    int          others;
+    int          count;
+    longint      measured;
+    string       what;
+
+    dest = u_link.random_dest();
+    route = route_head(port_number, u_ref.coord, u_ref.size_m1, 3'(vc), {lookahead, 1'b0, dest});
+    ov = 8 * int'(route.port) + int'(route.vc);
+    what = $sformatf("VC %0d, packet of %0d on (%0d,%0d) wanted from the grant", vc, length, ov / 8, ov % 8);
+
+    // Wait for the output VC to be free
+    count = 0;
+    while (u_out.owned[ov] && count < 200) begin
+      @(posedge clk_core);
+      count++;
+    end
+    if (u_out.owned[ov]) fail($sformatf("%s: output VC not freed within 200 cycles", what));
+
+    // Send the packet with the other port asking from the grant on
+    flags = u_out.release_flags;
+    messages = u_out.release_messages;
+    grants = u_out.grants_block[ov];
+    others = u_out.grants_other[ov];
+    u_out.compete_at_grant[ov] = 1'b1;
+    check_latency(vc, lookahead, dest, length, 6, what, measured);
+
+    // The other port takes the output VC once the block has given it up
+    count = 0;
+    while (u_out.grants_other[ov] == others && count < 100) begin
+      @(posedge clk_core);
+      count++;
+    end
+    u_out.compete[ov] = 1'b0;
+    u_out.compete_at_grant[ov] = 1'b0;
+    if (u_out.grants_block[ov] != grants + 1) begin
+      fail($sformatf("%s: granted %0d times, expected once", what, u_out.grants_block[ov] - grants));
+    end
+    if (u_out.grants_other[ov] == others) fail($sformatf("%s: the other port was never granted it", what));
+    if (u_out.release_flags != flags + 1) begin
+      fail($sformatf("%s: %0d release flags, expected one on the tail", what, u_out.release_flags - flags));
+    end
+    if (u_out.release_messages != messages) begin
+      fail($sformatf("%s: %0d release messages, expected none", what, u_out.release_messages - messages));
+    end
+  endtask
+
+  // Output VCs wanted from the grant, single and multi-flit packets, every input VC
+  // The node sits at the wraparound of X+ and Z-, so the output VCs take both dateline classes.
+  task automatic test_wanted_at_grant();
+    logic [2:0]  lookaheads[NUM_VCS];
+    logic [11:0] size_m1;
+    size_m1 = {4'd3, 4'd3, 4'd3};
+    configure(3'd2, {4'd0, 4'd1, 4'd3}, size_m1);
+    u_link.gen_size_m1 = size_m1;
+    enable_block();
+    u_out.grant_extra = 0;
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 8;
+    u_out.other_gap_max = 0;
+    cycles(20);
+
+    lookaheads = '{3'd0, 3'd3, 3'd4, 3'd5, 3'd6, 3'd1, 3'd7, 3'd0};
+    $display("%s: one-flit packets on output VCs wanted from the grant", test_name);
+    for (int v = 0; v < NUM_VCS; v++) wanted_packet(v, lookaheads[v], 1);
+    $display("%s: packets of 2 to 6 flits on output VCs wanted from the grant", test_name);
+    for (int v = 0; v < NUM_VCS; v++) wanted_packet(v, lookaheads[v], 2 + v % 5);
+    $display("%s: %0d release flags, %0d release messages", test_name, u_out.release_flags,
+             u_out.release_messages);
+    drain(1000, test_name);
+    read_counters();
+  endtask
+
   // Downstream and crosspoint credits run out and the rings fill
   task automatic test_credit();
     logic [11:0] size_m1;
@@ -1563,6 +1645,231 @@ module torus_ingress_tb;
       wr(ADDR_CTRL, 32'd1);
       drain(3000, test_name);
       read_counters();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Dateline class of bypassed and refilled heads
+
+  localparam int PATH_BYPASS = 0;
+  localparam int PATH_HELD = 1;
+  localparam int PATH_QUEUED = 2;
+
+  // Heads by path, case of the dateline table, dateline bit of the input VC and wraparound hop
+  int dateline_heads[3][4][2][2];
+  int dateline_wraps[3][NUM_VCS];
+  int dateline_hold_ovs[$];
+
+  // Case of the dateline table: ejection, hop in the input dimension, in another one, from a host port
+  function automatic int dateline_case(input logic [2:0] lookahead);
+    if (lookahead >= 3'd6) return 0;
+    if (port_number >= 3'd6) return 3;
+    if (port_dimension(lookahead) == port_dimension(port_number)) return 1;
+    return 2;
+  endfunction
+
+  // The n-th lookahead other than the turn-back
+  function automatic logic [2:0] nth_lookahead(input int n);
+    int p;
+    p = n % 7;
+    return 3'((p >= int'(port_number)) ? p + 1 : p);
+  endfunction
+
+  // Queue a packet of one or two flits whose head takes a lookahead, counted under its path
+  function automatic int dateline_packet(input int vc, input logic [2:0] lookahead, input int path);
+    logic wrap;
+    int   length;
+    wrap = (lookahead < 3'd6) ? hop_wraps(lookahead, u_ref.coord, u_ref.size_m1) : 1'b0;
+    dateline_heads[path][dateline_case(lookahead)][vc % 2][wrap]++;
+    if (wrap) dateline_wraps[path][vc]++;
+    length = $urandom_range(2, 1);
+    u_link.add_packet(vc, lookahead, u_link.random_dest(), 1'($urandom_range(1, 0)), length);
+    return length;
+  endfunction
+
+  // Output VC of the four-flit packet that goes ahead of the heads of a refilled VC
+  function automatic int filler_ov(input int vc);
+    route_t route;
+    route = route_head(port_number, u_ref.coord, u_ref.size_m1, 3'(vc), {(port_number == 3'd7) ? 3'd6 : 3'd7, 13'd0});
+    return 8 * int'(route.port) + int'(route.vc);
+  endfunction
+
+  // Feed the bypass VCs one packet at a time, each into its empty queue, every lookahead once,
+  // until the refilled VCs have drained
+  // While the other port holds the fillers' output VCs, nothing of a refilled VC may leave. Once
+  // all of them have arrived, the hold ends and the refills start beside the bypasses.
+  task automatic dateline_feed(input logic [7:0] bypass, input logic [7:0] refill, input int queued[NUM_VCS],
+                               input string what);
+    int sent[NUM_VCS];
+    int offset[NUM_VCS];
+    bit busy;
+    int count;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      sent[v] = 0;
+      offset[v] = $urandom_range(6, 0);
+    end
+    count = 0;
+    do begin
+      @(negedge clk_core);
+      busy = 1'b0;
+
+      // End the hold once the refilled VCs hold all their flits
+      if (dateline_hold_ovs.size() != 0) begin
+        bit arrived;
+        arrived = 1'b1;
+        for (int v = 0; v < NUM_VCS; v++) if (refill[v] && u_link.pending(v) != 0) arrived = 1'b0;
+        if (arrived) begin
+          for (int v = 0; v < NUM_VCS; v++) begin
+            if (refill[v] && u_ref.expq[v].size() != queued[v]) begin
+              fail($sformatf("%s: VC %0d sent %0d flits while its first packet waited for its output VC", what, v,
+                             queued[v] - u_ref.expq[v].size()));
+            end
+          end
+          foreach (dateline_hold_ovs[k]) u_out.other_hold[dateline_hold_ovs[k]] = 0;
+          dateline_hold_ovs.delete();
+        end
+      end
+
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (refill[v] && (u_link.pending(v) != 0 || u_ref.expq[v].size() != 0)) busy = 1'b1;
+        if (!bypass[v] || sent[v] == 7) continue;
+        busy = 1'b1;
+        if (u_link.pending(v) == 0 && u_ref.expq[v].size() == 0) begin
+          void'(dateline_packet(v, nth_lookahead(offset[v] + sent[v]), PATH_BYPASS));
+          sent[v]++;
+        end
+      end
+      count++;
+    end while (busy && count < 4000);
+    if (busy) fail($sformatf("%s: traffic still in flight after 4000 cycles", what));
+  endtask
+
+  // Heads of four VCs wait in their rings behind a filler while the other four bypass
+  // Held: ENABLE is low while they arrive, so nothing bypasses. Queued: another port holds the
+  // filler's output VC, so the filler fills the staging and everything behind it goes to the ring.
+  task automatic dateline_round(input logic [7:0] refill, input int path, input string what);
+    int    queued[NUM_VCS];
+    int    count;
+    string how;
+    how = (path == PATH_HELD) ? "held while ENABLE is low" : "queued behind a stalled packet";
+    $display("%s: %s, VCs %02h refilled (%s), VCs %02h bypassed", test_name, what, refill, how, ~refill);
+
+    // Let another port take and keep every filler's output VC
+    if (path == PATH_QUEUED) begin
+      u_out.other_hold_min = 1000000;
+      u_out.other_hold_max = 1000000;
+      u_out.other_rate_pct = 0;
+      u_out.other_gap_max = 0;
+      dateline_hold_ovs.delete();
+      for (int v = 0; v < NUM_VCS; v++) begin
+        int ov;
+        ov = filler_ov(v);
+        if (refill[v] && !u_out.compete[ov]) begin
+          u_out.compete[ov] = 1'b1;
+          dateline_hold_ovs.push_back(ov);
+        end
+      end
+      count = 0;
+      while (count < 300) begin
+        bit all_held;
+        all_held = 1'b1;
+        foreach (dateline_hold_ovs[k]) begin
+          if (!u_out.owned[dateline_hold_ovs[k]] || u_out.by_block[dateline_hold_ovs[k]]) all_held = 1'b0;
+        end
+        if (all_held) break;
+        @(posedge clk_core);
+        count++;
+      end
+      if (count == 300) fail($sformatf("%s: the other port did not take the fillers' output VCs", what));
+      foreach (dateline_hold_ovs[k]) u_out.compete[dateline_hold_ovs[k]] = 1'b0;
+    end else begin
+      wr(ADDR_CTRL, 32'd0);
+    end
+
+    // Filler and one head of every lookahead on each refilled VC
+    for (int v = 0; v < NUM_VCS; v++) begin
+      int offset;
+      queued[v] = 0;
+      if (!refill[v]) continue;
+      u_link.add_packet(v, 3'(filler_ov(v) / 8), u_link.random_dest(), 1'b0, 4);
+      queued[v] = 4;
+      offset = $urandom_range(6, 0);
+      for (int n = 0; n < 7; n++) queued[v] += dateline_packet(v, nth_lookahead(offset + n), path);
+    end
+    if (path == PATH_HELD) begin
+      for (int v = 0; v < NUM_VCS; v++) while (refill[v] && u_link.pending(v) != 0) @(posedge clk_core);
+      cycles(4);
+      wr(ADDR_CTRL, 32'd1);
+    end
+
+    dateline_feed(~refill, refill, queued, what);
+    drain(2000, what);
+    u_out.default_knobs();
+  endtask
+
+  // Heads across the wraparound links, bypassed and refilled, from every port number
+  // Each configuration puts its node at the wraparound of some directions and not of others, and
+  // the hop straight on through the input dimension wraps for ports 0, 3 and 4 and not for 1, 2
+  // and 5.
+  task automatic test_dateline();
+    logic [11:0] coords[NUM_PORTS];
+    logic [11:0] sizes[NUM_PORTS];
+    coords[0] = {4'd0, 4'd2, 4'd0}; sizes[0] = {4'd1, 4'd2, 4'd3};
+    coords[1] = {4'd1, 4'd0, 4'd1}; sizes[1] = {4'd1, 4'd3, 4'd3};
+    coords[2] = {4'd0, 4'd1, 4'd3}; sizes[2] = {4'd3, 4'd2, 4'd3};
+    coords[3] = {4'd2, 4'd4, 4'd0}; sizes[3] = {4'd2, 4'd4, 4'd1};
+    coords[4] = {4'd0, 4'd1, 4'd2}; sizes[4] = {4'd3, 4'd1, 4'd2};
+    coords[5] = {4'd1, 4'd0, 4'd0}; sizes[5] = {4'd3, 4'd2, 4'd2};
+    coords[6] = {4'd0, 4'd0, 4'd0}; sizes[6] = {4'd1, 4'd1, 4'd0};
+    coords[7] = {4'd3, 4'd1, 4'd2}; sizes[7] = {4'd3, 4'd2, 4'd2};
+    for (int path = 0; path < 3; path++) begin
+      for (int c = 0; c < 4; c++) dateline_heads[path][c] = '{'{0, 0}, '{0, 0}};
+      for (int v = 0; v < NUM_VCS; v++) dateline_wraps[path][v] = 0;
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      string what;
+      if (p > 0) core_reset(4);
+      configure(3'(p), coords[p], sizes[p]);
+      u_link.gen_size_m1 = sizes[p];
+      enable_block();
+      what = $sformatf("port %0d at (%0d,%0d,%0d) in %0dx%0dx%0d", p, coords[p][3:0], coords[p][7:4],
+                       coords[p][11:8], sizes[p][3:0] + 1, sizes[p][7:4] + 1, sizes[p][11:8] + 1);
+      dateline_round(8'h0F, PATH_HELD, what);
+      dateline_round(8'hF0, PATH_HELD, what);
+      dateline_round(8'h0F, PATH_QUEUED, what);
+      dateline_round(8'hF0, PATH_QUEUED, what);
+      read_counters();
+    end
+
+    // Every case of the dateline table on every path, and a wraparound hop on every input VC
+    for (int path = 0; path < 3; path++) begin
+      string name;
+      int    cases[4];
+      int    wraps;
+      name = (path == PATH_BYPASS) ? "bypassed" : (path == PATH_HELD) ? "held" : "queued";
+      wraps = 0;
+      for (int c = 0; c < 4; c++) begin
+        cases[c] = 0;
+        for (int dateline = 0; dateline < 2; dateline++) begin
+          for (int wrap = 0; wrap < 2; wrap++) begin
+            cases[c] += dateline_heads[path][c][dateline][wrap];
+            if (wrap == 1) wraps += dateline_heads[path][c][dateline][wrap];
+            if (c == 0 && wrap == 1) continue;
+            if (dateline_heads[path][c][dateline][wrap] == 0) begin
+              fail($sformatf("no %s head in case %0d of the dateline table with dateline %0d and wraparound %0d",
+                             name, c, dateline, wrap));
+            end
+          end
+        end
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (dateline_wraps[path][v] == 0) fail($sformatf("no %s head of VC %0d crossed a wraparound link", name, v));
+      end
+      $display("%s: %0d %s heads, %0d across a wraparound link", test_name, cases[0] + cases[1] + cases[2] + cases[3],
+               name, wraps);
+      $display("%s: ejection %0d, input dimension %0d, other dimension %0d, host port %0d", test_name, cases[0],
+               cases[1], cases[2], cases[3]);
     end
   endtask
 
@@ -2240,29 +2547,54 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  task automatic run_sequence(input string name);
+    case (name)
+      "workload":        test_workload(0);
+      "mixed":           test_workload(1);
+      "stream":          test_stream();
+      "latency":         test_latency();
+      "wanted_at_grant": test_wanted_at_grant();
+      "credit":          test_credit();
+      "contention":      test_contention();
+      "routing":         test_routing();
+      "dateline":        test_dateline();
+      "reset":           test_reset();
+      "config":          test_config();
+      "registers":       test_registers();
+      "errors":          test_errors();
+      "stage":           test_stage();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Run the sequences named in +test, joined by '+', with a core reset between them
+  // The sign-off bench allows twelve runs, so a directed sequence can share a run with another.
   initial begin
+    string names[$];
+    int    start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_edges=%d", reset_edges)) reset_edges = 1;
     void'($urandom(seed));
     $display("%s: seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        names.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
     start_up();
     u_ref.idle_checks = 1'b1;
-    case (test_name)
-      "workload":   test_workload(0);
-      "mixed":      test_workload(1);
-      "stream":     test_stream();
-      "latency":    test_latency();
-      "credit":     test_credit();
-      "contention": test_contention();
-      "routing":    test_routing();
-      "reset":      test_reset();
-      "config":     test_config();
-      "registers":  test_registers();
-      "errors":     test_errors();
-      "stage":      test_stage();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0) begin
+        $display("%s: core reset before %s", test_name, names[k]);
+        core_reset(4);
+        u_out.default_knobs();
+        u_link.default_knobs();
+      end
+      run_sequence(names[k]);
+    end
     finish();
   end
 

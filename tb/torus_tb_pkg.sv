@@ -52,6 +52,18 @@ package torus_tb_pkg;
     return (port < 3'd6) ? int'(port) / 2 : 3;
   endfunction
 
+  // Whether a hop along a torus port crosses the wraparound link of its dimension
+  function automatic logic hop_wraps(input logic [2:0] lookahead, input logic [11:0] coord,
+                                     input logic [11:0] size_m1);
+    int d;
+    int node;
+    int size;
+    d = int'(lookahead) / 2;
+    node = int'(coord[4*d +: 4]);
+    size = int'(size_m1[4*d +: 4]) + 1;
+    return lookahead[0] ? (node == 0) : (node == size - 1);
+  endfunction
+
   // Lookahead of the next switch, computed at that switch's coordinates
   function automatic logic [2:0] lookahead_at(input int node[3], input int size[3],
                                               input logic [15:0] header);
@@ -100,7 +112,7 @@ package torus_tb_pkg;
     // Take one hop along dimension d
     d = int'(lookahead) / 2;
     plus = ~lookahead[0];
-    wrap = plus ? (node[d] == size[d] - 1) : (node[d] == 0);
+    wrap = hop_wraps(lookahead, coord, size_m1);
     if (plus) node[d] = (node[d] + 1) % size[d];
     else node[d] = (node[d] + size[d] - 1) % size[d];
 
