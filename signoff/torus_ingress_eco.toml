@@ -62,3 +62,8 @@ reason = "no writable register field lies above bit 11, reserved bits ignore wri
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), which differ in bit 1 alone"
+
+[[allow]]
+what = "constant_output"
+names = ["xbar_req_vc[1]", "xbar_req_vc[2]", "xbar_req_vc[4]", "xbar_req_vc[5]", "xbar_req_vc[8]", "xbar_req_vc[11]", "xbar_req_vc[13]", "xbar_req_vc[16]"]
+reason = "a request keeps its input VC's message class, as the interface specification's Header and routing section states, so bits [3*i+2:3*i+1] of xbar_req_vc are input VC i's class; these are the bits where it is 0"
