@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
-      "+test=latency+wanted_at_grant",
+      "+test=latency+wanted_at_grant+takeover",
       "+test=credit",
       "+test=contention",
       "+test=routing+dateline",

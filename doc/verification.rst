@@ -153,6 +153,16 @@ Runs
        release message, and the other port granted afterwards. No flit on an
        output VC the block does not own or has given up.
      - Output VC allocation (grant, keeping and releasing), R52
+   * - ``takeover`` (joined to ``latency``)
+     - Every output VC that a route can name (port 6 at corners 000 and 333,
+       port 7 for output 6), with both orders of its two input VCs: the
+       first sends 12 flits while another port wants the output VC from the
+       grant on, and the second's 2-flit packet waits at its front.
+     - First head in exactly 6 cycles, one grant, the second packet taking
+       the output VC over with no new request, one release flag on the
+       second tail, no release message, and the other port granted
+       afterwards.
+     - Output VC allocation (taking an output VC, keeping and releasing)
    * - ``credit``
      - Outputs 0, 1, 2 and 7 with VC depths 5, 3, 3 and 7, crosspoint depths
        3, 8, 2 and the default, stalled links (60% on output 1) and 20 to 40

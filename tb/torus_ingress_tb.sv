@@ -1193,6 +1193,136 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  // Two packets of one class in a row on an output VC that another port wants
+  // The second head waits at the front of its staging while the first packet holds the output VC,
+  // so the first tail must keep it (no release flag) and the second head takes it over without a
+  // grant. Only the second tail gives it up.
+  task automatic takeover_pair(input int first_vc, input int second_vc, input logic [2:0] lookahead);
+    logic [11:0] dest;
+    route_t      route;
+    int          ov;
+    int          heads;
+    int          flags;
+    int          messages;
+    int          grants;
+    int          others;
+    int          count;
+    longint      latency;
+    string       what;
+
+    dest = u_link.random_dest();
+    route = route_head(port_number, u_ref.coord, u_ref.size_m1, 3'(first_vc), {lookahead, 1'b0, dest});
+    ov = 8 * int'(route.port) + int'(route.vc);
+    what = $sformatf("VCs %0d then %0d on (%0d,%0d)", first_vc, second_vc, ov / 8, ov % 8);
+    route = route_head(port_number, u_ref.coord, u_ref.size_m1, 3'(second_vc), {lookahead, 1'b0, dest});
+    if (8 * int'(route.port) + int'(route.vc) != ov) fail($sformatf("%s: the two heads name different output VCs", what));
+
+    // Wait for the output VC to be free
+    count = 0;
+    while (u_out.owned[ov] && count < 200) begin
+      @(posedge clk_core);
+      count++;
+    end
+    if (u_out.owned[ov]) fail($sformatf("%s: output VC not freed within 200 cycles", what));
+
+    // Send the first packet, wanted from its grant on
+    heads = u_ref.head_log_vc.size();
+    flags = u_out.release_flags;
+    messages = u_out.release_messages;
+    grants = u_out.grants_block[ov];
+    others = u_out.grants_other[ov];
+    u_out.compete_at_grant[ov] = 1'b1;
+    u_link.add_packet(first_vc, lookahead, dest, 1'b0, 12);
+    count = 0;
+    while (u_out.grants_block[ov] == grants && count < 100) begin
+      @(posedge clk_core);
+      count++;
+    end
+
+    // Queue the second packet behind the first one's head
+    u_link.add_packet(second_vc, lookahead, dest, 1'b0, 2);
+    count = 0;
+    while (u_ref.head_log_vc.size() == heads && count < 100) begin
+      @(posedge clk_core);
+      count++;
+    end
+    latency = u_ref.last_head_latency;
+    while (u_ref.head_log_vc.size() < heads + 2 && count < 200) begin
+      @(posedge clk_core);
+      count++;
+    end
+
+    // Let the other port take the output VC
+    count = 0;
+    while (u_out.grants_other[ov] == others && count < 100) begin
+      @(posedge clk_core);
+      count++;
+    end
+    u_out.compete[ov] = 1'b0;
+    u_out.compete_at_grant[ov] = 1'b0;
+
+    // Judge the turn
+    if (u_ref.head_log_vc.size() < heads + 2) begin
+      fail($sformatf("%s: heads not sent within 200 cycles", what));
+      return;
+    end
+    if (latency != 6) fail($sformatf("%s: first head latency %0d cycles, specified 6", what, latency));
+    if (u_ref.head_log_vc[heads] != first_vc || u_ref.head_log_vc[heads + 1] != second_vc) begin
+      fail($sformatf("%s: heads left from VCs %0d and %0d", what, u_ref.head_log_vc[heads],
+                     u_ref.head_log_vc[heads + 1]));
+    end
+    if (u_out.grants_block[ov] != grants + 1) begin
+      fail($sformatf("%s: granted %0d times, expected once", what, u_out.grants_block[ov] - grants));
+    end
+    if (u_out.release_flags != flags + 1) begin
+      fail($sformatf("%s: %0d release flags, expected one on the second tail", what, u_out.release_flags - flags));
+    end
+    if (u_out.release_messages != messages) begin
+      fail($sformatf("%s: %0d release messages, expected none", what, u_out.release_messages - messages));
+    end
+    if (u_out.grants_other[ov] == others) fail($sformatf("%s: the other port was never granted it", what));
+  endtask
+
+  // Every output VC of every class in both orders of its two input VCs
+  // From host port 6 a hop's dateline bit is its wraparound bit alone, so the node at the low
+  // corner of a 4x4x4 torus puts the + ports in class 0 and the - ports in class 1, and the high
+  // corner the other way round. Output 6 is reached from port 7.
+  task automatic takeover_round(input logic [2:0] port, input logic [11:0] coord, input logic [7:0] lookaheads);
+    logic [11:0] size_m1;
+    size_m1 = {4'd3, 4'd3, 4'd3};
+    configure(port, coord, size_m1);
+    u_link.gen_size_m1 = size_m1;
+    enable_block();
+    u_out.grant_extra = 0;
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 8;
+    u_out.other_gap_max = 0;
+    u_out.other_rate_pct = 100;
+    cycles(20);
+    $display("%s: take-over from port %0d at %03h", test_name, port, coord);
+    for (int lookahead = 0; lookahead < NUM_PORTS; lookahead++) begin
+      if (!lookaheads[lookahead]) continue;
+      for (int c = 0; c < NUM_VCS / 2; c++) begin
+        takeover_pair(2 * c, 2 * c + 1, 3'(lookahead));
+        takeover_pair(2 * c + 1, 2 * c, 3'(lookahead));
+      end
+    end
+    drain(1000, test_name);
+  endtask
+
+  task automatic test_takeover();
+    int flags;
+    flags = u_out.release_flags;
+    takeover_round(3'd6, 12'h000, 8'b1011_1111);
+    core_reset(4);
+    takeover_round(3'd6, 12'h333, 8'b0011_1111);
+    core_reset(4);
+    takeover_round(3'd7, 12'h111, 8'b0100_0000);
+    $display("%s: %0d release flags, %0d release messages", test_name, u_out.release_flags - flags,
+             u_out.release_messages);
+    read_counters();
+  endtask
+
   // Downstream and crosspoint credits run out and the rings fill
   task automatic test_credit();
     logic [11:0] size_m1;
@@ -2554,6 +2684,7 @@ module torus_ingress_tb;
       "stream":          test_stream();
       "latency":         test_latency();
       "wanted_at_grant": test_wanted_at_grant();
+      "takeover":        test_takeover();
       "credit":          test_credit();
       "contention":      test_contention();
       "routing":         test_routing();
