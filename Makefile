@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final eco views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -112,42 +112,55 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish do-gds
 
-# Timing ECO revision at 1.0625 GHz
-# Each round swaps threshold voltages on the routed base (eco/vt_round.tcl), timed with the
-# parasitics that the sign-off command extracts from the base. A swap keeps the cell's
-# footprint and pins, so no wire moves, the base's parasitics stay exact, and nothing is
-# routed again. The variant eco is judged by signoff/torus_ingress_eco.toml.
-ECO_FROM ?= base
-ECO_SOURCE := build/flow/$(DESIGN)/$(ECO_FROM)/results
-ECO_DIR := build/flow/$(DESIGN)/eco
-ECO_RESULTS := $(ECO_DIR)/results
-ECO_SPEF := $(ECO_DIR)/extraction/parasitics
-ECO_PERIOD_PS := 941.176
-ECO_CORES := 4
-ORFS_ECO = $(ORFS_BACKEND) \
-	FLOW_VARIANT=eco \
-	WORK_HOME=$(CURDIR)/$(ECO_DIR) \
-	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
-	LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs \
-	REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
-	NUM_CORES=$(ECO_CORES)
+# Rounds of threshold-voltage swaps on a routed database
+# A round (eco/vt_round.tcl) swaps cells on the setup paths to SLVT and slows the hold paths,
+# timed with the parasitics that the sign-off command extracts from the routed base. A swap
+# keeps the cell's footprint and pins, so no wire moves, the base's parasitics stay exact,
+# and nothing is routed again. Arguments: round name, source database, target variant,
+# core period in ps, setup margin in ps, other settings.
+ROUND_CORES := 4
+ROUND_SPEF := build/flow/$(DESIGN)/base/extraction/parasitics
+orfs_variant = $(ORFS_BACKEND) FLOW_VARIANT=$(1) \
+	WORK_HOME=$(CURDIR)/build/flow/$(DESIGN)/$(1) \
+	RESULTS_DIR=$(CURDIR)/build/flow/$(DESIGN)/$(1)/results \
+	LOG_DIR=$(CURDIR)/build/flow/$(DESIGN)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/build/flow/$(DESIGN)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/build/flow/$(DESIGN)/$(1)/objects \
+	NUM_CORES=$(ROUND_CORES)
+define vt_round
+	rm -rf build/flow/$(DESIGN)/$(3)/results && mkdir -p build/flow/$(DESIGN)/$(3)/results
+	ECO_IN_DB=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(ROUND_SPEF) \
+		ECO_OUT=$(CURDIR)/build/flow/$(DESIGN)/$(3)/results \
+		ECO_ROUND=$(1) CORE_PERIOD_PS=$(4) ECO_SETUP_MARGIN=$(5) $(6) \
+		$(call orfs_variant,$(3)) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
+	$(call orfs_variant,$(3)) do-gds
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.sdc build/flow/$(DESIGN)/$(3)/results/
+endef
 
-# Parasitics of the base
-$(ECO_SPEF)/SS.spef: $(ECO_SOURCE)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_FROM) -j $(ECO_CORES) --out $(ECO_DIR)/extraction
-	test -s $(ECO_SPEF)/SS.spef && test -s $(ECO_SPEF)/FF.spef
+# Parasitics of the routed base
+$(ROUND_SPEF)/SS.spef: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=base -j $(ROUND_CORES) \
+		--out build/flow/$(DESIGN)/base/extraction
+	test -s $(ROUND_SPEF)/SS.spef && test -s $(ROUND_SPEF)/FF.spef
 
-# Rounds
-# Round 1 speeds up the setup paths at the ECO period with 10 ps to spare, then slows the
-# hold paths that the swaps made too fast.
-eco: $(ECO_SPEF)/SS.spef
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	ECO_IN_DB=$(CURDIR)/$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_OUT=$(CURDIR)/$(ECO_RESULTS) \
-		ECO_ROUND=1 ECO_SETUP_MARGIN=10 CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
-		$(ORFS_ECO) run RUN_LOG_NAME_STEM=eco_round1 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
-	$(ORFS_ECO) do-gds
-	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/
+# Closing round of the base revision
+# The flow's routed database misses setup by some tens of ps on a few endpoints of the pick
+# loop. The round closes them at 969.697 ps with 10 ps to spare and writes the variant
+# closed, which is the base revision that signoff/torus_ingress.toml judges.
+close: $(ROUND_SPEF)/SS.spef
+	$(call vt_round,close,$(RESULTS)/6_final.odb,closed,969.697,10)
+
+# ECO revision at 1.0625 GHz
+# It starts from the closed base and writes the variant eco, which
+# signoff/torus_ingress_eco.toml judges. Round 1 swaps combinational cells only. Round 2
+# swaps the launching registers of the endpoints that round 1 left, whose paths had no
+# other cell left to swap.
+ECO_SOURCE := build/flow/$(DESIGN)/closed/results
+ECO_RESULTS := build/flow/$(DESIGN)/eco/results
+eco: $(ROUND_SPEF)/SS.spef
+	test -f $(ECO_SOURCE)/6_final.odb
+	$(call vt_round,eco_round1,$(ECO_SOURCE)/6_final.odb,eco_round1,941.176,10)
+	$(call vt_round,eco_round2,build/flow/$(DESIGN)/eco_round1/results/6_final.odb,eco,941.176,10,ECO_REGISTERS=1)
 
 # Hand-off views: timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC
 # They are written from the routed results of VIEWS_VARIANT as they stand, and nothing is

@@ -70,7 +70,8 @@ puts "eco round: [llength $kept] cells on [dict size $clock_nets] clock nets kep
 # Every combinational cell on the worst path to each failing endpoint goes to SLVT, pass by
 # pass, until no endpoint fails or no cell is left to swap. A cell of another threshold
 # voltage has the same footprint and pins, so no wire moves. The resizer's own swap move
-# took minutes a cell on this block, so the swaps are made here in bulk. Swapping calls the
+# took minutes a cell on this block, so the swaps are made here in bulk. With ECO_REGISTERS
+# set, the launching registers are swapped too. Swapping calls the
 # global router, which therefore has to be started, although nothing is routed again.
 proc swap_master {name from_list to} {
   foreach from $from_list {
@@ -91,6 +92,7 @@ proc swappable {pin {registers 0}} {
   return $inst
 }
 global_route -start_incremental
+set registers [expr {[info exists ::env(ECO_REGISTERS)] && $::env(ECO_REGISTERS)}]
 set max_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10}]
 set sped 0
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
@@ -99,7 +101,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set targets [dict create]
   foreach path $paths {
     foreach pin [[$path path] pins] {
-      set inst [swappable $pin]
+      set inst [swappable $pin $registers]
       if {$inst eq ""} { continue }
       set target [swap_master [[$inst getMaster] getName] {_R _L} _SL]
       if {$target ne ""} { dict set targets [$inst getName] $target }

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
 mkdir -p "$out"
-results=build/flow/torus_ingress/base/results
+closed=build/flow/torus_ingress/closed/results
 failed_names=""
 
 # Run one step and keep going
@@ -21,8 +21,9 @@ step() {
   fi
 }
 
-# Build the block to GDS
+# Build the block to GDS and close it
 step build make final
+step close make close
 
 # Judge one revision
 # Only SIGNOFF PASS counts. SIGNOFF OPEN exits 0 with misses on the pending list, so the
@@ -36,7 +37,7 @@ judge() {
     failed_names="$failed_names $name"
   fi
 }
-judge command signoff/torus_ingress.toml build/signoff/base
+judge command signoff/torus_ingress.toml build/signoff/closed
 
 # Build and judge the ECO revision
 step eco make eco
@@ -44,10 +45,10 @@ judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
 
 # Run the project's own checks
 step floorplan make check-floorplan
-step scan-sim make scan-sim SCAN_DB=$results/6_final.odb
-step vt-share make check-vt
-step clock-tree make check-clock
-step gate-sim make gate-sim
+step scan-sim make scan-sim SCAN_DB=$closed/6_final.odb
+step vt-share make check-vt VT_DB=$closed/6_final.odb
+step clock-tree make check-clock CLOCK_DB=$closed/6_final.odb
+step gate-sim make gate-sim GATE_NETLIST=$closed/6_final.v
 step gate-enables make check-gate-enables
 step xcheck make xcheck
 step eco-touched make eco-touched
@@ -55,7 +56,7 @@ step eco-macros make eco-macros
 step eco-vt make eco-vt
 
 # Write and read back the hand-off views of both revisions
-for variant in base eco; do
+for variant in closed eco; do
   step views-$variant make views VIEWS_VARIANT=$variant
   step views-check-$variant make views-check VIEWS_VARIANT=$variant
 done

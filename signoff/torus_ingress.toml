@@ -9,8 +9,9 @@ related_clocks = [["clk_core", "clk_axi"]]
 patience = 6
 
 # Flow variant whose results are judged
+# The base revision is the flow's routed block after its closing round (make close).
 [vars]
-variant = "base"
+variant = "closed"
 
 [files]
 synth = "build/flow/torus_ingress/$variant/results/1_2_yosys.v"

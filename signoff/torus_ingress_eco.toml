@@ -17,7 +17,7 @@ gds = "build/flow/torus_ingress/$variant/results/6_final.gds"
 
 # Frozen against the routed base revision
 [frozen]
-start = "build/flow/torus_ingress/base/results/6_final.odb"
+start = "build/flow/torus_ingress/closed/results/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 
 # Core clock at 1.0625 GHz
