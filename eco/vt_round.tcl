@@ -83,11 +83,11 @@ proc swap_master {name from_list to} {
   return ""
 }
 proc swappable {pin {registers 0}} {
-  global block
   if {[get_property $pin direction] ne "output"} { return "" }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst eq "NULL" || [$inst isDoNotTouch]} { return "" }
-  set master [$inst getMaster]
+  set inst [get_cells -of_objects $pin]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} { return "" }
+  set master [$db_inst getMaster]
   if {[$master isBlock] || ([$master isSequential] && !$registers)} { return "" }
   return $inst
 }
@@ -103,12 +103,12 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     foreach pin [[$path path] pins] {
       set inst [swappable $pin $registers]
       if {$inst eq ""} { continue }
-      set target [swap_master [[$inst getMaster] getName] {_R _L} _SL]
-      if {$target ne ""} { dict set targets [$inst getName] $target }
+      set target [swap_master [get_property $inst ref_name] {_R _L} _SL]
+      if {$target ne ""} { dict set targets [get_full_name $inst] [list $inst $target] }
     }
   }
   if {![dict size $targets]} { break }
-  dict for {name target} $targets { replace_cell [get_cells $name] $target }
+  dict for {name swap} $targets { replace_cell {*}$swap }
   incr sped [dict size $targets]
   eco_report "setup pass $pass, [llength $paths] endpoints under the margin, [dict size $targets] cells to SLVT"
 }
@@ -124,10 +124,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set swapped 0
   foreach path $paths {
     foreach pin [[$path path] pins] {
-      set odb_inst [swappable $pin 1]
-      if {$odb_inst eq ""} { continue }
-      set inst [get_cells [$odb_inst getName]]
-      set master [[$odb_inst getMaster] getName]
+      set inst [swappable $pin 1]
+      if {$inst eq ""} { continue }
+      set master [get_property $inst ref_name]
       set target [swap_master $master _SL _L]
       if {$target eq ""} { set target [swap_master $master _L _R] }
       if {$target eq ""} { continue }
