@@ -163,14 +163,16 @@ eco: $(ROUND_SPEF)/SS.spef
 	$(call vt_round,eco_round2,build/flow/$(DESIGN)/eco_round1/results/6_final.odb,eco,941.176,10,ECO_REGISTERS=1)
 
 # Hand-off views: timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC
+# The ECO revision's views are timed at its own period.
 # They are written from the routed results of VIEWS_VARIANT as they stand, and nothing is
 # built first. The parasitics come from the sign-off run of the same name (--out).
 VIEWS_VARIANT ?= $(FLOW_VARIANT)
 VIEWS_RESULTS ?= build/flow/$(DESIGN)/$(VIEWS_VARIANT)/results
 VIEWS_PARASITICS ?= build/signoff/$(VIEWS_VARIANT)/parasitics
 VIEWS_OUT ?= build/views/$(VIEWS_VARIANT)
+VIEWS_PERIOD_eco := 941.176
 views:
-	VIEW_VARIANT=$(VIEWS_VARIANT) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_PARASITICS=$(VIEWS_PARASITICS) \
+	$(if $(VIEWS_PERIOD_$(VIEWS_VARIANT)),CORE_PERIOD_PS=$(VIEWS_PERIOD_$(VIEWS_VARIANT))) VIEW_VARIANT=$(VIEWS_VARIANT) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_PARASITICS=$(VIEWS_PARASITICS) \
 		VIEW_OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) scripts/views.sh
 
 # Agreement of the views, and its planted faults
