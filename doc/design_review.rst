@@ -156,7 +156,10 @@ the test or run that covers it exists and passes; the status names it.
        up to 28% of cells.
      - Run record of the base's SLVT share and slack at 0.941 ns. ECO round
        records.
-     - open: SLVT at 14.3% on the routed block of run 12 (``make check-vt``); the setup repair after the tree was dropped for run time, so the 30 ps margin is not yet applied
+     - closed: the setup repair after the tree keeps the 30 ps margin (run
+       16); the routed base has 8.8% SLVT (run 17), and the ECO recovered the
+       step to 941.2 ps with 703 threshold-voltage swaps, 0.80% of the
+       instances, leaving 9.6% SLVT (run 18)
    * - R14
      - ``clk_core`` spans the strip (about 280 ps of insertion) and
        ``clk_axi`` only the east end (about 70 ps). Hold between them needs
@@ -404,7 +407,8 @@ the test or run that covers it exists and passes; the status names it.
        eco-liberty-ratio``). On run 12's routed database it moves the worst
        hold of the 4,512 SRAM-launched endpoints at FF from +176.4 ps to
        +119.5 ps.
-     - open: derate in the constraints, no sign-off run with it yet
+     - closed: run 17's sign-off passes hold at FF in both modes with the
+       derate in the constraints
    * - R38
      - The link layer's own pin order is given nowhere, so the south pins
        cannot follow it.
@@ -519,8 +523,11 @@ the test or run that covers it exists and passes; the status names it.
      - Budgeted: it has the rest of the cycle for at most 130 um. Placement
        runs report the path.
      - Placement run record with the ten worst paths by group.
-     - open: the path is the worst at 941.2 ps after placement (run 15,
-       -28.5 ps on the slices' copies of the pick), and met at 969.7 ps
+     - closed on the routed block: the worst path at 941.2 ps after
+       placement (run 15, -28.5 ps on the slices' copies of the pick); after
+       routing the misses lay on the pick loop inside the column (-31.4 ps at
+       969.7 ps, run 17), closed by ``make close`` at 969.7 ps and by the ECO
+       at 941.2 ps (run 18)
    * - R49
      - A bypass and a refill of two VCs can write the slices' staging in one
        cycle.

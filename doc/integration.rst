@@ -268,8 +268,8 @@ Each timing model is written in an OpenROAD session of its own, with only that
 corner's Liberty loaded, because with several corners in one session the fast
 model takes the slow corner's clock-to-output, which hides hold misses at the
 chip level. The three sessions and the abstract's session run side by side on one
-thread each. On run 12 ``make views`` took 5 minutes, and each session used
-2 GB.
+thread each. On run 17 ``make views`` took 213 seconds for the base and
+190 seconds for the ECO revision.
 
 ``make views-check`` reads every view back and fails on a port, pin or arc
 that one view has and another lacks. It takes about 2 minutes.
@@ -346,7 +346,7 @@ outputs ``axi_bresp[0]`` and ``axi_rresp[0]``, and ``scan_en``, which the
 function constraints hold low. Scan shift has no model. Time it at the chip
 level with the block's netlist, SPEF and shift constraints.
 
-.. list-table:: Timing model figures of run 12, in ps, outputs at 10 fF
+.. list-table:: Timing model figures of run 17 (base) and run 18 (ECO), in ps, outputs at 10 fF
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -354,49 +354,45 @@ level with the block's netlist, SPEF and shift constraints.
      - SS
      - TT
      - FF
-   * - ``clk_core`` latency, earliest to latest
-     - 331 to 447
-     - 245 to 337
-     - 196 to 275
-   * - ``clk_axi`` latency, earliest to latest
-     - 377 to 408
-     - 278 to 300
-     - 219 to 238
    * - Largest setup at an input, ``clk_core``
-     - 9
-     - -21
-     - -16
+     - -90
+     - -104
+     - -102
    * - Largest setup at an input, ``clk_axi``
-     - 205
-     - 114
-     - 75
+     - 233
+     - 133
+     - 85
    * - Largest hold at an input, ``clk_core``
-     - 286
-     - 212
-     - 176
+     - 304
+     - 220
+     - 188
    * - Largest hold at an input, ``clk_axi``
-     - 299
-     - 227
-     - 184
+     - 315
+     - 237
+     - 192
    * - Clock-to-output, ``clk_core``
-     - 502 to 838
-     - 370 to 611
-     - 293 to 480
-   * - Clock-to-output, ``clk_axi``
-     - 547 to 584
-     - 397 to 418
-     - 309 to 322
+     - 512 to 668
+     - 378 to 487
+     - 300 to 383
+   * - Clock-to-output, ``clk_axi`` (the scan outputs included)
+     - 565 to 613
+     - 413 to 438
+     - 323 to 336
+
+``python3 scripts/model_figures.py build/views/closed build/views/eco`` prints
+these figures from the models. The two revisions give the same figures,
+because the ECO swapped only cells inside the block, none on a port path. The
+registers' clock arrival, measured by ``make check-clock`` on the base, spans
+392.5 to 443.4 ps at SS (mean 413.9 ps) and 233.5 to 270.6 ps at FF (mean
+248.0 ps) for ``clk_core``, and 422.3 to 438.3 ps at SS for ``clk_axi``.
 
 Figures that will move
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views were first written from run 12, the base revision's routed block
-after the renaming of nets that shared an instance's name. Run 12
-has not passed sign-off. Its worst setup slack is -312 ps at SS and its worst
-hold slack -5.3 ps at FF. Every figure in the table above, the clock latencies
-in particular, comes from run 12 and will move as timing is repaired and again
-for the ECO revision. The outline, the pin positions and the supply straps are
-fixed by the floorplan and stay.
+The views are written from run 17's closed block (base, 969.697 ps) and from
+run 18's ECO block (941.176 ps). The outline, the pin positions and the supply
+straps are fixed by the floorplan and stay. The boundary figures above move
+only if a later revision changes cells on port paths or the clock tree.
 
 The SRAM macros have a typical-only timing model. The block's timing derates
 it by 10% each way, and at FF it scales the early delay further by the kit's

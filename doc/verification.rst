@@ -375,6 +375,28 @@ survive, and no test at the ports can catch them.
 These arguments were made by reading the RTL; the sign-off tool's own
 equivalence attempt on them gave up, and no formal proof was run.
 
+With the testbench of b89ec49 (runs ``wanted_at_grant``, ``dateline`` and
+``takeover`` added), seed 2 catches 26 of 30 (all, the bar) and 17 of 20
+(control), and the committed seed 27 of 30 and 17 of 20. ``takeover`` catches
+the ``next_free`` survivor through the 6-cycle latency of a granted head. The
+seed-2 survivors left are these:
+
+* The reset value of ``xbar_flit_head`` (``xbar_tx.sv:40``). Every
+  ``xbar_flit_*`` field is unspecified from the first edge that samples the
+  core reset low until ``link_ready`` rises (Ports, Resets), and the flag is
+  loaded again before then, so no port shows the mutant.
+* The counter of output VC (7, 5) set back to its depth. A host lookahead
+  gives the output VC ``{class, 0}`` (Header and routing), so no head names
+  (7, 5), the block never owns it, and its counter is never seen.
+* ``f_reach_idle[3]`` in the eligibility of input VC 3. It needs an owned,
+  idle and wanted output VC whose packet count is at ``ROWLIM`` while a head
+  is ready, which arises only when a ``ROWLIM`` write lands between a kept
+  tail and the next pick; the Registers section does not fix that timing.
+  Neither caught nor argued as unobservable.
+* The ``ready`` compare of input VC 7 against (0, 7). Catching it needs
+  input VC 7's head to reach (0, 7) while the block owns it idle, in the
+  cycle where another port's wanted bit first shows. No run does this yet.
+
 Seed 2 misses the bar of 26 over all modules. Its survivors have not been
 analysed one by one. Three change the refill ranking of the read port
 (``flit_buffer.sv:118`` and ``:132``), which the runs check only through

@@ -8,79 +8,74 @@ routes it in dimension order with dateline classes, allocates an output VC and
 its downstream credit, and sends it to the crossbar on its north edge. The
 base revision is built for 1.03125 GHz and the ECO revision for 1.0625 GHz.
 
-![Placement of the frozen RTL, run 15 (5e91922)](runs/place_15.png)
-
-The last routed block, of the old pipeline, is [run 12](runs/routed_12.png).
+![Routed block of the frozen RTL, run 17 (5e91922)](runs/routed_17.png)
 
 The plan is [doc/plan.rst](doc/plan.rst), the behaviour at the ports and
-registers is [doc/interface.rst](doc/interface.rst), and the review of the plan
-is [doc/design_review.rst](doc/design_review.rst).
+registers is [doc/interface.rst](doc/interface.rst), the review of the plan
+is [doc/design_review.rst](doc/design_review.rst), and what chip integration
+needs is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The pipeline was restructured in this revision. The pick's one-cycle loop
-now reads only registered flags in the control column, and everything that
-leaves the column for a slice comes from a register of that slice. **RTL
-freeze is declared at 5e91922**: its placement meets the freeze goal of
--48 ps at 969.7 ps with -0.0 ps (run 15). The last routed block and the last
-sign-off run (run 12) are of the old pipeline (RTL b4ffed9) in its old
-outline; their figures are kept below, marked "old pipeline", until a routed
-run of the frozen RTL replaces them. Timing at placement has ideal clocks and
-placement parasitics, timing after the tree has propagated clocks and
-placement parasitics, and every figure that involves the SRAMs rests on their
+**RTL freeze is declared at 5e91922.** Its placement met the freeze goal of
+-48 ps at 969.7 ps with -0.0 ps (run 15). Run 17 routed it (outline
+399.76 x 81.54 um, from f7f5958) with no routing violation, and a round of
+threshold-voltage swaps on the routed database (`make close`, 226 cells)
+closed the last 41 setup misses of the pick loop, so the base revision is the
+variant `closed`. The ECO revision starts from it and swaps cells towards
+1.0625 GHz (`make eco`). Every figure that involves the SRAMs rests on their
 typical-only model, so it is an estimate.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Testbench, twelve runs (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 / 0.994 flit per cycle (262 Gb/s at 1.03125 GHz) | `make bench`, 5e91922 |
-| Routing write check, depth-2 stream | no decode after a routing write; rate reported | 112 cycles after a write, none decoded; 0.667 flit per cycle at depth 2 | `make bench-route-cfg`, `make stream-depth`, b04fb10 |
-| Coverage, lines and branches | at least 90% | 100% of lines (733), 99.6% of branches (276 of 277) | `make function`, the testbench of a8d0d97 on the frozen RTL |
-| Mutants, all and control | at least 85% of each | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; **25 of 30** and 17 of 20 at seed 2, one short of the bar (listed miss; eight survivors sit on the output VCs (6,v) and (7,v) with odd v, which no route can name) | `make function`, the testbench of a8d0d97 on the frozen RTL |
-| Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | `make model`, f1a1719 |
-| Cells | about 48,000 as placed (limit 96,000) | 84,408 synthesized at `STAGE_DEPTH` 3 (72% over the estimate, the cost of the restructure, see the plan's Size); 79,782 placed without taps | [run 14](runs/14_rtl_b04fb10.rst) |
-| Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, core 397.60 x 79.38 um, aspect 5.01, 46.0% | f7f5958, [run 13](runs/13_rtl_40e0e3b.rst) |
-| Setup WNS after placement, slow corner | at least -48 ps at 969.7 ps before RTL freeze | -0.0 ps at 969.7 ps (1 endpoint; -28.5 ps and 34 endpoints at 941.2 ps) | [run 15](runs/15_rtl_5e91922.rst), 5e91922 (RTL freeze); runs 13 and 14 before it: -154.7 and -75.5 ps |
-| Setup after the clock tree, slow corner | met | +30.0 ps with the 30 ps repair margin met (TNS 0), from -45.4 ps before the setup repair | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
-| Hold cells after the tree | within the plan's 9,500 for tree, hold and scan buffers | 4,748 HB cells after restitching the chains by clock arrival (8,958 without, run 13); hold +12.7 ps | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
-| Mean arrivals of the two clocks | within 30 ps | 16.9 ps (slow), 25.5 ps (fast) | [run 16](runs/16_cts_5e91922.rst), 5e91922 with the flow of a8d0d97 |
-| Setup WNS routed, sign-off | met at every corner | old pipeline: **-311.9 ps** at SS | run 12, 2ed8091 (RTL b4ffed9) |
-| Worst hold routed, sign-off | met at every corner | old pipeline: **-5.3 ps** at FF on two scan hops | run 12 |
-| Clock skew of `clk_core` | about 30 ps (goal) | old pipeline: **100.3 ps** at SS, caused by the tree's buffers being pushed out of the east fence (now joined to it, 8f47603: 141 ps to 76 ps of spread at placement on run 12's placement) | run 12, [run 13](runs/13_rtl_40e0e3b.rst) |
-| Clock-pin slew at TT | at most 60 ps | old pipeline: **83.2 ps**; a clock buffer per SRAM since 98423ca, not yet routed | run 12 |
-| Slew at SS | at most 320 ps | old pipeline: **334.8 ps** on 30 pins; repair with a 15% margin since 9efd2f2, not yet routed | run 12 |
-| DRC, routing, LVS, IR, power | clean; IR within 3% | old pipeline: routing clean, drc and lvs pass, IR 2.15% / 2.05%, 114.9 mW at TT | run 12 after `make eco` |
-| Hand-off views | LEF, Liberty per corner, pin order, SPEF, SDC, GDS, read back | built and read back on run 12's routed block | `make views`, `make views-check`, 0ed2531 |
-| Routing, GDS and sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (run 12, old pipeline); no routed run of the new RTL yet | run 12 |
-| ECO revision at 1.0625 GHz, at most 4% of instances | met | configuration, touched-instance and macro checks ready (7f49606); no rounds yet | |
+The base revision (variant `closed`) and the ECO revision (variant `eco`)
+are judged by `signoff run signoff/torus_ingress.toml` and
+`signoff run signoff/torus_ingress_eco.toml` (run 17 and run 18). Both runs
+were still going when this status was written; the checks they had passed by
+then are listed below, and the verdicts are not yet known.
 
-Closed in this revision: the restructured pipeline in the plan and the
-interface specification, with a fresh review of 13 faults (R39 to R51) and one
-more from the Murphi model (R52); the RTL at ``STAGE_DEPTH`` 3, its bench and
-both protocol models; the outline from its netlist; the east fence keeping
-its tree and repair buffers; the SRAM's early derate at FF (R37); the hand-off
-views and their read-back check (R12, R38); the ECO configuration and its own
-checks.
+| Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
+|---|---|---|---|---|
+| RTL freeze | declared | 5e91922 | same RTL | README, 5e91922 |
+| Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 / 0.994 flit per cycle (262 Gb/s at 1.03125 GHz) | same RTL | sign-off bench of run 17, testbench of b89ec49 |
+| Coverage, lines and branches | at least 90% | pass | same RTL | run 17 |
+| Mutants, all and control | at least 85% of each | 27 of 30 and 17 of 20 at the committed seed; 26 of 30 and 17 of 20 at seed 2 | same RTL | testbench of b89ec49 (helper runs with `--only ...,mutants`) |
+| Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | `make model`, f1a1719 |
+| Cells | about 48,000 as placed (limit 96,000) | 84,408 synthesized (72% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | run 14, run 17 |
+| Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | f7f5958 |
+| Routing | no violation, no overflow | 0 violations after 7 detailed-route iterations; no global-route overflow (22.8% of the resources) | unchanged wires | [run 17](runs/17_route_5e91922.rst) |
+| Setup at SS, function mode | met at the period | met: 36 of 36 slack items pass (round's own timing +11.8 ps at 969.7 ps, from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36 slack items pass (+10.0 ps at 941.2 ps by the round's timing, from -16.8 ps on 111 endpoints) | [run 17](runs/17_route_5e91922.rst), [run 18](runs/18_eco_5e91922.rst), 2e36178 |
+| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF in the flow constraints) | met | runs 17 and 18 |
+| Slew, capacitance (electrical) | within Liberty and the SDC | pass (run 12: 30 pins over 320 ps) | pass | runs 17 and 18 |
+| Cells touched by the ECO | at most 4% | | 703 of 87,749 (0.80%), Vt swaps only | `make eco-touched`, run 18 |
+| SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | `make check-vt`, `make eco-vt` |
+| Macros in the ECO | place and orientation kept | | 12 of 12 kept | `make eco-macros` |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, run 17 |
+| LVS, equivalence, structure, crossings | pass | pass | pass | runs 17 and 18 |
+| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) | | run 17's own checks |
+| Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass | pass | `make views`, `make views-check`, runs 17 and 18 |
+| Sign-off | SIGNOFF PASS | verdict not yet known | verdict not yet known | runs 17 and 18 |
 
-Open: no routed block of the frozen RTL yet, so every routed and sign-off
-figure above is still run 12's, of the old pipeline, and stands in
-`signoff/pending` (setup and hold, slew at SS, clock-pin slew at TT, skew,
-record). The flow changes that address them (fence join, SRAM clock buffers,
-restitch, setup repair, repair margins) are in and were judged up to the tree
-(run 16). The aim of zero slack at 941.2 ps after placement is missed by
-28.5 ps on 34 endpoints, the pick's wire to the slice copies (review row
-R48). The scripted hold ECO on a routed database did not finish (it stopped
-in detailed routing on DRT-1231 on run 12's database). Review row R52 has no
-directed testbench run yet. The ECO revision has its configuration and own
-checks but no rounds, and there is no release.
+Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-Nothing is signed off: no `signoff` run has reached SIGNOFF PASS. The open
-items stand in [signoff/pending](signoff/pending).
+* `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps. The
+  branches that set the earliest and latest arrivals were not read yet.
+* The sign-off verdicts of runs 17 and 18, and the `signoff run --release` of
+  both configurations, are not yet recorded. `runs/signoff.csv` is written by
+  the `--record` of run 17's sign-off run once it ends.
+* The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
+  34 endpoints (review row R48); the ECO closed that period on the routed
+  block instead, with 0.80% of the instances.
+* Two mutant survivors at seed 2 (`f_reach_idle[3]` and the `ready`
+  compare of input VC 7) are neither caught nor argued as unobservable; the
+  two others are argued from the specification in doc/verification.rst.
+* Release 1.0 (doc/release.rst) waits for both verdicts.
 
 CI places the wirelength-driven variant (`ci`), not the flow's own
 timing-driven placement: the timing-driven global placement of this netlist
-takes 10 minutes on 8 threads (run 14), and with synthesis (6 minutes), the
-floorplan and the bench CI would pass its 20-minute aim. A crash in
+takes 10 minutes on 8 threads (run 14), and with synthesis, the floorplan, the
+bench and the mutants CI would pass its 20-minute aim. A crash in
 timing-driven placement therefore shows only in `make place`.
+
+## Using the repository
 
 ## Using the repository
 
@@ -97,8 +92,9 @@ targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
-| `make eco` | The ECO revision at 1.0625 GHz from the routed base (`ECO_FROM`, default `base`): extracts the base with the sign-off command, swaps threshold voltages on the setup paths and slows the hold paths (`eco/vt_round.tcl`), writes the variant `eco` with its GDS, judged by `signoff/torus_ingress_eco.toml` |
-| `make signoff` | The whole build to GDS, the sign-off command and the own checks; exits non-zero unless all pass (outside CI, hours) |
+| `make close` | The base revision's closing round on the routed block: extracts it with the sign-off command, swaps the cells of the setup paths to SLVT and slows hold paths at 969.7 ps (`eco/vt_round.tcl`), and writes the variant `closed` with its GDS, which `signoff/torus_ingress.toml` judges |
+| `make eco` | The ECO revision at 1.0625 GHz from `closed`, in two rounds of the same script at 941.2 ps (the second also swaps launching registers), writing the variant `eco`, which `signoff/torus_ingress_eco.toml` judges |
+| `make signoff` | Both revisions from a clean checkout: the build to GDS, `make close`, the sign-off command on `closed`, `make eco`, the sign-off command on `eco`, the own checks and the views of both with their read-back; exits non-zero unless all pass (outside CI, about seven hours on 12 threads) |
 | `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
 | `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance, gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
 | `make power-sources` | The IR check's feed points from the floorplan's M7 supply pins |
