@@ -190,9 +190,29 @@ typical-only model, so every slack here is an estimate.
      - 12,129 after the tree
      - 87,469 after the tree (4,748 hold cells)
      - 5e91922, flow a8d0d97
+   * - `Routed block of 5e91922, closing round <17_route_5e91922.rst>`_
+     - GDS, sign-off
+     - -31.4 routed, +11.8 after ``make close`` (sign-off: slack passes)
+     - -240.7 routed, 0 after ``make close``
+     - +6.9 (FF)
+     - 0 (global route)
+     - 0 violations
+     - 12,160
+     - 87,737
+     - 5e91922, flow 2e36178
+   * - `ECO revision at 941.2 ps <18_eco_5e91922.rst>`_
+     - GDS, sign-off
+     - +10.0 at 941.2 ps (from -16.8)
+     - 0 (from -758.2)
+     - +6.9 (FF)
+     - unchanged
+     - unchanged wires
+     - 12,160
+     - 87,737 (703 swapped)
+     - 5e91922, flow 2e36178
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
-sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``
-and ``routed_12.png`` show M4 to M7 of the GDS of runs 08 and 12. The placement pictures ``place.png`` and ``place_13.png`` show the runs of a3e64f0 and 40e0e3b: SRAMs in blue, scan flops in
+sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
+``routed_12.png`` and ``routed_17.png`` show M4 to M7 of the GDS of runs 08, 12 and 17. The placement pictures ``place.png`` and ``place_13.png`` show the runs of a3e64f0 and 40e0e3b: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.
