@@ -377,7 +377,11 @@ the test or run that covers it exists and passes; the status names it.
      - low
      - The reset pin is the stated exception, timed by its 50% input budget.
      - Sign-off timing of ``rst_core_n``.
-     - open: run 12 has sign-off timing, but its paths from ``rst_core_n`` were not read out apart from the rest
+     - closed: on run 17's closed block ``rst_core_n`` reaches one register,
+       ``reset_pin`` at the east end, and the tree of registers after it
+       reaches the rest (``scripts/report_reset_paths.tcl`` with the
+       sign-off parasitics: setup +241.0 ps at SS, hold +42.0 ps at SS and
+       +27.9 ps at FF)
    * - R35
      - Derived figures were inconsistent: payload spare stated as 32% and
        36% where it is 36% in both revisions, and the ECO share of touched

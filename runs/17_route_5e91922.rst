@@ -134,3 +134,17 @@ parasitics::
 buffers kept inside the east fence, but stays over the goal of about 30 ps.
 The registers arrive between 392.5 and 443.4 ps. Which branches set the
 extremes was not read in this run.
+
+Core reset pin
+--------------
+
+``scripts/report_reset_paths.tcl`` on the closed block with the sign-off
+parasitics (review row R34)::
+
+   reset paths: slow max, 1 endpoints, worst slack 241.0 ps at reset_pin$_DFF_P_/D
+   reset paths: slow min, 1 endpoints, worst slack 42.0 ps at reset_pin$_DFF_P_/D
+   reset paths: fast max, 1 endpoints, worst slack 320.1 ps at reset_pin$_DFF_P_/D
+   reset paths: fast min, 1 endpoints, worst slack 27.9 ps at reset_pin$_DFF_P_/D
+
+The pin lands on one register, and the registered reset tree reaches every
+valid and state register from there.
