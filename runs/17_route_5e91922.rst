@@ -132,8 +132,12 @@ parasitics::
 
 ``clk_core`` skew fell from 100.3 ps (run 12) to 51.0 ps at SS with the tree
 buffers kept inside the east fence, but stays over the goal of about 30 ps.
-The registers arrive between 392.5 and 443.4 ps. Which branches set the
-extremes was not read in this run.
+The registers arrive between 392.5 and 443.4 ps. A session with the sign-off
+constraints and parasitics (late derate included) listed the extremes: the
+earliest are the csr counters behind the gate of ``g_counter[31]`` and the
+routing registers (418.6 ps), the latest the staging entries of slice 0
+behind their entry gates (474.0 ps). The gated staging branches of the far
+slice are therefore not balanced against the short gated branches of the csr.
 
 Core reset pin
 --------------
