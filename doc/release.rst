@@ -30,7 +30,9 @@ the committed flow, stage by stage as the flow changed (commits 8f47603 to
 2e36178), and not from one clean checkout. ``make signoff`` from a clean
 checkout of one commit, which rebuilds both revisions, and ``signoff run
 --release`` on both configurations have not been run yet, so version 1.0 is
-not released. RELEASE_VERDICTS
+not released.
+The verdicts of the two sign-off runs are given in the README's status once
+they have ended.
 
 Figures and their runs
 ----------------------
