@@ -25,6 +25,10 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 figure = "period_ns"
 max = 0.941176
 
+# Power on the workload at the ECO period
+[power]
+workload = "test=workload +period_ns=0.941176"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
