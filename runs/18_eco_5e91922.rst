@@ -84,5 +84,18 @@ What was not done
 
 No cell was resized or added, so no incremental detailed route was needed.
 The ECO's own timing comes from the flow constraints with the scan enable
-free, which the sign-off command's two modes split; the sign-off run of this
-database is recorded below once it has ended.
+free, which the sign-off command's two modes split.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/torus_ingress_eco.toml`` (from 06:18) passed
+frozen (5 of 5: logic, pins, pin order, outline and clock tree kept, the 40
+register swaps included), slack (36 of 36), electrical, equiv, lvs, routing
+and the rest it reached, and failed power::
+
+   FAIL  power        3 of 4 items passed, 1881 s
+         fail period/clk_core: the workload test=workload runs clk_core at 0.97 ns, and the mode func signs it off at 0.94118 ns; pass the bench that period in power.workload
+
+The ECO configuration now runs the workload with ``+period_ns=0.941176``
+(b7d1da0), and the run was started again at 07:01.

@@ -30,7 +30,10 @@ The base revision (variant `closed`) and the ECO revision (variant `eco`)
 are judged by `signoff run signoff/torus_ingress.toml` and
 `signoff run signoff/torus_ingress_eco.toml` (run 17 and run 18). Both runs
 were still going when this status was written; the checks they had passed by
-then are listed below, and the verdicts are not yet known.
+then are listed below, and the verdicts are not yet known. The ECO's first
+sign-off run failed only power, because the workload ran at the base period;
+the configuration now runs it at 941.176 ps (b7d1da0), and the run was
+started again.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
 |---|---|---|---|---|
@@ -50,6 +53,9 @@ then are listed below, and the verdicts are not yet known.
 | Macros in the ECO | place and orientation kept | | 12 of 12 kept | `make eco-macros` |
 | Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, run 17 |
 | LVS, equivalence, structure, crossings | pass | pass | pass | runs 17 and 18 |
+| Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | same tree | run 17 sign-off |
+| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.40% (9.8 mV) | | run 17 sign-off |
+| Constraints (sdc, constrained, exceptions) | pass | pass | | run 17 sign-off |
 | Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) | | run 17's own checks |
 | Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass | pass | `make views`, `make views-check`, runs 17 and 18 |
 | Sign-off | SIGNOFF PASS | verdict not yet known | verdict not yet known | runs 17 and 18 |
