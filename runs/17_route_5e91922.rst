@@ -121,6 +121,36 @@ command's (-31.4 ps, TNS -240.7 ps, 41 endpoints)::
 The closed database timed at the ECO period of 941.2 ps reads setup
 -16.8 ps, TNS -758.2 ps, 111 failing endpoints (the ECO's first round, below).
 
+Sign-off of the closed block
+----------------------------
+
+A first ``signoff run signoff/torus_ingress.toml -D variant=closed`` (05:50)
+read the pending file as it stood at its start, so it failed electrical and
+slack only on rows that no longer had anything under them ("nothing fails
+under the pending row"); the rows had been removed in the meantime. It was
+stopped and started again at 06:14 (``--record``, 6 threads), and ended at
+07:17 after 63 minutes::
+
+   SIGNOFF FAIL torus_ingress (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=84396 die_area_um2=32596 core_area_um2=31557 cell_area_um2=12160 wire_length_um=5.7411e+05 power_mw=119.3 period_ns=0.9697 setup_slack_ns=0.011752 hold_slack_ns=0.006858 timed_endpoints=55648 exceptions=2 excepted_endpoints=0 throughput_gbps=262.36
+
+Everything but gate simulation passed: setup +11.8 ps and hold +6.9 ps over
+55,648 endpoints, electrical, clocks (clock-pin slew at TT included), IR drop
+(VDD 1.73%, VSS 1.40%), power 119.3 mW at TT on the workload, DRC, LVS, RTL
+and equivalence, mutants and coverage. Gate simulation passed all 12 runs on
+the synthesized netlist and on the final netlist from two random starts and
+from all ones, and failed every run on the final netlist from the random
+start of seed 2, each with one error::
+
+   fail final/test=config: fails from seed2: BENCH FAIL, after: ERROR: cycle 1 output model: release of (1,7) that the block does not own
+
+The testbench is at fault. Its checks began at the first edge that samples
+``rst_core_n`` low, and at the next edge the output model read the release
+outputs as the random start had left them, while the interface specification
+(Resets) only requires them low on the edge after that first sample. Only a
+random start shows it, and only where that flop starts at 1. The testbench
+now starts its checks one edge later (see below).
+
 Clock tree of the routed block
 ------------------------------
 

@@ -11,6 +11,7 @@ module torus_ingress_tb;
   logic         rst_axi_n;
   longint       cycle;
   logic         active;
+  logic         reset_seen;
   real          period_ns;
 
   // Link layer
@@ -311,6 +312,7 @@ module torus_ingress_tb;
   initial begin
     cycle = 0;
     active = 1'b0;
+    reset_seen = 1'b0;
     errors = 0;
     max_cycles = 60000;
     rst_core_n = 1'b0;
@@ -321,9 +323,12 @@ module torus_ingress_tb;
   end
 
   // Cycle count; checks start once a core reset has acted
+  // The outputs are unspecified up to the edge after the first edge that samples the core
+  // reset low, so the checks start one edge later than that first sample.
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (!rst_core_n) active <= 1'b1;
+    if (!rst_core_n) reset_seen <= 1'b1;
+    active <= reset_seen;
     if (cycle > max_cycles) begin
       $display("ERROR: watchdog expired at cycle %0d in %s", cycle, test_name);
       $display("BENCH FAIL");
