@@ -28,12 +28,16 @@ typical-only model, so it is an estimate.
 
 The base revision (variant `closed`) and the ECO revision (variant `eco`)
 are judged by `signoff run signoff/torus_ingress.toml` and
-`signoff run signoff/torus_ingress_eco.toml` (run 17 and run 18). Both runs
-were still going when this status was written; the checks they had passed by
-then are listed below, and the verdicts are not yet known. The ECO's first
-sign-off run failed only power, because the workload ran at the base period;
-the configuration now runs it at 941.176 ps (b7d1da0), and the run was
-started again.
+`signoff run signoff/torus_ingress_eco.toml` (run 17 and run 18). The base's
+sign-off run of 06:14 ended SIGNOFF FAIL with 27 checks passed and gate
+simulation failed; the failure was the testbench's, which checked the release
+outputs one edge before the interface specification requires them low and so
+read a random start's value (run 17's record). With the testbench fixed
+(11896c8), both configurations' sign-off runs were started again at 07:28 and
+were still going when this status was written. The ECO's earlier run had
+failed power because its workload ran at the base period; its configuration
+now runs it at 941.176 ps (b7d1da0). The figures below come from those
+earlier runs, which judged the same databases.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
 |---|---|---|---|---|
@@ -55,18 +59,20 @@ started again.
 | LVS, equivalence, structure, crossings | pass | pass | pass | runs 17 and 18 |
 | Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | same tree | run 17 sign-off |
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.40% (9.8 mV) | | run 17 sign-off |
+| Power at TT on the workload | reported | 119.3 mW | | run 17 sign-off |
+| DRC, RTL equivalence, mutants in the sign-off run | pass | pass | | run 17 sign-off |
 | Constraints (sdc, constrained, exceptions) | pass | pass | | run 17 sign-off |
 | Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) | | run 17's own checks |
 | Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass | pass | `make views`, `make views-check`, runs 17 and 18 |
-| Sign-off | SIGNOFF PASS | verdict not yet known | verdict not yet known | runs 17 and 18 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed, gatesim failed on a testbench fault, since fixed); run again from 07:28, verdict not yet known | run again from 07:28, verdict not yet known | runs 17 and 18 |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
 * `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps. The
   branches that set the earliest and latest arrivals were not read yet.
-* The sign-off verdicts of runs 17 and 18, and the `signoff run --release` of
-  both configurations, are not yet recorded. `runs/signoff.csv` is written by
-  the `--record` of run 17's sign-off run once it ends.
+* The sign-off verdicts of runs 17 and 18 after the testbench fix, and the
+  `signoff run --release` of both configurations, are not yet recorded.
+  `runs/signoff.csv` holds the figures of run 17's run of 06:14.
 * The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
   34 endpoints (review row R48); the ECO closed that period on the routed
   block instead, with 0.80% of the instances.
