@@ -49,7 +49,11 @@ a ``clk_core`` rising edge. ``clk_core`` has the period given by
 input of the block, resets included, changes at the falling edge of
 ``clk_core``, and every output is sampled at the rising edge, so gated clocks
 inside the block cannot race the bench. Checks start only after the first
-core reset has acted. A watchdog ends any run after 60,000 cycles.
+core reset has acted: the first edge at which they read the outputs is the
+second edge after the first edge that samples the reset low, because the
+outputs are unspecified until the edge after that sample. Gate simulation
+from random starts found the earlier start one edge too soon (run 17). A
+watchdog ends any run after 60,000 cycles.
 
 Checks made in every run
 ------------------------
