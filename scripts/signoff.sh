@@ -1,13 +1,20 @@
 #!/usr/bin/env bash
 # Full sign-off run
+# It builds the base revision to GDS and closes it, then runs three lanes side by side: the
+# sign-off command and the views of the base, the ECO rounds with the command and the views
+# of the ECO revision, and the project's own checks on the base. Each sign-off command takes
+# 6 threads and records its figures in runs/signoff.csv; the ECO lane's command starts
+# about half an hour after the base's, so the two never write the file at the same time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
+rm -rf "$out"
 mkdir -p "$out"
 closed=build/flow/torus_ingress/closed/results
-failed_names=""
+failed="$out/failed_steps"
+: > "$failed"
 
-# Run one step and keep going
+# Run one step and keep going; a failure is written to $failed, which every lane shares
 step() {
   local name="$1"
   shift
@@ -15,54 +22,74 @@ step() {
   if "$@" > "$out/$name.log" 2>&1; then
     echo "signoff: $name passed $(date +%T)"
   else
-    failed_names="$failed_names $name"
+    echo "$name" >> "$failed"
     echo "signoff: $name FAILED $(date +%T), last lines of $out/$name.log:"
     tail -15 "$out/$name.log"
   fi
 }
-
-# Build the block to GDS and close it
-step build make final
-step close make close
 
 # Judge one revision
 # Only SIGNOFF PASS counts. SIGNOFF OPEN exits 0 with misses on the pending list, so the
 # verdict line is read as well.
 judge() {
   local name="$1" config="$2" folder="$3"
-  step "$name" signoff run "$config" --out "$folder"
+  step "$name" signoff run "$config" --record --out "$folder" -j 6
   verdict=$(grep -h "^SIGNOFF " "$out/$name.log" | tail -1)
   echo "signoff: $name verdict ${verdict:-missing}"
-  if [ "$verdict" != "SIGNOFF PASS" ] && [[ " $failed_names " != *" $name "* ]]; then
-    failed_names="$failed_names $name"
+  if [ "$verdict" != "SIGNOFF PASS" ] && ! grep -qx "$name" "$failed"; then
+    echo "$name" >> "$failed"
   fi
 }
-judge command signoff/torus_ingress.toml build/signoff/closed
 
-# Build and judge the ECO revision
-step eco make eco
-judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
+# Views of one revision, written and read back
+views() {
+  step "views-$1" make views VIEWS_VARIANT="$1"
+  step "views-check-$1" make views-check VIEWS_VARIANT="$1"
+}
 
-# Run the project's own checks
-step floorplan make check-floorplan
-step scan-sim make scan-sim SCAN_DB=$closed/6_final.odb
-step vt-share make check-vt VT_DB=$closed/6_final.odb
-step clock-tree make check-clock CLOCK_DB=$closed/6_final.odb
-step gate-sim make gate-sim GATE_NETLIST=$closed/6_final.v
-step gate-enables make check-gate-enables
-step xcheck make xcheck
-step eco-touched make eco-touched
-step eco-macros make eco-macros
-step eco-vt make eco-vt
+# Build the block to GDS and close it
+step build make final
+step close make close
 
-# Write and read back the hand-off views of both revisions
-for variant in closed eco; do
-  step views-$variant make views VIEWS_VARIANT=$variant
-  step views-check-$variant make views-check VIEWS_VARIANT=$variant
-done
+# Lane 1: the base revision's sign-off command and views
+base_lane() {
+  judge command signoff/torus_ingress.toml build/signoff/closed
+  views closed
+}
 
-if [ -n "$failed_names" ]; then
-  echo "signoff: failed steps:$failed_names"
+# Lane 2: the ECO revision, its sign-off command and views
+eco_lane() {
+  step eco make eco
+  judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
+  step eco-touched make eco-touched
+  step eco-macros make eco-macros
+  step eco-vt make eco-vt
+  views eco
+}
+
+# Lane 3: the project's own checks on the base revision
+checks_lane() {
+  step floorplan make check-floorplan
+  step scan-sim make scan-sim SCAN_DB=$closed/6_final.odb
+  step vt-share make check-vt VT_DB=$closed/6_final.odb
+  step clock-tree make check-clock CLOCK_DB=$closed/6_final.odb
+  step gate-sim make gate-sim GATE_NETLIST=$closed/6_final.v
+  step gate-enables make check-gate-enables
+  step xcheck make xcheck
+}
+
+# Each lane prints to its own log, shown whole at the end
+base_lane > "$out/lane_base.txt" 2>&1 &
+lanes=($!)
+eco_lane > "$out/lane_eco.txt" 2>&1 &
+lanes+=($!)
+checks_lane > "$out/lane_checks.txt" 2>&1 &
+lanes+=($!)
+wait "${lanes[@]}"
+cat "$out/lane_base.txt" "$out/lane_eco.txt" "$out/lane_checks.txt"
+
+if [ -s "$failed" ]; then
+  echo "signoff: failed steps: $(tr '\n' ' ' < "$failed")"
   exit 1
 fi
 echo "signoff: every step passed"

@@ -33,11 +33,23 @@ sign-off run of 06:14 ended SIGNOFF FAIL with 27 checks passed and gate
 simulation failed; the failure was the testbench's, which checked the release
 outputs one edge before the interface specification requires them low and so
 read a random start's value (run 17's record). With the testbench fixed
-(11896c8), both configurations' sign-off runs were started again at 07:28 and
-were still going when this status was written. The ECO's earlier run had
-failed power because its workload ran at the base period; its configuration
-now runs it at 941.176 ps (b7d1da0). The figures below come from those
-earlier runs, which judged the same databases.
+(11896c8), both configurations' sign-off runs were started again at 07:28 on
+2026-12-22; the machine was shut down while they ran, so their verdicts were
+never read and stay unknown. The ECO's earlier run had failed power because its
+workload ran at the base period; its configuration now runs it at 941.176 ps
+(b7d1da0). The figures below come from those earlier runs, which judged the
+same databases.
+
+The next machine began with an empty build. `make final` of 6e349e3 was
+started again from nothing and reproduced run 17 exactly up to global route
+(setup -12.97 ps, TNS -140.79 ps, hold +15.01 ps, as in run 17's record), in
+35 minutes to global route on this machine against about 70 before. Detailed
+routing was still running when this status was written, so no database of
+this session has been judged yet. `make signoff` now runs the base's sign-off
+command, the ECO and the own checks as three lanes side by side after the
+closing round (scripts/signoff.sh), so that the whole release run fits one
+session; its lane ordering was tried with stub commands only, not yet on the
+block.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
 |---|---|---|---|---|
@@ -71,7 +83,9 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps. The
   branches that set the earliest and latest arrivals were not read yet.
 * The sign-off verdicts of runs 17 and 18 after the testbench fix, and the
-  `signoff run --release` of both configurations, are not yet recorded.
+  `signoff run --release` of both configurations, are not yet recorded: the
+  runs of 07:28 were lost with their machine, and `make signoff` of one commit
+  has not yet been run through.
   `runs/signoff.csv` holds the figures of run 17's run of 06:14.
 * The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
   34 endpoints (review row R48); the ECO closed that period on the routed
@@ -86,8 +100,6 @@ timing-driven placement: the timing-driven global placement of this netlist
 takes 10 minutes on 8 threads (run 14), and with synthesis, the floorplan, the
 bench and the mutants CI would pass its 20-minute aim. A crash in
 timing-driven placement therefore shows only in `make place`.
-
-## Using the repository
 
 ## Using the repository
 
@@ -106,7 +118,7 @@ targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
 | `make close` | The base revision's closing round on the routed block: extracts it with the sign-off command, swaps the cells of the setup paths to SLVT and slows hold paths at 969.7 ps (`eco/vt_round.tcl`), and writes the variant `closed` with its GDS, which `signoff/torus_ingress.toml` judges |
 | `make eco` | The ECO revision at 1.0625 GHz from `closed`, in two rounds of the same script at 941.2 ps (the second also swaps launching registers), writing the variant `eco`, which `signoff/torus_ingress_eco.toml` judges |
-| `make signoff` | Both revisions from a clean checkout: the build to GDS, `make close`, the sign-off command on `closed`, `make eco`, the sign-off command on `eco`, the own checks and the views of both with their read-back; exits non-zero unless all pass (outside CI, about seven hours on 12 threads) |
+| `make signoff` | Both revisions from a clean checkout: the build to GDS and `make close`, then three lanes side by side (the sign-off command on `closed` with its views; `make eco`, the sign-off command on `eco`, the ECO checks and its views; the own checks on `closed`), each command with `--record` on 6 threads; exits non-zero unless all pass (outside CI; the build to global route took 35 minutes on 12 threads on the machine of 2026-12-22, and detailed routing was about 3 hours on the earlier one) |
 | `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
 | `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance, gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
 | `make power-sources` | The IR check's feed points from the floorplan's M7 supply pins |
