@@ -210,6 +210,16 @@ typical-only model, so every slack here is an estimate.
      - 12,160
      - 87,737 (703 swapped)
      - 5e91922, flow 2e36178
+   * - `Rebuild <19_rebuild_5e91922.rst>`_
+     - closing round (sign-off started)
+     - as run 17
+     - as run 17
+     - as run 17
+     - none at global route
+     - 0 (574,108 um, as run 17)
+     - as run 17
+     - as run 17
+     - 5e91922, flow 6e349e3
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
