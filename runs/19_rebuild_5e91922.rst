@@ -45,3 +45,17 @@ Sign-off
 The sign-off command on ``closed`` (``--record``, 10 threads) and ``make eco`` were
 started side by side at 16:35. What they gave is written below if they ended before the
 session did; otherwise they were lost.
+
+By 17:05 the base's sign-off run (``signoff run signoff/torus_ingress.toml --record
+--out build/signoff/closed -j 10``, started 16:35) had passed every check that it had
+finished, gate simulation included, which had failed in run 17 on the testbench fault fixed
+in 11896c8: lock, placement, size, structure, design, grid, equiv, macros, crossings, lvs,
+electrical (13 of 13), parasitics, slack (36 of 36), corners, bench (16 of 16), coverage,
+routing, gatesim (24 of 24), power, drc, mutants, rtl and ir, each PASS; frozen, rebuilt
+and antenna were N/A. Its verdict line had not yet been printed when this record was
+written, so the verdict is not known.
+
+``make eco`` repeated run 18's rounds exactly: round 1 swapped 663 cells (setup -9.4 ps,
+TNS -14.1 ps, 5 failing endpoints at 941.2 ps), round 2 swapped 40 launching registers
+(setup +10.0 ps, TNS 0), hold +22.3 ps at SS and +6.9 ps at FF. The ECO's sign-off run was
+not started: too little of the session was left.

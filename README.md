@@ -43,9 +43,12 @@ same databases.
 The next machine began with an empty build. `make final` of 6e349e3 was
 started again from nothing and reproduced run 17 exactly up to global route
 (setup -12.97 ps, TNS -140.79 ps, hold +15.01 ps, as in run 17's record), in
-35 minutes to global route on this machine against about 70 before. Detailed
-routing was still running when this status was written, so no database of
-this session has been judged yet. `make signoff` now runs the base's sign-off
+35 minutes to global route on this machine against about 70 before. It repeated
+run 17 through detailed routing (574,108 um) and the closing round (226 swaps,
++11.8 ps), and the ECO rounds (663 and 40 swaps, +10.0 ps at 941.2 ps); see
+[run 19](runs/19_rebuild_5e91922.rst). The base's new sign-off run had passed
+every check that it had finished, gate simulation included, when the session
+ended, before its verdict line; the ECO's was not started. `make signoff` now runs the base's sign-off
 command, the ECO and the own checks as three lanes side by side after the
 closing round (scripts/signoff.sh), so that the whole release run fits one
 session; its lane ordering was tried with stub commands only, not yet on the
