@@ -36,7 +36,9 @@ judge() {
   step "$name" signoff run "$config" --record --out "$folder" -j 6
   verdict=$(grep -h "^SIGNOFF " "$out/$name.log" | tail -1)
   echo "signoff: $name verdict ${verdict:-missing}"
-  if [ "$verdict" != "SIGNOFF PASS" ] && ! grep -qx "$name" "$failed"; then
+  # The line goes on after the verdict ("SIGNOFF PASS torus_ingress: 27 passed; ..."), so
+  # only its first two words are compared; run 20 failed its own steps on the whole line.
+  if [ "$(echo "$verdict" | cut -d' ' -f1-2)" != "SIGNOFF PASS" ] && ! grep -qx "$name" "$failed"; then
     echo "$name" >> "$failed"
   fi
 }
