@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture skew-trial ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -245,6 +245,23 @@ routed-picture: $(RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Clock skew trial (attempt 2 at clk_core skew, not part of the flow)
+# flow/cts_balance.tcl on the tree stage's snapshot before repair, and the register arrivals
+# by leaf net before and after it, with placement parasitics at SS.
+SKEW_OUT := build/skew_trial
+skew-trial: $(RESULTS)/4_cts.odb
+	rm -rf $(SKEW_OUT) && mkdir -p $(SKEW_OUT)
+	TRIAL_DB=$(RESULTS)/4_1_pre_repair.odb TRIAL_OUT=$(SKEW_OUT)/balanced.odb FLOW_HOME=$(FLOW_HOME) \
+		TRIAL_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit scripts/cts_balance_trial.tcl \
+		> $(SKEW_OUT)/trial.log 2>&1 || { tail -20 $(SKEW_OUT)/trial.log; exit 1; }
+	grep '^cts_balance:' $(SKEW_OUT)/trial.log
+	for db in before:$(RESULTS)/4_1_pre_repair.odb after:$(SKEW_OUT)/balanced.odb; do \
+		GROUPS_DB=$${db#*:} GROUPS_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME) \
+			GROUPS_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit \
+			scripts/report_clock_groups.tcl > $(SKEW_OUT)/groups_$${db%%:*}.txt 2>&1 || exit 1; \
+		grep '^groups:' $(SKEW_OUT)/groups_$${db%%:*}.txt || exit 1; \
+	done
 
 # Protocol models, run outside CI
 include murphi/model.mk

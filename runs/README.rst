@@ -220,6 +220,26 @@ typical-only model, so every slack here is an estimate.
      - as run 17
      - as run 17
      - 5e91922, flow 6e349e3
+   * - `make signoff, both revisions <20_signoff_1b8517e.rst>`_
+     - GDS, both sign-off runs: SIGNOFF PASS
+     - as run 17; +11.8 (base), +10.0 at 941.2 ps (ECO) after the rounds
+     - as run 17; 0 after the rounds
+     - +6.9 (FF)
+     - none at global route
+     - 0 (574,108 um)
+     - 12,160
+     - 87,737
+     - 5e91922, flow 1b8517e
+   * - `Clock skew trial <21_skew_trial_5e91922.rst>`_
+     - global route (variant beside the flow)
+     - -9.55 at global route
+     - -34.49 at global route
+     - +15.01
+     - none at global route
+     - not routed
+     - not read
+     - not read
+     - 5e91922, flow 1b8517e with flow/cts_balance.tcl
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
