@@ -28,7 +28,7 @@ revisions with their read-back check.
 ``make signoff`` itself exited 1: scripts/signoff.sh compared the whole verdict line with
 ``SIGNOFF PASS``, and the line goes on after those two words, so it listed ``command`` and
 ``eco-command`` as failed steps although both verdicts were SIGNOFF PASS. The comparison
-now takes the first two words only; run 22 repeats ``make signoff`` with that fix.
+now takes the first two words only (d542a54); run 22 repeats ``make signoff`` with that fix.
 
 Figures
 -------
@@ -53,3 +53,23 @@ the stream run 1.000, head latency 6 cycles with a grant and 5 with the output V
 
 The ``clk_core`` skew is still 51.0 ps against the goal of about 30 ps (signoff/pending,
 run 21).
+
+Release bars on run 20's databases
+----------------------------------
+
+``signoff run --release`` on both configurations, in the clone of run 20, 6 threads each,
+21:47 to 22:16::
+
+   SIGNOFF PASS torus_ingress: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS torus_ingress_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The checks and their items were those of the ``--record`` runs, with ``record`` now
+compared: 21 of 21 items within 2% of runs/signoff.csv in each. The DRC deck ran on 72 of
+the die's 360 windows at the release too.
+
+A first pair of ``--release`` runs on 1 thread each was started at 20:49 beside run 22's
+first ``make signoff`` (12 threads). Detailed routing of run 22 reached 28 GB while the two
+sign-off runs held about 18 GB, and the kernel killed the router for memory at 21:31 and
+again when ``make close`` started it at 21:40. Run 22 was stopped, the ``--release`` runs
+started again at 6 threads with the machine to themselves (above), and run 22 was started
+again from an empty build at 22:21, alone but for CI.
