@@ -346,7 +346,7 @@ outputs ``axi_bresp[0]`` and ``axi_rresp[0]``, and ``scan_en``, which the
 function constraints hold low. Scan shift has no model. Time it at the chip
 level with the block's netlist, SPEF and shift constraints.
 
-.. list-table:: Timing model figures of run 17 (base) and run 18 (ECO), in ps, outputs at 10 fF
+.. list-table:: Timing model figures of run 17 (base) and run 18 (ECO), repeated by run 20's views of both, in ps, outputs at 10 fF
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -390,7 +390,9 @@ Figures that will move
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The views are written from run 17's closed block (base, 969.697 ps) and from
-run 18's ECO block (941.176 ps). The outline, the pin positions and the supply
+run 18's ECO block (941.176 ps); ``make signoff`` of run 20 rebuilt both
+blocks and their views from a clean clone, and ``scripts/model_figures.py`` on
+those views printed the figures of the table above unchanged. The outline, the pin positions and the supply
 straps are fixed by the floorplan and stay. The boundary figures above move
 only if a later revision changes cells on port paths or the clock tree.
 

@@ -135,8 +135,8 @@ Open items
   balance after the tree (run 21: 53.7 to 41.5 ps at global route), which is
   not in the flow, since it changes the tree of both revisions.
 * Mutant survivors neither caught nor argued: at the committed seed the
-  ``give_up`` term in the row counter of output VC (0, 2) and ``next_idle``;
-  at seed 2 ``f_reach_idle[3]`` and the ``ready`` compare of input VC 7
+  ``give_up`` term in the row counter of output VC (0, 2), ``next_idle`` and
+  the ``owned`` term in the grant of output VC (2, 3); at seed 2 ``f_reach_idle[3]`` and the ``ready`` compare of input VC 7
   (doc/verification.rst, Mutants on the frozen RTL).
 * The placed slack at 941.2 ps missed zero by 28.5 ps (review row R48); the
   ECO closed that period on the routed block.

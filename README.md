@@ -84,10 +84,12 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   34 endpoints (review row R48); the ECO closed that period on the routed
   block instead, with 0.80% of the instances.
 * Mutant survivors not caught and not argued: at the committed seed the
-  `give_up` term in the row counter of output VC (0, 2) and `next_idle` (the
-  third, `send[61]`, is output VC (7, 5), which no route names, as
-  doc/verification.rst argues); at seed 2 `f_reach_idle[3]` and the `ready`
-  compare of input VC 7. Each needs a sharper test.
+  `give_up` term in the row counter of output VC (0, 2), `next_idle`, and the
+  `owned` term in the grant of output VC (2, 3) (control draw); at seed 2
+  `f_reach_idle[3]` and the `ready` compare of input VC 7. Each needs a
+  sharper test. The other survivors of run 20 (output VCs (7, 5), (7, 7) and
+  (6, 5)) lie on output VCs that no route names, as doc/verification.rst
+  argues.
 * `lock` is N/A in a clone without the lock folder beside it, as in CI and in
   run 20; `signoff lock` in the working tree printed LOCK PASS.
 * The DRC deck runs on 72 of the die's 360 windows, drawn by a seed, in every
