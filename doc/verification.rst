@@ -559,3 +559,12 @@ The survivors on ``next_idle``, the grant term of (2, 3) and, at seed 2,
 ``f_reach_idle[3]``, ``next_free`` and the ``ready`` compare were neither
 caught nor argued. The run table above gives the cycle counts of an earlier
 bench; ``stream`` and ``credit`` now take about 37,600 and 33,300 cycles.
+
+In run 20 (``make signoff`` of 1b8517e, the testbench with the check start of
+11896c8) the committed seed caught 27 of 30 and 17 of 20. Its survivors were
+the ``give_up`` term in the row counter of output VC (0, 2) (number 14),
+``send`` of output VC (7, 5) (18), ``next_idle`` (21), and in the control draw
+``finish`` of (7, 7) (94), ``row_clear`` of (6, 5) (100) and the ``owned``
+term in the grant of (2, 3) (105). Those of (7, 5), (7, 7) and (6, 5) lie on
+output VCs that no route names, as above; numbers 14, 21 and 105 are neither
+caught nor argued.
