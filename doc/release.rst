@@ -120,6 +120,10 @@ Every figure below is from run 20.
      - 27 of 30, 17 of 20
      - same RTL
      - mutants
+   * - Mutants at seed 2, all / control
+     - 26 of 30, 17 of 20
+     - same RTL
+     - ``--only ...,mutants --seed 2`` on 09cbb9a (same RTL and testbench)
 
 The power and IR figures take the SRAMs' power from their Liberty and from the
 2.0 mW each that the specification states (92.2 mW of the base's 119.6 mW is the
@@ -136,7 +140,9 @@ Open items
   not in the flow, since it changes the tree of both revisions.
 * Mutant survivors neither caught nor argued: at the committed seed the
   ``give_up`` term in the row counter of output VC (0, 2), ``next_idle`` and
-  the ``owned`` term in the grant of output VC (2, 3); at seed 2 ``f_reach_idle[3]`` and the ``ready`` compare of input VC 7
+  the ``owned`` term in the grant of output VC (2, 3); at seed 2 the reset
+  value of ``xbar_flit_head``'s register, ``f_reach_idle[3]``, the ``ready``
+  compare, and the ``stale`` terms of output VCs (0, 4) and (3, 4)
   (doc/verification.rst, Mutants on the frozen RTL).
 * The placed slack at 941.2 ps missed zero by 28.5 ps (review row R48); the
   ECO closed that period on the routed block.

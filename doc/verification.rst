@@ -568,3 +568,14 @@ the ``give_up`` term in the row counter of output VC (0, 2) (number 14),
 term in the grant of (2, 3) (105). Those of (7, 5), (7, 7) and (6, 5) lie on
 output VCs that no route names, as above; numbers 14, 21 and 105 are neither
 caught nor argued.
+
+At seed 2 on the same RTL and testbench (``signoff run
+signoff/torus_ingress.toml --only lock,design,bench,coverage,mutants --seed 2``
+on 09cbb9a) the check caught 26 of 30 and 17 of 20, and passed. Survivors: the
+reset value of ``xbar_flit_head``'s register in ``xbar_tx`` (10),
+``f_reach_idle[3]`` in the eligibility of input VC 3 (17), ``clear`` of output
+VC (7, 5) (23), a constant bit of the ``ready`` compare (25), and in the
+control draw ``busy_mine`` in the ``stale`` term of (0, 4) (91), ``releasing``
+of (5, 7) (95) and ``releasing`` of (3, 4) (96). Numbers 23 and 95 lie on
+output VCs that no route names; 10, 17, 25, 91 and 96 are neither caught nor
+argued.
