@@ -138,12 +138,14 @@ Open items
   attempts: the fence join of the tree buffers (100.3 to 51.0 ps) and a leaf
   balance after the tree (run 21: 53.7 to 41.5 ps at global route), which is
   not in the flow, since it changes the tree of both revisions.
-* Mutant survivors neither caught nor argued: at the committed seed the
-  ``give_up`` term in the row counter of output VC (0, 2), ``next_idle`` and
-  the ``owned`` term in the grant of output VC (2, 3); at seed 2 the reset
-  value of ``xbar_flit_head``'s register, ``f_reach_idle[3]``, the ``ready``
-  compare, and the ``stale`` terms of output VCs (0, 4) and (3, 4)
-  (doc/verification.rst, Mutants on the frozen RTL).
+* Mutant survivors of the released testbench, neither caught nor argued at
+  release: at the committed seed the ``give_up`` term in the row counter of
+  output VC (0, 2), ``next_idle`` and the ``owned`` term in the grant of
+  output VC (2, 3); at seed 2 the reset value of ``xbar_flit_head``'s
+  register, ``f_reach_idle[3]``, the ``ready`` compare, and the ``stale``
+  terms of output VCs (0, 4), (5, 7) and (3, 4). A testbench change after the
+  release catches the ``ready`` compare and doc/verification.rst argues the
+  others (Mutants on the frozen RTL).
 * The placed slack at 941.2 ps missed zero by 28.5 ps (review row R48); the
   ECO closed that period on the routed block.
 * ``lock`` is N/A in a clean clone, which has no lock folder beside it;

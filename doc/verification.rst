@@ -566,8 +566,8 @@ the ``give_up`` term in the row counter of output VC (0, 2) (number 14),
 ``send`` of output VC (7, 5) (18), ``next_idle`` (21), and in the control draw
 ``finish`` of (7, 7) (94), ``row_clear`` of (6, 5) (100) and the ``owned``
 term in the grant of (2, 3) (105). Those of (7, 5), (7, 7) and (6, 5) lie on
-output VCs that no route names, as above; numbers 14, 21 and 105 are neither
-caught nor argued.
+output VCs that no route names, as above; numbers 14, 21 and 105 were
+neither caught nor argued in that run, and are argued below.
 
 At seed 2 on the same RTL and testbench (``signoff run
 signoff/torus_ingress.toml --only lock,design,bench,coverage,mutants --seed 2``
@@ -576,6 +576,78 @@ reset value of ``xbar_flit_head``'s register in ``xbar_tx`` (10),
 ``f_reach_idle[3]`` in the eligibility of input VC 3 (17), ``clear`` of output
 VC (7, 5) (23), a constant bit of the ``ready`` compare (25), and in the
 control draw ``busy_mine`` in the ``stale`` term of (0, 4) (91), ``releasing``
-of (5, 7) (95) and ``releasing`` of (3, 4) (96). Numbers 23 and 95 lie on
-output VCs that no route names; 10, 17, 25, 91 and 96 are neither caught nor
-argued.
+of (5, 7) (95) and ``releasing`` of (3, 4) (96). Number 23 lies on an output
+VC that no route names. The others were neither caught nor argued in that run;
+25 is caught by the checks below and the rest are argued there.
+
+Two checks were added for these survivors. The output model fails a head that
+reaches it fewer than three edges after the broadcast first shows its grant.
+The block sees a grant a cycle late through its broadcast register and can
+pick the head only in the cycle after that, so an earlier head was picked
+before the block owned its output VC. Every run has heads that arrive exactly
+three edges after their grant, so a head that skips the wait by a single cycle
+fails. The ``stream`` run also ends its sweep from port 6 with the paired
+lanes of outputs 0 to 5 in both dateline classes. The block claims the lanes
+of one class, another port holds those of the other class, and both input VCs
+of each message class queue a head for the held lane of their class. When the
+claimed lanes become wanted, each must be given up by a release message within
+30 cycles, because a front head is ready only for the output VC that it names.
+The sweep adds about 5,900 cycles, so ``stream`` now takes about 43,700.
+
+With these checks the committed seed still caught 27 of 30 and 17 of 20, and
+seed 2 caught 27 of 30 and 17 of 20, one more of all than before. The paired
+lanes catch the ``ready`` compare at seed 2 (25), which sits on (0, 7). No
+drawn mutant reaches the grant check, but it would fail a head that
+``next_idle`` of a reachable output VC lets go before its grant is seen.
+Survivors on output VCs that no route names are argued above, and every other
+survivor is argued below from the specification and from what the mutant
+changes. None is left that is neither caught nor argued.
+
+Number 21 at the committed seed makes ``next_idle`` of one output VC follow
+its release mark alone. In the netlist the mutated term masks output 6's VC
+depth and drives the dateline 1 input of the flag select for lanes 6 and 7, as
+the last of output 6's eight copies, so it is (6, 7), which no route names.
+This reading of the netlist was not confirmed by simulating the mutant.
+
+Number 105 drops ``!owned`` from the grant term of (2, 3). That term feeds
+only ``owned[k] || grant``, which is already 1 whenever ``owned`` is set, so
+the mutant changes no register and no output. Its proof did not finish in the
+time allowed on the whole design.
+
+Number 14 stops a tail that gives up (0, 2) from clearing its count of packets
+in a row, which then holds the count plus one. Ownership ends at that edge,
+and the count clears at the next because the output VC is neither owned nor
+granted while it is being given up. In that cycle no head can take (0, 2) and
+no packet of the block is open on it, so nothing reads the count. The
+specification asks only for the count of an owned output VC.
+
+At seed 2, number 10 gives the ``xbar_flit_head`` register a reset value of 1.
+The register shows it while the transmit unit's reset leaf is high and for one
+edge after, which still ends two edges before ``link_ready`` rises. The
+specification leaves every ``xbar_flit_*`` field unspecified from the first
+edge that samples ``rst_core_n`` low until ``link_ready`` rises, and outside
+that window the bench already checks all of them, data included, whenever the
+valid is low.
+
+Number 17 lets a front head of input VC 3 take an owned, idle and wanted
+output VC whose count of packets in a row has reached ``ROWLIM``. A tail that
+brings the count to ``ROWLIM`` on a wanted output VC gives it up with the
+flag, so that state arises only when a write lowers ``ROWLIM`` in the cycle or
+two between a tail's release decision and the pick of the head that takes
+over. The specification allows ``ROWLIM`` to be written at any time but names
+no edge from which a new value governs the pick. A check from it therefore
+cannot tell the mutant's take-over from a write that took effect a cycle
+later.
+
+Numbers 91, 95 and 96 change only the mark that the block keeps on an output
+VC that it is giving up, on (0, 4), (5, 7) and (3, 4). With 91 the mark of
+(0, 4) also rises in cycles in which the block neither owns nor requests it, and
+falls at the next edge unless the broadcast shows it busy with this port. With
+95 (5, 7) is never marked when a core reset leaves it busy with this port.
+With 96 the mark of (3, 4) drops every other cycle while the broadcast still
+shows it busy with this port. The mark blocks only a grant and the pick of a
+head at its grant, and both need a request. No request rises while the
+broadcast shows the output VC busy with this port, and an output grants only a
+request that it has seen, one cycle later at the earliest. By then the request
+has already cleared the extra mark of 91. Number 23 lies on (7, 5), which no
+route names.

@@ -42,6 +42,11 @@ module output_model
   localparam int HISTORY = 16;
   localparam int DUE_WINDOW = 80;
 
+  // A grant broadcast after one model edge reaches the block's broadcast register at the next, the
+  // head is picked in the cycle after that and leaves two cycles later, so the model sees it three
+  // edges after owned_since at the earliest.
+  localparam int GRANT_TO_HEAD = 3;
+
   typedef struct {
     int     vc;
     longint due;
@@ -446,6 +451,10 @@ module output_model
         end
         if (xbar_flit_head) begin
           if (open_packet[ov]) fail($sformatf("head on (%0d,%0d) interleaves with an open packet", o, ov % 8));
+          if (owned_since[ov] >= 0 && cycle < owned_since[ov] + GRANT_TO_HEAD) begin
+            fail($sformatf("head on (%0d,%0d) %0d cycles after its grant, before the block can have seen it", o,
+                           ov % 8, cycle - owned_since[ov]));
+          end
           open_packet[ov] = !xbar_flit_tail;
         end else begin
           if (!open_packet[ov]) fail($sformatf("body flit on (%0d,%0d) with no open packet", o, ov % 8));

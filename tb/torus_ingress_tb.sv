@@ -998,6 +998,72 @@ module torus_ingress_tb;
     u_link.flush();
   endtask
 
+  // Heads waiting for the other dateline class of an output's lanes do not keep the claimed lanes.
+  // A head counts as ready only for the output VC that it names, so an owned, idle lane that another
+  // port wants is given up even while both input VCs of its class wait for its pair.
+  task automatic sweep_paired_lanes(input int dateline);
+    string what;
+    int    claimed[$];
+
+    what = $sformatf("paired lanes of dateline %0d", dateline);
+    $display("%s: %s", test_name, what);
+    u_out.other_hold_min = 70;
+    u_out.other_hold_max = 70;
+
+    // Claim one dateline class of outputs 0 to 5, then route to the other
+    sweep_routing(dateline);
+    for (int o = 0; o < 6; o++) begin
+      for (int c = 0; c < 4; c++) claimed.push_back(8 * o + 2 * c + dateline);
+    end
+    foreach (claimed[k]) send_to(2 * ((claimed[k] % 8) / 2), claimed[k], 1);
+    drain(2000, what);
+    foreach (claimed[k]) begin
+      if (!kept(claimed[k])) fail($sformatf("%s: (%0d,%0d) not kept after a packet", what, claimed[k] / 8,
+                                            claimed[k] % 8));
+    end
+    sweep_routing(1 - dateline);
+
+    for (int o = 0; o < 6; o++) begin
+      int messages;
+      int held;
+
+      // Let another port hold the paired lanes
+      // A paired lane that the block still owns is given up first.
+      for (int c = 0; c < 4; c++) u_out.compete[8 * o + 2 * c + 1 - dateline] = 1'b1;
+      for (int waited = 0; waited < 100; waited++) begin
+        held = 0;
+        for (int c = 0; c < 4; c++) held += int'(u_out.owned[8 * o + 2 * c + 1 - dateline] &&
+                                                  !u_out.by_block[8 * o + 2 * c + 1 - dateline]);
+        if (held == 4) break;
+        @(posedge clk_core);
+      end
+      if (held != 4) fail($sformatf("%s: other port holds %0d of the paired lanes of output %0d", what, held, o));
+
+      // Queue heads of both input VCs of each class for the paired lanes
+      for (int c = 0; c < 4; c++) begin
+        send_to(2 * c, 8 * o + 2 * c + 1 - dateline, 1);
+        send_to(2 * c + 1, 8 * o + 2 * c + 1 - dateline, 1);
+      end
+      cycles(20);
+
+      // Want the claimed lanes, which must each go with a release message
+      messages = u_out.release_messages;
+      for (int c = 0; c < 4; c++) u_out.compete[8 * o + 2 * c + dateline] = 1'b1;
+      cycles(30);
+      $display("%s: output %0d, %0d release messages for 4 claimed lanes", test_name, o,
+               u_out.release_messages - messages);
+      for (int c = 0; c < 4; c++) begin
+        if (kept(8 * o + 2 * c + dateline)) begin
+          fail($sformatf("%s: (%0d,%0d) kept while wanted and no head names it", what, o, 2 * c + dateline));
+        end
+      end
+      for (int v = 0; v < 8; v++) u_out.compete[8 * o + v] = 1'b0;
+      drain(1000, what);
+    end
+    u_out.other_hold_min = 4;
+    u_out.other_hold_max = 8;
+  endtask
+
   // Every output VC, from host ports 6 and 7
   task automatic sweep_output_vcs();
     u_out.credit_delay_min = 2;
@@ -1032,6 +1098,8 @@ module torus_ingress_tb;
       end
       sweep_enable_toggles(what);
     end
+    sweep_paired_lanes(1);
+    sweep_paired_lanes(0);
 
     // Outputs with a VC depth or a crosspoint depth of 0, from port 7
     for (int group = 0; group < 3; group++) begin

@@ -54,7 +54,7 @@ changes the tree of both revisions and so needs both to be signed off again.
 | RTL freeze | declared | 5e91922 | same RTL | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | run 20 |
 | Coverage, lines and branches | at least 90% | pass | same RTL | run 20 |
-| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2 | same RTL | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a, same RTL and testbench |
+| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | `make model`, f1a1719 |
 | Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | run 20 |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | f7f5958 |
@@ -83,14 +83,17 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
   34 endpoints (review row R48); the ECO closed that period on the routed
   block instead, with 0.80% of the instances.
-* Mutant survivors not caught and not argued: at the committed seed the
+* Mutant survivors of the released testbench: at the committed seed the
   `give_up` term in the row counter of output VC (0, 2), `next_idle`, and the
   `owned` term in the grant of output VC (2, 3) (control draw); at seed 2 the
   reset value of `xbar_flit_head`'s register in `xbar_tx`, `f_reach_idle[3]`,
-  the `ready` compare, and the `stale` terms of output VCs (0, 4) and (3, 4)
-  (control draw). Each needs a sharper test. The other survivors (output VCs
-  (7, 5), (7, 7), (6, 5) and (5, 7)) lie on output VCs that no route names,
-  as doc/verification.rst argues.
+  the `ready` compare, and the `stale` terms of output VCs (0, 4), (5, 7) and
+  (3, 4) (control draw). After the release, the testbench gained two checks
+  (a head must not reach the crossbar before the block can have seen its
+  grant, and paired lanes in `stream`) that catch the `ready` compare, and
+  doc/verification.rst argues the others from the specification, one of them
+  (`next_idle`) from a reading of the netlist that was not simulated. With
+  that testbench the check catches 27 of 30 and 17 of 20 at both seeds.
 * `lock` is N/A in a clone without the lock folder beside it, as in CI and in
   run 20; `signoff lock` in the working tree printed LOCK PASS.
 * The DRC deck runs on 72 of the die's 360 windows, drawn by a seed, in every
