@@ -24,8 +24,9 @@ from the frozen RTL of 5e91922 in the outline of f7f5958 (399.76 x 81.54 um):
 Commit and runs
 ---------------
 
-Version 1.0 is the commit that carries this note. Both revisions are signed
-off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
+Version 1.0 is commit 501e389. The commits after it change the README, doc/
+and runs/, and 961932b adds two testbench checks after the release (the
+released testbench is that of 501e389). Both revisions are signed off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
 configurations, and ``signoff run --release`` gave SIGNOFF PASS for both, with
 nothing open in the sign-off command's terms. One project goal is not met, the
 ``clk_core`` skew (open items).
@@ -47,7 +48,7 @@ nothing open in the sign-off command's terms. One project goal is not met, the
   ``--release`` runs, was killed for memory in detailed routing. Its result is
   in runs/ only if it ended within the session.
 
-The release commit differs from 1b8517e, the commit of run 20, in
+501e389 differs from 1b8517e, the commit of run 20, in
 scripts/signoff.sh (the verdict comparison), in the README, doc/ and runs/,
 and in the skew trial, which the flow does not read (flow/cts_balance.tcl,
 scripts/cts_balance_trial.tcl, scripts/report_clock_groups.tcl, the
