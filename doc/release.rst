@@ -43,10 +43,11 @@ nothing open in the sign-off command's terms. One project goal is not met, the
   ``record`` passed 21 of 21 items in each, against runs/signoff.csv of run
   20. ``lock`` is N/A in a clone, which has no lock folder beside it;
   ``signoff lock`` in the working tree printed LOCK PASS.
-* A ``make signoff`` of the release commit with the fixed script (run 22) was
-  started after the release bars; its first start, beside the two
-  ``--release`` runs, was killed for memory in detailed routing. Its result is
-  in runs/ only if it ended within the session.
+* Run 22 (runs/22_signoff_501e389.rst): ``make signoff`` of 501e389 from a
+  clean clone, 22:21 to 00:48, with the fixed script. SIGNOFF PASS for both
+  configurations, every own step passed, exit status 0, and every figure as
+  in run 20. Its first start, beside the two ``--release`` runs, had been
+  killed for memory in detailed routing.
 
 501e389 differs from 1b8517e, the commit of run 20, in
 scripts/signoff.sh (the verdict comparison), in the README, doc/ and runs/,
@@ -59,7 +60,7 @@ or sign-off configuration has changed (``git diff 1b8517e``).
 Figures and their runs
 ----------------------
 
-Every figure below is from run 20.
+Every figure below is from run 20; run 22 repeated each of them.
 
 .. list-table::
    :header-rows: 1

@@ -240,6 +240,16 @@ typical-only model, so every slack here is an estimate.
      - not read
      - not read
      - 5e91922, flow 1b8517e with flow/cts_balance.tcl
+   * - `make signoff of the release commit <22_signoff_501e389.rst>`_
+     - GDS, both sign-off runs: SIGNOFF PASS, every step passed
+     - as run 20
+     - as run 20
+     - +6.9 (FF)
+     - none at global route
+     - 0 (574,108 um)
+     - 12,160
+     - 87,737
+     - 5e91922, flow 501e389
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

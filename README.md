@@ -35,11 +35,11 @@ revisions' views passed too. The run's own script still exited 1, since it
 compared the whole verdict line with `SIGNOFF PASS`; that comparison is fixed
 (d542a54). `signoff run --release` on both configurations, on run 20's
 databases, gave SIGNOFF PASS for both (28 and 29 checks passed, `record`
-included). Run 22 repeats `make signoff` from a clean clone of the release
-commit with the fixed script; its first start was killed for memory (see
-[run 20's record](runs/20_signoff_1b8517e.rst)), and its result is recorded
-only if it ends within this session. The flow repeats exactly: runs 17, 19
-and 20 gave the same figures at every stage compared.
+included). [Run 22](runs/22_signoff_501e389.rst), `make signoff` of the
+release commit 501e389 from a clean clone, gave SIGNOFF PASS for both
+revisions again, every step passed, and it exited 0. The flow repeats
+exactly: runs 17, 19, 20 and 22 gave the same figures at every stage
+compared.
 
 What is not met: the `clk_core` skew is 51.0 ps at SS against a goal of about
 30 ps (signoff/pending). It is the project's own goal and no sign-off check
@@ -49,7 +49,7 @@ changes the tree of both revisions and so needs both to be signed off again.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | run 20, 1b8517e |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | run 20, 1b8517e; run 22, 501e389 |
 | Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | run 20 |
@@ -95,7 +95,7 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   (`next_idle`) from a reading of the netlist that was not simulated. With
   that testbench the check catches 27 of 30 and 17 of 20 at both seeds.
 * `lock` is N/A in a clone without the lock folder beside it, as in CI and in
-  run 20; `signoff lock` in the working tree printed LOCK PASS.
+  runs 20 and 22; `signoff lock` in the working tree printed LOCK PASS.
 * The DRC deck runs on 72 of the die's 360 windows, drawn by a seed, in every
   sign-off run, `--release` included; the other windows were not checked.
 * `make signoff` needs the machine to itself: detailed routing peaks at about
