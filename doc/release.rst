@@ -152,8 +152,10 @@ Open items
   ECO closed that period on the routed block.
 * ``lock`` is N/A in a clean clone, which has no lock folder beside it;
   ``signoff lock`` in the working tree printed LOCK PASS.
-* The DRC deck ran on 72 of the die's 360 windows, drawn by a seed; the
-  others were not checked.
+* The DRC deck ran on 72 of the die's 360 windows, drawn by a seed. Eight
+  more draws on the base passed and covered, with the default draw, 253 of
+  the 360 windows (runs/22_signoff_501e389.rst); the other 107 were not
+  checked.
 
 Review rows still open
 ----------------------

@@ -27,3 +27,13 @@ closing round 6 min and the lanes 38 min.
 
 ``signoff run --release`` was run on run 20's databases (its record), not again on this
 run's, which repeat them.
+
+DRC on other windows
+--------------------
+
+The DRC deck runs on 72 of the die's 360 windows, drawn by a seed. After the run,
+``signoff run signoff/torus_ingress.toml --only drc --seed N`` on this run's ``closed``
+database passed for every seed from 2 to 9 (3 of 3 items each, 7 to 11 minutes on 4 to 6
+threads). Read back from the window files that each draw wrote, the default draw and these
+eight covered 253 distinct windows of the 360 (70%); the other 107 were not checked. The
+ECO revision, whose wires are those of the base, was checked only by its own default draw.

@@ -97,7 +97,9 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * `lock` is N/A in a clone without the lock folder beside it, as in CI and in
   runs 20 and 22; `signoff lock` in the working tree printed LOCK PASS.
 * The DRC deck runs on 72 of the die's 360 windows, drawn by a seed, in every
-  sign-off run, `--release` included; the other windows were not checked.
+  sign-off run, `--release` included. Eight more draws on the base (seeds 2
+  to 9) passed, and with the default draw they covered 253 of the 360 windows
+  (run 22's record); the other 107 were not checked.
 * `make signoff` needs the machine to itself: detailed routing peaks at about
   35 GB of the 48 GB, and a start beside two sign-off runs was killed for
   memory.
