@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture skew-report ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture skew-trial ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -49,8 +49,7 @@ SDC_INPUTS := flow/torus_ingress_flow.sdc constraints/torus_ingress_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/strip.tcl flow/pin_order.tcl flow/pin_place.tcl \
 	flow/macro_place.tcl flow/fences.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/fence_join.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/backend.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/repair.tcl flow/scan_restitch.tcl \
-	flow/cts_balance.tcl flow/balance_procs.tcl
+CTS_INPUTS := flow/backend.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/repair.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS := flow/route.mk flow/grt_post.tcl
 KEY_yosys = $(call content_hash,$(YOSYS_INPUTS)) $(RTL_FILES) $(DONT_USE)
 KEY_synth = $(KEY_yosys) $(call content_hash,$(SDC_INPUTS))
@@ -247,22 +246,22 @@ routed-picture: $(RESULTS)/6_final.gds
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Clock arrivals by branch
-# The clk_core register arrivals by leaf net and clock gate (scripts/report_clock_groups.tcl)
-# on the tree stage's database before repair, with placement parasitics, and after global
-# route, with its parasitics, both at SS. A diagnostic for the leaf balance
-# (flow/cts_balance.tcl); it builds nothing.
-SKEW_OUT := build/skew_report
-skew-report:
+# Clock skew trial (attempt 2 at clk_core skew, not part of the flow)
+# flow/cts_balance.tcl on the tree stage's snapshot before repair, and the register arrivals
+# by leaf net before and after it, with placement parasitics at SS.
+SKEW_OUT := build/skew_trial
+skew-trial: $(RESULTS)/4_cts.odb
 	rm -rf $(SKEW_OUT) && mkdir -p $(SKEW_OUT)
-	GROUPS_DB=$(RESULTS)/4_1_pre_repair.odb GROUPS_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME) \
-		GROUPS_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit \
-		scripts/report_clock_groups.tcl > $(SKEW_OUT)/groups_tree.txt 2>&1
-	GROUPS_DB=$(RESULTS)/5_1_grt.odb GROUPS_GLOBAL_ROUTE=1 GROUPS_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME) \
-		GROUPS_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit \
-		scripts/report_clock_groups.tcl > $(SKEW_OUT)/groups_grt.txt 2>&1
-	grep '^groups:' $(SKEW_OUT)/groups_tree.txt
-	grep '^groups:' $(SKEW_OUT)/groups_grt.txt
+	TRIAL_DB=$(RESULTS)/4_1_pre_repair.odb TRIAL_OUT=$(SKEW_OUT)/balanced.odb FLOW_HOME=$(FLOW_HOME) \
+		TRIAL_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit scripts/cts_balance_trial.tcl \
+		> $(SKEW_OUT)/trial.log 2>&1 || { tail -20 $(SKEW_OUT)/trial.log; exit 1; }
+	grep '^cts_balance:' $(SKEW_OUT)/trial.log
+	for db in before:$(RESULTS)/4_1_pre_repair.odb after:$(SKEW_OUT)/balanced.odb; do \
+		GROUPS_DB=$${db#*:} GROUPS_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME) \
+			GROUPS_LIBS="$(call corner_libs,SLOW)" openroad -no_init -no_splash -exit \
+			scripts/report_clock_groups.tcl > $(SKEW_OUT)/groups_$${db%%:*}.txt 2>&1 || exit 1; \
+		grep '^groups:' $(SKEW_OUT)/groups_$${db%%:*}.txt || exit 1; \
+	done
 
 # Protocol models, run outside CI
 include murphi/model.mk

@@ -1,20 +1,15 @@
-# Leaf balance after the tree (clock skew attempt 3)
-# Sourced by flow/cts_post.tcl right after cts_gates.tcl, with placement parasitics. The
-# third pass runs again at global route (flow/grt_post.tcl), where the gated branches are
-# read with the global route's parasitics.
+# Leaf balance after the tree (experiment, clock skew attempt 2)
+# Not part of the flow: flow/cts_post.tcl does not source it. `make skew-trial` tries it on
+# the snapshot that the tree stage keeps before repair (4_1_pre_repair.odb) and judges it
+# there with placement parasitics (scripts/cts_balance_trial.tcl).
 #
-# Causes read on the tree stage's snapshot of the frozen RTL (scripts/report_clock_groups.tcl,
-# run 21):
+# Causes read on that snapshot of the frozen RTL (scripts/report_clock_groups.tcl):
 # - The tree builder drives up to 26 leaf buffers from one BUFx8 at its fifth level, over
 #   up to 80 um of wire. The leaf buffers' inputs see 100 to 140 ps of slew, and the leaves
 #   at the far end of such a net come up to 40 ps after the near ones.
 # - The gated staging entries of the far slice hang behind three of the tree builder's delay
 #   buffers and come about 20 ps after the ungated mean; flow/cts_gates.tcl only delays
 #   early gates.
-# - Some gates still come more than 12 ps early after cts_gates.tcl: the csr counters' at
-#   the tree stage, and at global route some staging entries of slices 2 and 3, which the
-#   tree stage's placement estimate put 10 to 15 ps later against the mean than global
-#   route does (run 21).
 # Fixes, each in one pass over the whole tree, then measured:
 # 1. A tree buffer that gives a load more than balance_slew of slew, where that load's
 #    registers come later than balance_late after the clock's mean, becomes BUFx16f.
@@ -25,17 +20,50 @@
 #    removed. Hanging a late leaf above an ordinary tree buffer was tried too: the long wire
 #    that it adds to the trunk net made every other leaf below that net about 15 ps later.
 # 3. A clock gate whose registers come more than balance_late before the mean gets one
-#    small buffer ahead of its clock pin (::balance_pad_gates in flow/balance_procs.tcl).
-
-source [file join [file dirname [info script]] balance_procs.tcl]
+#    small buffer ahead of its clock pin (below).
 
 set balance_slew 70.0
 set balance_late 12.0
 set balance_cell BUFx16f_ASAP7_75t_L
 set balance_pad_cell BUFx2_ASAP7_75t_L
 
+# Mean slow arrival at the register clock pins below a net, through buffers and gates
+proc ::balance_register_pins {net} {
+  set queue [list $net]
+  set pins {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|DHLx|DLLx)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc ::balance_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+proc ::balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
-set core_pins [::balance_core_pins]
+set core_pins [::balance_register_pins [[$block findBTerm clk_core] getNet]]
+if {![llength $core_pins]} { error "cts_balance: no clk_core register found" }
 
 # Pass 1: drivers of slow leaf inputs
 set mean [::balance_mean $core_pins]
@@ -99,6 +127,43 @@ estimate_parasitics -placement
 puts [format "cts_balance: %d leaves moved, clk_core mean %.1f ps" [llength $moves] [::balance_mean $core_pins]]
 
 # Pass 3: early gates one small buffer later
-# cts_gates.tcl delays early gates in steps of about 28 ps and leaves those within 12 ps of
-# the mean; one BUFx2 moves a gate's registers by less than such a step.
-::balance_pad_gates cts -placement clkgate_pad $balance_late $balance_pad_cell
+# flow/cts_gates.tcl delays early gates in steps of about 28 ps and leaves those within 12 ps
+# of the mean; after the passes above, the csr counters' gates and some staging gates still
+# come more than balance_late early. One BUFx2 ahead of such a gate, measured on the first
+# gate, moves its registers by less than a cts_gates step.
+set mean [::balance_mean $core_pins]
+set pad_master [[ord::get_db] findMaster $balance_pad_cell]
+set pads 0
+set step 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  set pins [::balance_register_pins [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins]} { continue }
+  if {[get_name [get_property [get_pins [lindex $pins 0]] clocks]] ne "clk_core"} { continue }
+  set early [expr {$mean - [::balance_mean $pins]}]
+  if {$early <= $balance_late} { continue }
+  if {$step > 0.0 && $step >= 2.0 * $early} { continue }
+  set before [::balance_mean $pins]
+  set name clkgate_pad_$pads
+  set buffer [odb::dbInst_create $block $pad_master $name]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set clock_pin [$inst findITerm CLK]
+  set source [$clock_pin getNet]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  incr pads
+  if {$step == 0.0} {
+    estimate_parasitics -placement
+    set step [expr {[::balance_mean $pins] - $before}]
+    puts [format "cts_balance: one %s adds %.1f ps" $balance_pad_cell $step]
+  }
+  puts [format "cts_balance: %s, registers %.1f ps early, one %s" [$inst getName] $early $balance_pad_cell]
+}
+estimate_parasitics -placement
+puts [format "cts_balance: %d gates padded, clk_core mean %.1f ps" $pads [::balance_mean $core_pins]]

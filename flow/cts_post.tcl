@@ -141,9 +141,6 @@ estimate_parasitics -placement
 # Gated branches
 source $::env(FLOW_PROJECT_ROOT)/flow/cts_gates.tcl
 
-# Leaf balance: slow leaf drivers, late leaves behind delay buffers, early gates
-source $::env(FLOW_PROJECT_ROOT)/flow/cts_balance.tcl
-
 # Mean arrivals of the two clocks (review row R14)
 # clk_core and clk_axi come from one root with aligned edges and are timed together, so
 # their trees have to end within 30 ps of each other. The clk_axi tree is far smaller, and

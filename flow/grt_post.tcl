@@ -1,17 +1,8 @@
 # After global routing
 
-# Early gates, read with the global route's parasitics (clock skew attempt 3)
-# The tree stage's placement estimate put the gated staging branches of slices 2 and 3 10 to
-# 15 ps later against the clk_core mean than global route does (run 21), so some come more
-# than 12 ps early only here. Each gets one BUFx2 ahead of its clock pin, as the tree stage's
-# third pass does (flow/cts_balance.tcl). The repair below fixes the hold that the pads move,
-# its legalization places them, and its incremental route routes their nets.
-source $::env(FLOW_PROJECT_ROOT)/flow/balance_procs.tcl
+# Repair with global route parasitics
 global_route -start_incremental
 estimate_parasitics -global_routing
-::balance_pad_gates grt -global_routing clkgate_grt_pad 12.0 BUFx2_ASAP7_75t_L
-
-# Repair with global route parasitics
 repair_design_helper
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
 

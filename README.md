@@ -138,7 +138,7 @@ targets:
 | `make eco-touched`, `make eco-macros`, `make eco-vt` | Own checks of the ECO database against the base: touched instances within 4%, macro places, SLVT share; the first two have `-fault` twins |
 | `make xcheck` | The four-state reset check in Icarus |
 | `make picture` | The placement picture |
-| `make skew-report` | The `clk_core` register arrivals by leaf net and clock gate (`scripts/report_clock_groups.tcl`) on the tree stage's snapshot with placement parasitics and on the global-route database with its parasitics, at SS; a diagnostic of the leaf balance, it builds nothing |
+| `make skew-trial` | The clock skew trial of run 21: `flow/cts_balance.tcl` on the tree stage's snapshot, with the `clk_core` arrivals by leaf net before and after (`scripts/report_clock_groups.tcl`); not part of the flow |
 
 ## Tools
 
