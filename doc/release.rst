@@ -26,7 +26,12 @@ Commit and runs
 
 Version 1.0 is commit 501e389. The commits after it change the README, doc/
 and runs/, and 961932b adds two testbench checks after the release (the
-released testbench is that of 501e389). Both revisions are signed off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
+released testbench is that of 501e389). 7b34d49 put a third clock skew
+attempt into the flow; run 23 signed it off but routed it at 66.1 ps of
+``clk_core`` skew, and 5738b99 reverted it, so the flow, scripts and
+constraints after 5738b99 are again those of 501e389 (``git diff 501e389``
+shows no change in flow/, eco/, scripts/, constraints/, rtl/ or the
+Makefile). Both revisions are signed off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
 configurations, and ``signoff run --release`` gave SIGNOFF PASS for both, with
 nothing open in the sign-off command's terms. One project goal is not met, the
 ``clk_core`` skew (open items).
@@ -136,10 +141,12 @@ Open items
 ----------
 
 * ``clk_core`` skew of 51.0 ps at SS against the goal of about 30 ps
-  (``signoff/pending``), a project goal that no sign-off check judges. Two
-  attempts: the fence join of the tree buffers (100.3 to 51.0 ps) and a leaf
-  balance after the tree (run 21: 53.7 to 41.5 ps at global route), which is
-  not in the flow, since it changes the tree of both revisions.
+  (``signoff/pending``), a project goal that no sign-off check judges. At
+  release two attempts: the fence join of the tree buffers (100.3 to 51.0 ps)
+  and a leaf balance after the tree (run 21: 53.7 to 41.5 ps at global
+  route), which is not in the flow, since it changes the tree of both
+  revisions. A third after the release (run 23) read 33.1 ps at global route
+  and 66.1 ps routed and was reverted.
 * Mutant survivors of the released testbench, neither caught nor argued at
   release: at the committed seed the ``give_up`` term in the row counter of
   output VC (0, 2), ``next_idle`` and the ``owned`` term in the grant of

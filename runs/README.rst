@@ -250,6 +250,16 @@ typical-only model, so every slack here is an estimate.
      - 12,160
      - 87,737
      - 5e91922, flow 501e389
+   * - `Clock skew attempt 3, make signoff <23_skew_attempt3_7b34d49.rst>`_
+     - GDS, both sign-off runs: SIGNOFF PASS; flow reverted for its skew
+     - -9.55 at global route; +10.3 (base), +10.2 at 941.2 ps (ECO) after the rounds
+     - -33.95 at global route; 0 after the rounds
+     - +1.1 (FF)
+     - none at global route
+     - 0 (573,575 um)
+     - 12,168
+     - 87,816
+     - 5e91922, flow 7b34d49
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

@@ -43,9 +43,14 @@ compared.
 
 What is not met: the `clk_core` skew is 51.0 ps at SS against a goal of about
 30 ps (signoff/pending). It is the project's own goal and no sign-off check
-judges it. A leaf balance after the tree (run 21, `flow/cts_balance.tcl`)
-takes it to 41.5 ps at global route, but is not in the flow yet, since it
-changes the tree of both revisions and so needs both to be signed off again.
+judges it. Three attempts are recorded. The third
+([run 23](runs/23_skew_attempt3_7b34d49.rst), 7b34d49) put run 21's leaf
+balance into the tree stage and padded early clock gates again with the
+global route's parasitics: 33.1 ps at global route, but 66.1 ps routed, and
+it signed off both revisions with the hold margin at FF down from 6.9 to
+1.1 ps. The flow went back to the release (5738b99), so the flow, scripts
+and constraints at the head of main are those of 501e389 and the figures
+below are runs 20 and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
 |---|---|---|---|---|
@@ -65,7 +70,7 @@ changes the tree of both revisions and so needs both to be signed off again.
 | Cells touched by the ECO | at most 4% | | 703 of 87,749 (0.80%), Vt swaps only | `make eco-touched`, run 20 |
 | SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | `make check-vt`, `make eco-vt`, run 20 |
 | Macros in the ECO | place and orientation kept | | 12 of 12 kept; frozen 5 of 5 | `make eco-macros`, run 20 |
-| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, run 20; trial of 41.5 ps at global route, run 21 (8ec893b) |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, runs 20 and 22; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
 | LVS, equivalence, structure, crossings | pass | pass | pass | run 20 |
 | Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | run 20 |
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | run 20 |
@@ -73,13 +78,25 @@ changes the tree of both revisions and so needs both to be signed off again.
 | DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | run 20 |
 | Constraints (sdc, constrained, exceptions) | pass | pass | pass | run 20 |
 | Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) | | run 20's own checks |
-| Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass | pass | `make views`, `make views-check`, run 20 |
+| Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | `make views`, `make views-check`, runs 20, 22 and 23 |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps; two
-  attempts (fence join, 100.3 to 51.0 ps; leaf balance, 53.7 to 41.5 ps at
-  global route, not in the flow), see signoff/pending and run 21.
+* `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps, after
+  three attempts: fence join (100.3 to 51.0 ps routed); leaf balance after
+  the tree (53.7 to 41.5 ps at global route, run 21); and that balance in the
+  flow with early gates padded again at global route (33.1 ps at global
+  route, 66.1 ps routed, run 23, reverted). What limits it: neither the tree
+  stage's estimate nor the global route's predicts the routed balance of
+  gated against ungated branches to within the 10 to 15 ps that the fixes
+  move, so a fix judged before detailed routing moves the registers by the
+  error of its estimate. A balance on routed parasitics (a clock ECO with an
+  incremental detailed route) was not tried. See signoff/pending.
+* In run 23's closing round, the round's report line after its one hold swap
+  read setup WNS -1549.5 ps with 0 failing endpoints, while the round's other
+  lines and the sign-off command's slack check of the written database agree
+  (+10.3 ps). The fault is in the report of `eco/vt_round.tcl`; its cause was
+  not found.
 * The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
   34 endpoints (review row R48); the ECO closed that period on the routed
   block instead, with 0.80% of the instances.
