@@ -32,12 +32,19 @@ proc worst_hold {scene} {
   }
   return $worst
 }
+# Setup WNS and TNS come from the paths that the round's passes read. The timer's own worst
+# and total slack went stale after a hold swap in run 23's closing round (-1549.5 ps with no
+# failing endpoint, while every path read +10.3 ps), so the report no longer uses them.
 proc eco_report {label} {
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-  set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set setup 1e9
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set tns 0.0
+  foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
   puts [format "eco round: %s setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints, hold SS %.1f ps, FF %.1f ps" \
-    $label $setup $tns $failing [worst_hold slow] [worst_hold fast]]
+    $label $setup $tns [llength $failing] [worst_hold slow] [worst_hold fast]]
 }
 eco_report before
 
