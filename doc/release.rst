@@ -30,8 +30,10 @@ released testbench is that of 501e389). 7b34d49 put a third clock skew
 attempt into the flow; run 23 signed it off but routed it at 66.1 ps of
 ``clk_core`` skew, and 5738b99 reverted it, so the flow, scripts and
 constraints after 5738b99 are again those of 501e389 (``git diff 501e389``
-shows no change in flow/, eco/, scripts/, constraints/, rtl/ or the
-Makefile). Both revisions are signed off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
+showed no change in flow/, eco/, scripts/, constraints/, rtl/ or the
+Makefile at 5738b99). acbd103 then changed the report line of
+``eco/vt_round.tcl`` only: rerun on run 23's base, the round wrote the same
+netlist and DEF as before. Both revisions are signed off: ``make signoff`` from a clean clone gave SIGNOFF PASS for both
 configurations, and ``signoff run --release`` gave SIGNOFF PASS for both, with
 nothing open in the sign-off command's terms. One project goal is not met, the
 ``clk_core`` skew (open items).

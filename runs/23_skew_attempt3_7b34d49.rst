@@ -137,6 +137,11 @@ In the closing round's log, the report line after the hold pass read "setup WNS
 -1549.5 ps, TNS -128162.6 ps, 0 failing endpoints", while the round's figures before and
 after the swaps, the next round's starting figures (-18.2 ps at 941.2 ps) and the
 sign-off command's slack check on the written database (36 of 36 passed, +10.3 ps) agree
-with each other. The line comes from ``eco_report`` in ``eco/vt_round.tcl`` after one
-hold swap; its cause was not found. It is a fault in the round's report, not in the
-database that it writes, and stays listed.
+with each other. The line came from ``eco_report`` in ``eco/vt_round.tcl``, which took
+WNS and TNS from the timer's own worst and total slack. The round, run again on this
+run's base with a report line added, printed -1549.5 ps from the timer's worst slack in
+the same state in which ``report_checks`` gave the worst path +10.31 ps. acbd103 takes
+both figures from the paths that the passes read; the round rerun with it on this run's
+base printed "after the hold swaps setup WNS 10.3 ps, TNS 0.0 ps, 0 failing endpoints"
+and wrote a netlist and DEF byte for byte equal to this run's ``closed``. The swaps never
+read the timer's worst slack, so no database of an earlier run is affected.

@@ -49,7 +49,8 @@ balance into the tree stage and padded early clock gates again with the
 global route's parasitics: 33.1 ps at global route, but 66.1 ps routed, and
 it signed off both revisions with the hold margin at FF down from 6.9 to
 1.1 ps. The flow went back to the release (5738b99), so the flow, scripts
-and constraints at the head of main are those of 501e389 and the figures
+and constraints at the head of main are those of 501e389, except the report
+line of the ECO round (acbd103, which changes no swap), and the figures
 below are runs 20 and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Run, commit |
@@ -93,10 +94,10 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   error of its estimate. A balance on routed parasitics (a clock ECO with an
   incremental detailed route) was not tried. See signoff/pending.
 * In run 23's closing round, the round's report line after its one hold swap
-  read setup WNS -1549.5 ps with 0 failing endpoints, while the round's other
-  lines and the sign-off command's slack check of the written database agree
-  (+10.3 ps). The fault is in the report of `eco/vt_round.tcl`; its cause was
-  not found.
+  read setup WNS -1549.5 ps with 0 failing endpoints: the timer's own worst
+  slack had gone stale. acbd103 reports from the paths that the passes read
+  (the round rerun on run 23's base prints +10.3 ps and writes the same
+  netlist and DEF); the swaps never read that figure.
 * The aim of zero slack at 941.2 ps after placement was missed by 28.5 ps on
   34 endpoints (review row R48); the ECO closed that period on the routed
   block instead, with 0.80% of the instances.
