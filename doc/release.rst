@@ -148,7 +148,8 @@ Open items
   and a leaf balance after the tree (run 21: 53.7 to 41.5 ps at global
   route), which is not in the flow, since it changes the tree of both
   revisions. A third after the release (run 23) read 33.1 ps at global route
-  and 66.1 ps routed and was reverted.
+  and 66.1 ps routed and was reverted. Attempt 2 alone, routed as a trial (run 24), read 47.0 ps; it is not
+  in the flow.
 * Mutant survivors of the released testbench, neither caught nor argued at
   release: at the committed seed the ``give_up`` term in the row counter of
   output VC (0, 2), ``next_idle`` and the ``owned`` term in the grant of

@@ -260,6 +260,16 @@ typical-only model, so every slack here is an estimate.
      - 12,168
      - 87,816
      - 5e91922, flow 7b34d49
+   * - `Clock skew attempt 2 routed <24_skew_attempt2_routed_5738b99.rst>`_
+     - GDS (trial beside the flow, no rounds, no sign-off)
+     - -9.55 at global route
+     - -33.95 at global route
+     - not read
+     - none at global route
+     - 0 (573,492 um)
+     - not read
+     - not read
+     - 5e91922, flow 5738b99 with flow/cts_balance.tcl sourced
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

@@ -48,7 +48,9 @@ judges it. Three attempts are recorded. The third
 balance into the tree stage and padded early clock gates again with the
 global route's parasitics: 33.1 ps at global route, but 66.1 ps routed, and
 it signed off both revisions with the hold margin at FF down from 6.9 to
-1.1 ps. The flow went back to the release (5738b99), so the flow, scripts
+1.1 ps. Attempt 2 alone, routed as a trial ([run 24](runs/24_skew_attempt2_routed_5738b99.rst)),
+reads 47.0 ps; it is not in the flow, since taking it in needs both
+revisions signed off again. The flow went back to the release (5738b99), so the flow, scripts
 and constraints at the head of main are those of 501e389, except the report
 line of the ECO round (acbd103, which changes no swap), and the figures
 below are runs 20 and 22.
@@ -71,7 +73,7 @@ below are runs 20 and 22.
 | Cells touched by the ECO | at most 4% | | 703 of 87,749 (0.80%), Vt swaps only | `make eco-touched`, run 20 |
 | SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | `make check-vt`, `make eco-vt`, run 20 |
 | Macros in the ECO | place and orientation kept | | 12 of 12 kept; frozen 5 of 5 | `make eco-macros`, run 20 |
-| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, runs 20 and 22; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
 | LVS, equivalence, structure, crossings | pass | pass | pass | run 20 |
 | Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | run 20 |
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | run 20 |
@@ -85,7 +87,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 
 * `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps, after
   three attempts: fence join (100.3 to 51.0 ps routed); leaf balance after
-  the tree (53.7 to 41.5 ps at global route, run 21); and that balance in the
+  the tree (53.7 to 41.5 ps at global route, run 21; 47.0 ps routed in run
+  24, a trial not in the flow and not signed off); and that balance in the
   flow with early gates padded again at global route (33.1 ps at global
   route, 66.1 ps routed, run 23, reverted). What limits it: neither the tree
   stage's estimate nor the global route's predicts the routed balance of
