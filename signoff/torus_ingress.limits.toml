@@ -78,6 +78,12 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Outline fixed at RTL freeze: 399.76 x 81.54 um, from the frozen netlist at the
+# 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32597
+
 # Sustained workload: one flit in and one out per cycle
 [[goal]]
 figure = "bench_in_flits_per_cycle"
