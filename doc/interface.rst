@@ -200,11 +200,14 @@ sizes ``Sx``, ``Sy`` and ``Sz`` and this node at ``(cx, cy, cz)``:
    when it goes + from coordinate ``S-1`` or - from coordinate 0.
 3. The next node is this node moved one step along the hop, modulo the size.
 4. At the next node, the first dimension in X, Y, Z order whose destination
-   coordinate differs from the node's gives the next lookahead. The direction
-   is + when the distance in the + direction, ``(dest - node) mod S``, is at
-   most half the size (``2*distance <= S``), and - otherwise, so an exact half
-   goes +. If all coordinates match, the next lookahead is the host port that
-   ``[12]`` selects.
+   coordinate differs from the node's gives the next lookahead. In a
+   dimension whose ``WRAP`` bit is 1, the direction is + when the distance in
+   the + direction, ``(dest - node) mod S``, is at most half the size
+   (``2*distance <= S``), and - otherwise, so an exact half goes +. In a
+   dimension whose ``WRAP`` bit is 0, the direction is + when the destination
+   coordinate is above the next node's and - when it is below. If all
+   coordinates match, the next lookahead is the host port that ``[12]``
+   selects.
 
 The dateline bit of the output VC orders the channels that a packet can hold
 on each ring of the torus, which is the deadlock avoidance of "Data routing in
@@ -228,10 +231,82 @@ and 3, Z for 4 and 5, none for host ports).
      - ``{class, wrap}``
 
 The message class never changes. The block does not check that the
-destination lies inside the torus; a destination coordinate at or above its
-size gives an unspecified lookahead. It does check that the lookahead does not
-turn back: a head whose lookahead equals this block's own port number is a
-protocol error (see `Protocol errors`_).
+destination lies inside the torus. In a dimension whose ``WRAP`` bit is 1, a
+destination coordinate at or above its size gives an unspecified lookahead. It
+does check that the lookahead does not turn back: a head whose lookahead
+equals this block's own port number is a protocol error (see `Protocol
+errors`_).
+
+Dimensions without wraparound
+-----------------------------
+
+The ``WRAP`` register (new in revision 1.1) tells the block which dimensions
+of the network have their wraparound links. A torus that is only partly cabled
+has dimensions in which the nodes form a line (a mesh dimension) rather than a
+ring. In such a dimension, with ``WRAP`` bit 0, rule 4 routes toward the
+destination along the line, so a packet never takes the missing link, and
+because no hop there crosses a wraparound link, it stays in the lower dateline
+class while it travels in that dimension. The dateline table above is
+unchanged. Dimension-order routing on a line needs no dateline classes, as on
+the mesh of "Data routing in multicore processors using dimension increment
+method", section 3.5, so the network stays free of deadlock with each
+dimension either a line or a ring.
+
+A head whose lookahead names a torus port of a dimension whose ``WRAP`` bit is
+0, and would cross the wraparound link there (+ from coordinate ``S-1`` or -
+from coordinate 0), names a link that does not exist. It is a protocol error
+and is handled as a turn-back (see `Protocol errors`_). Without the check the
+head would leave by an uncabled port, where it would block its input VC or be
+lost without a count. Both places that choose the output VC from the received
+lookahead make the check: a head decoded on its way into staging, and a head
+refilled from its ring after it was buffered while ``ENABLE`` was low.
+
+Every switch and every host of a network must hold the same ``WRAP``, and
+``WRAP`` may change only while the network is drained. A neighbour with a
+different ``WRAP`` can send a lookahead onto a missing link, which this block
+then drops and counts. After reset ``WRAP`` is 7, and the block behaves as
+revision 1.0 cycle for cycle, except that address 0x018, which revision 1.0
+answers with SLVERR, now holds ``WRAP``.
+
+These cases follow from the rules above, with S the size of the dimension:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - S = 1, ``WRAP`` bit 0
+     - Every hop in that dimension would cross the missing link. A head whose
+       lookahead names a port of that dimension is dropped and counted.
+   * - S = 2, ``WRAP`` bit 0
+     - Node 0 reaches node 1 by + and node 1 reaches node 0 by -. The other
+       two ports of the dimension name missing links. A head that arrives at
+       node 1 from node 0 (port 1) with lookahead 1 is a turn-back, and with
+       lookahead 0 names a missing link. Either way it is dropped and counted
+       once.
+   * - S = 2, ``WRAP`` bit 1
+     - As in revision 1.0: from node 1 the distance to node 0 is 1, an exact
+       half, so the packet goes + and crosses the wraparound link into the
+       upper class.
+   * - Destination equal to the next node in that dimension
+     - The dimension is skipped, as in every dimension.
+   * - Destination at or above S, ``WRAP`` bit 0
+     - The destination lies above every node, so the packet goes + to the
+       node at ``S-1``. That switch receives a lookahead onto the missing
+       link and drops and counts the head (for example destination 4 or 15
+       on a line of 4).
+   * - Exact half distance
+     - In a dimension with ``WRAP`` bit 1 the packet goes +, as in revision
+       1.0, whatever the other dimensions' bits are.
+   * - ``WRAP`` written while ``ENABLE`` is set
+     - Ignored and answered with SLVERR, as for ``COORD`` and ``SIZE``.
+   * - A head in the cycle after a write of ``WRAP``
+     - Cannot be decoded, since the write needs ``ENABLE`` low and nothing is
+       decoded while it is low. A head decoded later uses the value written.
+   * - A port goes down, or a core reset
+     - ``WRAP`` does not change what a port going down does. A core reset
+       returns ``WRAP`` to 7, and an AXI reset leaves it.
 
 Upstream credit flow
 --------------------
@@ -533,7 +608,8 @@ register. None of them stops traffic.
      - Discarded, credit returned, ``ERR_SEQUENCE`` + 1. An open packet stays
        open.
    * - Turn-back
-     - A head whose lookahead equals this block's port number.
+     - A head whose lookahead equals this block's port number, or names a
+       missing wraparound link (see `Dimensions without wraparound`_).
      - The whole packet is dropped from staging with a credit for each flit,
        ``ERR_TURNBACK`` + 1 once per packet.
 
@@ -542,7 +618,7 @@ its VC as it was. A packet opens with its head (unless the head is also its
 tail) and closes with its tail. The overflow and sequence checks are made when
 the flit is accepted, before any buffering. The turn-back check is made when
 the head is decoded on its way into staging, which happens only while
-``ENABLE`` is set, so it always uses the port number in force.
+``ENABLE`` is set, so it always uses the port number and ``WRAP`` in force.
 
 Registers
 ---------
@@ -595,6 +671,13 @@ moment is ignored and answered with SLVERR.
      - ``[3:0]``
      - 8
      - Read and write at any time.
+   * - 0x018
+     - WRAP
+     - ``[0]`` X, ``[1]`` Y, ``[2]`` Z
+     - 1, 1, 1
+     - Writable only while ENABLE is low. A bit is 1 when that dimension has
+       its wraparound links. New in revision 1.1; revision 1.0 answers this
+       address with SLVERR.
    * - 0x020 + 4*o
      - OUTCFG[o]
      - ``[5:0]`` VC depth, ``[11:8]`` crosspoint depth
