@@ -272,6 +272,9 @@ include scripts/own_checks.mk
 # ECO checks: touched instances, macros and SLVT share of the ECO database
 include eco/eco.mk
 
+# Revision 1.1: the wraparound enable as a functional ECO on the ECO revision
+include eco/wrap.mk
+
 # Function checks of the sign-off command
 SIGNOFF_CONFIG := signoff/torus_ingress.toml
 bench:

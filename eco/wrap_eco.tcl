@@ -1,0 +1,254 @@
+# Wraparound ECO on the routed database
+
+# Check the inputs
+foreach name {WRAP_IN_DB WRAP_PLAN WRAP_CHAINS_IN WRAP_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "wrap eco: $name is not set" }
+}
+set route [expr {![info exists ::env(WRAP_ROUTE)] || $::env(WRAP_ROUTE)}]
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(WRAP_IN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Index the registers by name
+# A register's instance is named after its output with a suffix from synthesis ($_DFF_P_ and
+# the like), with its brackets escaped. The plan names it plainly and without the suffix.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} { continue }
+  set name [$inst getName]
+  dict set registers [string map {\\[ [ \\] ]} [regsub {\$.*$} $name {}]] $inst
+}
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} { error "wrap eco: no register $name" }
+  return [dict get $registers $name]
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "wrap eco: [$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "wrap eco: [$inst getName]/$pin is not connected" }
+  return $net
+}
+
+# Resolve a net key of the plan
+# The D nets are read once, before any D pin is moved.
+set old_d [dict create]
+set touched_nets [dict create]
+proc key_net {key} {
+  global block old_d
+  lassign $key kind name
+  switch $kind {
+    qn { return [pin_net [register $name] QN] }
+    d {
+      if {![dict exists $old_d $name]} { dict set old_d $name [pin_net [register $name] D] }
+      return [dict get $old_d $name]
+    }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "wrap eco: no net $name" }
+      return $net
+    }
+    new {
+      set net [$block findNet wrap_eco_$name]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block wrap_eco_$name] }
+      return $net
+    }
+    default { error "wrap eco: unknown key $key" }
+  }
+}
+proc note_net {net} {
+  global touched_nets
+  dict set touched_nets [$net getName] $net
+}
+
+# Add one cell of the mapped logic
+set added {}
+proc eco_cell {name master_name args} {
+  global block db added
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "wrap eco: no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { error "wrap eco: cannot create $name" }
+  foreach connection $args {
+    lassign $connection pin key
+    set net [key_net $key]
+    [$inst findITerm $pin] connect $net
+    note_net $net
+  }
+  lappend added $inst
+}
+
+# Read the scan chains
+set chains {}
+set chain_file [open $::env(WRAP_CHAINS_IN)]
+set chain_lines [split [read $chain_file] "\n"]
+close $chain_file
+
+# Add a register after a neighbour of its group
+# It takes the neighbour's master, clock net and scan enable, and joins the neighbour's chain
+# right after it: the successor's scan input net feeds the new register, and the new QN
+# feeds the successor.
+set new_registers {}
+proc eco_flop {name neighbour_name data_key output_key} {
+  global block added chain_lines new_registers
+  set neighbour [register $neighbour_name]
+  set name [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $block [$neighbour getMaster] $name]
+  if {$inst eq "NULL"} { error "wrap eco: cannot create $name" }
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] connect [pin_net $neighbour $pin]
+  }
+  set data [key_net $data_key]
+  set output [key_net $output_key]
+  [$inst findITerm D] connect $data
+  [$inst findITerm QN] connect $output
+  note_net $data
+  note_net $output
+
+  # find the successor in the chain list
+  set full [$neighbour getName]
+  set index [lsearch -exact $chain_lines "  $full"]
+  if {$index < 0} { error "wrap eco: $full is in no scan chain" }
+  set successor_line [string trim [lindex $chain_lines [expr {$index + 1}]]]
+  if {$successor_line eq "" || [string match "chain *" $successor_line]} {
+    error "wrap eco: $full ends its chain"
+  }
+  set successor [$block findInst $successor_line]
+  if {$successor eq "NULL"} { error "wrap eco: chain successor $successor_line not found" }
+  set scan_net [pin_net $successor SI]
+  [$inst findITerm SI] connect $scan_net
+  [$successor findITerm SI] disconnect
+  [$successor findITerm SI] connect $output
+  note_net $scan_net
+  set chain_lines [linsert $chain_lines [expr {$index + 1}] "  $name"]
+  lappend added $inst
+  lappend new_registers $inst
+  puts "wrap eco: register $name after $full, clock [[pin_net $inst CLK] getName]"
+}
+
+# Drive a register's D pin from a new net
+proc eco_drive_d {register_name key} {
+  set inst [register $register_name]
+  key_net [list d $register_name]
+  set iterm [$inst findITerm D]
+  note_net [$iterm getNet]
+  $iterm disconnect
+  set net [key_net $key]
+  $iterm connect $net
+  note_net $net
+}
+
+# Move every load of a register's QN net to a new net
+# The scan chain and the patch's own cells keep the register's value.
+proc eco_replace_qn {register_name key} {
+  set inst [register $register_name]
+  set old [pin_net $inst QN]
+  set new [key_net $key]
+  set moved 0
+  foreach iterm [$old getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} { continue }
+    if {[string match wrap_eco_* [$load getName]]} { continue }
+    if {[[$iterm getMTerm] getName] eq "SI"} { continue }
+    if {![$iterm isInputSignal]} { error "wrap eco: [$load getName] drives [$old getName]" }
+
+    # a buffer that also feeds a scan input would carry the new value into the chain
+    if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+      foreach out [$load getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
+        foreach next [[$out getNet] getITerms] {
+          if {[[$next getMTerm] getName] eq "SI"} { error "wrap eco: [$load getName] on [$old getName] feeds a scan input" }
+        }
+      }
+    }
+    $iterm disconnect
+    $iterm connect $new
+    incr moved
+  }
+  if {[llength [$old getBTerms]]} { error "wrap eco: [$old getName] reaches a port" }
+  note_net $old
+  note_net $new
+  puts "wrap eco: $moved loads of [$old getName] moved to [$new getName]"
+}
+
+# Carry out the plan
+if {$route} {
+  remove_fillers
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route -start_incremental
+}
+source $::env(WRAP_PLAN)
+puts "wrap eco: [llength $added] cells added, [dict size $touched_nets] nets touched"
+
+# Place each new cell at the middle of the cells it connects
+# Two passes, so that cells of the patch that only meet each other move toward their loads.
+proc place_added {} {
+  global added
+  foreach pass {1 2} {
+    foreach inst $added {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        if {[llength [$net getITerms]] > 24} { continue }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst || ![$cell isPlaced]} { continue }
+          lassign [$cell getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} { continue }
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+place_added
+
+# Legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Route the touched nets
+if {$route} {
+  foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set_thread_count $threads
+  detailed_route -output_drc $::env(WRAP_OUT)/wrap_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Write the revision and its scan chains
+write_db $::env(WRAP_OUT)/6_final.odb
+set chain_out [open $::env(WRAP_OUT)/scan_chains_cts.txt w]
+puts -nonewline $chain_out [join $chain_lines "\n"]
+close $chain_out
+if {$route} {
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(WRAP_OUT)/6_final.def
+}
+write_verilog $::env(WRAP_OUT)/6_final.v -remove_cells [find_physical_only_masters]
+puts "wrap eco: wrote $::env(WRAP_OUT)/6_final.odb"
