@@ -1045,3 +1045,86 @@ tap cells, counted by ``make eco-touched``. The ECO configuration
 ``signoff/torus_ingress_eco.toml`` includes the same limits and adds its own
 targets, a ``[frozen]`` table against the base routed database and the goal
 on the core period.
+
+Revision 1.1: wraparound enable
+-------------------------------
+
+Revision 1.1 lets the block serve a partly cabled torus. A register ``WRAP``
+holds one bit for each dimension, and a dimension whose bit is 0 is a line of
+nodes in which routing never takes the missing wraparound link. The interface
+specification gives the rules (sections Dimensions without wraparound and
+Registers). The reason for this RTL change after the freeze is that
+specification change. The layout is closed, so the change is made as a
+functional ECO on the routed 1.0625 GHz revision, which goes to tapeout as
+revision 1.1.
+
+The frozen RTL, testbench and flow scripts stay as released, so ``make`` still
+rebuilds the base and the 1.0625 GHz revision. The RTL and testbench change is
+``eco/wrap.patch``, which ``make wrap-source`` applies to a copy in
+``build/wrap/src``, and ``design_wrap.json`` names the patched files. The RTL
+change is the smallest that the function needs:
+
+* ``csr_block`` holds ``WRAP`` in three flops without a clock gate, reset to
+  1, writable while ``ENABLE`` is low, with its terms in the read multiplexer
+  and the error answer.
+* ``flit_buffer`` keeps a copy beside the decoders, loaded from the register
+  file's next state as the other routing copies are, and forms from the copies
+  the ports that lead onto a missing link and this port's own number.
+* Each ``route_decode`` (the one in D and the one in slice 0 that rewrites a
+  raw head) picks the direction in a dimension without wraparound by a
+  destination-above-node compare.
+* A head whose lookahead names a missing link takes this port's own number in
+  its two places of use: in slice 0 as it is decoded in D, and in
+  ``flit_buffer`` as it lands from its ring. The existing turn-back logic then
+  drops it with its credits and counts it in ``ERR_TURNBACK``.
+
+The replacement of the lookahead, rather than a new term in the turn-back
+select, follows from the netlist. Synthesis merged the turn-back select into
+the staging, request and flag logic of about 50 registers, so no net carries
+it, while the lookahead registers' outputs are nets whose every load can be
+moved.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and copying the changed registers' cones
+from a fresh synthesis renames gates that did not change, which the touched
+count takes as removed and added. The patch is therefore written as logic
+beside the old netlist. ``eco/wrap_logic.v`` holds it as six small modules
+(ports onto missing links, the two lookahead replacements, the direction bit
+of a decoder, used twice, the register file terms and the copy's next state),
+which ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py``
+ties each module pin to a net of the routed revision:
+
+* a register's QN net, by the register's name;
+* the net on a register's D pin before the patch, for the decoders' results,
+  the read data and the error answer;
+* nets that synthesis did not name (the decode-valid term, the raw-send term
+  and the staged header that slice 0's decoder reads), which
+  ``eco/net_finder.py`` finds by function. It gives every register output and
+  input port random words, evaluates the netlist with the Liberty functions,
+  and matches each target's words.
+
+The patch drives the D pins of six registers (the two decoders' direction
+bits, three read data bits and the error answer), takes over every load of six
+QN nets except the scan chain (the lookahead registers of D and of the
+landing), and adds six registers with the names that the patched synthesis
+gives them. Each new register takes the master, clock net and scan enable of a
+neighbour of its group and joins that neighbour's scan chain right after it.
+No clock tree cell is added, removed, resized or moved. ``equiv`` against the
+patched synthesis proves the result.
+
+``eco/wrap_eco.tcl`` adds the cells at the middle of the cells they connect,
+legalizes them with every other cell locked, destroys the wires of the
+touched nets, routes them with an incremental global route and a detailed
+route, and fills again. It writes the patched database as the variant
+``wrap_patch`` and the register inputs that the patch reaches. A closing
+round (``make wrap``) extracts the patched database itself, swaps threshold
+voltages on setup misses at 941.176 ps, slows hold misses with sign-off's zero
+margin everywhere and the flow's 15 ps at the inputs that the patch reached,
+and writes the variant ``wrap``, which ``signoff/torus_ingress_wrap.toml``
+judges. Its ``[frozen]`` table keeps pins, pin order, outline and clock tree
+against the 1.0625 GHz revision, with the six new registers excepted. The
+project's checks count the touched instances against 1% of that revision's
+(``make wrap-touched``), compare its clock tree cells (``make wrap-clock``)
+and the macros (``make wrap-macros``), and the SLVT share (``make wrap-vt``).

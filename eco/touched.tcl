@@ -82,7 +82,8 @@ foreach kind $kinds {
 }
 
 # Judge the share
-set limit 4.0
+# The timing ECO may touch 4% of the base; a functional patch passes its own limit.
+set limit [expr {[info exists ::env(ECO_TOUCHED_LIMIT)] ? $::env(ECO_TOUCHED_LIMIT) : 4.0}]
 set denominator [dict size $base]
 if {$denominator == 0} {
   puts "ECO TOUCHED FAIL: the base database has no instance besides fill, decap and tap cells"

@@ -124,32 +124,47 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 # A hold miss at FF gets its cells swapped to a slower threshold voltage, one step at a
 # time, where the cell's setup slack at SS stays above the margin. The launching register
 # counts too, since a scan hop often has no other cell.
-set slowed 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1]
-  if {![llength $paths]} { break }
-  set swapped 0
-  foreach path $paths {
-    foreach pin [[$path path] pins] {
-      set inst [swappable $pin 1]
-      if {$inst eq ""} { continue }
-      set master [get_property $inst ref_name]
-      set target [swap_master $master _SL _L]
-      if {$target eq ""} { set target [swap_master $master _L _R] }
-      if {$target eq ""} { continue }
-      set setup_slack [get_property $pin slack_max]
-      if {$setup_slack < 60.0 + $setup_margin} { continue }
-      replace_cell $inst $target
-      if {[get_property $pin slack_max] < $setup_margin} {
-        replace_cell $inst [lindex [get_lib_cells $master] 0]
-        continue
+proc slow_hold_paths {margin scope} {
+  global setup_margin
+  set slowed 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 10000 -endpoint_path_count 1 {*}$scope]
+    if {![llength $paths]} { break }
+    set swapped 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        set inst [swappable $pin 1]
+        if {$inst eq ""} { continue }
+        set master [get_property $inst ref_name]
+        set target [swap_master $master _SL _L]
+        if {$target eq ""} { set target [swap_master $master _L _R] }
+        if {$target eq ""} { continue }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack < 60.0 + $setup_margin} { continue }
+        replace_cell $inst $target
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell $inst [lindex [get_lib_cells $master] 0]
+          continue
+        }
+        incr swapped
       }
-      incr swapped
     }
+    puts "eco round: hold pass $pass, [llength $paths] endpoints, $swapped cells slowed"
+    incr slowed $swapped
+    if {!$swapped} { break }
   }
-  puts "eco round: hold pass $pass, [llength $paths] endpoints, $swapped cells slowed"
-  incr slowed $swapped
-  if {!$swapped} { break }
+  return $slowed
+}
+set slowed [slow_hold_paths $hold_margin {}]
+
+# Hold margin on the endpoints that a functional patch reached
+# ECO_HOLD_SCOPE lists those register inputs; elsewhere the margin stays at hold_margin.
+if {[info exists ::env(ECO_HOLD_SCOPE)] && $::env(ECO_HOLD_SCOPE) ne ""} {
+  set scope_file [open $::env(ECO_HOLD_SCOPE)]
+  set scope_pins [get_pins [split [string trim [read $scope_file]] "\n"]]
+  close $scope_file
+  puts "eco round: [llength $scope_pins] endpoints of the patch keep $::env(ECO_SCOPED_HOLD_MARGIN) ps of hold"
+  incr slowed [slow_hold_paths $::env(ECO_SCOPED_HOLD_MARGIN) [list -to $scope_pins]]
 }
 eco_report "after the hold swaps"
 

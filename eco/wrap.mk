@@ -5,6 +5,7 @@
 WRAP_PATCH := eco/wrap.patch
 WRAP_SRC := build/wrap/src
 WRAP_DESIGN := design_wrap.json
+WRAP_CONFIG := signoff/torus_ingress_wrap.toml
 WRAP_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(WRAP_DESIGN)"))["files"]))')
 WRAP_SYNTH := build/flow/$(DESIGN)/wrap_synth/results/1_2_yosys.v
 
@@ -16,8 +17,125 @@ wrap-source:
 	cp -r rtl tb $(WRAP_SRC)/
 	patch -s -p1 -d $(WRAP_SRC) < $(WRAP_PATCH)
 
+# Function checks of the patched RTL and testbench
+.PHONY: bench-wrap function-wrap
+bench-wrap: wrap-source
+	signoff run $(WRAP_CONFIG) --only lock,design,bench --out build/signoff/bench_wrap
+
+function-wrap: wrap-source
+	signoff run $(WRAP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_wrap
+
 # Synthesize the patched RTL
 # This netlist is the one that equiv compares the revision with, and the source of the new
 # registers' names.
 wrap-synth: wrap-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=wrap_synth RTL_FILES="$(WRAP_RTL)" $(WRAP_SYNTH)
+
+# Netlist patch on the routed 1.0625 GHz revision
+# The patch is mapped from eco/wrap_logic.v, reads nets that eco/net_finder.py finds by
+# function in the revision's netlist, and is placed and routed by eco/wrap_eco.tcl. The
+# result is the variant wrap_patch, which the closing round then takes to wrap.
+ECO_REVISION := build/flow/$(DESIGN)/eco/results
+WRAP_WORK := build/wrap
+WRAP_PATCH_RESULTS := build/flow/$(DESIGN)/wrap_patch/results
+WRAP_RESULTS := build/flow/$(DESIGN)/wrap/results
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+WRAP_LIBERTY = $(wildcard $(NLDM)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
+
+.PHONY: wrap-logic wrap-find wrap-plan wrap-patch wrap wrap-touched wrap-clock wrap-macros wrap-vt \
+	wrap-find-fault wrap-touched-fault wrap-clock-fault wrap-checks
+
+# Map the added logic
+wrap-logic:
+	rm -rf $(WRAP_WORK)/logic && mkdir -p $(WRAP_WORK)/logic
+	WRAP_LOGIC_OUT=$(WRAP_WORK)/logic FLOW_HOME=$(FLOW_HOME) yosys -q -c eco/wrap_logic.tcl -l $(WRAP_WORK)/logic/yosys.log > /dev/null
+
+# Find the nets that the patch reads
+wrap-find:
+	test -f $(ECO_REVISION)/6_final.v
+	mkdir -p $(WRAP_WORK)
+	$(PYTHON_EXE) eco/net_finder.py --netlist $(ECO_REVISION)/6_final.v --macros fakeregfile_128x64 \
+		--liberty $(WRAP_LIBERTY) --targets eco/wrap_targets.json --out $(WRAP_WORK)/found.json
+
+# The finder must fail on a function that synthesis merged away
+wrap-find-fault: SHELL := /bin/bash
+wrap-find-fault: .SHELLFLAGS := -o pipefail -c
+wrap-find-fault:
+	mkdir -p $(WRAP_WORK)
+	! $(PYTHON_EXE) eco/net_finder.py --netlist $(ECO_REVISION)/6_final.v --macros fakeregfile_128x64 \
+		--liberty $(WRAP_LIBERTY) --targets tests/cases/wrap_targets_merged.json --out $(WRAP_WORK)/found_fault.json \
+		| tee $(WRAP_WORK)/find_fault.log
+	grep -q '^NET FINDER FAIL: no net computes turn_back_decoded' $(WRAP_WORK)/find_fault.log
+	@echo "wrap-find-fault: the merged turn-back select was reported as not found"
+
+# Write the plan
+wrap-plan: wrap-logic wrap-find wrap-synth
+	$(PYTHON_EXE) eco/wrap_patch.py --logic $(WRAP_WORK)/logic --found $(WRAP_WORK)/found.json \
+		--synth $(WRAP_SYNTH) --out $(WRAP_WORK)/plan.tcl
+
+# Place and route the patch
+# Detailed routing runs on the flow's threads, alone on the machine.
+wrap-patch: wrap-plan
+	test -f $(ECO_REVISION)/6_final.odb
+	rm -rf $(WRAP_PATCH_RESULTS) && mkdir -p $(WRAP_PATCH_RESULTS)
+	WRAP_IN_DB=$(CURDIR)/$(ECO_REVISION)/6_final.odb WRAP_PLAN=$(CURDIR)/$(WRAP_WORK)/plan.tcl \
+		WRAP_CHAINS_IN=$(CURDIR)/$(RESULTS)/scan_chains_cts.txt WRAP_OUT=$(CURDIR)/$(WRAP_PATCH_RESULTS) \
+		$(call orfs_variant,wrap_patch) NUM_CORES=$(NUM_CORES) run RUN_LOG_NAME_STEM=wrap_patch RUN_SCRIPT=$(CURDIR)/eco/wrap_eco.tcl
+	$(call orfs_variant,wrap_patch) do-gds
+	cp $(WRAP_SYNTH) $(ECO_REVISION)/6_final.sdc $(WRAP_PATCH_RESULTS)/
+
+# Closing round
+# It reads the parasitics that the sign-off command extracts from the patched database
+# itself, since new and rerouted nets have none in the revision's extraction. Hold keeps
+# the flow's 15 ps only at the register inputs that the patch reached.
+WRAP_PATCH_SPEF := build/flow/$(DESIGN)/wrap_patch/extraction/parasitics
+wrap:
+	test -f $(WRAP_PATCH_RESULTS)/6_final.odb
+	signoff run $(WRAP_CONFIG) --only parasitics -D variant=wrap_patch -j $(ROUND_CORES) \
+		--out build/flow/$(DESIGN)/wrap_patch/extraction
+	test -s $(WRAP_PATCH_SPEF)/SS.spef && test -s $(WRAP_PATCH_SPEF)/FF.spef
+	rm -rf $(WRAP_RESULTS) && mkdir -p $(WRAP_RESULTS)
+	ECO_IN_DB=$(CURDIR)/$(WRAP_PATCH_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(WRAP_PATCH_SPEF) \
+		ECO_OUT=$(CURDIR)/$(WRAP_RESULTS) ECO_ROUND=wrap_round1 CORE_PERIOD_PS=941.176 ECO_SETUP_MARGIN=10 \
+		ECO_HOLD_SCOPE=$(CURDIR)/$(WRAP_PATCH_RESULTS)/patch_endpoints.txt ECO_SCOPED_HOLD_MARGIN=15 \
+		$(call orfs_variant,wrap) run RUN_LOG_NAME_STEM=wrap_round1 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
+	$(call orfs_variant,wrap) do-gds
+	cp $(WRAP_SYNTH) $(ECO_REVISION)/6_final.sdc $(WRAP_PATCH_RESULTS)/scan_chains_cts.txt $(WRAP_RESULTS)/
+
+# Checks of the revision against the 1.0625 GHz revision
+WRAP_COMPARE = ECO_BASE_DB=$(ECO_REVISION)/6_final.odb ECO_DB=$(1) $(ECO_OPENROAD) $(2)
+WRAP_DB ?= $(WRAP_RESULTS)/6_final.odb
+wrap-checks: wrap-touched wrap-clock wrap-macros wrap-vt
+
+wrap-touched:
+	ECO_TOUCHED_LIMIT=1.0 $(call WRAP_COMPARE,$(WRAP_DB),eco/touched.tcl)
+
+wrap-clock:
+	$(call WRAP_COMPARE,$(WRAP_DB),eco/clock_cells.tcl)
+
+wrap-macros:
+	$(call WRAP_COMPARE,$(WRAP_DB),eco/macros.tcl)
+
+wrap-vt:
+	CHECK_DB=$(WRAP_DB) CHECK_VT_LIMIT=32 $(ECO_OPENROAD) scripts/check_vt_share.tcl
+
+# Fault twins of the new checks
+wrap-touched-fault wrap-clock-fault: SHELL := /bin/bash
+wrap-touched-fault wrap-clock-fault: .SHELLFLAGS := -o pipefail -c
+wrap-touched-fault:
+	rm -rf $(ECO_CHECK_OUT)/wrap_touched_fault && mkdir -p $(ECO_CHECK_OUT)/wrap_touched_fault
+	CASE_RESIZE_SHARE=1.5 CASE_SOURCE_DB=$(WRAP_DB) CASE_OUTPUT_DB=$(ECO_CHECK_OUT)/wrap_touched_fault/resized.odb \
+		$(ECO_OPENROAD) tests/cases/eco_resize_cells.tcl
+	! ECO_TOUCHED_LIMIT=1.0 $(call WRAP_COMPARE,$(ECO_CHECK_OUT)/wrap_touched_fault/resized.odb,eco/touched.tcl) \
+		| tee $(ECO_CHECK_OUT)/wrap_touched_fault/check.log
+	grep -q '^ECO TOUCHED FAIL: .*(limit 1.0%)' $(ECO_CHECK_OUT)/wrap_touched_fault/check.log
+	@echo "wrap-touched-fault: the resized 1.5% was caught"
+
+wrap-clock-fault:
+	rm -rf $(ECO_CHECK_OUT)/wrap_clock_fault && mkdir -p $(ECO_CHECK_OUT)/wrap_clock_fault
+	CASE_SOURCE_DB=$(WRAP_DB) CASE_OUTPUT_DB=$(ECO_CHECK_OUT)/wrap_clock_fault/resized.odb \
+		$(ECO_OPENROAD) tests/cases/clock_buffer_resize.tcl
+	! $(call WRAP_COMPARE,$(ECO_CHECK_OUT)/wrap_clock_fault/resized.odb,eco/clock_cells.tcl) \
+		| tee $(ECO_CHECK_OUT)/wrap_clock_fault/check.log
+	grep -q '^CLOCK CELLS FAIL: 1 of ' $(ECO_CHECK_OUT)/wrap_clock_fault/check.log
+	@echo "wrap-clock-fault: the resized clock buffer was caught"

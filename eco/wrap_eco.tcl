@@ -240,6 +240,35 @@ if {$route} {
   global_connect
 }
 
+# List the endpoints that the patch reaches
+# The closing rounds repair hold with the flow's margin only at these register inputs.
+set seen [dict create]
+set frontier $added
+set endpoints [dict create]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal]} { continue }
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+          dict set endpoints "[$cell getName]/[[$load getMTerm] getName]" 1
+        } elseif {![dict exists $seen [$cell getName]]} {
+          dict set seen [$cell getName] 1
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set endpoint_file [open $::env(WRAP_OUT)/patch_endpoints.txt w]
+puts $endpoint_file [join [lsort [dict keys $endpoints]] "\n"]
+close $endpoint_file
+puts "wrap eco: [dict size $endpoints] register and macro inputs reached through [dict size $seen] cells"
+
 # Write the revision and its scan chains
 write_db $::env(WRAP_OUT)/6_final.odb
 set chain_out [open $::env(WRAP_OUT)/scan_chains_cts.txt w]

@@ -31,10 +31,14 @@ step() {
   count "$name" $?
 }
 
-# Start the function checks beside the flow
+# Start the function checks of both RTLs beside the flow
+# Revision 1.1 is the released RTL with eco/wrap.patch applied to a copy.
 echo "ci: function started $(date +%T)"
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
+echo "ci: function-wrap started $(date +%T)"
+make function-wrap > build/ci/function-wrap.log 2>&1 &
+function_wrap_pid=$!
 
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
@@ -44,6 +48,8 @@ step early make early FLOW_VARIANT=ci
 
 wait "$function_pid"
 count function $?
+wait "$function_wrap_pid"
+count function-wrap $?
 
 [ "$failed" = 0 ] || echo "ci: failed steps:$failed_names"
 echo "$passed passed, $failed failed"

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Full sign-off run
-# It builds the base revision to GDS and closes it, then runs three lanes side by side: the
-# sign-off command and the views of the base, the ECO rounds with the command and the views
-# of the ECO revision, and the project's own checks on the base. Each sign-off command takes
-# 6 threads and records its figures in runs/signoff.csv; the ECO lane's command starts
-# about half an hour after the base's, so the two never write the file at the same time.
+# It builds the base revision to GDS and closes it, takes it through the ECO rounds to the
+# 1.0625 GHz revision, and patches and routes revision 1.1 on that. Detailed routing peaks
+# near 35 GB, so every build step runs before the judging lanes start. Four lanes then run
+# side by side: the sign-off command and the views of each revision, and the project's own
+# checks. Each sign-off command takes 4 threads and records its figures in runs/signoff.csv;
+# the commands start half an hour apart, so that no two write the file at the same time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
@@ -33,7 +34,7 @@ step() {
 # verdict line is read as well.
 judge() {
   local name="$1" config="$2" folder="$3"
-  step "$name" signoff run "$config" --record --out "$folder" -j 6
+  step "$name" signoff run "$config" --record --out "$folder" -j 4
   verdict=$(grep -h "^SIGNOFF " "$out/$name.log" | tail -1)
   echo "signoff: $name verdict ${verdict:-missing}"
   # The line goes on after the verdict ("SIGNOFF PASS torus_ingress: 27 passed; ..."), so
@@ -49,9 +50,12 @@ views() {
   step "views-check-$1" make views-check VIEWS_VARIANT="$1"
 }
 
-# Build the block to GDS and close it
+# Build the three revisions
 step build make final
 step close make close
+step eco make eco
+step wrap-patch make wrap-patch
+step wrap make wrap
 
 # Lane 1: the base revision's sign-off command and views
 base_lane() {
@@ -61,7 +65,7 @@ base_lane() {
 
 # Lane 2: the ECO revision, its sign-off command and views
 eco_lane() {
-  step eco make eco
+  sleep 1800
   judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
   step eco-touched make eco-touched
   step eco-macros make eco-macros
@@ -69,7 +73,18 @@ eco_lane() {
   views eco
 }
 
-# Lane 3: the project's own checks on the base revision
+# Lane 3: revision 1.1, its sign-off command, its checks against the ECO revision and views
+wrap_lane() {
+  sleep 3600
+  judge wrap-command signoff/torus_ingress_wrap.toml build/signoff/wrap
+  step wrap-touched make wrap-touched
+  step wrap-clock make wrap-clock
+  step wrap-macros make wrap-macros
+  step wrap-vt make wrap-vt
+  views wrap
+}
+
+# Lane 4: the project's own checks on the base revision and on revision 1.1
 checks_lane() {
   step floorplan make check-floorplan
   step scan-sim make scan-sim SCAN_DB=$closed/6_final.odb
@@ -78,6 +93,10 @@ checks_lane() {
   step gate-sim make gate-sim GATE_NETLIST=$closed/6_final.v
   step gate-enables make check-gate-enables
   step xcheck make xcheck
+  step wrap-scan-sim make scan-sim SCAN_DB=build/flow/torus_ingress/wrap/results/6_final.odb \
+    SCAN_CHAINS=build/flow/torus_ingress/wrap/results/scan_chains_cts.txt
+  step wrap-gate-sim make gate-sim GATE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
+  step wrap-gate-enables make check-gate-enables GATE_ENABLE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
 }
 
 # Each lane prints to its own log, shown whole at the end
@@ -85,10 +104,12 @@ base_lane > "$out/lane_base.txt" 2>&1 &
 lanes=($!)
 eco_lane > "$out/lane_eco.txt" 2>&1 &
 lanes+=($!)
+wrap_lane > "$out/lane_wrap.txt" 2>&1 &
+lanes+=($!)
 checks_lane > "$out/lane_checks.txt" 2>&1 &
 lanes+=($!)
 wait "${lanes[@]}"
-cat "$out/lane_base.txt" "$out/lane_eco.txt" "$out/lane_checks.txt"
+cat "$out/lane_base.txt" "$out/lane_eco.txt" "$out/lane_wrap.txt" "$out/lane_checks.txt"
 
 if [ -s "$failed" ]; then
   echo "signoff: failed steps: $(tr '\n' ' ' < "$failed")"
