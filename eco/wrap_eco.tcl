@@ -222,6 +222,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site on each side keeps the neighbours' pins reachable for the router.
+set_placement_padding -instances [get_cells {wrap_eco_* u_csr.cfg_wrap* u_buffer.route_wrap*}] -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -235,7 +237,32 @@ if {$route} {
   global_route -end_incremental
   set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
   set_thread_count $threads
-  detailed_route -output_drc $::env(WRAP_OUT)/wrap_route_drc.rpt -verbose 1
+
+  # Route again after a pin without access point
+  # The router can stop with DRT-1231 on a pin of an untouched net beside the patch. Its
+  # error names only the code, so the router's lines are written to a file and read back;
+  # each named pin's net has its wires destroyed and is routed again, at most three times.
+  set route_log $::env(WRAP_OUT)/wrap_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $::env(WRAP_OUT)/wrap_route_drc.rpt -verbose 1} message]
+    utl::redirectFileEnd
+    set log_file [open $route_log]
+    set lines [read $log_file]
+    close $log_file
+    puts -nonewline $lines
+    if {!$failed} { break }
+    set pins [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $lines]
+    if {$attempt > 3 || ![llength $pins]} { error "wrap eco: detailed route failed: $message" }
+    global_route -start_incremental
+    foreach {all inst_name pin_name} $pins {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "wrap eco: attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      note_net $net
+    }
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
