@@ -576,3 +576,194 @@ the test or run that covers it exists and passes; the status names it.
      - closed: ``make model`` and bench ``wanted_at_grant`` on 5e91922; the
        planted fault (the release term without the registered pick) fails
        it with a release of an output VC the block does not own
+
+Revision 1.1
+------------
+
+The plan of the wraparound enable and its functional ECO was read for faults at
+limits, errors and mode changes, and for the hazards of the ECO itself. W1 to W5
+come from that reading; W6 to W13 are the other faults that the change can
+bring; W14 and W15 were found in run 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 21 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - X is a line of 4. A head at x = 2 with destination 5 gets X+ as its
+       next lookahead, and at x = 3 that hop crosses the missing link, so the
+       head leaves by an uncabled port and blocks its input VC or is lost
+       uncounted. A neighbour with another ``WRAP`` does the same with a
+       destination in range.
+     - high
+     - A lookahead onto a missing link is a protocol error, dropped with its
+       credits and counted as a turn-back, in both places that read a
+       received lookahead. Every switch holds the same ``WRAP``, changed only
+       while the network is drained.
+     - Bench runs with destinations 4 and 15 on a line of 4 and with a head
+       at the line's end whose lookahead names the missing link, on the
+       decoded and on the refilled path.
+     - open: bench ``line_drops`` passes on the patched RTL (decoded and
+       refilled paths, lines of 4 and 2, destinations 4 and 15);
+       revision 1.1 is not yet signed off (run 25)
+   * - W2
+     - The released register run reads 0x018 as unmapped and expects SLVERR,
+       which the patched RTL answers with OKAY and 0x7.
+     - medium
+     - 0x018 is the one difference at reset values. The patched testbench
+       moves it into the reset-value, write-mask and ENABLE-high checks; the
+       1.0 testbench stays with the 1.0 RTL.
+     - Register run of the patched testbench on the patched RTL; the 1.0
+       bench on the 1.0 RTL in CI.
+     - closed: the patched register run passes on the patched RTL, and
+       CI runs the 1.0 bench on the 1.0 RTL
+   * - W3
+     - Logic copied from a fresh synthesis of the patched RTL brings new
+       names for gates that did not change, so the touched count takes each
+       as added and removed, and the 1% (877 instances) is gone before any
+       closing round.
+     - high
+     - The change is logic added beside the old netlist, and every other cell
+       keeps its name; ``equiv`` against the patched synthesis proves it. A
+       trial patch is counted first.
+     - ``equiv`` on the trial patch and on the revision; ``make
+       wrap-touched``.
+     - closed on the patch: ``equiv`` 6 of 6 and 433 of 87,749 instances
+       touched (0.49%) on the routed patch (run 25); the closing round
+       is not yet run
+   * - W4
+     - The timing ECO's rounds read the base's extraction and copy the
+       base's synthesized netlist. On the patched database the new nets have
+       no parasitics and rerouted ones stale values, ``equiv`` would compare
+       with the frozen RTL, and a 15 ps hold margin everywhere would rework
+       paths that the change never reached.
+     - high
+     - The closing round extracts its own input database, ``files.synth`` is
+       the patched synthesis, and the 15 ps hold margin applies only at the
+       register inputs that the patch reaches.
+     - Round record with its own extraction; ``equiv`` and ``rtl`` on the
+       revision; sign-off timing.
+     - open: ``equiv`` with the patched synthesis passes (run 25); the
+       closing round with its own extraction (``make wrap``) is written
+       but not run
+   * - W5
+     - The patch's detailed route, run in a judging lane beside the base's
+       sign-off command, peaks near 35 GB of 48 GB, and a third ``--record``
+       writer breaks the stagger of the other two.
+     - medium
+     - ``make signoff`` builds revision 1.1, route included, before the
+       judging lanes start, and starts the three sign-off commands half an
+       hour apart.
+     - The release run of ``make signoff`` and its stage times.
+     - open: written in ``make signoff``, not yet run
+   * - W6
+     - ``WRAP`` is written while traffic waits, and the decoder's copy still
+       holds the old value when the next head is decoded.
+     - high
+     - The copy loads the register file's next state, as the other routing
+       copies do, so it equals ``WRAP`` in every cycle, and ``WRAP`` is
+       writable only while ``ENABLE`` is low.
+     - Bench run writing ``WRAP`` with ``ENABLE`` set (SLVERR, no change)
+       and the routing checks after each write.
+     - closed on RTL: bench ``wrap_config`` (writes with ENABLE set
+       answered SLVERR, value kept, routing unchanged)
+   * - W7
+     - A head is decoded in the cycle after a write of ``WRAP`` and takes the
+       old direction.
+     - medium
+     - Nothing is decoded while ``ENABLE`` is low, and the write needs it
+       low. The bound check that nothing is decoded in the cycle after a
+       routing register write counts ``WRAP`` writes.
+     - Bench run that writes ``WRAP`` with the bound check attached.
+     - open: the bound check counts WRAP writes in the patched
+       testbench, but ``make bench-route-cfg`` was not run on the
+       patched RTL
+   * - W8
+     - On a line of 2, node 1 receives a head from node 0 whose lookahead is
+       either its own port (a turn-back) or the missing X+ link, and could
+       count it twice or not at all.
+     - medium
+     - The missing link becomes the own port number, so the head is one
+       turn-back and counted once.
+     - Bench run of a turn-back on a size-2 line.
+     - closed on RTL: bench ``line_drops``, line of 2 at nodes 0 and 1
+   * - W9
+     - A head buffered while ``ENABLE`` is low is refilled after ``WRAP`` was
+       written, and only the decode in D checks the missing link, so it
+       leaves onto the missing link.
+     - high
+     - The refilled head is checked again as it lands, with the ``WRAP`` in
+       force then.
+     - Bench run with heads buffered before ``WRAP`` is written, then sent.
+     - closed on RTL: bench ``wrap_config`` and ``line_drops``, heads
+       buffered with ENABLE low and refilled after WRAP was written
+   * - W10
+     - The netlist patch reads a net that no longer means what the RTL
+       names, after synthesis merged or buffered it.
+     - high
+     - The nets are found by function on the routed revision's netlist, the
+       finder fails when a target matches nothing, and ``equiv`` proves the
+       result.
+     - ``make wrap-find`` and its fault twin ``make wrap-find-fault``;
+       ``equiv``.
+     - closed: ``make wrap-find`` found all 17 targets on the ECO
+       revision, ``make wrap-find-fault`` caught the merged select,
+       ``equiv`` passed (run 25)
+   * - W11
+     - A new register joins a scan chain and flips the polarity of the rest
+       of that chain, or a moved load carries the patched value into a scan
+       input.
+     - medium
+     - The new register joins after a neighbour and the chain list is
+       rewritten; a moved buffer that feeds a scan input stops the patch.
+     - Scan shift simulation on revision 1.1 with its chain list.
+     - open: the scan shift simulation of revision 1.1 is not yet run
+   * - W12
+     - A closing round swaps or resizes a clock tree cell, or the legalizer
+       moves one.
+     - high
+     - Every cell but the new ones is locked while the new cells are
+       legalized, and the round keeps every cell on a clock net.
+     - ``make wrap-clock`` and its fault twin ``make wrap-clock-fault``;
+       ``[frozen]`` clock tree.
+     - closed on the patch: ``make wrap-clock`` (1,883 cells unchanged),
+       its fault twin, and ``frozen`` clock tree (run 25); the closing
+       round is not yet run
+   * - W13
+     - ``files.synth`` of the new configuration names the base's synthesized
+       netlist, so ``equiv`` compares the patched layout with the unpatched
+       RTL.
+     - high
+     - ``files.synth`` names ``make wrap-synth``'s netlist, and the rounds
+       copy that netlist into their results.
+     - ``equiv`` on the revision, and seen to fail on the unpatched
+       placement.
+     - closed: ``equiv`` passes against the patched synthesis and fails
+       on the unpatched placement (1,487 registers differ)
+   * - W14
+     - The patch forms the ports onto a missing link from the routing copies
+       and replaces the lookahead in front of the released decoder, in x1
+       cells that take over buffered nets, so the D stage gains about 500 ps
+       and setup reads -650.0 ps at 941.2 ps.
+     - high
+     - Keep the missing ports and the own port number in registers loaded
+       from the register file's next state, so that only a select and a
+       multiplexer stand in front of the decoder, and size each cell that
+       takes over a register's loads to the drive that it replaces.
+     - Closing round record of the second patch; sign-off timing.
+     - open: found in run 25, not yet fixed
+   * - W15
+     - The closing round's list of the inputs that the patch reaches holds
+       the database's escaped names, which ``get_pins`` reads as patterns,
+       so the 15 ps hold margin reached 1 of 1,498 pins.
+     - medium
+     - Find the pins through the database, not by pattern, and stop the
+       round when a listed pin is not found.
+     - The round's log line of the pins that keep the margin.
+     - open: found in run 25, not yet fixed

@@ -14,6 +14,16 @@ same outline, pins and clock tree, so you can swap one for the other without
 touching the floorplan. The behaviour at every port and register is given in
 "Interface of the dateline VC ingress port", the interface specification.
 
+Revision 1.1 adds the register ``WRAP`` (0x018, one bit per dimension, reset
+to 7), so that the block also serves a torus in which some dimensions are
+lines without their wraparound links. It is made as a functional ECO on the
+1.0625 GHz revision, keeps that revision's outline, pins, pin order, macros
+and clock tree, and is meant to replace it at tapeout. It is not signed off
+yet (see the README for the state).
+Software must write the same ``WRAP`` into every switch and host of a network,
+and only while the network is drained and ``ENABLE`` is low. After reset the
+block behaves as revision 1.0 except at 0x018.
+
 Clocks
 ------
 
@@ -191,6 +201,12 @@ strap pitch. Drops add from level to level, so this 3% is the block's share,
 and the drop of your grid down to the M7 pins must fit in what remains of the
 chip's own budget. Each SRAM is counted at 2.0 mW, 24 mW in all. The cells'
 power at full rate is reported with the sign-off results of each revision.
+
+The sign-off power figure takes each SRAM's Liberty power on the workload and
+adds the specification's 2.0 mW for each of the twelve instances. Of the 119.6 mW of the base on the workload at TT (run
+20), 92.2 mW is in the SRAMs by that count and 27.4 mW in the standard cells,
+so the SRAMs' 92.2 mW is not the specification's 24 mW, and an IR figure that
+rests on it is conservative by the difference.
 
 Views
 -----

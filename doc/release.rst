@@ -171,3 +171,16 @@ Review rows still open
 ----------------------
 
 None of the rows in doc/design_review.rst is open at this commit.
+
+Version 1.1, not released
+-------------------------
+
+Version 1.1 is to add revision 1.1, the wraparound enable (register ``WRAP``),
+as a functional ECO on the ECO revision, and to hand it over for tapeout in
+its place. It is not released: no commit signs it off. At the commit that
+records run 25 (runs/25_wrap_patch_6434d9b.rst), the patched RTL passes the
+bench (16 of 16), coverage and mutants (27 of 30 and 17 of 20 at the committed
+seed and at seed 2), and the netlist patch passes ``equiv``, ``frozen`` and
+``routing`` and touches 433 of 87,749 instances. Its setup misses by 650 ps at
+941.2 ps (review row W14), so no sign-off run, views or DRC of revision 1.1
+exist yet. Release 1.0 (501e389) stays the release of record.

@@ -651,3 +651,59 @@ broadcast shows the output VC busy with this port, and an output grants only a
 request that it has seen, one cycle later at the earliest. By then the request
 has already cleared the extra mark of 91. Number 23 lies on (7, 5), which no
 route names.
+
+Revision 1.1
+------------
+
+The testbench of revision 1.1 is part of ``eco/wrap.patch`` and is judged by
+``signoff/torus_ingress_wrap.toml`` on the patched RTL. The released testbench
+stays with the released RTL, and CI runs both (``make function`` and ``make
+function-wrap``). Every released run passes unchanged at reset values, where
+``WRAP`` is 7. The reference model follows the rules of the section
+Dimensions without wraparound of the interface specification. The register run
+moves 0x018 out of the unmapped addresses into the reset-value, write-mask and
+``ENABLE``-high checks. The new runs are entries of the register run's plusarg:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``wrap_config``
+     - ``WRAP`` written while heads wait with ``ENABLE`` low, with ``ENABLE``
+       set (SLVERR), after the lock with heads buffered, and across an AXI
+       reset and a core reset.
+     - Read-back, SLVERR and an unchanged value, routes and drops of the
+       waiting heads by the value in force, reset value after a core reset.
+   * - ``line_routes``
+     - Seven configurations, among them each dimension without wraparound
+       alone, two and all three, sizes 1, 2, 3 and 16, and the exact half in
+       a ring beside a line; held heads and random packets.
+     - Every next lookahead and output VC against the model, drops counted
+       in ``ERR_TURNBACK``.
+   * - ``line_drops``
+     - A line of 4 at nodes 2, 3 and 0, destinations 4 and 15, a lookahead
+       onto the missing link decoded in D, refilled after ``ENABLE`` was low
+       and queued behind a stalled packet; lines and rings of 2.
+     - Packets sent and dropped, credits returned, ``ERR_TURNBACK`` once per
+       packet.
+   * - ``line_load``
+     - The workload with X unwrapped (``WRAP`` 110).
+     - 1.0000 flit per cycle in and 0.9965 out, at least 0.99.
+
+On the patched RTL the bench passed 16 of 16 items, coverage read 786 of 786
+lines and 286 of 287 branches, and the mutant check caught 27 of 30 (all) and
+17 of 20 (control) at the committed seed and at seed 2, with survivors only in
+``vc_allocator`` and, at seed 2, the reset value of ``xbar_flit_head``'s
+register (run 25's session, ``make function-wrap``; the mutants ran on the
+patch before its last edit, which changed one comment line of the testbench,
+and the bench passed again on the final patch). No mutant of either draw fell
+in the new logic, so the mutant check says nothing about it; the directed runs
+above are what test it. The check that nothing is decoded in the cycle
+after a routing register write counts ``WRAP`` writes in the patched
+testbench, but ``make bench-route-cfg`` was not run on the patched RTL. The
+Murphi models abstract a route as an output index chosen on arrival and a
+turn-back as one kind of protocol error, so routing and ``WRAP`` do not enter
+them; ``make model`` passed all five models again unchanged.

@@ -270,6 +270,16 @@ typical-only model, so every slack here is an estimate.
      - not read
      - not read
      - 5e91922, flow 5738b99 with flow/cts_balance.tcl sourced
+   * - `Revision 1.1 patch <25_wrap_patch_6434d9b.rst>`_
+     - patch routed on the ECO revision, one closing round; no sign-off run
+     - -650.0 at 941.2 ps before the round, -371.4 after it (the round's extraction)
+     - -200,687 before, -51,398 after
+     - +6.6 (FF)
+     - not read
+     - routing check 0 (581,100 um); router's own report 2,214 non-default spacing items
+     - not read
+     - 87,749 + 433
+     - 5e91922 with eco/wrap.patch, flow 6434d9b
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
