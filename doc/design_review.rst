@@ -681,9 +681,10 @@ bring; W14 and W15 were found in run 25.
        low. The bound check that nothing is decoded in the cycle after a
        routing register write counts ``WRAP`` writes.
      - Bench run that writes ``WRAP`` with the bound check attached.
-     - open: the bound check counts WRAP writes in the patched
-       testbench, but ``make bench-route-cfg`` was not run on the
-       patched RTL
+     - closed on RTL: ``scripts/bench_variant.sh route-cfg`` on the
+       patched RTL and testbench checked 266 cycles after a routing
+       register write with no head decoded; 24 of them follow WRAP
+       writes (they drop out when WRAP is taken out of the strobe)
    * - W8
      - On a line of 2, node 1 receives a head from node 0 whose lookahead is
        either its own port (a turn-back) or the missing X+ link, and could

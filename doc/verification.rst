@@ -702,8 +702,10 @@ patch before its last edit, which changed one comment line of the testbench,
 and the bench passed again on the final patch). No mutant of either draw fell
 in the new logic, so the mutant check says nothing about it; the directed runs
 above are what test it. The check that nothing is decoded in the cycle
-after a routing register write counts ``WRAP`` writes in the patched
-testbench, but ``make bench-route-cfg`` was not run on the patched RTL. The
+after a routing register write counts ``WRAP`` writes: on the patched RTL and
+testbench it checked 266 such cycles with no head decoded, 24 of them after
+``WRAP`` writes. It cannot fail for a write left out of the strobe, only for a
+decode after one. The
 Murphi models abstract a route as an output index chosen on arrival and a
 turn-back as one kind of protocol error, so routing and ``WRAP`` do not enter
 them; ``make model`` passed all five models again unchanged.

@@ -117,8 +117,7 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   wrap`), the sign-off command on `signoff/torus_ingress_wrap.toml`, the scan
   shift, gate-level and clock gate enable checks on its netlist, its views,
   DRC with further seeds, and `make signoff` of a release commit with the
-  three revisions. `make bench-route-cfg` was not run on the patched RTL,
-  and no mutant of either draw fell in the new logic.
+  three revisions. No mutant of either draw fell in the new logic.
 * The lock now carries the die-area goal (at most 32,597 um2); `signoff lock`
   prints LOCK PASS. The outline of every revision is the 399.76 x 81.54 um die
   (32,596.4 um2). On the rebuilt 1.0625 GHz revision, `signoff run
