@@ -1068,21 +1068,41 @@ change is the smallest that the function needs:
   1, writable while ``ENABLE`` is low, with its terms in the read multiplexer
   and the error answer.
 * ``flit_buffer`` keeps a copy beside the decoders, loaded from the register
-  file's next state as the other routing copies are, and forms from the copies
-  the ports that lead onto a missing link and this port's own number.
+  file's next state as the other routing copies are. Two more registers,
+  loaded from the same next state with no reset of their own, hold the ports
+  that lead onto a missing link (six bits) and this port's own number.
 * Each ``route_decode`` (the one in D and the one in slice 0 that rewrites a
   raw head) picks the direction in a dimension without wraparound by a
   destination-above-node compare.
 * A head whose lookahead names a missing link takes this port's own number in
-  its two places of use: in slice 0 as it is decoded in D, and in
-  ``flit_buffer`` as it lands from its ring. The existing turn-back logic then
-  drops it with its credits and counts it in ``ERR_TURNBACK``.
+  its two places of use, and the existing turn-back logic then drops it with
+  its credits and counts it in ``ERR_TURNBACK``. In slice 0 the check sits
+  ahead of the input register: the lookahead is replaced as it is registered
+  from the pins, when the head pin is high and the next state of ``ENABLE``
+  is high. In ``flit_buffer`` a register ``flight_barred`` is loaded as the
+  head is read from its ring, and the landing lookahead is
+  ``flight_barred ? own_port : flight_port``.
 
 The replacement of the lookahead, rather than a new term in the turn-back
 select, follows from the netlist. Synthesis merged the turn-back select into
 the staging, request and flag logic of about 50 registers, so no net carries
-it, while the lookahead registers' outputs are nets whose every load can be
-moved.
+it.
+
+The checks sit ahead of registers because of timing. Run 25 placed them behind
+the registers, between the lookahead and the released decoders, with the
+missing ports formed from the copies. That added about 400 ps to paths that
+had 10 to 80 ps to spare. The input register of slice 0 has 244 ps to spare on
+its D pins, since the link inputs arrive at 45% of the period. A check ahead of
+a register reads that register's inputs one cycle early, so it must read the
+values that the copies will hold in the next cycle. The next state of
+``ENABLE`` is read directly. The missing ports and the port number are
+registered from the register file's next state, and equal the next cycle's
+copies whenever that next ``ENABLE`` is high: a routing register is written
+only while ``ENABLE`` is low, one request at a time, and the reset tree resets
+the register file and the copies on the same edge. The refill check reads the
+same registers, and a refill is issued only while ``ENABLE`` is high. The
+testbench checks the equality in every cycle with a head in D and at every
+landing (``make bench-wrap-check``).
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -1090,32 +1110,43 @@ Netlist change
 No tool computes a functional patch, and copying the changed registers' cones
 from a fresh synthesis renames gates that did not change, which the touched
 count takes as removed and added. The patch is therefore written as logic
-beside the old netlist. ``eco/wrap_logic.v`` holds it as six small modules
-(ports onto missing links, the two lookahead replacements, the direction bit
-of a decoder, used twice, the register file terms and the copy's next state),
-which ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py``
-ties each module pin to a net of the routed revision:
+beside the old netlist. ``eco/wrap_logic.v`` holds it as eight small modules
+(the missing ports, the check at slice 0's input register, the refill check,
+the landing terms, a last gate in front of a late net, the direction terms of
+a decoder, the register file terms and the copy's next state), which
+``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py`` ties
+each module pin to a net of the routed revision:
 
 * a register's QN net, by the register's name;
-* the net on a register's D pin before the patch, for the decoders' results,
-  the read data and the error answer;
+* the net on a register's D pin before the patch, for the register file's next
+  state, the pins of slice 0, the refill read, the decoders' results, the read
+  data and the error answer;
 * nets that synthesis did not name (the decode-valid term, the raw-send term
   and the staged header that slice 0's decoder reads), which
   ``eco/net_finder.py`` finds by function. It gives every register output and
   input port random words, evaluates the netlist with the Liberty functions,
   and matches each target's words.
 
-The patch drives the D pins of six registers (the two decoders' direction
-bits, three read data bits and the error answer), takes over every load of six
-QN nets except the scan chain (the lookahead registers of D and of the
-landing), and adds six registers with the names that the patched synthesis
-gives them. Each new register takes the master, clock net and scan enable of a
-neighbour of its group and joins that neighbour's scan chain right after it.
-No clock tree cell is added, removed, resized or moved. ``equiv`` against the
-patched synthesis proves the result.
+A late net passes one gate of the patch. The decoders' direction bits and the
+landing lookahead are each ``b | (a & late)`` in one AO21x2 SLVT cell, where
+``late`` is the released decoder's result or the ``flight_port`` register, and
+``a`` and ``b`` come from registers or from the patch's own copy of the
+decoder's dimension choice. The missing-port and port-number registers stand
+beside the register file, where their inputs are, and a BUFx4f repeater on
+each of their nine outputs drives the 250 um to slice 0 and the rings.
 
-``eco/wrap_eco.tcl`` adds the cells at the middle of the cells they connect,
-legalizes them with every other cell locked, destroys the wires of the
+The patch drives the D pins of nine registers (the three lookahead bits of
+slice 0's input register, the two decoders' direction bits, three read data
+bits and the error answer), takes over every load of the three
+``flight_port`` QN nets except the scan chain, and adds sixteen registers with
+the names that the patched synthesis gives them. Each new register stands
+beside an ungated neighbour of its group, takes its master, clock net and scan
+enable, and joins its scan chain right after it. No clock tree cell is added,
+removed, resized or moved. ``equiv`` against the patched synthesis proves the
+result.
+
+``eco/wrap_eco.tcl`` adds the cells at the middle of the cells they connect (the
+registers at their neighbours), legalizes them with every other cell locked, destroys the wires of the
 touched nets, routes them with an incremental global route and a detailed
 route, and fills again. It writes the patched database as the variant
 ``wrap_patch`` and the register inputs that the patch reaches. A closing
@@ -1124,7 +1155,7 @@ voltages on setup misses at 941.176 ps, slows hold misses with sign-off's zero
 margin everywhere and the flow's 15 ps at the inputs that the patch reached,
 and writes the variant ``wrap``, which ``signoff/torus_ingress_wrap.toml``
 judges. Its ``[frozen]`` table keeps pins, pin order, outline and clock tree
-against the 1.0625 GHz revision, with the six new registers excepted. The
+against the 1.0625 GHz revision, with the sixteen new registers excepted. The
 project's checks count the touched instances against 1% of that revision's
 (``make wrap-touched``), compare its clock tree cells (``make wrap-clock``)
 and the macros (``make wrap-macros``), and the SLVT share (``make wrap-vt``).

@@ -161,8 +161,21 @@ set slowed [slow_hold_paths $hold_margin {}]
 # ECO_HOLD_SCOPE lists those register inputs; elsewhere the margin stays at hold_margin.
 if {[info exists ::env(ECO_HOLD_SCOPE)] && $::env(ECO_HOLD_SCOPE) ne ""} {
   set scope_file [open $::env(ECO_HOLD_SCOPE)]
-  set scope_pins [get_pins [split [string trim [read $scope_file]] "\n"]]
+  set scope_lines [split [string trim [read $scope_file]] "\n"]
   close $scope_file
+
+  # Resolve each pin through its instance
+  # The file holds the database's names, whose escaped brackets get_pins would read as a
+  # pattern, so each instance is found by name and its pin taken from it.
+  set scope_pins {}
+  foreach line $scope_lines {
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} { error "eco round: no instance for $line in ECO_HOLD_SCOPE" }
+    set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == [string range $line [expr {$slash + 1}] end]"]
+    if {[llength $pin] != 1} { error "eco round: $line in ECO_HOLD_SCOPE matches [llength $pin] pins" }
+    lappend scope_pins $pin
+  }
   puts "eco round: [llength $scope_pins] endpoints of the patch keep $::env(ECO_SCOPED_HOLD_MARGIN) ps of hold"
   incr slowed [slow_hold_paths $::env(ECO_SCOPED_HOLD_MARGIN) [list -to $scope_pins]]
 }

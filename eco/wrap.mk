@@ -25,6 +25,24 @@ bench-wrap: wrap-source
 function-wrap: wrap-source
 	signoff run $(WRAP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_wrap
 
+# Every run of the patched bench with the routing write check and the missing-link check bound
+.PHONY: bench-wrap-check bench-wrap-check-fault
+bench-wrap-check: wrap-source
+	scripts/bench_variant.sh wrap-check
+
+# The missing-link check must fail on a copy whose slice 0 bars heads while ENABLE is low
+WRAP_FAULT_SRC := build/wrap_fault/enable_ignored
+bench-wrap-check-fault: SHELL := /bin/bash
+bench-wrap-check-fault: .SHELLFLAGS := -o pipefail -c
+bench-wrap-check-fault: wrap-source
+	rm -rf $(WRAP_FAULT_SRC) && mkdir -p $(dir $(WRAP_FAULT_SRC))
+	cp -r $(WRAP_SRC) $(WRAP_FAULT_SRC)
+	patch -p1 -d $(WRAP_FAULT_SRC) < tests/cases/wrap_barred_without_enable.patch
+	! scripts/bench_variant.sh wrap-check $(WRAP_FAULT_SRC) | tee $(WRAP_FAULT_SRC).log
+	grep -q '^bench_variant: .*; [1-9][0-9]* mismatches$$' $(WRAP_FAULT_SRC).log
+	grep -q '^ *wrap_check: mismatch at [0-9]*: head in D ' $(WRAP_FAULT_SRC).log
+	@echo "bench-wrap-check-fault: the head barred while ENABLE was low was caught"
+
 # Synthesize the patched RTL
 # This netlist is the one that equiv compares the revision with, and the source of the new
 # registers' names.
@@ -139,3 +157,29 @@ wrap-clock-fault:
 		| tee $(ECO_CHECK_OUT)/wrap_clock_fault/check.log
 	grep -q '^CLOCK CELLS FAIL: 1 of ' $(ECO_CHECK_OUT)/wrap_clock_fault/check.log
 	@echo "wrap-clock-fault: the resized clock buffer was caught"
+
+# Abstract and pin order against the 1.0625 GHz revision
+# The patch keeps the outline, pins and supply straps, so both files must be equal byte for
+# byte. The 1.0625 GHz revision's abstract is written here from its routed database.
+WRAP_VIEWS := build/views/wrap
+WRAP_VIEWS_COMPARE := build/views_compare
+.PHONY: wrap-views-compare wrap-views-compare-fault
+wrap-views-compare:
+	test -f $(WRAP_VIEWS)/torus_ingress.lef && test -f $(WRAP_VIEWS)/torus_ingress_pins.txt
+	rm -rf $(WRAP_VIEWS_COMPARE)/eco && mkdir -p $(WRAP_VIEWS_COMPARE)/eco
+	VIEW_DB=$(ECO_REVISION)/6_final.odb VIEW_LEF=$(WRAP_VIEWS_COMPARE)/eco/torus_ingress.lef \
+		VIEW_PINS=$(WRAP_VIEWS_COMPARE)/eco/torus_ingress_pins.txt \
+		$(ECO_OPENROAD) -threads 1 scripts/views_abstract.tcl > $(WRAP_VIEWS_COMPARE)/eco/abstract.log
+	WRAP_COMPARE_DIR=$(WRAP_VIEWS_COMPARE)/eco scripts/wrap_views_compare.sh $(WRAP_VIEWS)
+
+# The comparison must fail on a pin moved by one track
+wrap-views-compare-fault: SHELL := /bin/bash
+wrap-views-compare-fault: .SHELLFLAGS := -o pipefail -c
+wrap-views-compare-fault:
+	rm -rf $(WRAP_VIEWS_COMPARE)/fault && mkdir -p $(WRAP_VIEWS_COMPARE)/fault
+	cp $(WRAP_VIEWS)/torus_ingress.lef $(WRAP_VIEWS)/torus_ingress_pins.txt $(WRAP_VIEWS_COMPARE)/fault/
+	tests/cases/lef_move_pin.sh $(WRAP_VIEWS_COMPARE)/fault/torus_ingress.lef
+	! WRAP_COMPARE_DIR=$(WRAP_VIEWS_COMPARE)/eco scripts/wrap_views_compare.sh $(WRAP_VIEWS_COMPARE)/fault \
+		| tee $(WRAP_VIEWS_COMPARE)/fault/check.log
+	grep -q '^WRAP VIEWS FAIL: torus_ingress.lef differs' $(WRAP_VIEWS_COMPARE)/fault/check.log
+	@echo "wrap-views-compare-fault: the moved pin was caught"

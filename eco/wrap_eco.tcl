@@ -127,6 +127,12 @@ proc eco_flop {name neighbour_name data_key output_key} {
   set chain_lines [linsert $chain_lines [expr {$index + 1}] "  $name"]
   lappend added $inst
   lappend new_registers $inst
+
+  # stand beside the neighbour, on its leaf clock net
+  lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setOrient [$neighbour getOrient]
+  $inst setPlacementStatus PLACED
   puts "wrap eco: register $name after $full, clock [[pin_net $inst CLK] getName]"
 }
 
@@ -187,9 +193,10 @@ puts "wrap eco: [llength $added] cells added, [dict size $touched_nets] nets tou
 # Place each new cell at the middle of the cells it connects
 # Two passes, so that cells of the patch that only meet each other move toward their loads.
 proc place_added {} {
-  global added
+  global added new_registers
   foreach pass {1 2} {
     foreach inst $added {
+      if {$inst in $new_registers} { continue }
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -223,7 +230,9 @@ foreach inst [$block getInsts] {
   }
 }
 # A site on each side keeps the neighbours' pins reachable for the router.
-set_placement_padding -instances [get_cells {wrap_eco_* u_csr.cfg_wrap* u_buffer.route_wrap*}] -left 1 -right 1
+set padded {}
+foreach inst $added { lappend padded [get_cells [$inst getName]] }
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

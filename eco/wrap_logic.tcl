@@ -16,7 +16,7 @@ set barred {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_us
 
 # Map each module
 file mkdir $::env(WRAP_LOGIC_OUT)
-foreach module {wrap_ports wrap_lookahead_decode wrap_lookahead_land wrap_direction wrap_csr wrap_copy} {
+foreach module {wrap_missing wrap_capture wrap_barred wrap_land_terms wrap_merge wrap_direction wrap_csr wrap_copy} {
   design -reset
   read_verilog [file dirname [info script]]/wrap_logic.v
   hierarchy -top $module

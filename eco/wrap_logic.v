@@ -1,93 +1,105 @@
 // Logic added by the wraparound ECO
 //
 // Each module is mapped on its own and placed beside the netlist of the 1.0625 GHz revision.
-// Inputs ending in _n come from a register's QN pin. Inputs named old_* are the nets that
-// drove a register's D pin before the patch.
+// Inputs ending in _n come from a register's QN pin. Inputs named old_* or late are nets that
+// drove a register's D pin or a register's loads before the patch.
 
-// Ports onto a missing wraparound link, and this port's own number
-module wrap_ports (
-  input  [11:0] coord_n,
-  input  [11:0] size_n,
-  input  [2:0]  wrap_n,
-  input  [7:0]  select_n,
-  output [5:0]  port_missing,
-  output [2:0]  own_port
+// Ports onto a missing wraparound link, from the register file's next state
+module wrap_missing (
+  input  [11:0] coord,
+  input  [11:0] size,
+  input  [2:0]  wrap,
+  output [5:0]  missing
 );
-
-  wire [11:0] coord = ~coord_n;
-  wire [11:0] size = ~size_n;
-  wire [7:0]  select = ~select_n;
 
   genvar d;
   generate
     for (d = 0; d < 3; d = d + 1) begin : g_dim
-      assign port_missing[2*d]   = wrap_n[d] & (coord[4*d+:4] == size[4*d+:4]);
-      assign port_missing[2*d+1] = wrap_n[d] & (coord[4*d+:4] == 4'd0);
+      assign missing[2*d]   = ~wrap[d] & (coord[4*d+:4] == size[4*d+:4]);
+      assign missing[2*d+1] = ~wrap[d] & (coord[4*d+:4] == 4'd0);
     end
   endgenerate
 
-  assign own_port[0] = select[1] | select[3] | select[5] | select[7];
-  assign own_port[1] = select[2] | select[3] | select[6] | select[7];
-  assign own_port[2] = select[4] | select[5] | select[6] | select[7];
+endmodule
+
+// Lookahead of slice 0 as it is registered, with a missing link turned into a turn-back
+module wrap_capture (
+  input  [2:0] lookahead,
+  input        head,
+  input        enable_next,
+  input  [5:0] missing_n,
+  input  [2:0] own_n,
+  output [2:0] lookahead_new
+);
+
+  wire [7:0] missing = {2'b00, ~missing_n};
+  wire       barred = head & enable_next & missing[lookahead];
+
+  assign lookahead_new = barred ? ~own_n : lookahead;
 
 endmodule
 
-// Lookahead of a head in D, with a missing link turned into a turn-back
-// The output replaces the register's QN net for every load but the scan chain.
-module wrap_lookahead_decode (
-  input  [2:0] lookahead_n,
-  input        head_n,
-  input        enable_n,
-  input  [5:0] port_missing,
-  input  [2:0] own_port,
-  output [2:0] lookahead_new_n
+// Refilled head onto a missing link, as it is read from its ring
+module wrap_barred (
+  input        head,
+  input  [2:0] port,
+  input  [5:0] missing_n,
+  output       barred
 );
 
-  wire [2:0] lookahead = ~lookahead_n;
-  wire [7:0] missing = {2'b00, port_missing};
-  wire       barred = ~head_n & ~enable_n & missing[lookahead];
+  wire [7:0] missing = {2'b00, ~missing_n};
 
-  assign lookahead_new_n = ~(barred ? own_port : lookahead);
+  assign barred = head & missing[port];
 
 endmodule
 
-// Lookahead of a refilled head, checked again as it lands
-module wrap_lookahead_land (
-  input  [2:0] lookahead_n,
-  input        head_n,
-  input  [5:0] port_missing,
-  input  [2:0] own_port,
-  output [2:0] lookahead_new_n
+// Terms of the landing lookahead that come from registers
+// The landing lookahead's QN is b | (barred_n & port_n), so only one gate follows flight_port.
+module wrap_land_terms (
+  input        barred_n,
+  input  [2:0] own_n,
+  output [2:0] b
 );
 
-  wire [2:0] lookahead = ~lookahead_n;
-  wire [7:0] missing = {2'b00, port_missing};
-  wire       barred = ~head_n & missing[lookahead];
+  assign b = {3{~barred_n}} & own_n;
 
-  assign lookahead_new_n = ~(barred ? own_port : lookahead);
+endmodule
+
+// Last gate in front of a late net
+module wrap_merge (
+  input  a,
+  input  late,
+  input  b,
+  output y
+);
+
+  assign y = b | (a & late);
 
 endmodule
 
 // Direction bit of a decoded lookahead in a dimension without wraparound
-// When valid is high, old_lookahead holds the decoder's result, and its dimension is the
-// first one in which the destination differs from the next node. The old result arrives
-// late, so each dimension's bit is formed first and the old result only selects.
+// The decoder's own result (old0) arrives late, so the dimension that the decoder picks is
+// formed here again from the destination and the next node, and old0 passes one gate:
+// direction = b | (a & old0).
 module wrap_direction (
   input         valid,
-  input  [2:0]  old_lookahead,
   input  [2:0]  lookahead_n,
   input  [11:0] destination_n,
   input  [11:0] coord_n,
   input  [11:0] size_n,
   input  [2:0]  wrap_n,
-  output        direction
+  output        a,
+  output        b
 );
 
   wire [11:0] coord = ~coord_n;
   wire [11:0] size = ~size_n;
   wire [11:0] destination = ~destination_n;
-  wire [1:0]  hop_dimension = ~lookahead_n[2:1];
-  wire        hop_minus = ~lookahead_n[0];
+  wire [2:0]  lookahead = ~lookahead_n;
+  wire        eject = lookahead[2] & lookahead[1];
+  wire [1:0]  hop_dimension = lookahead[2:1];
+  wire        hop_minus = lookahead[0];
+  wire [2:0]  differs;
   wire [2:0]  minus;
 
   // compare the destination with the next node in each dimension
@@ -100,16 +112,18 @@ module wrap_direction (
       wire [3:0] step = hop_minus ? (crossing ? last : node - 4'd1) : (crossing ? 4'd0 : node + 4'd1);
       wire [3:0] next_node = (hop_dimension == d) ? step : node;
 
-      assign minus[d] = ~(destination[4*d+:4] > next_node);
+      assign differs[d] = destination[4*d+:4] != next_node;
+      assign minus[d]   = ~(destination[4*d+:4] > next_node);
     end
   endgenerate
 
-  // select the decoded dimension
-  wire [1:0] dimension = old_lookahead[2:1];
-  wire       line = (dimension == 2'd0 & wrap_n[0]) | (dimension == 2'd1 & wrap_n[1]) | (dimension == 2'd2 & wrap_n[2]);
-  wire       chosen = dimension == 2'd0 ? minus[0] : dimension == 2'd1 ? minus[1] : minus[2];
+  // pick the first dimension that differs
+  wire line = differs[0] ? wrap_n[0] : differs[1] ? wrap_n[1] : differs[2] ? wrap_n[2] : 1'b0;
+  wire chosen = differs[0] ? minus[0] : differs[1] ? minus[1] : minus[2];
+  wire select = valid & ~eject & line;
 
-  assign direction = (valid & line) ? chosen : old_lookahead[0];
+  assign a = ~select | chosen;
+  assign b = select & chosen;
 
 endmodule
 

@@ -42,48 +42,69 @@ def plan():
     coord = [qn(f"u_buffer.route_coord[{k}]") for k in range(12)]
     size = [qn(f"u_buffer.route_size_m1[{k}]") for k in range(12)]
     wrap = [("new", f"route_wrap_qn[{k}]") for k in range(3)]
-    missing = [("new", f"port_missing[{k}]") for k in range(6)]
-    own = [("new", f"own_port[{k}]") for k in range(3)]
-    decode_lookahead = [("new", f"decode_lookahead_n[{k}]") for k in range(3)]
+    missing_q = [("new", f"port_missing_q[{k}]") for k in range(6)]
+    missing = [("new", f"port_missing_n[{k}]") for k in range(6)]
+    own_q = [("new", f"own_port_q[{k}]") for k in range(3)]
+    own = [("new", f"own_port_n[{k}]") for k in range(3)]
     wrap_next = [("new", f"wrap_next[{k}]") for k in range(3)]
     instances = []
 
-    # ports onto missing links
-    instances.append(("ports", "wrap_ports", {
-        "coord_n": coord, "size_n": size, "wrap_n": wrap,
-        "select_n": [qn(f"u_buffer.port_select[{k}]") for k in range(8)],
-        "port_missing": missing, "own_port": own}))
+    # ports onto missing links, from the register file's next state
+    instances.append(("missing", "wrap_missing", {
+        "coord": [("d", f"u_csr.cfg_coord[{k}]") for k in range(12)],
+        "size": [("d", f"u_csr.cfg_size_m1[{k}]") for k in range(12)],
+        "wrap": wrap_next,
+        "missing": [("new", f"port_missing_next[{k}]") for k in range(6)]}))
 
-    # lookahead of a head decoded in D
-    instances.append(("decode_lookahead", "wrap_lookahead_decode", {
-        "lookahead_n": [qn(slice0(f"in_data[{13 + k}]")) for k in range(3)],
-        "head_n": [qn("u_rx.d_head")], "enable_n": [qn("u_buffer.cfg_enable")],
-        "port_missing": missing, "own_port": own, "lookahead_new_n": decode_lookahead}))
+    # repeaters from the register file to the slices and the rings
+    for k in range(6):
+        instances.append((f"missing_repeat{k}", "buffer", {"A": [missing_q[k]], "Y": [missing[k]]}))
+    for k in range(3):
+        instances.append((f"own_repeat{k}", "buffer", {"A": [own_q[k]], "Y": [own[k]]}))
 
-    # lookahead of a refilled head as it lands
-    instances.append(("land_lookahead", "wrap_lookahead_land", {
-        "lookahead_n": [qn(f"u_buffer.flight_port[{k}]") for k in range(3)],
-        "head_n": [qn("u_buffer.land_head")],
-        "port_missing": missing, "own_port": own,
-        "lookahead_new_n": [("new", f"land_lookahead_n[{k}]") for k in range(3)]}))
+    # lookahead of slice 0 as it is registered
+    instances.append(("capture", "wrap_capture", {
+        "lookahead": [("d", slice0(f"in_data[{13 + k}]")) for k in range(3)],
+        "head": [("d", "u_rx.d_head")], "enable_next": [("d", "u_buffer.cfg_enable")],
+        "missing_n": missing, "own_n": own,
+        "lookahead_new": [("new", f"capture_lookahead[{k}]") for k in range(3)]}))
+
+    # refilled head onto a missing link, as it is read
+    instances.append(("barred", "wrap_barred", {
+        "head": [("d", "u_buffer.land_head")],
+        "port": [("d", f"u_buffer.flight_port[{k}]") for k in range(3)],
+        "missing_n": missing, "barred": [("new", "flight_barred_next")]}))
+
+    # landing lookahead
+    instances.append(("land_terms", "wrap_land_terms", {
+        "barred_n": [("new", "flight_barred_qn")], "own_n": own,
+        "b": [("new", f"land_b[{k}]") for k in range(3)]}))
+    for k in range(3):
+        instances.append((f"land_merge{k}", "wrap_merge", {
+            "a": [("new", "flight_barred_qn")], "late": [qn(f"u_buffer.flight_port[{k}]")],
+            "b": [("new", f"land_b[{k}]")], "y": [("new", f"land_lookahead_n[{k}]")]}))
 
     # direction bit of the decoder in D
     instances.append(("decode_direction", "wrap_direction", {
         "valid": [("net", "rewrite_valid")],
-        "old_lookahead": [("d", slice0(f"sram_write_data[{13 + k}]")) for k in range(3)],
-        "lookahead_n": decode_lookahead,
+        "lookahead_n": [qn(slice0(f"in_data[{13 + k}]")) for k in range(3)],
         "destination_n": [qn(slice0(f"in_data[{k}]")) for k in range(12)],
         "coord_n": coord, "size_n": size, "wrap_n": wrap,
-        "direction": [("new", "decode_direction")]}))
+        "a": [("new", "decode_direction_a")], "b": [("new", "decode_direction_b")]}))
+    instances.append(("decode_merge", "wrap_merge", {
+        "a": [("new", "decode_direction_a")], "late": [("d", slice0("sram_write_data[13]"))],
+        "b": [("new", "decode_direction_b")], "y": [("new", "decode_direction")]}))
 
     # direction bit of the decoder in X
     instances.append(("send_direction", "wrap_direction", {
         "valid": [("net", "raw_sent")],
-        "old_lookahead": [("d", slice0(f"out_data[{13 + k}]")) for k in range(3)],
         "lookahead_n": [("net~", f"out_next_{13 + k}") for k in range(3)],
         "destination_n": [("net~", f"out_next_{k}") for k in range(12)],
         "coord_n": coord, "size_n": size, "wrap_n": wrap,
-        "direction": [("new", "send_direction")]}))
+        "a": [("new", "send_direction_a")], "b": [("new", "send_direction_b")]}))
+    instances.append(("send_merge", "wrap_merge", {
+        "a": [("new", "send_direction_a")], "late": [("d", slice0("out_data[13]"))],
+        "b": [("new", "send_direction_b")], "y": [("new", "send_direction")]}))
 
     # register file
     instances.append(("csr", "wrap_csr", {
@@ -103,20 +124,32 @@ def plan():
         "reset_n": [qn("rst_buffer")], "wrap_next": wrap_next,
         "copy_next": [("new", f"route_wrap_next[{k}]") for k in range(3)]}))
 
-    # new registers, each after a neighbour of its own group in that neighbour's chain
+    # new registers, each beside an ungated neighbour of its group and in that neighbour's chain
     flops = []
+    csr_neighbours = ["u_csr.cfg_enable", "u_csr.cfg_locked", "u_csr.cfg_rowlim[0]", "u_csr.cfg_rowlim[1]",
+                      "u_csr.cfg_rowlim[2]", "u_csr.cfg_rowlim[3]"]
     for k in range(3):
-        flops.append((f"u_csr.cfg_wrap[{k}]", "u_csr.cfg_enable", ("new", f"wrap_next[{k}]"), ("new", f"cfg_wrap_qn[{k}]")))
+        flops.append((f"u_csr.cfg_wrap[{k}]", csr_neighbours[k], ("new", f"wrap_next[{k}]"), ("new", f"cfg_wrap_qn[{k}]")))
         flops.append((f"u_buffer.route_wrap[{k}]", "u_buffer.route_coord[0]", ("new", f"route_wrap_next[{k}]"), ("new", f"route_wrap_qn[{k}]")))
+    for k in range(6):
+        flops.append((f"u_buffer.port_missing[{k}]", csr_neighbours[k], ("new", f"port_missing_next[{k}]"), missing_q[k]))
+    for k in range(3):
+        flops.append((f"u_buffer.own_port[{k}]", csr_neighbours[3 + k], ("d", f"u_csr.cfg_port[{k}]"), own_q[k]))
+    flops.append(("u_buffer.flight_barred", "u_buffer.land_head", ("new", "flight_barred_next"), ("new", "flight_barred_qn")))
 
     # sinks: D pins and QN nets taken over
     drives = [(slice0("sram_write_data[13]"), ("new", "decode_direction")),
               (slice0("out_data[13]"), ("new", "send_direction")),
               ("u_csr.ack_err", ("new", "ack_err_next"))]
     drives += [(f"u_csr.ack_rdata[{k}]", ("new", f"ack_rdata_next[{k}]")) for k in range(3)]
-    replaces = [(slice0(f"in_data[{13 + k}]"), ("new", f"decode_lookahead_n[{k}]")) for k in range(3)]
-    replaces += [(f"u_buffer.flight_port[{k}]", ("new", f"land_lookahead_n[{k}]")) for k in range(3)]
+    drives += [(slice0(f"in_data[{13 + k}]"), ("new", f"capture_lookahead[{k}]")) for k in range(3)]
+    replaces = [(f"u_buffer.flight_port[{k}]", ("new", f"land_lookahead_n[{k}]")) for k in range(3)]
     return instances, flops, drives, replaces
+
+
+# Cells that stand in front of a late net, and the repeaters, get a stronger, faster master
+FAST_MASTERS = {"AO21x1_ASAP7_75t_L": "AO21x2_ASAP7_75t_SL"}
+REPEATER = "BUFx4f_ASAP7_75t_L"
 
 
 def main():
@@ -159,6 +192,10 @@ def main():
 
     # Place each mapped module
     for label, module, connections in instances:
+        if module == "buffer":
+            lines.append(f"eco_cell {{{PREFIX}{label}}} {REPEATER} {{A {key(connections['A'][0])}}} {{Y {key(connections['Y'][0])}}}")
+            cell_count += 1
+            continue
         path = Path(args.logic) / f"{module}.v"
         if not path.exists():
             fail(f"{path} is missing; run the mapping first")
@@ -191,6 +228,8 @@ def main():
             else:
                 fail(f"{module} has an assign that the plan cannot take: {target} = {source}")
         for master, name, pins, _ in cells:
+            if module == "wrap_merge":
+                master = FAST_MASTERS.get(master, master)
             connections_text = " ".join(f"{{{pin} {net_key(net)}}}" for pin, net in pins.items())
             lines.append(f"eco_cell {{{PREFIX}{label}_cell{name.strip('_')}}} {master} {connections_text}")
             cell_count += 1
