@@ -583,7 +583,7 @@ Revision 1.1
 The plan of the wraparound enable and its functional ECO was read for faults at
 limits, errors and mode changes, and for the hazards of the ECO itself. W1 to W5
 come from that reading; W6 to W13 are the other faults that the change can
-bring; W14 and W15 were found in run 25.
+bring; W14 and W15 were found in run 25, W16 and W17 in run 26.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +634,9 @@ bring; W14 and W15 were found in run 25.
        trial patch is counted first.
      - ``equiv`` on the trial patch and on the revision; ``make
        wrap-touched``.
-     - closed on the patch: ``equiv`` 6 of 6 and 433 of 87,749 instances
-       touched (0.49%) on the routed patch (run 25); the closing round
-       is not yet run
+     - open: the routed patches touch 433 (run 25) and 532 (run 26) of
+       87,749 instances with ``equiv`` 6 of 6, but the closing rounds'
+       SLVT swaps took the total to 3,677 and 1,830 (2.09%)
    * - W4
      - The timing ECO's rounds read the base's extraction and copy the
        base's synthesized netlist. On the patched database the new nets have
@@ -649,9 +649,10 @@ bring; W14 and W15 were found in run 25.
        register inputs that the patch reaches.
      - Round record with its own extraction; ``equiv`` and ``rtl`` on the
        revision; sign-off timing.
-     - open: ``equiv`` with the patched synthesis passes (run 25); the
-       closing round with its own extraction (``make wrap``) is written
-       but not run
+     - open: ``equiv`` with the patched synthesis passes (runs 25, 26);
+       the closing round extracted its own input in runs 25 and 26 and
+       kept the 15 ps only at the 364 inputs of the patch (run 26); sign-off
+       timing is not run
    * - W5
      - The patch's detailed route, run in a judging lane beside the base's
        sign-off command, peaks near 35 GB of 48 GB, and a third ``--record``
@@ -724,7 +725,9 @@ bring; W14 and W15 were found in run 25.
      - The new register joins after a neighbour and the chain list is
        rewritten; a moved buffer that feeds a scan input stops the patch.
      - Scan shift simulation on revision 1.1 with its chain list.
-     - open: the scan shift simulation of revision 1.1 is not yet run
+     - closed on the patch: ``make scan-sim`` on run 26's patch shifts 16
+       chains of 13,189 flops; its first try caught chain headers that the
+       patch had not counted up, which ``eco/wrap_eco.tcl`` now does
    * - W12
      - A closing round swaps or resizes a clock tree cell, or the legalizer
        moves one.
@@ -758,7 +761,8 @@ bring; W14 and W15 were found in run 25.
        multiplexer stand in front of the decoder, and size each cell that
        takes over a register's loads to the drive that it replaces.
      - Closing round record of the second patch; sign-off timing.
-     - open: found in run 25, not yet fixed
+     - open: the second structure (run 26) checks ahead of registers and
+       reads -299.2 ps before its round, -229.2 ps after it; see W16
    * - W15
      - The closing round's list of the inputs that the patch reaches holds
        the database's escaped names, which ``get_pins`` reads as patterns,
@@ -767,4 +771,30 @@ bring; W14 and W15 were found in run 25.
      - Find the pins through the database, not by pattern, and stop the
        round when a listed pin is not found.
      - The round's log line of the pins that keep the margin.
-     - open: found in run 25, not yet fixed
+     - closed: run 26's round resolved 364 of 364 listed pins, and stops on a
+       pin that it cannot find
+   * - W16
+     - The second patch's missing-port and port-number registers stand beside
+       the register file, 250 um from their readers, so the landing
+       lookahead's early term arrives 245 ps after ``flight_port``; the
+       refill check follows the late refill select; and the patch's taps and
+       the whole-block reroute slow the released decoders by about 100 ps.
+       Setup reads -299.2 ps.
+     - high
+     - Form the missing ports and port number from the routing copies beside
+       the rings, check each ring's read port before the refill select, tap
+       critical registers through one buffer, and route only the touched
+       nets.
+     - Closing round record of the third patch; sign-off timing.
+     - open: found in run 26, not yet fixed
+   * - W17
+     - The patch script was edited while OpenROAD ran it, and OpenROAD reads
+       a script as it runs, so run 26 stopped after saving the database and
+       before writing the chain list, DEF and netlist.
+     - low
+     - Never edit a flow script while a run uses it; the missing files were
+       written from the saved database and the chain list checked against
+       the netlist's scan connections.
+     - Run 26 record.
+     - closed: the run's files were completed and checked; a release run
+       writes them in one pass

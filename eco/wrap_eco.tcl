@@ -125,6 +125,15 @@ proc eco_flop {name neighbour_name data_key output_key} {
   [$successor findITerm SI] connect $output
   note_net $scan_net
   set chain_lines [linsert $chain_lines [expr {$index + 1}] "  $name"]
+
+  # count the register in its chain's header
+  for {set header $index} {$header >= 0} {incr header -1} {
+    if {[string match "chain *" [lindex $chain_lines $header]]} { break }
+  }
+  if {$header < 0} { error "wrap eco: no chain header above $full" }
+  set fields [lindex $chain_lines $header]
+  lset fields 3 [expr {[lindex $fields 3] + 1}]
+  lset chain_lines $header [join $fields " "]
   lappend added $inst
   lappend new_registers $inst
 
@@ -238,7 +247,19 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Route the touched nets
+# Pins that stopped the router with DRT-1231 in earlier runs of this patch have their nets
+# routed again from the start, which spares a second full route.
 if {$route} {
+  if {[info exists ::env(WRAP_REROUTE_PINS)]} {
+    foreach pin_name $::env(WRAP_REROUTE_PINS) {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+      if {$inst eq "NULL"} { error "wrap eco: no instance for $pin_name in WRAP_REROUTE_PINS" }
+      set net [pin_net $inst [string range $pin_name [expr {$slash + 1}] end]]
+      note_net $net
+      puts "wrap eco: [$net getName] at $pin_name routed again"
+    }
+  }
   foreach net [dict values $touched_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -280,6 +280,16 @@ typical-only model, so every slack here is an estimate.
      - not read
      - 87,749 + 433
      - 5e91922 with eco/wrap.patch, flow 6434d9b
+   * - `Revision 1.1, second patch <26_wrap_patch2_c1020b5.rst>`_
+     - patch routed on the ECO revision, one closing round; no sign-off run
+     - -299.2 at 941.2 ps before the round, -229.2 after it (the round's extraction)
+     - -32,741 before, -18,408 after
+     - +8.0 (FF)
+     - not read
+     - routing check 0 (586,061 um); router's own report 3,259 items
+     - not read
+     - 87,749 + 532
+     - 5e91922 with eco/wrap.patch of c1020b5, flow c1020b5
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

@@ -82,9 +82,12 @@ wrap_lane() {
   step wrap-macros make wrap-macros
   step wrap-vt make wrap-vt
   views wrap
+  step wrap-views-compare make wrap-views-compare
 }
 
 # Lane 4: the project's own checks on the base revision and on revision 1.1
+# The patched sources in build/wrap/src come from the serial build and are only read here,
+# since the revision 1.1 sign-off command reads them at the same time.
 checks_lane() {
   step floorplan make check-floorplan
   step scan-sim make scan-sim SCAN_DB=$closed/6_final.odb
@@ -97,6 +100,7 @@ checks_lane() {
     SCAN_CHAINS=build/flow/torus_ingress/wrap/results/scan_chains_cts.txt
   step wrap-gate-sim make gate-sim GATE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
   step wrap-gate-enables make check-gate-enables GATE_ENABLE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
+  step bench-wrap-check scripts/bench_variant.sh wrap-check
 }
 
 # Each lane prints to its own log, shown whole at the end
