@@ -161,8 +161,10 @@ What the next attempt changes
   logic.
 * Compute the refill check for each VC before the refill select, as the released
   ``flight_port`` is, so that it meets the same select. This needs the read ports of
-  each ring, which synthesis left unnamed; ``eco/net_finder.py`` cannot yet match them,
-  since the read index has 16 unused values whose result synthesis was free to choose.
+  each ring, which synthesis left unnamed. A probe after the run
+  (``tests/cases/wrap_read_targets.json``) gave ``eco/net_finder.py`` the
+  read port and head bit of VCs 0 and 5 as targets on the ECO revision's netlist, and
+  it found one AO32x1 output for each of the eight.
 * Tap the lookahead and destination registers through one small buffer beside each, so
   that the patch adds one pin of load to the released decoders' nets.
 * Keep the detailed route to the touched nets, or judge the whole-block reroute's cost on
