@@ -161,10 +161,13 @@ What the next attempt changes
   logic.
 * Compute the refill check for each VC before the refill select, as the released
   ``flight_port`` is, so that it meets the same select. This needs the read ports of
-  each ring, which synthesis left unnamed. A probe after the run
-  (``tests/cases/wrap_read_targets.json``) gave ``eco/net_finder.py`` the
-  read port and head bit of VCs 0 and 5 as targets on the ECO revision's netlist, and
-  it found one AO32x1 output for each of the eight.
+  each ring, which synthesis left unnamed. Probes after the run gave
+  ``eco/net_finder.py`` the read ports as targets on the ECO revision's netlist
+  (``tests/cases/wrap_read_targets.json`` for VCs 0 and 5, with their head bits). It
+  found the port bits of VCs 0 to 3, 5 and 6, one AO32x1 or OA21x2 output each, but none
+  for VCs 4 and 7, also with the read index held below 48 in every sample, so synthesis
+  merged those two read ports into the refill select. The check for those two VCs needs
+  another form, for example the landing check for them alone, one cycle later.
 * Tap the lookahead and destination registers through one small buffer beside each, so
   that the patch adds one pin of load to the released decoders' nets.
 * Keep the detailed route to the touched nets, or judge the whole-block reroute's cost on
