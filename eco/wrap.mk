@@ -26,7 +26,7 @@ function-wrap: wrap-source
 	signoff run $(WRAP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_wrap
 
 # Every run of the patched bench with the routing write check and the missing-link check bound
-.PHONY: bench-wrap-check bench-wrap-check-fault
+.PHONY: bench-wrap-check bench-wrap-check-fault bench-wrap-check-fault-edge
 bench-wrap-check: wrap-source
 	scripts/bench_variant.sh wrap-check
 
@@ -42,6 +42,26 @@ bench-wrap-check-fault: wrap-source
 	grep -q '^bench_variant: .*; [1-9][0-9]* mismatches$$' $(WRAP_FAULT_SRC).log
 	grep -q '^ *wrap_check: mismatch at [0-9]*: head in D ' $(WRAP_FAULT_SRC).log
 	@echo "bench-wrap-check-fault: the head barred while ENABLE was low was caught"
+
+# Both the check and the bench must fail on a copy whose slice 0 bars with ENABLE as it stands
+# A head that reaches D as ENABLE rises then keeps a lookahead onto the missing link. The run
+# enable_edge must put such heads there, and the bench must see one leave by the missing port.
+WRAP_FAULT_EDGE_SRC := build/wrap_fault/current_enable
+WRAP_FAULT_EDGE_RUNS := build/bench_variant/wrap_check_current_enable/signoff/bench
+bench-wrap-check-fault-edge: SHELL := /bin/bash
+bench-wrap-check-fault-edge: .SHELLFLAGS := -o pipefail -c
+bench-wrap-check-fault-edge: wrap-source
+	rm -rf $(WRAP_FAULT_EDGE_SRC) && mkdir -p $(dir $(WRAP_FAULT_EDGE_SRC))
+	cp -r $(WRAP_SRC) $(WRAP_FAULT_EDGE_SRC)
+	patch -p1 -d $(WRAP_FAULT_EDGE_SRC) < tests/cases/wrap_barred_current_enable.patch
+	! scripts/bench_variant.sh wrap-check $(WRAP_FAULT_EDGE_SRC) | tee $(WRAP_FAULT_EDGE_SRC).log
+	grep -q '^bench_variant: .*; [1-9][0-9]* mismatches$$' $(WRAP_FAULT_EDGE_SRC).log
+	grep -q '^bench_variant: edges: [0-9]* heads in D as ENABLE rose, [1-9][0-9]* of them onto a missing link;' \
+		$(WRAP_FAULT_EDGE_SRC).log
+	grep -q '^wrap_check: mismatch at [0-9]*: head in D .*, ENABLE 1, missing ' $(WRAP_FAULT_EDGE_RUNS)/run.*enable_edge.log
+	grep -q '^ERROR: cycle [0-9]* flit sent on port 0, the missing link$$' $(WRAP_FAULT_EDGE_RUNS)/run.*enable_edge.log
+	grep -q '^BENCH FAIL$$' $(WRAP_FAULT_EDGE_RUNS)/run.*enable_edge.log
+	@echo "bench-wrap-check-fault-edge: the head at the rising edge was caught by the check and the bench"
 
 # Synthesize the patched RTL
 # This netlist is the one that equiv compares the revision with, and the source of the new
@@ -92,12 +112,16 @@ wrap-plan: wrap-logic wrap-find wrap-synth
 		--synth $(WRAP_SYNTH) --out $(WRAP_WORK)/plan.tcl
 
 # Place and route the patch
-# Detailed routing runs on the flow's threads, alone on the machine.
+# Detailed routing runs on the flow's threads, alone on the machine. The router stopped on
+# the scan enable pin below in runs 25 and 26 (DRT-1231), on a net that the patch does not
+# touch, so that net is routed again from the start.
+WRAP_REROUTE_PINS := g_slice[3].u_slice.g_vc[1].g_entry[0].data[24]$$_DFF_P_/SE
 wrap-patch: wrap-plan
 	test -f $(ECO_REVISION)/6_final.odb
 	rm -rf $(WRAP_PATCH_RESULTS) && mkdir -p $(WRAP_PATCH_RESULTS)
 	WRAP_IN_DB=$(CURDIR)/$(ECO_REVISION)/6_final.odb WRAP_PLAN=$(CURDIR)/$(WRAP_WORK)/plan.tcl \
 		WRAP_CHAINS_IN=$(CURDIR)/$(RESULTS)/scan_chains_cts.txt WRAP_OUT=$(CURDIR)/$(WRAP_PATCH_RESULTS) \
+		WRAP_REROUTE_PINS='$(WRAP_REROUTE_PINS)' \
 		$(call orfs_variant,wrap_patch) NUM_CORES=$(NUM_CORES) run RUN_LOG_NAME_STEM=wrap_patch RUN_SCRIPT=$(CURDIR)/eco/wrap_eco.tcl
 	$(call orfs_variant,wrap_patch) do-gds
 	cp $(WRAP_SYNTH) $(ECO_REVISION)/6_final.sdc $(WRAP_PATCH_RESULTS)/
@@ -183,3 +207,12 @@ wrap-views-compare-fault:
 		| tee $(WRAP_VIEWS_COMPARE)/fault/check.log
 	grep -q '^WRAP VIEWS FAIL: torus_ingress.lef differs' $(WRAP_VIEWS_COMPARE)/fault/check.log
 	@echo "wrap-views-compare-fault: the moved pin was caught"
+
+# Placement picture of the patch, its cells in black
+WRAP_PICTURE_MARK := wrap_eco_* u_csr.cfg_wrap* u_buffer.route_wrap* u_buffer.port_missing* u_buffer.own_port* u_buffer.flight_barred*
+.PHONY: wrap-picture
+wrap-picture:
+	test -f $(WRAP_PATCH_RESULTS)/6_final.odb
+	PICTURE_DB=$(WRAP_PATCH_RESULTS)/6_final.odb PICTURE_BOXES=$(WRAP_WORK)/patch_boxes.txt PICTURE_MARK='$(WRAP_PICTURE_MARK)' \
+		openroad -no_init -no_splash -exit eco/wrap_boxes.tcl
+	klayout -zz -r eco/wrap_picture.py -rd boxes=$(WRAP_WORK)/patch_boxes.txt -rd out=$(WRAP_WORK)/wrap_patch.png

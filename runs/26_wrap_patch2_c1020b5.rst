@@ -51,7 +51,10 @@ The patch
      - 1,883 clock tree cells unchanged; 12 macros kept; SLVT 9.5%
 
 Legalization with every other cell locked moved the new cells 1,166 um in total, at
-most 22.0 um. The detailed route stopped once with DRT-1231 on the same untouched pin
+most 22.0 um. In ``wrap_patch_26.png`` (``make wrap-picture``) the patch's cells are
+black: the two decoders' direction terms (384 cells) sit in one cluster near
+(130, 35) um beside the released decoders, and the registers and register-file terms at
+the east end. The detailed route stopped once with DRT-1231 on the same untouched pin
 as in run 25 (``g_slice[3].u_slice.g_vc[1].g_entry[0].data[24]/SE``); the retry again
 reworked the whole block, from 32,000 items after the first iteration to 3,259 after the
 64th, of which the router lists 1,179 shorts, 1,114 metal spacing and 945 end-of-line or

@@ -122,10 +122,16 @@ if [[ " $checks " == *" wrap "* ]]; then
   shown=$(cat "${logs[@]}" | grep -c "^wrap_check: mismatch" || true)
   echo "bench_variant: missing-link check reported by $reported of ${#logs[@]} runs"
   echo "bench_variant: $d_heads heads checked in D, $d_turned turned back; $landings landings checked, $land_turned turned back; $mismatches mismatches"
-  cat "${logs[@]}" | sed -n 's/^wrap_check: edges: \([0-9]*\) heads in D as ENABLE rose, \([0-9]*\) of them onto a missing link; \([0-9]*\) onto a missing link as ENABLE fell, \([0-9]*\) with ENABLE low; \([0-9]*\) landings after a routing copy changed$/\1 \2 \3 \4 \5/p' \
-    | awk '{for (k = 1; k <= 5; k++) sum[k] += $k}
-      END {printf "bench_variant: edges: %d heads in D as ENABLE rose, %d of them onto a missing link; %d onto a missing link as ENABLE fell, %d with ENABLE low; %d landings after a routing copy changed\n",
-           sum[1], sum[2], sum[3], sum[4], sum[5]}'
+  read -r rose rose_missing fell_missing low_missing after_change < <(cat "${logs[@]}" \
+    | sed -n 's/^wrap_check: edges: \([0-9]*\) heads in D as ENABLE rose, \([0-9]*\) of them onto a missing link; \([0-9]*\) onto a missing link as ENABLE fell, \([0-9]*\) with ENABLE low; \([0-9]*\) landings after a routing copy changed$/\1 \2 \3 \4 \5/p' \
+    | awk '{for (k = 1; k <= 5; k++) sum[k] += $k} END {print sum[1] + 0, sum[2] + 0, sum[3] + 0, sum[4] + 0, sum[5] + 0}')
+  echo "bench_variant: edges: $rose heads in D as ENABLE rose, $rose_missing of them onto a missing link; $fell_missing onto a missing link as ENABLE fell, $low_missing with ENABLE low; $after_change landings after a routing copy changed"
+
+  # The run enable_edge must put heads onto a missing link at both edges of ENABLE
+  if [ "$rose_missing" -eq 0 ] || [ "$fell_missing" -eq 0 ]; then
+    echo "bench_variant: no head onto a missing link reached D as ENABLE rose or fell"
+    status=1
+  fi
   if [ "$reported" != "${#logs[@]}" ]; then
     echo "bench_variant: $(( ${#logs[@]} - reported )) runs ended without the missing-link check's count"
     status=1
