@@ -583,7 +583,7 @@ Revision 1.1
 The plan of the wraparound enable and its functional ECO was read for faults at
 limits, errors and mode changes, and for the hazards of the ECO itself. W1 to W5
 come from that reading; W6 to W13 are the other faults that the change can
-bring; W14 and W15 were found in run 25, W16 and W17 in run 26.
+bring; W14 and W15 were found in run 25, W16 to W18 in run 26.
 
 .. list-table::
    :header-rows: 1
@@ -798,3 +798,18 @@ bring; W14 and W15 were found in run 25, W16 and W17 in run 26.
      - Run 26 record.
      - closed: the run's files were completed and checked; a release run
        writes them in one pass
+   * - W18
+     - The second patch checks the lookahead ahead of slice 0's input
+       register, one cycle before D. A check that read ``ENABLE`` as it stands
+       instead of its next state would pass a head that reaches D in the cycle
+       ``ENABLE`` rises onto the missing link, and a probe showed that every
+       test of the time passed such an RTL.
+     - high
+     - The check reads the next state of ``ENABLE``. The run ``enable_edge``
+       puts heads onto the missing link into D at both edges of ``ENABLE``,
+       and the bound checker compares every head in D with the rule.
+     - ``make bench-wrap-check`` and its fault cases
+       ``bench-wrap-check-fault`` and ``bench-wrap-check-fault-edge``.
+     - closed on RTL: 10 heads onto a missing link reached D as ``ENABLE``
+       rose and 14 as it fell, 0 mismatches; the edge fault case fails the
+       checker (25 mismatches) and the bench (8 flits on the missing port)

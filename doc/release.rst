@@ -177,10 +177,13 @@ Version 1.1, not released
 
 Version 1.1 is to add revision 1.1, the wraparound enable (register ``WRAP``),
 as a functional ECO on the ECO revision, and to hand it over for tapeout in
-its place. It is not released: no commit signs it off. At the commit that
-records run 25 (runs/25_wrap_patch_6434d9b.rst), the patched RTL passes the
-bench (16 of 16), coverage and mutants (27 of 30 and 17 of 20 at the committed
-seed and at seed 2), and the netlist patch passes ``equiv``, ``frozen`` and
-``routing`` and touches 433 of 87,749 instances. Its setup misses by 650 ps at
-941.2 ps (review row W14), so no sign-off run, views or DRC of revision 1.1
-exist yet. Release 1.0 (501e389) stays the release of record.
+its place. It is not released: no commit signs it off. Two structures of the
+netlist patch have been tried. The first (run 25) missed setup by 650 ps at
+941.2 ps (review row W14). The second (run 26, c1020b5) checks the lookahead
+ahead of registers; it passes ``equiv``, ``frozen`` and ``routing``, touches
+532 of 87,749 instances (0.61%), and its netlist passes the scan shift,
+gate-level reset and clock gate enable checks, but setup reads -299.2 ps before
+its closing round and -229.2 ps after it, whose swaps break the 1% limit
+(review row W16). No sign-off run, views or DRC of revision 1.1 exist yet.
+The figures of the patched RTL's bench, checker, coverage and mutants are in
+the run 26 record. Release 1.0 (501e389) stays the release of record.

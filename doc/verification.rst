@@ -692,8 +692,32 @@ moves 0x018 out of the unmapped addresses into the reset-value, write-mask and
    * - ``line_load``
      - The workload with X unwrapped (``WRAP`` 110).
      - 1.0000 flit per cycle in and 0.9965 out, at least 0.99.
+   * - ``enable_edge``
+     - Port 3 at (3,2,1) with X unwrapped; back-to-back one-flit heads on all
+       eight VCs, some onto the missing X+ link, while ``ENABLE`` is written
+       low and high in 14 rounds whose write lands one cycle later each round.
+     - Every flit, credit and counter against the model, no flit on the
+       missing port, ``ERR_TURNBACK`` and the flit and packet counts per VC,
+       every credit home.
 
-On the patched RTL the bench passed 16 of 16 items, coverage read 786 of 786
+The check of a received lookahead sits ahead of registers (the plan's section
+Revision 1.1), so it reads the next state of ``ENABLE`` and the routing copies
+one cycle early. A checker bound into the design (``tb/wrap_check.sv``, run by
+``make bench-wrap-check`` over every bench run together with the routing-write
+check) compares the design with the rule evaluated where the specification
+places it: in every cycle with a head in D, the lookahead that D holds against
+the arriving lookahead, ``ENABLE`` and the copies then in force, and at every
+landing the same for the refilled head. It fails on a mismatch, on a run
+without its count line, when no head was turned back in D or at landing, and
+when no head onto a missing link reached D as ``ENABLE`` rose or fell. Two
+fault cases must fail it: the check without the next ``ENABLE``
+(``make bench-wrap-check-fault``) and the check with ``ENABLE`` as it stands
+(``make bench-wrap-check-fault-edge``), which ``enable_edge`` also catches at
+the pins. A head barred one cycle early as ``ENABLE`` falls is dropped at its
+refill anyway, so only the checker sees that case.
+
+The figures below are of the first patch's RTL (run 25); those of the second
+patch's RTL are in the run 26 record. On the patched RTL the bench passed 16 of 16 items, coverage read 786 of 786
 lines and 286 of 287 branches, and the mutant check caught 27 of 30 (all) and
 17 of 20 (control) at the committed seed and at seed 2, with survivors only in
 ``vc_allocator`` and, at seed 2, the reset value of ``xbar_flit_head``'s

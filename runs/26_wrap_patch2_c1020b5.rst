@@ -19,14 +19,37 @@ Function
 --------
 
 On the patched RTL the bench passes 16 of 16 items. The bound checker of the new
-structure (``make bench-wrap-check``, ``tb/wrap_check.sv`` in the patch) compared the
+structure (``make bench-wrap-check``, ``tb/wrap_check.sv`` in the patch) compares the
 design with the rule in D, evaluated from the routing copies then in force, in every
-cycle with a head in D and at every landing: 21,703 heads in D (131 turned back) and
-10,769 landings (128 turned back), 0 mismatches, over the twelve runs. Its fault case
-(``make bench-wrap-check-fault``, the check without the next ENABLE) failed with 112
-mismatches. Only 3 heads reached D in a cycle where ENABLE rose, none onto a missing
-link, so the exact-edge case is not yet driven by a test. Coverage and mutants were not
-rerun on this RTL.
+cycle with a head in D and at every landing. On the RTL of c1020b5 it saw 21,703 heads
+in D (131 turned back) and 10,769 landings (128 turned back), 0 mismatches, but only 3
+heads reached D in a cycle where ENABLE rose, none onto a missing link. A probe showed
+that an RTL checking with ENABLE as it stands passed every test (review row W18), so
+the testbench gained the run ``enable_edge`` (9fead3c). With it, over the twelve runs
+on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench (``make function-wrap``)
+     - 16 of 16 items
+   * - bound checker (``scripts/bench_variant.sh wrap-check``)
+     - 22,711 heads in D, 577 turned back; 11,156 landings, 412 turned back; 0 mismatches;
+       15 heads in D as ENABLE rose, 10 of them onto a missing link, and 14 onto a
+       missing link as it fell; routing-write check 270 cycles, no decode
+   * - fault cases of the checker
+     - without the next ENABLE: 112 mismatches; with ENABLE as it stands: 25 mismatches,
+       and the bench itself fails with 8 flits on the missing port
+   * - coverage
+     - 788 of 788 lines, 282 of 283 branches
+   * - mutants, committed seed
+     - 27 of 30 (all), 18 of 20 (control); one mutant of the draw fell in the new
+       logic (the capture check's missing-port select inverted) and was caught
+   * - mutants, seed 2
+     - 27 of 30 (all), 17 of 20 (control); survivors in ``vc_allocator`` and the reset
+       value of a register in ``xbar_tx``, none in the new logic
 
 The patch
 ---------
@@ -179,6 +202,5 @@ What the next attempt changes
 Not run
 -------
 
-Coverage and mutants on this RTL (unless recorded below); sign-off timing, power, IR, DRC
-and LVS, the views of revision 1.1; ``make signoff`` of a release commit with three
+Sign-off timing, power, IR, DRC and LVS, the views of revision 1.1; ``make signoff`` of a release commit with three
 revisions.

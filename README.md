@@ -63,9 +63,10 @@ revision have been tried, and both miss setup at 941.2 ps. The first
 ([run 25](runs/25_wrap_patch_6434d9b.rst)) checked the lookahead in front of the
 released decoders and read -650.0 ps. The second
 ([run 26](runs/26_wrap_patch2_c1020b5.rst), c1020b5) checks it ahead of
-registers: on the patched RTL the bench passes 16 of 16 items and a bound
-checker of the new structure saw 0 mismatches in 21,703 heads and 10,769
-landings; the patch (532 instances, 0.61% against a limit of 1%) passes
+registers: on the patched RTL the bench passes 16 of 16 items, coverage and
+mutants meet their bars, and a bound checker of the new structure saw 0
+mismatches in 22,711 heads and 11,156 landings, heads onto a missing link at
+both edges of ENABLE among them; the patch (532 instances, 0.61% against a limit of 1%) passes
 `equiv`, `frozen` and the sign-off `routing` check; setup reads -299.2 ps
 before its closing round and -229.2 ps after 1,375 SLVT swaps, which break the
 1% limit. Its causes and the third attempt are in that record. The base and
@@ -78,9 +79,9 @@ of c1020b5; the other columns are runs 20 and 22.
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **not signed off**: the second patch passes `equiv` 6 of 6, `frozen` 5 of 5 and `routing` 5 of 5; setup misses; no full run | run 20, 1b8517e; run 22, 501e389 |
 | Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | not run | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
-| Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of c1020b5, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25); the bound checker `make bench-wrap-check`: 0 mismatches | run 20; run 26 |
-| Coverage, lines and branches | at least 90% | pass | same RTL | 786 of 786 lines, 286 of 287 branches on the first patch's RTL (run 25); not rerun on c1020b5's | run 20 |
-| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 17 of 20 at the committed seed and at seed 2 on the first patch's RTL (run 25); not rerun on c1020b5's | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
+| Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of c1020b5, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches | run 20; run 26 |
+| Coverage, lines and branches | at least 90% | pass | same RTL | 788 of 788 lines, 282 of 283 branches | run 20; run 26 |
+| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 18 of 20 at the committed seed, 27 of 30 and 17 of 20 at seed 2 | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | pass unchanged; routing does not enter them | `make model`, f1a1719 |
 | Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 532 instances | run 20 |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
@@ -112,11 +113,10 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   whole-block detailed reroute slow the released decoders by about 100 ps
   (review row W16). The router's own report keeps 3,259 items that the
   sign-off check does not find. The closing round's scoped hold list now
-  resolves every pin (W15). No test yet drives a head onto a missing link in
-  the exact cycle that ENABLE rises. On the second patch's netlist the scan
+  resolves every pin (W15). On the second patch's netlist the scan
   shift simulation (16 chains, 13,189 flops), the gate-level reset simulation
-  and the clock gate enable check pass. Not run on revision 1.1: coverage and
-  mutants on c1020b5's RTL, the sign-off command on
+  and the clock gate enable check pass. Not run on revision 1.1: the sign-off
+  command on
   `signoff/torus_ingress_wrap.toml`, its views and their comparison with the
   1.0625 GHz revision's abstract (`make wrap-views-compare`), DRC with further
   seeds, and `make signoff` of a release commit with the three revisions.
