@@ -72,7 +72,7 @@ before its closing round and -229.2 ps after 1,375 SLVT swaps, which break the
 1% limit. Its causes and the third attempt are in that record. The base and
 the 1.0625 GHz revision were rebuilt from committed files in run 25 and repeat
 the release's figures. The revision 1.1 column below is run 26, on the scripts
-of c1020b5; the other columns are runs 20 and 22.
+of c1020b5 and the testbench of 9fead3c; the other columns are runs 20 and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
