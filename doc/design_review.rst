@@ -782,9 +782,10 @@ bring; W14 and W15 were found in run 25, W16 to W18 in run 26.
        Setup reads -299.2 ps.
      - high
      - Form the missing ports and port number from the routing copies beside
-       the rings, check each ring's read port before the refill select, tap
-       critical registers through one buffer, and route only the touched
-       nets.
+       the rings, check each ring's read port before the refill select (a
+       probe found the read ports of six VCs as nets; those of VCs 4 and 7
+       are merged into the select and need another form), tap critical
+       registers through one buffer, and route only the touched nets.
      - Closing round record of the third patch; sign-off timing.
      - open: found in run 26, not yet fixed
    * - W17
