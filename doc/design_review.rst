@@ -583,7 +583,8 @@ Revision 1.1
 The plan of the wraparound enable and its functional ECO was read for faults at
 limits, errors and mode changes, and for the hazards of the ECO itself. W1 to W5
 come from that reading; W6 to W13 are the other faults that the change can
-bring; W14 and W15 were found in run 25, W16 to W18 in run 26.
+bring; W14 and W15 were found in run 25, W16 to W18 in run 26, W19 in the
+third structure's design.
 
 .. list-table::
    :header-rows: 1
@@ -814,3 +815,15 @@ bring; W14 and W15 were found in run 25, W16 to W18 in run 26.
      - closed on RTL: 10 heads onto a missing link reached D as ``ENABLE``
        rose and 14 as it fell, 0 mismatches; the edge fault case fails the
        checker (25 mismatches) and the bench (8 flits on the missing port)
+   * - W19
+     - The third structure replaces a barred head's lookahead as it is
+       loaded into ``flight_port``. The bound checker took the stored
+       lookahead at a landing from ``flight_port``, which then already holds
+       the replaced value, so a check that barred a head wrongly would pass
+       it.
+     - medium
+     - The checker registers the ring's read port at the refill's VC as the
+       refill reads it and judges the landing from that stored lookahead.
+     - ``make bench-wrap-check`` and its fault case
+       ``bench-wrap-check-fault-read`` (the check left out as a head is read).
+     - closed on RTL: Verification, section Revision 1.1

@@ -1068,9 +1068,10 @@ change is the smallest that the function needs:
   1, writable while ``ENABLE`` is low, with its terms in the read multiplexer
   and the error answer.
 * ``flit_buffer`` keeps a copy beside the decoders, loaded from the register
-  file's next state as the other routing copies are. Two more registers,
-  loaded from the same next state with no reset of their own, hold the ports
-  that lead onto a missing link (six bits) and this port's own number.
+  file's next state as the other routing copies are. The ports that lead onto
+  a missing link (six bits) and this port's own number are formed from the
+  copies (``route_coord``, ``route_size_m1``, the new ``route_wrap`` and the
+  one-hot ``port_select``), with no register of their own.
 * Each ``route_decode`` (the one in D and the one in slice 0 that rewrites a
   raw head) picks the direction in a dimension without wraparound by a
   destination-above-node compare.
@@ -1079,9 +1080,10 @@ change is the smallest that the function needs:
   its credits and counts it in ``ERR_TURNBACK``. In slice 0 the check sits
   ahead of the input register: the lookahead is replaced as it is registered
   from the pins, when the head pin is high and the next state of ``ENABLE``
-  is high. In ``flit_buffer`` a register ``flight_barred`` is loaded as the
-  head is read from its ring, and the landing lookahead is
-  ``flight_barred ? own_port : flight_port``.
+  is high. In ``flit_buffer`` the check sits ahead of the ``flight_port``
+  register in the same way: a head read from its ring with a lookahead onto a
+  missing link loads this port's own number into ``flight_port``, so the
+  landing's class logic is the released one.
 
 The replacement of the lookahead, rather than a new term in the turn-back
 select, follows from the netlist. Synthesis merged the turn-back select into
@@ -1095,14 +1097,22 @@ had 10 to 80 ps to spare. The input register of slice 0 has 244 ps to spare on
 its D pins, since the link inputs arrive at 45% of the period. A check ahead of
 a register reads that register's inputs one cycle early, so it must read the
 values that the copies will hold in the next cycle. The next state of
-``ENABLE`` is read directly. The missing ports and the port number are
-registered from the register file's next state, and equal the next cycle's
-copies whenever that next ``ENABLE`` is high: a routing register is written
-only while ``ENABLE`` is low, one request at a time, and the reset tree resets
-the register file and the copies on the same edge. The refill check reads the
-same registers, and a refill is issued only while ``ENABLE`` is high. The
-testbench checks the equality in every cycle with a head in D and at every
-landing (``make bench-wrap-check``).
+``ENABLE`` is read directly. The missing ports and the port number are formed
+from the copies as they stand, and equal the next cycle's copies whenever that
+next ``ENABLE`` is high: a routing register is written only while ``ENABLE``
+is low, one request at a time, so one cycle cannot both change a copy and
+raise ``ENABLE``. The refill check reads the same terms, and a refill is
+issued only while ``ENABLE`` is high. The testbench checks the rule in every
+cycle with a head in D, from the header at the pins, and at every landing,
+from the lookahead stored in the ring (``make bench-wrap-check``).
+
+Run 26 (the second structure) kept the missing ports and the port number in
+registers beside the register file, 250 um from their readers, and a register
+``flight_barred`` loaded after the refill select, with a gate on each
+``flight_port`` output; it missed setup by 299 ps before its closing round.
+The third structure forms both terms beside the copies and moves the refill
+check ahead of ``flight_port``, so that no gate follows a released register on
+the landing side.
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -1110,10 +1120,11 @@ Netlist change
 No tool computes a functional patch, and copying the changed registers' cones
 from a fresh synthesis renames gates that did not change, which the touched
 count takes as removed and added. The patch is therefore written as logic
-beside the old netlist. ``eco/wrap_logic.v`` holds it as eight small modules
-(the missing ports, the check at slice 0's input register, the refill check,
-the landing terms, a last gate in front of a late net, the direction terms of
-a decoder, the register file terms and the copy's next state), which
+beside the old netlist. ``eco/wrap_logic.v`` holds it as ten small modules
+(the missing ports, the port number, the check at slice 0's input register,
+the refill check of one ring or of one ring in two halves, the select of the
+refill's terms, a last gate in front of a late net, the direction terms of a
+decoder, the register file terms and the copy's next state), which
 ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py`` ties
 each module pin to a net of the routed revision:
 
@@ -1121,29 +1132,43 @@ each module pin to a net of the routed revision:
 * the net on a register's D pin before the patch, for the register file's next
   state, the pins of slice 0, the refill read, the decoders' results, the read
   data and the error answer;
-* nets that synthesis did not name (the decode-valid term, the raw-send term
-  and the staged header that slice 0's decoder reads), which
-  ``eco/net_finder.py`` finds by function. It gives every register output and
+* nets that synthesis did not name (the decode-valid term, the raw-send term,
+  the staged header that slice 0's decoder reads, the decoders' compares and
+  the rings' read ports), which ``eco/net_finder.py`` finds by function
+  (targets written by ``eco/wrap_targets.py``). It gives every register output and
   input port random words, evaluates the netlist with the Liberty functions,
   and matches each target's words.
 
-A late net passes one gate of the patch. The decoders' direction bits and the
-landing lookahead are each ``b | (a & late)`` in one AO21x2 SLVT cell, where
-``late`` is the released decoder's result or the ``flight_port`` register, and
-``a`` and ``b`` come from registers or from the patch's own copy of the
-decoder's dimension choice. The missing-port and port-number registers stand
-beside the register file, where their inputs are, and a BUFx4f repeater on
-each of their nine outputs drives the 250 um to slice 0 and the rings.
+The netlist of the 1.0625 GHz revision also gives the patch most of its terms.
+Each decoder already compares the destination with the next node in each
+dimension; the finder locates its ``differs`` and ``below`` nets, so a
+decoder's direction terms are a dozen gates that pick the first differing
+dimension and, where it has no wraparound, take ``below`` as the direction.
+The read ports of the rings (the head bit and the stored lookahead at each
+VC's read slot) are found the same way: one net each for six VCs, and for VCs
+4 and 7, whose last level synthesis merged into the refill select, the two
+halves below and above entry 32.
 
-The patch drives the D pins of nine registers (the three lookahead bits of
-slice 0's input register, the two decoders' direction bits, three read data
-bits and the error answer), takes over every load of the three
-``flight_port`` QN nets except the scan chain, and adds sixteen registers with
-the names that the patched synthesis gives them. Each new register stands
-beside an ungated neighbour of its group, takes its master, clock net and scan
-enable, and joins its scan chain right after it. No clock tree cell is added,
-removed, resized or moved. ``equiv`` against the patched synthesis proves the
-result.
+A late net passes one gate of the patch. The decoders' direction bits and the
+three ``flight_port`` D pins are each ``b | (a & late)`` in one AO21x2 SLVT
+cell, where ``late`` is the released decoder's result or the released refill
+select. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
+read port and selected by the refill's VC number (``read_row_any[6:4]``, the
+same select as the released one), so they arrive with ``late``. The modules on
+these paths are mapped for speed in SLVT. An existing net that the patch reads
+at more than one pin is tapped through one BUFx2 SLVT buffer beside its driver
+(an inverter where only the other polarity exists), so that the released
+logic sees one more pin and not the patch's wiring; the register file's own
+registers are read directly.
+
+The patch drives the D pins of twelve registers (the three lookahead bits of
+slice 0's input register, the three ``flight_port`` bits, the two decoders'
+direction bits, three read data bits and the error answer) and adds six
+registers (``WRAP`` and its copy) with the names that the patched synthesis
+gives them. Each new register stands beside an ungated neighbour of its
+group, takes its master, clock net and scan enable, and joins its scan chain
+right after it. No clock tree cell is added, removed, resized or moved.
+``equiv`` against the patched synthesis proves the result.
 
 ``eco/wrap_eco.tcl`` adds the cells at the middle of the cells they connect (the
 registers at their neighbours), legalizes them with every other cell locked, destroys the wires of the
@@ -1155,7 +1180,7 @@ voltages on setup misses at 941.176 ps, slows hold misses with sign-off's zero
 margin everywhere and the flow's 15 ps at the inputs that the patch reached,
 and writes the variant ``wrap``, which ``signoff/torus_ingress_wrap.toml``
 judges. Its ``[frozen]`` table keeps pins, pin order, outline and clock tree
-against the 1.0625 GHz revision, with the sixteen new registers excepted. The
+against the 1.0625 GHz revision, with the six new registers excepted. The
 project's checks count the touched instances against 1% of that revision's
 (``make wrap-touched``), compare its clock tree cells (``make wrap-clock``)
 and the macros (``make wrap-macros``), and the SLVT share (``make wrap-vt``).

@@ -227,10 +227,14 @@ def main():
             result |= term
         return result & mask
 
-    environment = {"Q": Q, "P": P, "select": select, "MASK": mask}
+    environment = {"Q": Q, "P": P, "select": select, "MASK": mask, "WIDTH": WIDTH}
 
     # Match the targets
+    # A key __helpers__ holds Python definitions that the expressions may call, for functions
+    # such as a decoder's compares that are long to write on words.
     targets = json.loads(Path(args.targets).read_text())
+    if "__helpers__" in targets:
+        exec(targets.pop("__helpers__"), environment)
     by_value = {}
     for net, word in value.items():
         if net.startswith("1'b"):

@@ -63,6 +63,22 @@ bench-wrap-check-fault-edge: wrap-source
 	grep -q '^BENCH FAIL$$' $(WRAP_FAULT_EDGE_RUNS)/run.*enable_edge.log
 	@echo "bench-wrap-check-fault-edge: the head at the rising edge was caught by the check and the bench"
 
+# Both the check and the bench must fail on a copy that leaves out the check as a head is
+# read from its ring: the head then lands with a lookahead onto the missing link.
+WRAP_FAULT_READ_SRC := build/wrap_fault/read_unbarred
+WRAP_FAULT_READ_RUNS := build/bench_variant/wrap_check_read_unbarred/signoff/bench
+.PHONY: bench-wrap-check-fault-read
+bench-wrap-check-fault-read: SHELL := /bin/bash
+bench-wrap-check-fault-read: .SHELLFLAGS := -o pipefail -c
+bench-wrap-check-fault-read: wrap-source
+	rm -rf $(WRAP_FAULT_READ_SRC) && mkdir -p $(dir $(WRAP_FAULT_READ_SRC))
+	cp -r $(WRAP_SRC) $(WRAP_FAULT_READ_SRC)
+	patch -p1 -d $(WRAP_FAULT_READ_SRC) < tests/cases/wrap_read_unbarred.patch
+	! scripts/bench_variant.sh wrap-check $(WRAP_FAULT_READ_SRC) | tee $(WRAP_FAULT_READ_SRC).log
+	grep -q '^bench_variant: .*; [1-9][0-9]* mismatches$$' $(WRAP_FAULT_READ_SRC).log
+	grep -q '^wrap_check: mismatch at [0-9]*: landing route ' $(WRAP_FAULT_READ_RUNS)/run.*.log
+	@echo "bench-wrap-check-fault-read: the refilled head onto a missing link was caught"
+
 # Synthesize the patched RTL
 # This netlist is the one that equiv compares the revision with, and the source of the new
 # registers' names.
@@ -209,7 +225,7 @@ wrap-views-compare-fault:
 	@echo "wrap-views-compare-fault: the moved pin was caught"
 
 # Placement picture of the patch, its cells in black
-WRAP_PICTURE_MARK := wrap_eco_* u_csr.cfg_wrap* u_buffer.route_wrap* u_buffer.port_missing* u_buffer.own_port* u_buffer.flight_barred*
+WRAP_PICTURE_MARK := wrap_eco_* u_csr.cfg_wrap* u_buffer.route_wrap*
 .PHONY: wrap-picture
 wrap-picture:
 	test -f $(WRAP_PATCH_RESULTS)/6_final.odb

@@ -47,7 +47,7 @@ proc key_net {key} {
       if {![dict exists $old_d $name]} { dict set old_d $name [pin_net [register $name] D] }
       return [dict get $old_d $name]
     }
-    net {
+    net - named {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "wrap eco: no net $name" }
       return $net
@@ -80,6 +80,33 @@ proc eco_cell {name master_name args} {
     note_net $net
   }
   lappend added $inst
+}
+
+# Add a tap: a buffer or inverter on an existing net, placed beside that net's driver
+# The patch's pins then load the tap, and the existing net gains one pin.
+set anchored {}
+proc eco_tap {name master_name source_key output_key} {
+  global block db added anchored
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "wrap eco: no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { error "wrap eco: cannot create $name" }
+  set source [key_net $source_key]
+  set output [key_net $output_key]
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $output
+  note_net $source
+  note_net $output
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "wrap eco: [$source getName] has no driver for tap $name" }
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  lappend anchored $inst
 }
 
 # Read the scan chains
@@ -202,10 +229,10 @@ puts "wrap eco: [llength $added] cells added, [dict size $touched_nets] nets tou
 # Place each new cell at the middle of the cells it connects
 # Two passes, so that cells of the patch that only meet each other move toward their loads.
 proc place_added {} {
-  global added new_registers
+  global added new_registers anchored
   foreach pass {1 2} {
     foreach inst $added {
-      if {$inst in $new_registers} { continue }
+      if {$inst in $new_registers || $inst in $anchored} { continue }
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {

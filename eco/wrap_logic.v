@@ -4,21 +4,38 @@
 // Inputs ending in _n come from a register's QN pin. Inputs named old_* or late are nets that
 // drove a register's D pin or a register's loads before the patch.
 
-// Ports onto a missing wraparound link, from the register file's next state
+// Ports onto a missing wraparound link, from the routing copies beside the decoders
 module wrap_missing (
-  input  [11:0] coord,
-  input  [11:0] size,
-  input  [2:0]  wrap,
+  input  [11:0] coord_n,
+  input  [11:0] size_n,
+  input  [2:0]  wrap_n,
   output [5:0]  missing
 );
+
+  wire [11:0] coord = ~coord_n;
+  wire [11:0] size = ~size_n;
 
   genvar d;
   generate
     for (d = 0; d < 3; d = d + 1) begin : g_dim
-      assign missing[2*d]   = ~wrap[d] & (coord[4*d+:4] == size[4*d+:4]);
-      assign missing[2*d+1] = ~wrap[d] & (coord[4*d+:4] == 4'd0);
+      assign missing[2*d]   = wrap_n[d] & (coord[4*d+:4] == size[4*d+:4]);
+      assign missing[2*d+1] = wrap_n[d] & (coord[4*d+:4] == 4'd0);
     end
   endgenerate
+
+endmodule
+
+// This port's own number, from the one-hot port copy
+module wrap_own (
+  input  [7:1] select_n,
+  output [2:0] own
+);
+
+  wire [7:1] select = ~select_n;
+
+  assign own[0] = select[1] | select[3] | select[5] | select[7];
+  assign own[1] = select[2] | select[3] | select[6] | select[7];
+  assign own[2] = select[4] | select[5] | select[6] | select[7];
 
 endmodule
 
@@ -27,41 +44,72 @@ module wrap_capture (
   input  [2:0] lookahead,
   input        head,
   input        enable_next,
-  input  [5:0] missing_n,
-  input  [2:0] own_n,
+  input  [5:0] missing,
+  input  [2:0] own,
   output [2:0] lookahead_new
 );
 
-  wire [7:0] missing = {2'b00, ~missing_n};
-  wire       barred = head & enable_next & missing[lookahead];
+  wire [7:0] missing_at = {2'b00, missing};
+  wire       barred = head & enable_next & missing_at[lookahead];
 
-  assign lookahead_new = barred ? ~own_n : lookahead;
+  assign lookahead_new = barred ? own : lookahead;
 
 endmodule
 
-// Refilled head onto a missing link, as it is read from its ring
-module wrap_barred (
+// Head at one ring's read slot onto a missing link, as merge terms for the refill's lookahead
+// The refill's lookahead is b | (a & port): a is low and b the port number for a barred head.
+// b is low in a reset, where the released lookahead is low too.
+module wrap_read (
   input        head,
   input  [2:0] port,
-  input  [5:0] missing_n,
-  output       barred
-);
-
-  wire [7:0] missing = {2'b00, ~missing_n};
-
-  assign barred = head & missing[port];
-
-endmodule
-
-// Terms of the landing lookahead that come from registers
-// The landing lookahead's QN is b | (barred_n & port_n), so only one gate follows flight_port.
-module wrap_land_terms (
-  input        barred_n,
-  input  [2:0] own_n,
+  input  [5:0] missing,
+  input  [2:0] own,
+  input        reset_n,
+  output       a,
   output [2:0] b
 );
 
-  assign b = {3{~barred_n}} & own_n;
+  wire [7:0] missing_at = {2'b00, missing};
+  wire       barred = head & missing_at[port];
+
+  assign a = ~barred;
+  assign b = {3{barred & reset_n}} & own;
+
+endmodule
+
+// The same for a ring whose read port synthesis left in two halves, below and above entry 32
+module wrap_read_halves (
+  input        head_lo,
+  input        head_hi,
+  input  [2:0] port_lo,
+  input  [2:0] port_hi,
+  input  [5:0] missing,
+  input  [2:0] own,
+  input        reset_n,
+  output       a,
+  output [2:0] b
+);
+
+  wire [7:0] missing_at = {2'b00, missing};
+  wire       barred = (head_lo | head_hi) & missing_at[port_lo | port_hi];
+
+  assign a = ~barred;
+  assign b = {3{barred & reset_n}} & own;
+
+endmodule
+
+// Merge terms of the refill's VC, selected by the refill's VC number as the released
+// lookahead is
+module wrap_read_select (
+  input  [2:0]  vc,
+  input  [7:0]  a_vc,
+  input  [23:0] b_vc,
+  output        a,
+  output [2:0]  b
+);
+
+  assign a = a_vc[vc];
+  assign b = b_vc[3*vc+:3];
 
 endmodule
 
@@ -78,51 +126,26 @@ module wrap_merge (
 endmodule
 
 // Direction bit of a decoded lookahead in a dimension without wraparound
-// The decoder's own result (old0) arrives late, so the dimension that the decoder picks is
-// formed here again from the destination and the next node, and old0 passes one gate:
-// direction = b | (a & old0).
+// The decoder's own result (old0) arrives late. The decoder's compares of the destination
+// with the next node (differs and below, found in the netlist) pick the first dimension that
+// differs; where it has no wraparound, the direction is - when the destination is below the
+// next node. old0 passes one gate: direction = b | (a & old0).
 module wrap_direction (
-  input         valid,
-  input  [2:0]  lookahead_n,
-  input  [11:0] destination_n,
-  input  [11:0] coord_n,
-  input  [11:0] size_n,
-  input  [2:0]  wrap_n,
-  output        a,
-  output        b
+  input        valid,
+  input  [2:1] lookahead_n,
+  input  [2:0] differs,
+  input  [2:0] below,
+  input  [2:0] wrap_n,
+  output       a,
+  output       b
 );
 
-  wire [11:0] coord = ~coord_n;
-  wire [11:0] size = ~size_n;
-  wire [11:0] destination = ~destination_n;
-  wire [2:0]  lookahead = ~lookahead_n;
-  wire        eject = lookahead[2] & lookahead[1];
-  wire [1:0]  hop_dimension = lookahead[2:1];
-  wire        hop_minus = lookahead[0];
-  wire [2:0]  differs;
-  wire [2:0]  minus;
-
-  // compare the destination with the next node in each dimension
-  genvar d;
-  generate
-    for (d = 0; d < 3; d = d + 1) begin : g_dim
-      wire [3:0] node = coord[4*d+:4];
-      wire [3:0] last = size[4*d+:4];
-      wire       crossing = hop_minus ? (node == 4'd0) : (node == last);
-      wire [3:0] step = hop_minus ? (crossing ? last : node - 4'd1) : (crossing ? 4'd0 : node + 4'd1);
-      wire [3:0] next_node = (hop_dimension == d) ? step : node;
-
-      assign differs[d] = destination[4*d+:4] != next_node;
-      assign minus[d]   = ~(destination[4*d+:4] > next_node);
-    end
-  endgenerate
-
-  // pick the first dimension that differs
+  wire eject = ~lookahead_n[2] & ~lookahead_n[1];
   wire line = differs[0] ? wrap_n[0] : differs[1] ? wrap_n[1] : differs[2] ? wrap_n[2] : 1'b0;
-  wire chosen = differs[0] ? minus[0] : differs[1] ? minus[1] : minus[2];
+  wire chosen = differs[0] ? below[0] : differs[1] ? below[1] : below[2];
   wire select = valid & ~eject & line;
 
-  assign a = ~select | chosen;
+  assign a = ~select;
   assign b = select & chosen;
 
 endmodule

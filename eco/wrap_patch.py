@@ -42,55 +42,56 @@ def plan():
     coord = [qn(f"u_buffer.route_coord[{k}]") for k in range(12)]
     size = [qn(f"u_buffer.route_size_m1[{k}]") for k in range(12)]
     wrap = [("new", f"route_wrap_qn[{k}]") for k in range(3)]
-    missing_q = [("new", f"port_missing_q[{k}]") for k in range(6)]
-    missing = [("new", f"port_missing_n[{k}]") for k in range(6)]
-    own_q = [("new", f"own_port_q[{k}]") for k in range(3)]
-    own = [("new", f"own_port_n[{k}]") for k in range(3)]
+    missing = [("new", f"missing[{k}]") for k in range(6)]
+    own = [("new", f"own[{k}]") for k in range(3)]
     wrap_next = [("new", f"wrap_next[{k}]") for k in range(3)]
+    reset_n = [qn("rst_buffer")]
     instances = []
 
-    # ports onto missing links, from the register file's next state
-    instances.append(("missing", "wrap_missing", {
-        "coord": [("d", f"u_csr.cfg_coord[{k}]") for k in range(12)],
-        "size": [("d", f"u_csr.cfg_size_m1[{k}]") for k in range(12)],
-        "wrap": wrap_next,
-        "missing": [("new", f"port_missing_next[{k}]") for k in range(6)]}))
-
-    # repeaters from the register file to the slices and the rings
-    for k in range(6):
-        instances.append((f"missing_repeat{k}", "buffer", {"A": [missing_q[k]], "Y": [missing[k]]}))
-    for k in range(3):
-        instances.append((f"own_repeat{k}", "buffer", {"A": [own_q[k]], "Y": [own[k]]}))
+    # ports onto missing links and this port's number, from the copies beside the decoders
+    instances.append(("missing", "wrap_missing", {"coord_n": coord, "size_n": size, "wrap_n": wrap,
+                                                   "missing": missing}))
+    instances.append(("own", "wrap_own", {"select_n": [qn(f"u_buffer.port_select[{p}]") for p in range(1, 8)],
+                                          "own": own}))
 
     # lookahead of slice 0 as it is registered
     instances.append(("capture", "wrap_capture", {
         "lookahead": [("d", slice0(f"in_data[{13 + k}]")) for k in range(3)],
         "head": [("d", "u_rx.d_head")], "enable_next": [("d", "u_buffer.cfg_enable")],
-        "missing_n": missing, "own_n": own,
+        "missing": missing, "own": own,
         "lookahead_new": [("new", f"capture_lookahead[{k}]") for k in range(3)]}))
 
-    # refilled head onto a missing link, as it is read
-    instances.append(("barred", "wrap_barred", {
-        "head": [("d", "u_buffer.land_head")],
-        "port": [("d", f"u_buffer.flight_port[{k}]") for k in range(3)],
-        "missing_n": missing, "barred": [("new", "flight_barred_next")]}))
-
-    # landing lookahead
-    instances.append(("land_terms", "wrap_land_terms", {
-        "barred_n": [("new", "flight_barred_qn")], "own_n": own,
-        "b": [("new", f"land_b[{k}]") for k in range(3)]}))
+    # a refilled head onto a missing link, checked at each ring's read port before the
+    # refill's VC selects it, as the released lookahead is
+    a_vc = [("new", f"read_a_vc[{v}]") for v in range(8)]
+    b_vc = [("new", f"read_b_vc[{k}]") for k in range(24)]
+    for v in range(8):
+        terms = {"missing": missing, "own": own, "reset_n": reset_n, "a": [a_vc[v]], "b": b_vc[3 * v:3 * v + 3]}
+        if v in (4, 7):
+            for half in ("lo", "hi"):
+                terms[f"head_{half}"] = [("net", f"head_at_read_{v}_{half}")]
+                terms[f"port_{half}"] = [("net", f"port_at_read_{v}_{b}_{half}") for b in range(3)]
+            instances.append((f"read{v}", "wrap_read_halves", terms))
+        else:
+            terms["head"] = [("net", f"head_at_read_{v}")]
+            terms["port"] = [("net", f"port_at_read_{v}_{b}") for b in range(3)]
+            instances.append((f"read{v}", "wrap_read", terms))
+    instances.append(("read_select", "wrap_read_select", {
+        "vc": [("named", f"u_buffer.read_row_any[{4 + k}]") for k in range(3)],
+        "a_vc": a_vc, "b_vc": b_vc,
+        "a": [("new", "read_a")], "b": [("new", f"read_b[{k}]") for k in range(3)]}))
     for k in range(3):
-        instances.append((f"land_merge{k}", "wrap_merge", {
-            "a": [("new", "flight_barred_qn")], "late": [qn(f"u_buffer.flight_port[{k}]")],
-            "b": [("new", f"land_b[{k}]")], "y": [("new", f"land_lookahead_n[{k}]")]}))
+        instances.append((f"read_merge{k}", "wrap_merge", {
+            "a": [("new", "read_a")], "late": [("d", f"u_buffer.flight_port[{k}]")],
+            "b": [("new", f"read_b[{k}]")], "y": [("new", f"flight_port_next[{k}]")]}))
 
-    # direction bit of the decoder in D
+    # direction bit of the decoder in D, from the decoder's own compares
     instances.append(("decode_direction", "wrap_direction", {
         "valid": [("net", "rewrite_valid")],
-        "lookahead_n": [qn(slice0(f"in_data[{13 + k}]")) for k in range(3)],
-        "destination_n": [qn(slice0(f"in_data[{k}]")) for k in range(12)],
-        "coord_n": coord, "size_n": size, "wrap_n": wrap,
-        "a": [("new", "decode_direction_a")], "b": [("new", "decode_direction_b")]}))
+        "lookahead_n": [qn(slice0(f"in_data[{14 + k}]")) for k in range(2)],
+        "differs": [("net", f"d_differs_{d}") for d in range(3)],
+        "below": [("net", f"d_below_{d}") for d in range(3)],
+        "wrap_n": wrap, "a": [("new", "decode_direction_a")], "b": [("new", "decode_direction_b")]}))
     instances.append(("decode_merge", "wrap_merge", {
         "a": [("new", "decode_direction_a")], "late": [("d", slice0("sram_write_data[13]"))],
         "b": [("new", "decode_direction_b")], "y": [("new", "decode_direction")]}))
@@ -98,10 +99,10 @@ def plan():
     # direction bit of the decoder in X
     instances.append(("send_direction", "wrap_direction", {
         "valid": [("net", "raw_sent")],
-        "lookahead_n": [("net~", f"out_next_{13 + k}") for k in range(3)],
-        "destination_n": [("net~", f"out_next_{k}") for k in range(12)],
-        "coord_n": coord, "size_n": size, "wrap_n": wrap,
-        "a": [("new", "send_direction_a")], "b": [("new", "send_direction_b")]}))
+        "lookahead_n": [("net~", f"out_next_{14 + k}") for k in range(2)],
+        "differs": [("net", f"x_differs_{d}") for d in range(3)],
+        "below": [("net", f"x_below_{d}") for d in range(3)],
+        "wrap_n": wrap, "a": [("new", "send_direction_a")], "b": [("new", "send_direction_b")]}))
     instances.append(("send_merge", "wrap_merge", {
         "a": [("new", "send_direction_a")], "late": [("d", slice0("out_data[13]"))],
         "b": [("new", "send_direction_b")], "y": [("new", "send_direction")]}))
@@ -121,35 +122,41 @@ def plan():
 
     # copy beside the decoders
     instances.append(("copy", "wrap_copy", {
-        "reset_n": [qn("rst_buffer")], "wrap_next": wrap_next,
+        "reset_n": reset_n, "wrap_next": wrap_next,
         "copy_next": [("new", f"route_wrap_next[{k}]") for k in range(3)]}))
 
     # new registers, each beside an ungated neighbour of its group and in that neighbour's chain
     flops = []
-    csr_neighbours = ["u_csr.cfg_enable", "u_csr.cfg_locked", "u_csr.cfg_rowlim[0]", "u_csr.cfg_rowlim[1]",
-                      "u_csr.cfg_rowlim[2]", "u_csr.cfg_rowlim[3]"]
+    csr_neighbours = ["u_csr.cfg_enable", "u_csr.cfg_locked", "u_csr.cfg_rowlim[0]"]
     for k in range(3):
         flops.append((f"u_csr.cfg_wrap[{k}]", csr_neighbours[k], ("new", f"wrap_next[{k}]"), ("new", f"cfg_wrap_qn[{k}]")))
-        flops.append((f"u_buffer.route_wrap[{k}]", "u_buffer.route_coord[0]", ("new", f"route_wrap_next[{k}]"), ("new", f"route_wrap_qn[{k}]")))
-    for k in range(6):
-        flops.append((f"u_buffer.port_missing[{k}]", csr_neighbours[k], ("new", f"port_missing_next[{k}]"), missing_q[k]))
-    for k in range(3):
-        flops.append((f"u_buffer.own_port[{k}]", csr_neighbours[3 + k], ("d", f"u_csr.cfg_port[{k}]"), own_q[k]))
-    flops.append(("u_buffer.flight_barred", "u_buffer.land_head", ("new", "flight_barred_next"), ("new", "flight_barred_qn")))
+        flops.append((f"u_buffer.route_wrap[{k}]", "u_buffer.route_coord[0]", ("new", f"route_wrap_next[{k}]"), wrap[k]))
 
-    # sinks: D pins and QN nets taken over
+    # sinks: D pins taken over
     drives = [(slice0("sram_write_data[13]"), ("new", "decode_direction")),
               (slice0("out_data[13]"), ("new", "send_direction")),
               ("u_csr.ack_err", ("new", "ack_err_next"))]
     drives += [(f"u_csr.ack_rdata[{k}]", ("new", f"ack_rdata_next[{k}]")) for k in range(3)]
     drives += [(slice0(f"in_data[{13 + k}]"), ("new", f"capture_lookahead[{k}]")) for k in range(3)]
-    replaces = [(f"u_buffer.flight_port[{k}]", ("new", f"land_lookahead_n[{k}]")) for k in range(3)]
-    return instances, flops, drives, replaces
+    drives += [(f"u_buffer.flight_port[{k}]", ("new", f"flight_port_next[{k}]")) for k in range(3)]
+    return instances, flops, drives, []
 
 
-# Cells that stand in front of a late net, and the repeaters, get a stronger, faster master
+# Cells that stand in front of a late net get a stronger, faster master, and the modules on
+# late paths (mapped for speed in eco/wrap_logic.tcl) take the SLVT twin of each cell
 FAST_MASTERS = {"AO21x1_ASAP7_75t_L": "AO21x2_ASAP7_75t_SL"}
-REPEATER = "BUFx4f_ASAP7_75t_L"
+LATE_MODULES = {"wrap_read", "wrap_read_halves", "wrap_read_select", "wrap_direction"}
+
+# An existing net that the patch reads at more than one pin is tapped through one buffer
+# placed beside its driver, so that the released logic sees one more pin, not the patch's
+# wiring (run 26 hung 16 fF on a lookahead register's QN). A net found only inverted gets
+# an inverter there instead.
+TAP = "BUFx2_ASAP7_75t_SL"
+INVERTER = "INVx2_ASAP7_75t_SL"
+TAPPED_KINDS = ("qn", "net", "named")
+# The register file's registers feed only its own read and write paths, which the patch's
+# gates join at their ends, so they are read directly.
+UNTAPPED_REGISTERS = re.compile(r"^\{qn \{(u_axi\.|u_csr\.|rst_csr\})")
 
 
 def main():
@@ -164,49 +171,47 @@ def main():
     synth_text = Path(args.synth).read_text()
     instances, flops, drives, replaces = plan()
     lines = ["# Generated by eco/wrap_patch.py; do not edit", ""]
+    taps = []
     inverters = {}
-    cell_count = 0
 
     # Resolve a key to the Tcl form that eco/wrap_eco.tcl reads
+    # A found net is taken from the roots that the finder lists, in the wanted polarity where
+    # one exists, else through an inverter.
     def key(source):
-        nonlocal cell_count
         kind, name = source
         if kind in ("net", "net~"):
             wanted = 1 if kind == "net~" else 0
             if name not in found:
                 fail(f"no finder target {name}")
-            nets = [n for n, p in found[name]["nets"] if p == wanted]
-            if nets:
-                return f"{{net {{{sorted(nets)[0]}}}}}"
-            other = [n for n, p in found[name]["nets"]]
-            if not other:
+            roots = found[name]["roots"]
+            if not roots:
                 fail(f"target {name} has no net")
+            plain = sorted(n for n, p in roots if p == wanted)
+            if plain:
+                return f"{{net {{{plain[0]}}}}}"
             if name not in inverters:
-                inverter = f"{PREFIX}invert_{len(inverters)}"
                 net = f"invert_{len(inverters)}_out"
-                lines.append(f"eco_cell {{{inverter}}} INVx1_ASAP7_75t_L {{A {{net {{{sorted(other)[0]}}}}}}} {{Y {{new {{{net}}}}}}}")
-                cell_count += 1
+                taps.append((f"{PREFIX}invert_{len(inverters)}", INVERTER, f"{{net {{{sorted(n for n, _ in roots)[0]}}}}}",
+                             f"{{new {{{net}}}}}"))
                 inverters[name] = f"{{new {{{net}}}}}"
             return inverters[name]
         return f"{{{kind} {{{name}}}}}"
 
-    # Place each mapped module
+    # Map each module's cells onto the plan's nets
+    cells = []
     for label, module, connections in instances:
-        if module == "buffer":
-            lines.append(f"eco_cell {{{PREFIX}{label}}} {REPEATER} {{A {key(connections['A'][0])}}} {{Y {key(connections['Y'][0])}}}")
-            cell_count += 1
-            continue
         path = Path(args.logic) / f"{module}.v"
         if not path.exists():
             fail(f"{path} is missing; run the mapping first")
-        ports, assigns, cells = net_finder.read_netlist(path)
+        ports, assigns, mapped = net_finder.read_netlist(path)
         alias = {}
         for port, sources in connections.items():
             width = sum(1 for p in ports if p == port or p.startswith(port + "["))
             if width != len(sources):
                 fail(f"{module}.{port} has {width} bits, the plan gives {len(sources)}")
+            low = min((int(p[len(port) + 1:-1]) for p in ports if p.startswith(port + "[")), default=0)
             for index, source in enumerate(sources):
-                bit = port if width == 1 and port in ports else f"{port}[{index}]"
+                bit = port if width == 1 and port in ports else f"{port}[{low + index}]"
                 alias[bit] = key(source)
         for port in ports:
             if port not in alias:
@@ -227,12 +232,34 @@ def main():
                 alias[source] = alias[target]
             else:
                 fail(f"{module} has an assign that the plan cannot take: {target} = {source}")
-        for master, name, pins, _ in cells:
+        for master, name, pins, _ in mapped:
             if module == "wrap_merge":
                 master = FAST_MASTERS.get(master, master)
-            connections_text = " ".join(f"{{{pin} {net_key(net)}}}" for pin, net in pins.items())
-            lines.append(f"eco_cell {{{PREFIX}{label}_cell{name.strip('_')}}} {master} {connections_text}")
-            cell_count += 1
+            elif module in LATE_MODULES:
+                master = re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_SL", master)
+            cells.append([f"{PREFIX}{label}_cell{name.strip('_')}", master,
+                          [[pin, net_key(net)] for pin, net in pins.items()]])
+
+    # Tap the existing nets that more than one of the patch's pins read
+    uses = {}
+    for _, _, pins in cells:
+        for _, net in pins:
+            kind = net.split()[0].lstrip("{")
+            if kind in TAPPED_KINDS and not UNTAPPED_REGISTERS.match(net):
+                uses[net] = uses.get(net, 0) + 1
+    tapped = {}
+    for net, count in sorted(uses.items()):
+        if count > 1:
+            out = f"{{new {{tap_{len(tapped)}_out}}}}"
+            taps.append((f"{PREFIX}tap_{len(tapped)}", TAP, net, out))
+            tapped[net] = out
+    for cell in cells:
+        cell[2] = [[pin, tapped.get(net, net)] for pin, net in cell[2]]
+
+    for name, master, source, out in taps:
+        lines.append(f"eco_tap {{{name}}} {master} {source} {out}")
+    for name, master, pins in cells:
+        lines.append(f"eco_cell {{{name}}} {master} " + " ".join(f"{{{pin} {net}}}" for pin, net in pins))
 
     # New registers, named as the patched synthesis names them
     for register, neighbour, data, output in flops:
@@ -240,7 +267,6 @@ def main():
         if not match:
             fail(f"the patched synthesis has no register {register}")
         lines.append(f"eco_flop {{{match.group(1)}}} {{{neighbour}}} {key(data)} {key(output)}")
-        cell_count += 1
 
     # Sinks
     for register, source in drives:
@@ -249,7 +275,8 @@ def main():
         lines.append(f"eco_replace_qn {{{register}}} {key(source)}")
 
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"wrap patch: {cell_count} cells and {len(flops)} registers in {args.out}")
+    print(f"wrap patch: {len(cells)} mapped cells, {len(taps)} taps and inverters, {len(flops)} registers "
+          f"({len(cells) + len(taps) + len(flops)} instances) in {args.out}")
 
 
 if __name__ == "__main__":

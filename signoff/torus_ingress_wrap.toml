@@ -17,13 +17,13 @@ odb = "build/flow/torus_ingress/$variant/results/6_final.odb"
 gds = "build/flow/torus_ingress/$variant/results/6_final.gds"
 
 # Frozen against the routed 1.0625 GHz revision
-# The logic changes by design, so it is left to equiv. The sixteen new registers are new
-# sinks of existing leaf clock nets, which the clock tree comparison counts.
+# The logic changes by design, so it is left to equiv. The six new registers are new sinks
+# of existing leaf clock nets, which the clock tree comparison counts.
 [frozen]
 start = "build/flow/torus_ingress/eco/results/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_csr.cfg_wrap*", "u_buffer.route_wrap*", "u_buffer.port_missing*", "u_buffer.own_port*", "u_buffer.flight_barred*"]
-reason = "the WRAP register, its copy beside the decoders, the missing ports, the port number and the refill check registered for the lookahead checks are new in revision 1.1, clocked from existing leaf nets of clk_core, and no clock tree cell changes"
+except = ["u_csr.cfg_wrap*", "u_buffer.route_wrap*"]
+reason = "the WRAP register and its copy beside the decoders are new in revision 1.1, clocked from existing leaf nets of clk_core, and no clock tree cell changes"
 
 # Core clock at 1.0625 GHz
 [[goal]]

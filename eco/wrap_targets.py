@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# Generator of eco/wrap_targets.json, the functions whose nets the wraparound patch reads
+#
+# Each target is a Python expression on words of register outputs (see eco/net_finder.py).
+# Run: python3 eco/wrap_targets.py > eco/wrap_targets.json
+import json
+
+SLICE0 = "g_slice[0].u_slice"
+
+
+def q(name):
+    return f"Q('{name}')"
+
+
+def select(words, index):
+    return f"select([{', '.join(words)}], [{', '.join(index)}])"
+
+
+# Header of the decoder in X: the front entry of the VC that slice 0 sends
+def out_next(bit):
+    return " | ".join(f"({q(f'{SLICE0}.send_q[{v}]')} & {q(f'{SLICE0}.g_vc[{v}].g_entry[0].data[{bit}]')})"
+                      for v in range(8))
+
+
+# The compares of route_decode, evaluated sample by sample
+HELPERS = '''
+def decoder(term, d, header, coord, size):
+    result = 0
+    for i in range(WIDTH):
+        h = sum(((header[k] >> i) & 1) << k for k in range(16))
+        c = [sum(((coord[4 * e + k] >> i) & 1) << k for k in range(4)) for e in range(3)]
+        s = [sum(((size[4 * e + k] >> i) & 1) << k for k in range(4)) for e in range(3)]
+        lookahead = h >> 13
+        dimension = lookahead >> 1
+        minus = lookahead & 1
+        eject = dimension == 3
+        hop = dimension if dimension < 3 else 2
+        crossing = c[hop] == 0 if minus else c[hop] == s[hop]
+        if minus:
+            moved = s[hop] if crossing else (c[hop] - 1) & 15
+        else:
+            moved = 0 if crossing else (c[hop] + 1) & 15
+        node = moved if (not eject and dimension == d) else c[d]
+        destination = (h >> (4 * d)) & 15
+        if term == "differs":
+            hit = destination != node
+        elif term == "below":
+            hit = destination < node
+        else:
+            raise ValueError(term)
+        if hit:
+            result |= 1 << i
+    return result
+'''
+
+
+def main():
+    targets = {"__helpers__": HELPERS}
+
+    # Valid heads of the two decoders
+    packet_open = [q(f"u_rx.packet_open[{v}]") for v in range(8)]
+    d_vc = [q(f"u_rx.d_vc[{i}]") for i in range(3)]
+    full = [" & ".join([q(f"u_rx.occupancy[{6 * v + 5}]"), q(f"u_rx.occupancy[{6 * v + 4}]")]
+                       + [f"~{q(f'u_rx.occupancy[{6 * v + k}]')}" for k in (3, 2, 1, 0)]) for v in range(8)]
+    targets["rewrite_valid"] = (f"{q('u_rx.pin_valid')} & {q('u_rx.ready_seen')} & {q('u_rx.d_head')} & "
+                                f"{q('u_buffer.cfg_enable')} & ~{select(packet_open, d_vc)} & "
+                                f"~{select(['(' + f + ')' for f in full], d_vc)}")
+    targets["raw_sent"] = " | ".join(f"({q(f'{SLICE0}.send_q[{v}]')} & {q(f'{SLICE0}.g_lookahead.raw_q[{v}]')})"
+                                     for v in range(8))
+    for bit in list(range(12)) + [13, 14, 15]:
+        targets[f"out_next_{bit}"] = out_next(bit)
+
+    # Compares of the decoder in D (header in slice 0's input register) and in X (out_next)
+    coord = "[" + ", ".join(q(f"u_buffer.route_coord[{k}]") for k in range(12)) + "]"
+    size = "[" + ", ".join(q(f"u_buffer.route_size_m1[{k}]") for k in range(12)) + "]"
+    d_header = "[" + ", ".join(q(f"{SLICE0}.in_data[{k}]") for k in range(16)) + "]"
+    x_header = "[" + ", ".join(f"({out_next(k)})" for k in range(16)) + "]"
+    for prefix, header in (("d", d_header), ("x", x_header)):
+        for term in ("differs", "below"):
+            for d in range(3):
+                targets[f"{prefix}_{term}_{d}"] = f"decoder('{term}', {d}, {header}, {coord}, {size})"
+
+    # Read ports of the rings: the lookahead and head bit at each VC's read slot
+    # Synthesis merged the last level of VCs 4 and 7 into the refill select, so for those
+    # two the finder looks for the halves below and above entry 32.
+    for v in range(8):
+        index = [q(f"u_buffer.read_slot[{6 * v + k}]") for k in range(6)]
+        fields = [(f"port_at_read_{v}_{b}", lambda e, b=b: q(f"u_buffer.slot_port[{(v * 48 + e) * 3 + b}]")) for b in range(3)]
+        fields.append((f"head_at_read_{v}", lambda e: q(f"u_buffer.slot_head[{v * 48 + e}]")))
+        for name, register in fields:
+            if v in (4, 7):
+                targets[name + "_lo"] = f"{select([register(e) for e in range(32)], index[:5])} & ~{index[5]}"
+                targets[name + "_hi"] = (f"{select([register(e) for e in range(32, 48)], index[:4])} & "
+                                         f"{index[5]} & ~{index[4]}")
+            else:
+                targets[name] = select([register(e) for e in range(48)], index)
+    print(json.dumps(targets, indent=1))
+
+
+if __name__ == "__main__":
+    main()
