@@ -707,14 +707,34 @@ one cycle early. A checker bound into the design (``tb/wrap_check.sv``, run by
 check) compares the design with the rule evaluated where the specification
 places it: in every cycle with a head in D, the lookahead that D holds against
 the arriving lookahead, ``ENABLE`` and the copies then in force, and at every
-landing the same for the refilled head. It fails on a mismatch, on a run
+landing the same for the refilled head, from the lookahead that the ring held
+at the refill's VC as the refill read it (the checker registers it, since the
+third structure replaces that lookahead as it loads ``flight_port``; review
+row W19). It fails on a mismatch, on a run
 without its count line, when no head was turned back in D or at landing, and
-when no head onto a missing link reached D as ``ENABLE`` rose or fell. Two
+when no head onto a missing link reached D as ``ENABLE`` rose or fell. Three
 fault cases must fail it: the check without the next ``ENABLE``
-(``make bench-wrap-check-fault``) and the check with ``ENABLE`` as it stands
+(``make bench-wrap-check-fault``), the check with ``ENABLE`` as it stands
 (``make bench-wrap-check-fault-edge``), which ``enable_edge`` also catches at
-the pins. A head barred one cycle early as ``ENABLE`` falls is dropped at its
+the pins, and the refill check left out (``make bench-wrap-check-fault-read``),
+which the bench also catches. A head barred one cycle early as ``ENABLE`` falls is dropped at its
 refill anyway, so only the checker sees that case.
+
+On the third structure's RTL (46544a1; the missing ports and port number
+formed from the copies, the refill check ahead of ``flight_port``), run in
+this session: the bench passed 16 of 16 items; coverage read 100% of lines
+and 282 of 283 branches; the mutant check caught 27 of 30 (all) and 17 of 20
+(control) at the committed seed, where one mutant fell in the new logic (the
+capture check's missing-port select inverted) and was caught, and 27 of 30 and
+17 of 20 at seed 2, with survivors only in ``vc_allocator`` and the reset value
+of ``xbar_flit_head``'s register. The bound checker saw 22,711 heads in D (577
+turned back) and 11,156 landings (412 turned back), 0 mismatches, 15 heads in D
+as ``ENABLE`` rose (10 onto a missing link) and 14 onto a missing link as it
+fell: the same counts as on the second structure's RTL, whose function the
+third keeps. The three fault cases failed the checker with 383 mismatches
+(without the next ``ENABLE``), 25 (``ENABLE`` as it stands; its bench also
+failed with flits on the missing port) and 402 (the refill check left out; its
+bench also failed with requests of a missing output).
 
 The figures below are of the first patch's RTL (run 25); those of the second
 patch's RTL are in the run 26 record. On the patched RTL the bench passed 16 of 16 items, coverage read 786 of 786

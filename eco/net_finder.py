@@ -155,7 +155,7 @@ def main():
                 value[pins[pin]] = rng.getrandbits(WIDTH)
             if sequential:
                 base = re.sub(r"\$.*$", "", name)
-                registers[base] = (name, master, {pin: pins[pin] for pin in outputs})
+                registers[base] = (name, master, {pin: pins[pin] for pin in outputs}, pins.get("D"))
             continue
         pending.append((master, name, pins, outputs, function_of))
 
@@ -206,7 +206,7 @@ def main():
     def Q(name):
         if name not in registers:
             fail(f"no register {name}")
-        _, master, outputs = registers[name]
+        _, master, outputs, _ = registers[name]
         if "QN" in outputs:
             return ~value[outputs["QN"]] & mask
         if "Q" in outputs:
@@ -227,7 +227,16 @@ def main():
             result |= term
         return result & mask
 
-    environment = {"Q": Q, "P": P, "select": select, "MASK": mask, "WIDTH": WIDTH}
+    # The word on a register's D pin
+    def D(name):
+        if name not in registers or registers[name][3] is None:
+            fail(f"no register {name} with a D pin")
+        net = registers[name][3]
+        if net not in value:
+            fail(f"the D net of {name} has no value")
+        return value[net]
+
+    environment = {"Q": Q, "P": P, "D": D, "select": select, "MASK": mask, "WIDTH": WIDTH}
 
     # Match the targets
     # A key __helpers__ holds Python definitions that the expressions may call, for functions
@@ -242,12 +251,30 @@ def main():
         by_value.setdefault(word, []).append(net)
     found = {}
     missing = []
+    # A target is an expression, or an object with the expression and a care expression: a
+    # net then matches where the care word is set, for a function known only in part (the
+    # D net of a register with a synchronous reset, say, whose value outside the reset is
+    # wanted).
     for target, expression in targets.items():
+        care = mask
+        if isinstance(expression, dict):
+            care = eval(expression["care"], environment) & mask
+            expression = expression["expr"]
+            if care == 0:
+                fail(f"target {target} has an empty care set")
         word = eval(expression, environment) & mask
-        if word in (0, mask):
+        if care != mask:
+            plain = [n for n, w in value.items() if not n.startswith("1'b") and not (w ^ word) & care]
+            inverted = [n for n, w in value.items() if not n.startswith("1'b") and not (~w ^ word) & care]
+            if (word & care) in (0, care):
+                fail(f"target {target} is constant on its care set")
+        if care != mask:
+            pass
+        elif word in (0, mask):
             fail(f"target {target} is constant under random inputs")
-        plain = by_value.get(word, [])
-        inverted = by_value.get(~word & mask, [])
+        else:
+            plain = by_value.get(word, [])
+            inverted = by_value.get(~word & mask, [])
         matches = [(net, 0) for net in plain] + [(net, 1) for net in inverted]
         matching = {net for net, _ in matches}
 

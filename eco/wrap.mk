@@ -232,3 +232,10 @@ wrap-picture:
 	PICTURE_DB=$(WRAP_PATCH_RESULTS)/6_final.odb PICTURE_BOXES=$(WRAP_WORK)/patch_boxes.txt PICTURE_MARK='$(WRAP_PICTURE_MARK)' \
 		openroad -no_init -no_splash -exit eco/wrap_boxes.tcl
 	klayout -zz -r eco/wrap_picture.py -rd boxes=$(WRAP_WORK)/patch_boxes.txt -rd out=$(WRAP_WORK)/wrap_patch.png
+
+# Setup of the patch before its detailed route (eco/wrap_judge.tcl), on JUDGE_DB
+JUDGE_DB ?= $(WRAP_PATCH_RESULTS)/6_final.odb
+.PHONY: wrap-judge
+wrap-judge:
+	WRAP_JUDGE_DB=$(CURDIR)/$(JUDGE_DB) JUDGE_SPEF=$(CURDIR)/$(ROUND_SPEF) CORE_PERIOD_PS=941.176 \
+		$(call orfs_variant,wrap_judge) run RUN_LOG_NAME_STEM=wrap_judge RUN_SCRIPT=$(CURDIR)/eco/wrap_judge.tcl

@@ -218,8 +218,9 @@ proc eco_replace_qn {register_name key} {
 }
 
 # Carry out the plan
+# The fillers leave no free site, so they go in either mode.
+remove_fillers
 if {$route} {
-  remove_fillers
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -start_incremental
 }

@@ -56,24 +56,17 @@ module wrap_capture (
 
 endmodule
 
-// Head at one ring's read slot onto a missing link, as merge terms for the refill's lookahead
-// The refill's lookahead is b | (a & port): a is low and b the port number for a barred head.
-// b is low in a reset, where the released lookahead is low too.
+// Head at one ring's read slot onto a missing link
 module wrap_read (
   input        head,
   input  [2:0] port,
   input  [5:0] missing,
-  input  [2:0] own,
-  input        reset_n,
-  output       a,
-  output [2:0] b
+  output       barred
 );
 
   wire [7:0] missing_at = {2'b00, missing};
-  wire       barred = head & missing_at[port];
 
-  assign a = ~barred;
-  assign b = {3{barred & reset_n}} & own;
+  assign barred = head & missing_at[port];
 
 endmodule
 
@@ -84,32 +77,33 @@ module wrap_read_halves (
   input  [2:0] port_lo,
   input  [2:0] port_hi,
   input  [5:0] missing,
+  output       barred
+);
+
+  wire [7:0] missing_at = {2'b00, missing};
+
+  assign barred = (head_lo | head_hi) & missing_at[port_lo | port_hi];
+
+endmodule
+
+// Merge terms of the refill's lookahead: b | (a & port) is this port's own number for a
+// barred head and the released lookahead otherwise, and b is low in a reset, where the
+// released lookahead is low too. The VC is selected by the one-hot refill pick, which
+// arrives ahead of its encoded number; with no pick, as with a pick of VC 0, the refill's
+// VC number is 0.
+module wrap_read_select (
+  input  [7:1] pick,
+  input  [7:0] barred,
   input  [2:0] own,
   input        reset_n,
   output       a,
   output [2:0] b
 );
 
-  wire [7:0] missing_at = {2'b00, missing};
-  wire       barred = (head_lo | head_hi) & missing_at[port_lo | port_hi];
+  wire selected = (|(pick & barred[7:1])) | (~|pick & barred[0]);
 
-  assign a = ~barred;
-  assign b = {3{barred & reset_n}} & own;
-
-endmodule
-
-// Merge terms of the refill's VC, selected by the refill's VC number as the released
-// lookahead is
-module wrap_read_select (
-  input  [2:0]  vc,
-  input  [7:0]  a_vc,
-  input  [23:0] b_vc,
-  output        a,
-  output [2:0]  b
-);
-
-  assign a = a_vc[vc];
-  assign b = b_vc[3*vc+:3];
+  assign a = ~selected;
+  assign b = {3{selected & reset_n}} & own;
 
 endmodule
 

@@ -62,11 +62,12 @@ def plan():
         "lookahead_new": [("new", f"capture_lookahead[{k}]") for k in range(3)]}))
 
     # a refilled head onto a missing link, checked at each ring's read port before the
-    # refill's VC selects it, as the released lookahead is
-    a_vc = [("new", f"read_a_vc[{v}]") for v in range(8)]
-    b_vc = [("new", f"read_b_vc[{k}]") for k in range(24)]
+    # refill's VC selects it, as the released lookahead is. The select reads the one-hot
+    # refill pick, found as the D nets of in_flight outside a reset; run 27's first placement
+    # selected by the encoded VC number (the D nets of flight_vc) and read -88 ps there.
+    barred = [("new", f"read_barred[{v}]") for v in range(8)]
     for v in range(8):
-        terms = {"missing": missing, "own": own, "reset_n": reset_n, "a": [a_vc[v]], "b": b_vc[3 * v:3 * v + 3]}
+        terms = {"missing": missing, "barred": [barred[v]]}
         if v in (4, 7):
             for half in ("lo", "hi"):
                 terms[f"head_{half}"] = [("net", f"head_at_read_{v}_{half}")]
@@ -77,8 +78,8 @@ def plan():
             terms["port"] = [("net", f"port_at_read_{v}_{b}") for b in range(3)]
             instances.append((f"read{v}", "wrap_read", terms))
     instances.append(("read_select", "wrap_read_select", {
-        "vc": [("named", f"u_buffer.read_row_any[{4 + k}]") for k in range(3)],
-        "a_vc": a_vc, "b_vc": b_vc,
+        "pick": [("net", f"refill_pick_{v}") for v in range(1, 8)],
+        "barred": barred, "own": own, "reset_n": reset_n,
         "a": [("new", "read_a")], "b": [("new", f"read_b[{k}]") for k in range(3)]}))
     for k in range(3):
         instances.append((f"read_merge{k}", "wrap_merge", {
@@ -152,11 +153,13 @@ LATE_MODULES = {"wrap_read", "wrap_read_halves", "wrap_read_select", "wrap_direc
 # wiring (run 26 hung 16 fF on a lookahead register's QN). A net found only inverted gets
 # an inverter there instead.
 TAP = "BUFx2_ASAP7_75t_SL"
+WIDE_TAP = "BUFx4f_ASAP7_75t_SL"
+WIDE_USES = 6
 INVERTER = "INVx2_ASAP7_75t_SL"
-TAPPED_KINDS = ("qn", "net", "named")
+TAPPED_KINDS = ("qn", "net", "named", "d")
 # The register file's registers feed only its own read and write paths, which the patch's
 # gates join at their ends, so they are read directly.
-UNTAPPED_REGISTERS = re.compile(r"^\{qn \{(u_axi\.|u_csr\.|rst_csr\})")
+UNTAPPED_REGISTERS = re.compile(r"^\{(qn|d) \{(u_axi\.|u_csr\.|rst_csr\})")
 
 
 def main():
@@ -251,7 +254,7 @@ def main():
     for net, count in sorted(uses.items()):
         if count > 1:
             out = f"{{new {{tap_{len(tapped)}_out}}}}"
-            taps.append((f"{PREFIX}tap_{len(tapped)}", TAP, net, out))
+            taps.append((f"{PREFIX}tap_{len(tapped)}", WIDE_TAP if count > WIDE_USES else TAP, net, out))
             tapped[net] = out
     for cell in cells:
         cell[2] = [[pin, tapped.get(net, net)] for pin, net in cell[2]]

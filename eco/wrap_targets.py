@@ -94,6 +94,9 @@ def main():
                                          f"{index[5]} & ~{index[4]}")
             else:
                 targets[name] = select([register(e) for e in range(48)], index)
+    # The one-hot refill pick of each VC, which in_flight registers: its D net outside a reset
+    for v in range(1, 8):
+        targets[f"refill_pick_{v}"] = {"expr": f"D('u_buffer.in_flight[{v}]')", "care": "~Q('rst_buffer')"}
     print(json.dumps(targets, indent=1))
 
 
