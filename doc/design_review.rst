@@ -788,7 +788,14 @@ third structure's design.
        are merged into the select and need another form), tap critical
        registers through one buffer, and route only the touched nets.
      - Closing round record of the third patch; sign-off timing.
-     - open: found in run 26, not yet fixed
+     - open: the third structure (run 27) forms both terms beside the copies,
+       checks each ring's read port before the refill select (VCs 4 and 7 as
+       two halves, selected by the one-hot pick), reads the decoders' own
+       compares and taps shared nets; placed, it reads -8.4 ps on 2
+       endpoints with the revision's parasitics on untouched nets, and passes
+       ``equiv``. Routed (a whole-block retry of the detailed route) it read
+       -136.1 ps on 27 endpoints; two closing rounds reached +5.8 ps at 0.71%
+       touched (the rounds' extraction). Open until sign-off judges it
    * - W17
      - The patch script was edited while OpenROAD ran it, and OpenROAD reads
        a script as it runs, so run 26 stopped after saving the database and

@@ -1178,8 +1178,10 @@ route, and fills again. It writes the patched database as the variant
 round (``make wrap``) extracts the patched database itself, swaps threshold
 voltages on setup misses at 941.176 ps, slows hold misses with sign-off's zero
 margin everywhere and the flow's 15 ps at the inputs that the patch reached,
-and writes the variant ``wrap``, which ``signoff/torus_ingress_wrap.toml``
-judges. Its ``[frozen]`` table keeps pins, pin order, outline and clock tree
+and writes the variant ``wrap_round1``; a second round of the same script on
+the same extraction (swaps move no wire), with the launching registers among
+the cells it may swap, writes the variant ``wrap``, which
+``signoff/torus_ingress_wrap.toml`` judges. Its ``[frozen]`` table keeps pins, pin order, outline and clock tree
 against the 1.0625 GHz revision, with the six new registers excepted. The
 project's checks count the touched instances against 1% of that revision's
 (``make wrap-touched``), compare its clock tree cells (``make wrap-clock``)

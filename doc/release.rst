@@ -177,13 +177,19 @@ Version 1.1, not released
 
 Version 1.1 is to add revision 1.1, the wraparound enable (register ``WRAP``),
 as a functional ECO on the ECO revision, and to hand it over for tapeout in
-its place. It is not released: no commit signs it off. Two structures of the
+its place. It is not released: no commit signs it off. Three structures of the
 netlist patch have been tried. The first (run 25) missed setup by 650 ps at
 941.2 ps (review row W14). The second (run 26, c1020b5) checks the lookahead
 ahead of registers; it passes ``equiv``, ``frozen`` and ``routing``, touches
 532 of 87,749 instances (0.61%), and its netlist passes the scan shift,
 gate-level reset and clock gate enable checks, but setup reads -299.2 ps before
 its closing round and -229.2 ps after it, whose swaps break the 1% limit
-(review row W16). No sign-off run, views or DRC of revision 1.1 exist yet.
-The figures of the patched RTL's bench, checker, coverage and mutants are in
-the run 26 record. Release 1.0 (501e389) stays the release of record.
+(review row W16). The third (run 27; RTL and testbench of 46544a1) forms the
+missing ports and port number from the routing copies and checks the refill
+ahead of ``flight_port``: 301 instances, equivalent, -136.1 ps routed after a
+whole-block retry of the detailed route, and +5.8 ps with no failing endpoint
+after two closing rounds (624 instances touched, 0.71%), in the rounds' own
+extraction. Its sign-off run, views, DRC seeds and a release run of
+``make signoff`` are not recorded yet. The figures of the patched RTL's bench,
+checker, coverage and mutants are in the run 27 record. Release 1.0 (501e389)
+stays the release of record.

@@ -121,6 +121,11 @@ wrap-find-fault:
 		| tee $(WRAP_WORK)/find_fault.log
 	grep -q '^NET FINDER FAIL: no net computes turn_back_decoded' $(WRAP_WORK)/find_fault.log
 	@echo "wrap-find-fault: the merged turn-back select was reported as not found"
+	! $(PYTHON_EXE) eco/net_finder.py --netlist $(ECO_REVISION)/6_final.v --macros fakeregfile_128x64 \
+		--liberty $(WRAP_LIBERTY) --targets tests/cases/wrap_targets_care.json --out $(WRAP_WORK)/found_care_fault.json \
+		| tee $(WRAP_WORK)/find_care_fault.log
+	grep -q '^NET FINDER FAIL: no net computes refill_pick_mixed' $(WRAP_WORK)/find_care_fault.log
+	@echo "wrap-find-fault: a target on a care set that no net computes was reported as not found"
 
 # Write the plan
 wrap-plan: wrap-logic wrap-find wrap-synth
@@ -129,9 +134,10 @@ wrap-plan: wrap-logic wrap-find wrap-synth
 
 # Place and route the patch
 # Detailed routing runs on the flow's threads, alone on the machine. The router stopped on
-# the scan enable pin below in runs 25 and 26 (DRT-1231), on a net that the patch does not
-# touch, so that net is routed again from the start.
-WRAP_REROUTE_PINS := g_slice[3].u_slice.g_vc[1].g_entry[0].data[24]$$_DFF_P_/SE
+# the first scan enable pin below in runs 25 and 26 (DRT-1231), and on the second in run 27,
+# on nets that the patch does not touch, so those nets are routed again from the start.
+WRAP_REROUTE_PINS := g_slice[3].u_slice.g_vc[1].g_entry[0].data[24]$$_DFF_P_/SE \
+	g_slice[3].u_slice.g_vc[7].g_entry[0].data[16]$$_DFF_P_/SE
 wrap-patch: wrap-plan
 	test -f $(ECO_REVISION)/6_final.odb
 	rm -rf $(WRAP_PATCH_RESULTS) && mkdir -p $(WRAP_PATCH_RESULTS)
@@ -152,11 +158,26 @@ wrap:
 	signoff run $(WRAP_CONFIG) --only parasitics -D variant=wrap_patch -j $(ROUND_CORES) \
 		--out build/flow/$(DESIGN)/wrap_patch/extraction
 	test -s $(WRAP_PATCH_SPEF)/SS.spef && test -s $(WRAP_PATCH_SPEF)/FF.spef
-	rm -rf $(WRAP_RESULTS) && mkdir -p $(WRAP_RESULTS)
+	rm -rf $(WRAP_ROUND1_RESULTS) && mkdir -p $(WRAP_ROUND1_RESULTS)
 	ECO_IN_DB=$(CURDIR)/$(WRAP_PATCH_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(WRAP_PATCH_SPEF) \
-		ECO_OUT=$(CURDIR)/$(WRAP_RESULTS) ECO_ROUND=wrap_round1 CORE_PERIOD_PS=941.176 ECO_SETUP_MARGIN=10 \
+		ECO_OUT=$(CURDIR)/$(WRAP_ROUND1_RESULTS) ECO_ROUND=wrap_round1 CORE_PERIOD_PS=941.176 ECO_SETUP_MARGIN=10 \
 		ECO_HOLD_SCOPE=$(CURDIR)/$(WRAP_PATCH_RESULTS)/patch_endpoints.txt ECO_SCOPED_HOLD_MARGIN=15 \
-		$(call orfs_variant,wrap) run RUN_LOG_NAME_STEM=wrap_round1 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
+		$(call orfs_variant,wrap_round1) run RUN_LOG_NAME_STEM=wrap_round1 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
+	$(MAKE) --no-print-directory wrap-round2
+
+# Second round: the launching registers too, as the ECO revision's second round does. Swaps
+# move no wire, so the patched database's extraction stays exact for it. Run 27's first
+# round ended at -10.5 ps on 4 endpoints after its ten passes.
+WRAP_ROUND1_RESULTS := build/flow/$(DESIGN)/wrap_round1/results
+.PHONY: wrap-round2
+wrap-round2:
+	test -f $(WRAP_ROUND1_RESULTS)/6_final.odb
+	rm -rf $(WRAP_RESULTS) && mkdir -p $(WRAP_RESULTS)
+	ECO_IN_DB=$(CURDIR)/$(WRAP_ROUND1_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(WRAP_PATCH_SPEF) \
+		ECO_OUT=$(CURDIR)/$(WRAP_RESULTS) ECO_ROUND=wrap_round2 CORE_PERIOD_PS=941.176 ECO_SETUP_MARGIN=10 \
+		ECO_REGISTERS=1 \
+		ECO_HOLD_SCOPE=$(CURDIR)/$(WRAP_PATCH_RESULTS)/patch_endpoints.txt ECO_SCOPED_HOLD_MARGIN=15 \
+		$(call orfs_variant,wrap) run RUN_LOG_NAME_STEM=wrap_round2 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
 	$(call orfs_variant,wrap) do-gds
 	cp $(WRAP_SYNTH) $(ECO_REVISION)/6_final.sdc $(WRAP_PATCH_RESULTS)/scan_chains_cts.txt $(WRAP_RESULTS)/
 

@@ -290,6 +290,16 @@ typical-only model, so every slack here is an estimate.
      - not read
      - 87,749 + 532
      - 5e91922 with eco/wrap.patch of c1020b5, flow c1020b5
+   * - `Revision 1.1, third patch <27_wrap_patch3.rst>`_
+     - patch routed on the ECO revision, two closing rounds; sign-off run started
+     - -8.4 placed (``make wrap-judge``), -136.1 routed before the rounds, +5.8 after them (the rounds' extraction)
+     - -8.5 placed, -1,246.0 routed, 0.0 after
+     - +6.9 (FF)
+     - not read
+     - router's own report 1,206 items (66 shorts); 579,958 um
+     - not read
+     - 87,749 + 301
+     - 5e91922 with eco/wrap.patch of 46544a1, flow ccf4e1a and the second round of the commit that records this run
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

@@ -58,68 +58,81 @@ below are runs 20 and 22.
 **Revision 1.1 (the wraparound enable) is in progress and not signed off.**
 The interface specification adds the register `WRAP` (0x018), which makes a
 dimension a line without wraparound links, and the RTL and testbench change is
-eco/wrap.patch on the frozen RTL. Two netlist patches on the routed 1.0625 GHz
-revision have been tried, and both miss setup at 941.2 ps. The first
-([run 25](runs/25_wrap_patch_6434d9b.rst)) checked the lookahead in front of the
-released decoders and read -650.0 ps. The second
-([run 26](runs/26_wrap_patch2_c1020b5.rst), c1020b5) checks it ahead of
-registers: on the patched RTL the bench passes 16 of 16 items, coverage and
-mutants meet their bars, and a bound checker of the new structure saw 0
-mismatches in 22,711 heads and 11,156 landings, heads onto a missing link at
-both edges of ENABLE among them; the patch (532 instances, 0.61% against a limit of 1%) passes
-`equiv`, `frozen` and the sign-off `routing` check; setup reads -299.2 ps
-before its closing round and -229.2 ps after 1,375 SLVT swaps, which break the
-1% limit. Its causes and the third attempt are in that record. The base and
-the 1.0625 GHz revision were rebuilt from committed files in run 25 and repeat
-the release's figures. The revision 1.1 column below is run 26, on the scripts
-of c1020b5 and the testbench of 9fead3c; the other columns are runs 20 and 22.
+eco/wrap.patch on the frozen RTL. Three netlist patches on the routed 1.0625
+GHz revision have been tried. The first
+([run 25](runs/25_wrap_patch_6434d9b.rst)) checked the lookahead in front of
+the released decoders and read -650.0 ps at 941.2 ps; the second
+([run 26](runs/26_wrap_patch2_c1020b5.rst), c1020b5) checked it ahead of
+registers and read -299.2 ps before its closing round. The third
+([run 27](runs/27_wrap_patch3.rst), RTL and testbench of 46544a1, scripts of
+ccf4e1a) forms the missing ports and port number from the routing copies,
+moves the refill check ahead of `flight_port`, and reads the decoders' own
+compares and the rings' read ports, found by function: 301 instances (0.34%
+of 87,749, limit 1%), which pass `equiv` (6 of 6) and the touched, clock-cell
+and macro checks placed. Placed and timed with the revision's sign-off
+parasitics on the nets that it leaves alone, it reads -8.4 ps on 2 endpoints,
+against run 26's -299.2 ps on 218. On its RTL the bench passes 16 of 16 items,
+coverage and mutants meet their bars at both seeds, and the bound checker saw
+0 mismatches in 22,711 heads and 11,156 landings. Routed (the retry of the detailed route reworked the whole block after a
+stop on an untouched scan enable pin), it read -136.1 ps on 27 endpoints with
+its own extraction; two closing rounds of SLVT swaps (284, then 55 with the
+launching registers) took it to +5.8 ps with no failing endpoint, with 624
+instances touched (0.71%), the clock tree cells unchanged and the macros kept.
+The sign-off command on this revision was started after the rounds; its
+verdict is not in this commit. The base and the
+1.0625 GHz revision were rebuilt from committed files in run 27 and repeat the
+release's figures. The revision 1.1 column below is run 27 (rounds' figures, not sign-off's)
+where it gives one, else run 26, and says so; the other columns are runs 20
+and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **not signed off**: the second patch passes `equiv` 6 of 6, `frozen` 5 of 5 and `routing` 5 of 5; setup misses; no full run | run 20, 1b8517e; run 22, 501e389 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **not signed off**: the third patch passes `equiv` 6 of 6 placed (run 27); the second passed `equiv`, `frozen` 5 of 5 and `routing` 5 of 5 (run 26); no full run | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
 | Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | not run | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
-| Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of c1020b5, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches | run 20; run 26 |
-| Coverage, lines and branches | at least 90% | pass | same RTL | 788 of 788 lines, 282 of 283 branches | run 20; run 26 |
-| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 18 of 20 at the committed seed, 27 of 30 and 17 of 20 at seed 2 | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
+| Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of 46544a1, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches, and its three fault cases fail it | run 20; run 27 |
+| Coverage, lines and branches | at least 90% | pass | same RTL | 100% of lines, 282 of 283 branches | run 20; run 27 |
+| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 17 of 20 at the committed seed (one mutant in the new logic, caught) and at seed 2 (run 27, 46544a1) | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | pass unchanged; routing does not enter them | `make model`, f1a1719 |
-| Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 532 instances | run 20 |
+| Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 301 instances (run 27) | run 20; run 27 |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
-| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | `routing` 5 of 5 (0 shorts, 0 opens, 586,061 um); the router's own report keeps 3,259 items (1,179 shorts) that the sign-off check does not find; DRC and LVS not run | run 20 |
-| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | **-299.2 ps** on 218 endpoints after the second patch, -229.2 ps after the closing round's swaps (round's own extraction, not sign-off); the first patch read -650.0 ps | run 20 |
-| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | +24.1 ps SS, +8.7 ps FF in the round's estimate; sign-off not run | run 20 |
+| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | run 27: 579,958 um; the router's own report keeps 1,206 items (66 shorts) after a whole-block retry; the sign-off `routing` check is in the started run; run 26: `routing` 5 of 5 | run 20 |
+| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | +5.8 ps after two closing rounds (run 27, the rounds' own extraction, not sign-off), from -136.1 ps on 27 endpoints routed and -8.4 ps placed; run 26: -299.2 ps, run 25: -650.0 ps | run 20 |
+| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | +21.7 ps SS, +6.9 ps FF in the rounds' estimate (run 27); sign-off in the started run | run 20 |
 | Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | not run | run 20 |
-| Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 532 of 87,749 (0.61%, limit 1%) before the closing round, 1,830 (2.09%) after it | `make eco-touched`, run 20 |
-| SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 9.5% (11.1% after the round) | `make check-vt`, `make eco-vt`, run 20 |
-| Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept | `make eco-macros`, run 20 |
-| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | tree cells unchanged (1,883), skew not measured | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
-| LVS, equivalence, structure, crossings | pass | pass | pass | equivalence with the patched synthesis passes; the rest not run | run 20 |
+| Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 624 of 87,749 (0.71%, limit 1%): 301 patch instances and 339 swaps (run 27); run 26: 2.09% | `make eco-touched`, run 20 |
+| SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 10.2% (run 27) | `make check-vt`, `make eco-vt`, run 20 |
+| Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept; frozen 5 of 5 on the routed patch (run 27) | `make eco-macros`, run 20 |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | tree cells unchanged (1,883, run 27), skew not measured | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
+| LVS, equivalence, structure, crossings | pass | pass | pass | equivalence with the patched synthesis passes placed and routed (run 27); the rest in the started run | run 20 |
 | Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | not run | run 20 |
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | not run | run 20 |
 | Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | not run | run 20 |
 | DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | not run | run 20 |
 | Constraints (sdc, constrained, exceptions) | pass | pass | pass | not run | run 20 |
-| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | scan shift (13,189 flops), gate-level reset and clock gate enables pass on the second patch; the rest not run | run 20's own checks; run 26 |
+| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | run 26's patch passed scan shift (13,189 flops), gate-level reset and clock gate enables; not run on run 27's | run 20's own checks; run 26 |
 | Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | not run | `make views`, `make views-check`, runs 20, 22 and 23 |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 is not signed off (`wrap_revision` in signoff/pending), after
-  two of the three attempts that a missed target gets. The second patch
-  (run 26) is proven equivalent, touches 0.61% of the instances and passes the
-  sign-off `routing` check, but setup reads -299.2 ps at 941.2 ps: its
-  missing-port and port-number registers stand 250 um from their readers, the
-  refill check follows the late refill select, and the patch's taps and a
-  whole-block detailed reroute slow the released decoders by about 100 ps
-  (review row W16). The router's own report keeps 3,259 items that the
-  sign-off check does not find. The closing round's scoped hold list now
-  resolves every pin (W15). On the second patch's netlist the scan
-  shift simulation (16 chains, 13,189 flops), the gate-level reset simulation
-  and the clock gate enable check pass. Not run on revision 1.1: the sign-off
-  command on
-  `signoff/torus_ingress_wrap.toml`, its views and their comparison with the
-  1.0625 GHz revision's abstract (`make wrap-views-compare`), DRC with further
-  seeds, and `make signoff` of a release commit with the three revisions.
+* Revision 1.1 is not signed off (`wrap_revision` in signoff/pending). The
+  third patch (run 27) is the third attempt: equivalent, 0.71% touched with
+  its two closing rounds, and +5.8 ps of setup at 941.2 ps in the rounds' own
+  extraction. Its sign-off run was started after the rounds and had not ended
+  at this commit. Weaknesses found: the detailed route's retry after a stop
+  on an untouched scan enable pin (DRT-1231) reworks the whole block, which
+  cost the routed patch about 130 ps against its placement (run 27's record)
+  and leaves 1,206 items in the router's own report, 66 of them shorts, some
+  at the patch's nets; the Makefile now routes both known pins' nets from the
+  start, and a route of the touched nets alone (the wires of the others held)
+  is not written. Not run on revision 1.1: its scan shift, gate-level reset
+  and clock gate enable checks on run 27's netlist, its views and their
+  comparison with the 1.0625 GHz revision's abstract
+  (`make wrap-views-compare`), DRC with further seeds, and `make signoff` of
+  a release commit with the three revisions. CI was last run on ee467c7 (7 of
+  7 steps in 8 min 27 s, clean clone, empty HOME); the function checks that CI
+  runs for revision 1.1 (`make function-wrap`) passed on 46544a1 by its sign-off
+  command on 3 threads, but CI itself was not run again.
 * The lock now carries the die-area goal (at most 32,597 um2); `signoff lock`
   prints LOCK PASS. The outline of every revision is the 399.76 x 81.54 um die
   (32,596.4 um2). On the rebuilt 1.0625 GHz revision, `signoff run
