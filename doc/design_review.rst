@@ -795,7 +795,9 @@ third structure's design.
        endpoints with the revision's parasitics on untouched nets, and passes
        ``equiv``. Routed (a whole-block retry of the detailed route) it read
        -136.1 ps on 27 endpoints; two closing rounds reached +5.8 ps at 0.71%
-       touched (the rounds' extraction). Open until sign-off judges it
+       touched, and sign-off read +5.8 ps setup and +6.9 ps hold at FF with 28
+       checks passed; open for the two slew pins of one patch net that fail
+       ``electrical`` and for the release run
    * - W17
      - The patch script was edited while OpenROAD ran it, and OpenROAD reads
        a script as it runs, so run 26 stopped after saving the database and

@@ -189,7 +189,9 @@ missing ports and port number from the routing copies and checks the refill
 ahead of ``flight_port``: 301 instances, equivalent, -136.1 ps routed after a
 whole-block retry of the detailed route, and +5.8 ps with no failing endpoint
 after two closing rounds (624 instances touched, 0.71%), in the rounds' own
-extraction. Its sign-off run, views, DRC seeds and a release run of
-``make signoff`` are not recorded yet. The figures of the patched RTL's bench,
+extraction; its sign-off run confirmed the timing (+5.8 ps setup, +6.9 ps
+hold at FF) with 28 checks passed, and failed ``electrical`` on two slew pins
+of one patch net and ``record`` for want of a ``--record`` row. Its views, DRC
+seeds and a release run of ``make signoff`` are not recorded yet. The figures of the patched RTL's bench,
 checker, coverage and mutants are in the run 27 record. Release 1.0 (501e389)
 stays the release of record.

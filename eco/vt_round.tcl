@@ -120,6 +120,39 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   eco_report "setup pass $pass, [llength $paths] endpoints under the margin, [dict size $targets] cells to SLVT"
 }
 
+# Swap the drivers of slew misses
+# With ECO_SLEW set, each net whose pins break the maximum transition at SS has its driver
+# swapped to SLVT, which drives harder in the same footprint. Run 27's sign-off found two
+# such pins on one of the patch's nets, which the setup passes do not look at.
+if {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line all pin_name]} { continue }
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} { error "eco round: slew miss on $pin_name, which the timer cannot find" }
+      set net [get_nets -quiet -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [swappable $driver]
+        if {$inst eq ""} { continue }
+        set target [swap_master [get_property $inst ref_name] {_R _L} _SL]
+        if {$target ne ""} { dict set drivers [get_full_name $inst] [list $inst $target] }
+      }
+    }
+    if {![dict size $drivers]} { break }
+    dict for {name swap} $drivers { replace_cell {*}$swap }
+    incr sped [dict size $drivers]
+    puts "eco round: slew pass $pass, [dict size $drivers] drivers to SLVT: [join [dict keys $drivers] {, }]"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set report [sta::redirect_string_end]
+  puts "eco round: slew misses left at SS:\n[string trim $report]"
+}
+
 # Slow the hold paths
 # A hold miss at FF gets its cells swapped to a slower threshold voltage, one step at a
 # time, where the cell's setup slack at SS stays above the margin. The launching register

@@ -167,7 +167,8 @@ wrap:
 
 # Second round: the launching registers too, as the ECO revision's second round does. Swaps
 # move no wire, so the patched database's extraction stays exact for it. Run 27's first
-# round ended at -10.5 ps on 4 endpoints after its ten passes.
+# round ended at -10.5 ps on 4 endpoints after its ten passes. The round also swaps the
+# drivers of slew misses (ECO_SLEW), two of which run 27's sign-off found on a patch net.
 WRAP_ROUND1_RESULTS := build/flow/$(DESIGN)/wrap_round1/results
 .PHONY: wrap-round2
 wrap-round2:
@@ -175,7 +176,7 @@ wrap-round2:
 	rm -rf $(WRAP_RESULTS) && mkdir -p $(WRAP_RESULTS)
 	ECO_IN_DB=$(CURDIR)/$(WRAP_ROUND1_RESULTS)/6_final.odb ECO_SPEF=$(CURDIR)/$(WRAP_PATCH_SPEF) \
 		ECO_OUT=$(CURDIR)/$(WRAP_RESULTS) ECO_ROUND=wrap_round2 CORE_PERIOD_PS=941.176 ECO_SETUP_MARGIN=10 \
-		ECO_REGISTERS=1 \
+		ECO_REGISTERS=1 ECO_SLEW=1 \
 		ECO_HOLD_SCOPE=$(CURDIR)/$(WRAP_PATCH_RESULTS)/patch_endpoints.txt ECO_SCOPED_HOLD_MARGIN=15 \
 		$(call orfs_variant,wrap) run RUN_LOG_NAME_STEM=wrap_round2 RUN_SCRIPT=$(CURDIR)/eco/vt_round.tcl
 	$(call orfs_variant,wrap) do-gds

@@ -197,11 +197,39 @@ inverter and three OA gates, 180 ps) where the placement estimate had them faste
 endpoints that the patch does not reach (the counters' clock gates, the copies, the
 allocator flag) point at the whole-block reroute of the retry, as in run 26.
 
+Sign-off run and own checks
+---------------------------
+
+``signoff run signoff/torus_ingress_wrap.toml --out build/signoff/wrap -j 12`` on the
+variant ``wrap`` after the two rounds (06:10 to 06:33, without ``--record``)::
+
+   SIGNOFF FAIL torus_ingress_wrap (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+   fail slew/func/SS: 2 pins over; worst wrap_eco_copy_cell7/B 0.3319 ns (at most 0.32), wrap_eco_copy_cell4/Y 0.3243 ns (at most 0.32)
+   fail slew/shift/SS: the same two pins
+   error run: runs/signoff.csv has no row for torus_ingress_wrap: run once with --record, and commit it
+
+Every other check passed: ``equiv`` 6 of 6, ``frozen`` 5 of 5, ``routing`` 5 of 5 (the router's
+1,206 items, 66 shorts among them, are not sign-off findings; LVS passed 7 of 7 and the DRC
+deck passed on its 72 windows), ``slack`` 36 of 36 (setup +5.8 ps at SS, hold +6.9 ps at FF,
++15.3 ps at TT, +21.7 ps at SS), ``clocks`` 16 of 16 (``clk_core`` skew 51.3 ps), ``power``
+(122.5 mW at TT on the workload, 94.2 mW of it in the SRAMs' Liberty and the specification's
+2.0 mW each), ``ir`` (12.4 mV, 1.77%), ``gatesim`` 24 of 24, bench 16 of 16, coverage,
+mutants, ``rtl``, ``lvs``, ``drc``, ``goals`` 4 of 4 (the die 32,596 um2). ``record`` fails
+because no ``--record`` run of this configuration has written its row yet; a release run
+of ``make signoff`` writes it.
+
+The two slew pins are one net of the patch: ``wrap_eco_copy_cell4`` (a NAND2x1 LVT of the
+copy's next state, beside the register file) drives the 250 um to the copy's registers
+beside the decoders. The patch mapped that module for area, not speed.
+
+Own checks on this netlist: ``make scan-sim`` with the patch's chain list (16 chains,
+13,179 flops, SCAN PASS), ``make gate-sim`` (20 outputs known 179 core cycles after reset),
+``make check-gate-enables`` (136 clock gates, no enable in the fan-out of the 468 pick-loop
+registers), ``make wrap-touched`` (624, 0.71%), ``wrap-clock``, ``wrap-macros``,
+``wrap-vt`` (10.2%): all pass.
+
 Not run
 -------
 
-At the time of this record: the sign-off command in full on ``signoff/torus_ingress_wrap.toml``
-(started on the variant ``wrap`` after the rounds; its outcome is recorded below when it
-ends), the scan shift, gate-level reset and clock gate enable checks on this netlist, the
-views of revision 1.1 and their comparison, DRC with further seeds, and ``make signoff`` of
-a release commit with three revisions.
+The views of revision 1.1 and their comparison, DRC with further seeds, and
+``make signoff`` of a release commit with three revisions.

@@ -291,12 +291,12 @@ typical-only model, so every slack here is an estimate.
      - 87,749 + 532
      - 5e91922 with eco/wrap.patch of c1020b5, flow c1020b5
    * - `Revision 1.1, third patch <27_wrap_patch3.rst>`_
-     - patch routed on the ECO revision, two closing rounds; sign-off run started
-     - -8.4 placed (``make wrap-judge``), -136.1 routed before the rounds, +5.8 after them (the rounds' extraction)
+     - patch routed on the ECO revision, two closing rounds; sign-off: 28 passed, electrical (2 slew pins of a patch net) and record failed
+     - -8.4 placed (``make wrap-judge``), -136.1 routed before the rounds, +5.8 after them (sign-off +5.8)
      - -8.5 placed, -1,246.0 routed, 0.0 after
      - +6.9 (FF)
      - not read
-     - router's own report 1,206 items (66 shorts); 579,958 um
+     - sign-off routing 5 of 5, DRC deck 0 on 72 windows, LVS pass (router's own report 1,206 items); 579,958 um
      - not read
      - 87,749 + 301
      - 5e91922 with eco/wrap.patch of 46544a1, flow ccf4e1a and the second round of the commit that records this run

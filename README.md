@@ -78,8 +78,11 @@ stop on an untouched scan enable pin), it read -136.1 ps on 27 endpoints with
 its own extraction; two closing rounds of SLVT swaps (284, then 55 with the
 launching registers) took it to +5.8 ps with no failing endpoint, with 624
 instances touched (0.71%), the clock tree cells unchanged and the macros kept.
-The sign-off command on this revision was started after the rounds; its
-verdict is not in this commit. The base and the
+The sign-off command on it gave **SIGNOFF FAIL** with 28 checks passed (setup
++5.8 ps and hold +6.9 ps at FF among them, `equiv`, `frozen`, `routing`, LVS,
+DRC on its 72 windows) and two failed: `electrical`, on two pins of one patch
+net over the 320 ps slew limit by 4 and 12 ps, and `record`, since no
+`--record` run has written its row. The base and the
 1.0625 GHz revision were rebuilt from committed files in run 27 and repeat the
 release's figures. The revision 1.1 column below is run 27 (rounds' figures, not sign-off's)
 where it gives one, else run 26, and says so; the other columns are runs 20
@@ -87,7 +90,7 @@ and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **not signed off**: the third patch passes `equiv` 6 of 6 placed (run 27); the second passed `equiv`, `frozen` 5 of 5 and `routing` 5 of 5 (run 26); no full run | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF FAIL** (run 27): 28 passed; failed: `electrical` (2 slew pins of a patch net, 331.9 and 324.3 ps against 320) and `record` (no `--record` row yet); N/A: antenna, rebuilt, levels, faults | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
 | Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | not run | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of 46544a1, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches, and its three fault cases fail it | run 20; run 27 |
@@ -96,21 +99,21 @@ and 22.
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | pass unchanged; routing does not enter them | `make model`, f1a1719 |
 | Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 301 instances (run 27) | run 20; run 27 |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
-| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | run 27: 579,958 um; the router's own report keeps 1,206 items (66 shorts) after a whole-block retry; the sign-off `routing` check is in the started run; run 26: `routing` 5 of 5 | run 20 |
-| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | +5.8 ps after two closing rounds (run 27, the rounds' own extraction, not sign-off), from -136.1 ps on 27 endpoints routed and -8.4 ps placed; run 26: -299.2 ps, run 25: -650.0 ps | run 20 |
-| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | +21.7 ps SS, +6.9 ps FF in the rounds' estimate (run 27); sign-off in the started run | run 20 |
-| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | not run | run 20 |
+| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | `routing` 5 of 5, 579,958 um (run 27); the router's own report keeps 1,206 items (66 shorts) after a whole-block retry, which LVS and the DRC deck do not confirm | run 20 |
+| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | met: 36 of 36 slack items; **+5.8 ps** at 941.2 ps after two closing rounds (run 27), from -136.1 ps on 27 endpoints routed and -8.4 ps placed; run 26: -299.2 ps, run 25: -650.0 ps | run 20 |
+| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | met (+6.9 ps at FF, +15.3 ps at TT, +21.7 ps at SS; run 27) | run 20 |
+| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | **11 of 13**: two pins of one patch net over the slew limit at SS in both modes (run 27) | run 20 |
 | Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 624 of 87,749 (0.71%, limit 1%): 301 patch instances and 339 swaps (run 27); run 26: 2.09% | `make eco-touched`, run 20 |
 | SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 10.2% (run 27) | `make check-vt`, `make eco-vt`, run 20 |
 | Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept; frozen 5 of 5 on the routed patch (run 27) | `make eco-macros`, run 20 |
-| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | tree cells unchanged (1,883, run 27), skew not measured | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
-| LVS, equivalence, structure, crossings | pass | pass | pass | equivalence with the patched synthesis passes placed and routed (run 27); the rest in the started run | run 20 |
-| Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | not run | run 20 |
-| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | not run | run 20 |
-| Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | not run | run 20 |
-| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | not run | run 20 |
-| Constraints (sdc, constrained, exceptions) | pass | pass | pass | not run | run 20 |
-| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | run 26's patch passed scan shift (13,189 flops), gate-level reset and clock gate enables; not run on run 27's | run 20's own checks; run 26 |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | 51.3 ps at SS; tree cells unchanged (1,883; run 27) | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
+| LVS, equivalence, structure, crossings | pass | pass | pass | pass (run 27) | run 20 |
+| Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | 16 of 16 (run 27) | run 20 |
+| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | 12.4 mV, 1.77% (run 27) | run 20 |
+| Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | 122.5 mW, 94.2 mW of it in the SRAMs (run 27) | run 20 |
+| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | pass (run 27) | run 20 |
+| Constraints (sdc, constrained, exceptions) | pass | pass | pass | pass (run 27) | run 20 |
+| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | scan shift (16 chains, 13,179 flops), gate-level reset and clock gate enables pass on run 27's netlist; the rest not run | run 20's own checks; run 26 |
 | Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | not run | `make views`, `make views-check`, runs 20, 22 and 23 |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
@@ -118,15 +121,15 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * Revision 1.1 is not signed off (`wrap_revision` in signoff/pending). The
   third patch (run 27) is the third attempt: equivalent, 0.71% touched with
   its two closing rounds, and +5.8 ps of setup at 941.2 ps in the rounds' own
-  extraction. Its sign-off run was started after the rounds and had not ended
-  at this commit. Weaknesses found: the detailed route's retry after a stop
+  extraction, which sign-off confirms (+5.8 ps setup, +6.9 ps hold at FF);
+  its sign-off run fails `electrical` on two slew pins of one patch net (the
+  copy's next state, a NAND2x1 LVT driving 250 um) and `record`. Weaknesses found: the detailed route's retry after a stop
   on an untouched scan enable pin (DRT-1231) reworks the whole block, which
   cost the routed patch about 130 ps against its placement (run 27's record)
   and leaves 1,206 items in the router's own report, 66 of them shorts, some
   at the patch's nets; the Makefile now routes both known pins' nets from the
   start, and a route of the touched nets alone (the wires of the others held)
-  is not written. Not run on revision 1.1: its scan shift, gate-level reset
-  and clock gate enable checks on run 27's netlist, its views and their
+  is not written. Not run on revision 1.1: its views and their
   comparison with the 1.0625 GHz revision's abstract
   (`make wrap-views-compare`), DRC with further seeds, and `make signoff` of
   a release commit with the three revisions. CI was last run on ee467c7 (7 of
