@@ -762,8 +762,8 @@ third structure's design.
        multiplexer stand in front of the decoder, and size each cell that
        takes over a register's loads to the drive that it replaces.
      - Closing round record of the second patch; sign-off timing.
-     - open: the second structure (run 26) checks ahead of registers and
-       reads -299.2 ps before its round, -229.2 ps after it; see W16
+     - closed with W16: the second structure (run 26) read -299.2 ps before
+       its round; the third (run 27) signs off at +5.8 ps
    * - W15
      - The closing round's list of the inputs that the patch reaches holds
        the database's escaped names, which ``get_pins`` reads as patterns,
@@ -788,16 +788,16 @@ third structure's design.
        are merged into the select and need another form), tap critical
        registers through one buffer, and route only the touched nets.
      - Closing round record of the third patch; sign-off timing.
-     - open: the third structure (run 27) forms both terms beside the copies,
+     - closed: the third structure (run 27) forms both terms beside the copies,
        checks each ring's read port before the refill select (VCs 4 and 7 as
        two halves, selected by the one-hot pick), reads the decoders' own
        compares and taps shared nets; placed, it reads -8.4 ps on 2
        endpoints with the revision's parasitics on untouched nets, and passes
        ``equiv``. Routed (a whole-block retry of the detailed route) it read
        -136.1 ps on 27 endpoints; two closing rounds reached +5.8 ps at 0.71%
-       touched, and sign-off read +5.8 ps setup and +6.9 ps hold at FF with 28
-       checks passed; open for the two slew pins of one patch net that fail
-       ``electrical`` and for the release run
+       touched, and the sign-off command gave SIGNOFF PASS (29 passed, setup
+       +5.8 ps, hold +6.9 ps at FF) after a slew pass on one patch driver.
+       Closed on run 27's database; no release run yet
    * - W17
      - The patch script was edited while OpenROAD ran it, and OpenROAD reads
        a script as it runs, so run 26 stopped after saving the database and

@@ -189,9 +189,11 @@ missing ports and port number from the routing copies and checks the refill
 ahead of ``flight_port``: 301 instances, equivalent, -136.1 ps routed after a
 whole-block retry of the detailed route, and +5.8 ps with no failing endpoint
 after two closing rounds (624 instances touched, 0.71%), in the rounds' own
-extraction; its sign-off run confirmed the timing (+5.8 ps setup, +6.9 ps
-hold at FF) with 28 checks passed, and failed ``electrical`` on two slew pins
-of one patch net and ``record`` for want of a ``--record`` row. Its views, DRC
-seeds and a release run of ``make signoff`` are not recorded yet. The figures of the patched RTL's bench,
+extraction; its first sign-off run failed ``electrical`` on two slew pins of
+one patch net, a slew pass in the second round cleared them, and ``signoff
+run signoff/torus_ingress_wrap.toml --record`` then gave SIGNOFF PASS with 29
+checks (setup +5.8 ps, hold +6.9 ps at FF) on a database of that session
+(scripts of 024d537). Its views, DRC seeds, ``--release`` and a release run of
+``make signoff`` are not recorded yet, so version 1.1 is not released. The figures of the patched RTL's bench,
 checker, coverage and mutants are in the run 27 record. Release 1.0 (501e389)
 stays the release of record.

@@ -228,8 +228,39 @@ Own checks on this netlist: ``make scan-sim`` with the patch's chain list (16 ch
 registers), ``make wrap-touched`` (624, 0.71%), ``wrap-clock``, ``wrap-macros``,
 ``wrap-vt`` (10.2%): all pass.
 
+Slew pass and the sign-off runs after it
+----------------------------------------
+
+``eco/vt_round.tcl`` gained a slew pass (``ECO_SLEW``: the driver of each net with a slew
+miss at SS goes to SLVT, same footprint), which ``make wrap-round2`` now sets. Run again
+from round 1's database (06:35 to 06:42), round 2 made the same 55 setup swaps and the
+slew pass swapped ``wrap_eco_copy_cell4`` to SLVT (56 cells in the round; 624 instances
+touched in total, 0.71%; SLVT 10.2%; clock cells and macros unchanged). Sign-off on that
+database:
+
+* ``signoff run signoff/torus_ingress_wrap.toml --out build/signoff/wrap2 -j 12``
+  (06:42 to 07:03)::
+
+     SIGNOFF FAIL torus_ingress_wrap (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+  ``electrical`` 13 of 13; every other figure as in the first run (setup +5.8 ps, hold
+  +6.9 ps at FF, power 122.5 mW, IR 1.77%, ``clk_core`` skew 51.3 ps, 579,958 um).
+* ``signoff run signoff/torus_ingress_wrap.toml --record --out build/signoff/wrap3 -j 12``
+  (07:04 to 07:28), which wrote the configuration's row in ``runs/signoff.csv``::
+
+     SIGNOFF PASS torus_ingress_wrap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks on this netlist pass again: scan shift (16 chains, 13,179 flops), gate-level
+reset, clock gate enables.
+
+This is the sign-off command's verdict on one database built in this session from
+committed files (024d537's scripts), not a release run: ``make signoff`` of a release
+commit, which rebuilds all three revisions and runs every lane, has not been run with
+revision 1.1, nor have its views, their comparison with the 1.0625 GHz revision's
+abstract, ``signoff run --release`` and DRC with further seeds.
+
 Not run
 -------
 
-The views of revision 1.1 and their comparison, DRC with further seeds, and
-``make signoff`` of a release commit with three revisions.
+The views of revision 1.1 and their comparison, ``signoff run --release``, DRC with
+further seeds, and ``make signoff`` of a release commit with three revisions.

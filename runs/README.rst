@@ -291,7 +291,7 @@ typical-only model, so every slack here is an estimate.
      - 87,749 + 532
      - 5e91922 with eco/wrap.patch of c1020b5, flow c1020b5
    * - `Revision 1.1, third patch <27_wrap_patch3.rst>`_
-     - patch routed on the ECO revision, two closing rounds; sign-off: 28 passed, electrical (2 slew pins of a patch net) and record failed
+     - patch routed on the ECO revision, two closing rounds; SIGNOFF PASS (29 passed, ``--record``) after a slew pass on one patch driver
      - -8.4 placed (``make wrap-judge``), -136.1 routed before the rounds, +5.8 after them (sign-off +5.8)
      - -8.5 placed, -1,246.0 routed, 0.0 after
      - +6.9 (FF)

@@ -37,3 +37,22 @@ torus_ingress_eco,synth_cells,84396
 torus_ingress_eco,throughput_gbps,270.695
 torus_ingress_eco,timed_endpoints,55648
 torus_ingress_eco,wire_length_um,574109
+torus_ingress_wrap,bench_cycles,4826
+torus_ingress_wrap,bench_head_latency_granted,6
+torus_ingress_wrap,bench_head_latency_owned,5
+torus_ingress_wrap,bench_in_flits_per_cycle,1
+torus_ingress_wrap,bench_out_flits_per_cycle,0.9952
+torus_ingress_wrap,bench_stream_flits_per_cycle,1
+torus_ingress_wrap,cell_area_um2,12188.6
+torus_ingress_wrap,core_area_um2,31557.4
+torus_ingress_wrap,die_area_um2,32596.4
+torus_ingress_wrap,excepted_endpoints,0
+torus_ingress_wrap,exceptions,2
+torus_ingress_wrap,hold_slack_ns,0.006916
+torus_ingress_wrap,period_ns,0.941176
+torus_ingress_wrap,power_mw,122.511
+torus_ingress_wrap,setup_slack_ns,0.005793
+torus_ingress_wrap,synth_cells,84532
+torus_ingress_wrap,throughput_gbps,270.695
+torus_ingress_wrap,timed_endpoints,55672
+torus_ingress_wrap,wire_length_um,579958

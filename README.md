@@ -55,7 +55,8 @@ and constraints at the head of main are those of 501e389, except the report
 line of the ECO round (acbd103, which changes no swap), and the figures
 below are runs 20 and 22.
 
-**Revision 1.1 (the wraparound enable) is in progress and not signed off.**
+**Revision 1.1 (the wraparound enable) passes the sign-off command on one
+database of this session, and has no release run yet.**
 The interface specification adds the register `WRAP` (0x018), which makes a
 dimension a line without wraparound links, and the RTL and testbench change is
 eco/wrap.patch on the frozen RTL. Three netlist patches on the routed 1.0625
@@ -78,11 +79,15 @@ stop on an untouched scan enable pin), it read -136.1 ps on 27 endpoints with
 its own extraction; two closing rounds of SLVT swaps (284, then 55 with the
 launching registers) took it to +5.8 ps with no failing endpoint, with 624
 instances touched (0.71%), the clock tree cells unchanged and the macros kept.
-The sign-off command on it gave **SIGNOFF FAIL** with 28 checks passed (setup
-+5.8 ps and hold +6.9 ps at FF among them, `equiv`, `frozen`, `routing`, LVS,
-DRC on its 72 windows) and two failed: `electrical`, on two pins of one patch
-net over the 320 ps slew limit by 4 and 12 ps, and `record`, since no
-`--record` run has written its row. The base and the
+The sign-off command's first run on it failed `electrical` on two pins of
+one patch net over the 320 ps slew limit (by 4 and 12 ps); a slew pass in the
+second round (one driver to SLVT) cleared them, and `signoff run
+signoff/torus_ingress_wrap.toml --record` then gave **SIGNOFF PASS** with 29
+checks passed (setup +5.8 ps at SS, hold +6.9 ps at FF, `equiv`, `frozen`,
+`routing`, LVS, DRC on its 72 windows, IR 1.77%, 122.5 mW). That database was
+built in this session from committed files (scripts of 024d537); `make
+signoff` of a release commit with the three revisions, `--release`, the
+views and DRC with further seeds have not been run on revision 1.1. The base and the
 1.0625 GHz revision were rebuilt from committed files in run 27 and repeat the
 release's figures. The revision 1.1 column below is run 27 (rounds' figures, not sign-off's)
 where it gives one, else run 26, and says so; the other columns are runs 20
@@ -90,7 +95,7 @@ and 22.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF FAIL** (run 27): 28 passed; failed: `electrical` (2 slew pins of a patch net, 331.9 and 324.3 ps against 320) and `record` (no `--record` row yet); N/A: antenna, rebuilt, levels, faults | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (run 27, `--record`): 29 passed; N/A: antenna, rebuilt, levels, faults, record. The run before the slew pass failed `electrical` (2 pins) and `record` | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
 | Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | not run | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of 46544a1, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches, and its three fault cases fail it | run 20; run 27 |
@@ -102,7 +107,7 @@ and 22.
 | Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | `routing` 5 of 5, 579,958 um (run 27); the router's own report keeps 1,206 items (66 shorts) after a whole-block retry, which LVS and the DRC deck do not confirm | run 20 |
 | Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | met: 36 of 36 slack items; **+5.8 ps** at 941.2 ps after two closing rounds (run 27), from -136.1 ps on 27 endpoints routed and -8.4 ps placed; run 26: -299.2 ps, run 25: -650.0 ps | run 20 |
 | Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | met (+6.9 ps at FF, +15.3 ps at TT, +21.7 ps at SS; run 27) | run 20 |
-| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | **11 of 13**: two pins of one patch net over the slew limit at SS in both modes (run 27) | run 20 |
+| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | 13 of 13 after the slew pass (run 27); 11 of 13 before it | run 20 |
 | Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 624 of 87,749 (0.71%, limit 1%): 301 patch instances and 339 swaps (run 27); run 26: 2.09% | `make eco-touched`, run 20 |
 | SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 10.2% (run 27) | `make check-vt`, `make eco-vt`, run 20 |
 | Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept; frozen 5 of 5 on the routed patch (run 27) | `make eco-macros`, run 20 |
@@ -118,12 +123,11 @@ and 22.
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 is not signed off (`wrap_revision` in signoff/pending). The
+* Revision 1.1 is not released (`wrap_revision` in signoff/pending). The
   third patch (run 27) is the third attempt: equivalent, 0.71% touched with
-  its two closing rounds, and +5.8 ps of setup at 941.2 ps in the rounds' own
-  extraction, which sign-off confirms (+5.8 ps setup, +6.9 ps hold at FF);
-  its sign-off run fails `electrical` on two slew pins of one patch net (the
-  copy's next state, a NAND2x1 LVT driving 250 um) and `record`. Weaknesses found: the detailed route's retry after a stop
+  its two closing rounds, and SIGNOFF PASS from the sign-off command (29
+  checks, `--record`) after a slew pass on one patch driver, on a database of
+  this session rather than from a release run. Weaknesses found: the detailed route's retry after a stop
   on an untouched scan enable pin (DRT-1231) reworks the whole block, which
   cost the routed patch about 130 ps against its placement (run 27's record)
   and leaves 1,206 items in the router's own report, 66 of them shorts, some
