@@ -136,10 +136,9 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   is not written. Not run on revision 1.1: its views and their
   comparison with the 1.0625 GHz revision's abstract
   (`make wrap-views-compare`), DRC with further seeds, and `make signoff` of
-  a release commit with the three revisions. CI was last run on ee467c7 (7 of
-  7 steps in 8 min 27 s, clean clone, empty HOME); the function checks that CI
-  runs for revision 1.1 (`make function-wrap`) passed on 46544a1 by its sign-off
-  command on 3 threads, but CI itself was not run again.
+  a release commit with the three revisions. CI (`.ci/run` in a clean clone with an empty
+  HOME) passed 7 of 7 steps in 10 min 3 s on a39b344, the function checks of
+  the third patch's RTL among them.
 * The lock now carries the die-area goal (at most 32,597 um2); `signoff lock`
   prints LOCK PASS. The outline of every revision is the 399.76 x 81.54 um die
   (32,596.4 um2). On the rebuilt 1.0625 GHz revision, `signoff run
