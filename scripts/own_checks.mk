@@ -8,8 +8,8 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit
 
 # Run the fault twins in bash
 # Each expects its check to fail, so the check's own status has to survive the pipe to tee.
-check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault: SHELL := /bin/bash
-check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault: .SHELLFLAGS := -o pipefail -c
+check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault drc-windows-fault: SHELL := /bin/bash
+check-vt-fault check-clock-fault gate-sim-fault check-gate-enables-fault drc-windows-fault: .SHELLFLAGS := -o pipefail -c
 
 # Take the final database by default
 VT_DB ?= $(RESULTS)/6_final.odb
@@ -91,3 +91,27 @@ check-gate-enables-fault:
 	grep -q '^GATE ENABLE FAIL: enable of g_slice\[0\]\.u_slice\.g_vc\[0\]\.g_entry\[0\]\.u_gate\.u_icg depends on [0-9]* pick-loop registers' \
 		$(CHECK_OUT)/gate_enables_fault/check.log
 	@echo "check-gate-enables-fault: the staging gate opened by the pick was caught"
+
+# DRC on further window draws, and the windows that the draws cover
+# The sign-off command checks a fifth of the die's windows in a run, drawn by --seed. Each
+# seed runs only its DRC, into a folder of its own; make drc-windows then reads every folder's
+# clips back and lists the windows covered and those never checked (scripts/drc_windows.py).
+DRC_CONFIG ?= signoff/torus_ingress_wrap.toml
+DRC_NAME ?= wrap
+DRC_SEED ?= 2
+DRC_THREADS ?= 4
+DRC_FOLDERS ?= $(sort $(wildcard build/signoff/$(DRC_NAME) build/signoff/drc_$(DRC_NAME)_seed*))
+drc-seed:
+	signoff run $(DRC_CONFIG) --only drc --seed $(DRC_SEED) --out build/signoff/drc_$(DRC_NAME)_seed$(DRC_SEED) -j $(DRC_THREADS)
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_FOLDERS)
+
+drc-windows-fault:
+	rm -rf $(CHECK_OUT)/drc_windows_fault
+	$(PYTHON_EXE) tests/cases/drc_window_shift.py $(firstword $(DRC_FOLDERS)) $(CHECK_OUT)/drc_windows_fault
+	! $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_OUT)/drc_windows_fault/shifted | tee $(CHECK_OUT)/drc_windows_fault/shifted.log
+	grep -q "^DRC WINDOWS FAIL: .*lies off the grid" $(CHECK_OUT)/drc_windows_fault/shifted.log
+	! $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_OUT)/drc_windows_fault/missing | tee $(CHECK_OUT)/drc_windows_fault/missing.log
+	grep -q "^DRC WINDOWS FAIL: .*71 window clips, the report says 72" $(CHECK_OUT)/drc_windows_fault/missing.log
+	@echo "drc-windows-fault: the moved clip and the missing clip were caught"
