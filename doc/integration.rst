@@ -8,21 +8,35 @@ link layer below it and the crossbar above it. Every port of the switch uses
 the same block, and software tells the instances apart by the port number
 written into each. The hand-off LEF gives the exact outline.
 
-Two revisions are handed over, and both come from one frozen RTL. The base
-revision runs at 1.03125 GHz and the ECO revision at 1.0625 GHz. They have the
-same outline, pins and clock tree, so you can swap one for the other without
-touching the floorplan. The behaviour at every port and register is given in
-"Interface of the dateline VC ingress port", the interface specification.
+Three revisions exist, and they share one outline, one pin order, one set of
+macros in the same places and one clock tree, so any of them can replace
+another without touching the floorplan. The behaviour at every port and
+register is given in "Interface of the dateline VC ingress port", the
+interface specification.
 
-Revision 1.1 adds the register ``WRAP`` (0x018, one bit per dimension, reset
-to 7), so that the block also serves a torus in which some dimensions are
-lines without their wraparound links. It is made as a functional ECO on the
-1.0625 GHz revision, keeps that revision's outline, pins, pin order, macros
-and clock tree, and is meant to replace it at tapeout. It is not signed off
-yet (see the README for the state).
-Software must write the same ``WRAP`` into every switch and host of a network,
-and only while the network is drained and ``ENABLE`` is low. After reset the
-block behaves as revision 1.0 except at 0x018.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - Revision
+     - Variant
+     - Clock
+     - Use
+   * - 1.0, base
+     - ``closed``
+     - 1.03125 GHz
+     - Released in version 1.0 (RTL frozen at 5e91922).
+   * - 1.0, ECO
+     - ``eco``
+     - 1.0625 GHz
+     - Released in version 1.0: threshold-voltage swaps on the base's routed
+       block, same function.
+   * - 1.1
+     - ``wrap``
+     - 1.0625 GHz
+     - The revision for tapeout. A functional ECO on the routed 1.0625 GHz
+       revision that adds the register ``WRAP`` (see `Partly cabled torus`_).
+       The README gives its sign-off state and the run behind each figure.
 
 Clocks
 ------
@@ -78,6 +92,37 @@ An AXI reset resets only the AXI slave and leaves traffic running. An access
 that either reset interrupts is answered as the interface specification
 states.
 
+Partly cabled torus
+-------------------
+
+Revision 1.1 adds the register ``WRAP`` at 0x018: bit 0 for X, bit 1 for Y and
+bit 2 for Z, each 1 when that dimension of the network has its wraparound
+links. A dimension with bit 0 is a line of nodes. Routing then goes straight
+along the line toward the destination and never chooses a wraparound link, and
+a packet stays in the lower dateline class in that dimension. The interface
+specification gives the rule and its edge cases in section "Dimensions without
+wraparound", and the register in section "Registers".
+
+What the chip and its software must do:
+
+* Write the same ``WRAP`` into every switch and every host of one network. A
+  neighbour with a different value can send a head toward a link that does not
+  exist; the block drops such a head with its credits returned and counts it in
+  ``ERR_TURNBACK``, so a rising count there after a configuration change points
+  at a ``WRAP`` mismatch as well as at a turn-back.
+* Write ``WRAP`` only while ``ENABLE`` is low, like ``COORD`` and ``SIZE``, and
+  change it only while the network is drained. A write while ``ENABLE`` is high
+  is ignored and answered with SLVERR.
+* Leave ``WRAP`` at its reset value of 7 on a fully cabled torus. The block
+  then behaves as revision 1.0 cycle for cycle; only address 0x018, which
+  revision 1.0 answers with SLVERR, now reads 7.
+* A core reset returns ``WRAP`` to 7 and an AXI reset leaves it, so software
+  that sets up a line after a core reset writes it with ``COORD`` and ``SIZE``.
+
+Revision 1.1 keeps every port, pin position, layer and the pin order of the
+1.0625 GHz revision, and its timing models are written anew from its own
+routed block.
+
 Pins
 ----
 
@@ -86,7 +131,12 @@ end. The west edge has no pins. The table lists the groups along each edge in
 order, with the offsets of the first and last pin. South and north offsets are
 measured from the west corner, east offsets from the south corner, and each
 offset is the centre of the pin. Every pin with its edge, layer and offset is
-listed in the pin-order view (see `Views`_).
+listed in the pin-order view (see `Views`_). The offsets below are read from
+the pin-order view of revision 1.1 written from run 27's database; the
+sign-off command's ``frozen`` check holds the pins of the 1.0625 GHz revision
+and of revision 1.1 to those of the base, so they are the same in all three.
+(Up to the release 1.0 notes this table gave the offsets of run 12's narrower
+outline; they were corrected here.)
 
 .. list-table::
    :header-rows: 1
@@ -99,33 +149,33 @@ listed in the pin-order view (see `Views`_).
    * - South
      - 64
      - ``link_flit_data[64]`` to ``[127]``
-     - 2.556 to 64.140
+     - 2.556 to 63.996
    * - South
      - 64
      - ``link_flit_data[0]`` to ``[63]``
-     - 67.116 to 128.748
+     - 66.972 to 128.364
    * - South
      - 11
      - ``link_flit_valid``, ``link_flit_vc[0]`` to ``[2]``,
        ``link_flit_head``, ``link_flit_tail``, ``link_credit_valid``,
        ``link_credit_vc[0]`` to ``[2]``, ``link_ready``
-     - 134.316 to 196.140
+     - 135.324 to 224.412
    * - South
      - 64
      - ``link_flit_data[128]`` to ``[191]``
-     - 201.708 to 263.292
+     - 231.324 to 292.764
    * - South
      - 64
      - ``link_flit_data[192]`` to ``[255]``
-     - 266.268 to 327.852
+     - 295.740 to 357.132
    * - North
      - 64
      - ``xbar_flit_data[64]`` to ``[127]``
-     - 2.556 to 64.140
+     - 2.556 to 63.996
    * - North
      - 64
      - ``xbar_flit_data[0]`` to ``[63]``
-     - 67.116 to 128.748
+     - 66.972 to 128.364
    * - North
      - 458
      - ``xbar_flit_valid``, ``xbar_flit_port``, ``xbar_flit_vc``,
@@ -136,27 +186,27 @@ listed in the pin-order view (see `Views`_).
        ``bcast_credit_vc``, ``bcast_port_credit_valid``,
        ``bcast_port_credit_port``, ``bcast_vc_busy``, ``bcast_vc_wanted``
        and ``bcast_vc_owner``
-     - 131.292 to 199.164
+     - 130.956 to 228.732
    * - North
      - 64
      - ``xbar_flit_data[128]`` to ``[191]``
-     - 201.708 to 263.292
+     - 231.324 to 292.764
    * - North
      - 64
      - ``xbar_flit_data[192]`` to ``[255]``
-     - 266.268 to 327.852
+     - 295.740 to 357.132
    * - East
      - 149
      - ``scan_in[0]`` to ``[15]``, ``scan_en``, ``rst_core_n``,
        ``clk_core``, ``clk_axi``, ``rst_axi_n``, the AXI4-Lite write
        address, write data, write response, read address and read data
        channels, ``scan_out[0]`` to ``[15]``
-     - 2.316 to 67.884
+     - 2.364 to 79.212
 
 Every bus runs from its lowest bit to its highest, west to east or south to
 north. Neighbouring data pins stand 0.96 or 1.008 um apart, the south control
-pins about 6.2 um, the north control pins 0.144 or 0.192 um, and the east pins
-0.432 or 0.48 um. Follow this order in the link layer and the crossbar, so that
+pins about 8.9 um, the north control pins 0.192 or 0.24 um, and the east pins
+0.48 or 0.528 um. Follow this order in the link layer and the crossbar, so that
 the 256-bit buses cross the gap to the block without twisting. The clocks and
 resets sit together near the south end of the east edge, on M4.
 
@@ -231,7 +281,7 @@ routed block into one folder.
        included
    * - LEF
      - ``torus_ingress.lef``
-     - Abstract with the outline (370.44 by 70.2 um), the signal pins, the
+     - Abstract with the outline (399.76 by 81.54 um), the signal pins, the
        M7 supply pins and obstructions on M1 to M7
    * - Liberty
      - ``torus_ingress_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -331,8 +381,8 @@ Abstract and supply pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract covers M1 to M7 with obstructions, except over the supply pins.
-``VDD`` and ``VSS`` are 34 straps each on M7, 0.544 um wide, running
-north to south from 1.071 um to 69.129 um. They alternate every 5.4 um, with
+``VDD`` and ``VSS`` are 37 straps each on M7, 0.544 um wide, running
+north to south from 1.071 um to 80.469 um. They alternate every 5.4 um, with
 the first ``VSS`` strap at x = 2.808 um and the first ``VDD`` strap at
 x = 8.208 um, so each net repeats every 10.8 um. The M7 obstruction is cut
 around every strap, so a via from your M8 straps can land anywhere along it.

@@ -210,6 +210,11 @@ targets:
 | `make close` | The base revision's closing round on the routed block: extracts it with the sign-off command, swaps the cells of the setup paths to SLVT and slows hold paths at 969.7 ps (`eco/vt_round.tcl`), and writes the variant `closed` with its GDS, which `signoff/torus_ingress.toml` judges |
 | `make eco` | The ECO revision at 1.0625 GHz from `closed`, in two rounds of the same script at 941.2 ps (the second also swaps launching registers), writing the variant `eco`, which `signoff/torus_ingress_eco.toml` judges |
 | `make signoff` | The three revisions from a clean checkout: the build to GDS, `make close`, `make eco`, `make wrap-patch` and `make wrap` in series (detailed routing peaks near 35 GB), then four lanes side by side (the sign-off command and views of `closed`, of `eco` half an hour later and of `wrap` an hour later, each with `--record` on 4 threads, with the ECO and revision 1.1 checks; the own checks on `closed` and `wrap`); exits non-zero unless every step passes and every verdict is SIGNOFF PASS (outside CI). Its time depends on the machine: the two-revision run took 2 h 30 min on 12 threads in run 20 (1 h 47 min to GDS) and 4 h 17 min on another machine (3 h 3 min to GDS); with revision 1.1 it has not been run |
+| `make bench-wrap`, `make function-wrap`, `make bench-wrap-check` | Revision 1.1's function checks: eco/wrap.patch applied to a copy of the RTL and testbench (`build/wrap/src`), the bench and the function checks on it through `signoff/torus_ingress_wrap.toml`, and the bound checker of the landing and refill rules; the checker has three `-fault` twins |
+| `make wrap-patch`, `make wrap`, `make wrap-round2` | Revision 1.1 on the routed 1.0625 GHz revision: the patch's logic mapped and its targets found by function (`wrap-logic`, `wrap-find`), the cells added beside their loads and their nets routed (`eco/wrap_eco.tcl`, variant `wrap_patch`), then the closing rounds with their own extraction (variants `wrap_round1` and `wrap`) |
+| `make wrap-judge` | A placed patch timed before routing, with the revision's sign-off parasitics on the nets that it leaves alone |
+| `make wrap-touched`, `make wrap-clock`, `make wrap-macros`, `make wrap-vt`, `make wrap-views-compare` | Own checks of revision 1.1 against the 1.0625 GHz revision: instances touched within 1%, no clock tree cell changed, macro places, SLVT share, and the abstract and pin order equal; the first two and the views comparison have `-fault` twins, and the macro and SLVT checks are the scripts of `eco-macros` and `check-vt`, whose twins are `eco-macros-fault` and `check-vt-fault` |
+| `make drc-seed`, `make drc-windows` | The sign-off command's DRC alone on another window draw (`DRC_SEED=N`, `DRC_CONFIG`, own `--out`), and the tally of windows that the draws cover (`scripts/drc_windows.py`); the tally has a `-fault` twin |
 | `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
 | `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance, gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
 | `make power-sources` | The IR check's feed points from the floorplan's M7 supply pins |
