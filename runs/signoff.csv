@@ -48,11 +48,11 @@ torus_ingress_wrap,core_area_um2,31557.4
 torus_ingress_wrap,die_area_um2,32596.4
 torus_ingress_wrap,excepted_endpoints,0
 torus_ingress_wrap,exceptions,2
-torus_ingress_wrap,hold_slack_ns,0.006916
+torus_ingress_wrap,hold_slack_ns,0.007592
 torus_ingress_wrap,period_ns,0.941176
-torus_ingress_wrap,power_mw,122.511
-torus_ingress_wrap,setup_slack_ns,0.005793
+torus_ingress_wrap,power_mw,122.505
+torus_ingress_wrap,setup_slack_ns,0.010145
 torus_ingress_wrap,synth_cells,84532
 torus_ingress_wrap,throughput_gbps,270.695
 torus_ingress_wrap,timed_endpoints,55672
-torus_ingress_wrap,wire_length_um,579958
+torus_ingress_wrap,wire_length_um,579950

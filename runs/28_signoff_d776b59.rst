@@ -1,0 +1,125 @@
+Run 28: ``make signoff`` of d776b59 with the three revisions
+=============================================================
+
+``make signoff`` of d776b59 (RTL 5e91922, revision 1.1 as eco/wrap.patch of 46544a1),
+from a fresh clone with an empty build, placed beside the lock folder, on 12 threads with
+the machine to itself, from 07:57 to 13:13 on 2026-12-24 (5 h 16 min). It built the base
+to GDS, ran ``make close`` and ``make eco``, patched and routed revision 1.1 (``make
+wrap-patch``) and closed it (``make wrap``), and then ran the four lanes of
+scripts/signoff.sh. It ended with every step passed and exit status 0::
+
+   signoff: command verdict SIGNOFF PASS torus_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: eco-command verdict SIGNOFF PASS torus_ingress_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: wrap-command verdict SIGNOFF PASS torus_ingress_wrap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: every step passed
+
+``lock`` passed in all three, since the clone stood beside the lock folder. Each command
+ran with ``--record``; the base's and the ECO revision's rows in runs/signoff.csv came out
+unchanged, and revision 1.1's row changed in four figures against run 27's (setup, hold,
+power, wire length; below). The file is copied from the clone into the repository.
+
+Stage times
+-----------
+
+Build to GDS 2 h 7 min (07:57 to 10:04), ``make close`` 8 min, ``make eco`` 5 min, ``make
+wrap-patch`` 61 min (its detailed route 53 min elapsed, peak 35.9 GB), ``make wrap`` 10 min,
+and the lanes 1 h 45 min (11:28 to 13:13; revision 1.1's command 12:28 to 13:11). The
+build was 24 minutes slower than run 22's on this machine; no other job ran beside it.
+
+Base and 1.0625 GHz revision
+----------------------------
+
+Every figure as in runs 20 and 22: base setup +11.8 ps at 969.7 ps, ECO +10.0 ps at
+941.2 ps, hold +6.9 ps at FF in both, 574,108 um of wire, 226 and 703 swaps, ``clk_core``
+skew 51.0 ps, power 119.6 and 122.4 mW, IR 1.73% and 1.77%.
+
+Revision 1.1
+------------
+
+The patch (301 instances) was placed as in run 27. Its detailed route named both known
+scan enable pins' nets from the start (``WRAP_REROUTE_PINS``) and did not stop: from
+2,602 items in its first pass to 1,237, 1,209, 34 and 0 in four iterations, with no
+DRT-1231 and no retry, 579,950 um of wire and 1,027,720 vias. The router's own report
+ends at 0 items (run 27's retry had left 1,206).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+     - Hold SS / FF (ps)
+     - Touched (total)
+   * - routed, before the rounds (own extraction)
+     - -117.9
+     - -1,055.3
+     - 21
+     - +24.4 / +7.6
+     - 301 (0.34%)
+   * - round 1 (``wrap_round1``): 217 cells to SLVT
+     - -4.2
+     - -11.1
+     - 3
+     - +24.4 / +7.6
+     -
+   * - round 2 (``wrap``): 56 cells to SLVT in 5 passes, registers included, and one
+       slew driver (``wrap_eco_copy_cell3``)
+     - +10.1
+     - 0.0
+     - 0
+     - +24.4 / +7.6
+     - 560 (0.64%)
+
+Each round extracted its own input database; swaps move no wire. The hold margin of 15 ps
+was kept only at the 24 register inputs that the patch reaches.
+
+Sign-off of revision 1.1 (``build/signoff/wrap`` of the clone): setup +10.1 ps at SS,
+hold +7.6 ps at FF, +15.8 ps at TT and +24.4 ps at SS, ``electrical`` 13 of 13, ``equiv``,
+``frozen``, ``routing`` (router 0 items), LVS, DRC on its 72 windows (0 violations),
+``clk_core`` skew 50.9 ps, power 122.5 mW at TT on the workload (94.2 mW of it in the
+SRAMs, 28.3 mW in the standard cells), IR 1.77% (12.4 mV), coverage 100% of lines and 282
+of 283 branches, mutants 27 of 30 and 18 of 20.
+
+Own steps of revision 1.1: ``wrap-touched`` 560 of 87,749 (0.64%, limit 1%: 301 added, 259
+swapped, 0 moved or removed), ``wrap-clock`` (1,883 clock tree cells unchanged),
+``wrap-macros`` (12 kept), ``wrap-vt`` (SLVT 10.1%), scan shift (16 chains, 13,179 flops),
+gate-level reset, clock gate enables, the bound checker (22,711 heads, 11,156 landings, 0
+mismatches), views and their read-back, and ``wrap-views-compare``: the abstract (9,391
+lines) and the pin order (1,132 lines) equal the 1.0625 GHz revision's.
+
+Timing models
+-------------
+
+``scripts/model_figures.py build/views/eco build/views/wrap`` on this run's views, in ps,
+outputs at 10 fF. Each corner's model was written in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz revision, SS / TT / FF
+     - Revision 1.1, SS / TT / FF
+   * - Largest setup at an input, ``clk_core``
+     - -90 / -104 / -102
+     - 17 / -14 / -22
+   * - Largest hold at an input, ``clk_core``
+     - 304 / 220 / 188
+     - 305 / 221 / 189
+   * - Clock-to-output, ``clk_core``
+     - 512-668 / 378-487 / 300-383
+     - 513-670 / 379-488 / 301-384
+   * - ``clk_axi`` setup, hold, clock-to-output
+     - 233, 315, 565-613 at SS
+     - 234, 315, 567-613 at SS
+
+The largest setup at a ``clk_core`` input grew by about 100 ps at every corner in revision
+1.1. Which input path this is was not read in this session; the link inputs reach slice
+0's capture check, which the patch extends, so the chip level must time its link inputs
+with revision 1.1's models, not with those of revision 1.0.
+
+Not in this record at its first commit
+--------------------------------------
+
+``signoff run --release`` on the revision 1.1 configuration and DRC with further seeds on
+its database were started after the run (14:00) and are recorded below when they end.
