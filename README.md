@@ -55,97 +55,81 @@ and constraints at the head of main are those of 501e389, except the report
 line of the ECO round (acbd103, which changes no swap), and the figures
 below are runs 20 and 22.
 
-**Revision 1.1 (the wraparound enable) passes the sign-off command on one
-database of this session, and has no release run yet.**
-The interface specification adds the register `WRAP` (0x018), which makes a
-dimension a line without wraparound links, and the RTL and testbench change is
-eco/wrap.patch on the frozen RTL. Three netlist patches on the routed 1.0625
-GHz revision have been tried. The first
-([run 25](runs/25_wrap_patch_6434d9b.rst)) checked the lookahead in front of
-the released decoders and read -650.0 ps at 941.2 ps; the second
-([run 26](runs/26_wrap_patch2_c1020b5.rst), c1020b5) checked it ahead of
-registers and read -299.2 ps before its closing round. The third
-([run 27](runs/27_wrap_patch3.rst), RTL and testbench of 46544a1, scripts of
-ccf4e1a) forms the missing ports and port number from the routing copies,
-moves the refill check ahead of `flight_port`, and reads the decoders' own
-compares and the rings' read ports, found by function: 301 instances (0.34%
-of 87,749, limit 1%), which pass `equiv` (6 of 6) and the touched, clock-cell
-and macro checks placed. Placed and timed with the revision's sign-off
-parasitics on the nets that it leaves alone, it reads -8.4 ps on 2 endpoints,
-against run 26's -299.2 ps on 218. On its RTL the bench passes 16 of 16 items,
-coverage and mutants meet their bars at both seeds, and the bound checker saw
-0 mismatches in 22,711 heads and 11,156 landings. Routed (the retry of the detailed route reworked the whole block after a
-stop on an untouched scan enable pin), it read -136.1 ps on 27 endpoints with
-its own extraction; two closing rounds of SLVT swaps (284, then 55 with the
-launching registers) took it to +5.8 ps with no failing endpoint, with 624
-instances touched (0.71%), the clock tree cells unchanged and the macros kept.
-The sign-off command's first run on it failed `electrical` on two pins of
-one patch net over the 320 ps slew limit (by 4 and 12 ps); a slew pass in the
-second round (one driver to SLVT) cleared them, and `signoff run
-signoff/torus_ingress_wrap.toml --record` then gave **SIGNOFF PASS** with 29
-checks passed (setup +5.8 ps at SS, hold +6.9 ps at FF, `equiv`, `frozen`,
-`routing`, LVS, DRC on its 72 windows, IR 1.77%, 122.5 mW). That database was
-built in this session from committed files (scripts of 024d537); `make
-signoff` of a release commit with the three revisions, `--release`, the
-views and DRC with further seeds have not been run on revision 1.1. The base and the
-1.0625 GHz revision were rebuilt from committed files in run 27 and repeat the
-release's figures. The revision 1.1 column below is run 27 (rounds' figures, not sign-off's)
-where it gives one, else run 26, and says so; the other columns are runs 20
-and 22.
+**Revision 1.1 (the wraparound enable) passes `make signoff` of a clean
+clone, and is not yet released.** The interface specification adds the
+register `WRAP` (0x018), which makes a dimension a line without wraparound
+links; the RTL and testbench change is eco/wrap.patch on the frozen RTL, and
+the netlist change is made on the routed 1.0625 GHz revision. Three patch
+structures were tried: the first ([run 25](runs/25_wrap_patch_6434d9b.rst))
+read -650.0 ps at 941.2 ps, the second ([run 26](runs/26_wrap_patch2_c1020b5.rst))
+-299.2 ps, and the third ([run 27](runs/27_wrap_patch3.rst), RTL of 46544a1)
+closed after two rounds of SLVT swaps. [Run 28](runs/28_signoff_d776b59.rst),
+`make signoff` of d776b59 from a clean clone beside the lock folder
+(2026-12-24, 5 h 16 min on 12 threads), rebuilt all three revisions and gave
+**SIGNOFF PASS** for each: the base (28 checks passed), the 1.0625 GHz
+revision (29) and revision 1.1 (29: setup +10.1 ps at SS, hold +7.6 ps at
+FF, `equiv`, `frozen`, `routing`, LVS, DRC on its 72 windows, IR 1.77%,
+122.5 mW); every own step passed and it exited 0. In that run the patch's
+301 instances routed without a stop (run 27's retry after DRT-1231 is gone,
+and the router's report ends at 0 items), the rounds swapped 259 cells, and
+560 instances are touched (0.64%, limit 1%); the clock tree cells and macros
+are unchanged, and revision 1.1's abstract and pin order equal the 1.0625 GHz
+revision's. What is left before version 1.1: `signoff run --release` on its
+configuration and DRC with further seeds on its database, both started after
+run 28 (see below and the run record). Figures below: the base and ECO
+columns are runs 20 and 22, repeated by run 28; the revision 1.1 column is
+run 28 unless it says otherwise.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (run 27, `--record`): 29 passed; N/A: antenna, rebuilt, levels, faults, record. The run before the slew pass failed `electrical` (2 pins) and `record` | run 20, 1b8517e; run 22, 501e389; runs 26, 27 |
-| Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | not run | run 20's databases, 1b8517e |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (run 28, `make signoff` of d776b59): 29 passed, `lock` included; N/A: antenna, rebuilt, levels, faults, record | run 20, 1b8517e; run 22, 501e389; runs 26, 27; run 28, d776b59 |
+| Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | running after run 28 (not yet recorded) | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of 46544a1, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches, and its three fault cases fail it | run 20; run 27 |
-| Coverage, lines and branches | at least 90% | pass | same RTL | 100% of lines, 282 of 283 branches | run 20; run 27 |
-| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 17 of 20 at the committed seed (one mutant in the new logic, caught) and at seed 2 (run 27, 46544a1) | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
+| Coverage, lines and branches | at least 90% | pass | same RTL | 100% of lines, 282 of 283 branches (runs 27, 28) | run 20; run 27 |
+| Mutants, all and control | at least 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%) at the committed seed; 26 of 30 and 17 of 20 at seed 2; with the testbench after the release, 27 of 30 and 17 of 20 at both | same RTL | 27 of 30 and 18 of 20 at the committed seed (run 28; run 27: 17 of 20); 27 of 30 and 17 of 20 at seed 2 (run 27, 46544a1) | run 20; seed 2: `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` on 09cbb9a (released testbench) and on the testbench commit after it |
 | Protocol models | no error | pass at depths 3 and 2; 15 planted faults caught | same RTL | pass unchanged; routing does not enter them | `make model`, f1a1719 |
-| Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 301 instances (run 27) | run 20; run 27 |
+| Cells | about 48,000 as placed (limit 96,000) | 84,396 synthesized (76% over the estimate, the cost of the restructure); 87,749 routed instances without fill and taps | same | 87,749 + 301 instances (runs 27, 28) | run 20; run 27 |
 | Outline | strip about five times as long as tall, 46% at start | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
-| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | `routing` 5 of 5, 579,958 um (run 27); the router's own report keeps 1,206 items (66 shorts) after a whole-block retry, which LVS and the DRC deck do not confirm | run 20 |
-| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | met: 36 of 36 slack items; **+5.8 ps** at 941.2 ps after two closing rounds (run 27), from -136.1 ps on 27 endpoints routed and -8.4 ps placed; run 26: -299.2 ps, run 25: -650.0 ps | run 20 |
-| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | met (+6.9 ps at FF, +15.3 ps at TT, +21.7 ps at SS; run 27) | run 20 |
-| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | 13 of 13 after the slew pass (run 27); 11 of 13 before it | run 20 |
-| Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 624 of 87,749 (0.71%, limit 1%): 301 patch instances and 339 swaps (run 27); run 26: 2.09% | `make eco-touched`, run 20 |
-| SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 10.2% (run 27) | `make check-vt`, `make eco-vt`, run 20 |
-| Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept; frozen 5 of 5 on the routed patch (run 27) | `make eco-macros`, run 20 |
-| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | 51.3 ps at SS; tree cells unchanged (1,883; run 27) | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
-| LVS, equivalence, structure, crossings | pass | pass | pass | pass (run 27) | run 20 |
-| Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | 16 of 16 (run 27) | run 20 |
-| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | 12.4 mV, 1.77% (run 27) | run 20 |
-| Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | 122.5 mW, 94.2 mW of it in the SRAMs (run 27) | run 20 |
-| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | pass (run 27) | run 20 |
-| Constraints (sdc, constrained, exceptions) | pass | pass | pass | pass (run 27) | run 20 |
-| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | scan shift (16 chains, 13,179 flops), gate-level reset and clock gate enables pass on run 27's netlist; the rest not run | run 20's own checks; run 26 |
-| Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | not run | `make views`, `make views-check`, runs 20, 22 and 23 |
+| Routing | no violation, no overflow | 0 violations (574,108 um); no global-route overflow | unchanged wires | `routing` 5 of 5, 579,950 um, router report 0 items; the patch routed without a stop (run 28). Run 27, after a whole-block retry, had left 1,206 items | run 20 |
+| Setup at SS, function mode | met at the period | met: 36 of 36 slack items; +11.8 ps at 969.7 ps (from -31.4 ps on 41 endpoints before `make close`) | met: 36 of 36; +10.0 ps at 941.2 ps (from -16.8 ps on 111 endpoints) | met: 36 of 36 slack items; **+10.1 ps** at 941.2 ps after two closing rounds (run 28), from -117.9 ps on 21 endpoints routed; run 27: +5.8 ps; run 26: -299.2 ps, run 25: -650.0 ps | run 20; run 28, d776b59 |
+| Hold at SS, TT and FF, both modes | met | met (worst +6.9 ps at FF) | met (+6.9 ps at FF) | met (+7.6 ps at FF, +15.8 ps at TT, +24.4 ps at SS; run 28) | run 20 |
+| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 pass (run 12: 30 pins over 320 ps) | 13 of 13 pass | 13 of 13 (run 28; one driver to SLVT by the slew pass) | run 20 |
+| Cells touched by the ECO | at most 4% |  | 703 of 87,749 (0.80%), Vt swaps only | 560 of 87,749 (0.64%, limit 1%): 301 patch instances and 259 swaps, none moved or removed (run 28); run 27: 0.71%, run 26: 2.09% | `make eco-touched`, run 20 |
+| SLVT share | at most 28% base, 32% ECO | 8.8% | 9.6% | 10.1% (run 28) | `make check-vt`, `make eco-vt`, run 20 |
+| Macros in the ECO | place and orientation kept |  | 12 of 12 kept; frozen 5 of 5 | 12 of 12 kept; frozen 5 of 5; 1,883 clock tree cells unchanged (run 28) | `make eco-macros`, run 20 |
+| Clock skew of `clk_core` | about 30 ps (goal) | **51.0 ps** at SS, 37.2 ps at FF (run 12: 100.3 ps); the two clocks' means 15.1 ps apart (limit 30) | same tree | 50.9 ps at SS; tree cells unchanged (run 28) | `make check-clock`, runs 20 and 22; attempt 2 routed as a trial (run 24): 47.0 ps, not in the flow; attempt 3 (7b34d49, run 23): 33.1 ps at global route, 66.1 ps routed, reverted |
+| LVS, equivalence, structure, crossings | pass | pass | pass | pass (run 28) | run 20 |
+| Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | 16 of 16 (run 28) | run 20 |
+| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | 12.4 mV, 1.77% (run 28) | run 20 |
+| Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | 122.5 mW: 94.2 mW in the SRAMs by the same count, 28.3 mW in the standard cells (run 28) | run 20 |
+| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | pass (run 28); further seeds running after run 28 | run 20 |
+| Constraints (sdc, constrained, exceptions) | pass | pass | pass | pass (run 28) | run 20 |
+| Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | scan shift (16 chains, 13,179 flops), gate-level reset, clock gate enables and the bound checker pass (run 28); the four-state reset and floorplan checks run on the base only | run 20's own checks; run 26 |
+| Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | pass (run 28); abstract and pin order equal the 1.0625 GHz revision's (`make wrap-views-compare`); the largest setup at a `clk_core` input reads 17 ps at SS against -90 ps (run 28 record) | `make views`, `make views-check`, runs 20, 22 and 23; run 28, d776b59 |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 is not released (`wrap_revision` in signoff/pending). The
-  third patch (run 27) is the third attempt: equivalent, 0.71% touched with
-  its two closing rounds, and SIGNOFF PASS from the sign-off command (29
-  checks, `--record`) after a slew pass on one patch driver, on a database of
-  this session rather than from a release run. Weaknesses found: the detailed route's retry after a stop
-  on an untouched scan enable pin (DRT-1231) reworks the whole block, which
-  cost the routed patch about 130 ps against its placement (run 27's record)
-  and leaves 1,206 items in the router's own report, 66 of them shorts, some
-  at the patch's nets; the Makefile now routes both known pins' nets from the
-  start, and a route of the touched nets alone (the wires of the others held)
-  is not written. Not run on revision 1.1: its views and their
-  comparison with the 1.0625 GHz revision's abstract
-  (`make wrap-views-compare`), DRC with further seeds, and `make signoff` of
-  a release commit with the three revisions. CI (`.ci/run` in a clean clone with an empty
-  HOME) passed 7 of 7 steps in 10 min 3 s on a39b344, the function checks of
-  the third patch's RTL among them.
-* The lock now carries the die-area goal (at most 32,597 um2); `signoff lock`
-  prints LOCK PASS. The outline of every revision is the 399.76 x 81.54 um die
-  (32,596.4 um2). On the rebuilt 1.0625 GHz revision, `signoff run
-  signoff/torus_ingress_eco.toml --only placement,goals` measured
-  `die_area_um2` 32,596 and passed that goal; the run's other four goals had
-  no figure, since their checks were left out.
-
+* Revision 1.1 is not yet released (`wrap_revision` in signoff/pending):
+  run 28 gave it SIGNOFF PASS from `make signoff` of d776b59, but
+  `signoff run --release` on its configuration and DRC with further seeds
+  on its database had not ended when this was written. Weaknesses found:
+  the detailed route of a patch can stop with DRT-1231 on an untouched pin
+  (run 27); the Makefile names the two pins seen so far, and a new pin
+  would again need the retry, which reworks the whole block. A route of the
+  touched nets alone, with the other wires held, is not written. The
+  largest setup at a `clk_core` input in revision 1.1's models reads about
+  100 ps more than in the 1.0625 GHz revision's (17 against -90 ps at SS);
+  the input path was not identified. Run 28's figures for revision 1.1
+  differ from run 27's (setup +10.1 against +5.8 ps, 560 against 624
+  instances touched), since run 27's database came from the retry.
+  CI (`.ci/run` in a clean clone with an empty HOME) passed 7 of 7 steps in
+  10 min 3 s on a39b344, the function checks of the third patch's RTL among
+  them; it has not been run on the commits after it.
+* The lock carries the die-area goal (at most 32,597 um2); `signoff lock`
+  prints LOCK PASS, and in run 28 the `lock` check passed in all three
+  configurations. The outline of every revision is the 399.76 x 81.54 um die
+  (32,596.4 um2), and the `goals` check passed it in run 28.
 * `clk_core` skew is 51.0 ps at SS against the goal of about 30 ps, after
   three attempts: fence join (100.3 to 51.0 ps routed); leaf balance after
   the tree (53.7 to 41.5 ps at global route, run 21; 47.0 ps routed in run
@@ -209,7 +193,7 @@ targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages to GDS, each saved as a database under `build/flow/` |
 | `make close` | The base revision's closing round on the routed block: extracts it with the sign-off command, swaps the cells of the setup paths to SLVT and slows hold paths at 969.7 ps (`eco/vt_round.tcl`), and writes the variant `closed` with its GDS, which `signoff/torus_ingress.toml` judges |
 | `make eco` | The ECO revision at 1.0625 GHz from `closed`, in two rounds of the same script at 941.2 ps (the second also swaps launching registers), writing the variant `eco`, which `signoff/torus_ingress_eco.toml` judges |
-| `make signoff` | The three revisions from a clean checkout: the build to GDS, `make close`, `make eco`, `make wrap-patch` and `make wrap` in series (detailed routing peaks near 35 GB), then four lanes side by side (the sign-off command and views of `closed`, of `eco` half an hour later and of `wrap` an hour later, each with `--record` on 4 threads, with the ECO and revision 1.1 checks; the own checks on `closed` and `wrap`); exits non-zero unless every step passes and every verdict is SIGNOFF PASS (outside CI). Its time depends on the machine: the two-revision run took 2 h 30 min on 12 threads in run 20 (1 h 47 min to GDS) and 4 h 17 min on another machine (3 h 3 min to GDS); with revision 1.1 it has not been run |
+| `make signoff` | The three revisions from a clean checkout: the build to GDS, `make close`, `make eco`, `make wrap-patch` and `make wrap` in series (detailed routing peaks near 35 GB), then four lanes side by side (the sign-off command and views of `closed`, of `eco` half an hour later and of `wrap` an hour later, each with `--record` on 4 threads, with the ECO and revision 1.1 checks; the own checks on `closed` and `wrap`); exits non-zero unless every step passes and every verdict is SIGNOFF PASS (outside CI). Its time depends on the machine: the two-revision run took 2 h 30 min on 12 threads in run 20 (1 h 47 min to GDS) and 4 h 17 min on another machine (3 h 3 min to GDS); with revision 1.1 it took 5 h 16 min on 12 threads in run 28 (2 h 7 min to GDS, 61 min for the patch and its route, 1 h 45 min of lanes) |
 | `make bench-wrap`, `make function-wrap`, `make bench-wrap-check` | Revision 1.1's function checks: eco/wrap.patch applied to a copy of the RTL and testbench (`build/wrap/src`), the bench and the function checks on it through `signoff/torus_ingress_wrap.toml`, and the bound checker of the landing and refill rules; the checker has three `-fault` twins |
 | `make wrap-patch`, `make wrap`, `make wrap-round2` | Revision 1.1 on the routed 1.0625 GHz revision: the patch's logic mapped and its targets found by function (`wrap-logic`, `wrap-find`), the cells added beside their loads and their nets routed (`eco/wrap_eco.tcl`, variant `wrap_patch`), then the closing rounds with their own extraction (variants `wrap_round1` and `wrap`) |
 | `make wrap-judge` | A placed patch timed before routing, with the revision's sign-off parasitics on the nets that it leaves alone |
