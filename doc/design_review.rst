@@ -610,9 +610,10 @@ third structure's design.
      - Bench runs with destinations 4 and 15 on a line of 4 and with a head
        at the line's end whose lookahead names the missing link, on the
        decoded and on the refilled path.
-     - open: bench ``line_drops`` passes on the patched RTL (decoded and
-       refilled paths, lines of 4 and 2, destinations 4 and 15);
-       revision 1.1 is not yet signed off (run 25)
+     - closed: bench ``line_drops`` passes on the patched RTL (decoded and
+       refilled paths, lines of 4 and 2, destinations 4 and 15), and the
+       bench and gate-level simulation pass in the sign-off of revision 1.1
+       in run 28 (SIGNOFF PASS)
    * - W2
      - The released register run reads 0x018 as unmapped and expects SLVERR,
        which the patched RTL answers with OKAY and 0x7.
@@ -635,9 +636,10 @@ third structure's design.
        trial patch is counted first.
      - ``equiv`` on the trial patch and on the revision; ``make
        wrap-touched``.
-     - open: the routed patches touch 433 (run 25) and 532 (run 26) of
-       87,749 instances with ``equiv`` 6 of 6, but the closing rounds'
-       SLVT swaps took the total to 3,677 and 1,830 (2.09%)
+     - closed: the third structure adds 301 instances and renames none;
+       with its closing rounds ``make wrap-touched`` counts 560 of 87,749
+       (0.64%) and ``equiv`` passes (run 28). Runs 25 and 26 had reached
+       3,677 and 1,830 (2.09%) with their rounds
    * - W4
      - The timing ECO's rounds read the base's extraction and copy the
        base's synthesized netlist. On the patched database the new nets have
@@ -650,10 +652,10 @@ third structure's design.
        register inputs that the patch reaches.
      - Round record with its own extraction; ``equiv`` and ``rtl`` on the
        revision; sign-off timing.
-     - open: ``equiv`` with the patched synthesis passes (runs 25, 26);
-       the closing round extracted its own input in runs 25 and 26 and
-       kept the 15 ps only at the 364 inputs of the patch (run 26); sign-off
-       timing is not run
+     - closed: in run 28 each round extracted its own input, kept the
+       15 ps only at the 24 inputs that the patch reaches, ``files.synth``
+       is the patched synthesis (``equiv`` passes), and sign-off timing
+       passed (setup +10.1 ps, hold +7.6 ps at FF)
    * - W5
      - The patch's detailed route, run in a judging lane beside the base's
        sign-off command, peaks near 35 GB of 48 GB, and a third ``--record``
@@ -663,7 +665,9 @@ third structure's design.
        judging lanes start, and starts the three sign-off commands half an
        hour apart.
      - The release run of ``make signoff`` and its stage times.
-     - open: written in ``make signoff``, not yet run
+     - closed: run 28 built revision 1.1 and its detailed route (peak
+       35.9 GB) before the lanes, started the three commands at 11:28, 11:58
+       and 12:28, and every step passed
    * - W6
      - ``WRAP`` is written while traffic waits, and the decoder's copy still
        holds the old value when the next head is decoded.
