@@ -253,10 +253,35 @@ chip's own budget. Each SRAM is counted at 2.0 mW, 24 mW in all. The cells'
 power at full rate is reported with the sign-off results of each revision.
 
 The sign-off power figure takes each SRAM's Liberty power on the workload and
-adds the specification's 2.0 mW for each of the twelve instances. Of the 119.6 mW of the base on the workload at TT (run
-20), 92.2 mW is in the SRAMs by that count and 27.4 mW in the standard cells,
-so the SRAMs' 92.2 mW is not the specification's 24 mW, and an IR figure that
-rests on it is conservative by the difference.
+adds the specification's 2.0 mW for each of the twelve instances. By that
+count, at TT on the workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Revision (run 28)
+     - Total
+     - SRAMs
+     - Standard cells
+   * - 1.0, base, 1.03125 GHz
+     - 119.6 mW
+     - 92.2 mW
+     - 27.4 mW
+   * - 1.0, ECO, 1.0625 GHz
+     - 122.4 mW
+     - 94.2 mW
+     - 28.3 mW
+   * - 1.1, 1.0625 GHz (for tapeout)
+     - 122.5 mW
+     - 94.2 mW
+     - 28.3 mW
+
+The SRAMs' share is therefore not the specification's 24 mW: the Liberty
+power of the ``fakeregfile_128x64`` model comes on top of the 2.0 mW each. The
+IR figure rests on the same count, so it is conservative by the difference
+(about 70 mW of the 122.5 mW). Budget the SRAMs at the specification's
+figure only if the memory compiler's own power replaces the model's.
 
 Views
 -----
@@ -447,7 +472,11 @@ level with the block's netlist, SPEF and shift constraints.
 
 ``python3 scripts/model_figures.py build/views/closed build/views/eco`` prints
 these figures from the models. The two revisions give the same figures,
-because the ECO swapped only cells inside the block, none on a port path. The
+because the ECO swapped only cells inside the block, none on a port path.
+Revision 1.1's models (run 28) differ: the largest setup at a ``clk_core``
+input is 17 ps at SS, -14 at TT and -22 at FF, about 100 ps more than above,
+and hold and clock-to-output move by 2 ps at most. The input path behind it
+was not identified in run 28; time the chip with revision 1.1's own models. The
 registers' clock arrival, measured by ``make check-clock`` on the base, spans
 392.5 to 443.4 ps at SS (mean 413.9 ps) and 233.5 to 270.6 ps at FF (mean
 248.0 ps) for ``clk_core``, and 422.3 to 438.3 ps at SS for ``clk_axi``.
