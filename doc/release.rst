@@ -172,28 +172,47 @@ Review rows still open
 
 None of the rows in doc/design_review.rst is open at this commit.
 
-Version 1.1, not released
--------------------------
+Version 1.1
+-----------
 
-Version 1.1 is to add revision 1.1, the wraparound enable (register ``WRAP``),
-as a functional ECO on the ECO revision, and to hand it over for tapeout in
-its place. It is not released: no commit signs it off. Three structures of the
-netlist patch have been tried. The first (run 25) missed setup by 650 ps at
-941.2 ps (review row W14). The second (run 26, c1020b5) checks the lookahead
-ahead of registers; it passes ``equiv``, ``frozen`` and ``routing``, touches
-532 of 87,749 instances (0.61%), and its netlist passes the scan shift,
-gate-level reset and clock gate enable checks, but setup reads -299.2 ps before
-its closing round and -229.2 ps after it, whose swaps break the 1% limit
-(review row W16). The third (run 27; RTL and testbench of 46544a1) forms the
-missing ports and port number from the routing copies and checks the refill
-ahead of ``flight_port``: 301 instances, equivalent, -136.1 ps routed after a
-whole-block retry of the detailed route, and +5.8 ps with no failing endpoint
-after two closing rounds (624 instances touched, 0.71%), in the rounds' own
-extraction; its first sign-off run failed ``electrical`` on two slew pins of
-one patch net, a slew pass in the second round cleared them, and ``signoff
-run signoff/torus_ingress_wrap.toml --record`` then gave SIGNOFF PASS with 29
-checks (setup +5.8 ps, hold +6.9 ps at FF) on a database of that session
-(scripts of 024d537). Its views, DRC seeds, ``--release`` and a release run of
-``make signoff`` are not recorded yet, so version 1.1 is not released. The figures of the patched RTL's bench,
-checker, coverage and mutants are in the run 27 record. Release 1.0 (501e389)
-stays the release of record.
+Version 1.1 adds revision 1.1, the wraparound enable (register ``WRAP``), as a
+functional ECO on the 1.0625 GHz revision, and hands it over for tapeout in
+its place. Release 1.0 (501e389) stays the release of the two revisions of
+1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 30 32
+
+   * - Revision
+     - Core clock
+     - Database
+     - Configuration
+   * - 1.1
+     - 941.176 ps (1.0625 GHz)
+     - variant ``wrap``: the patch (``make wrap-patch``) and two closing
+       rounds (``make wrap``) on ``eco``
+     - ``signoff/torus_ingress_wrap.toml``
+
+Three structures of the netlist patch were tried: run 25 (-650.0 ps at
+941.2 ps, review row W14), run 26 (-299.2 ps, review row W16) and the third,
+first closed in run 27 on a database of that session.
+
+* Run 28 (runs/28_signoff_d776b59.rst): ``make signoff`` of d776b59 from a
+  clean clone beside the lock folder, 07:57 to 13:13 on 2026-12-24. SIGNOFF
+  PASS for all three configurations (28, 29 and 29 checks passed, ``lock``
+  among them), every own step passed, exit status 0. Revision 1.1: setup
+  +10.1 ps at SS, hold +7.6 ps at FF, 560 instances touched (0.64%), router
+  report 0 items, SLVT 10.1%, clock tree cells and macros unchanged, views
+  read back and their abstract and pin order equal to the 1.0625 GHz
+  revision's, power 122.5 mW (94.2 mW in the SRAMs by the sign-off count),
+  IR 1.77%.
+* ``signoff run signoff/torus_ingress_wrap.toml --release`` on run 28's
+  database, and DRC with further seeds on it, were started at 14:00 after the
+  run. Until their results are recorded here, version 1.1 is not released.
+
+Open items of version 1.1: the ``clk_core`` skew goal (as in 1.0; 50.9 ps in
+run 28), the weakness of the patch's detailed route on a new DRT-1231 pin
+(README), the ``clk_core`` input setup of revision 1.1's models, about 100 ps
+more than in 1.0's, with its path not identified, and the DRC windows that no
+draw has checked. Review rows still open: none.
