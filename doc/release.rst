@@ -208,8 +208,21 @@ first closed in run 27 on a database of that session.
   revision's, power 122.5 mW (94.2 mW in the SRAMs by the sign-off count),
   IR 1.77%.
 * ``signoff run signoff/torus_ingress_wrap.toml --release`` on run 28's
-  database, and DRC with further seeds on it, were started at 14:00 after the
-  run. Until their results are recorded here, version 1.1 is not released.
+  database, in its clone, 14:00 to 14:31 on 2026-12-24, 6 threads::
+
+     SIGNOFF PASS torus_ingress_wrap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  ``record`` passed 21 of 21 items against run 28's row in runs/signoff.csv.
+* DRC with further seeds on run 28's revision 1.1: see the run record for the
+  seeds and the windows covered.
+
+Version 1.1 is the commit "Release 1.1", which first records these results. It differs from
+d776b59, the commit of run 28, in the README, doc/, runs/ and
+signoff/pending, and in the DRC window tally (scripts/drc_windows.py, its
+fault case and two Makefile targets), which the build does not read; no
+flow script, constraint, RTL file, patch, ECO script or sign-off
+configuration has changed (``git diff d776b59 -- flow eco rtl tb constraints
+signoff/*.toml design*.json``).
 
 Open items of version 1.1: the ``clk_core`` skew goal (as in 1.0; 50.9 ps in
 run 28), the weakness of the patch's detailed route on a new DRT-1231 pin

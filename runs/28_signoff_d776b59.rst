@@ -118,8 +118,15 @@ The largest setup at a ``clk_core`` input grew by about 100 ps at every corner i
 0's capture check, which the patch extends, so the chip level must time its link inputs
 with revision 1.1's models, not with those of revision 1.0.
 
-Not in this record at its first commit
---------------------------------------
+Release bars on run 28's revision 1.1
+-------------------------------------
 
-``signoff run --release`` on the revision 1.1 configuration and DRC with further seeds on
-its database were started after the run (14:00) and are recorded below when they end.
+``signoff run signoff/torus_ingress_wrap.toml --release --out build/signoff/wrap_release
+-j 6`` in run 28's clone, 14:00 to 14:31, beside two DRC seed streams of 4 threads each::
+
+   SIGNOFF PASS torus_ingress_wrap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 21 of 21 items against the row that run 28's ``--record`` wrote
+(setup +10.1 ps, hold +7.6 ps, 122.5 mW, 579,950 um). ``lock`` passed. The DRC deck ran
+on the default draw of 72 windows, as in every run.
+

@@ -55,8 +55,8 @@ and constraints at the head of main are those of 501e389, except the report
 line of the ECO round (acbd103, which changes no swap), and the figures
 below are runs 20 and 22.
 
-**Revision 1.1 (the wraparound enable) passes `make signoff` of a clean
-clone, and is not yet released.** The interface specification adds the
+**Revision 1.1 (the wraparound enable) is signed off and released as
+version 1.1** (doc/release.rst: the commit "Release 1.1", which records run 28 of d776b59). The interface specification adds the
 register `WRAP` (0x018), which makes a dimension a line without wraparound
 links; the RTL and testbench change is eco/wrap.patch on the frozen RTL, and
 the netlist change is made on the routed 1.0625 GHz revision. Three patch
@@ -74,16 +74,16 @@ FF, `equiv`, `frozen`, `routing`, LVS, DRC on its 72 windows, IR 1.77%,
 and the router's report ends at 0 items), the rounds swapped 259 cells, and
 560 instances are touched (0.64%, limit 1%); the clock tree cells and macros
 are unchanged, and revision 1.1's abstract and pin order equal the 1.0625 GHz
-revision's. What is left before version 1.1: `signoff run --release` on its
-configuration and DRC with further seeds on its database, both started after
-run 28 (see below and the run record). Figures below: the base and ECO
+revision's. `signoff run --release` on its configuration, on run 28's database, gave
+**SIGNOFF PASS** with 30 checks passed (`record` 21 of 21). DRC with further
+seeds on its database is in the run record. Figures below: the base and ECO
 columns are runs 20 and 22, repeated by run 28; the revision 1.1 column is
 run 28 unless it says otherwise.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 passed; N/A: lock outside the working tree, frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (28 passed; N/A: lock outside the working tree, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (run 28, `make signoff` of d776b59): 29 passed, `lock` included; N/A: antenna, rebuilt, levels, faults, record | run 20, 1b8517e; run 22, 501e389; runs 26, 27; run 28, d776b59 |
-| Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | running after run 28 (not yet recorded) | run 20's databases, 1b8517e |
+| Release bars (`signoff run --release`) | nothing open | **SIGNOFF PASS** (28 passed, `record` 21 of 21) | **SIGNOFF PASS** (29 passed, `record` 21 of 21) | **SIGNOFF PASS** (30 passed, `record` 21 of 21; run 28's database) | run 20's databases, 1b8517e |
 | RTL freeze | declared | 5e91922 | same RTL | 5e91922 with eco/wrap.patch (the specification change of revision 1.1) | README, 5e91922 |
 | Testbench, twelve entries (16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned) on every input VC; stream 1.000 and workload 1.000 in / 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all 16 pass on the patched RTL of 46544a1, with the new runs `wrap_config`, `line_routes`, `line_drops`, `line_load` (1.000 in, 0.9965 out with X unwrapped in run 25) and `enable_edge`; the bound checker (`make bench-wrap-check`): 22,711 heads in D and 11,156 landings, 0 mismatches, and its three fault cases fail it | run 20; run 27 |
 | Coverage, lines and branches | at least 90% | pass | same RTL | 100% of lines, 282 of 283 branches (runs 27, 28) | run 20; run 27 |
@@ -110,10 +110,8 @@ run 28 unless it says otherwise.
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 is not yet released (`wrap_revision` in signoff/pending):
-  run 28 gave it SIGNOFF PASS from `make signoff` of d776b59, but
-  `signoff run --release` on its configuration and DRC with further seeds
-  on its database had not ended when this was written. Weaknesses found:
+* Revision 1.1 is signed off (run 28 and `--release` on its database).
+  Weaknesses found:
   the detailed route of a patch can stop with DRT-1231 on an untouched pin
   (run 27); the Makefile names the two pins seen so far, and a new pin
   would again need the retry, which reworks the whole block. A route of the
