@@ -213,8 +213,12 @@ first closed in run 27 on a database of that session.
      SIGNOFF PASS torus_ingress_wrap: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
   ``record`` passed 21 of 21 items against run 28's row in runs/signoff.csv.
-* DRC with further seeds on run 28's revision 1.1: see the run record for the
-  seeds and the windows covered.
+* DRC with further seeds on run 28's revision 1.1 (``--only drc --seed N``,
+  seeds 2 to 11, 14:00 to 14:58): each passed, and with the default draw they
+  cover 264 of the die's 360 windows; the other 96 were not checked and are
+  listed in the run record.
+* CI (``.ci/run`` in a clean clone with an empty HOME) passed 7 of 7 steps in
+  11 min 3 s on 47c99cb.
 
 Version 1.1 is the commit "Release 1.1", which first records these results. It differs from
 d776b59, the commit of run 28, in the README, doc/, runs/ and
@@ -227,5 +231,5 @@ signoff/*.toml design*.json``).
 Open items of version 1.1: the ``clk_core`` skew goal (as in 1.0; 50.9 ps in
 run 28), the weakness of the patch's detailed route on a new DRT-1231 pin
 (README), the ``clk_core`` input setup of revision 1.1's models, about 100 ps
-more than in 1.0's, with its path not identified, and the DRC windows that no
-draw has checked. Review rows still open: none.
+more than in 1.0's, with its path not identified, and the 96 DRC windows
+that no draw has checked. Review rows still open: none.

@@ -130,3 +130,46 @@ Release bars on run 28's revision 1.1
 (setup +10.1 ps, hold +7.6 ps, 122.5 mW, 579,950 um). ``lock`` passed. The DRC deck ran
 on the default draw of 72 windows, as in every run.
 
+DRC on further window draws of revision 1.1
+-------------------------------------------
+
+``signoff run signoff/torus_ingress_wrap.toml --only drc --seed N --out
+build/signoff/drc_wrap_seedN -j 4`` (what ``make drc-seed DRC_SEED=N`` runs) on run 28's
+revision 1.1, in two streams of 4 threads from 14:00, about 10 minutes a seed: seeds 2 to
+11 each passed (3 of 3 items, 0 violations). Seeds 12 and 13 were stopped unfinished at
+15:00 to land the session, and are not counted. ``scripts/drc_windows.py`` (``make
+drc-windows``) read every draw's clips back, with the command's own default draw
+(``build/signoff/wrap``), and printed (``#`` checked, ``.`` never checked, north row
+first)::
+
+   build/signoff/wrap: drc pass, 0 violations, 72 windows, 72 not in an earlier folder
+   build/signoff/drc_wrap_seed2: drc pass, 0 violations, 72 windows, 50 not in an earlier folder
+   build/signoff/drc_wrap_seed3: drc pass, 0 violations, 72 windows, 39 not in an earlier folder
+   build/signoff/drc_wrap_seed4: drc pass, 0 violations, 72 windows, 33 not in an earlier folder
+   build/signoff/drc_wrap_seed5: drc pass, 0 violations, 72 windows, 19 not in an earlier folder
+   build/signoff/drc_wrap_seed6: drc pass, 0 violations, 72 windows, 14 not in an earlier folder
+   build/signoff/drc_wrap_seed7: drc pass, 0 violations, 72 windows, 9 not in an earlier folder
+   build/signoff/drc_wrap_seed8: drc pass, 0 violations, 72 windows, 4 not in an earlier folder
+   build/signoff/drc_wrap_seed9: drc pass, 0 violations, 72 windows, 10 not in an earlier folder
+   build/signoff/drc_wrap_seed10: drc pass, 0 violations, 72 windows, 9 not in an earlier folder
+   build/signoff/drc_wrap_seed11: drc pass, 0 violations, 72 windows, 5 not in an earlier folder
+   layout: build/flow/torus_ingress/wrap/results/6_final.gds sha256 b47614bcef6c3ee4
+   grid: 40 x 9 windows of 9.994 x 9.060 um on the 399.76 x 81.54 um die
+   covered: 264 of 360 windows
+     .#...#..#####..###.#####......#.#.#...##
+     .#####.########.#########.#..###.#######
+     #############.#############..######.####
+     .######..###############.#.##..#########
+     .#.#####.###############.#####.###..###.
+     .#.###.####.###########..####.###.#.####
+     #######################.###########...#.
+     .........##############.#######.........
+     .#..#.#.#.##########.#..########........
+   unchecked (column, row from the south-west corner): 0,0 2,0 3,0 5,0 7,0 9,0 20,0 22,0 23,0 32,0 33,0 34,0 35,0 36,0 37,0 38,0 39,0 0,1 1,1 2,1 3,1 4,1 5,1 6,1 7,1 8,1 23,1 31,1 32,1 33,1 34,1 35,1 36,1 37,1 38,1 39,1 23,2 35,2 36,2 37,2 39,2 0,3 2,3 6,3 11,3 23,3 24,3 29,3 33,3 35,3 0,4 2,4 8,4 24,4 30,4 34,4 35,4 39,4 0,5 7,5 8,5 24,5 26,5 29,5 30,5 13,6 27,6 28,6 35,6 0,7 6,7 15,7 25,7 27,7 28,7 32,7 0,8 2,8 3,8 4,8 6,8 7,8 13,8 14,8 18,8 24,8 25,8 26,8 27,8 28,8 29,8 31,8 33,8 35,8 36,8 37,8
+   DRC WINDOWS DONE
+
+So 264 of the 360 windows were checked and 96 were not; they are listed above by column
+and row from the south-west corner, 9.994 x 9.060 um each. The draws favour the middle of
+the die: the west and east ends of the two southern rows and the northern row hold most of
+the unchecked windows, and each further seed added fewer new windows (4 to 10 from seed 7
+on). Further seeds were not run in this session.

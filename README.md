@@ -75,8 +75,10 @@ and the router's report ends at 0 items), the rounds swapped 259 cells, and
 560 instances are touched (0.64%, limit 1%); the clock tree cells and macros
 are unchanged, and revision 1.1's abstract and pin order equal the 1.0625 GHz
 revision's. `signoff run --release` on its configuration, on run 28's database, gave
-**SIGNOFF PASS** with 30 checks passed (`record` 21 of 21). DRC with further
-seeds on its database is in the run record. Figures below: the base and ECO
+**SIGNOFF PASS** with 30 checks passed (`record` 21 of 21). DRC on ten further
+window draws of its database (seeds 2 to 11) passed, and with the default
+draw covered 264 of the die's 360 windows; the other 96 were not checked
+(listed in the run record). Figures below: the base and ECO
 columns are runs 20 and 22, repeated by run 28; the revision 1.1 column is
 run 28 unless it says otherwise.
 
@@ -103,7 +105,7 @@ run 28 unless it says otherwise.
 | Clock-pin slew at TT, port registers by the mean arrival | at most 60 ps; within 5% of the period or 30 ps | pass, 16 of 16 clock items (run 12: 83.2 ps) | 16 of 16 | 16 of 16 (run 28) | run 20 |
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.42% (9.9 mV) | VDD 1.77% (12.4 mV), VSS 1.46% (10.2 mV) | 12.4 mV, 1.77% (run 28) | run 20 |
 | Power at TT on the workload | reported | 119.6 mW, 92.2 mW of it in the SRAMs (from their Liberty and the specification's 2.0 mW each: an estimate) | 122.4 mW | 122.5 mW: 94.2 mW in the SRAMs by the same count, 28.3 mW in the standard cells (run 28) | run 20 |
-| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | pass (run 28); further seeds running after run 28 | run 20 |
+| DRC (72 of 360 windows), RTL equivalence, gate-level simulation (24 items) | pass | pass | pass | pass (run 28); seeds 2 to 11 pass as well, 264 of 360 windows covered, 96 never checked | run 20 |
 | Constraints (sdc, constrained, exceptions) | pass | pass | pass | pass (run 28) | run 20 |
 | Scan shift, gate-level reset, four-state reset, floorplan, clock gate enables | own checks pass | pass (16 chains, 13,173 flops) |  | scan shift (16 chains, 13,179 flops), gate-level reset, clock gate enables and the bound checker pass (run 28); the four-state reset and floorplan checks run on the base only | run 20's own checks; run 26 |
 | Hand-off views, read back | LEF, Liberty per corner, pin order, SPEF, SDC, GDS agree | pass; each corner's timing model is written in an OpenROAD session of its own with only that corner's Liberty loaded (doc/integration.rst), and the smallest `cell_rise` value of each model reads 348.5 ps at SS, 264.9 at TT and 217.6 at FF in run 23's base | pass | pass (run 28); abstract and pin order equal the 1.0625 GHz revision's (`make wrap-views-compare`); the largest setup at a `clk_core` input reads 17 ps at SS against -90 ps (run 28 record) | `make views`, `make views-check`, runs 20, 22 and 23; run 28, d776b59 |
@@ -122,8 +124,12 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   differ from run 27's (setup +10.1 against +5.8 ps, 560 against 624
   instances touched), since run 27's database came from the retry.
   CI (`.ci/run` in a clean clone with an empty HOME) passed 7 of 7 steps in
-  10 min 3 s on a39b344, the function checks of the third patch's RTL among
-  them; it has not been run on the commits after it.
+  11 min 3 s on 47c99cb (release 1.1), the function checks of both
+  revisions' RTL among them.
+* DRC on revision 1.1: the default draw and seeds 2 to 11 passed and cover
+  264 of the 360 windows; 96 windows, mostly at the die's west and east ends
+  in the southern rows and in the northern row, were never checked
+  (runs/28_signoff_d776b59.rst lists them).
 * The lock carries the die-area goal (at most 32,597 um2); `signoff lock`
   prints LOCK PASS, and in run 28 the `lock` check passed in all three
   configurations. The outline of every revision is the 399.76 x 81.54 um die
