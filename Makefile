@@ -240,6 +240,35 @@ $(FLOW_DIR)/place.png: $(RESULTS)/3_place.odb flow/layout_boxes.tcl flow/layout_
 power-sources: $(RESULTS)/2_floorplan.odb
 	SOURCES_DB=$< SOURCES_OUT=signoff/power_sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
+# The committed feed points must be those of the routed database's M7 supply pins
+# Every sign-off configuration reads signoff/power_sources.toml, so make signoff stops here
+# when the floorplan has moved a strap since the file was written.
+.PHONY: power-sources-check power-sources-check-fault
+SOURCES_CHECK_DB ?= $(RESULTS)/6_final.odb
+SOURCES_COMMITTED ?= signoff/power_sources.toml
+SOURCES_CHECK_OUT := build/checks/power_sources
+power-sources-check:
+	test -f $(SOURCES_CHECK_DB)
+	mkdir -p $(SOURCES_CHECK_OUT)
+	SOURCES_DB=$(SOURCES_CHECK_DB) SOURCES_OUT=$(SOURCES_CHECK_OUT)/power_sources.toml \
+		openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	@if cmp -s $(SOURCES_CHECK_OUT)/power_sources.toml $(SOURCES_COMMITTED); then \
+		echo "POWER SOURCES PASS: $(SOURCES_COMMITTED) matches the M7 supply pins of $(SOURCES_CHECK_DB)"; \
+	else \
+		diff $(SOURCES_COMMITTED) $(SOURCES_CHECK_OUT)/power_sources.toml | head -20; \
+		echo "POWER SOURCES FAIL: $(SOURCES_COMMITTED) differs from the M7 supply pins of $(SOURCES_CHECK_DB) (make power-sources)"; \
+		exit 1; \
+	fi
+
+# The check must fail on the feed points of the earlier 370.44 x 70.2 um outline
+power-sources-check-fault: SHELL := /bin/bash
+power-sources-check-fault: .SHELLFLAGS := -o pipefail -c
+power-sources-check-fault:
+	! $(MAKE) --no-print-directory power-sources-check SOURCES_COMMITTED=tests/cases/power_sources_old_outline.toml \
+		| tee $(SOURCES_CHECK_OUT)_fault.log
+	grep -q '^POWER SOURCES FAIL: tests/cases/power_sources_old_outline.toml differs' $(SOURCES_CHECK_OUT)_fault.log
+	@echo "power-sources-check-fault: the feed points of the earlier outline were caught"
+
 # Routed layout picture
 routed-picture: $(RESULTS)/6_final.gds
 	klayout -zz -r flow/layout_routed.py -rd gds=$< -rd out=$(FLOW_DIR)/routed.png

@@ -52,6 +52,7 @@ views() {
 
 # Build the three revisions
 step build make final
+step power-sources make power-sources-check
 step close make close
 step eco make eco
 step wrap-patch make wrap-patch
