@@ -34,13 +34,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM derate
-# The macro has a typical view only, so its delays carry 10% each way. At the fast corner its
-# clock-to-output is also scaled by the kit's FF to TT delay ratio, 0.71 (mean of the RVT flop
-# clock-to-Q tables at equal index points, make eco-liberty-ratio), because the typical delay
-# less 10% is still slower than the macro at FF and would leave hold optimistic on the staging
-# flops that it feeds. The corner is read from the names of the loaded libraries. With several
-# corners loaded, as in the flow, a derate cannot follow the corner, so the fast one applies to
-# all of them.
+# The macro has a typical view only, so its delays carry 10% each way. At the fast and slow
+# corners its clock-to-output is also scaled by the kit's delay ratio to TT, 0.71 at FF and
+# 1.48 at SS (means of the RVT flop clock-to-Q tables at equal index points, make
+# eco-liberty-ratio). The typical delay less 10% is still slower than the macro at FF and
+# would leave hold optimistic on the staging flops that it feeds, and the typical delay plus
+# 10% is faster than the macro at SS and would leave setup optimistic on every path that it
+# launches. The corner is read from the names of the loaded libraries. With several corners
+# loaded, as in the flow, a derate cannot follow the corner, so the fast early and the slow
+# late derate apply to all of them.
 set sram_corners {}
 foreach library [get_libs *] {
   if {[regexp {^asap7sc7p5t_\w+_(SS|TT|FF)_(nldm|ccs)_} [get_name $library] -> corner] && $corner ni $sram_corners} {
@@ -55,14 +57,18 @@ if {[info exists ::env(SIGNOFF_ROLE)]
   error "SRAM derate: corner role $::env(SIGNOFF_ROLE), but libraries of $sram_corners are loaded"
 }
 set sram_early 0.90
+set sram_late 1.10
 if {"FF" in $sram_corners} {
   set sram_early [expr {0.90 * 0.71}]
-  if {[llength $sram_corners] > 1} {
-    puts "SRAM derate: libraries of $sram_corners loaded, fast early derate $sram_early at all of them"
-  }
+}
+if {"SS" in $sram_corners} {
+  set sram_late [expr {1.10 * 1.48}]
+}
+if {[llength $sram_corners] > 1} {
+  puts "SRAM derate: libraries of $sram_corners loaded, early $sram_early and late $sram_late at all of them"
 }
 set_timing_derate -early $sram_early -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late $sram_late -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

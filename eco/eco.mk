@@ -47,6 +47,7 @@ eco-macros-fault:
 eco-vt:
 	CHECK_DB=$(ECO_DB) CHECK_VT_LIMIT=32 $(ECO_OPENROAD) scripts/check_vt_share.tcl
 
-# Measure the fast to typical delay ratio of the kit's Liberty
+# Measure the FF and SS to TT delay ratios of the kit's Liberty
 eco-liberty-ratio:
-	$(PYTHON_EXE) eco/liberty_ratio.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+	$(PYTHON_EXE) eco/liberty_ratio.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --corner FF
+	$(PYTHON_EXE) eco/liberty_ratio.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --corner SS

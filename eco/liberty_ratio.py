@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fast-to-typical cell delay ratio of the ASAP7 NLDM libraries"""
+"""Corner-to-typical cell delay ratio of the ASAP7 NLDM libraries"""
 
 import argparse
 import gzip
@@ -95,14 +95,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM"))
     parser.add_argument("--vt", nargs="+", default=["RVT", "LVT", "SLVT"])
+    parser.add_argument("--corner", choices=["FF", "SS"], default="FF")
     arguments = parser.parse_args()
 
-    # Pair FF and TT tables at equal index points
+    # Pair the corner's tables with TT's at equal index points
     for vt in arguments.vt:
         all_ratios, clock_ratios = [], []
         skipped = 0
         for group in GROUPS:
-            fast_path = library_file(arguments.lib_dir, group, vt, "FF")
+            fast_path = library_file(arguments.lib_dir, group, vt, arguments.corner)
             typical_path = library_file(arguments.lib_dir, group, vt, "TT")
             print(f"liberty_ratio: {vt} {group}: {os.path.basename(fast_path)} over {os.path.basename(typical_path)}")
             fast_tables = delay_tables(fast_path)
@@ -120,10 +121,10 @@ def main():
         # Report the ratios
         if not all_ratios or not clock_ratios:
             sys.exit(f"liberty_ratio: no matching tables for {vt}")
-        print(f"liberty_ratio: {vt} all cell_rise/cell_fall points: mean {statistics.mean(all_ratios):.4f}, "
+        print(f"liberty_ratio: {arguments.corner}/TT {vt} all cell_rise/cell_fall points: mean {statistics.mean(all_ratios):.4f}, "
               f"median {statistics.median(all_ratios):.4f}, min {min(all_ratios):.4f}, max {max(all_ratios):.4f}, "
               f"{len(all_ratios)} points, {skipped} tables unmatched")
-        print(f"liberty_ratio: {vt} flop clock-to-Q points: mean {statistics.mean(clock_ratios):.4f}, "
+        print(f"liberty_ratio: {arguments.corner}/TT {vt} flop clock-to-Q points: mean {statistics.mean(clock_ratios):.4f}, "
               f"median {statistics.median(clock_ratios):.4f}, min {min(clock_ratios):.4f}, max {max(clock_ratios):.4f}, "
               f"{len(clock_ratios)} points")
 

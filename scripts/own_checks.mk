@@ -115,3 +115,11 @@ drc-windows-fault:
 	! $(PYTHON_EXE) scripts/drc_windows.py $(CHECK_OUT)/drc_windows_fault/missing | tee $(CHECK_OUT)/drc_windows_fault/missing.log
 	grep -q "^DRC WINDOWS FAIL: .*71 window clips, the report says 72" $(CHECK_OUT)/drc_windows_fault/missing.log
 	@echo "drc-windows-fault: the moved clip and the missing clip were caught"
+
+# Setup of the SRAM-launched paths at SS, with the sign-off command's parasitics where given
+.PHONY: sram-paths
+SRAM_PATHS_DB ?= $(RESULTS)/6_final.odb
+SRAM_PATHS_SPEF ?=
+sram-paths:
+	SRAM_DB=$(SRAM_PATHS_DB) SRAM_SPEF=$(SRAM_PATHS_SPEF) SRAM_LIBS="$(call corner_libs,SLOW)" FLOW_HOME=$(FLOW_HOME) \
+		$(if $(SRAM_PATHS_PERIOD),CORE_PERIOD_PS=$(SRAM_PATHS_PERIOD)) $(CHECK_OPENROAD) scripts/report_sram_paths.tcl
