@@ -57,12 +57,12 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
-      "+test=latency+wanted_at_grant+takeover",
+      "+test=latency+wanted_at_grant+takeover+rowlim_write",
       "+test=credit",
       "+test=contention",
-      "+test=routing+dateline",
+      "+test=routing+dateline+held_route",
       "+test=reset",
-      "+test=config",
+      "+test=config+request_enable",
       "+test=registers",
       "+test=errors",
       "+test=mixed +seed=2",

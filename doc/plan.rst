@@ -145,7 +145,10 @@ The registered pick
    that the registered pick names, because the state that marks it held is
    written only at the end of that cycle. For the same reason the
    standalone release never gives up the output VC that the registered pick
-   names. The one exception to the head rule is a take-over:
+   names. The release reads whether the row limit is reached from a register
+   loaded with the same term as the pick's flag, so a written ``ROWLIM``
+   reaches the pick and the release in the same cycle, and an output VC is
+   never released and taken at once. The one exception to the head rule is a take-over:
    when the registered pick is a tail that kept its output VC (release low),
    a front head on that output VC may take it in the next cycle, with the
    flag for at least 2 VC credits, so back-to-back packets on one output VC
@@ -183,13 +186,17 @@ Ring lookahead
    cycle before its data leaves the SRAM. The column therefore keeps the
    3-bit lookahead of each ring slot beside the head and tail flags
    (384 x 3 flops), and the head's data is written to the ring with its
-   lookahead already rewritten in D. The output VC of a refilled head takes
-   its class from the input VC and its dateline bit from the stored
-   lookahead and the configuration copies, in R. The refill path has no
-   header decoder. A head written to its ring while ``ENABLE`` is low is
-   staged as it arrived. Its tag carries a raw mark, and slice 0 registers
-   the fronts' marks beside its copy of the pick and decodes the picked
-   front's header at X.
+   lookahead already rewritten in D. The column also keeps the dateline bit
+   decided in D for each slot (384 flops), since ``COORD`` and ``SIZE`` may
+   be written while the head waits in its ring. The output VC of a refilled
+   head takes its class from the input VC and its dateline bit from that
+   copy. Its turn-back is formed from the stored lookahead, which needs no
+   copy, because the port number is locked before any head is decoded. The
+   refill path has no header decoder. A head written to its ring while ``ENABLE`` is low is
+   staged as it arrived. Its tag carries a raw mark, it takes its dateline
+   bit from the stored lookahead and the configuration copies at the
+   landing, and slice 0 registers the fronts' marks beside its copy of the
+   pick and decodes the picked front's header at X.
 
 Bypass
    A flit bypasses into staging when its ring is empty, no refill of its
@@ -396,8 +403,10 @@ The macro is ``fakeregfile_128x64`` (8.36 x 33.6 um), reached only through
 behavioural model of this macro has the wrong ports, so the project writes
 its own model with the LEF's pins and names it as the macro's model in the
 sign-off configuration. The macro's Liberty is typical only. Its timing
-therefore carries a 10% derate, and every figure that rests on it is an
-estimate, in this plan and in every run record.
+therefore carries a 10% derate each way, scaled by the kit's clock-to-Q ratio
+to TT at the fast and slow corners (0.71 early at FF, 1.48 late at SS), and
+every figure that rests on it is an estimate, in this plan and in every run
+record. Its setup and hold checks are taken from the typical view unscaled.
 
 Clocks, resets and modes
 ------------------------
@@ -1081,9 +1090,10 @@ change is the smallest that the function needs:
   ahead of the input register: the lookahead is replaced as it is registered
   from the pins, when the head pin is high and the next state of ``ENABLE``
   is high. In ``flit_buffer`` the check sits ahead of the ``flight_port``
-  register in the same way: a head read from its ring with a lookahead onto a
-  missing link loads this port's own number into ``flight_port``, so the
-  landing's class logic is the released one.
+  register in the same way: a raw head read from its ring with a lookahead
+  onto a missing link loads this port's own number into ``flight_port``, so
+  the landing's class logic is the released one. A head decoded in D was
+  checked in slice 0 and keeps that outcome in its stored lookahead.
 
 The replacement of the lookahead, rather than a new term in the turn-back
 select, follows from the netlist. Synthesis merged the turn-back select into
@@ -1122,9 +1132,10 @@ from a fresh synthesis renames gates that did not change, which the touched
 count takes as removed and added. The patch is therefore written as logic
 beside the old netlist. ``eco/wrap_logic.v`` holds it as ten small modules
 (the missing ports, the port number, the check at slice 0's input register,
-the refill check of one ring or of one ring in two halves, the select of the
-refill's terms, a last gate in front of a late net, the direction terms of a
-decoder, the register file terms and the copy's next state), which
+the refill check of one ring, the join of a read signal left in two halves,
+the select of the refill's terms, a last gate in front of a late net, the
+direction terms of a decoder, the register file terms and the copy's next
+state), which
 ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py`` ties
 each module pin to a net of the routed revision:
 
@@ -1144,17 +1155,21 @@ Each decoder already compares the destination with the next node in each
 dimension; the finder locates its ``differs`` and ``below`` nets, so a
 decoder's direction terms are a dozen gates that pick the first differing
 dimension and, where it has no wraparound, take ``below`` as the direction.
-The read ports of the rings (the head bit and the stored lookahead at each
-VC's read slot) are found the same way: one net each for six VCs, and for VCs
-4 and 7, whose last level synthesis merged into the refill select, the two
-halves below and above entry 32.
+The read ports of the rings (the head bit, the raw mark and the stored
+lookahead at each VC's read slot) are found the same way. The finder looks
+for each whole select and for its two halves below and above entry 32, and
+the patch takes the whole select where synthesis left one, else joins the
+halves with one OR gate (for the current netlist, VCs 3 and 7, whose last
+level synthesis merged into the refill select). The compares of the decoder
+in X are matched only where a raw head is sent, the one case in which the
+patch reads them.
 
 A late net passes one gate of the patch. The decoders' direction bits and the
 three ``flight_port`` D pins are each ``b | (a & late)`` in one AO21x2 SLVT
 cell, where ``late`` is the released decoder's result or the released refill
 select. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
-read port and selected by the refill's VC number (``read_row_any[6:4]``, the
-same select as the released one), so they arrive with ``late``. The modules on
+read port and selected by the one-hot refill pick (the D nets of
+``in_flight`` outside a reset), so they arrive with ``late``. The modules on
 these paths are mapped for speed in SLVT. An existing net that the patch reads
 at more than one pin is tapped through one BUFx2 SLVT buffer beside its driver
 (an inverter where only the other polarity exists), so that the released

@@ -17,6 +17,23 @@ wrap-source:
 	cp -r rtl tb $(WRAP_SRC)/
 	patch -s -p1 -d $(WRAP_SRC) < $(WRAP_PATCH)
 
+# Write the patch back from an edited copy
+# Edit the sources under build/wrap/src, then run this to replace eco/wrap.patch with the
+# difference from the frozen sources.
+WRAP_DIFF := build/wrap/diff
+.PHONY: wrap-patch-write
+wrap-patch-write:
+	test -d $(WRAP_SRC)/rtl && test -d $(WRAP_SRC)/tb
+	rm -rf $(WRAP_DIFF) && mkdir -p $(WRAP_DIFF)/a $(WRAP_DIFF)/b
+	cp -r rtl tb $(WRAP_DIFF)/a/
+	cp -r $(WRAP_SRC)/rtl $(WRAP_SRC)/tb $(WRAP_DIFF)/b/
+	find $(WRAP_DIFF)/b \( -name '*.orig' -o -name '*.rej' \) -delete
+	cd $(WRAP_DIFF) && { git diff --no-index a b; test $$? -eq 1; } | sed -e 's|^\(diff --git \)a/a/\(.*\) b/b/|\1a/\2 b/|' \
+		-e 's|^diff --git a/b/\(.*\) b/b/|diff --git a/\1 b/|' -e 's|^--- a/a/|--- a/|' -e 's|^+++ b/b/|+++ b/|' > $(CURDIR)/$(WRAP_PATCH).new
+	grep -q '^+++ b/rtl/' $(WRAP_PATCH).new
+	mv $(WRAP_PATCH).new $(WRAP_PATCH)
+	@echo "wrap-patch-write: $(WRAP_PATCH) written from $(WRAP_SRC)"
+
 # Function checks of the patched RTL and testbench
 .PHONY: bench-wrap function-wrap
 bench-wrap: wrap-source

@@ -57,10 +57,12 @@ module flit_buffer
   logic [NUM_VC-1:0][RING_DEPTH-1:0] slot_tail;
   logic [NUM_VC-1:0][RING_DEPTH-1:0] slot_raw;
   logic [NUM_VC-1:0][RING_DEPTH-1:0][2:0] slot_port;
+  logic [NUM_VC-1:0][RING_DEPTH-1:0] slot_dateline;
   logic [NUM_VC-1:0]                 head_at_read;
   logic [NUM_VC-1:0]                 tail_at_read;
   logic [NUM_VC-1:0]                 raw_at_read;
   logic [NUM_VC-1:0][2:0]            port_at_read;
+  logic [NUM_VC-1:0]                 dateline_at_read;
   logic [NUM_VC-1:0]                 ring_live;
   logic [NUM_VC-1:0]                 in_flight;
   logic [NUM_VC-1:0][2:0]            level;
@@ -84,10 +86,12 @@ module flit_buffer
   logic                              flight_tail;
   logic                              flight_raw;
   logic [2:0]                        flight_port;
+  logic                              flight_dateline;
   logic [1:0]                        flight_bank;
 
   logic                              land_dateline;
   logic                              land_turn_back;
+  logic                              raw_dateline;
 
   // Copies of the configuration registers
   // They load the register file's next state, so they hold its values in every cycle. The
@@ -280,10 +284,18 @@ module flit_buffer
       end
     end
 
-    assign head_at_read[v] = slot_head[v][read_slot[v]];
-    assign tail_at_read[v] = slot_tail[v][read_slot[v]];
-    assign raw_at_read[v]  = slot_raw[v][read_slot[v]];
-    assign port_at_read[v] = slot_port[v][read_slot[v]];
+    // keep the dateline class decided in D
+    always_ff @(posedge clk) begin
+      if (push) begin
+        slot_dateline[v][write_slot[v]] <= d_dateline;
+      end
+    end
+
+    assign head_at_read[v]     = slot_head[v][read_slot[v]];
+    assign tail_at_read[v]     = slot_tail[v][read_slot[v]];
+    assign raw_at_read[v]      = slot_raw[v][read_slot[v]];
+    assign port_at_read[v]     = slot_port[v][read_slot[v]];
+    assign dateline_at_read[v] = slot_dateline[v][read_slot[v]];
 
     // check that a ring neither overflows nor underflows
     always_ff @(posedge clk) begin
@@ -304,6 +316,7 @@ module flit_buffer
       flight_raw   <= 1'b0;
       flight_port  <= 3'd0;
       flight_bank  <= 2'd0;
+      flight_dateline <= 1'b0;
     end else begin
       flight_valid <= refill_issue;
       flight_vc    <= refill_vc;
@@ -312,13 +325,18 @@ module flit_buffer
       flight_raw   <= raw_at_read[refill_vc];
       flight_port  <= port_at_read[refill_vc];
       flight_bank  <= r_slot[5:4];
+      flight_dateline <= dateline_at_read[refill_vc];
     end
   end
 
   // a refill lands in staging at the end of M
   // A head written to its ring while ENABLE was low still carries the lookahead
   // that it arrived with. Its tag is marked raw, and slice 0 rewrites the
-  // lookahead when the head is sent (X). Its route needs only the stored port.
+  // lookahead when the head is sent (X). Its route is formed here from the
+  // stored port. Every other head keeps the dateline class decided in D, since
+  // COORD and SIZE may have been written since. Its turn-back needs no copy,
+  // because the port number is locked from the first ENABLE, before any head
+  // is decoded.
   assign land_valid = flight_valid;
   assign land_vc    = flight_vc;
   assign land_head  = flight_head;
@@ -331,11 +349,12 @@ module flit_buffer
     .port_select (port_select),
     .cfg_coord   (route_coord),
     .cfg_size_m1 (route_size_m1),
-    .dateline    (land_dateline),
+    .dateline    (raw_dateline),
     .turn_back   (land_turn_back)
   );
 
-  assign land_route = {land_turn_back, flight_port, land_dateline};
+  assign land_dateline = flight_raw ? raw_dateline : flight_dateline;
+  assign land_route    = {land_turn_back, flight_port, land_dateline};
 
   assign stage_refill_valid = flight_valid;
   assign stage_refill_vc    = flight_vc;

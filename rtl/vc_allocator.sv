@@ -90,6 +90,7 @@ module vc_allocator
   logic                      release_any;
   logic [5:0]                release_index;
   logic [3:0]                row_limit_m1;
+  logic [NUM_OVC-1:0]        reach_idle;
   logic [NUM_PORT-1:0][3:0]  port_row_limit;
   logic [NUM_PORT-1:0][3:0]  port_row_limit_m1;
   logic [NUM_PORT-1:0][3:0]  port_row_limit_m2;
@@ -260,7 +261,15 @@ module vc_allocator
   end
 
   // limit of the row count for a take-over
-  assign row_limit_m1 = limit_of(cfg_rowlim, 2'd1);
+  // It is the limit of the previous cycle, whose flags the pick reads, so that a written
+  // ROWLIM reaches picks and releases in the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_limit_m1 <= 4'd7;
+    end else begin
+      row_limit_m1 <= limit_of(cfg_rowlim, 2'd1);
+    end
+  end
 
   // ownership, credits and rows of each output VC
   for (genvar k = 0; k < NUM_OVC; k++) begin : g_ovc
@@ -295,7 +304,8 @@ module vc_allocator
 
     // An idle output VC that another port wants is given up unless a ready
     // head may still take it. The registered pick's output VC is not idle.
-    assign due[k] = owned[k] && !held[k] && !send[k] && wanted[k] && (!ready[k] || row_count[k] >= port_row_limit[PORT]);
+    // The row limit is the one that the flags of the pick were formed with.
+    assign due[k] = owned[k] && !held[k] && !send[k] && wanted[k] && (!ready[k] || reach_idle[k]);
 
     assign owned_next[k]     = owned_now && !give_up && !release_select[k];
     assign releasing_next[k] = releasing[k] ? busy_mine[k] : give_up || release_select[k] || stale;
@@ -332,8 +342,10 @@ module vc_allocator
     always_ff @(posedge clk) begin
       if (rst) begin
         row_count[k] <= 4'd0;
+        reach_idle[k] <= 1'b0;
       end else begin
         row_count[k] <= row_next;
+        reach_idle[k] <= next_reach_idle[k];
       end
     end
 
@@ -676,7 +688,8 @@ module vc_allocator
     logic [1:0]           slot_ok;
 
     // A slot rises only with ENABLE set after this edge, and once up it
-    // waits for the grant whatever ENABLE does.
+    // waits for the grant whatever ENABLE does. A slot that loads the next
+    // front after a pick rises anew.
     for (genvar c = 0; c < 2; c++) begin : g_case
       logic [TAG_WIDTH-1:0] case_tag;
       logic                 case_valid;
@@ -686,7 +699,7 @@ module vc_allocator
       assign case_valid = c == 0 ? slot_valid_keep[i] : slot_valid_pop[i];
       assign ovc        = {case_tag[TAG_PORT+:3], case_tag[TAG_DL]};
       assign slot_ok[c] = case_valid && case_tag[TAG_HEAD] && !case_tag[TAG_DROP]
-                          && (cfg_enable_next || xbar_req_valid[i]) && !class_busy_next[CLASS][ovc];
+                          && (cfg_enable_next || (c == 0 && xbar_req_valid[i])) && !class_busy_next[CLASS][ovc];
     end
 
     assign tag        = pick[i] ? slot_tag_pop[i] : slot_tag_keep[i];

@@ -61,14 +61,27 @@ module ingress_ref_model
   output logic [63:0]  front_many
 );
 
+  // A head decoded on its way into staging or its ring keeps the route decided there. A head
+  // written to its ring while ENABLE was low is decoded when it is refilled, so its route
+  // follows the routing registers until it leaves.
   typedef struct {
     logic [255:0] data;
     logic         head;
     logic         tail;
     longint       accepted;
+    bit           decided;
+    route_t       route;
+    bit           drop;
+    bit           seen_enable;
   } expected_t;
 
   localparam int HISTORY = 256;
+
+  // ENABLE after each edge, as far as the AXI handshakes tell
+  localparam int ENABLE_LOW = 0;
+  localparam int ENABLE_HIGH = 1;
+  localparam int ENABLE_UNKNOWN = 2;
+  localparam int ENABLE_OPEN = 3;
 
   // Configuration as the register file must hold it
   logic        enable;
@@ -81,6 +94,16 @@ module ingress_ref_model
   longint      enable_changed;
   longint      rowlim_changed;
   bit          ctrl_pending;
+  int          enable_known;
+  bit          enable_write_open;
+  longint      enable_write_from;
+  logic        enable_write_value;
+  logic        bvalid_seen;
+  int          enable_state[HISTORY];
+  longint      enable_settled[$];
+  longint      enable_taken[$];
+  longint      rowlim_from;
+  longint      rowlim_settled;
 
   // A write cut by the AXI reset after both halves were taken
   bit          maybe_written;
@@ -167,6 +190,15 @@ module ingress_ref_model
   logic [5:0]  release_ov_q;
   int          maybe_applied;
 
+  // Request slots that rose, judged once ENABLE is known for their cycle
+  typedef struct {
+    longint      cycle;
+    logic [7:0]  slots;
+    logic [47:0] ovs;
+  } rise_t;
+  rise_t       rises[$];
+  longint      rises_judged;
+
   function automatic void fail(input string message);
     errors++;
     if (print_limit > 0) begin
@@ -189,6 +221,10 @@ module ingress_ref_model
     enable_changed = cycle;
     rowlim_changed = cycle;
     ctrl_pending = 1'b0;
+    enable_known = ENABLE_LOW;
+    enable_write_open = 1'b0;
+    rowlim_from = -1;
+    rowlim_settled = -1;
   endfunction
 
   function automatic void reset_traffic();
@@ -262,6 +298,11 @@ module ingress_ref_model
     front_many = '0;
     rowlim_steady = 1'b0;
     enable_low_steady = 1'b0;
+    enable_write_from = 0;
+    enable_write_value = 1'b0;
+    bvalid_seen = 1'b0;
+    rises_judged = 0;
+    for (int h = 0; h < HISTORY; h++) enable_state[h] = ENABLE_LOW;
     reset_config();
     reset_traffic();
     for (int c = 0; c < NUM_COUNTERS; c++) begin
@@ -285,8 +326,22 @@ module ingress_ref_model
     count_hi[counter]++;
   endfunction
 
+  // Route and turn-back check with the routing registers in force
   function automatic route_t route_of(input int vc, input logic [255:0] data);
     return route_head(cfg_port, coord, size_m1, 3'(vc), data[15:0]);
+  endfunction
+
+  function automatic bit turns_back(input logic [255:0] data);
+    return data[15:13] == cfg_port;
+  endfunction
+
+  // Route and turn-back check of a held head, as decided or as it will be decided
+  function automatic route_t route_held(input int vc, input expected_t entry);
+    return entry.decided ? entry.route : route_of(vc, entry.data);
+  endfunction
+
+  function automatic bit drops_held(input expected_t entry);
+    return entry.decided ? entry.drop : turns_back(entry.data);
   endfunction
 
   // Number of leading entries of a VC that are dropped as a turn-back packet
@@ -297,7 +352,7 @@ module ingress_ref_model
     count = 0;
     foreach (expq[vc][k]) begin
       if (expq[vc][k].head) begin
-        if (expq[vc][k].data[15:13] != cfg_port) break;
+        if (!drops_held(expq[vc][k])) break;
         in_packet = !expq[vc][k].tail;
       end else begin
         if (!in_packet) break;
@@ -312,7 +367,7 @@ module ingress_ref_model
     int count;
     count = 0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      foreach (expq[v][k]) if (expq[v][k].head && expq[v][k].data[15:13] == cfg_port) count++;
+      foreach (expq[v][k]) if (expq[v][k].head && drops_held(expq[v][k])) count++;
     end
     return count;
   endfunction
@@ -335,7 +390,7 @@ module ingress_ref_model
   function automatic int front_head_ov(input int vc);
     route_t route;
     if (expq[vc].size() == 0 || !expq[vc][0].head || dropped_lead(vc) != 0) return -1;
-    route = route_of(vc, expq[vc][0].data);
+    route = route_held(vc, expq[vc][0]);
     return 8 * int'(route.port) + int'(route.vc);
   endfunction
 
@@ -412,7 +467,7 @@ module ingress_ref_model
                      entry.data[63:32], xbar_flit_head, xbar_flit_tail, entry.head, entry.tail));
     end
     if (entry.head) begin
-      route = route_of(found, entry.data);
+      route = route_held(found, entry);
       ov = 8 * int'(route.port) + int'(route.vc);
       current_ov[found] = 6'(ov);
       last_head_latency = cycle - entry.accepted;
@@ -445,9 +500,69 @@ module ingress_ref_model
     if (entry.tail) count_event(CNT_PACKETS_OUT + found);
   endfunction
 
+  // ENABLE in the cycle after an edge
+  function automatic int enable_after(input longint edge_cycle);
+    if (enable_write_open && edge_cycle + 1 >= enable_write_from) return ENABLE_UNKNOWN;
+    return enable_known;
+  endfunction
+
+  // Settle ENABLE once the response of its write is presented
+  // The response rose at the previous clk_axi edge, two core edges ago, and the write took
+  // effect at a core edge before that one and after its handshake. The cycles in between hold
+  // either value.
+  function automatic void settle_enable(input int value);
+    longint settled;
+    settled = cycle - 2;
+    for (longint c = enable_write_from; c < cycle; c++) begin
+      enable_state[int'(c % HISTORY)] = (c < settled) ? ENABLE_UNKNOWN : value;
+    end
+    enable_known = value;
+    enable_write_open = 1'b0;
+    enable_settled.push_back(settled);
+    if (value == ENABLE_HIGH) begin
+      for (int v = 0; v < NUM_VCS; v++) foreach (expq[v][k]) expq[v][k].seen_enable = 1'b1;
+    end
+  endfunction
+
+  // Judge the slots that rose, oldest first, once ENABLE is known for their cycle
+  function automatic void judge_rises();
+    while (rises.size() != 0) begin
+      rise_t rise;
+      int    state;
+      rise = rises[0];
+      state = enable_state[int'(rise.cycle % HISTORY)];
+      if (state == ENABLE_OPEN && cycle - rise.cycle < HISTORY / 2) break;
+      void'(rises.pop_front());
+      rises_judged++;
+      if (state == ENABLE_LOW) begin
+        for (int i = 0; i < NUM_VCS; i++) begin
+          if (rise.slots[i]) begin
+            fail($sformatf("request slot %0d rose in cycle %0d naming (%0d,%0d), after an edge that left ENABLE low",
+                           i, rise.cycle, rise.ovs[6*i+3 +: 3], rise.ovs[6*i +: 3]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A held head that may have been decoded while ENABLE was set has a route that the pins
+  // cannot tell once the routing registers change
+  function automatic void routing_moved(input logic [11:0] addr);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      foreach (expq[v][k]) begin
+        if (expq[v][k].head && !expq[v][k].decided && expq[v][k].seen_enable) begin
+          fail($sformatf("bench cannot follow the write to %03h, VC %0d holds a head that may have been decoded",
+                         addr, v));
+          return;
+        end
+      end
+    end
+  endfunction
+
   // Classify a flit taken from the link
   function automatic void accept_flit();
     int v;
+    int state;
     expected_t entry;
     v = int'(link_flit_vc);
     accepted_total++;
@@ -474,6 +589,15 @@ module ingress_ref_model
     entry.head = link_flit_head;
     entry.tail = link_flit_tail;
     entry.accepted = cycle;
+
+    // Decide the route of a head that D decodes
+    // D holds the flit in the next cycle. A head that meets ENABLE there in a state the pins
+    // cannot tell is left undecided, and marked so that a later routing write is not followed.
+    state = enable_after(cycle);
+    entry.decided = link_flit_head && state == ENABLE_HIGH;
+    entry.seen_enable = state != ENABLE_LOW;
+    entry.route = route_of(v, link_flit_data);
+    entry.drop = turns_back(link_flit_data);
     expq[v].push_back(entry);
     held[v]++;
     if (link_flit_head) open_packet[v] = !link_flit_tail;
@@ -531,10 +655,10 @@ module ingress_ref_model
       int lead;
       lead = dropped_lead(v);
       for (int k = lead; k < expq[v].size(); k++) begin
-        if (expq[v][k].head && expq[v][k].data[15:13] != cfg_port) begin
+        if (expq[v][k].head && !drops_held(expq[v][k])) begin
           route_t route;
           int ov;
-          route = route_of(v, expq[v][k].data);
+          route = route_held(v, expq[v][k]);
           ov = 8 * int'(route.port) + int'(route.vc);
           heads[ov] = 1'b1;
           if (k == lead) begin
@@ -573,6 +697,7 @@ module ingress_ref_model
       end
 
       reset_seen = 1'b1;
+      if (enable_write_open) settle_enable(ENABLE_UNKNOWN);
       reset_config();
       reset_traffic();
       request_q = '0;
@@ -595,6 +720,7 @@ module ingress_ref_model
       end
     end
     rst_q = reset_n;
+    enable_state[int'(cycle % HISTORY)] = (enable_write_open && cycle >= enable_write_from) ? ENABLE_OPEN : enable_known;
 
     if (reset_seen && reset_n) begin
       if (link_ready !== xbar_port_up) fail("link_ready and xbar_port_up differ");
@@ -647,15 +773,24 @@ module ingress_ref_model
           end
         end
 
+        // Note the slots that rise, newly up or naming another output VC
+        // Whether ENABLE allowed the rise is judged once the pins tell ENABLE for this cycle.
+        begin
+          rise_t rise;
+          rise.cycle = cycle;
+          rise.slots = '0;
+          for (int i = 0; i < NUM_VCS; i++) begin
+            rise.ovs[6*i +: 6] = {xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]};
+            rise.slots[i] = xbar_req_valid[i] && (!request_q[i] || request_ov_q[6*i +: 6] != rise.ovs[6*i +: 6]);
+          end
+          if (rise.slots != '0) rises.push_back(rise);
+        end
+
         // Requests come only from front heads, for their own output VC
         // A head shows its request in the cycle after the flit ahead of it is picked, which
         // reaches the north pins a cycle later. Each request is therefore judged at the next
         // edge, once the flits picked before it have left.
         for (int i = 0; i < NUM_VCS; i++) begin
-          if (xbar_req_valid[i] && !enable && !ctrl_pending && cycle - enable_changed > 6 &&
-              (!request_q[i] || request_ov_q[6*i +: 6] != {xbar_req_port[3*i +: 3], xbar_req_vc[3*i +: 3]})) begin
-            fail("request raised while ENABLE is low");
-          end
           if (request_q[i]) begin
             int ov;
             int requested;
@@ -682,6 +817,7 @@ module ingress_ref_model
       end
     end
     ready_q = link_ready;
+    judge_rises();
 
     // State that the output model reads at the next edge
     begin
@@ -756,7 +892,9 @@ module ingress_ref_model
 
   function automatic void apply_write(input logic [11:0] addr, input logic [31:0] data,
                                       input logic [3:0] strb, input longint first);
-    int counter;
+    int          counter;
+    logic [23:0] routing;
+    routing = {coord, size_m1};
     if (addr == ADDR_CTRL && strb[0]) begin
       if (enable != data[0]) enable_changed = cycle;
       enable = data[0];
@@ -775,6 +913,7 @@ module ingress_ref_model
       rowlim = data[3:0];
       rowlim_changed = cycle;
     end
+    if ({coord, size_m1} != routing) routing_moved(addr);
     if (is_outcfg(addr)) begin
       if (strb[0]) vc_depth[addr[4:2]] = data[5:0];
       if (strb[1]) xp_depth[addr[4:2]] = data[11:8];
@@ -812,12 +951,21 @@ module ingress_ref_model
       aw_done = 1'b0;
       w_done = 1'b0;
       w_decided = 1'b0;
+      if (enable_write_open) settle_enable(ENABLE_UNKNOWN);
       if (ctrl_pending) enable_changed = cycle;
       ctrl_pending = 1'b0;
       ar_done = 1'b0;
       w_interrupted = 1'b0;
       r_interrupted = 1'b0;
     end else if (reset_seen) begin
+      // Settle ENABLE or ROWLIM as the response is first seen
+      if (axi_bvalid && !bvalid_seen && w_decided) begin
+        if (aw_addr == ADDR_CTRL && enable_write_open) begin
+          settle_enable((axi_bresp == RESP_OKAY) ? int'(enable_write_value) : enable_known);
+        end
+        if (aw_addr == ADDR_ROWLIM) rowlim_settled = cycle - 2;
+      end
+
       // Write response first: a write ahead of a read is seen by it
       if (axi_bvalid && axi_bready) begin
         logic [1:0] expect_resp;
@@ -854,6 +1002,15 @@ module ingress_ref_model
         w_decided = 1'b1;
         w_expect = write_response(aw_addr);
         if (aw_addr == ADDR_CTRL) ctrl_pending = 1'b1;
+
+        // Open the cycles in which the write may take effect, from the edge of its handshake on
+        if (aw_addr == ADDR_CTRL && w_strb[0] && w_expect == RESP_OKAY && link_ready) begin
+          enable_write_open = 1'b1;
+          enable_write_from = cycle + 1;
+          enable_write_value = w_data[0];
+          enable_taken.push_back(cycle);
+        end
+        if (aw_addr == ADDR_ROWLIM && w_strb[0]) rowlim_from = cycle + 1;
       end
 
       if (axi_rvalid && axi_rready) begin
@@ -926,6 +1083,7 @@ module ingress_ref_model
       end
       if (ar_done && !axi_rvalid && !link_ready) r_interrupted = 1'b1;
     end
+    bvalid_seen = axi_bvalid;
   endfunction
 
 endmodule

@@ -69,6 +69,7 @@ module output_model
   // Knobs set by the test sequence
   int          grant_extra;
   int          grant_jitter;
+  bit          grant_stop;
   int          credit_delay_min;
   int          credit_delay_max;
   bit          credit_stagger;
@@ -96,6 +97,8 @@ module output_model
   int          owner[NUM_OVS];
   bit          by_block[NUM_OVS];
   bit          given_up[NUM_OVS];
+  longint      given_up_cycle[NUM_OVS];
+  string       given_up_how[NUM_OVS];
   bit          open_packet[NUM_OVS];
   int          outstanding[NUM_OVS];
   int          other_outstanding[NUM_OVS];
@@ -209,6 +212,7 @@ module output_model
   function automatic void default_knobs();
     grant_extra = 0;
     grant_jitter = 0;
+    grant_stop = 1'b0;
     credit_delay_min = 2;
     credit_delay_max = 6;
     credit_stagger = 1'b0;
@@ -251,6 +255,8 @@ module output_model
       owner[ov] = 0;
       by_block[ov] = 1'b0;
       given_up[ov] = 1'b0;
+      given_up_cycle[ov] = -1;
+      given_up_how[ov] = "";
       open_packet[ov] = 1'b0;
       outstanding[ov] = 0;
       other_outstanding[ov] = 0;
@@ -372,6 +378,8 @@ module output_model
       end
       if (owned[ov] && by_block[ov]) begin
         given_up[ov] = 1'b1;
+        given_up_cycle[ov] = cycle;
+        given_up_how[ov] = "as its port went down";
         row_count[ov] = 0;
         if (free_wait[ov] < down_hold) free_wait[ov] = down_hold;
       end
@@ -447,7 +455,8 @@ module output_model
         if (!owned[ov] || !by_block[ov]) begin
           fail($sformatf("flit on (%0d,%0d) that the block does not own", o, ov % 8));
         end else if (given_up[ov]) begin
-          fail($sformatf("flit on (%0d,%0d) after the block gave it up", o, ov % 8));
+          fail($sformatf("flit on (%0d,%0d) after the block gave it up in cycle %0d %s, with no grant since", o,
+                         ov % 8, given_up_cycle[ov], given_up_how[ov]));
         end
         if (xbar_flit_head) begin
           if (open_packet[ov]) fail($sformatf("head on (%0d,%0d) interleaves with an open packet", o, ov % 8));
@@ -471,6 +480,8 @@ module output_model
         if (xbar_flit_release) begin
           if (!xbar_flit_tail) fail("release flag without a tail");
           given_up[ov] = 1'b1;
+          given_up_cycle[ov] = cycle;
+          given_up_how[ov] = "with the release flag";
           row_count[ov] = 0;
           period[ov].by_flag = 1'b1;
           release_flags++;
@@ -517,6 +528,8 @@ module output_model
         end
         if (row_count[ov] != 0) row_messages++;
         given_up[ov] = 1'b1;
+        given_up_cycle[ov] = cycle;
+        given_up_how[ov] = "with xbar_release_valid";
         row_count[ov] = 0;
         period[ov].by_flag = 1'b0;
         release_log.push_back(ov);
@@ -639,7 +652,7 @@ module output_model
           end
         end else begin
           bit block_ready;
-          block_ready = block_request[ov] && xbar_port_up && cycle - request_since[ov] >= grant_wait[ov];
+          block_ready = block_request[ov] && xbar_port_up && !grant_stop && cycle - request_since[ov] >= grant_wait[ov];
           if (block_ready && (!other_request[ov] || !last_winner_block[ov])) begin
             owned[ov] = 1'b1;
             owner[ov] = me;

@@ -2750,6 +2750,255 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Register writes that meet a pick
+
+  // Flits and request slots seen at the pins by the runs below
+  bit          pins_watch = 1'b0;
+  longint      pins_port2_out[$];
+  longint      pins_vc3_out = -1;
+  longint      pins_slot3_port2 = -1;
+  logic [8:0]  pins_heads[$];
+
+  always @(posedge clk_core) begin
+    if (pins_watch && active && link_ready === 1'b1) begin
+      if (xbar_flit_valid === 1'b1 && xbar_flit_head === 1'b1) pins_heads.push_back({xbar_flit_port, xbar_flit_vc, xbar_flit_data[15:13]});
+      if (xbar_flit_valid === 1'b1 && xbar_flit_port == 3'd2) pins_port2_out.push_back(cycle);
+      if (xbar_flit_valid === 1'b1 && xbar_flit_port == 3'd0 && xbar_flit_vc == 3'd2 && pins_vc3_out < 0) begin
+        pins_vc3_out = cycle;
+      end
+      if (xbar_req_valid[3] === 1'b1 && xbar_req_port[11:9] == 3'd2 && pins_slot3_port2 < 0) pins_slot3_port2 = cycle;
+    end
+  end
+
+  // Lower ROWLIM below a row of packets on an output VC that another port wants
+  // VCs 4 and 5 take turns on (0,4) with one-flit packets, and VC 0 sends to (2,0) between them,
+  // so (0,4) is idle in the cycle after each pick of VC 0. Each round posts the write a number of
+  // cycles after a flit of VC 0 leaves, so that over the sweep the write takes effect in the cycle
+  // of such a pick. The outputs check that no head leaves on (0,4) once the block has released it.
+  task automatic test_rowlim_write();
+    localparam int OV = 4;
+    int aligned;
+    int rounds;
+    int messages;
+    int flags;
+
+    configure(3'd6, 12'h000, 12'h777);
+    for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, 48, 15);
+    wr(ADDR_ROWLIM, 32'd15);
+    enable_block();
+    u_out.grant_extra = 0;
+    u_out.credit_delay_min = 1;
+    u_out.credit_delay_max = 3;
+    u_out.other_hold_min = 3;
+    u_out.other_hold_max = 6;
+    u_out.other_gap_max = 0;
+    u_out.other_rate_pct = 100;
+    u_out.compete[OV] = 1'b1;
+
+    // Stream headers 0x0001 on VCs 4 and 5 and 0x4001 on VC 0
+    u_link.gen_vc_mask = 8'h31;
+    u_link.gen_lookaheads[0] = 8'h04;
+    u_link.gen_lookaheads[4] = 8'h01;
+    u_link.gen_lookaheads[5] = 8'h01;
+    u_link.gen_dest_fixed = 1'b1;
+    u_link.gen_dest = 13'h0001;
+    u_link.gen_min_len = 1;
+    u_link.gen_max_len = 1;
+    u_link.auto_gen = 1'b1;
+    pins_watch = 1'b1;
+    $display("%s: VCs 4 and 5 on (0,4), wanted by another port, VC 0 on (2,0) between them", test_name);
+
+    aligned = 0;
+    rounds = 0;
+    messages = u_out.release_messages;
+    flags = u_out.release_flags;
+    for (int k = 0; k < 48; k++) begin
+      int     limit;
+      int     count;
+      longint first_use;
+      longint last_use;
+      limit = k % 3;
+
+      // Wait for a row longer than the new limit
+      count = 0;
+      while (!(kept(OV) && u_out.row_count[OV] > limit) && count < 400) begin
+        @(posedge clk_core);
+        count++;
+      end
+      if (count == 400) begin
+        fail($sformatf("no row of more than %0d packets on (0,4) within 400 cycles", limit));
+        break;
+      end
+
+      // Lower ROWLIM a number of cycles after a flit of VC 0 leaves
+      pins_port2_out.delete();
+      while (pins_port2_out.size() == 0) @(posedge clk_core);
+      cycles(k / 3 % 8);
+      wr(ADDR_ROWLIM, 32'(limit));
+      rounds++;
+
+      // Count the rounds in which the write may have taken effect at the edge that ends a pick of VC 0
+      // The write takes effect at an edge from its handshake to the edge before its response.
+      first_use = u_ref.rowlim_from - 1;
+      last_use = u_ref.rowlim_settled - 1;
+      cycles(4);
+      foreach (pins_port2_out[n]) begin
+        if (pins_port2_out[n] - 2 >= first_use && pins_port2_out[n] - 2 <= last_use) begin
+          aligned++;
+          break;
+        end
+      end
+      cycles(8);
+      wr(ADDR_ROWLIM, 32'd15);
+    end
+    $display("%s: %0d writes of ROWLIM 0 to 2, %0d of them able to take effect at the edge that ends a pick of VC 0",
+             test_name, rounds, aligned);
+    $display("%s: %0d release messages and %0d release flags", test_name, u_out.release_messages - messages,
+             u_out.release_flags - flags);
+    if (aligned < 3) fail($sformatf("only %0d writes of ROWLIM could take effect as VC 0 was picked", aligned));
+    if (u_out.release_messages == messages) fail("(0,4) was never given up with a release message");
+
+    // Drain and count
+    pins_watch = 1'b0;
+    u_link.auto_gen = 1'b0;
+    u_out.compete[OV] = 1'b0;
+    drain(2000, test_name);
+    read_counters();
+  endtask
+
+  // Lower ENABLE as a head is picked with its grant, with the next head behind it in staging
+  // H1 (0x0001) and H2 (0x4002) arrive back to back on VC 3, so H1 requests (0,2) and H2 waits
+  // behind it for (2,2). Each round releases the link a cycle later against the write of CTRL 0,
+  // so that in one of them ENABLE falls at the edge that ends the cycle in which the broadcast
+  // shows H1's grant and H1 is picked. Slot 3 must then stay low for H2 until ENABLE is set again.
+  task automatic test_request_enable();
+    localparam int POST_AT = 10;
+    int         aligned;
+    int         judged;
+    logic [1:0] resp;
+
+    aligned = 0;
+    judged = u_ref.rises_judged;
+    for (int lead = 0; lead < 12; lead++) begin
+      longint low_from;
+      longint high_from;
+      if (lead > 0) core_reset(4);
+      configure(3'd6, 12'h000, 12'h777);
+      for (int o = 0; o < NUM_PORTS; o++) set_outcfg(o, 48, 15);
+      enable_block();
+      u_out.grant_extra = 0;
+      cycles(4);
+
+      // Queue H1 and H2 behind the held link
+      u_link.hold = 1'b1;
+      u_link.add_packet(3, 3'd0, 12'h001, 1'b0, 1);
+      u_link.add_packet(3, 3'd2, 12'h002, 1'b0, 1);
+      pins_vc3_out = -1;
+      pins_slot3_port2 = -1;
+      pins_watch = 1'b1;
+
+      // Release the link and write CTRL 0, both counted from one clk_axi edge
+      @(posedge clk_axi);
+      fork
+        begin
+          cycles(lead);
+          @(negedge clk_core);
+          u_link.hold = 1'b0;
+        end
+        begin
+          cycles(POST_AT);
+          @(negedge clk_core);
+          u_axi.write(ADDR_CTRL, 32'd0, 4'hF, resp);
+        end
+      join
+      if (resp !== RESP_OKAY) fail($sformatf("write of 0 to CTRL answered %0d", resp));
+      cycles(12);
+      low_from = u_ref.enable_settled[$];
+
+      // Set ENABLE again and let H2 go
+      wr(ADDR_CTRL, 32'd1);
+      high_from = u_ref.enable_taken[$] + 1;
+      drain(500, "request_enable");
+      pins_watch = 1'b0;
+
+      // Judge the round in which ENABLE fell at the end of H1's pick
+      // H1 is at the pins two cycles after its pick.
+      if (pins_vc3_out >= 0 && low_from == pins_vc3_out - 1) begin
+        aligned++;
+        $display("%s: round %0d: H1 picked in cycle %0d, ENABLE low from %0d, slot 3 named (2,2) from %0d, ENABLE set again from %0d at the earliest",
+                 test_name, lead, pins_vc3_out - 2, low_from, pins_slot3_port2, high_from);
+        if (pins_slot3_port2 < 0) begin
+          fail("slot 3 never named H2's (2,2)");
+        end else if (pins_slot3_port2 < high_from) begin
+          fail($sformatf("slot 3 named H2's (2,2) in cycle %0d, before ENABLE could be set again in cycle %0d",
+                         pins_slot3_port2, high_from));
+        end
+      end
+    end
+    $display("%s: %0d of 12 rounds lowered ENABLE as H1 was picked, %0d request rises judged", test_name, aligned,
+             u_ref.rises_judged - judged);
+    if (aligned == 0) fail("no round lowered ENABLE in the cycle of H1's pick");
+    read_counters();
+  endtask
+
+  // Heads decoded in D keep the route decided there while the routing registers change
+  // Six one-flit packets arrive with nothing granted. The first STAGE_DEPTH bypass into staging,
+  // the others are decoded in D and written to the ring. COORD is then written with ENABLE low,
+  // and every head must leave as it was decoded.
+  task automatic held_route(input int vc, input logic [15:0] header, input logic [11:0] size_m1,
+                            input logic [11:0] decode_coord, input logic [11:0] send_coord);
+    route_t      decoded;
+    route_t      moved;
+    string       what;
+
+    decoded = route_head(3'd6, decode_coord, size_m1, 3'(vc), header);
+    moved = route_head(3'd6, send_coord, size_m1, 3'(vc), header);
+    what = $sformatf("VC %0d, header %04h, decoded at %03h, sent from %03h", vc, header, decode_coord, send_coord);
+    $display("%s: %s: decoded to (%0d,%0d) with lookahead %0d, from %03h it would be (%0d,%0d) with %0d", test_name,
+             what, decoded.port, decoded.vc, decoded.header[15:13], send_coord, moved.port, moved.vc,
+             moved.header[15:13]);
+    if (decoded.vc == moved.vc && decoded.header == moved.header) fail($sformatf("%s: both coordinates route alike", what));
+
+    // Queue six heads with nothing granted
+    configure(3'd6, decode_coord, size_m1);
+    enable_block();
+    u_out.grant_stop = 1'b1;
+    pins_heads.delete();
+    pins_watch = 1'b1;
+    repeat (6) u_link.add_packet(vc, header[15:13], header[11:0], header[12], 1);
+    while (u_link.pending(vc) != 0) @(posedge clk_core);
+    cycles(8);
+    if (u_ref.expq[vc].size() != 6) fail($sformatf("%s: %0d heads held, expected 6", what, u_ref.expq[vc].size()));
+
+    // Move the node under the held heads, then let the outputs grant
+    wr(ADDR_CTRL, 32'd0);
+    wr(ADDR_COORD, {20'd0, send_coord});
+    wr(ADDR_CTRL, 32'd1);
+    u_out.grant_stop = 1'b0;
+    drain(1000, what);
+    pins_watch = 1'b0;
+
+    // Check at the pins that each head left as it was decoded
+    foreach (pins_heads[k]) begin
+      if (pins_heads[k] != {decoded.port, decoded.vc, decoded.header[15:13]}) begin
+        fail($sformatf("%s: head %0d left on (%0d,%0d) with lookahead %0d, decoded to (%0d,%0d) with %0d", what, k + 1,
+                       pins_heads[k][8:6], pins_heads[k][5:3], pins_heads[k][2:0], decoded.port, decoded.vc,
+                       decoded.header[15:13]));
+      end
+    end
+    $display("%s: %s: %0d heads left at the pins", test_name, what, pins_heads.size());
+    if (pins_heads.size() != 6) fail($sformatf("%s: %0d heads left, expected 6", what, pins_heads.size()));
+    rd_expect(ADDR_ERR_TURNBACK, 32'd0);
+    rd_expect(ADDR_FLITS_OUT + 12'(16 * vc), 32'd6);
+  endtask
+
+  // X+ from x = 3 of 4 crosses the wraparound into the upper class; from x = 1 it would not
+  task automatic test_held_route();
+    held_route(0, 16'h0002, 12'h333, 12'h003, 12'h001);
+    read_counters();
+  endtask
+
   task automatic run_sequence(input string name);
     case (name)
       "workload":        test_workload(0);
@@ -2767,6 +3016,9 @@ module torus_ingress_tb;
       "registers":       test_registers();
       "errors":          test_errors();
       "stage":           test_stage();
+      "rowlim_write":    test_rowlim_write();
+      "request_enable":  test_request_enable();
+      "held_route":      test_held_route();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
