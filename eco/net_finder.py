@@ -244,6 +244,11 @@ def main():
     targets = json.loads(Path(args.targets).read_text())
     if "__helpers__" in targets:
         exec(targets.pop("__helpers__"), environment)
+    # Targets under __optional__ may match no net; the planner then takes another form.
+    optional = set(targets.pop("__optional__", []))
+    unknown = optional - set(targets)
+    if unknown:
+        fail(f"optional targets that are not defined: {', '.join(sorted(unknown))}")
     by_value = {}
     for net, word in value.items():
         if net.startswith("1'b"):
@@ -291,13 +296,14 @@ def main():
                 roots.append((net, polarity, f"{master} {name}"))
         print(f"net finder: {target}: {len(plain)} nets, {len(inverted)} inverted, roots "
               + ", ".join(f"{'~' if p else ''}{n} ({d})" for n, p, d in roots))
-        if not roots:
+        if not roots and target not in optional:
             missing.append(target)
         found[target] = {"nets": [[n, p] for n, p in matches], "roots": [[n, p] for n, p, _ in roots]}
     Path(args.out).write_text(json.dumps(found, indent=1) + "\n")
     if missing:
         fail(f"no net computes {', '.join(missing)}")
-    print(f"NET FINDER PASS: {len(targets)} targets found")
+    print(f"NET FINDER PASS: {len(targets) - len(optional)} targets found, "
+          f"{sum(1 for t in optional if found[t]['roots'])} of {len(optional)} optional ones")
 
 
 if __name__ == "__main__":

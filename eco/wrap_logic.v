@@ -56,9 +56,10 @@ module wrap_capture (
 
 endmodule
 
-// Head at one ring's read slot onto a missing link
+// Raw head at one ring's read slot onto a missing link
 module wrap_read (
   input        head,
+  input        raw,
   input  [2:0] port,
   input  [5:0] missing,
   output       barred
@@ -66,23 +67,19 @@ module wrap_read (
 
   wire [7:0] missing_at = {2'b00, missing};
 
-  assign barred = head & missing_at[port];
+  assign barred = head & raw & missing_at[port];
 
 endmodule
 
-// The same for a ring whose read port synthesis left in two halves, below and above entry 32
-module wrap_read_halves (
-  input        head_lo,
-  input        head_hi,
-  input  [2:0] port_lo,
-  input  [2:0] port_hi,
-  input  [5:0] missing,
-  output       barred
+// One read signal of a ring whose select synthesis left in two halves, below and above
+// entry 32. Each half is low while the read slot is in the other one.
+module wrap_join (
+  input  low,
+  input  high,
+  output joined
 );
 
-  wire [7:0] missing_at = {2'b00, missing};
-
-  assign barred = (head_lo | head_hi) & missing_at[port_lo | port_hi];
+  assign joined = low | high;
 
 endmodule
 

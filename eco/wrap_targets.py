@@ -75,25 +75,33 @@ def main():
     size = "[" + ", ".join(q(f"u_buffer.route_size_m1[{k}]") for k in range(12)) + "]"
     d_header = "[" + ", ".join(q(f"{SLICE0}.in_data[{k}]") for k in range(16)) + "]"
     x_header = "[" + ", ".join(f"({out_next(k)})" for k in range(16)) + "]"
+    # The patch reads the compares in X only while a raw head is sent, and synthesis may have
+    # folded one into that term, so the X compares are matched where raw_sent is set.
     for prefix, header in (("d", d_header), ("x", x_header)):
         for term in ("differs", "below"):
             for d in range(3):
-                targets[f"{prefix}_{term}_{d}"] = f"decoder('{term}', {d}, {header}, {coord}, {size})"
+                expression = f"decoder('{term}', {d}, {header}, {coord}, {size})"
+                if prefix == "x":
+                    expression = {"expr": expression, "care": targets["raw_sent"]}
+                targets[f"{prefix}_{term}_{d}"] = expression
 
-    # Read ports of the rings: the lookahead and head bit at each VC's read slot
-    # Synthesis merged the last level of VCs 4 and 7 into the refill select, so for those
-    # two the finder looks for the halves below and above entry 32.
+    # Read ports of the rings: the lookahead, head bit and raw mark at each VC's read slot
+    # Synthesis merges the last level of some VCs' selects into the refill select, so the
+    # finder also looks for the halves below and above entry 32, and the patch takes the
+    # whole select where it exists and else both halves. These targets are optional.
+    optional = []
     for v in range(8):
         index = [q(f"u_buffer.read_slot[{6 * v + k}]") for k in range(6)]
         fields = [(f"port_at_read_{v}_{b}", lambda e, b=b: q(f"u_buffer.slot_port[{(v * 48 + e) * 3 + b}]")) for b in range(3)]
         fields.append((f"head_at_read_{v}", lambda e: q(f"u_buffer.slot_head[{v * 48 + e}]")))
+        fields.append((f"raw_at_read_{v}", lambda e: q(f"u_buffer.slot_raw[{v * 48 + e}]")))
         for name, register in fields:
-            if v in (4, 7):
-                targets[name + "_lo"] = f"{select([register(e) for e in range(32)], index[:5])} & ~{index[5]}"
-                targets[name + "_hi"] = (f"{select([register(e) for e in range(32, 48)], index[:4])} & "
-                                         f"{index[5]} & ~{index[4]}")
-            else:
-                targets[name] = select([register(e) for e in range(48)], index)
+            targets[name] = select([register(e) for e in range(48)], index)
+            targets[name + "_lo"] = f"{select([register(e) for e in range(32)], index[:5])} & ~{index[5]}"
+            targets[name + "_hi"] = (f"{select([register(e) for e in range(32, 48)], index[:4])} & "
+                                     f"{index[5]} & ~{index[4]}")
+            optional += [name, name + "_lo", name + "_hi"]
+    targets["__optional__"] = optional
     # The one-hot refill pick of each VC, which in_flight registers: its D net outside a reset
     for v in range(1, 8):
         targets[f"refill_pick_{v}"] = {"expr": f"D('u_buffer.in_flight[{v}]')", "care": "~Q('rst_buffer')"}
