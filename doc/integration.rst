@@ -78,8 +78,9 @@ Resets
 one synchronously to its own clock. Either reset can be asserted alone.
 
 A core reset flushes the traffic and clears the configuration. ``link_ready``
-and ``xbar_port_up`` go low on the first edge that samples the reset and rise
-a few cycles after it ends, at the edge given in the interface specification.
+and ``xbar_port_up`` go low on the edge after the first ``clk_core`` edge that
+samples ``rst_core_n`` low, and rise a few cycles after the reset ends, at the
+edge given in the interface specification.
 The link layer must hold its credit counters at zero while ``link_ready`` is
 low and load 48 per VC when it rises. The switch's outputs must treat
 ``xbar_port_up`` as a level, and when it falls they must drop this port's
@@ -492,8 +493,9 @@ straps are fixed by the floorplan and stay. The boundary figures above move
 only if a later revision changes cells on port paths or the clock tree.
 
 The SRAM macros have a typical-only timing model. The block's timing derates
-it by 10% each way, and at FF it scales the early delay further by the kit's
-FF-to-TT delay ratio of 0.71. No port arc passes through an SRAM, because the
+it by 10% each way, and scales its delay further by the kit's delay ratio to
+TT, early at FF by 0.71 and late at SS by 1.48, so its clock-to-output reads
+354.9 ps at SS. No port arc passes through an SRAM, because the
 model sessions found no path from an input or to an output through any of the
 2,520 SRAM pins. The Liberty models therefore rest on the cell libraries of
 their corner alone. The figures that rest on the SRAM's typical model are the

@@ -328,7 +328,8 @@ The block returns exactly one credit for every flit that it accepted:
   (``link_credit_valid`` rises in the same cycle as ``xbar_flit_valid``
   would);
 * for a flit that is discarded on arrival as a sequence error, as soon as
-  ``link_credit_vc`` is free.
+  ``link_credit_vc`` is free. A discarded flit's credit waits from the cycle
+  after D.
 
 A picked flit's credit has priority. Credits of flits discarded on arrival
 wait in one counter per VC and are returned one per cycle, round-robin over
@@ -336,8 +337,9 @@ the VCs, in cycles without a pick. While any such credit waits, the block
 makes no pick in a cycle that follows a cycle with a pick, so at least one
 waiting credit is returned every two cycles. A flit that arrives while 48
 credits of its VC are outstanding (flits held, plus discarded flits whose
-credit has not yet gone back) is beyond its credits. It is discarded, counted
-as an overflow error, and returns no credit.
+credit has not yet gone back) is beyond its credits. A credit counts as gone
+back from the cycle before it appears on ``link_credit_valid``. A flit beyond
+its credits is discarded, counted as an overflow error, and returns no credit.
 
 Output VC allocation
 --------------------
@@ -388,24 +390,32 @@ Keeping and releasing
   After a tail, the block keeps the output VC, idle, unless another port
   wants it. ``bcast_vc_wanted`` tells the block so. A front head is ready for
   (o, v) when it names (o, v), ``ENABLE`` is set, and both the credit counter
-  of (o, v) and the port credit counter of o are above zero. When a tail is
+  of (o, v) and the port credit counter of o are above zero. A head counts as
+  ready from the cycle in which it can first be picked. A count at or above
+  ``ROWLIM`` has reached it, and a head does not take a wanted output VC whose
+  count has reached it. When a tail is
   picked on (o, v) while the broadcast shows (o, v) wanted, the tail carries
   ``xbar_flit_release`` high and the block gives up (o, v) if either no other
   front head of this block is ready for (o, v), or the count of packets in a
   row, this tail included, has reached ``ROWLIM``. Otherwise the tail carries
   ``xbar_flit_release`` low, and a ready front head takes (o, v) over with no
   request. An owned, idle (o, v) that is wanted, with no front head ready for
-  it or with the count at ``ROWLIM``, is given up with ``xbar_release_valid``.
-  At most one such release is sent per cycle, the lowest index ``8*o+v``
-  first. Once the block has given up (o, v), it neither requests nor takes
-  (o, v) until the broadcast no longer shows it busy with this block's port
-  as owner.
+  it or with its count at ``ROWLIM``, is given up with ``xbar_release_valid``.
+  ``xbar_release_valid`` is at the pins in the cycle after the block decides
+  the release, from its ownership state, which shows a grant from the cycle
+  after it is seen. At most one such release is sent per cycle, the lowest
+  index ``8*o+v`` first. Once the block has given up (o, v), it neither
+  requests nor takes (o, v) until the broadcast no longer shows it busy with
+  this block's port as owner.
 
 Packets in a row
   The block counts, for each owned output VC, the tails that it sends on it
   while it is wanted, up to 15. The count clears when ownership ends and when
   a tail is sent while the output VC is not wanted. A ``ROWLIM`` of 0 is taken
   as 1, so with 1 the first tail sent while wanted gives the output VC up.
+  Picks and releases use a written ``ROWLIM`` from the ``clk_core`` edge after
+  the one at which the write takes effect, and in the cycle between, both
+  still use the previous value.
 
 After a core reset
   The block takes every output VC that the broadcast shows busy with its own
@@ -436,7 +446,8 @@ Port credits
 
 Pick
   In each cycle at most one flit is picked, round-robin over the eight input
-  VCs. An input VC can be picked when ``ENABLE`` is set, its staging front
+  VCs, starting after the VC picked last, and at VC 0 after a core reset. An
+  input VC can be picked when ``ENABLE`` is set, its staging front
   holds a flit, and either the flit belongs to a turn-back packet (see
   `Protocol errors`_), or its output VC is held by the input VC (a body flit
   or tail) or owned and idle (a head), the output VC's credit counter is above
@@ -539,8 +550,8 @@ Core reset
   other half after the reset and is answered with SLVERR too. A response
   already presented on the B or R channel is kept until it is taken. After
   the core reset, the ready outputs rise at the first ``clk_axi`` edge that
-  samples ``link_ready`` high, so the first handshake completes at the
-  ``clk_axi`` edge after it.
+  samples ``link_ready`` high with no response waiting, so the first
+  handshake completes at the ``clk_axi`` edge after it.
 
 AXI reset
   On the first ``clk_axi`` edge that samples ``rst_axi_n`` low, every AXI
@@ -601,7 +612,8 @@ register. None of them stops traffic.
      - Outcome
    * - Overflow
      - A flit arrives while 48 credits of its VC are outstanding.
-     - Discarded, no credit, no other effect, ``ERR_OVERFLOW`` + 1.
+     - Discarded, no credit, no other effect than the counts,
+       ``ERR_OVERFLOW`` + 1.
    * - Sequence
      - A body flit or tail with no open packet on its VC, or a head while a
        packet is open on its VC.
@@ -650,7 +662,9 @@ moment is ignored and answered with SLVERR.
      - ``[0]`` LOCKED, ``[1]`` EMPTY
      - 0, 1
      - Read only. LOCKED: ENABLE has been set since the core reset. EMPTY: no
-       flit is held in any ring, staging or pipeline register.
+       flit was held from stage D to the north pins, in a ring or in
+       staging, discarded and turn-back flits included, two edges before the
+       read samples.
    * - 0x008
      - PORT
      - ``[2:0]``
@@ -703,7 +717,8 @@ moment is ignored and answered with SLVERR.
      - FLITS_IN[v]
      - ``[31:0]``
      - 0
-     - Counter: flits accepted on input VC v, discarded ones included.
+     - Counter: flits taken on input VC v, overflowed and discarded ones
+       included.
    * - 0x104 + 16*v
      - FLITS_OUT[v]
      - ``[31:0]``
@@ -725,9 +740,17 @@ Counters wrap at 2^32. A read returns the count at one ``clk_core`` edge between
 the read address handshake and the read data handshake. An event at that same
 edge is not in the value read, and appears in the next read. A clear and an
 event at the same edge leave the counter at 1, so no event is lost.
+``FLITS_IN``, ``ERR_OVERFLOW`` and ``ERR_SEQUENCE`` count a flit at the edge
+that ends the second cycle after it is at the south pins, ``FLITS_OUT`` and
+``PACKETS_OUT`` at the edge that ends the cycle after it is at the north pins,
+``ERR_TURNBACK`` at the edge that ends the third cycle after the dropped head
+is picked, and ``STALLS`` at the edge that ends the second cycle after the
+stalled cycle.
 
 AXI4-Lite behaviour
-  The slave handles one access at a time. It accepts the write address and
+  The slave handles one access at a time. It keeps every ready low while an
+  access is carried out or its response waits to be taken, inside and outside
+  a reset. It accepts the write address and
   the write data in either order or together, and performs the write once it
   holds both. When a write, with both its address and its data taken, and a
   read could both start in the same cycle, the write goes first. A read whose
