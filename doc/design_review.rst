@@ -840,3 +840,96 @@ third structure's design.
      - ``make bench-wrap-check`` and its fault case
        ``bench-wrap-check-fault-read`` (the check left out as a head is read).
      - closed on RTL: Verification, section Revision 1.1
+
+After release 1.1
+-----------------
+
+These faults were found in the released design by working cases through the
+interface specification and the constraints. F1 to F3 are RTL faults of every
+revision, mended in the RTL and in revision 1.1's patch; F4 to F6 are faults of
+the constraints, the IR check and the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 21 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Input VCs 4 and 5 send back-to-back packets on output VC (0, 4),
+       which another port wants, and ROWLIM is written below the count. In
+       the first cycle after the write, the standalone release compares the
+       count with the new limit while the pick's flags carry the old one, so
+       the block releases (0, 4) and sends a head on it in the next cycle.
+     - high
+     - The release reads a register loaded with the pick's own limit term,
+       and the take-over limit of the tail release is registered too, so a
+       written ``ROWLIM`` reaches picks and releases in the same cycle.
+     - Testbench run ``rowlim_write`` (48 writes swept over the pick of VC
+       0), with the output model's check that no flit leaves on an output VC
+       after the block gave it up.
+     - closed on RTL: fails on 5e91922 (assertion, and 16 flits after a
+       release), passes on de3bc1e
+   * - F2
+     - Heads decoded in D wait in their ring while ``COORD`` is written
+       between two periods of ``ENABLE``. At refill they take the dateline
+       bit from the new coordinates (and in revision 1.1 the missing-link
+       check from the new ``WRAP`` and ``COORD``), so a packet crossing the
+       wraparound link keeps the lower class, or is dropped as a turn-back.
+     - high
+     - The ring keeps the dateline bit decided in D for each slot. Only a
+       raw head, buffered while ``ENABLE`` was low, is routed and checked
+       for a missing link at refill.
+     - Testbench runs ``held_route`` (base and 1.1) and ``line_held_route``
+       (1.1); the bound checker of revision 1.1 compares each landing of a
+       decoded head with D's route.
+     - closed on RTL: fails on 5e91922 (three heads on (0,0) for (0,1);
+       three heads dropped in 1.1), passes on de3bc1e
+   * - F3
+     - A head is staged behind one that is picked with its grant in the
+       cycle before ``ENABLE`` falls. The request slot loads the new front
+       and keeps itself up on the old request, so a request rises with
+       ``ENABLE`` low and the output VC is granted while traffic is stopped.
+     - medium
+     - A slot that loads the next front after a pick rises only with the
+       next state of ``ENABLE`` set.
+     - Testbench run ``request_enable``, and a check at the pins in every run
+       that no slot rises after an edge that left ``ENABLE`` low.
+     - closed on RTL: fails on 5e91922, passes on de3bc1e
+   * - F4
+     - The SRAM's typical view was derated late by 10% at SS, so its
+       clock-to-output read 239.8 ps where the kit's SS to TT ratio gives
+       about 320 ps, and every SRAM-launched path at SS was optimistic.
+     - medium
+     - The late derate at SS is scaled by the kit's RVT clock-to-Q ratio,
+       1.48, as the early derate at FF is by 0.71 (354.9 ps at SS).
+     - Sign-off setup at SS on the layouts of the mended RTL, and ``make
+       sram-paths`` for the SRAM-launched endpoints.
+     - open until the layouts of the mended RTL are signed off
+   * - F5
+     - The IR check's feed points were those of the 370.44 x 70.2 um
+       outline, with none east of x = 365 um and none on the fourth VDD row
+       of the delivered floorplan, so the drop read was an upper bound.
+     - low
+     - ``make power-sources`` writes the points from the delivered
+       floorplan, and ``make power-sources-check`` in ``make signoff`` fails
+       when they differ from the routed database's M7 supply pins.
+     - ``make power-sources-check`` and its fault case on the earlier
+       outline's points.
+     - closed: the check passes on the floorplan of de3bc1e and fails on the
+       earlier points
+   * - F6
+     - The function constraints handed over took the period from
+       ``CORE_PERIOD_PS`` and else 969.697 ps, so read as delivered they timed
+       the 1.0625 GHz revisions 28.5 ps slow.
+     - medium
+     - ``make views`` writes each revision's period into the function
+       constraints that its views carry, and ``make views-check`` fails when
+       it differs from the period in the manifest.
+     - ``make views-check`` and its fault case ``period`` in
+       ``make views-check-fault``.
+     - open until the views of the mended revisions are written
