@@ -634,10 +634,11 @@ output VC whose count of packets in a row has reached ``ROWLIM``. A tail that
 brings the count to ``ROWLIM`` on a wanted output VC gives it up with the
 flag, so that state arises only when a write lowers ``ROWLIM`` in the cycle or
 two between a tail's release decision and the pick of the head that takes
-over. The specification allows ``ROWLIM`` to be written at any time but names
-no edge from which a new value governs the pick. A check from it therefore
-cannot tell the mutant's take-over from a write that took effect a cycle
-later.
+over. The specification of the time allowed ``ROWLIM`` to be written at any
+time but named no edge from which a new value governs the pick. It now names
+that edge (Packets in a row), but no run checks the take rule after a
+``ROWLIM`` write, and this mutant was not run against the testbench of
+de3bc1e.
 
 Numbers 91, 95 and 96 change only the mark that the block keeps on an output
 VC that it is giving up, on (0, 4), (5, 7) and (3, 4). With 91 the mark of
@@ -651,6 +652,106 @@ broadcast shows the output VC busy with this port, and an output grants only a
 request that it has seen, one cycle later at the earliest. By then the request
 has already cleared the extra mark of 91. Number 23 lies on (7, 5), which no
 route names.
+
+Mutants on the mended RTL
+-------------------------
+
+On the RTL of de3bc1e with the testbench of that commit (``signoff run
+signoff/torus_ingress.toml --only lock,design,bench,coverage,mutants``), the
+committed seed caught 27 of 30 (all) and 18 of 20 (control), and passed. The
+survivors are the ``give_up`` term in the row counter of output VC (0, 2)
+(14), ``send`` in the credit increment of (7, 5) (18), the hold term of
+``next_idle`` (21), and in the control draw ``finish`` in the give-up of
+(7, 7) (94) and ``row_clear`` of (6, 5) (100). Number 105 (the ``owned`` term
+in the grant of (2, 3), argued above) was set aside and redrawn. Every
+survivor is equivalent and is argued below. No test can catch them, so none
+was added.
+
+Output VCs that no route names
+  A head's dateline bit comes from ``route_class``, which gives 0 for a host
+  lookahead before it looks at anything else. A head decoded in D takes it
+  from ``u_class_bypass``, and the ring keeps that bit in ``slot_dateline``
+  beside ``slot_port``, both loaded by the same push, before the slot can be
+  refilled. A raw head takes it at landing from ``u_class_land`` and the
+  stored port. A body flit copies ``last_route``, which only head tags load.
+  The staging entries, ``last_route`` and the registered flags reset to 0.
+  So no valid tag names output 6 or 7 with dateline 1, and a tag whose valid
+  is low reaches neither a pick nor a request. A request slot loads its
+  dateline from the tag, so ``requested`` and ``grant`` of those eight
+  output VCs stay 0 and ``owned`` keeps its reset value of 0.
+  ``send_port[o]`` and ``port_sent_lane[o]`` load from the same pick, whose
+  ``f_dateline`` is 0 when ``f_port`` is 6 or 7, so ``send`` of those output
+  VCs stays 0 as well.
+
+Number 18 makes ``!send[61]`` constant 1, and ``send[61]`` is always 0.
+Number 94 makes ``give_up`` of (7, 7) constant 0, and ``finish`` of (7, 7),
+which needs ``send[63]``, is always 0. Number 100 makes ``row_clear`` of
+(6, 5) constant 0, and ``row_clear`` is read only by ``row_finish``, which
+is read only while ``finish`` of (6, 5) is set.
+
+Number 21 sits on (6, 7). In the mutated netlist of this run the stuck term
+is formed from the ownership of the output VC whose ``send`` compares
+``port_sent_lane`` with 7 and whose credit counter loads
+``cfg_vc_depth[41:36]``, output 6's VC depth. It drives the dateline 1 input
+at index 6 of the class 3 flag selects of input VCs 6 and 7. The mutant
+turns ``next_idle[55]`` into ``!releasing_next[55]``, which reads 1
+whenever (6, 7) is free. ``next_idle`` is read only by ``class_idle``, so
+only the flags of a front tag that names (6, 7) see it, and no tag names it.
+A hand-made copy of the RTL with ``next_idle[55]`` so changed passes all 12
+runs.
+
+Each of these four changes, made by hand on one output VC at a time, fails
+at least one run on each of the 56 output VCs that a route names, and
+survives on exactly the eight (6, v) and (7, v) with odd v. A surviving
+``next_idle`` mutant can therefore sit only on one of those eight, which
+agrees with the netlist reading. With ``next_idle`` changed on (6, 6), for
+example, seven runs fail, ``stream`` with "head on (6,6) 2 cycles after its
+grant, before the block can have seen it".
+
+Number 14, the count after a give-up
+  Number 14 makes a tail that gives up (0, 2) load its count of packets in a
+  row plus one, not 0. The earlier argument still holds, but since de3bc1e
+  the count is read in more places. ``next_reach_idle`` and the other row
+  flags are formed from ``row_next``, so the ``reach_idle`` register and the
+  ``f_reach_*`` flags of the next pick see the higher count as well.
+
+  Let the tail be picked in cycle A and sent to X in A+1. In A+1 ``finish``
+  and ``give_up`` are set, so ``owned_next`` is 0 and ``releasing_next`` is
+  1. In A+2 the output VC is neither owned nor granted, since the grant
+  needs ``!releasing``. ``clear`` is therefore 1, ``row_clear`` forces
+  ``row_finish`` to 0, and ``row_next`` is 0 whatever ``finish`` is. From A+3
+  on, every register is as it would be without the mutant. In A+2 the extra
+  values have these readers:
+
+  * ``row_count`` is read only by ``row_finish``, which ``row_clear`` holds
+    at 0.
+  * ``reach_idle`` is read only by ``due``, which needs ``owned``.
+  * ``f_reach_idle`` is read only by the head term of ``own_ok``. There
+    ``idle`` is 0, since ``f_idle`` comes from ``next_idle`` of A+1 and
+    ``owned_next`` was 0. ``granted`` needs ``f_free``, and
+    ``releasing_next`` was 1.
+  * ``f_reach_tail`` and ``f_reach_tail2`` are read only by ``tail_release``
+    of a tail on (0, 2) picked in A+2. A body flit or tail at a front belongs
+    to a packet whose head took its output VC. The input VC of the tail sent
+    in A+1 held (0, 2) until that tail, so no other packet is open on it. A
+    dropped tail reaches neither a counter nor a pin, because ``send`` and
+    ``xbar_flit_valid`` leave drops out.
+
+  No head takes (0, 2) in A+1 either. The registered pick is that tail with
+  ``sent_release`` set, so ``idle`` is 0, and ``f_free`` is 0 because the
+  block still owns the output VC.
+
+Check by simulation
+  Every drawn survivor was also applied by hand to a copy of the RTL and run
+  through all 12 runs, with RTL assertions off as in the mutant check. Each
+  copy had a checksum of every output of the block, taken at each core edge.
+  With each of the five survivors, and with number 14's change on all 64
+  output VCs at once, every run passes and every checksum equals that of the
+  design as written. With all 64 output VCs changed, number 14's change is
+  exercised 1,472 times: in a tail's give-up, with ``row_finish`` not 0,
+  where the design would clear the count. At (0, 2) alone it is exercised
+  21 times (16 in ``stream``, 3 in ``credit``, 2 in ``latency``). The same
+  checksums differ in 7 of the 12 runs with ``next_idle`` changed on (6, 6).
 
 Revision 1.1
 ------------
