@@ -1,9 +1,14 @@
 # After global routing
 
 # Repair with global route parasitics
+# Slew keeps 35% clear of the limit here, against 15% after the tree. On the mended RTL
+# (de3bc1e) the sign-off extraction read a 48-load select net of the ring read port at
+# 347 ps at FF and 334 ps at SS, where global route had estimated 245 ps, so 20 to 30 pins
+# broke the 320 ps limit after a repair with 15%. At 35% the repair splits that net and
+# 142 others (240 buffers), and the net reads 110 ps at global route.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design_helper
+log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin 35
 source $::env(FLOW_PROJECT_ROOT)/flow/repair.tcl
 
 # Legalize and route the changed nets

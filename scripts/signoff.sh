@@ -51,16 +51,22 @@ views() {
 }
 
 # Build the three revisions
-step build make final
+# SIGNOFF_LANES_ONLY=1 judges the databases that a finished build left, and builds nothing.
+if [ "${SIGNOFF_LANES_ONLY:-0}" = 1 ]; then
+  echo "signoff: SIGNOFF_LANES_ONLY set, no build step run; judging the databases in build/flow"
+else
+  step build make final
+  step close make close
+  step eco make eco
+  step wrap-patch make wrap-patch
+  step wrap make wrap
+fi
 step power-sources make power-sources-check
-step close make close
-step eco make eco
-step wrap-patch make wrap-patch
-step wrap make wrap
 
 # Lane 1: the base revision's sign-off command and views
 base_lane() {
   judge command signoff/torus_ingress.toml build/signoff/closed
+  step sram-paths make sram-paths SRAM_PATHS_DB=$closed/6_final.odb SRAM_PATHS_SPEF=build/signoff/closed/parasitics/SS.spef
   views closed
 }
 
@@ -68,6 +74,8 @@ base_lane() {
 eco_lane() {
   sleep 1800
   judge eco-command signoff/torus_ingress_eco.toml build/signoff/eco
+  step eco-sram-paths make sram-paths SRAM_PATHS_DB=build/flow/torus_ingress/eco/results/6_final.odb \
+    SRAM_PATHS_SPEF=build/signoff/eco/parasitics/SS.spef SRAM_PATHS_PERIOD=941.176
   step eco-touched make eco-touched
   step eco-macros make eco-macros
   step eco-vt make eco-vt
@@ -78,6 +86,8 @@ eco_lane() {
 wrap_lane() {
   sleep 3600
   judge wrap-command signoff/torus_ingress_wrap.toml build/signoff/wrap
+  step wrap-sram-paths make sram-paths SRAM_PATHS_DB=build/flow/torus_ingress/wrap/results/6_final.odb \
+    SRAM_PATHS_SPEF=build/signoff/wrap/parasitics/SS.spef SRAM_PATHS_PERIOD=941.176
   step wrap-touched make wrap-touched
   step wrap-clock make wrap-clock
   step wrap-macros make wrap-macros
