@@ -197,6 +197,10 @@ views-check-fault:
 	! $(VIEWS_CHECK) $(VIEWS_FAULT)/pin $(VIEWS_FAULT)/pin_check | tee $(VIEWS_FAULT)/pin.log
 	grep -q '^VIEWS CHECK FAIL: LEF lacks port axi_rready$$' $(VIEWS_FAULT)/pin.log
 	@echo "views-check-fault: the LEF without axi_rready was caught"
+	tests/cases/views_damage.sh period $(VIEWS_OUT) $(VIEWS_FAULT)/period
+	! $(VIEWS_CHECK) $(VIEWS_FAULT)/period $(VIEWS_FAULT)/period_check | tee $(VIEWS_FAULT)/period.log
+	grep -q '^VIEWS CHECK FAIL: the function constraints set the clk_core period to 1000.000 ps, the manifest gives ' $(VIEWS_FAULT)/period.log
+	@echo "views-check-fault: the function constraints at another period were caught"
 
 # Flow checks
 CHECK_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)

@@ -35,13 +35,31 @@ echo "views: parasitics from the $spef_source"
 rm -rf "$out"
 mkdir -p "$out/work"
 
+# Write the revision's period into the function constraints
+# The source takes the period from CORE_PERIOD_PS, which the chip level does not set, so the
+# copy handed over carries the number in place of that choice.
+period=${CORE_PERIOD_PS:-969.697}
+func_sdc=$out/torus_ingress_func.sdc
+awk -v period="$period" '
+  /^# The ECO revision sets CORE_PERIOD_PS/ { next }
+  /^if \{\[info exists ::env\(CORE_PERIOD_PS\)\]\} \{$/ { skipping = 1; print "set core_period " period; next }
+  skipping && /^\}$/ { skipping = 0; next }
+  skipping { next }
+  { print }
+' constraints/torus_ingress_func.sdc > "$func_sdc"
+if grep -q 'CORE_PERIOD_PS' "$func_sdc" || [ "$(grep -c '^set core_period ' "$func_sdc")" -ne 1 ]; then
+  echo "VIEWS FAIL: the period choice of constraints/torus_ingress_func.sdc was not found in the form expected"
+  exit 1
+fi
+echo "views: function constraints written with the clk_core period $period ps"
+
 # Constraints for the timing models, without the driving cell
 # write_timing_model counts the clock port's driving cell into every arc, so the chip level
 # would read hold from the block about 23 ps better than flat timing does. The copy leaves
 # out the one set_driving_cell line and nothing else.
 model_sdc=$out/work/func_model.sdc
-grep -v '^set_driving_cell ' constraints/torus_ingress_func.sdc > "$model_sdc"
-dropped=$(( $(wc -l < constraints/torus_ingress_func.sdc) - $(wc -l < "$model_sdc") ))
+grep -v '^set_driving_cell ' "$func_sdc" > "$model_sdc"
+dropped=$(( $(wc -l < "$func_sdc") - $(wc -l < "$model_sdc") ))
 [ "$dropped" -eq 1 ] || { echo "VIEWS FAIL: expected one set_driving_cell line in the func constraints, found $dropped"; exit 1; }
 
 # Ask the flow for each corner's cell Liberty
@@ -90,7 +108,7 @@ trap - EXIT
 cp "$results/6_final.v" "$out/torus_ingress.v"
 cp "$results/6_final.gds" "$out/torus_ingress.gds"
 for corner in SS TT FF; do cp "${spef[$corner]}" "$out/torus_ingress_$corner.spef"; done
-cp constraints/torus_ingress_func.sdc constraints/torus_ingress_shift.sdc "$out/"
+cp constraints/torus_ingress_shift.sdc "$out/"
 
 # Record where the views came from
 {

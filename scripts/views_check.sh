@@ -25,6 +25,21 @@ for file in torus_ingress.gds torus_ingress.v torus_ingress.lef torus_ingress_pi
   torus_ingress_SS.spef torus_ingress_TT.spef torus_ingress_FF.spef; do
   [ -s "$views/$file" ] || { echo "VIEWS CHECK FAIL: $views/$file not found or empty"; exit 1; }
 done
+[ -s "$views/manifest.txt" ] || { echo "VIEWS CHECK FAIL: $views/manifest.txt not found or empty"; exit 1; }
+
+# Check the period of the function constraints against the manifest's
+manifest_period=$(sed -n 's/^clk_core period \([0-9.]*\) ps$/\1/p' "$views/manifest.txt")
+sdc_period=$(sed -n 's/^set core_period \([0-9.]*\)$/\1/p' "$views/torus_ingress_func.sdc")
+if [ -z "$manifest_period" ]; then
+  complain "the manifest gives no clk_core period"
+elif grep -q 'CORE_PERIOD_PS' "$views/torus_ingress_func.sdc" || [ "$(grep -c '^set core_period ' "$views/torus_ingress_func.sdc")" -ne 1 ] \
+  || [ -z "$sdc_period" ]; then
+  complain "the function constraints do not set the period as one number"
+elif ! awk -v a="$manifest_period" -v b="$sdc_period" 'BEGIN { exit !(a - b < 0.0005 && b - a < 0.0005) }'; then
+  complain "the function constraints set the clk_core period to $sdc_period ps, the manifest gives $manifest_period ps"
+else
+  echo "views check: function constraints at the manifest's clk_core period, $sdc_period ps"
+fi
 
 # Read the abstract in OpenROAD
 CHECK_TECH_LEF=$flow_home/platforms/asap7/lef/asap7_tech_1x_201209.lef CHECK_LEF=$views/torus_ingress.lef \

@@ -5,6 +5,7 @@
 # Link every view of VIEWS_FOLDER into OUTPUT_FOLDER and replace one with a damaged copy.
 # arc: the FF timing model loses the hold arc of link_flit_data[5], which SS and TT keep.
 # pin: the abstract LEF loses the pin axi_rready, which every other view has.
+# period: the function constraints set a clk_core period of 1000 ps, which the manifest does not give.
 # scripts/views_check.sh must fail on either.
 set -euo pipefail
 case_name=$1
@@ -12,7 +13,7 @@ views=$(realpath "$2")
 out=$3
 rm -rf "$out"
 mkdir -p "$out"
-for file in "$views"/torus_ingress*; do ln -s "$file" "$out/"; done
+for file in "$views"/torus_ingress* "$views"/manifest.txt; do ln -s "$file" "$out/"; done
 
 case $case_name in
   arc)
@@ -32,13 +33,18 @@ case $case_name in
     rm "$out/$damaged"
     sed '/^  PIN axi_rready$/,/^  END axi_rready$/d' "$views/$damaged" > "$out/$damaged"
     ;;
+  period)
+    damaged=torus_ingress_func.sdc
+    rm "$out/$damaged"
+    sed 's/^set core_period .*/set core_period 1000.000/' "$views/$damaged" > "$out/$damaged"
+    ;;
   *)
-    echo "views_damage: unknown case $case_name (arc or pin)"
+    echo "views_damage: unknown case $case_name (arc, pin or period)"
     exit 1
     ;;
 esac
 
 # Check that the damage took
+! cmp -s "$views/$damaged" "$out/$damaged" || { echo "views_damage: $damaged came out unchanged"; exit 1; }
 removed=$(( $(wc -l < "$views/$damaged") - $(wc -l < "$out/$damaged") ))
-[ "$removed" -gt 0 ] || { echo "views_damage: $damaged came out unchanged"; exit 1; }
-echo "views_damage: $case_name, $removed lines taken out of $damaged in $out"
+echo "views_damage: $case_name, $damaged changed in $out ($removed lines taken out)"
