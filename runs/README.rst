@@ -300,6 +300,26 @@ typical-only model, so every slack here is an estimate.
      - not read
      - 87,749 + 301
      - 5e91922 with eco/wrap.patch of 46544a1, flow ccf4e1a and the second round of the commit that records this run
+   * - `Mended RTL, first build <29_mended_rtl_de3bc1e.rst>`_
+     - GDS, closing rounds; base sign-off SIGNOFF FAIL (27 passed, ``electrical`` failed on 20 slew pins)
+     - -26.1 placed; -14.2 routed; +10.6 (base), +12.1 at 941.2 ps (ECO) after the rounds
+     - -99.2 routed (base)
+     - +6.4 (SS)
+     - none at global route
+     - 0 (575,710 um)
+     - 12,417
+     - 85,879 synthesized
+     - de3bc1e, flow cb54368
+   * - `Mended RTL, rebuilt from global route <29_mended_rtl_de3bc1e.rst>`_
+     - GDS, closing rounds; no slew violator in the extraction; sign-off not yet run
+     - -9.4 routed; +12.7 (base), +11.0 at 941.2 ps (ECO) after the rounds
+     - -41.3 routed (base), -434.4 at 941.2 ps
+     - +6.8 (SS)
+     - none at global route
+     - 0 (575,845 um)
+     - not read
+     - 85,879 synthesized
+     - de3bc1e, flow a72bf30
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
