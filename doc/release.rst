@@ -233,3 +233,26 @@ run 28), the weakness of the patch's detailed route on a new DRT-1231 pin
 (README), the ``clk_core`` input setup of revision 1.1's models, about 100 ps
 more than in 1.0's, with its path not identified, and the 96 DRC windows
 that no draw has checked. Review rows still open: none.
+
+Faults found after version 1.1
+------------------------------
+
+Versions 1.0 and 1.1 are built from the RTL of 5e91922, which carries three faults
+found after their release (review rows F1 to F3):
+
+* After a write of ``ROWLIM`` below the count of packets in a row, the block can
+  release an output VC with ``xbar_release_valid`` and send a head on it in the next
+  cycle, on an output VC that the output may already have granted to another port.
+* A head decoded in D that waits in its ring while ``COORD`` or ``SIZE`` is written
+  leaves with the dateline class of the new coordinates, and in version 1.1 is checked
+  for a missing link against the new ``WRAP`` and ``COORD``.
+* A request can rise in the first cycle after ``ENABLE`` falls, for a head staged
+  behind one that was picked with its grant, so the output VC is granted while
+  traffic is stopped.
+
+Software that writes ``ROWLIM`` only while ``ENABLE`` is low, and writes the routing
+registers only while the block holds no flit (``STATUS.EMPTY``), avoids the first two.
+The third cannot be avoided by software. The constraints of both versions also time the
+SRAM at SS with a 10% derate only (F4), and the function constraints handed over with
+the 1.0625 GHz revisions give 969.697 ps unless ``CORE_PERIOD_PS`` is set (F6). The RTL
+of de3bc1e mends the three faults; its layouts are not yet signed off (README).
