@@ -151,10 +151,12 @@ wrap-plan: wrap-logic wrap-find wrap-synth
 
 # Place and route the patch
 # Detailed routing runs on the flow's threads, alone on the machine. The router stopped on
-# the first scan enable pin below in runs 25 and 26 (DRT-1231), and on the second in run 27,
-# on nets that the patch does not touch, so those nets are routed again from the start.
+# the first scan enable pin below in runs 25 and 26 (DRT-1231), on the second in run 27 and
+# on the third in run 29, on nets that the patch does not touch, so those nets are routed
+# again from the start.
 WRAP_REROUTE_PINS := g_slice[3].u_slice.g_vc[1].g_entry[0].data[24]$$_DFF_P_/SE \
-	g_slice[3].u_slice.g_vc[7].g_entry[0].data[16]$$_DFF_P_/SE
+	g_slice[3].u_slice.g_vc[7].g_entry[0].data[16]$$_DFF_P_/SE \
+	g_slice[1].u_slice.g_vc[7].g_entry[0].data[45]$$_DFF_P_/SE
 wrap-patch: wrap-plan
 	test -f $(ECO_REVISION)/6_final.odb
 	rm -rf $(WRAP_PATCH_RESULTS) && mkdir -p $(WRAP_PATCH_RESULTS)
