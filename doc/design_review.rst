@@ -909,7 +909,9 @@ the constraints, the IR check and the hand-off.
        1.48, as the early derate at FF is by 0.71 (354.9 ps at SS).
      - Sign-off setup at SS on the layouts of the mended RTL, and ``make
        sram-paths`` for the SRAM-launched endpoints.
-     - open until the layouts of the mended RTL are signed off
+     - closed for the base and the 1.0625 GHz revision: SIGNOFF PASS in run
+       29, SRAM-launched endpoints worst +226.7 ps and +198.2 ps at SS; open
+       for revision 1.1
    * - F5
      - The IR check's feed points were those of the 370.44 x 70.2 um
        outline, with none east of x = 365 um and none on the fourth VDD row

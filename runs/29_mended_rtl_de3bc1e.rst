@@ -106,12 +106,101 @@ Revision 1.1
 targets and 50 of 120 optional ones (the read selects of VCs 3 and 7 in halves, joined by
 the patch), and the plan has 236 mapped cells, 61 taps and inverters and 6 registers (303
 instances). A first start of its detailed route, beside the base's sign-off run and two
-compilations of the testbench, was killed for memory (exit 137); the base's second
-sign-off run was then stopped to let the route run alone.
+compilations of the testbench, was killed for memory (exit 137); the base's second and
+third sign-off runs were then stopped by a memory guard to let the route run alone. The
+route's first attempt stopped 3 minutes in with DRT-1231 on an untouched net::
+
+   wrap eco: attempt 1 stopped at g_slice\[1\].u_slice.g_vc\[7\].g_entry\[0\].data\[45\]$_DFF_P_/SE, net net17610 routed again
+
+and the second attempt ended at 0 violations (``make wrap-patch`` 90 min in all, 03:54 to
+05:24). That pin now joins ``WRAP_REROUTE_PINS`` (358f9e6). The closing rounds (``make
+wrap``, own extraction of the patched database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+     - Hold SS / FF (ps)
+   * - routed, before the rounds
+     - -174.1
+     - -1,132.8
+     - 13
+     - +7.0 / +6.4
+   * - round 1: 234 cells to SLVT in 10 passes
+     - -29.8
+     - -65.0
+     - 4
+     - +7.0 / +6.4
+   * - round 2: 38 cells to SLVT, registers included, in 5 passes
+     - -29.8
+     - -63.7
+     - 3
+     - +7.0 / +6.4
+
+Revision 1.1 is not closed: the rounds stall at -29.8 ps from round 1's sixth pass on, so
+the worst path has no cell left that a swap speeds up. Its paths were not read in this
+session (an OpenROAD session outside the sign-off command, without its port budgets, gave port
+figures that cannot be compared). Run 28 on the frozen RTL read -117.9 ps routed and
+closed at +10.1 ps; the patch now has the raw mark in each read check and OR gates for
+the halves of VCs 3 and 7, and the read selects are those of the new netlist. The sign-off
+command was not run on revision 1.1.
+
+Sign-off of the rebuilt base and 1.0625 GHz revision
+----------------------------------------------------
+
+``signoff run signoff/torus_ingress.toml --record --out build/signoff/closed -j 5`` and
+``signoff run signoff/torus_ingress_eco.toml --record --out build/signoff/eco -j 5``, side
+by side from 05:25 to 06:02, beside ``make wrap``::
+
+   SIGNOFF PASS torus_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torus_ingress_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 969.7 ps
+     - 1.0625 GHz revision, 941.2 ps
+   * - Setup at SS (worst path)
+     - +12.7 ps (``u_alloc.port_number[3]`` to ``u_alloc.f_vc_ge1[4]``)
+     - +11.0 ps (``u_alloc.f_port[11]`` to ``u_alloc.f_vc_ge1[6]``)
+   * - Hold at SS, TT, FF
+     - +6.8, +8.6, +7.5 ps
+     - +6.8, +8.6, +7.5 ps
+   * - SRAM-launched endpoints at SS (``make sram-paths`` with the command's SPEF)
+     - 6,144, worst +226.7 ps
+     - 6,144, worst +198.2 ps
+   * - ``electrical``
+     - 13 of 13
+     - 13 of 13
+   * - Port register skew, ``clk_core`` at SS
+     - 22.1 ps (at most 48.5)
+     - 22.1 ps (at most 47.1)
+   * - IR drop, VDD and VSS
+     - 1.73% (12.1 mV), 1.23% (8.6 mV)
+     - 1.76% (12.4 mV), 1.25% (8.8 mV)
+   * - Power at TT on the workload
+     - 120.6 mW
+     - 123.4 mW
+   * - Wire, standard cell area
+     - 575,850 um, 12,466 um2
+     - same wires and area
+   * - Throughput on the workload
+     - 262.7 Gb/s
+     - 270.7 Gb/s
+
+The IR figures use the 148 VDD and 111 VSS feed points of the delivered floorplan. Both
+commands wrote their rows to runs/signoff.csv (``--record``); the file is committed with
+these rows.
 
 Not run
 -------
 
-At the time of writing: the sign-off runs of the rebuilt base and 1.0625 GHz revision,
-revision 1.1's route, rounds and sign-off, the views, the scan shift, gate-level and clock
-tree checks, and ``make signoff`` of one commit.
+The sign-off command on revision 1.1 (its rounds did not close), the views of the three
+revisions (so ``make views-check`` with the period in the function constraints and its
+new fault case have not run), the scan shift, gate-level reset, clock tree and clock gate
+checks of the project's own scripts on the rebuilt layouts (the command's ``gatesim``
+passed on both), ``make xcheck``, CI, and ``make signoff`` of one commit.

@@ -311,13 +311,13 @@ typical-only model, so every slack here is an estimate.
      - 85,879 synthesized
      - de3bc1e, flow cb54368
    * - `Mended RTL, rebuilt from global route <29_mended_rtl_de3bc1e.rst>`_
-     - GDS, closing rounds; no slew violator in the extraction; sign-off not yet run
-     - -9.4 routed; +12.7 (base), +11.0 at 941.2 ps (ECO) after the rounds
+     - GDS, closing rounds; SIGNOFF PASS for the base (28 passed) and the 1.0625 GHz revision (29 passed); revision 1.1's patch routed, its rounds stall at -29.8 ps
+     - -9.4 routed; +12.7 (base), +11.0 at 941.2 ps (ECO) after the rounds (sign-off the same); revision 1.1 -174.1 routed, -29.8 after two rounds
      - -41.3 routed (base), -434.4 at 941.2 ps
      - +6.8 (SS)
      - none at global route
      - 0 (575,845 um)
-     - not read
+     - 12,466
      - 85,879 synthesized
      - de3bc1e, flow a72bf30
 

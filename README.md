@@ -36,52 +36,60 @@ them to the database (F5), and the function constraints handed over carry
 each revision's period (F6). The repair at global route keeps 35% clear of
 the slew limit (a72bf30), since the first layout of the mended RTL broke it.
 
-**Layouts of the mended RTL are built and being judged (run 29).** Run 29
-builds the three revisions from de3bc1e in the working tree, stage by stage
-(flow and scripts of a72bf30, not yet one `make signoff` of one commit). The
-first build's base failed only the sign-off command's `electrical` check (20
-pins at SS, up to 347.3 ps at FF against 320 ps, on two select nets of a ring
-read port); the rebuild from global route with the new slew margin has no
-slew violator at SS or FF in the sign-off extraction. Its closing round
-(`make close`) took the base from -9.4 ps on 9 endpoints to +12.7 ps at
-969.7 ps with 190 SLVT swaps, and `make eco` took the 1.0625 GHz revision
-from -15.8 ps on 81 endpoints to +11.0 ps at 941.2 ps with 570 swaps (0.64%,
-limit 4%). Revision 1.1's netlist patch (303 instances) is being routed.
-Every figure that involves the SRAMs rests on their typical-only model, so
-it is an estimate.
+**The base and 1.0625 GHz revisions of the mended RTL are signed off; revision
+1.1 is not closed (run 29).** Run 29 built the three revisions from de3bc1e in
+the working tree, stage by stage, with the flow and scripts of a72bf30 (not one
+`make signoff` of one commit). The first build's base failed only the sign-off
+command's `electrical` check (20 pins at SS, up to 347.3 ps at FF against
+320 ps, on two select nets of a ring read port); the rebuild from global route
+with the new slew margin closed at +12.7 ps at 969.7 ps after 190 SLVT swaps
+(`make close`), and the 1.0625 GHz revision at +11.0 ps at 941.2 ps after 570
+swaps (`make eco`, 0.64%, limit 4%). `signoff run` gave **SIGNOFF PASS** for
+`signoff/torus_ingress.toml` (28 passed) and `signoff/torus_ingress_eco.toml`
+(29 passed). Revision 1.1's netlist patch (303 instances) routed after one
+retry on a new DRT-1231 pin, but its two closing rounds stall at -29.8 ps on
+3 endpoints at 941.2 ps (routed -174.1 ps); its paths were not read and the
+sign-off command was not run on it. Every figure that involves the SRAMs rests
+on their typical-only model, so it is an estimate.
 
-**Not signed off.** No sign-off run of the mended layouts has finished: the
-base's first sign-off run was stopped to give the patch route the memory.
-The release of the mended RTL needs one `make signoff` of its release commit
-with SIGNOFF PASS for the three revisions (signoff/pending, `release_run`).
+**Not released.** The release of the mended RTL needs revision 1.1 closed and
+one `make signoff` of its release commit with SIGNOFF PASS for the three
+revisions (signoff/pending, `release_run`). Figures below are run 29's.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | not yet run on the rebuilt layout; the first layout failed only `electrical` (27 passed) | not yet run | not yet run | run 29 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; N/A: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; N/A: antenna, rebuilt, levels, faults, record) | not run: setup not closed | run 29, de3bc1e, flow a72bf30 |
 | RTL | frozen, faults mended with a failing-then-passing run | 5e91922 mended at de3bc1e | same RTL | de3bc1e with eco/wrap.patch | de3bc1e |
-| Testbench (12 entries, 16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned); workload 1.000 in, 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all pass; `make bench-wrap-check` 0 mismatches, 8,053 landings of decoded heads | de3bc1e |
+| Testbench (12 entries, 16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned); workload 1.000 in, 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all pass on RTL; `make bench-wrap-check` 0 mismatches, 8,053 landings of decoded heads | de3bc1e; run 29 |
 | Coverage, lines and branches | at least 90% | 782 of 782 lines, 282 of 283 branches | same RTL | 800 of 800 lines, 288 of 289 branches | de3bc1e |
 | Mutants, all and control | at least 85% and 70% | 27 of 30, 18 of 20; the five survivors argued as equivalent (doc/verification.rst) | same RTL | 27 of 30, 17 of 20 | de3bc1e, d6ed93a |
 | Cells | about 48,000 as placed (limit 96,000) | 85,879 synthesized; 88,919 cells in the routed block as `make check-vt` counts them | same | 88,919 + 303 patch instances | run 29 |
 | Starting utilization | 46% +- 2 | 47.8% (15,070 of 31,557 um2) | same | same | run 29, `make check-floorplan` |
 | Outline | strip about five times as long as tall | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
-| Setup at SS, function mode | met at the period | +12.7 ps at 969.7 ps after 190 swaps (routed -9.4 ps); sign-off not yet run | +11.0 ps at 941.2 ps after 570 swaps (routed -15.8 ps); sign-off not yet run | patch being routed | run 29, closing rounds' own extraction |
-| SRAM-launched paths at SS | met | worst +232.7 ps of 6,144 endpoints at 969.7 ps, placement parasitics (`make sram-paths`) | not yet read | not yet read | run 29 |
-| Hold at SS and FF | met | +6.8 ps SS, +7.5 ps FF (closing round) | same | not yet read | run 29 |
-| SLVT share | at most 32% | 8.0% | 8.6% | not yet read | `make check-vt`, `make eco-vt`, run 29 |
-| Cells touched by the ECO | at most 4% |  | 570 of 89,709 (0.64%), Vt swaps only; 12 macros kept | not yet read | `make eco-touched`, `make eco-macros`, run 29 |
-| Static IR drop | at most 3% | VDD 1.73%, VSS 1.23% on the first layout, with the feed points of the delivered floorplan | not yet run | not yet run | run 29 (first build's sign-off) |
-| Clock skew of `clk_core` | about 30 ps (goal) | not yet read on run 29; 51.0 ps on the layouts of 5e91922 | same tree | same tree | signoff/pending |
+| Setup at SS, function mode | met at the period | +12.7 ps at 969.7 ps (routed -9.4 ps, 190 swaps) | +11.0 ps at 941.2 ps (routed -15.8 ps, 570 swaps) | **-29.8 ps** at 941.2 ps on 3 endpoints after two rounds (routed -174.1 ps, 272 swaps) | run 29 |
+| SRAM-launched paths at SS (6,144 endpoints) | met | worst +226.7 ps | worst +198.2 ps | not read | run 29, `make sram-paths` with the sign-off SPEF |
+| Hold at SS, TT and FF | met | +6.8, +8.6, +7.5 ps | same | +7.0 ps SS, +6.4 ps FF (closing round) | run 29 |
+| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13 (first build: 20 pins over 320 ps at SS) | 13 of 13 | not run | run 29 |
+| SLVT share | at most 32% | 8.0% | 8.6% | not read | `make check-vt`, `make eco-vt`, run 29 |
+| Cells touched by the ECO | at most 4% (1% for revision 1.1) |  | 570 of 89,709 (0.64%), Vt swaps only; 12 macros kept | not read | `make eco-touched`, `make eco-macros`, run 29 |
+| Port register skew, `clk_core` at SS | within 5% of the period | 22.1 ps | 22.1 ps | not run | run 29 |
+| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.23% | VDD 1.76% (12.4 mV), VSS 1.25% | not run | run 29, with the feed points of the delivered floorplan |
+| Power at TT on the workload | reported | 120.6 mW (an estimate) | 123.4 mW | not run | run 29 |
+| LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | not run | run 29 |
+| Hand-off views | written and read back, period in the SDC | not written in run 29 | not written | not written | open |
+| Clock skew of `clk_core` | about 30 ps (goal) | not read on run 29; 51.0 ps on the layouts of 5e91922 | same tree | same tree | signoff/pending |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Sign-off of the three mended revisions, and then one `make signoff` of the
-  release commit (`release_run` in signoff/pending).
-* Revision 1.1's patch on the mended RTL: its route, closing rounds,
-  equivalence and sign-off have not yet run.
+* Revision 1.1 on the mended RTL misses setup by 29.8 ps on 3 endpoints after
+  its two closing rounds; the paths were not read, and its equivalence and
+  sign-off have not run. Then one `make signoff` of the release commit
+  (`release_run` in signoff/pending).
 * The hand-off views with the period written into the function constraints
   (review row F6) have not yet been written on a database, so `make
   views-check` and its new fault case have not yet run.
+* The project's own scan shift, clock tree, gate-level reset and clock gate
+  checks, `make xcheck` and CI were not run on run 29's layouts and commits.
 * `clk_core` skew is 51.0 ps at SS on the layouts of 5e91922 against the goal
   of about 30 ps, after three attempts (signoff/pending, `clock_skew`).
 * The SRAM's setup and hold checks are taken from its typical view unscaled;
@@ -104,7 +112,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * The DRC deck runs on 72 of the die's 360 windows in each sign-off run.
 * `make signoff` needs the machine to itself: detailed routing peaks near
   36 GB of the 48 GB, and in run 29 a patch route beside one sign-off run and
-  two compilations was killed for memory.
+  two compilations was killed for memory. The first patch route attempt also
+  stopped on a third DRT-1231 pin, now named in the Makefile.
 
 CI places the wirelength-driven variant (`ci`), not the flow's own
 timing-driven placement: the timing-driven global placement of this netlist
