@@ -934,4 +934,6 @@ the constraints, the IR check and the hand-off.
        it differs from the period in the manifest.
      - ``make views-check`` and its fault case ``period`` in
        ``make views-check-fault``.
-     - open until the views of the mended revisions are written
+     - closed for the base and the 1.0625 GHz revision: run 29's views carry
+       969.697 ps and 941.176 ps and pass the check, and the fault case fails
+       it; open for revision 1.1

@@ -196,11 +196,24 @@ The IR figures use the 148 VDD and 111 VSS feed points of the delivered floorpla
 commands wrote their rows to runs/signoff.csv (``--record``); the file is committed with
 these rows.
 
+Views
+-----
+
+``make views`` and ``make views-check`` for ``closed`` and ``eco`` (06:04 to 06:10)::
+
+   views check: function constraints at the manifest's clk_core period, 969.697 ps
+   VIEWS CHECK PASS: build/views/closed
+   views check: function constraints at the manifest's clk_core period, 941.176 ps
+   VIEWS CHECK PASS: build/views/eco
+
+``make views-check-fault VIEWS_VARIANT=closed`` caught all three damaged copies, the new
+one among them::
+
+   VIEWS CHECK FAIL: the function constraints set the clk_core period to 1000.000 ps, the manifest gives 969.697 ps
+
 Not run
 -------
 
-The sign-off command on revision 1.1 (its rounds did not close), the views of the three
-revisions (so ``make views-check`` with the period in the function constraints and its
-new fault case have not run), the scan shift, gate-level reset, clock tree and clock gate
+The sign-off command and the views of revision 1.1 (its rounds did not close), the scan shift, gate-level reset, clock tree and clock gate
 checks of the project's own scripts on the rebuilt layouts (the command's ``gatesim``
 passed on both), ``make xcheck``, CI, and ``make signoff`` of one commit.

@@ -76,7 +76,7 @@ revisions (signoff/pending, `release_run`). Figures below are run 29's.
 | Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.23% | VDD 1.76% (12.4 mV), VSS 1.25% | not run | run 29, with the feed points of the delivered floorplan |
 | Power at TT on the workload | reported | 120.6 mW (an estimate) | 123.4 mW | not run | run 29 |
 | LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | not run | run 29 |
-| Hand-off views | written and read back, period in the SDC | not written in run 29 | not written | not written | open |
+| Hand-off views | written and read back, period in the SDC | pass; function constraints at 969.697 ps | pass; function constraints at 941.176 ps | not written | run 29, `make views`, `make views-check`; the new fault case `period` of `make views-check-fault` was caught |
 | Clock skew of `clk_core` | about 30 ps (goal) | not read on run 29; 51.0 ps on the layouts of 5e91922 | same tree | same tree | signoff/pending |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
@@ -85,9 +85,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   its two closing rounds; the paths were not read, and its equivalence and
   sign-off have not run. Then one `make signoff` of the release commit
   (`release_run` in signoff/pending).
-* The hand-off views with the period written into the function constraints
-  (review row F6) have not yet been written on a database, so `make
-  views-check` and its new fault case have not yet run.
+* Revision 1.1's views are not written; those of the base and the 1.0625 GHz
+  revision carry their periods (review row F6).
 * The project's own scan shift, clock tree, gate-level reset and clock gate
   checks, `make xcheck` and CI were not run on run 29's layouts and commits.
 * `clk_core` skew is 51.0 ps at SS on the layouts of 5e91922 against the goal
