@@ -88,7 +88,9 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * Revision 1.1's views are not written; those of the base and the 1.0625 GHz
   revision carry their periods (review row F6).
 * The project's own scan shift, clock tree, gate-level reset and clock gate
-  checks, `make xcheck` and CI were not run on run 29's layouts and commits.
+  checks were not run on run 29's layouts. CI (`.ci/run` in a clean clone
+  with an empty HOME) passed 7 of 7 steps in 7 min 32 s on cbc69e3, the
+  function checks of both revisions' RTL and `make xcheck` among them.
 * `clk_core` skew is 51.0 ps at SS on the layouts of 5e91922 against the goal
   of about 30 ps, after three attempts (signoff/pending, `clock_skew`).
 * The SRAM's setup and hold checks are taken from its typical view unscaled;
