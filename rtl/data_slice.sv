@@ -14,7 +14,6 @@ module data_slice
   input  logic [2:0]                           rewrite_lookahead,
   input  logic [NUM_VC-1:0]                    pick,
   input  logic [NUM_VC-1:0]                    pick_send,
-  input  logic [NUM_VC-1:0]                    front_raw,
   input  logic                                 stage_bypass_valid,
   input  logic [2:0]                           stage_bypass_vc,
   input  logic [1:0]                           stage_bypass_index,
@@ -22,6 +21,7 @@ module data_slice
   input  logic [2:0]                           stage_refill_vc,
   input  logic [1:0]                           stage_refill_index,
   input  logic [NUM_BANK-1:0]                  stage_refill_bank,
+  input  logic                                 stage_refill_raw,
   input  logic [11:0]                          cfg_coord,
   input  logic [11:0]                          cfg_size_m1,
   input  logic [NUM_BANK-1:0]                  write_enable,
@@ -54,6 +54,7 @@ module data_slice
   logic [2:0]             refill_vc_q;
   logic [1:0]             refill_index_q;
   logic [NUM_BANK-1:0]    refill_bank_q;
+  logic                   refill_raw_q;
   logic [NUM_BANK-1:0]    write_enable_q;
   logic [6:0]             write_row_q;
   logic [NUM_BANK-1:0]    read_enable_q;
@@ -91,6 +92,7 @@ module data_slice
     refill_vc_q    <= stage_refill_vc;
     refill_index_q <= stage_refill_index;
     refill_bank_q  <= stage_refill_bank;
+    refill_raw_q   <= stage_refill_raw;
     write_row_q    <= write_row;
   end
 
@@ -140,6 +142,11 @@ module data_slice
   // moves down one if the same VC was popped.
   logic [NUM_VC-1:0][STAGE_DEPTH-1:0][SLICE_WIDTH-1:0] entry;
   logic [NUM_VC-1:0][SLICE_WIDTH-1:0]                  front;
+  logic [NUM_VC-1:0][1:0]                              refill_targets;
+  logic                                                raw_valid;
+  logic [2:0]                                          raw_vc;
+  logic [1:0]                                          raw_index;
+  logic [2:0]                                          raw_lookahead;
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     logic [1:0] bypass_target;
@@ -187,7 +194,32 @@ module data_slice
         end
       end
 
-      assign entry[v][k] = data;
+      // keep the lookahead apart in slice 0, where a raw head's is replaced
+      // The replacement lands in the entry that holds the head after this
+      // cycle's shift. Its bits load without the gate, so that the other bits
+      // need no hold path.
+      if (SLICE == 0) begin : g_head
+        logic       rewrite;
+        logic [2:0] lookahead;
+
+        assign rewrite = raw_valid && raw_vc == 3'(v) && raw_index == (pop_q[v] ? 2'(k + 1) : 2'(k));
+
+        always_ff @(posedge clk) begin
+          if (load_bypass) begin
+            lookahead <= write_data[15:13];
+          end else if (load_refill) begin
+            lookahead <= refill_data[15:13];
+          end else if (rewrite) begin
+            lookahead <= raw_lookahead;
+          end else if (pop_q[v]) begin
+            lookahead <= shift_data[15:13];
+          end
+        end
+
+        assign entry[v][k] = {data[SLICE_WIDTH-1:16], lookahead, data[12:0]};
+      end else begin : g_payload
+        assign entry[v][k] = data;
+      end
     end
 
     // count the entries, for the check against the column
@@ -199,8 +231,54 @@ module data_slice
       end
     end
 
-    assign staged_count[v] = count;
-    assign front[v]        = entry[v][0];
+    assign staged_count[v]   = count;
+    assign front[v]          = entry[v][0];
+    assign refill_targets[v] = refill_target;
+  end
+
+  // decode a raw head in the cycle after it lands, in slice 0
+  // A head written to its ring while ENABLE was low lands with the lookahead
+  // that it arrived with, and the SRAM read leaves no time to decode it on the
+  // way. The column formed its output VC at its own landing, a cycle earlier,
+  // from the routing copies of that cycle, so the decoder reads copies held
+  // two cycles behind. Its result replaces the entry's lookahead, or goes to
+  // the output register if the head is sent in this cycle.
+  if (SLICE == 0) begin : g_raw
+    logic [15:0] header;
+    logic [11:0] land_coord;
+    logic [11:0] land_size_m1;
+    logic [11:0] decode_coord;
+    logic [11:0] decode_size_m1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        raw_valid <= 1'b0;
+      end else begin
+        raw_valid <= refill_valid_q && refill_raw_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      raw_vc         <= refill_vc_q;
+      raw_index      <= refill_targets[refill_vc_q];
+      header         <= refill_data[15:0];
+      land_coord     <= cfg_coord;
+      land_size_m1   <= cfg_size_m1;
+      decode_coord   <= land_coord;
+      decode_size_m1 <= land_size_m1;
+    end
+
+    route_decode u_decode_raw (
+      .header         (header),
+      .cfg_coord      (decode_coord),
+      .cfg_size_m1    (decode_size_m1),
+      .next_lookahead (raw_lookahead)
+    );
+  end else begin : g_no_raw
+    assign raw_valid     = 1'b0;
+    assign raw_vc        = 3'd0;
+    assign raw_index     = 2'd0;
+    assign raw_lookahead = 3'd0;
   end
 
   // output register, zero without a flit
@@ -213,36 +291,13 @@ module data_slice
     end
   end
 
-  // Rewrite a raw head's lookahead in slice 0
-  // A head that went to its ring while ENABLE was low is staged as it arrived
-  // and decoded only when it is sent. The routing registers are changed only
-  // while the block is empty, so the configuration here is the one in force
-  // when the head was refilled.
-  if (SLICE == 0) begin : g_lookahead
-    logic [NUM_VC-1:0] raw_q;
-    logic              raw_sent;
-    logic [2:0]        next_lookahead;
+  if (SLICE == 0) begin : g_out_head
+    logic raw_sent;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        raw_q <= '0;
-      end else begin
-        raw_q <= front_raw;
-      end
-    end
-
-    assign raw_sent = (send_q & raw_q) != '0;
-
-    route_decode u_decode_out (
-      .header         (out_next[15:0]),
-      .cfg_coord      (cfg_coord),
-      .cfg_size_m1    (cfg_size_m1),
-      .next_lookahead (next_lookahead)
-    );
+    assign raw_sent = raw_valid && raw_index == 2'd0 && send_q[raw_vc];
 
     always_ff @(posedge clk) begin
-      out_data <= raw_sent ? {out_next[SLICE_WIDTH-1:16], next_lookahead, out_next[12:0]} : out_next;
+      out_data <= raw_sent ? {out_next[SLICE_WIDTH-1:16], raw_lookahead, out_next[12:0]} : out_next;
     end
   end else begin : g_out
     always_ff @(posedge clk) begin

@@ -331,9 +331,8 @@ module flit_buffer
 
   // a refill lands in staging at the end of M
   // A head written to its ring while ENABLE was low still carries the lookahead
-  // that it arrived with. Its tag is marked raw, and slice 0 rewrites the
-  // lookahead when the head is sent (X). Its route is formed here from the
-  // stored port. Every other head keeps the dateline class decided in D, since
+  // that it arrived with. Its route is formed here from the stored port, and
+  // slice 0 decodes its lookahead from the routing copies of this cycle. Every other head keeps the dateline class decided in D, since
   // COORD and SIZE may have been written since. Its turn-back needs no copy,
   // because the port number is locked from the first ENABLE, before any head
   // is decoded.

@@ -17,10 +17,8 @@ module head_staging
   input  logic                             land_head,
   input  logic                             land_tail,
   input  logic [ROUTE_WIDTH-1:0]           land_route,
-  input  logic                             land_raw,
   output logic [NUM_VC-1:0][1:0]           stage_count,
   output logic [NUM_VC-1:0]                front_valid,
-  output logic [NUM_VC-1:0]                front_raw,
   output logic [NUM_VC-1:0]                flag_valid_keep,
   output logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_keep,
   output logic [NUM_VC-1:0]                flag_valid_pop,
@@ -44,7 +42,6 @@ module head_staging
     logic [1:0]                            count;
     logic [1:0]                            index;
     logic [STAGE_DEPTH-1:0][TAG_WIDTH-1:0] entry;
-    logic [STAGE_DEPTH-1:0]                entry_raw;
 
     assign write_bypass = bypass_valid && bypass_vc == 3'(v);
     assign write_land   = land_valid && land_vc == 3'(v);
@@ -91,14 +88,11 @@ module head_staging
 
     for (genvar k = 0; k < STAGE_DEPTH; k++) begin : g_entry
       logic [TAG_WIDTH-1:0] shift_tag;
-      logic                 shift_raw;
 
       if (k < STAGE_DEPTH - 1) begin : g_shift
         assign shift_tag = entry[k+1];
-        assign shift_raw = entry_raw[k+1];
       end else begin : g_last
         assign shift_tag = entry[k];
-        assign shift_raw = entry_raw[k];
       end
 
       always_ff @(posedge clk) begin
@@ -108,17 +102,6 @@ module head_staging
           entry[k] <= write_tag;
         end else if (pop) begin
           entry[k] <= shift_tag;
-        end
-      end
-
-      // raw marks of refilled heads
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          entry_raw[k] <= 1'b0;
-        end else if (write && index == 2'(k)) begin
-          entry_raw[k] <= !write_bypass && land_raw;
-        end else if (pop) begin
-          entry_raw[k] <= shift_raw;
         end
       end
     end
@@ -177,7 +160,6 @@ module head_staging
 
     assign stage_count[v] = count;
     assign front_valid[v] = count != 2'd0;
-    assign front_raw[v]   = entry_raw[0];
   end
 
   assign stage_empty = front_valid == '0;

@@ -145,7 +145,6 @@ module torus_ingress
   // staging tags and the pick
   logic [NUM_VC-1:0][1:0]        stage_count;
   logic [NUM_VC-1:0]             front_valid;
-  logic [NUM_VC-1:0]             front_raw;
   logic [NUM_VC-1:0]             flag_valid_keep;
   logic [NUM_VC-1:0][TAG_WIDTH-1:0] flag_tag_keep;
   logic [NUM_VC-1:0]             flag_valid_pop;
@@ -404,10 +403,8 @@ module torus_ingress
     .land_head       (land_head),
     .land_tail       (land_tail),
     .land_route      (land_route),
-    .land_raw        (land_raw),
     .stage_count     (stage_count),
     .front_valid     (front_valid),
-    .front_raw       (front_raw),
     .flag_valid_keep (flag_valid_keep),
     .flag_tag_keep   (flag_tag_keep),
     .flag_valid_pop  (flag_valid_pop),
@@ -507,7 +504,6 @@ module torus_ingress
       .rewrite_lookahead      (rewrite_lookahead),
       .pick                   (pick),
       .pick_send              (pick_send),
-      .front_raw              (front_raw),
       .stage_bypass_valid     (stage_bypass_valid),
       .stage_bypass_vc        (stage_bypass_vc),
       .stage_bypass_index     (stage_bypass_index),
@@ -515,6 +511,7 @@ module torus_ingress
       .stage_refill_vc        (stage_refill_vc),
       .stage_refill_index     (stage_refill_index),
       .stage_refill_bank      (stage_refill_bank),
+      .stage_refill_raw       (land_raw),
       .cfg_coord              (route_coord),
       .cfg_size_m1            (route_size_m1),
       .write_enable           (write_enable),

@@ -9,7 +9,7 @@ from collections import Counter, deque
 # The pick reads these registers and writes them in the same cycle, so the pick's logic
 # lies between their outputs and their inputs. Names follow the flat netlist, in which a
 # flop is named after the net on its output: entry k+1 of a column staging tag therefore
-# appears as shift_tag of entry k, and the raw mark of the front as front_raw. Synthesis
+# appears as shift_tag of entry k. Synthesis
 # merges the column's registered pick into the per-port copies (sent_vc[2:1] into
 # port_sent_lane, for example), so those copies belong to the loop too. The slices' own
 # copies of the pick (pop_q, send_q) are left out on purpose, because the staging entry
@@ -23,7 +23,6 @@ LOOP_REGISTERS = [
     ("request slots", r"u_alloc\.xbar_req_(valid|port|vc)\["),
     ("staging counts", r"u_staging\.g_vc\[\d+\]\.count\["),
     ("staging tags", r"u_staging\.g_vc\[\d+\]\.(entry\[|g_entry\[\d+\]\.shift_tag\[)"),
-    ("staging raw marks", r"u_staging\.(front_raw\[|g_vc\[\d+\]\.g_entry\[\d+\]\.shift_raw\$)"),
 ]
 
 SEQUENTIAL_GROUPS = {"ff", "latch", "ff_bank", "latch_bank", "statetable", "memory"}

@@ -63,7 +63,7 @@ module ingress_ref_model
 
   // A head decoded on its way into staging or its ring keeps the route decided there. A head
   // written to its ring while ENABLE was low is decoded when it is refilled, so its route
-  // follows the routing registers until it leaves.
+  // follows the routing registers until it leaves or a run names it refilled.
   typedef struct {
     logic [255:0] data;
     logic         head;
@@ -557,6 +557,35 @@ module ingress_ref_model
         end
       end
     end
+  endfunction
+
+  // Fix the route of raw heads that a run saw refilled into staging
+  // The pins do not show when a refill reads a head buffered while ENABLE was low. A run that
+  // fills staging with nothing granted names the heads refilled so far: they keep the route of
+  // the routing registers in force now, and the heads behind them are still raw in their ring.
+  function automatic void mark_refilled(input int vc, input int count);
+    int heads;
+    if (enable_write_open || enable_known != ENABLE_HIGH) begin
+      fail($sformatf("heads of VC %0d named refilled while ENABLE is not known to be set", vc));
+      return;
+    end
+
+    // Decide the named heads and keep the rest raw
+    heads = 0;
+    foreach (expq[vc][k]) begin
+      if (!expq[vc][k].head) continue;
+      if (expq[vc][k].decided) begin
+        fail($sformatf("VC %0d head %0d was decoded on its way in, not buffered raw", vc, heads));
+      end else if (heads < count) begin
+        expq[vc][k].decided = 1'b1;
+        expq[vc][k].route = route_of(vc, expq[vc][k].data);
+        expq[vc][k].drop = turns_back(expq[vc][k].data);
+      end else begin
+        expq[vc][k].seen_enable = 1'b0;
+      end
+      heads++;
+    end
+    if (heads < count) fail($sformatf("VC %0d holds %0d heads, %0d named refilled", vc, heads, count));
   endfunction
 
   // Classify a flit taken from the link

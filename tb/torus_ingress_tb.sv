@@ -2999,6 +2999,83 @@ module torus_ingress_tb;
     read_counters();
   endtask
 
+  // Heads buffered while ENABLE was low keep the route of their refill while they wait in staging
+  // Six one-flit packets arrive with ENABLE low and go raw to the ring. Setting ENABLE refills
+  // STAGE_DEPTH of them into staging, where they are decoded and request with nothing granted.
+  // COORD is then written with ENABLE low. The staged heads must leave as their refill decoded
+  // them, output VC and next lookahead alike, and the heads left in the ring as the new COORD
+  // decodes them.
+  task automatic raw_held_route(input int vc, input logic [15:0] header, input logic [11:0] size_m1,
+                                input logic [11:0] refill_coord, input logic [11:0] send_coord);
+    route_t      staged;
+    route_t      moved;
+    logic [5:0]  requested;
+    string       what;
+
+    staged = route_head(3'd6, refill_coord, size_m1, 3'(vc), header);
+    moved = route_head(3'd6, send_coord, size_m1, 3'(vc), header);
+    what = $sformatf("VC %0d, header %04h, refilled at %03h, sent from %03h", vc, header, refill_coord, send_coord);
+    $display("%s: %s: staged heads (%0d,%0d) with lookahead %0d, ring heads (%0d,%0d) with %0d", test_name, what,
+             staged.port, staged.vc, staged.header[15:13], moved.port, moved.vc, moved.header[15:13]);
+
+    // A staged head that mixes the two routes must differ from both of them
+    if (staged.vc == moved.vc || staged.header[15:13] == moved.header[15:13]) begin
+      fail($sformatf("%s: both coordinates give the same output VC or lookahead", what));
+    end
+
+    // Queue six raw heads with ENABLE low and nothing granted
+    configure(3'd6, refill_coord, size_m1);
+    u_out.grant_stop = 1'b1;
+    pins_heads.delete();
+    pins_watch = 1'b1;
+    repeat (6) u_link.add_packet(vc, header[15:13], header[11:0], header[12], 1);
+    while (u_link.pending(vc) != 0) @(posedge clk_core);
+    cycles(8);
+    if (u_ref.expq[vc].size() != 6) fail($sformatf("%s: %0d heads held, expected 6", what, u_ref.expq[vc].size()));
+
+    // Refill staging and check that the front head requests the route of its refill
+    enable_block();
+    cycles(16);
+    requested = {xbar_req_port[3*vc +: 3], xbar_req_vc[3*vc +: 3]};
+    if (xbar_req_valid[vc] !== 1'b1 || requested != {staged.port, staged.vc}) begin
+      fail($sformatf("%s: slot %0d valid %0b naming (%0d,%0d) after the refill, expected (%0d,%0d)", what, vc,
+                     xbar_req_valid[vc], requested[5:3], requested[2:0], staged.port, staged.vc));
+    end
+    if (pins_heads.size() != 0) fail($sformatf("%s: %0d heads left with nothing granted", what, pins_heads.size()));
+    u_ref.mark_refilled(vc, STAGE_DEPTH);
+
+    // Move the node under the staged heads, then let the outputs grant
+    wr(ADDR_CTRL, 32'd0);
+    wr(ADDR_COORD, {20'd0, send_coord});
+    wr(ADDR_CTRL, 32'd1);
+    u_out.grant_stop = 1'b0;
+    drain(1000, what);
+    pins_watch = 1'b0;
+
+    // Check at the pins the staged heads, then the ring heads
+    foreach (pins_heads[k]) begin
+      route_t expected;
+      expected = (k < STAGE_DEPTH) ? staged : moved;
+      if (pins_heads[k] != {expected.port, expected.vc, expected.header[15:13]}) begin
+        fail($sformatf("%s: %s head %0d left on (%0d,%0d) with lookahead %0d, expected (%0d,%0d) with %0d", what,
+                       (k < STAGE_DEPTH) ? "staged" : "ring", k + 1, pins_heads[k][8:6], pins_heads[k][5:3],
+                       pins_heads[k][2:0], expected.port, expected.vc, expected.header[15:13]));
+      end
+    end
+    $display("%s: %s: %0d heads left at the pins, the first %0d from staging", test_name, what, pins_heads.size(),
+             STAGE_DEPTH);
+    if (pins_heads.size() != 6) fail($sformatf("%s: %0d heads left, expected 6", what, pins_heads.size()));
+    rd_expect(ADDR_ERR_TURNBACK, 32'd0);
+    rd_expect(ADDR_FLITS_OUT + 12'(16 * vc), 32'd6);
+  endtask
+
+  // X+ from x = 3 of 4 crosses the wraparound into the upper class with lookahead 0 to reach
+  // x = 2; from x = 1 it lands on x = 2 and ejects
+  task automatic test_raw_held_route();
+    raw_held_route(0, 16'h0002, 12'h333, 12'h003, 12'h001);
+    read_counters();
+  endtask
+
   task automatic run_sequence(input string name);
     case (name)
       "workload":        test_workload(0);
@@ -3016,6 +3093,7 @@ module torus_ingress_tb;
       "registers":       test_registers();
       "errors":          test_errors();
       "stage":           test_stage();
+      "raw_held_route":  test_raw_held_route();
       "rowlim_write":    test_rowlim_write();
       "request_enable":  test_request_enable();
       "held_route":      test_held_route();
