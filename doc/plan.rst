@@ -105,8 +105,7 @@ pick's loop leaves the column.
      - Sideband, credit return and downstream counters from the registered
        pick
      - Output multiplexer from the slice's copy of the pick into the output
-       register, with the lookahead of a raw head rewritten in slice 0, and
-       the staging entries shift
+       register, and the staging entries shift
    * - O
      - Sideband at the north pins
      - Data at the north pins
@@ -191,12 +190,17 @@ Ring lookahead
    be written while the head waits in its ring. The output VC of a refilled
    head takes its class from the input VC and its dateline bit from that
    copy. Its turn-back is formed from the stored lookahead, which needs no
-   copy, because the port number is locked before any head is decoded. The
-   refill path has no header decoder. A head written to its ring while ``ENABLE`` is low is
-   staged as it arrived. Its tag carries a raw mark, it takes its dateline
-   bit from the stored lookahead and the configuration copies at the
-   landing, and slice 0 registers the fronts' marks beside its copy of the
-   pick and decodes the picked front's header at X.
+   copy, because the port number is locked before any head is decoded. A
+   head written to its ring while ``ENABLE`` is low carries a raw mark in
+   its slot and is decoded as it lands. The column forms its output VC at
+   the end of M from the stored lookahead and the routing copies of M. The
+   SRAM read leaves no time for a decoder in F, so slice 0 registers the
+   header as it lands and decodes it in the next cycle, from its own copies
+   of the routing registers held two cycles behind the column's. The result
+   replaces the lookahead of the entry that holds the head, or goes to the
+   output register if the head is sent in that cycle. The head therefore
+   keeps one route while it waits in staging, whatever is written
+   meanwhile.
 
 Bypass
    A flit bypasses into staging when its ring is empty, no refill of its
@@ -1081,8 +1085,8 @@ change is the smallest that the function needs:
   a missing link (six bits) and this port's own number are formed from the
   copies (``route_coord``, ``route_size_m1``, the new ``route_wrap`` and the
   one-hot ``port_select``), with no register of their own.
-* Each ``route_decode`` (the one in D and the one in slice 0 that rewrites a
-  raw head) picks the direction in a dimension without wraparound by a
+* Each ``route_decode`` (the one in D and slice 0's decoder of raw heads)
+  picks the direction in a dimension without wraparound by a
   destination-above-node compare.
 * A head whose lookahead names a missing link takes this port's own number in
   its two places of use, and the existing turn-back logic then drops it with
@@ -1130,22 +1134,22 @@ Netlist change
 No tool computes a functional patch, and copying the changed registers' cones
 from a fresh synthesis renames gates that did not change, which the touched
 count takes as removed and added. The patch is therefore written as logic
-beside the old netlist. ``eco/wrap_logic.v`` holds it as ten small modules
+beside the old netlist. ``eco/wrap_logic.v`` holds it as eleven small modules
 (the missing ports, the port number, the check at slice 0's input register,
 the refill check of one ring, the join of a read signal left in two halves,
 the select of the refill's terms, a last gate in front of a late net, the
-direction terms of a decoder, the register file terms and the copy's next
-state), which
+direction terms of a decoder, the register file terms, the copy's next state
+and the next state of slice 0's two copies), which
 ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py`` ties
 each module pin to a net of the routed revision:
 
 * a register's QN net, by the register's name;
 * the net on a register's D pin before the patch, for the register file's next
-  state, the pins of slice 0, the refill read, the decoders' results, the read
-  data and the error answer;
-* nets that synthesis did not name (the decode-valid term, the raw-send term,
-  the staged header that slice 0's decoder reads, the decoders' compares and
-  the rings' read ports), which ``eco/net_finder.py`` finds by function
+  state, the pins of slice 0, the refill read, the result of the decoder in D,
+  the read data and the error answer;
+* nets that synthesis did not name (the decode-valid term, the pending mark
+  and direction bit of slice 0's raw decoder, the decoders' compares and the
+  rings' read ports), which ``eco/net_finder.py`` finds by function
   (targets written by ``eco/wrap_targets.py``). It gives every register output and
   input port random words, evaluates the netlist with the Liberty functions,
   and matches each target's words.
@@ -1160,14 +1164,16 @@ lookahead at each VC's read slot) are found the same way. The finder looks
 for each whole select and for its two halves below and above entry 32, and
 the patch takes the whole select where synthesis left one, else joins the
 halves with one OR gate (for the current netlist, VCs 3 and 7, whose last
-level synthesis merged into the refill select). The compares of the decoder
-in X are matched only where a raw head is sent, the one case in which the
-patch reads them.
+level synthesis merged into the refill select). The compares of the raw
+decoder are matched only where a raw head is pending, the one case in which
+the patch reads them.
 
 A late net passes one gate of the patch. The decoders' direction bits and the
 three ``flight_port`` D pins are each ``b | (a & late)`` in one AO21x2 SLVT
 cell, where ``late`` is the released decoder's result or the released refill
-select. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
+select. The raw decoder's merged bit takes over every load of the released
+bit, which feeds the lookaheads of slice 0's staging entries and its output
+register. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
 read port and selected by the one-hot refill pick (the D nets of
 ``in_flight`` outside a reset), so they arrive with ``late``. The modules on
 these paths are mapped for speed in SLVT. An existing net that the patch reads
@@ -1176,11 +1182,15 @@ at more than one pin is tapped through one BUFx2 SLVT buffer beside its driver
 logic sees one more pin and not the patch's wiring; the register file's own
 registers are read directly.
 
-The patch drives the D pins of twelve registers (the three lookahead bits of
-slice 0's input register, the three ``flight_port`` bits, the two decoders'
-direction bits, three read data bits and the error answer) and adds six
-registers (``WRAP`` and its copy) with the names that the patched synthesis
-gives them. Each new register stands beside an ungated neighbour of its
+The patch drives the D pins of eleven registers (the three lookahead bits of
+slice 0's input register, the three ``flight_port`` bits, the direction bit of
+the decoder in D, three read data bits and the error answer), moves the loads
+of the raw decoder's direction bit, and adds twelve registers (``WRAP``, its
+copy beside the decoders and slice 0's two copies) with the names that the
+patched synthesis gives them. It also takes the flow's hold delay cells off
+the three lookahead pins, since the check at slice 0's input register then
+gives that path its delay; run 29 missed setup there by 29.5 ps, 125 ps of
+it in two delay cells, with 68 to 77 ps of hold to spare at FF. Each new register stands beside an ungated neighbour of its
 group, takes its master, clock net and scan enable, and joins its scan chain
 right after it. No clock tree cell is added, removed, resized or moved.
 ``equiv`` against the patched synthesis proves the result.

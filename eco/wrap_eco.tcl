@@ -184,16 +184,13 @@ proc eco_drive_d {register_name key} {
   note_net $net
 }
 
-# Move every load of a register's QN net to a new net
-# The scan chain and the patch's own cells keep the register's value.
-proc eco_replace_qn {register_name key} {
-  set inst [register $register_name]
-  set old [pin_net $inst QN]
-  set new [key_net $key]
+# Move every load of a net to a new net
+# The scan chain and the patch's own cells keep the old value.
+proc move_loads {old new} {
   set moved 0
   foreach iterm [$old getITerms] {
     set load [$iterm getInst]
-    if {$load eq $inst} { continue }
+    if {[$iterm isOutputSignal]} { continue }
     if {[string match wrap_eco_* [$load getName]]} { continue }
     if {[[$iterm getMTerm] getName] eq "SI"} { continue }
     if {![$iterm isInputSignal]} { error "wrap eco: [$load getName] drives [$old getName]" }
@@ -215,6 +212,54 @@ proc eco_replace_qn {register_name key} {
   note_net $old
   note_net $new
   puts "wrap eco: $moved loads of [$old getName] moved to [$new getName]"
+}
+
+proc eco_replace_qn {register_name key} {
+  move_loads [pin_net [register $register_name] QN] [key_net $key]
+}
+
+proc eco_move_loads {net_name key} {
+  move_loads [key_net [list net $net_name]] [key_net $key]
+}
+
+# Take the flow's hold delay cells off an input pin's path
+# The walk follows the pin's net through single-load buffers and removes each delay cell
+# (HB*) on it, so that its loads join the net ahead of it.
+proc eco_bypass_delay_cells {port_name} {
+  global block
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} { error "wrap eco: no port $port_name" }
+  set net [$bterm getNet]
+  set removed 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { break }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master]} {
+      set out [pin_net $inst Y]
+      if {[llength [$out getBTerms]]} { error "wrap eco: [$inst getName] drives a port" }
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    } elseif {[string match BUF* $master]} {
+      note_net $net
+      set net [pin_net $inst Y]
+    } else {
+      break
+    }
+  }
+  note_net $net
+  puts "wrap eco: $removed delay cells taken off $port_name"
 }
 
 # Carry out the plan

@@ -40,7 +40,7 @@ foreach group [lsort [dict keys $groups]] { puts "wrap judge:   [dict get $group
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(u_buffer\.flight_port|g_slice\[0\]\.u_slice\.in_data\[1[345]\]|g_slice\[0\]\.u_slice\.(sram_write_data|out_data)\[13\])} [string map {\\ {}} $name]]} { continue }
+  if {![regexp {^(u_buffer\.flight_port|g_slice\[0\]\.u_slice\.(in_data\[1[345]\]|sram_write_data\[13\]|g_vc\[[0-7]\]\.g_entry\[[0-2]\]\.(shift_)?data\[13\]))} [string map {\\ {}} $name]]} { continue }
   set pin [sta::find_pin "$name/D"]
   if {$pin eq "NULL" || $pin eq ""} { error "wrap judge: no pin $name/D" }
   set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] 0]

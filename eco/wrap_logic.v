@@ -2,7 +2,7 @@
 //
 // Each module is mapped on its own and placed beside the netlist of the 1.0625 GHz revision.
 // Inputs ending in _n come from a register's QN pin. Inputs named old_* or late are nets that
-// drove a register's D pin or a register's loads before the patch.
+// drove a register's D pin, or the loads of a net, before the patch.
 
 // Ports onto a missing wraparound link, from the routing copies beside the decoders
 module wrap_missing (
@@ -180,5 +180,15 @@ module wrap_copy (
 );
 
   assign copy_next = {3{~reset_n}} | wrap_next;
+
+endmodule
+
+// Next state of a copy of WRAP in slice 0, from the copy ahead of it
+module wrap_land (
+  input  [2:0] wrap_n,
+  output [2:0] wrap
+);
+
+  assign wrap = ~wrap_n;
 
 endmodule

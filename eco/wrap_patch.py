@@ -2,7 +2,7 @@
 # Netlist patch of the wraparound ECO
 #
 # Writes the Tcl plan that eco/wrap_eco.tcl carries out on the routed database: the mapped
-# modules of eco/wrap_logic.v as new cells, the nets that they read and drive, and the six
+# modules of eco/wrap_logic.v as new cells, the nets that they read and drive, and the twelve
 # new registers. Every existing cell keeps its name. A net is named by its key:
 #   qn REG     the QN net of register REG (its instance name up to the '$')
 #   d REG      the net on REG's D pin before the patch
@@ -101,16 +101,25 @@ def plan(found):
         "a": [("new", "decode_direction_a")], "late": [("d", slice0("sram_write_data[13]"))],
         "b": [("new", "decode_direction_b")], "y": [("new", "decode_direction")]}))
 
-    # direction bit of the decoder in X
-    instances.append(("send_direction", "wrap_direction", {
-        "valid": [("net", "raw_sent")],
-        "lookahead_n": [("net~", f"out_next_{14 + k}") for k in range(2)],
-        "differs": [("net", f"x_differs_{d}") for d in range(3)],
-        "below": [("net", f"x_below_{d}") for d in range(3)],
-        "wrap_n": wrap, "a": [("new", "send_direction_a")], "b": [("new", "send_direction_b")]}))
-    instances.append(("send_merge", "wrap_merge", {
-        "a": [("new", "send_direction_a")], "late": [("d", slice0("out_data[13]"))],
-        "b": [("new", "send_direction_b")], "y": [("new", "send_direction")]}))
+    # direction bit of slice 0's raw decoder
+    # It reads slice 0's own copies of WRAP, two cycles behind the one beside the decoders, as
+    # the raw decoder's coordinate copies are. The merged bit takes over every load of the
+    # decoder's direction bit: the staging entries' lookaheads and the output register.
+    land_wrap = [("new", f"land_wrap_qn[{k}]") for k in range(3)]
+    raw_wrap = [("new", f"raw_wrap_qn[{k}]") for k in range(3)]
+    instances.append(("land_copy", "wrap_land", {
+        "wrap_n": wrap, "wrap": [("new", f"land_wrap_next[{k}]") for k in range(3)]}))
+    instances.append(("raw_copy", "wrap_land", {
+        "wrap_n": land_wrap, "wrap": [("new", f"raw_wrap_next[{k}]") for k in range(3)]}))
+    instances.append(("raw_direction", "wrap_direction", {
+        "valid": [("net", "raw_valid")],
+        "lookahead_n": [qn(slice0(f"g_raw.header[{14 + k}]")) for k in range(2)],
+        "differs": [("net", f"raw_differs_{d}") for d in range(3)],
+        "below": [("net", f"raw_below_{d}") for d in range(3)],
+        "wrap_n": raw_wrap, "a": [("new", "raw_direction_a")], "b": [("new", "raw_direction_b")]}))
+    instances.append(("raw_merge", "wrap_merge", {
+        "a": [("new", "raw_direction_a")], "late": [("net", "raw_direction")],
+        "b": [("new", "raw_direction_b")], "y": [("new", "raw_direction_new")]}))
 
     # register file
     instances.append(("csr", "wrap_csr", {
@@ -136,21 +145,30 @@ def plan(found):
     for k in range(3):
         flops.append((f"u_csr.cfg_wrap[{k}]", csr_neighbours[k], ("new", f"wrap_next[{k}]"), ("new", f"cfg_wrap_qn[{k}]")))
         flops.append((f"u_buffer.route_wrap[{k}]", "u_buffer.route_coord[0]", ("new", f"route_wrap_next[{k}]"), wrap[k]))
+        flops.append((slice0(f"g_raw.land_wrap[{k}]"), slice0("g_raw.land_coord[0]"),
+                      ("new", f"land_wrap_next[{k}]"), land_wrap[k]))
+        flops.append((slice0(f"g_raw.decode_wrap[{k}]"), slice0("g_raw.decode_coord[0]"),
+                      ("new", f"raw_wrap_next[{k}]"), raw_wrap[k]))
 
     # sinks: D pins taken over
     drives = [(slice0("sram_write_data[13]"), ("new", "decode_direction")),
-              (slice0("out_data[13]"), ("new", "send_direction")),
               ("u_csr.ack_err", ("new", "ack_err_next"))]
     drives += [(f"u_csr.ack_rdata[{k}]", ("new", f"ack_rdata_next[{k}]")) for k in range(3)]
     drives += [(slice0(f"in_data[{13 + k}]"), ("new", f"capture_lookahead[{k}]")) for k in range(3)]
     drives += [(f"u_buffer.flight_port[{k}]", ("new", f"flight_port_next[{k}]")) for k in range(3)]
-    return instances, flops, drives, []
+    moves = [("raw_direction", ("new", "raw_direction_new"))]
+
+    # The flow's hold delay cells between a lookahead pin and slice 0's input register come
+    # out, since the capture logic now lies on that path and gives it the delay (run 29 read
+    # -29.5 ps there at SS, 125 ps of it in two delay cells, with 68 to 77 ps of hold at FF).
+    bypass = [f"link_flit_data[{13 + k}]" for k in range(3)]
+    return instances, flops, drives, [], moves, bypass
 
 
 # Cells that stand in front of a late net get a stronger, faster master, and the modules on
 # late paths (mapped for speed in eco/wrap_logic.tcl) take the SLVT twin of each cell
 FAST_MASTERS = {"AO21x1_ASAP7_75t_L": "AO21x2_ASAP7_75t_SL"}
-LATE_MODULES = {"wrap_read", "wrap_join", "wrap_read_select", "wrap_direction"}
+LATE_MODULES = {"wrap_capture", "wrap_read", "wrap_join", "wrap_read_select", "wrap_direction"}
 
 # An existing net that the patch reads at more than one pin is tapped through one buffer
 # placed beside its driver, so that the released logic sees one more pin, not the patch's
@@ -176,8 +194,10 @@ def main():
 
     found = json.loads(Path(args.found).read_text())
     synth_text = Path(args.synth).read_text()
-    instances, flops, drives, replaces = plan(found)
+    instances, flops, drives, replaces, moves, bypass = plan(found)
     lines = ["# Generated by eco/wrap_patch.py; do not edit", ""]
+    for port in bypass:
+        lines.append(f"eco_bypass_delay_cells {{{port}}}")
     taps = []
     inverters = {}
 
@@ -280,6 +300,13 @@ def main():
         lines.append(f"eco_drive_d {{{register}}} {key(source)}")
     for register, source in replaces:
         lines.append(f"eco_replace_qn {{{register}}} {key(source)}")
+    # A found net whose loads move must be the function itself, not its complement
+    for name, source in moves:
+        roots = found.get(name, {}).get("roots", [])
+        plain = sorted(n for n, p in roots if p == 0)
+        if not plain:
+            fail(f"no net computes {name} in its own polarity")
+        lines.append(f"eco_move_loads {{{plain[0]}}} {key(source)}")
 
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"wrap patch: {len(cells)} mapped cells, {len(taps)} taps and inverters, {len(flops)} registers "

@@ -16,10 +16,6 @@ def select(words, index):
     return f"select([{', '.join(words)}], [{', '.join(index)}])"
 
 
-# Header of the decoder in X: the front entry of the VC that slice 0 sends
-def out_next(bit):
-    return " | ".join(f"({q(f'{SLICE0}.send_q[{v}]')} & {q(f'{SLICE0}.g_vc[{v}].g_entry[0].data[{bit}]')})"
-                      for v in range(8))
 
 
 # The compares of route_decode, evaluated sample by sample
@@ -51,6 +47,38 @@ def decoder(term, d, header, coord, size):
         if hit:
             result |= 1 << i
     return result
+
+
+def lookahead_minus(header, coord, size):
+    result = 0
+    for i in range(WIDTH):
+        h = sum(((header[k] >> i) & 1) << k for k in range(16))
+        c = [sum(((coord[4 * e + k] >> i) & 1) << k for k in range(4)) for e in range(3)]
+        s = [sum(((size[4 * e + k] >> i) & 1) << k for k in range(4)) for e in range(3)]
+        lookahead = h >> 13
+        dimension = lookahead >> 1
+        minus = lookahead & 1
+        if dimension == 3:
+            bit = minus
+        else:
+            crossing = c[dimension] == 0 if minus else c[dimension] == s[dimension]
+            if minus:
+                moved = s[dimension] if crossing else (c[dimension] - 1) & 15
+            else:
+                moved = 0 if crossing else (c[dimension] + 1) & 15
+            bit = (h >> 12) & 1
+            for d in range(3):
+                node = moved if dimension == d else c[d]
+                destination = (h >> (4 * d)) & 15
+                if destination != node:
+                    size_d = s[d] + 1
+                    distance = (destination - node) & 31 if destination >= node else (destination - node + size_d) & 31
+                    bit = 0 if (distance << 1) & 63 <= size_d else 1
+                    break
+        if bit:
+            result |= 1 << i
+    return result
+
 '''
 
 
@@ -65,25 +93,29 @@ def main():
     targets["rewrite_valid"] = (f"{q('u_rx.pin_valid')} & {q('u_rx.ready_seen')} & {q('u_rx.d_head')} & "
                                 f"{q('u_buffer.cfg_enable')} & ~{select(packet_open, d_vc)} & "
                                 f"~{select(['(' + f + ')' for f in full], d_vc)}")
-    targets["raw_sent"] = " | ".join(f"({q(f'{SLICE0}.send_q[{v}]')} & {q(f'{SLICE0}.g_lookahead.raw_q[{v}]')})"
-                                     for v in range(8))
-    for bit in list(range(12)) + [13, 14, 15]:
-        targets[f"out_next_{bit}"] = out_next(bit)
+    targets["raw_valid"] = q(f"{SLICE0}.raw_valid")
 
-    # Compares of the decoder in D (header in slice 0's input register) and in X (out_next)
+    # Compares of the decoder in D (header in slice 0's input register) and of the raw decoder
+    # The raw decoder reads the header of a raw head that landed in the cycle before, and
+    # routing copies that slice 0 holds two cycles behind the column's.
     coord = "[" + ", ".join(q(f"u_buffer.route_coord[{k}]") for k in range(12)) + "]"
     size = "[" + ", ".join(q(f"u_buffer.route_size_m1[{k}]") for k in range(12)) + "]"
+    raw_coord = "[" + ", ".join(q(f"{SLICE0}.g_raw.decode_coord[{k}]") for k in range(12)) + "]"
+    raw_size = "[" + ", ".join(q(f"{SLICE0}.g_raw.decode_size_m1[{k}]") for k in range(12)) + "]"
     d_header = "[" + ", ".join(q(f"{SLICE0}.in_data[{k}]") for k in range(16)) + "]"
-    x_header = "[" + ", ".join(f"({out_next(k)})" for k in range(16)) + "]"
-    # The patch reads the compares in X only while a raw head is sent, and synthesis may have
-    # folded one into that term, so the X compares are matched where raw_sent is set.
-    for prefix, header in (("d", d_header), ("x", x_header)):
+    raw_header = "[" + ", ".join(q(f"{SLICE0}.g_raw.header[{k}]") for k in range(16)) + "]"
+    # The patch reads the raw decoder's compares only while a raw head is pending, and
+    # synthesis may have folded one into that term, so they are matched where it is set.
+    for prefix, header, copies in (("d", d_header, (coord, size)), ("raw", raw_header, (raw_coord, raw_size))):
         for term in ("differs", "below"):
             for d in range(3):
-                expression = f"decoder('{term}', {d}, {header}, {coord}, {size})"
-                if prefix == "x":
-                    expression = {"expr": expression, "care": targets["raw_sent"]}
+                expression = f"decoder('{term}', {d}, {header}, {copies[0]}, {copies[1]})"
+                if prefix == "raw":
+                    expression = {"expr": expression, "care": targets["raw_valid"]}
                 targets[f"{prefix}_{term}_{d}"] = expression
+
+    # The raw decoder's direction bit, which the patch takes over
+    targets["raw_direction"] = f"lookahead_minus({raw_header}, {raw_coord}, {raw_size})"
 
     # Read ports of the rings: the lookahead, head bit and raw mark at each VC's read slot
     # Synthesis merges the last level of some VCs' selects into the refill select, so the
