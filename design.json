@@ -60,7 +60,7 @@
       "+test=latency+wanted_at_grant+takeover+rowlim_write",
       "+test=credit",
       "+test=contention",
-      "+test=routing+dateline+held_route+raw_held_route",
+      "+test=routing+dateline+held_route+raw_held_route+raw_held_size",
       "+test=reset",
       "+test=config+request_enable",
       "+test=registers",

@@ -845,9 +845,9 @@ After release 1.1
 -----------------
 
 These faults were found in the released design by working cases through the
-interface specification and the constraints. F1 to F3 are RTL faults of every
-revision, mended in the RTL and in revision 1.1's patch; F4 to F6 are faults of
-the constraints, the IR check and the hand-off.
+interface specification and the constraints. F1 to F3 and F7 are RTL faults of
+every revision, mended in the RTL and in revision 1.1's patch; F4 to F6 are
+faults of the constraints, the IR check and the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -937,3 +937,22 @@ the constraints, the IR check and the hand-off.
      - closed for the base and the 1.0625 GHz revision: run 29's views carry
        969.697 ps and 941.176 ps and pass the check, and the fault case fails
        it; open for revision 1.1
+   * - F7
+     - Heads buffered while ``ENABLE`` was low are refilled into staging,
+       where they take their output VC, and ``COORD`` is written between two
+       periods of ``ENABLE`` while they wait. Slice 0 decoded a raw head's
+       lookahead only when it was sent, from the copies of that cycle, so
+       the head left with the output VC of one configuration and the
+       lookahead of another.
+     - high
+     - Slice 0 registers a raw head's header as it lands and decodes it in
+       the next cycle from copies of the routing registers held two cycles
+       behind the column's, the copies that formed its output VC. The result
+       replaces the entry's lookahead, or goes to the output register if the
+       head is sent in that cycle.
+     - Testbench runs ``raw_held_route`` (``COORD``) and ``raw_held_size``
+       (``SIZE``) in both revisions, ``raw_held_wrap`` (``WRAP``, one case
+       rerouted and one dropped) in revision 1.1.
+     - closed on RTL: each case fails on eaa8642 with the staged heads'
+       lookahead of the new configuration, and passes on 035d789 with the
+       testbench of the following commit

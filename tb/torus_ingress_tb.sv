@@ -3002,29 +3002,31 @@ module torus_ingress_tb;
   // Heads buffered while ENABLE was low keep the route of their refill while they wait in staging
   // Six one-flit packets arrive with ENABLE low and go raw to the ring. Setting ENABLE refills
   // STAGE_DEPTH of them into staging, where they are decoded and request with nothing granted.
-  // COORD is then written with ENABLE low. The staged heads must leave as their refill decoded
-  // them, output VC and next lookahead alike, and the heads left in the ring as the new COORD
-  // decodes them.
-  task automatic raw_held_route(input int vc, input logic [15:0] header, input logic [11:0] size_m1,
-                                input logic [11:0] refill_coord, input logic [11:0] send_coord);
+  // COORD and SIZE are then written with ENABLE low. The staged heads must leave as their refill
+  // decoded them, output VC and next lookahead alike, and the heads left in the ring as the new
+  // routing registers decode them.
+  task automatic raw_held_route(input int vc, input logic [15:0] header,
+                                input logic [11:0] refill_coord, input logic [11:0] refill_size_m1,
+                                input logic [11:0] send_coord, input logic [11:0] send_size_m1);
     route_t      staged;
     route_t      moved;
     logic [5:0]  requested;
     string       what;
 
-    staged = route_head(3'd6, refill_coord, size_m1, 3'(vc), header);
-    moved = route_head(3'd6, send_coord, size_m1, 3'(vc), header);
-    what = $sformatf("VC %0d, header %04h, refilled at %03h, sent from %03h", vc, header, refill_coord, send_coord);
+    staged = route_head(3'd6, refill_coord, refill_size_m1, 3'(vc), header);
+    moved = route_head(3'd6, send_coord, send_size_m1, 3'(vc), header);
+    what = $sformatf("VC %0d, header %04h, refilled at %03h in %03h, sent from %03h in %03h", vc, header, refill_coord,
+                     refill_size_m1, send_coord, send_size_m1);
     $display("%s: %s: staged heads (%0d,%0d) with lookahead %0d, ring heads (%0d,%0d) with %0d", test_name, what,
              staged.port, staged.vc, staged.header[15:13], moved.port, moved.vc, moved.header[15:13]);
 
     // A staged head that mixes the two routes must differ from both of them
     if (staged.vc == moved.vc || staged.header[15:13] == moved.header[15:13]) begin
-      fail($sformatf("%s: both coordinates give the same output VC or lookahead", what));
+      fail($sformatf("%s: both configurations give the same output VC or lookahead", what));
     end
 
     // Queue six raw heads with ENABLE low and nothing granted
-    configure(3'd6, refill_coord, size_m1);
+    configure(3'd6, refill_coord, refill_size_m1);
     u_out.grant_stop = 1'b1;
     pins_heads.delete();
     pins_watch = 1'b1;
@@ -3044,9 +3046,10 @@ module torus_ingress_tb;
     if (pins_heads.size() != 0) fail($sformatf("%s: %0d heads left with nothing granted", what, pins_heads.size()));
     u_ref.mark_refilled(vc, STAGE_DEPTH);
 
-    // Move the node under the staged heads, then let the outputs grant
+    // Move or resize the node under the staged heads, then let the outputs grant
     wr(ADDR_CTRL, 32'd0);
-    wr(ADDR_COORD, {20'd0, send_coord});
+    if (send_coord != refill_coord) wr(ADDR_COORD, {20'd0, send_coord});
+    if (send_size_m1 != refill_size_m1) wr(ADDR_SIZE, {20'd0, send_size_m1});
     wr(ADDR_CTRL, 32'd1);
     u_out.grant_stop = 1'b0;
     drain(1000, what);
@@ -3072,7 +3075,14 @@ module torus_ingress_tb;
   // X+ from x = 3 of 4 crosses the wraparound into the upper class with lookahead 0 to reach
   // x = 2; from x = 1 it lands on x = 2 and ejects
   task automatic test_raw_held_route();
-    raw_held_route(0, 16'h0002, 12'h333, 12'h003, 12'h001);
+    raw_held_route(0, 16'h0002, 12'h003, 12'h333, 12'h001, 12'h333);
+    read_counters();
+  endtask
+
+  // X+ from x = 3 of 4 crosses the wraparound into the upper class with lookahead 0 to reach
+  // x = 2; in a ring of 8 it stays in the lower class and x = 4 turns X- toward x = 2
+  task automatic test_raw_held_size();
+    raw_held_route(1, 16'h0002, 12'h003, 12'h333, 12'h003, 12'h337);
     read_counters();
   endtask
 
@@ -3094,6 +3104,7 @@ module torus_ingress_tb;
       "errors":          test_errors();
       "stage":           test_stage();
       "raw_held_route":  test_raw_held_route();
+      "raw_held_size":   test_raw_held_size();
       "rowlim_write":    test_rowlim_write();
       "request_enable":  test_request_enable();
       "held_route":      test_held_route();
