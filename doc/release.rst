@@ -237,8 +237,8 @@ that no draw has checked. Review rows still open: none.
 Faults found after version 1.1
 ------------------------------
 
-Versions 1.0 and 1.1 are built from the RTL of 5e91922, which carries three faults
-found after their release (review rows F1 to F3):
+Versions 1.0 and 1.1 are built from the RTL of 5e91922, which carries four faults
+found after their release (review rows F1 to F3 and F7):
 
 * After a write of ``ROWLIM`` below the count of packets in a row, the block can
   release an output VC with ``xbar_release_valid`` and send a head on it in the next
@@ -249,10 +249,16 @@ found after their release (review rows F1 to F3):
 * A request can rise in the first cycle after ``ENABLE`` falls, for a head staged
   behind one that was picked with its grant, so the output VC is granted while
   traffic is stopped.
+* A head buffered while ``ENABLE`` was low and refilled into staging takes its output
+  VC there, but its next lookahead only when it is sent. A write of ``COORD`` or
+  ``SIZE``, and in version 1.1 of ``WRAP``, while it waits gives it the output VC of
+  one configuration and the lookahead of another.
 
 Software that writes ``ROWLIM`` only while ``ENABLE`` is low, and writes the routing
-registers only while the block holds no flit (``STATUS.EMPTY``), avoids the first two.
+registers only while the block holds no flit (``STATUS.EMPTY``), avoids the first,
+second and fourth.
 The third cannot be avoided by software. The constraints of both versions also time the
 SRAM at SS with a 10% derate only (F4), and the function constraints handed over with
 the 1.0625 GHz revisions give 969.697 ps unless ``CORE_PERIOD_PS`` is set (F6). The RTL
-of de3bc1e mends the three faults; its layouts are not yet signed off (README).
+of de3bc1e mends the first three faults and that of 035d789 the fourth;
+its layouts are not yet signed off (README).

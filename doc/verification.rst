@@ -167,6 +167,13 @@ Runs
        second tail, no release message, and the other port granted
        afterwards.
      - Output VC allocation (taking an output VC, keeping and releasing)
+   * - ``rowlim_write`` (joined to ``latency``)
+     - VCs 4 and 5 take turns on (0, 4) with one-flit packets while another
+       port wants it, and VC 0 sends to (2, 0) between them. Each round
+       lowers ``ROWLIM`` below the row one cycle later against a pick of
+       VC 0, so that over the sweep the write takes effect as (0, 4) is idle.
+     - No head leaves on (0, 4) once the block has released it.
+     - Configuration (``ROWLIM``), output VC release
    * - ``credit``
      - Outputs 0, 1, 2 and 7 with VC depths 5, 3, 3 and 7, crosspoint depths
        3, 8, 2 and the default, stalled links (60% on output 1) and 20 to 40
@@ -204,6 +211,17 @@ Runs
        without a wraparound hop, appears on the bypass, held and queued
        paths (896, 448 and 448 heads).
      - Header and routing (dateline table), Pipeline and latency, R47
+   * - ``held_route``, ``raw_held_route``, ``raw_held_size`` (joined to
+       ``routing``)
+     - Six one-flit heads on one VC with nothing granted, at port 6 in a
+       4x4x4 torus. ``held_route`` decodes them in D at x = 3 and then
+       writes ``COORD`` 0x001. The other two buffer them while ``ENABLE`` is
+       low, refill three into staging and then write ``COORD`` 0x001 or
+       ``SIZE`` 0x337, between two periods of ``ENABLE``.
+     - Every held or staged head leaves with the output VC and next
+       lookahead of the configuration that decoded it, and the heads left in
+       the ring with those of the new one.
+     - Configuration (a decoded head keeps its route)
    * - ``reset``
      - Core reset with packets open on the link, then the link layer
        finishing them. AXI reset with a read response pending. Core reset
@@ -232,6 +250,13 @@ Runs
        crosspoint buffer, SLVERR and unchanged values, ``LOCKED`` rules,
        ``STALLS`` growing by one per cycle.
      - Configuration, port credits, R6, R18, R24, R29, R30
+   * - ``request_enable`` (joined to ``config``)
+     - H1 (0x0001) and H2 (0x4002) back to back on VC 3, so H2 waits in
+       staging behind H1. Each round writes ``CTRL`` 0 one cycle later
+       against the pick of H1 with its grant.
+     - Slot 3 stays low for H2 from the first cycle with ``ENABLE`` low
+       until ``ENABLE`` is set again.
+     - Requests, Configuration
    * - ``registers``
      - Every register, unmapped addresses, all ones, byte strobes, low
        address bits, both write orders, slow ready, a read beside a write,
@@ -763,7 +788,8 @@ function-wrap``). Every released run passes unchanged at reset values, where
 ``WRAP`` is 7. The reference model follows the rules of the section
 Dimensions without wraparound of the interface specification. The register run
 moves 0x018 out of the unmapped addresses into the reset-value, write-mask and
-``ENABLE``-high checks. The new runs are entries of the register run's plusarg:
+``ENABLE``-high checks. The new runs are entries of the register run's plusarg,
+except ``raw_held_wrap``, which joins the routing run:
 
 .. list-table::
    :header-rows: 1
@@ -793,6 +819,12 @@ moves 0x018 out of the unmapped addresses into the reset-value, write-mask and
    * - ``line_load``
      - The workload with X unwrapped (``WRAP`` 110).
      - 1.0000 flit per cycle in and 0.9965 out, at least 0.99.
+   * - ``raw_held_wrap``
+     - ``raw_held_route`` with ``WRAP`` written instead: 111 to 110 under
+       three staged heads whose ring heads then turn X-, and 111 to 010 under
+       three whose ring heads then head onto the missing X+ link.
+     - The staged heads keep the lookahead of their refill. The ring heads
+       take the new route, or are dropped and counted in ``ERR_TURNBACK``.
    * - ``enable_edge``
      - Port 3 at (3,2,1) with X unwrapped; back-to-back one-flit heads on all
        eight VCs, some onto the missing X+ link, while ``ENABLE`` is written
