@@ -161,9 +161,14 @@ proc slow_hold_paths {margin scope} {
   global setup_margin
   set slowed 0
   for {set pass 1} {$pass <= 4} {incr pass} {
+    # Collect the cells first
+    # A swap changes the netlist, and the timer then frees the path objects that a search
+    # returned, so no path is read after a swap. Run 30's closing round of revision 1.1
+    # crashed reading one.
     set paths [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 10000 -endpoint_path_count 1 {*}$scope]
-    if {![llength $paths]} { break }
-    set swapped 0
+    set endpoints [llength $paths]
+    if {!$endpoints} { break }
+    set candidates [dict create]
     foreach path $paths {
       foreach pin [[$path path] pins] {
         set inst [swappable $pin 1]
@@ -172,17 +177,25 @@ proc slow_hold_paths {margin scope} {
         set target [swap_master $master _SL _L]
         if {$target eq ""} { set target [swap_master $master _L _R] }
         if {$target eq ""} { continue }
-        set setup_slack [get_property $pin slack_max]
-        if {$setup_slack < 60.0 + $setup_margin} { continue }
-        replace_cell $inst $target
-        if {[get_property $pin slack_max] < $setup_margin} {
-          replace_cell $inst [lindex [get_lib_cells $master] 0]
-          continue
-        }
-        incr swapped
+        set name [get_full_name $inst]
+        if {![dict exists $candidates $name]} { dict set candidates $name [list $inst $master $target [get_full_name $pin]] }
       }
     }
-    puts "eco round: hold pass $pass, [llength $paths] endpoints, $swapped cells slowed"
+    unset paths
+
+    # Swap each cell whose setup slack allows it
+    set swapped 0
+    dict for {name candidate} $candidates {
+      lassign $candidate inst master target pin_name
+      if {[get_property [sta::find_pin $pin_name] slack_max] < 60.0 + $setup_margin} { continue }
+      replace_cell $inst $target
+      if {[get_property [sta::find_pin $pin_name] slack_max] < $setup_margin} {
+        replace_cell $inst [lindex [get_lib_cells $master] 0]
+        continue
+      }
+      incr swapped
+    }
+    puts "eco round: hold pass $pass, $endpoints endpoints, $swapped cells slowed"
     incr slowed $swapped
     if {!$swapped} { break }
   }
