@@ -910,8 +910,9 @@ faults of the constraints, the IR check and the hand-off.
      - Sign-off setup at SS on the layouts of the mended RTL, and ``make
        sram-paths`` for the SRAM-launched endpoints.
      - closed for the base and the 1.0625 GHz revision: SIGNOFF PASS in run
-       29, SRAM-launched endpoints worst +226.7 ps and +198.2 ps at SS; open
-       for revision 1.1
+       30, SRAM-launched endpoints worst +97.9 ps and +100.5 ps at SS
+       (revision 1.1 +96.3 ps); open for revision 1.1, which fails its
+       sign-off on other checks
    * - F5
      - The IR check's feed points were those of the 370.44 x 70.2 um
        outline, with none east of x = 365 um and none on the fourth VDD row
@@ -934,9 +935,9 @@ faults of the constraints, the IR check and the hand-off.
        it differs from the period in the manifest.
      - ``make views-check`` and its fault case ``period`` in
        ``make views-check-fault``.
-     - closed for the base and the 1.0625 GHz revision: run 29's views carry
-       969.697 ps and 941.176 ps and pass the check, and the fault case fails
-       it; open for revision 1.1
+     - closed on the views of run 30, which carry 969.697 ps, 941.176 ps and
+       941.176 ps and pass the check, and the fault case fails it; revision
+       1.1's views are of a layout that fails its sign-off
    * - F7
      - Heads buffered while ``ENABLE`` was low are refilled into staging,
        where they take their output VC, and ``COORD`` is written between two
@@ -955,4 +956,5 @@ faults of the constraints, the IR check and the hand-off.
        rerouted and one dropped) in revision 1.1.
      - closed on RTL: each case fails on eaa8642 with the staged heads'
        lookahead of the new configuration, and passes on 035d789 with the
-       testbench of the following commit
+       testbench of a3f67a9. Base and 1.0625 GHz layouts signed off in run
+       30; revision 1.1's patch of it fails equivalence there

@@ -1172,8 +1172,11 @@ A late net passes one gate of the patch. The decoders' direction bits and the
 three ``flight_port`` D pins are each ``b | (a & late)`` in one AO21x2 SLVT
 cell, where ``late`` is the released decoder's result or the released refill
 select. The raw decoder's merged bit takes over every load of the released
-bit, which feeds the lookaheads of slice 0's staging entries and its output
-register. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
+bit. That is not enough: in run 30's netlist synthesis formed the next
+lookahead of some of slice 0's staging entries from the decoder's compares
+without the released bit, so those entries kept the route of a full torus
+and revision 1.1 failed equivalence. Those registers' D pins must be driven
+instead, as the ``flight_port`` pins are. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
 read port and selected by the one-hot refill pick (the D nets of
 ``in_flight`` outside a reset), so they arrive with ``late``. The modules on
 these paths are mapped for speed in SLVT. An existing net that the patch reads

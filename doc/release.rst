@@ -260,5 +260,6 @@ second and fourth.
 The third cannot be avoided by software. The constraints of both versions also time the
 SRAM at SS with a 10% derate only (F4), and the function constraints handed over with
 the 1.0625 GHz revisions give 969.697 ps unless ``CORE_PERIOD_PS`` is set (F6). The RTL
-of de3bc1e mends the first three faults and that of 035d789 the fourth;
-its layouts are not yet signed off (README).
+of de3bc1e mends the first three faults and that of 035d789 the fourth.
+In run 30 its base and 1.0625 GHz layouts pass the sign-off command and
+revision 1.1's fails it; none is released (README).

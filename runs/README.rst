@@ -320,9 +320,19 @@ typical-only model, so every slack here is an estimate.
      - 12,466
      - 85,879 synthesized
      - de3bc1e, flow a72bf30
+   * - `Mended RTL with the raw head's lookahead at landing <30_signoff_b4b392b.rst>`_
+     - GDS, closing rounds, ``make signoff`` of b4b392b on that build; SIGNOFF PASS for the base (28 passed) and the 1.0625 GHz revision (29 passed), SIGNOFF FAIL for revision 1.1 (gatesim, equiv, rtl, frozen)
+     - +28.9 after the tree; -10.7 at global route; -7.3 routed; +10.4 (base), +10.0 at 941.2 ps (ECO) after the rounds; revision 1.1 -109.0 routed, +10.4 after two rounds
+     - -40.2 routed (base), -622.6 at 941.2 ps
+     - +4.3 (FF)
+     - none at global route
+     - 0 (542,883 um)
+     - 12,315
+     - 85,899 synthesized
+     - 035d789, flow b4b392b; revision 1.1's rounds 2f332b1
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,
-``routed_12.png`` and ``routed_17.png`` show M4 to M7 of the GDS of runs 08, 12 and 17. The placement pictures ``place.png`` and ``place_13.png`` show the runs of a3e64f0 and 40e0e3b: SRAMs in blue, scan flops in
+``routed_12.png``, ``routed_17.png``, ``routed_29.png`` and ``routed_30.png`` show M4 to M7 of the GDS of runs 08, 12, 17, 29 and 30. The placement pictures ``place.png`` and ``place_13.png`` show the runs of a3e64f0 and 40e0e3b: SRAMs in blue, scan flops in
 red, clock gates in magenta, buffers and inverters in green, other logic in yellow and taps
 in grey.

@@ -22,8 +22,8 @@ gds = "build/flow/torus_ingress/$variant/results/6_final.gds"
 [frozen]
 start = "build/flow/torus_ingress/eco/results/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_csr.cfg_wrap*", "u_buffer.route_wrap*"]
-reason = "the WRAP register and its copy beside the decoders are new in revision 1.1, clocked from existing leaf nets of clk_core, and no clock tree cell changes"
+except = ["u_csr.cfg_wrap*", "u_buffer.route_wrap*", "g_slice*.u_slice.g_raw.land_wrap*", "g_slice*.u_slice.g_raw.decode_wrap*"]
+reason = "the WRAP register, its copy beside the decoders and slice 0's two copies beside its raw decoder are new in revision 1.1, clocked from existing leaf nets of clk_core, and no clock tree cell changes"
 
 # Core clock at 1.0625 GHz
 [[goal]]
