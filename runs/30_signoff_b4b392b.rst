@@ -10,7 +10,7 @@ passed in one second. Every later step ran. The run did not start from an empty 
 so it is not the release run of the open issue (``release_run`` in signoff/pending).
 
 Revision 1.1's closing round crashed in OpenROAD (below). The round was mended in
-2f332b1 and ``make wrap`` was run again by hand from 11:13 to 11:28, before the lane of
+2f332b1 and ``make wrap`` was run again by hand from 11:17 to 11:28, before the lane of
 revision 1.1 started. The own checks of revision 1.1 in the checks lane had already
 failed for want of its database, and were run again by hand on the new one.
 
@@ -193,14 +193,29 @@ run on every start, each time on a raw head in a dimension without wraparound::
 
 The patch moved the 10 loads of the released raw decoder's direction bit (``_040692_``) to
 its merged bit, but synthesis did not route every entry's next state through that net. A
-walk of 12 levels back from the D pin of ``g_vc[0].g_entry[0]``'s ``lookahead[0]`` reaches
+walk of 12 levels back through the gates of the routed netlist (an ad-hoc script, not
+kept) from the D pin of ``g_vc[0].g_entry[0]``'s ``lookahead[0]`` reaches
 the decoder's compares and not ``_040692_``, while those of ``g_vc[0].g_entry[2]`` and
-``g_vc[4].g_entry[0]`` reach it. Those entries therefore still take the lookahead of a
-torus where the new ``WRAP`` has a line. The net finder cannot catch this, since it
+``g_vc[4].g_entry[0]`` reach it. In the 1.0625 GHz revision's netlist the same walk
+reaches it from ``out_data[13]`` and 9 of the 24 ``lookahead[0]`` registers, and not from
+the other 15, as many as ``rtl`` lists. Those entries cannot take the merged bit. The net finder cannot catch this, since it
 checks only that the moved net computes the released function. A patch that drives the
-D pins of the 24 ``lookahead[0]`` registers and of ``out_data[13]`` with the merged bit
-where its entry is rewritten, as it does for ``flight_port``, was not written in this
-session.
+D pins of the 24 ``lookahead[0]`` registers with the merged bit where its entry is
+rewritten, as it does for ``flight_port``, was not written in this session. The terms
+it needs come from registers that the netlist keeps by name (``raw_valid``, ``raw_vc``,
+``raw_index`` and ``pop_q`` of slice 0): an entry (v, k) is rewritten when ``raw_valid``
+is set, ``raw_vc`` is v and ``raw_index`` is k, or k + 1 if VC v is popped in the same
+cycle. A rewritten entry is never loaded by a bypass or a refill in that cycle, since it
+holds the head, so its D pin can take the merged bit outright.
+
+A trial of that patch after the run (two modules beside the others: a one-hot decode of
+``raw_vc`` and ``raw_index``, and a select in front of each entry's D pin; 488
+instances) was placed without routing (``WRAP_ROUTE=0``) and judged with ``signoff run
+signoff/torus_ingress_wrap.toml --only equiv,rtl -D variant=wrap_trial``. ``equiv`` still
+failed, now with 542 registers, every entry's ``lookahead[0]`` among them. So the merged
+bit itself, or its inputs (the raw decoder's compares matched only where a raw head is
+pending, and the two new copies of ``WRAP``), must be read next. The trial was not kept,
+and the paths of revision 1.1 were not read further in this session.
 
 ``frozen`` failed because the six new copies in slice 0 were not among the configuration's
 expected new registers. ``signoff/torus_ingress_wrap.toml`` now lists them, with its

@@ -55,8 +55,9 @@ passed) and `signoff/torus_ingress_eco.toml` (29 passed), and **SIGNOFF FAIL**
 for `signoff/torus_ingress_wrap.toml` (25 passed; failed: `gatesim`, `equiv`,
 `rtl`, `frozen`). Revision 1.1's patch moves the loads of the released raw
 decoder's direction bit, but synthesis formed the next lookahead of some of
-slice 0's staging entries from the decoder's compares without that net, so
-those entries keep the route of a full torus where `WRAP` names a line. The
+slice 0's staging entries from the decoder's compares without that net, and
+a trial that drove every entry's D pin with the merged bit also failed
+`equiv`, so the cause is not fully known. The
 `frozen` check lacked the six new registers in slice 0, which the
 configuration now lists. Every
 figure that involves the SRAMs rests on their typical-only model, so it is an
@@ -93,11 +94,12 @@ before its commit and had one step run again by hand. Figures below are run
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1's patch must drive the D pins of the 24 `lookahead[0]`
-  registers of slice 0's staging entries and of `out_data[13]` with the
-  merged direction bit where the entry is rewritten, as it does for
-  `flight_port`, instead of moving the loads of one net; then the patch, its
-  rounds and its sign-off run again (runs/30_signoff_b4b392b.rst).
+* Revision 1.1's patch of slice 0's raw decoder is wrong. Moving the loads
+  of the released direction bit misses 15 of the 24 staging entries, and a
+  trial that drove all 24 entries' D pins instead still failed `equiv` (542
+  registers, on an unrouted patch), so the merged bit or its inputs must be
+  read before the patch, its rounds and its sign-off run again
+  (runs/30_signoff_b4b392b.rst).
 * One `make signoff` of the release commit from an empty build, and then the
   release notes and integration notes of the new version (`release_run`).
   doc/integration.rst still gives the figures of release 1.1 (run 28).
@@ -137,7 +139,7 @@ Revision 1.1's patch of the RTL of de3bc1e (run 29, with the slice 0 decoder
 at X) is eco/wrap.patch and the eco/ scripts of eaa8642.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed 7 of 7 steps in
-9 min 5 s on b4b392b, the function checks of both revisions' RTL and `make
+7 min 29 s on 25cd752 (9 min 5 s on b4b392b), the function checks of both revisions' RTL and `make
 xcheck` among them. CI places the wirelength-driven variant (`ci`), not the
 flow's own timing-driven placement: the timing-driven global placement of this
 netlist takes 10 minutes on 8 threads (run 14), and with synthesis, the
