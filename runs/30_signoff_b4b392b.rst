@@ -214,8 +214,16 @@ instances) was placed without routing (``WRAP_ROUTE=0``) and judged with ``signo
 signoff/torus_ingress_wrap.toml --only equiv,rtl -D variant=wrap_trial``. ``equiv`` still
 failed, now with 542 registers, every entry's ``lookahead[0]`` among them. So the merged
 bit itself, or its inputs (the raw decoder's compares matched only where a raw head is
-pending, and the two new copies of ``WRAP``), must be read next. The trial was not kept,
-and the paths of revision 1.1 were not read further in this session.
+pending, and the two new copies of ``WRAP``), must be read next. The trial was not kept.
+
+All 20 errors of the failing gate-level run (seed 1) differ from the expected header in
+the direction bit alone, and in every one a minus hop was expected and a plus hop came
+out, in lines of X, Y and Z alike. The mapped cells of the raw decoder's direction
+module in build/wrap/plan.tcl, read gate by gate, give the RTL's rule (the first
+differing dimension's compare where that dimension is a line and the head does not
+eject, else the released bit). So the fault most likely lies in one of the nets that
+the module reads (``raw_valid``, found inverted; a compare matched only where a raw head
+is pending; or a new ``WRAP`` copy). This was not resolved in this session.
 
 ``frozen`` failed because the six new copies in slice 0 were not among the configuration's
 expected new registers. ``signoff/torus_ingress_wrap.toml`` now lists them, with its
