@@ -1175,8 +1175,9 @@ select. The raw decoder's merged bit takes over every load of the released
 bit. That is not enough: in run 30's netlist synthesis formed the next
 lookahead of some of slice 0's staging entries from the decoder's compares
 without the released bit, so those entries kept the route of a full torus
-and revision 1.1 failed equivalence. A trial that drove those registers' D
-pins instead also failed it, so the patch of this decoder is not yet right. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
+and revision 1.1 failed equivalence. Those registers' D pins must be driven
+instead, with a select that keeps the priority of a bypass or refill load of
+the same entry over the rewrite. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
 read port and selected by the one-hot refill pick (the D nets of
 ``in_flight`` outside a reset), so they arrive with ``late``. The modules on
 these paths are mapped for speed in SLVT. An existing net that the patch reads

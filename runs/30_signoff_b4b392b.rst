@@ -221,9 +221,20 @@ the direction bit alone, and in every one a minus hop was expected and a plus ho
 out, in lines of X, Y and Z alike. The mapped cells of the raw decoder's direction
 module in build/wrap/plan.tcl, read gate by gate, give the RTL's rule (the first
 differing dimension's compare where that dimension is a line and the head does not
-eject, else the released bit). So the fault most likely lies in one of the nets that
-the module reads (``raw_valid``, found inverted; a compare matched only where a raw head
-is pending; or a new ``WRAP`` copy). This was not resolved in this session.
+eject, else the released bit). The net finder, run after the session's last commit of the run with probe targets
+on revision 1.1's routed netlist, found the module's ``b`` net to compute exactly the
+expected line term and ``raw_direction_new`` to compute the expected direction bit,
+both where a raw head is pending. So the merged bit is right, and the fault lies
+between it and the registers: 15 entries never read it, and the trial's select was
+incomplete. ``equiv`` compares next states over every register state, reachable or
+not, and the RTL gives a bypass or refill load of the same entry priority over the
+rewrite, so the trial's select, which ignored them, differs in states where both
+meet. The terms needed are all of one form, a VC match and an index of k, or k + 1
+when the VC pops, from registers that the netlist keeps (``bypass_valid_q``,
+``bypass_vc_q``, ``bypass_index_q``, the ``refill_*_q`` set, ``raw_valid``,
+``raw_vc``, ``raw_index`` and ``pop_q``). The patch then grows by about 250 cells,
+near the 1% touched limit of revision 1.1 with the rounds' swaps, which must be
+counted before it is routed.
 
 ``frozen`` failed because the six new copies in slice 0 were not among the configuration's
 expected new registers. ``signoff/torus_ingress_wrap.toml`` now lists them, with its

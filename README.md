@@ -55,9 +55,7 @@ passed) and `signoff/torus_ingress_eco.toml` (29 passed), and **SIGNOFF FAIL**
 for `signoff/torus_ingress_wrap.toml` (25 passed; failed: `gatesim`, `equiv`,
 `rtl`, `frozen`). Revision 1.1's patch moves the loads of the released raw
 decoder's direction bit, but synthesis formed the next lookahead of some of
-slice 0's staging entries from the decoder's compares without that net, and
-a trial that drove every entry's D pin with the merged bit also failed
-`equiv`, so the cause is not fully known. The
+slice 0's staging entries from the decoder's compares without that net. The
 `frozen` check lacked the six new registers in slice 0, which the
 configuration now lists. Every
 figure that involves the SRAMs rests on their typical-only model, so it is an
@@ -94,12 +92,14 @@ before its commit and had one step run again by hand. Figures below are run
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1's patch of slice 0's raw decoder is wrong. Moving the loads
-  of the released direction bit misses 15 of the 24 staging entries, and a
-  trial that drove all 24 entries' D pins instead still failed `equiv` (542
-  registers, on an unrouted patch), so the merged bit or its inputs must be
-  read before the patch, its rounds and its sign-off run again
-  (runs/30_signoff_b4b392b.rst).
+* Revision 1.1's patch of slice 0's raw decoder is wrong. Its merged
+  direction bit computes the right function, but moving the loads of the
+  released bit misses 15 of the 24 staging entries. A trial that drove all
+  24 entries' D pins still failed `equiv` (542 registers, on an unrouted
+  patch), because its select left out the bypass and refill loads that take
+  priority over the rewrite. The patch with the full select (about 250 more
+  cells, near the 1% touched limit with the swaps), its rounds and its
+  sign-off remain (runs/30_signoff_b4b392b.rst).
 * One `make signoff` of the release commit from an empty build, and then the
   release notes and integration notes of the new version (`release_run`).
   doc/integration.rst still gives the figures of release 1.1 (run 28).
