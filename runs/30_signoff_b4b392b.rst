@@ -228,8 +228,8 @@ both where a raw head is pending. So the merged bit is right, and the fault lies
 between it and the registers: 15 entries never read it, and the trial's select was
 incomplete. ``equiv`` compares next states over every register state, reachable or
 not, and the RTL gives a bypass or refill load of the same entry priority over the
-rewrite, so the trial's select, which ignored them, differs in states where both
-meet. The terms needed are all of one form, a VC match and an index of k, or k + 1
+rewrite, so the trial's select, which ignored them, most likely differs in states
+where both meet. That reading was not checked by a run. The terms needed are all of one form, a VC match and an index of k, or k + 1
 when the VC pops, from registers that the netlist keeps (``bypass_valid_q``,
 ``bypass_vc_q``, ``bypass_index_q``, the ``refill_*_q`` set, ``raw_valid``,
 ``raw_vc``, ``raw_index`` and ``pop_q``). The patch then grows by about 250 cells,

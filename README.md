@@ -96,8 +96,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   direction bit computes the right function, but moving the loads of the
   released bit misses 15 of the 24 staging entries. A trial that drove all
   24 entries' D pins still failed `equiv` (542 registers, on an unrouted
-  patch), because its select left out the bypass and refill loads that take
-  priority over the rewrite. The patch with the full select (about 250 more
+  patch), most likely because its select left out the bypass and refill
+  loads that take priority over the rewrite (not checked by a run). The patch with the full select (about 250 more
   cells, near the 1% touched limit with the swaps), its rounds and its
   sign-off remain (runs/30_signoff_b4b392b.rst).
 * One `make signoff` of the release commit from an empty build, and then the
