@@ -1134,12 +1134,14 @@ Netlist change
 No tool computes a functional patch, and copying the changed registers' cones
 from a fresh synthesis renames gates that did not change, which the touched
 count takes as removed and added. The patch is therefore written as logic
-beside the old netlist. ``eco/wrap_logic.v`` holds it as eleven small modules
+beside the old netlist. ``eco/wrap_logic.v`` holds it as thirteen small modules
 (the missing ports, the port number, the check at slice 0's input register,
 the refill check of one ring, the join of a read signal left in two halves,
 the select of the refill's terms, a last gate in front of a late net, the
-direction terms of a decoder, the register file terms, the copy's next state
-and the next state of slice 0's two copies), which
+direction terms of a decoder, the register file terms, the copy's next state,
+the next state of slice 0's two copies, the one-hot VC and index of a write
+into slice 0's staging entries, and the next direction bit of one entry),
+which
 ``make wrap-logic`` maps with the flow's Liberty. ``eco/wrap_patch.py`` ties
 each module pin to a net of the routed revision:
 
@@ -1172,12 +1174,13 @@ A late net passes one gate of the patch. The decoders' direction bits and the
 three ``flight_port`` D pins are each ``b | (a & late)`` in one AO21x2 SLVT
 cell, where ``late`` is the released decoder's result or the released refill
 select. The raw decoder's merged bit takes over every load of the released
-bit. That is not enough: in run 30's netlist synthesis formed the next
-lookahead of some of slice 0's staging entries from the decoder's compares
-without the released bit, so those entries kept the route of a full torus
-and revision 1.1 failed equivalence. Those registers' D pins must be driven
-instead, with a select that keeps the priority of a bypass or refill load of
-the same entry over the rewrite. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
+bit, and drives the direction bit of each of the 24 staging entries of slice
+0 where the raw head is rewritten into it. Moving the loads alone is not
+enough, since synthesis can form an entry's next state from the decoder's
+compares without the released bit (15 of the 24 in run 30's netlist). The
+entry's select has the RTL's priority: a bypass or refill load of the same
+entry goes ahead of the rewrite, each named by its VC and by its index, one
+higher when the VC pops. For ``flight_port``, ``a`` and ``b`` are formed for each VC from its
 read port and selected by the one-hot refill pick (the D nets of
 ``in_flight`` outside a reset), so they arrive with ``late``. The modules on
 these paths are mapped for speed in SLVT. An existing net that the patch reads
@@ -1186,9 +1189,10 @@ at more than one pin is tapped through one BUFx2 SLVT buffer beside its driver
 logic sees one more pin and not the patch's wiring; the register file's own
 registers are read directly.
 
-The patch drives the D pins of eleven registers (the three lookahead bits of
+The patch drives the D pins of 35 registers (the three lookahead bits of
 slice 0's input register, the three ``flight_port`` bits, the direction bit of
-the decoder in D, three read data bits and the error answer), moves the loads
+the decoder in D, the direction bits of slice 0's 24 staging entries, three
+read data bits and the error answer), moves the loads
 of the raw decoder's direction bit, and adds twelve registers (``WRAP``, its
 copy beside the decoders and slice 0's two copies) with the names that the
 patched synthesis gives them. It also takes the flow's hold delay cells off

@@ -22,11 +22,11 @@ set barred {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_us
 # what they can reach, so that ABC keeps no slow gate for area. Run 26's refill check was
 # four x1 levels deep where ABC had met 941 ps with room to spare, and run 29's capture
 # check, mapped for area, missed by 29.5 ps behind the lookahead pins.
-set late_modules {wrap_capture wrap_read wrap_join wrap_read_select wrap_direction}
+set late_modules {wrap_capture wrap_read wrap_join wrap_read_select wrap_direction wrap_entry}
 
 # Map each module
 file mkdir $::env(WRAP_LOGIC_OUT)
-foreach module {wrap_missing wrap_own wrap_capture wrap_read wrap_join wrap_read_select wrap_merge wrap_direction wrap_csr wrap_copy wrap_land} {
+foreach module {wrap_missing wrap_own wrap_capture wrap_read wrap_join wrap_read_select wrap_merge wrap_direction wrap_csr wrap_copy wrap_land wrap_slot_select wrap_entry} {
   design -reset
   read_verilog [file dirname [info script]]/wrap_logic.v
   hierarchy -top $module

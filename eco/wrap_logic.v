@@ -192,3 +192,44 @@ module wrap_land (
   assign wrap = ~wrap_n;
 
 endmodule
+
+// One-hot VC and entry index of a write into slice 0's staging entries
+module wrap_slot_select (
+  input        valid_n,
+  input  [2:0] vc_n,
+  input  [1:0] index_n,
+  output [7:0] vc_hit,
+  output [3:0] index_hit
+);
+
+  assign vc_hit    = {8{~valid_n}} & (8'd1 << ~vc_n);
+  assign index_hit = 4'd1 << ~index_n;
+
+endmodule
+
+// Next direction bit of a staging entry in slice 0
+// A write names the entry that the column's count gave, one lower when the VC pops. A bypass
+// or refill load of the entry goes ahead of the raw head's rewrite, as in the RTL.
+module wrap_entry (
+  input  pop_n,
+  input  raw_hit,
+  input  raw_now,
+  input  raw_next,
+  input  bypass_hit,
+  input  bypass_now,
+  input  bypass_next,
+  input  refill_hit,
+  input  refill_now,
+  input  refill_next,
+  input  merged,
+  input  old,
+  output y
+);
+
+  wire rewrite = raw_hit & (pop_n ? raw_now : raw_next);
+  wire bypass  = bypass_hit & (pop_n ? bypass_now : bypass_next);
+  wire refill  = refill_hit & (pop_n ? refill_now : refill_next);
+
+  assign y = (rewrite & ~bypass & ~refill) ? merged : old;
+
+endmodule

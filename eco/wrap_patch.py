@@ -104,7 +104,9 @@ def plan(found):
     # direction bit of slice 0's raw decoder
     # It reads slice 0's own copies of WRAP, two cycles behind the one beside the decoders, as
     # the raw decoder's coordinate copies are. The merged bit takes over every load of the
-    # decoder's direction bit: the staging entries' lookaheads and the output register.
+    # decoder's direction bit, and drives the direction bit of each staging entry that the raw
+    # head is written to, since synthesis formed 15 of the 24 entries' next state from the
+    # decoder's compares without that bit (run 30).
     land_wrap = [("new", f"land_wrap_qn[{k}]") for k in range(3)]
     raw_wrap = [("new", f"raw_wrap_qn[{k}]") for k in range(3)]
     instances.append(("land_copy", "wrap_land", {
@@ -120,6 +122,27 @@ def plan(found):
     instances.append(("raw_merge", "wrap_merge", {
         "a": [("new", "raw_direction_a")], "late": [("net", "raw_direction")],
         "b": [("new", "raw_direction_b")], "y": [("new", "raw_direction_new")]}))
+
+    # writes into slice 0's staging entries: the raw head's rewrite and the loads ahead of it
+    for write in ("raw", "bypass", "refill"):
+        valid = "raw_valid" if write == "raw" else f"{write}_valid_q"
+        vc = "raw_vc" if write == "raw" else f"{write}_vc_q"
+        index = "raw_index" if write == "raw" else f"{write}_index_q"
+        instances.append((f"{write}_select", "wrap_slot_select", {
+            "valid_n": [qn(slice0(valid))],
+            "vc_n": [qn(slice0(f"{vc}[{i}]")) for i in range(3)],
+            "index_n": [qn(slice0(f"{index}[{i}]")) for i in range(2)],
+            "vc_hit": [("new", f"{write}_vc_hit[{v}]") for v in range(8)],
+            "index_hit": [("new", f"{write}_index_hit[{i}]") for i in range(4)]}))
+    entries = [(v, k, slice0(f"g_vc[{v}].g_entry[{k}].g_head.lookahead[0]")) for v in range(8) for k in range(3)]
+    for v, k, register in entries:
+        terms = {"pop_n": [qn(slice0(f"pop_q[{v}]"))], "merged": [("new", "raw_direction_new")],
+                 "old": [("d", register)], "y": [("new", f"entry_direction[{3 * v + k}]")]}
+        for write in ("raw", "bypass", "refill"):
+            terms[f"{write}_hit"] = [("new", f"{write}_vc_hit[{v}]")]
+            terms[f"{write}_now"] = [("new", f"{write}_index_hit[{k}]")]
+            terms[f"{write}_next"] = [("new", f"{write}_index_hit[{k + 1}]")]
+        instances.append((f"entry{v}_{k}", "wrap_entry", terms))
 
     # register file
     instances.append(("csr", "wrap_csr", {
@@ -156,6 +179,7 @@ def plan(found):
     drives += [(f"u_csr.ack_rdata[{k}]", ("new", f"ack_rdata_next[{k}]")) for k in range(3)]
     drives += [(slice0(f"in_data[{13 + k}]"), ("new", f"capture_lookahead[{k}]")) for k in range(3)]
     drives += [(f"u_buffer.flight_port[{k}]", ("new", f"flight_port_next[{k}]")) for k in range(3)]
+    drives += [(register, ("new", f"entry_direction[{3 * v + k}]")) for v, k, register in entries]
     moves = [("raw_direction", ("new", "raw_direction_new"))]
 
     # The flow's hold delay cells between a lookahead pin and slice 0's input register come
@@ -168,7 +192,7 @@ def plan(found):
 # Cells that stand in front of a late net get a stronger, faster master, and the modules on
 # late paths (mapped for speed in eco/wrap_logic.tcl) take the SLVT twin of each cell
 FAST_MASTERS = {"AO21x1_ASAP7_75t_L": "AO21x2_ASAP7_75t_SL"}
-LATE_MODULES = {"wrap_capture", "wrap_read", "wrap_join", "wrap_read_select", "wrap_direction"}
+LATE_MODULES = {"wrap_capture", "wrap_read", "wrap_join", "wrap_read_select", "wrap_direction", "wrap_entry"}
 
 # An existing net that the patch reads at more than one pin is tapped through one buffer
 # placed beside its driver, so that the released logic sees one more pin, not the patch's

@@ -228,13 +228,27 @@ both where a raw head is pending. So the merged bit is right, and the fault lies
 between it and the registers: 15 entries never read it, and the trial's select was
 incomplete. ``equiv`` compares next states over every register state, reachable or
 not, and the RTL gives a bypass or refill load of the same entry priority over the
-rewrite, so the trial's select, which ignored them, most likely differs in states
-where both meet. That reading was not checked by a run. The terms needed are all of one form, a VC match and an index of k, or k + 1
+rewrite, so the trial's select, which ignored them, differs in states where both
+meet. The terms needed are all of one form, a VC match and an index of k, or k + 1
 when the VC pops, from registers that the netlist keeps (``bypass_valid_q``,
 ``bypass_vc_q``, ``bypass_index_q``, the ``refill_*_q`` set, ``raw_valid``,
-``raw_vc``, ``raw_index`` and ``pop_q``). The patch then grows by about 250 cells,
-near the 1% touched limit of revision 1.1 with the rounds' swaps, which must be
-counted before it is routed.
+``raw_vc``, ``raw_index`` and ``pop_q``).
+
+Second trial, the full select
+-----------------------------
+
+The patch of the commit that records this section drives each entry's D pin with the
+merged bit where the raw head's rewrite is selected and neither a bypass nor a refill
+loads the entry (modules ``wrap_slot_select`` and ``wrap_entry``). ``make wrap-plan``
+gave 537 mapped cells, 85 taps and inverters and 12 registers (634 instances, 320 more
+than run 30's). Placed without routing on run 30's 1.0625 GHz revision (``WRAP_ROUTE=0``,
+variant ``wrap_trial``), it passed both proofs::
+
+   PASS  equiv        6 of 6 items passed, 305 s
+   PASS  rtl          6 of 6 items passed, 306 s
+
+It was not routed, closed or judged by the other checks. With run 30's 189 swaps the
+touched count would be about 823 of the 887 that 1% allows.
 
 ``frozen`` failed because the six new copies in slice 0 were not among the configuration's
 expected new registers. ``signoff/torus_ingress_wrap.toml`` now lists them, with its

@@ -92,14 +92,14 @@ before its commit and had one step run again by hand. Figures below are run
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1's patch of slice 0's raw decoder is wrong. Its merged
-  direction bit computes the right function, but moving the loads of the
-  released bit misses 15 of the 24 staging entries. A trial that drove all
-  24 entries' D pins still failed `equiv` (542 registers, on an unrouted
-  patch), most likely because its select left out the bypass and refill
-  loads that take priority over the rewrite (not checked by a run). The patch with the full select (about 250 more
-  cells, near the 1% touched limit with the swaps), its rounds and its
-  sign-off remain (runs/30_signoff_b4b392b.rst).
+* Revision 1.1 must be patched, routed, closed and signed off again. Run
+  30's patch moved the loads of the raw decoder's released direction bit,
+  which missed 15 of slice 0's 24 staging entries. The patch now drives
+  every entry's direction bit with the RTL's select (634 instances); placed
+  without routing on run 30's 1.0625 GHz revision it passes `equiv` and
+  `rtl`, but it has not been routed or judged otherwise, and with run 30's
+  swaps it would touch about 823 of the 887 instances that 1% allows
+  (runs/30_signoff_b4b392b.rst).
 * One `make signoff` of the release commit from an empty build, and then the
   release notes and integration notes of the new version (`release_run`).
   doc/integration.rst still gives the figures of release 1.1 (run 28).
