@@ -303,6 +303,71 @@ proc place_added {} {
 }
 place_added
 
+# Split the loads of the merged raw direction bit
+# The merged bit drives the next lookahead of slice 0's 24 staging entries and the raw
+# decoder's 10 former loads. On one net from its AO21x2 (34 loads, 30 fF, 132 ps of slew at
+# SS) it was the worst path of revision 1.1 in run 31: 61.5 ps at the driver and 110.9 ps at
+# the next cell, -6.9 ps after two closing rounds. The loads are cut in halves along the
+# longer side of their box until each group has at most the given number, and each group
+# takes a buffer at its middle on a net of its own.
+proc split_groups {loads most} {
+  if {[llength $loads] <= $most} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most] \
+    [split_groups [lrange $sorted $half end] $most]]
+}
+proc split_loads {key most master_name} {
+  global block db added
+  set net [key_net $key]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "wrap eco: no master $master_name" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {![$iterm isInputSignal]} { error "wrap eco: [[$iterm getInst] getName] is neither load nor driver of [$net getName]" }
+    set cell [$iterm getInst]
+    if {![$cell isPlaced]} { error "wrap eco: [$cell getName] on [$net getName] is not placed" }
+    lassign [$cell getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength [$net getBTerms]]} { error "wrap eco: [$net getName] reaches a port" }
+  set groups [split_groups $loads $most]
+  set index 0
+  foreach group $groups {
+    # The buffer and its net take different names: a net named as an instance reads its
+    # SPEF nodes (NET:N) as that instance's pins, and the extraction finds them open.
+    set name "[$net getName]_split$index"
+    set buffer [odb::dbInst_create $block $master "[$net getName]_buffer$index"]
+    set branch [odb::dbNet_create $block $name]
+    if {$buffer eq "NULL" || $branch eq "NULL"} { error "wrap eco: cannot create $name" }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    note_net $branch
+    incr index
+  }
+  note_net $net
+  puts "wrap eco: [llength $loads] loads of [$net getName] split into [llength $groups] groups of at most $most, each behind a $master_name"
+}
+split_loads {net wrap_eco_raw_direction_new} 9 BUFx4_ASAP7_75t_SL
+
 # Legalize the new cells only
 set locked {}
 foreach inst [$block getInsts] {
