@@ -330,6 +330,16 @@ typical-only model, so every slack here is an estimate.
      - 12,315
      - 85,899 synthesized
      - 035d789, flow b4b392b; revision 1.1's rounds 2f332b1
+   * - `make signoff of b3fdc1b from an empty build <31_signoff_b3fdc1b.rst>`_
+     - GDS, closing rounds, revision 1.1 patched with two closing rounds; SIGNOFF PASS for the base (28 passed) and the 1.0625 GHz revision (29 passed), byte for byte run 30's layouts; revision 1.1 not judged (lane stopped), -6.9 ps and 893 touched (1.01%); trial of b0f6701 +10.4 ps, 879 touched
+     - as run 30; revision 1.1 -101.9 routed, -6.9 after two rounds (trial: -101.3 routed, +10.4)
+     - as run 30; revision 1.1 -24.4 after two rounds
+     - +4.3 (FF)
+     - none at global route
+     - 0 (542,883 um)
+     - 12,315
+     - 85,899 synthesized
+     - b3fdc1b (RTL 035d789); trial b0f6701
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

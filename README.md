@@ -8,7 +8,7 @@ routes it in dimension order with dateline classes, allocates an output VC and
 its downstream credit, and sends it to the crossbar on its north edge. The
 base revision is built for 1.03125 GHz and the ECO revision for 1.0625 GHz.
 
-![Routed base revision of the mended RTL, run 30 (035d789, flow b4b392b)](runs/routed_30.png)
+![Routed base revision of the mended RTL, run 30 (035d789, flow b4b392b); run 31's picture of b3fdc1b is byte for byte the same](runs/routed_30.png)
 
 The plan is [doc/plan.rst](doc/plan.rst), the behaviour at the ports and
 registers is [doc/interface.rst](doc/interface.rst), the review of the plan
@@ -39,75 +39,78 @@ the database (F5), and the function constraints handed over carry each
 revision's period (F6).
 
 **The base and 1.0625 GHz revisions of the mended RTL pass the sign-off
-command; revision 1.1 fails it (run 30). Nothing of the mended RTL is
-released.** Run 30 built the RTL of 035d789 to GDS in the
-working tree (`make final`, 08:02 to 09:42 on 2026-12-25) and then ran `make
-signoff` of b4b392b in the same tree, whose build step found every stage up to
-date and passed in one second; every later step ran. Its closing round of
-revision 1.1 crashed in OpenROAD (a hold pass read a path freed by a swap),
-was mended in 2f332b1 and run again by hand before the revision's lane
-started, and its own checks were run by hand on the new database. The base
-closed at +10.4 ps at 969.7 ps (156 SLVT swaps), the 1.0625 GHz revision at
-+10.0 ps at 941.2 ps (814 swaps, 0.92%), and revision 1.1 at +10.4 ps at
-941.2 ps after its patch (314 instances, routed -109.0 ps) and two rounds. The
-sign-off command gave **SIGNOFF PASS** for `signoff/torus_ingress.toml` (28
-passed) and `signoff/torus_ingress_eco.toml` (29 passed), and **SIGNOFF FAIL**
-for `signoff/torus_ingress_wrap.toml` (25 passed; failed: `gatesim`, `equiv`,
-`rtl`, `frozen`). Revision 1.1's patch moves the loads of the released raw
-decoder's direction bit, but synthesis formed the next lookahead of some of
-slice 0's staging entries from the decoder's compares without that net. The
-`frozen` check lacked the six new registers in slice 0, which the
-configuration now lists. Every
-figure that involves the SRAMs rests on their typical-only model, so it is an
-estimate.
+command from an empty build (run 31); revision 1.1 does not close in that
+run. Nothing of the mended RTL is released.** Run 31 was `make signoff` of
+b3fdc1b in a clean clone whose `build` linked to an empty folder, beside the
+lock folder, on 12 threads, from 13:49 to 17:46 on 2026-12-25
+(runs/31_signoff_b3fdc1b.rst). The base and 1.0625 GHz revisions gave
+**SIGNOFF PASS** (28 and 29 passed, `lock` among them); their routed netlists
+are byte for byte those of run 30, so every figure equals run 30's. Revision
+1.1 (the patch of be7ff14, 634 instances) routed with no DRT-1231 stop, but
+its two closing rounds ended at **-6.9 ps** (11 endpoints, from -101.9 ps
+routed) and it touched **893 instances, 1.01%** against the 1% limit. Its
+lane was stopped before its sign-off command started, so run 31 has no
+sign-off verdict for revision 1.1; the script's closing line "every step
+passed" counts only the steps that ran. The revision 1.1 steps of the checks
+lane ran and passed (scan shift, gate-level reset, clock gate enables, the
+bound checker).
+
+Every failing endpoint was a staging entry's next lookahead bit behind the
+merged raw direction bit, which drove 34 loads on one net. b0f6701 splits
+those loads behind four buffers. A trial on run 30's build (its 1.0625 GHz
+database is byte for byte run 31's), with the four buffers renamed in place
+to stand in for a second route, closed at **+10.4 ps** after two rounds with
+**879 instances touched (0.99%)**, 8 under the limit, and the sign-off
+command gave **SIGNOFF PASS** on it (30 passed, run without `--record`). The trial's database is not what the
+committed script writes, so it signs nothing off. Every figure that
+involves the SRAMs rests on their typical-only model, so it is an estimate.
 
 **Not released.** A release needs one `make signoff` of the release commit
-from an empty build with SIGNOFF PASS for the three revisions (about 5 h on
-this machine, signoff/pending `release_run`); run 30 reused a build made
-before its commit and had one step run again by hand. Figures below are run
-30's (runs/30_signoff_b4b392b.rst).
+(b0f6701 or later) from an empty build with SIGNOFF PASS for the three
+revisions (about 4 h 40 min on this machine: run 31 took 4 h without revision 1.1's lane, signoff/pending `release_run`).
+Figures below are run 31's for the base and the 1.0625 GHz revision
+(equal to run 30's), and run 31's and the trial's for revision 1.1.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; N/A: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; N/A: antenna, rebuilt, levels, faults, record) | **SIGNOFF FAIL** (25 passed; failed: gatesim, equiv, rtl, frozen) | run 30, b4b392b (revision 1.1's rounds 2f332b1) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; N/A: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; N/A: antenna, rebuilt, levels, faults, record) | run 31: not run (lane stopped); trial of b0f6701: SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels, faults), not a sign-off of the committed script | run 31, b3fdc1b; trial b0f6701 |
 | RTL | frozen, faults mended with a failing-then-passing run | 5e91922 mended at de3bc1e and 035d789 | same RTL | 035d789 with eco/wrap.patch of a3f67a9 | 035d789, a3f67a9 |
-| Testbench (12 entries, 16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned); workload 1.000 in, 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | all pass; `make bench-wrap-check` 0 mismatches, 13,244 landings and 24,930 heads in D checked | run 30 |
-| Coverage, lines and branches | at least 90% | 793 of 793 lines, 283 of 284 branches | same RTL | 813 of 813 lines, 289 of 290 branches | run 30 |
-| Mutants, all and control | at least 85% and 70% | 27 of 30, 18 of 20; the five survivors are those of de3bc1e, argued as equivalent (doc/verification.rst) | same RTL | 27 of 30, 18 of 20 | run 30 |
-| Cells | about 48,000 as placed (limit 96,000) | 85,899 synthesized; 88,738 placed as the sign-off command counts them | same | 88,738 + 314 patch instances | run 30 |
-| Starting utilization | 46% +- 2 | 47.6% (15,031 of 31,557 um2) | same | same | run 30, `make check-floorplan` |
+| Testbench (12 entries, 16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned); workload 1.000 in, 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | trial: all pass; `make bench-wrap-check` 0 mismatches, 13,244 landings and 24,930 heads in D checked (run 31) | run 31, trial |
+| Coverage, lines and branches | at least 90% | 793 of 793 lines, 283 of 284 branches | same RTL | trial: 100% of lines, 99.7% of branches (813 of 813 and 289 of 290 in run 30) | run 31, trial |
+| Mutants, all and control | at least 85% and 70% | 27 of 30, 18 of 20; the five survivors are those of de3bc1e, argued as equivalent (doc/verification.rst) | same RTL | trial: 27 of 30, 18 of 20, the survivors of the base | run 31, trial |
+| Cells | about 48,000 as placed (limit 96,000) | 85,899 synthesized; 88,738 placed as the sign-off command counts them | same | 88,738 + 638 patch instances (b0f6701) | run 31, trial |
+| Starting utilization | 46% +- 2 | 47.6% (15,031 of 31,557 um2) | same | same | run 31, `make check-floorplan` |
 | Outline | strip about five times as long as tall | 399.76 x 81.54 um, aspect 5.01 | same | same | f7f5958 |
-| Setup at SS, function mode | met at the period | +10.4 ps at 969.7 ps (routed -7.3 ps, 156 swaps) | +10.0 ps at 941.2 ps (routed -18.1 ps, 814 swaps) | +10.4 ps at 941.2 ps (routed -109.0 ps, 189 cells swapped in two rounds) | run 30 |
-| SRAM-launched paths at SS (6,160 endpoints) | met | worst +97.9 ps | worst +100.5 ps | worst +96.3 ps | run 30, `make sram-paths` with the sign-off SPEF |
-| Hold at SS, TT and FF | met | +29.3, +16.3, +4.3 ps | same | +28.6, +16.3, +4.4 ps | run 30 |
-| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13; worst slew 256 ps (at most 320) | 13 of 13 | 13 of 13; worst slew 299 ps on a patch net | run 30 |
-| SLVT share | at most 32% | 8.1% | 9.0% | 9.4% | `make check-vt`, `make eco-vt`, `make wrap-vt`, run 30 |
-| Cells touched by the ECO | at most 4% (1% for revision 1.1) |  | 814 of 88,750 (0.92%), Vt swaps only; 12 macros kept | 499 (0.56%); no clock tree cell changed; 12 macros kept | `make eco-touched`, `make wrap-touched`, run 30 |
-| Port register skew, `clk_core` at SS | within 5% of the period | 22.3 ps | 22.3 ps | 22.4 ps | run 30 |
-| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.22% | VDD 1.77% (12.4 mV), VSS 1.25% | VDD 1.77%, VSS 1.25% | run 30, with the feed points of the delivered floorplan |
-| Power at TT on the workload | reported | 120.4 mW (an estimate) | 123.2 mW | 123.3 mW | run 30 |
-| LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | LVS, DRC, constraints pass; **equivalence fails** (533 registers against the patched synthesis, 15 against the RTL); **gate-level simulation fails** (register run, raw heads in a line) | run 30 |
-| Hand-off views | written and read back, period in the SDC | pass; function constraints at 969.697 ps | pass; function constraints at 941.176 ps | written, pass their check; abstract and pin order equal the 1.0625 GHz revision's | run 30, `make views`, `make views-check` |
-| Clock skew of `clk_core` | about 30 ps (goal) | **104.0 ps** at SS, 61.6 ps at FF | same tree | same tree | run 30, `make check-clock`; signoff/pending |
+| Setup at SS, function mode | met at the period | +10.4 ps at 969.7 ps (routed -7.3 ps, 156 swaps) | +10.0 ps at 941.2 ps (routed -18.1 ps, 814 swaps) | run 31: **-6.9 ps** after two rounds (routed -101.9 ps, 263 swaps); trial: +10.4 ps (routed -101.3 ps, 245 swaps), sign-off +10.4 ps | run 31, trial |
+| SRAM-launched paths at SS (6,160 endpoints) | met | worst +97.9 ps | worst +100.5 ps | trial: worst +62.2 ps (staging entries' `lookahead[0]`) | run 31, `make sram-paths` with the sign-off SPEF |
+| Hold at SS, TT and FF | met | +29.3, +16.3, +4.3 ps | same | trial: +29.1, +16.3, +4.3 ps | run 31, trial |
+| Slew, capacitance (electrical) | within Liberty and the SDC | 13 of 13; worst slew 256 ps (at most 320) | 13 of 13 | trial: 13 of 13 | run 31, trial |
+| SLVT share | at most 32% | 8.1% | 9.0% | trial: 9.8% | `make check-vt`, `make eco-vt`, `make wrap-vt` |
+| Cells touched by the ECO | at most 4% (1% for revision 1.1) |  | 814 of 88,750 (0.92%), Vt swaps only; 12 macros kept | run 31: **893 (1.01%), fails**; trial: 879 (0.99%) | `make eco-touched`, `make wrap-touched` |
+| Port register skew, `clk_core` at SS | within 5% of the period | 22.3 ps | 22.3 ps | trial: 22.5 ps | run 31, trial |
+| Static IR drop | at most 3% | VDD 1.73% (12.1 mV), VSS 1.22% | VDD 1.77% (12.4 mV), VSS 1.25% | trial: VDD 1.77% (12.4 mV) | run 31, trial, with the feed points of the delivered floorplan |
+| Power at TT on the workload | reported | 120.4 mW (an estimate) | 123.2 mW | trial: 123.4 mW | run 31, trial |
+| LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | trial: LVS, DRC, equivalence, RTL equivalence, gate-level simulation, constraints pass; run 31: scan shift, gate-level reset and clock gate enables pass | run 31, trial |
+| Hand-off views | written and read back, period in the SDC | pass; function constraints at 969.697 ps | pass; function constraints at 941.176 ps | not written in run 31 or the trial | run 31, `make views`, `make views-check` |
+| Clock skew of `clk_core` | about 30 ps (goal) | **104.0 ps** at SS, 61.6 ps at FF | same tree | same tree | run 31, `make check-clock`; signoff/pending |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 must be patched, routed, closed and signed off again. Run
-  30's patch moved the loads of the raw decoder's released direction bit,
-  which missed 15 of slice 0's 24 staging entries. The patch now drives
-  every entry's direction bit with the RTL's select (634 instances); placed
-  without routing on run 30's 1.0625 GHz revision it passes `equiv` and
-  `rtl`, but it has not been routed or judged otherwise, and with run 30's
-  swaps it would touch about 823 of the 887 instances that 1% allows
-  (runs/30_signoff_b4b392b.rst).
+* Revision 1.1 must be patched with b0f6701, routed, closed and signed off in
+  the release run. The trial's margin on the touched limit is 8 instances.
 * One `make signoff` of the release commit from an empty build, and then the
   release notes and integration notes of the new version (`release_run`).
   doc/integration.rst still gives the figures of release 1.1 (run 28).
-* `clk_core` skew is 104.0 ps at SS on run 30's base against the goal of about
-  30 ps (51.0 ps on the layouts of 5e91922). The 64 latest leaf nets (479 to
-  482 ps) are all under the clock gates of slice 0's staging entries, at 14
-  levels where the rest of the tree has 10 to 13; why the tree put them a
-  level deeper than before was not read (signoff/pending, `clock_skew`).
+* `scripts/signoff.sh` lists a step as failed only when it ran and failed: a
+  lane stopped from outside, as revision 1.1's was in run 31, leaves no failed
+  step, and the script still ends with "every step passed" and status 0.
+* `clk_core` skew is 104.0 ps at SS on the base of runs 30 and 31 against the
+  goal of about 30 ps (51.0 ps on the layouts of 5e91922). The 64 latest leaf
+  nets (479 to 482 ps) are all under the clock gates of slice 0's staging
+  entries, at 14 levels where the rest of the tree has 10 to 13: the tree
+  builder's latency balance put four delay buffers and a long-wire repair
+  buffer in series on the branch to the gates of VCs 2 to 4. Why it chose
+  them was not read (signoff/pending, `clock_skew`).
 * The scoped hold pass of revision 1.1's first round leaves one patch
   endpoint under its 15 ps aim, with hold met at every corner.
 * The SRAM's setup and hold checks are taken from its typical view unscaled;
