@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff routed-picture skew-trial ci-place check-floorplan picture clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final close eco views power-sources signoff lane-check-fault routed-picture skew-trial ci-place check-floorplan picture clean-flow FORCE \
 	global-place check-place-func check-place-shift report-place
 all: place
 
@@ -347,6 +347,23 @@ early: $(RESULTS)/3_3_place_gp.odb
 # exits non-zero unless every step passed and the verdict is SIGNOFF PASS.
 signoff:
 	scripts/signoff.sh
+
+# The lane check of make signoff, on markers written here: all four lanes must pass, and a
+# lane without its marker (stopped from outside, as revision 1.1's was in run 31) must fail.
+LANE_CHECK_OUT := build/checks/lane_check
+lane-check-fault: SHELL := /bin/bash
+lane-check-fault: .SHELLFLAGS := -o pipefail -c
+lane-check-fault:
+	rm -rf $(LANE_CHECK_OUT) && mkdir -p $(LANE_CHECK_OUT)/all $(LANE_CHECK_OUT)/stopped
+	touch $(LANE_CHECK_OUT)/all/lane_{base,eco,wrap,checks}.done $(LANE_CHECK_OUT)/stopped/lane_{base,eco,checks}.done
+	scripts/lane_check.sh $(LANE_CHECK_OUT)/all $(LANE_CHECK_OUT)/all/failed base eco wrap checks
+	test ! -s $(LANE_CHECK_OUT)/all/failed
+	@echo "lane-check-fault: four finished lanes passed"
+	! scripts/lane_check.sh $(LANE_CHECK_OUT)/stopped $(LANE_CHECK_OUT)/stopped/failed base eco wrap checks \
+		| tee $(LANE_CHECK_OUT)/stopped.log
+	grep -qx 'LANE CHECK FAIL: lane wrap did not finish' $(LANE_CHECK_OUT)/stopped.log
+	grep -qx 'lane-wrap' $(LANE_CHECK_OUT)/stopped/failed
+	@echo "lane-check-fault: the lane without its marker was caught"
 
 # Continuous integration
 ci:

@@ -42,6 +42,7 @@ function_wrap_pid=$!
 
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
+step lane-check-fault make lane-check-fault
 step place make ci-place
 step floorplan-check make check-floorplan FLOW_VARIANT=ci PLACED_DB=build/flow/torus_ingress/ci/results/3_3_place_gp.odb
 step early make early FLOW_VARIANT=ci

@@ -68,6 +68,7 @@ base_lane() {
   judge command signoff/torus_ingress.toml build/signoff/closed
   step sram-paths make sram-paths SRAM_PATHS_DB=$closed/6_final.odb SRAM_PATHS_SPEF=build/signoff/closed/parasitics/SS.spef
   views closed
+  touch "$out/lane_base.done"
 }
 
 # Lane 2: the ECO revision, its sign-off command and views
@@ -80,6 +81,7 @@ eco_lane() {
   step eco-macros make eco-macros
   step eco-vt make eco-vt
   views eco
+  touch "$out/lane_eco.done"
 }
 
 # Lane 3: revision 1.1, its sign-off command, its checks against the ECO revision and views
@@ -94,6 +96,7 @@ wrap_lane() {
   step wrap-vt make wrap-vt
   views wrap
   step wrap-views-compare make wrap-views-compare
+  touch "$out/lane_wrap.done"
 }
 
 # Lane 4: the project's own checks on the base revision and on revision 1.1
@@ -112,6 +115,7 @@ checks_lane() {
   step wrap-gate-sim make gate-sim GATE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
   step wrap-gate-enables make check-gate-enables GATE_ENABLE_NETLIST=build/flow/torus_ingress/wrap/results/6_final.v
   step bench-wrap-check scripts/bench_variant.sh wrap-check
+  touch "$out/lane_checks.done"
 }
 
 # Each lane prints to its own log, shown whole at the end
@@ -125,6 +129,9 @@ checks_lane > "$out/lane_checks.txt" 2>&1 &
 lanes+=($!)
 wait "${lanes[@]}"
 cat "$out/lane_base.txt" "$out/lane_eco.txt" "$out/lane_wrap.txt" "$out/lane_checks.txt"
+
+# A lane stopped from outside leaves no failed step, so each lane's marker is read too
+scripts/lane_check.sh "$out" "$failed" base eco wrap checks
 
 if [ -s "$failed" ]; then
   echo "signoff: failed steps: $(tr '\n' ' ' < "$failed")"

@@ -101,9 +101,12 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 * One `make signoff` of the release commit from an empty build, and then the
   release notes and integration notes of the new version (`release_run`).
   doc/integration.rst still gives the figures of release 1.1 (run 28).
-* `scripts/signoff.sh` lists a step as failed only when it ran and failed: a
-  lane stopped from outside, as revision 1.1's was in run 31, leaves no failed
-  step, and the script still ends with "every step passed" and status 0.
+* In run 31, `scripts/signoff.sh` listed a step as failed only when it ran
+  and failed, so the stopped lane of revision 1.1 left no failed step and the
+  script ended with "every step passed" and status 0. Each lane now writes a
+  marker as its last command and `scripts/lane_check.sh` fails the run for a
+  lane without one (`make lane-check-fault`, in CI); no `make signoff` has run
+  with it yet.
 * `clk_core` skew is 104.0 ps at SS on the base of runs 30 and 31 against the
   goal of about 30 ps (51.0 ps on the layouts of 5e91922). The 64 latest leaf
   nets (479 to 482 ps) are all under the clock gates of slice 0's staging
@@ -167,6 +170,7 @@ targets:
 | `make close` | The base revision's closing round on the routed block: extracts it with the sign-off command, swaps the cells of the setup paths to SLVT and slows hold paths at 969.7 ps (`eco/vt_round.tcl`), and writes the variant `closed` with its GDS, which `signoff/torus_ingress.toml` judges |
 | `make eco` | The ECO revision at 1.0625 GHz from `closed`, in two rounds of the same script at 941.2 ps (the second also swaps launching registers), writing the variant `eco`, which `signoff/torus_ingress_eco.toml` judges |
 | `make signoff` | The three revisions from a clean checkout: the build to GDS, `make close`, `make eco`, `make wrap-patch` and `make wrap` in series (detailed routing peaks near 35 GB), then the feed-point check and four lanes side by side (the sign-off command, the SRAM path report and views of `closed`, of `eco` half an hour later and of `wrap` an hour later, each with `--record` on 4 threads, with the ECO and revision 1.1 checks; the own checks on `closed` and `wrap`); `SIGNOFF_LANES_ONLY=1` runs the lanes alone on a finished build; exits non-zero unless every step passes and every verdict is SIGNOFF PASS (outside CI). Its time depends on the machine: the two-revision run took 2 h 30 min on 12 threads in run 20 (1 h 47 min to GDS) and 4 h 17 min on another machine (3 h 3 min to GDS); with revision 1.1 it took 5 h 16 min on 12 threads in run 28 (2 h 7 min to GDS, 61 min for the patch and its route, 1 h 45 min of lanes), and in run 30 the build to GDS took 1 h 40 min, the patch 53 min and the lanes 1 h 53 min |
+| `make lane-check-fault` | The lane check that `make signoff` runs after its lanes (`scripts/lane_check.sh`), on four finished lanes and on a stopped one |
 | `make bench-wrap`, `make function-wrap`, `make bench-wrap-check` | Revision 1.1's function checks: eco/wrap.patch applied to a copy of the RTL and testbench (`build/wrap/src`), the bench and the function checks on it through `signoff/torus_ingress_wrap.toml`, and the bound checker of the landing and refill rules; the checker has three `-fault` twins |
 | `make wrap-patch`, `make wrap`, `make wrap-round2` | Revision 1.1 on the routed 1.0625 GHz revision: the patch's logic mapped and its targets found by function (`wrap-logic`, `wrap-find`), the cells added beside their loads and their nets routed (`eco/wrap_eco.tcl`, variant `wrap_patch`), then the closing rounds with their own extraction (variants `wrap_round1` and `wrap`) |
 | `make wrap-judge` | A placed patch timed before routing, with the revision's sign-off parasitics on the nets that it leaves alone |
