@@ -144,8 +144,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
 Revision 1.1's patch of the RTL of de3bc1e (run 29, with the slice 0 decoder
 at X) is eco/wrap.patch and the eco/ scripts of eaa8642.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed 7 of 7 steps in
-7 min 0 s on ed4ed81 (7 min 40 s on be7ff14), the function checks of both revisions' RTL and `make
+CI (`.ci/run` in a clean clone with an empty HOME) passed 8 of 8 steps in
+7 min 7 s on 0c88b47 (7 of 7 in 7 min 0 s on ed4ed81), the function checks of both revisions' RTL and `make
 xcheck` among them. CI places the wirelength-driven variant (`ci`), not the
 flow's own timing-driven placement: the timing-driven global placement of this
 netlist takes 10 minutes on 8 threads (run 14), and with synthesis, the
