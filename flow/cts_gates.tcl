@@ -67,6 +67,9 @@ proc ::cts_delay_gate {inst cell} {
   [$buffer findITerm Y] connect $net
 }
 
+# Delay buffers of the tree builder that make gated branches late
+source $::env(FLOW_PROJECT_ROOT)/flow/cts_delay_trim.tcl
+
 # Reference means of the ungated registers
 sta::worst_slack_cmd max
 set reference {}

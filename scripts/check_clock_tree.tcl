@@ -22,6 +22,12 @@ if {![info exists ::env(CHECK_CORNER)]} {
     if {![info exists ::env($key)] || [string trim $::env($key)] eq ""} { stop "$key is not set" }
     set ::env(CHECK_CORNER) $corner
     set ::env(CHECK_LIBS) $::env($key)
+    # A corner's own extraction, where one is given, takes the place of CHECK_SPEF
+    set spef_key CHECK_[string toupper $corner]_SPEF
+    if {[info exists ::env($spef_key)] && [string trim $::env($spef_key)] ne ""} {
+      if {![file exists $::env($spef_key)]} { stop "$::env($spef_key) does not exist" }
+      set ::env(CHECK_SPEF) $::env($spef_key)
+    }
     set result [file join $::env(CHECK_OUT) $corner.txt]
     file delete $result
     puts "clock: starting the $corner session on $::env(CHECK_DB)"
@@ -72,10 +78,17 @@ foreach path $::env(CHECK_LIBS) {
 
 # Set the limits
 # The two trees' mean register arrivals must agree within 30 ps at every corner (review row
-# R14). About 30 ps of skew is the tree's goal and is reported only.
+# R14). About 30 ps of skew is the tree's goal (doc/plan.rst, timing targets), listed as
+# missed at 51.0 ps of clk_core skew at SS on the closed layouts of the released RTL. A new
+# layout may not take that miss further, so clk_core skew at the slow corner fails above
+# 51.0 ps; below it, the goal is reported only. The session's corner is read from
+# CHECK_CORNER, since the constraints set their own variable of that name.
 set clocks {clk_core clk_axi}
 set balance_limit 30.0
 set skew_goal 30.0
+set skew_ceiling_clock clk_core
+set skew_ceiling_corner slow
+set skew_ceiling 51.0
 set tree_fanout_limit 64
 
 # Read the libraries and the database
@@ -181,6 +194,12 @@ foreach clock $clocks {
   set skews($clock) $skew
   puts [format "clock: %s %s, %d registers, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps (goal about %.0f)" \
     $corner $clock [llength $times] $low $average $high $skew $skew_goal]
+}
+
+# Hold the listed skew miss
+if {$::env(CHECK_CORNER) eq $skew_ceiling_corner && $skews($skew_ceiling_clock) > $skew_ceiling} {
+  lappend failures [format "%s skew %.1f ps over the listed %.1f ps" $skew_ceiling_clock \
+    $skews($skew_ceiling_clock) $skew_ceiling]
 }
 
 # List the SRAM clock pins

@@ -46,9 +46,11 @@ CLOCK_CHECK = CHECK_SDC=constraints/torus_ingress_func.sdc FLOW_HOME=$(FLOW_HOME
 	CHECK_SLOW_LIBS="$(call corner_libs,SLOW)" CHECK_FAST_LIBS="$(call corner_libs,FAST)" \
 	$(CHECK_OPENROAD) scripts/check_clock_tree.tcl
 
+# CLOCK_SLOW_SPEF and CLOCK_FAST_SPEF, where given, are each corner's own extraction.
 check-clock:
-	@echo "check-clock: $(CLOCK_DB), SPEF $(or $(CLOCK_SPEF),none)"
-	@CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_OUT=$(CHECK_OUT)/clock $(CLOCK_CHECK)
+	@echo "check-clock: $(CLOCK_DB), SPEF $(or $(CLOCK_SLOW_SPEF) $(CLOCK_FAST_SPEF),$(CLOCK_SPEF),none)"
+	@CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) \
+		CHECK_OUT=$(CHECK_OUT)/clock $(CLOCK_CHECK)
 
 check-clock-fault:
 	rm -rf $(CHECK_OUT)/clock_fault && mkdir -p $(CHECK_OUT)/clock_fault
@@ -59,6 +61,13 @@ check-clock-fault:
 		| tee $(CHECK_OUT)/clock_fault/check.log
 	grep -q '^CLOCK TREE FAIL: .*trees out of balance.* difference -' $(CHECK_OUT)/clock_fault/check.log
 	@echo "check-clock-fault: the delayed clk_axi tree was caught"
+	CASE_SOURCE_DB=$(CLOCK_FAULT_DB) CASE_OUTPUT_DB=$(CHECK_OUT)/clock_fault/gate_late.odb \
+		$(CHECK_OPENROAD) tests/cases/clock_gate_late.tcl
+	@echo "check-clock-fault: checking $(CHECK_OUT)/clock_fault/gate_late.odb"
+	@! CHECK_DB=$(CHECK_OUT)/clock_fault/gate_late.odb CHECK_SPEF= CHECK_OUT=$(CHECK_OUT)/clock_fault/gate_late $(CLOCK_CHECK) \
+		| tee $(CHECK_OUT)/clock_fault/gate_late.log
+	grep -q '^CLOCK TREE FAIL: SS clk_core skew [0-9.]* ps over the listed 51.0 ps' $(CHECK_OUT)/clock_fault/gate_late.log
+	@echo "check-clock-fault: the late clock gate was caught"
 
 # Simulate the reset at gate level
 gate-sim:

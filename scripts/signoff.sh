@@ -80,6 +80,9 @@ eco_lane() {
   step eco-touched make eco-touched
   step eco-macros make eco-macros
   step eco-vt make eco-vt
+  step eco-clock-tree make check-clock CLOCK_DB=build/flow/torus_ingress/eco/results/6_final.odb CLOCK_SPEF= \
+    CLOCK_SLOW_SPEF=build/signoff/eco/parasitics/SS.spef CLOCK_FAST_SPEF=build/signoff/eco/parasitics/FF.spef \
+    CHECK_OUT=build/checks/eco
   views eco
   touch "$out/lane_eco.done"
 }
@@ -94,6 +97,9 @@ wrap_lane() {
   step wrap-clock make wrap-clock
   step wrap-macros make wrap-macros
   step wrap-vt make wrap-vt
+  step wrap-clock-tree make check-clock CLOCK_DB=build/flow/torus_ingress/wrap/results/6_final.odb CLOCK_SPEF= \
+    CLOCK_SLOW_SPEF=build/signoff/wrap/parasitics/SS.spef CLOCK_FAST_SPEF=build/signoff/wrap/parasitics/FF.spef \
+    CHECK_OUT=build/checks/wrap
   views wrap
   step wrap-views-compare make wrap-views-compare
   touch "$out/lane_wrap.done"
