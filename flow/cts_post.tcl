@@ -190,6 +190,42 @@ if {$gap > 10.0} {
   }
   set axi_mean [mean_clock_arrival clk_axi slow]
 }
+
+# Finish the chain on the means at both corners
+# The root's shift overstates the shift of the clk_axi mean: on the mended RTL's tree, with
+# the tree builder's late delay buffers removed (flow/cts_delay_trim.tcl), 11 buffers moved
+# the root by 285.9 ps and left the means 27.7 ps apart at SS and 32.5 ps at FF, over the
+# limit of 30 at FF (24.1 and 30.7 ps after repair). A 12th buffer took them to 3.5 and
+# 18.4 ps. The FF difference stays above the SS one, since the clk_core tree is deeper, so
+# buffers are added while the average of the two corners' differences exceeds
+# mean_tolerance, about half of what one buffer moves it.
+set mean_tolerance 12.0
+proc ::cts_mean_gaps {} {
+  set gaps {}
+  foreach clock {clk_core clk_axi} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner {slow fast} {
+      if {![dict exists $means $corner]} { error "cts_post: no $corner mean arrival of $clock" }
+      dict set found $clock $corner [sta::time_sta_ui [dict get $means $corner]]
+    }
+  }
+  foreach corner {slow fast} {
+    lappend gaps [expr {[dict get $found clk_core $corner] - [dict get $found clk_axi $corner]}]
+  }
+  return $gaps
+}
+lassign [::cts_mean_gaps] gap_slow gap_fast
+puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast" \
+  $::balance_count $gap_slow $gap_fast]
+while {($gap_slow + $gap_fast) / 2.0 > $mean_tolerance && $::balance_count < 40} {
+  ::cts_balance_buffer $axi_port_net $balance_cell
+  estimate_parasitics -placement
+  lassign [::cts_mean_gaps] gap_slow gap_fast
+  puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast" \
+    $::balance_count $gap_slow $gap_fast]
+}
+set core_mean [mean_clock_arrival clk_core slow]
+set axi_mean [mean_clock_arrival clk_axi slow]
 puts [format "cts_post: %d balance buffers, mean arrival at slow: clk_core %.1f ps, clk_axi %.1f ps" $::balance_count $core_mean $axi_mean]
 
 # Scan chains in order of clock arrival
