@@ -49,7 +49,7 @@ SDC_INPUTS := flow/torus_ingress_flow.sdc constraints/torus_ingress_func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/strip.tcl flow/pin_order.tcl flow/pin_place.tcl \
 	flow/macro_place.tcl flow/fences.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/fence_join.tcl flow/global_place_hook.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/backend.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/cts_delay_trim.tcl flow/repair.tcl flow/scan_restitch.tcl
+CTS_INPUTS := flow/backend.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_gates.tcl flow/cts_delay_trim.tcl flow/cts_upsize.tcl flow/repair.tcl flow/scan_restitch.tcl
 ROUTE_INPUTS := flow/route.mk flow/grt_post.tcl
 KEY_yosys = $(call content_hash,$(YOSYS_INPUTS)) $(RTL_FILES) $(DONT_USE)
 KEY_synth = $(KEY_yosys) $(call content_hash,$(SDC_INPUTS))

@@ -141,6 +141,9 @@ estimate_parasitics -placement
 # Gated branches
 source $::env(FLOW_PROJECT_ROOT)/flow/cts_gates.tcl
 
+# Stronger drivers of slow leaf inputs
+source $::env(FLOW_PROJECT_ROOT)/flow/cts_upsize.tcl
+
 # Mean arrivals of the two clocks (review row R14)
 # clk_core and clk_axi come from one root with aligned edges and are timed together, so
 # their trees have to end within 30 ps of each other. The clk_axi tree is far smaller, and
