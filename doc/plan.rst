@@ -450,12 +450,18 @@ Clock tree
    SRAM clock pins leave the clock net before the tree is built, so that the
    tree builder does not give them a macro tree of their own, and each SRAM
    then joins the nearest leaf of the ungated ``clk_core`` tree. The tree
-   builder hangs each clock gate high in the tree, so the registers behind a
-   gate can arrive ahead of the ungated ones. A chain of ``BUFx4`` at the
-   gate's clock pin moves them back to the ungated mean, which also gives the
-   gate's enable more time. Last, a chain of ``BUFx4`` ahead of the
-   ``clk_axi`` root brings its mean arrival to within 12 ps of the
-   ``clk_core`` mean at the slow corner.
+   builder hangs the clock gates on a tree of their own and balances it
+   against the register tree with delay buffers of its own estimate; each of
+   those buffers under which every gated register group would still end near
+   the ungated mean is taken out again, measured with the timer from the
+   leaves up (``flow/cts_delay_trim.tcl``). The gates can then arrive ahead of
+   the ungated registers, and a chain of ``BUFx4`` at a gate's clock pin moves
+   its registers back to the ungated mean, which also gives the gate's enable
+   more time. A tree buffer that feeds late registers through a slow input
+   gets a ``BUFx16f`` driver (``flow/cts_upsize.tcl``). Last, a chain of
+   ``BUFx4`` ahead of the ``clk_axi`` root brings its mean arrival near the
+   ``clk_core`` mean, sized on the root's arrival and finished on the two
+   clocks' means at both corners.
 
 Hold repair
    Hold is repaired after the tree and again at global route, at both corners

@@ -340,6 +340,16 @@ typical-only model, so every slack here is an estimate.
      - 12,315
      - 85,899 synthesized
      - b3fdc1b (RTL 035d789); trial b0f6701
+   * - `make signoff of 41f671f from an empty build <32_signoff_41f671f.rst>`_
+     - the release run with the clock tree mends; running when this row was written (detailed routing)
+     - +28.9 after the tree; -10.3 at global route
+     - -86.3 at global route
+     - +11.5 after the tree, +15.0 at global route
+     - none at global route
+     - not yet
+     - not yet
+     - not yet
+     - 41f671f (RTL 035d789)
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the
 sign-off figures come from extracted parasitics at SS. The routed pictures ``routed_trial.png``,

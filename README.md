@@ -38,38 +38,31 @@ points are those of the delivered floorplan and `make signoff` holds them to
 the database (F5), and the function constraints handed over carry each
 revision's period (F6).
 
-**The base and 1.0625 GHz revisions of the mended RTL pass the sign-off
-command from an empty build (run 31); revision 1.1 does not close in that
-run. Nothing of the mended RTL is released.** Run 31 was `make signoff` of
-b3fdc1b in a clean clone whose `build` linked to an empty folder, beside the
-lock folder, on 12 threads, from 13:49 to 17:46 on 2026-12-25
-(runs/31_signoff_b3fdc1b.rst). The base and 1.0625 GHz revisions gave
-**SIGNOFF PASS** (28 and 29 passed, `lock` among them); their routed netlists
-are byte for byte those of run 30, so every figure equals run 30's. Revision
-1.1 (the patch of be7ff14, 634 instances) routed with no DRT-1231 stop, but
-its two closing rounds ended at **-6.9 ps** (11 endpoints, from -101.9 ps
-routed) and it touched **893 instances, 1.01%** against the 1% limit. Its
-lane was stopped before its sign-off command started, so run 31 has no
-sign-off verdict for revision 1.1; the script's closing line "every step
-passed" counts only the steps that ran. The revision 1.1 steps of the checks
-lane ran and passed (scan shift, gate-level reset, clock gate enables, the
-bound checker).
+**The clock tree is mended (1a757d4, 3239f69, 41f671f).** The 104.0 ps of
+`clk_core` skew at SS on the layouts of the mended RTL came from the tree
+builder's own latency balance, which put up to four delay buffers in series
+ahead of clock gates whose registers then came up to 85 ps after the ungated
+mean, before any routing. The flow now takes out each such delay buffer where
+the timer shows the gated registers below it late (`flow/cts_delay_trim.tcl`),
+gives the slowest leaf inputs a stronger driver (`flow/cts_upsize.tcl`) and
+finishes the `clk_axi` balance on both clocks' means at SS and FF. `make
+check-clock` now fails `clk_core` skew above the listed 51.0 ps at SS, and
+`make signoff` runs it on all three revisions. On the tree stage with
+placement parasitics the skew reads 45.2 ps at SS and 37.3 ps at FF (96.4 and
+61.1 ps before), and the means lie -0.6 and 16.4 ps apart (run 32's
+`4_cts.odb`, runs/32_signoff_41f671f.rst).
 
-Every failing endpoint was a staging entry's next lookahead bit behind the
-merged raw direction bit, which drove 34 loads on one net. b0f6701 splits
-those loads behind four buffers. A trial on run 30's build (its 1.0625 GHz
-database is byte for byte run 31's), with the four buffers renamed in place
-to stand in for a second route, closed at **+10.4 ps** after two rounds with
-**879 instances touched (0.99%)**, 8 under the limit, and the sign-off
-command gave **SIGNOFF PASS** on it (30 passed, run without `--record`). The trial's database is not what the
-committed script writes, so it signs nothing off. Every figure that
-involves the SRAMs rests on their typical-only model, so it is an estimate.
-
-**Not released.** A release needs one `make signoff` of the release commit
-(b0f6701 or later) from an empty build with SIGNOFF PASS for the three
-revisions (about 4 h 40 min on this machine: run 31 took 4 h without revision 1.1's lane, signoff/pending `release_run`).
-Figures below are run 31's for the base and the 1.0625 GHz revision
-(equal to run 30's), and run 31's and the trial's for revision 1.1.
+**Nothing of the mended RTL is released, and no layout of 41f671f has
+finished yet.** Run 32, `make signoff` of 41f671f from an empty build in a
+clean clone beside the lock folder, started at 01:22 on 2026-12-26 and was
+still running when this commit was written (detailed routing). The last
+finished layouts are run 31's, of b3fdc1b: **SIGNOFF PASS** for the base
+(+10.4 ps at 969.7 ps) and the 1.0625 GHz revision (+10.0 ps at 941.2 ps),
+built with the old tree (104.0 ps of skew); revision 1.1 of b3fdc1b closed at
+**-6.9 ps** with **893 instances touched (1.01%)** and has no sign-off verdict
+(runs/31_signoff_b3fdc1b.rst). The figures below are run 31's. Every figure
+that involves the SRAMs rests on their typical-only model, so it is an
+estimate.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
@@ -92,28 +85,22 @@ Figures below are run 31's for the base and the 1.0625 GHz revision
 | Power at TT on the workload | reported | 120.4 mW (an estimate) | 123.2 mW | trial: 123.4 mW | run 31, trial |
 | LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | trial: LVS, DRC, equivalence, RTL equivalence, gate-level simulation, constraints pass; run 31: scan shift, gate-level reset and clock gate enables pass | run 31, trial |
 | Hand-off views | written and read back, period in the SDC | pass; function constraints at 969.697 ps | pass; function constraints at 941.176 ps | not written in run 31 or the trial | run 31, `make views`, `make views-check` |
-| Clock skew of `clk_core` | about 30 ps (goal) | **104.0 ps** at SS, 61.6 ps at FF | same tree | same tree | run 31, `make check-clock`; signoff/pending |
+| Clock skew of `clk_core` | about 30 ps (goal); at most the listed 51.0 ps at SS | **104.0 ps** at SS, 61.6 ps at FF (old tree) | same tree | same tree | run 31, `make check-clock`; run 32's tree stage 45.2 ps at SS with placement parasitics; signoff/pending |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
-* Revision 1.1 must be patched with b0f6701, routed, closed and signed off in
-  the release run. The trial's margin on the touched limit is 8 instances.
-* One `make signoff` of the release commit from an empty build, and then the
-  release notes and integration notes of the new version (`release_run`).
-  doc/integration.rst still gives the figures of release 1.1 (run 28).
-* In run 31, `scripts/signoff.sh` listed a step as failed only when it ran
-  and failed, so the stopped lane of revision 1.1 left no failed step and the
-  script ended with "every step passed" and status 0. Each lane now writes a
-  marker as its last command and `scripts/lane_check.sh` fails the run for a
-  lane without one (`make lane-check-fault`, in CI); no `make signoff` has run
-  with it yet.
-* `clk_core` skew is 104.0 ps at SS on the base of runs 30 and 31 against the
-  goal of about 30 ps (51.0 ps on the layouts of 5e91922). The 64 latest leaf
-  nets (479 to 482 ps) are all under the clock gates of slice 0's staging
-  entries, at 14 levels where the rest of the tree has 10 to 13: the tree
-  builder's latency balance put four delay buffers and a long-wire repair
-  buffer in series on the branch to the gates of VCs 2 to 4. Why it chose
-  them was not read (signoff/pending, `clock_skew`).
+* One `make signoff` of the release commit from an empty build with SIGNOFF
+  PASS for the three revisions, revision 1.1 built by the committed script of
+  b0f6701 within its 1% touched limit, and then the release notes and
+  integration notes of the new version (`release_run`). Run 32 is that run
+  for 41f671f. doc/integration.rst still gives the figures of release 1.1
+  (run 28).
+* `make signoff` fails a lane that did not finish (`scripts/lane_check.sh`,
+  `make lane-check-fault` in CI); run 32 is the first `make signoff` with it.
+* `clk_core` skew: the goal of about 30 ps is missed (45.2 ps at SS on run
+  32's tree stage with placement parasitics; 104.0 ps routed on runs 30 and
+  31 before the mends), and `make check-clock` holds it to the listed 51.0 ps
+  at SS (signoff/pending, `clock_skew`).
 * The scoped hold pass of revision 1.1's first round leaves one patch
   endpoint under its 15 ps aim, with hold met at every corner.
 * The SRAM's setup and hold checks are taken from its typical view unscaled;
@@ -145,7 +132,8 @@ Revision 1.1's patch of the RTL of de3bc1e (run 29, with the slice 0 decoder
 at X) is eco/wrap.patch and the eco/ scripts of eaa8642.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed 8 of 8 steps in
-7 min 7 s on 0c88b47 (7 of 7 in 7 min 0 s on ed4ed81), the function checks of both revisions' RTL and `make
+15 min 0 s on 41f671f, beside run 32's synthesis and placement (7 min 7 s
+alone on 0c88b47), the function checks of both revisions' RTL and `make
 xcheck` among them. CI places the wirelength-driven variant (`ci`), not the
 flow's own timing-driven placement: the timing-driven global placement of this
 netlist takes 10 minutes on 8 threads (run 14), and with synthesis, the
@@ -177,7 +165,7 @@ targets:
 | `make wrap-touched`, `make wrap-clock`, `make wrap-macros`, `make wrap-vt`, `make wrap-views-compare` | Own checks of revision 1.1 against the 1.0625 GHz revision: instances touched within 1%, no clock tree cell changed, macro places, SLVT share, and the abstract and pin order equal; the first two and the views comparison have `-fault` twins, and the macro and SLVT checks are the scripts of `eco-macros` and `check-vt`, whose twins are `eco-macros-fault` and `check-vt-fault` |
 | `make drc-seed`, `make drc-windows` | The sign-off command's DRC alone on another window draw (`DRC_SEED=N`, `DRC_CONFIG`, own `--out`), and the tally of windows that the draws cover (`scripts/drc_windows.py`); the tally has a `-fault` twin |
 | `make views`, `make views-check` | The hand-off views of a routed variant (`VIEWS_VARIANT`): timing models at SS, FF and TT, abstract LEF, pin order, netlist, SPEF, GDS and SDC, and the check that reads them back; the check has a `-fault` twin |
-| `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance, gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
+| `make check-vt`, `make check-clock`, `make gate-sim`, `make check-gate-enables` | Own checks of the layout and netlist: SLVT share, clock tree balance and `clk_core` skew within the listed 51.0 ps at SS (`CLOCK_SLOW_SPEF` and `CLOCK_FAST_SPEF` for each corner's extraction), gate-level reset, no clock gate enable in the pick's fan-out; each has a `-fault` twin |
 | `make power-sources`, `make power-sources-check` | The IR check's feed points from the floorplan's M7 supply pins, and the check that the committed file matches the routed database's (run by `make signoff`); the check has a `-fault` twin on the points of an earlier outline |
 | `make sram-paths` | The SRAM-launched endpoints at SS with the slow corner alone (`SRAM_PATHS_DB`, `SRAM_PATHS_SPEF`, `SRAM_PATHS_PERIOD`), run by `make signoff` after each revision's sign-off command |
 | `make wrap-patch-write` | Writes eco/wrap.patch back from an edited copy in `build/wrap/src` |
