@@ -194,15 +194,20 @@ if {$gap > 10.0} {
   set axi_mean [mean_clock_arrival clk_axi slow]
 }
 
-# Finish the chain on the means at both corners
-# The root's shift overstates the shift of the clk_axi mean: on the mended RTL's tree, with
-# the tree builder's late delay buffers removed (flow/cts_delay_trim.tcl), 11 buffers moved
-# the root by 285.9 ps and left the means 27.7 ps apart at SS and 32.5 ps at FF, over the
-# limit of 30 at FF (24.1 and 30.7 ps after repair). A 12th buffer took them to 3.5 and
-# 18.4 ps. The FF difference stays above the SS one, since the clk_core tree is deeper, so
-# buffers are added while the average of the two corners' differences exceeds
-# mean_tolerance, about half of what one buffer moves it.
+# Finish the chain on the routed means at both corners
+# The root's shift overstates the shift of the clk_axi mean, so the chain is finished on
+# the two clocks' means. Placement parasitics also overstate the long clk_core tree against
+# the short clk_axi one: run 32's routed base (41f671f, make check-clock with the flow's
+# SPEF) put the clk_core mean minus the clk_axi mean 35.0 ps lower at SS and 27.8 ps lower
+# at FF than this step measured (3.5 and 18.4 ps here, -31.5 and -9.4 ps routed, over the
+# limit of 30 at SS); runs 30 and 31 had shown the same drift at SS (about 5 ps here,
+# -26.4 ps routed). The chain is therefore sized on the differences that the routed block
+# will show, each corner's measured difference less its drift: a buffer is added while
+# their average exceeds mean_tolerance, about half of what one buffer moves it, and the
+# buffer nearest the port is taken out while the average lies below -mean_tolerance.
 set mean_tolerance 12.0
+set routed_drift_slow 35.0
+set routed_drift_fast 27.8
 proc ::cts_mean_gaps {} {
   set gaps {}
   foreach clock {clk_core clk_axi} {
@@ -217,15 +222,50 @@ proc ::cts_mean_gaps {} {
   }
   return $gaps
 }
+proc ::cts_routed_gap {gap_slow gap_fast} {
+  return [expr {(($gap_slow - $::routed_drift_slow) + ($gap_fast - $::routed_drift_fast)) / 2.0}]
+}
+set ::routed_drift_slow $routed_drift_slow
+set ::routed_drift_fast $routed_drift_fast
+
+# Take out the chain buffer that the port drives
+proc ::cts_unbalance_buffer {net} {
+  set block [ord::get_db_block]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match clk_axi_balance_* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} { error "cts_post: the clk_axi port drives no balance buffer" }
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $buffer} { continue }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "cts_post: removed [$buffer getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  incr ::balance_count -1
+}
+
 lassign [::cts_mean_gaps] gap_slow gap_fast
-puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast" \
-  $::balance_count $gap_slow $gap_fast]
-while {($gap_slow + $gap_fast) / 2.0 > $mean_tolerance && $::balance_count < 40} {
+puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast, %.1f ps expected routed" \
+  $::balance_count $gap_slow $gap_fast [::cts_routed_gap $gap_slow $gap_fast]]
+while {[::cts_routed_gap $gap_slow $gap_fast] > $mean_tolerance && $::balance_count < 40} {
   ::cts_balance_buffer $axi_port_net $balance_cell
   estimate_parasitics -placement
   lassign [::cts_mean_gaps] gap_slow gap_fast
-  puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast" \
-    $::balance_count $gap_slow $gap_fast]
+  puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast, %.1f ps expected routed" \
+    $::balance_count $gap_slow $gap_fast [::cts_routed_gap $gap_slow $gap_fast]]
+}
+while {[::cts_routed_gap $gap_slow $gap_fast] < -$mean_tolerance && $::balance_count > 0} {
+  ::cts_unbalance_buffer $axi_port_net
+  estimate_parasitics -placement
+  lassign [::cts_mean_gaps] gap_slow gap_fast
+  puts [format "cts_post: %d balance buffers, means of clk_core minus clk_axi %.1f ps at slow, %.1f ps at fast, %.1f ps expected routed" \
+    $::balance_count $gap_slow $gap_fast [::cts_routed_gap $gap_slow $gap_fast]]
 }
 set core_mean [mean_clock_arrival clk_core slow]
 set axi_mean [mean_clock_arrival clk_axi slow]
