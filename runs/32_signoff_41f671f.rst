@@ -91,5 +91,38 @@ Build
 -----
 
 Synthesis 01:22 to 01:28, placement to 01:44, the tree stage to 02:06, global route to
-02:27. Detailed routing started at 02:27; its first iteration took 36 minutes (28,730
-violations, peak 30.8 GB).
+02:27, detailed routing 02:27 to 04:47 (2 h 20 min against 65 min in run 31: 28,730
+violations after the first iteration, 3,638, 2,510, then 10 and 0; peak 33.7 GB), metal
+fill, the final report and GDS to 05:02. Wire 545,773 um (542,883 um in run 31).
+
+``make close`` (05:02 to 05:16): routed -13.5 ps (TNS -91.9 ps, 16 endpoints) at 969.7 ps,
+hold +19.6 ps at SS and +6.8 ps at FF, then +11.4 ps after 176 swaps to SLVT, none slowed
+for hold; 1,877 cells on 1,879 clock nets kept.
+
+Clock tree, routed
+------------------
+
+``make check-clock`` on the routed base (``6_final.odb`` with the flow's ``6_final.spef``),
+run by hand in the clone at 05:07 with its own output folder, beside ``make close``::
+
+   CLOCK TREE FAIL: SS trees out of balance, mean clk_core 397.6 clk_axi 429.0 ps, difference -31.5 ps (limit 30), skew clk_core 37.3 clk_axi 18.4 ps; FF mean clk_core 239.6 clk_axi 249.0 ps, difference -9.4 ps (limit 30), skew clk_core 27.6 clk_axi 8.8 ps
+
+The ``clk_core`` skew is 37.3 ps at SS and 27.6 ps at FF, from 104.0 and 61.6 ps in runs 30
+and 31, within the listed 51.0 ps. The two clocks' means are 31.5 ps apart at SS, over the
+limit of 30 ps (review row R14): the checks lane's ``clock-tree`` step of this run will
+fail on it. Against the tree step's placement estimate (3.5 ps at SS and 18.4 ps at FF
+before repair) the routed difference is 35.0 ps lower at SS and 27.8 ps lower at FF; the
+estimate overstates the long ``clk_core`` tree against the short ``clk_axi`` one. Runs 30
+and 31 had shown the same drift at SS (about 5 ps at the tree, 26.4 ps apart routed). Before
+3239f69 the chain would have stopped at 11 buffers, which the drift puts near -7 ps at SS
+and +5 ps at FF routed. f99e2b5 sizes the chain on each corner's measured difference less
+that drift and takes out the buffer nearest the port while their average lies below
+-12 ps; on the tree snapshot of this placement it removed one of 12 (-1.4 ps expected
+routed). No routed run of f99e2b5 exists yet.
+
+What did not run
+----------------
+
+Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31, so its lanes cannot
+end within this session, and its base fails the means limit, so it is not the release run
+whatever the verdicts. It was left running for its figures.

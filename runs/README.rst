@@ -341,14 +341,14 @@ typical-only model, so every slack here is an estimate.
      - 85,899 synthesized
      - b3fdc1b (RTL 035d789); trial b0f6701
    * - `make signoff of 41f671f from an empty build <32_signoff_41f671f.rst>`_
-     - the release run with the clock tree mends; running when this row was written (detailed routing)
-     - +28.9 after the tree; -10.3 at global route
-     - -86.3 at global route
-     - +11.5 after the tree, +15.0 at global route
+     - GDS and the base's closing round, with the clock tree mends; clk_core skew 37.3 ps at SS routed, means 31.5 ps apart at SS (limit 30); lanes not finished in the session
+     - +28.9 after the tree; -10.3 at global route; -13.5 routed; +11.4 after the round (176 swaps)
+     - -86.3 at global route; -91.9 routed
+     - +6.8 (FF, routed)
      - none at global route
-     - not yet
-     - not yet
-     - not yet
+     - 0 (545,773 um)
+     - not read
+     - not read
      - 41f671f (RTL 035d789)
 
 WNS and TNS after the tree have propagated clocks and placement parasitics, and the

@@ -38,31 +38,33 @@ points are those of the delivered floorplan and `make signoff` holds them to
 the database (F5), and the function constraints handed over carry each
 revision's period (F6).
 
-**The clock tree is mended (1a757d4, 3239f69, 41f671f).** The 104.0 ps of
-`clk_core` skew at SS on the layouts of the mended RTL came from the tree
-builder's own latency balance, which put up to four delay buffers in series
-ahead of clock gates whose registers then came up to 85 ps after the ungated
-mean, before any routing. The flow now takes out each such delay buffer where
-the timer shows the gated registers below it late (`flow/cts_delay_trim.tcl`),
-gives the slowest leaf inputs a stronger driver (`flow/cts_upsize.tcl`) and
-finishes the `clk_axi` balance on both clocks' means at SS and FF. `make
-check-clock` now fails `clk_core` skew above the listed 51.0 ps at SS, and
-`make signoff` runs it on all three revisions. On the tree stage with
-placement parasitics the skew reads 45.2 ps at SS and 37.3 ps at FF (96.4 and
-61.1 ps before), and the means lie -0.6 and 16.4 ps apart (run 32's
-`4_cts.odb`, runs/32_signoff_41f671f.rst).
+**The clock skew's cause is mended; the two clocks' balance is mended again
+and not yet routed.** The 104.0 ps of `clk_core` skew at SS on the layouts of
+the mended RTL came from the tree builder's own latency balance, which put up
+to four delay buffers in series ahead of clock gates whose registers then
+came up to 85 ps after the ungated mean, before any routing. The flow now
+takes out each such delay buffer where the timer shows the gated registers
+below it late (`flow/cts_delay_trim.tcl`, 1a757d4) and gives the slowest leaf
+inputs a stronger driver (`flow/cts_upsize.tcl`, 41f671f). On run 32's routed
+base (41f671f) `make check-clock` read **37.3 ps** of `clk_core` skew at SS
+and 27.6 ps at FF, within the listed 51.0 ps, which the check now enforces at
+SS on all three revisions. The same layout put the two clocks' means
+**31.5 ps apart at SS**, over the limit of 30 ps (review row R14): the tree
+step's placement estimate overstates the long `clk_core` tree against the
+short `clk_axi` one by 35 ps at SS and 28 ps at FF. f99e2b5 sizes the
+`clk_axi` chain on the means corrected by that drift; no routed run of it
+exists (runs/32_signoff_41f671f.rst).
 
-**Nothing of the mended RTL is released, and no layout of 41f671f has
-finished yet.** Run 32, `make signoff` of 41f671f from an empty build in a
-clean clone beside the lock folder, started at 01:22 on 2026-12-26 and was
-still running when this commit was written (detailed routing). The last
-finished layouts are run 31's, of b3fdc1b: **SIGNOFF PASS** for the base
-(+10.4 ps at 969.7 ps) and the 1.0625 GHz revision (+10.0 ps at 941.2 ps),
-built with the old tree (104.0 ps of skew); revision 1.1 of b3fdc1b closed at
-**-6.9 ps** with **893 instances touched (1.01%)** and has no sign-off verdict
-(runs/31_signoff_b3fdc1b.rst). The figures below are run 31's. Every figure
-that involves the SRAMs rests on their typical-only model, so it is an
-estimate.
+**Nothing of the mended RTL is released.** Run 32, `make signoff` of 41f671f
+from an empty build, took 3 h 40 min to GDS (1 h 40 min in run 31), could not
+finish its lanes within this session and fails the means limit, so it is not
+the release run. The last layouts with sign-off verdicts are run 31's, of
+b3fdc1b: **SIGNOFF PASS** for the base (+10.4 ps at 969.7 ps) and the
+1.0625 GHz revision (+10.0 ps at 941.2 ps), with the old tree (104.0 ps of
+skew); revision 1.1 of b3fdc1b closed at **-6.9 ps** with **893 instances
+touched (1.01%)** and has no verdict (runs/31_signoff_b3fdc1b.rst). The
+figures below are run 31's unless a row names run 32. Every figure that
+involves the SRAMs rests on their typical-only model, so it is an estimate.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
@@ -85,22 +87,25 @@ estimate.
 | Power at TT on the workload | reported | 120.4 mW (an estimate) | 123.2 mW | trial: 123.4 mW | run 31, trial |
 | LVS, DRC (72 windows), equivalence, gate-level simulation, constraints | pass | pass | pass | trial: LVS, DRC, equivalence, RTL equivalence, gate-level simulation, constraints pass; run 31: scan shift, gate-level reset and clock gate enables pass | run 31, trial |
 | Hand-off views | written and read back, period in the SDC | pass; function constraints at 969.697 ps | pass; function constraints at 941.176 ps | not written in run 31 or the trial | run 31, `make views`, `make views-check` |
-| Clock skew of `clk_core` | about 30 ps (goal); at most the listed 51.0 ps at SS | **104.0 ps** at SS, 61.6 ps at FF (old tree) | same tree | same tree | run 31, `make check-clock`; run 32's tree stage 45.2 ps at SS with placement parasitics; signoff/pending |
+| Clock skew of `clk_core` | about 30 ps (goal); at most the listed 51.0 ps at SS | run 31: **104.0 ps** at SS, 61.6 ps at FF (old tree); run 32 (41f671f): **37.3 ps** at SS, 27.6 ps at FF | same tree | same tree | `make check-clock`; signoff/pending |
+| Mean arrivals of `clk_core` and `clk_axi` | within 30 ps at every corner (review row R14) | run 31: 26.4 ps apart; run 32: **-31.5 ps at SS, fails**, -9.4 ps at FF | same tree | same tree | `make check-clock`; mended in f99e2b5, not routed |
 
 Open items, each in [signoff/pending](signoff/pending) or listed here:
 
 * One `make signoff` of the release commit from an empty build with SIGNOFF
   PASS for the three revisions, revision 1.1 built by the committed script of
-  b0f6701 within its 1% touched limit, and then the release notes and
-  integration notes of the new version (`release_run`). Run 32 is that run
-  for 41f671f. doc/integration.rst still gives the figures of release 1.1
-  (run 28).
+  b0f6701 within its 1% touched limit, `make check-clock` passing on all
+  three, and then the release notes and integration notes of the new version
+  (`release_run`). It needs about 5 to 7 hours on this machine (run 32 took
+  3 h 40 min to GDS), so it has to start at the beginning of a session.
+  doc/integration.rst still gives the figures of release 1.1 (run 28).
+* The `clk_axi` balance of f99e2b5 rests on the routed drift of two layouts;
+  no routed run of it exists.
 * `make signoff` fails a lane that did not finish (`scripts/lane_check.sh`,
-  `make lane-check-fault` in CI); run 32 is the first `make signoff` with it.
-* `clk_core` skew: the goal of about 30 ps is missed (45.2 ps at SS on run
-  32's tree stage with placement parasitics; 104.0 ps routed on runs 30 and
-  31 before the mends), and `make check-clock` holds it to the listed 51.0 ps
-  at SS (signoff/pending, `clock_skew`).
+  `make lane-check-fault` in CI); no `make signoff` has finished with it.
+* `clk_core` skew: the goal of about 30 ps is missed (37.3 ps at SS on run
+  32's routed base), and `make check-clock` holds it to the listed 51.0 ps at
+  SS (signoff/pending, `clock_skew`).
 * The scoped hold pass of revision 1.1's first round leaves one patch
   endpoint under its 15 ps aim, with hold met at every corner.
 * The SRAM's setup and hold checks are taken from its typical view unscaled;
