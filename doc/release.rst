@@ -261,6 +261,5 @@ The third cannot be avoided by software. The constraints of both versions also t
 SRAM at SS with a 10% derate only (F4), and the function constraints handed over with
 the 1.0625 GHz revisions give 969.697 ps unless ``CORE_PERIOD_PS`` is set (F6). The RTL
 of de3bc1e mends the first three faults and that of 035d789 the fourth.
-In run 31, ``make signoff`` of b3fdc1b from an empty build, its base and 1.0625 GHz
-layouts pass the sign-off command and revision 1.1 misses setup and the 1% touched limit;
-none is released (README).
+No version carries these mends yet: the README gives the state of the layouts of the
+mended RTL.

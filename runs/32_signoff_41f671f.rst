@@ -120,9 +120,41 @@ that drift and takes out the buffer nearest the port while their average lies be
 -12 ps; on the tree snapshot of this placement it removed one of 12 (-1.4 ps expected
 routed). No routed run of f99e2b5 exists yet.
 
+The 1.0625 GHz revision and revision 1.1
+----------------------------------------
+
+``make eco`` (05:16 to 05:28): the first round at 941.2 ps from -17.2 ps (TNS -466.7 ps, 68
+endpoints) to -4.1 ps with 571 swaps to SLVT, the second to +10.1 ps with 32 more (603 in
+all, against 814 in run 31); hold +19.6 ps at SS and +6.8 ps at FF throughout.
+
+``make wrap-patch`` started at 05:28: the patch planned 634 cells and split the merged raw
+direction bit's 34 loads behind four buffers, as b0f6701 writes it. Its first detailed route
+stopped with DRT-1231 on ``u_csr.g_counter[15].value[11]`` (pin SE), a pin that is not among
+the three that the Makefile names, and the script routed that net again from the start and
+started a second route, whose first iteration was at 20% at 06:44. Revision 1.1 of this
+layout has no closing round, touched count or verdict.
+
+Sign-off of the base, by hand
+-----------------------------
+
+Since the lanes could not end within the session, the sign-off command was run by hand on
+run 32's closed base in the clone, as soon as ``make close`` had written it, with its own
+output folder and without ``--record`` (05:16 to 06:49, 4 threads, beside ``make eco`` and
+``make wrap-patch``)::
+
+   signoff run signoff/torus_ingress.toml --out build/signoff/hand_closed -j 4
+   SIGNOFF PASS torus_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` passed; ``record`` passed 21 of 21 items against runs/signoff.csv. Setup +11.4 ps
+at 969.7 ps, hold +6.8 ps, 57,620 timed endpoints, power 120.4 mW at TT on the workload,
+wire 545,770 um, cell area 12,310 um2, 85,887 cells synthesized, 262.7 Gb/s on the
+workload. ``make sram-paths``, the views and the own checks of the lanes were not run on
+this database; the 1.0625 GHz revision was not judged.
+
 What did not run
 ----------------
 
-Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31, so its lanes cannot
-end within this session, and its base fails the means limit, so it is not the release run
-whatever the verdicts. It was left running for its figures.
+Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31, and revision 1.1's
+patch route was slower still, so its lanes could not end within the session, which ended
+with the run in revision 1.1's patch route: ``make signoff`` gave no verdict and no lane
+ran. Its base fails the means limit in any case, so it is not the release run.

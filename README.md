@@ -56,19 +56,23 @@ short `clk_axi` one by 35 ps at SS and 28 ps at FF. f99e2b5 sizes the
 exists (runs/32_signoff_41f671f.rst).
 
 **Nothing of the mended RTL is released.** Run 32, `make signoff` of 41f671f
-from an empty build, took 3 h 40 min to GDS (1 h 40 min in run 31), could not
-finish its lanes within this session and fails the means limit, so it is not
-the release run. The last layouts with sign-off verdicts are run 31's, of
-b3fdc1b: **SIGNOFF PASS** for the base (+10.4 ps at 969.7 ps) and the
-1.0625 GHz revision (+10.0 ps at 941.2 ps), with the old tree (104.0 ps of
-skew); revision 1.1 of b3fdc1b closed at **-6.9 ps** with **893 instances
-touched (1.01%)** and has no verdict (runs/31_signoff_b3fdc1b.rst). The
-figures below are run 31's unless a row names run 32. Every figure that
+from an empty build, took 3 h 40 min to GDS (1 h 40 min in run 31) and did
+not finish within its session; its base misses the means limit, so it is not
+the release run. Its closed base passed the sign-off command run by hand
+(**SIGNOFF PASS**, 29 passed, +11.4 ps at 969.7 ps, without `--record`), and
+its 1.0625 GHz revision closed at +10.1 ps with 603 swaps, unjudged; its
+revision 1.1 was still in the patch's detailed route at the session's end
+(runs/32_signoff_41f671f.rst). The last layouts with verdicts for all
+revisions are run 31's, of b3fdc1b: **SIGNOFF PASS** for the base (+10.4 ps)
+and the 1.0625 GHz revision (+10.0 ps at 941.2 ps), with the old tree
+(104.0 ps of skew); revision 1.1 of b3fdc1b closed at **-6.9 ps** with **893
+instances touched (1.01%)** and has no verdict (runs/31_signoff_b3fdc1b.rst).
+The figures below are run 31's unless a row names run 32. Every figure that
 involves the SRAMs rests on their typical-only model, so it is an estimate.
 
 | Target | Requirement or limit | Base, 1.03125 GHz (`closed`) | ECO, 1.0625 GHz (`eco`) | Revision 1.1, 1.0625 GHz (`wrap`) | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; N/A: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; N/A: antenna, rebuilt, levels, faults, record) | run 31: not run (lane stopped); trial of b0f6701: SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels, faults), not a sign-off of the committed script | run 31, b3fdc1b; trial b0f6701 |
+| Sign-off | SIGNOFF PASS | run 31: **SIGNOFF PASS** (28 passed; N/A: frozen, antenna, rebuilt, levels, faults, record); run 32 (41f671f, new tree), by hand without `--record`: **SIGNOFF PASS** (29 passed), +11.4 ps, hold +6.8 ps, 120.4 mW | **SIGNOFF PASS** (29 passed; N/A: antenna, rebuilt, levels, faults, record) | run 31: not run (lane stopped); trial of b0f6701: SIGNOFF PASS (30 passed; N/A: antenna, rebuilt, levels, faults), not a sign-off of the committed script | run 31, b3fdc1b; trial b0f6701 |
 | RTL | frozen, faults mended with a failing-then-passing run | 5e91922 mended at de3bc1e and 035d789 | same RTL | 035d789 with eco/wrap.patch of a3f67a9 | 035d789, a3f67a9 |
 | Testbench (12 entries, 16 items) | all pass | all pass; latency 6 (grant needed) and 5 (output VC owned); workload 1.000 in, 0.9952 out flit per cycle (262.7 Gb/s at 1.03125 GHz) | same RTL; 270.7 Gb/s at 1.0625 GHz | trial: all pass; `make bench-wrap-check` 0 mismatches, 13,244 landings and 24,930 heads in D checked (run 31) | run 31, trial |
 | Coverage, lines and branches | at least 90% | 793 of 793 lines, 283 of 284 branches | same RTL | trial: 100% of lines, 99.7% of branches (813 of 813 and 289 of 290 in run 30) | run 31, trial |
@@ -128,7 +132,9 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   requires.
 * The detailed route of revision 1.1's patch can stop with DRT-1231 on an
   untouched pin; the Makefile names the three pins seen in runs 25 to 29, and
-  their nets are routed again from the start in every patch route.
+  their nets are routed again from the start in every patch route. Run 32
+  stopped on a fourth (`u_csr.g_counter[15].value[11]`, SE), which the script
+  routed again in a second attempt, at the cost of a second route.
 * The DRC deck runs on 72 of the die's 360 windows in each sign-off run.
 * `make signoff` needs the machine to itself: detailed routing peaks near
   36 GB of the 48 GB.
