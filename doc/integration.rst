@@ -40,7 +40,7 @@ interface specification.
 
 The figures in these notes are those of releases 1.0 and 1.1 (run 28), which
 are built from the RTL of 5e91922 and carry the faults listed in the release
-notes. Layouts of the mended RTL (runs 30 and 31) are not released, and their
+notes. Layouts of the mended RTL (runs 30 to 32) are not released, and their
 figures and sign-off state are in the README.
 
 Clocks

@@ -3,8 +3,8 @@ Run 32: ``make signoff`` of 41f671f from an empty build
 
 ``make signoff`` of 41f671f ran in a clean clone of the repository whose ``build`` linked to
 an empty folder, on 12 threads, from 01:22:47 on 2026-12-26, beside a link to the lock
-folder, so the sign-off command's ``lock`` check could run. It is the release run of the
-mended RTL (035d789, revision 1.1's patch of be7ff14 with the split of b0f6701) with the
+folder, so the sign-off command's ``lock`` check could run. It was meant as the release run
+of the mended RTL (035d789, revision 1.1's patch of be7ff14 with the split of b0f6701) with the
 clock tree mends of 1a757d4, 3239f69 and 41f671f.
 
 A first start of 1a757d4 (00:50 to 01:22) was stopped during placement, before its tree
