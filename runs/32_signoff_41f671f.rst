@@ -131,8 +131,12 @@ all, against 814 in run 31); hold +19.6 ps at SS and +6.8 ps at FF throughout.
 direction bit's 34 loads behind four buffers, as b0f6701 writes it. Its first detailed route
 stopped with DRT-1231 on ``u_csr.g_counter[15].value[11]`` (pin SE), a pin that is not among
 the three that the Makefile names, and the script routed that net again from the start and
-started a second route, whose first iteration was at 20% at 06:44. Revision 1.1 of this
-layout has no closing round, touched count or verdict.
+started a second route. At 06:54 the kernel killed that route for memory (32.0 GB
+resident): CI had been started beside it at 06:49 in another clone, and its synthesis and
+placement took the memory that the route still needed. ``make wrap-patch`` and ``make wrap``
+therefore failed, and revision 1.1 of this layout has no route, closing round, touched
+count or verdict. Running CI beside a patch route was a mistake of this session: the
+README's note that ``make signoff`` needs the machine to itself covers it.
 
 Sign-off of the base, by hand
 -----------------------------
@@ -154,7 +158,8 @@ this database; the 1.0625 GHz revision was not judged.
 What did not run
 ----------------
 
-Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31, and revision 1.1's
-patch route was slower still, so its lanes could not end within the session, which ended
-with the run in revision 1.1's patch route: ``make signoff`` gave no verdict and no lane
-ran. Its base fails the means limit in any case, so it is not the release run.
+Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31. After the failed patch
+steps its lanes started at 06:54 (the feed-point check passed); none could end within the
+session, and the wrap lane and its checks had no database to judge. ``make signoff`` gave
+no verdict of its own. Its base fails the means limit in any case, so it is not the release
+run.

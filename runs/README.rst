@@ -341,7 +341,7 @@ typical-only model, so every slack here is an estimate.
      - 85,899 synthesized
      - b3fdc1b (RTL 035d789); trial b0f6701
    * - `make signoff of 41f671f from an empty build <32_signoff_41f671f.rst>`_
-     - GDS and the closing rounds (base +11.4 ps, 1.0625 GHz +10.1 ps), with the clock tree mends; clk_core skew 37.3 ps at SS routed, means 31.5 ps apart at SS (limit 30); base SIGNOFF PASS by hand (29 passed); revision 1.1 still routing and no lane run when the session ended
+     - GDS and the closing rounds (base +11.4 ps, 1.0625 GHz +10.1 ps), with the clock tree mends; clk_core skew 37.3 ps at SS routed, means 31.5 ps apart at SS (limit 30); base SIGNOFF PASS by hand (29 passed); revision 1.1's patch route killed for memory beside CI, no lane finished
      - +28.9 after the tree; -10.3 at global route; -13.5 routed; +11.4 after the round (176 swaps)
      - -86.3 at global route; -91.9 routed
      - +6.8 (FF, routed)

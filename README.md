@@ -61,8 +61,8 @@ not finish within its session; its base misses the means limit, so it is not
 the release run. Its closed base passed the sign-off command run by hand
 (**SIGNOFF PASS**, 29 passed, +11.4 ps at 969.7 ps, without `--record`), and
 its 1.0625 GHz revision closed at +10.1 ps with 603 swaps, unjudged; its
-revision 1.1 was still in the patch's detailed route at the session's end
-(runs/32_signoff_41f671f.rst). The last layouts with verdicts for all
+revision 1.1's patch route was killed for memory when CI was started beside
+it, so that revision has no layout (runs/32_signoff_41f671f.rst). The last layouts with verdicts for all
 revisions are run 31's, of b3fdc1b: **SIGNOFF PASS** for the base (+10.4 ps)
 and the 1.0625 GHz revision (+10.0 ps at 941.2 ps), with the old tree
 (104.0 ps of skew); revision 1.1 of b3fdc1b closed at **-6.9 ps** with **893
@@ -134,7 +134,8 @@ Open items, each in [signoff/pending](signoff/pending) or listed here:
   untouched pin; the Makefile names the three pins seen in runs 25 to 29, and
   their nets are routed again from the start in every patch route. Run 32
   stopped on a fourth (`u_csr.g_counter[15].value[11]`, SE), which the script
-  routed again in a second attempt, at the cost of a second route.
+  routes again in a second attempt, at the cost of a second route (run 32's
+  second attempt did not finish).
 * The DRC deck runs on 72 of the die's 360 windows in each sign-off run.
 * `make signoff` needs the machine to itself: detailed routing peaks near
   36 GB of the 48 GB.
