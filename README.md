@@ -144,7 +144,7 @@ Revision 1.1's patch of the RTL of de3bc1e (run 29, with the slice 0 decoder
 at X) is eco/wrap.patch and the eco/ scripts of eaa8642.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed 8 of 8 steps in
-20 min 33 s on b137dfe, beside run 32 (15 min 0 s on 41f671f; 7 min 7 s
+20 min 33 s on e7a93aa, beside run 32 (15 min 0 s on 41f671f; 7 min 7 s
 alone on 0c88b47), the function checks of both revisions' RTL and `make
 xcheck` among them. CI places the wirelength-driven variant (`ci`), not the
 flow's own timing-driven placement: the timing-driven global placement of this
