@@ -160,6 +160,7 @@ What did not run
 
 Run 32's build took 3 h 40 min to GDS against 1 h 40 min in run 31. After the failed patch
 steps its lanes started at 06:54 (the feed-point check passed); none could end within the
-session, and the wrap lane and its checks had no database to judge. ``make signoff`` gave
+session, the wrap lane and its checks had no database to judge, and the run was stopped at
+07:10, before the session's end. ``make signoff`` gave
 no verdict of its own. Its base fails the means limit in any case, so it is not the release
 run.
